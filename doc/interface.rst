@@ -1,0 +1,351 @@
+.. ==========================================================================
+.. interface.rst  trakai_rla ports, registers and stream formats
+.. ==========================================================================
+
+==========================
+trakai_rla interface
+==========================
+
+1 Ports
+=======
+
+Every input and output of an interface is registered at the block
+boundary, except the ready inputs ``prec_tready``, ``cfg_bready`` and
+``cfg_rready``, which drive the load enable of their channel's output
+register directly, as AXI requires. A beat or AXI transfer takes place on
+a rising clock edge at which valid and ready are both high at the ports.
+
+.. list-table:: Ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - Core reset, synchronous, active low
+   * - ``chan_tdata``
+     - in
+     - 128
+     - ``clk``
+     - Channel stream data
+   * - ``chan_tuser``
+     - in
+     - 1
+     - ``clk``
+     - First beat of a group
+   * - ``chan_tlast``
+     - in
+     - 1
+     - ``clk``
+     - Last beat of a group
+   * - ``chan_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - Channel stream valid
+   * - ``chan_tready``
+     - out
+     - 1
+     - ``clk``
+     - Channel stream ready
+   * - ``prec_tdata``
+     - out
+     - 128
+     - ``clk``
+     - Output stream data
+   * - ``prec_tuser``
+     - out
+     - 1
+     - ``clk``
+     - First beat of a group
+   * - ``prec_tlast``
+     - out
+     - 1
+     - ``clk``
+     - Last beat of a group
+   * - ``prec_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - Output stream valid
+   * - ``prec_tready``
+     - in
+     - 1
+     - ``clk``
+     - Output stream ready
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - Configuration clock, 500 MHz, ``clk`` divided by two
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - ``cfg_clk``
+     - Configuration reset, synchronous, active low
+   * - ``cfg_awvalid``, ``cfg_awready``
+     - in, out
+     - 1, 1
+     - ``cfg_clk``
+     - Write address channel handshake
+   * - ``cfg_awaddr``
+     - in
+     - 8
+     - ``cfg_clk``
+     - Write byte address
+   * - ``cfg_wvalid``, ``cfg_wready``
+     - in, out
+     - 1, 1
+     - ``cfg_clk``
+     - Write data channel handshake
+   * - ``cfg_wdata``, ``cfg_wstrb``
+     - in
+     - 32, 4
+     - ``cfg_clk``
+     - Write data and byte strobes
+   * - ``cfg_bvalid``, ``cfg_bready``
+     - out, in
+     - 1, 1
+     - ``cfg_clk``
+     - Write response handshake
+   * - ``cfg_bresp``
+     - out
+     - 2
+     - ``cfg_clk``
+     - Write response
+   * - ``cfg_arvalid``, ``cfg_arready``
+     - in, out
+     - 1, 1
+     - ``cfg_clk``
+     - Read address channel handshake
+   * - ``cfg_araddr``
+     - in
+     - 8
+     - ``cfg_clk``
+     - Read byte address
+   * - ``cfg_rvalid``, ``cfg_rready``
+     - out, in
+     - 1, 1
+     - ``cfg_clk``
+     - Read data handshake
+   * - ``cfg_rdata``, ``cfg_rresp``
+     - out
+     - 32, 2
+     - ``cfg_clk``
+     - Read data and response
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Test mode; holds every SRAM disabled
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - Scan chain outputs
+
+``scan_en`` and ``test_mode`` are 0 in functional operation. The scan
+chains are stitched during layout, so in the RTL ``scan_in`` is unread
+and ``scan_out`` is 0.
+
+2 Registers
+===========
+
+The AXI4-Lite slave decodes byte addresses 0x00 to 0xFF in 32-bit words
+(address bits 1:0 are ignored). Writes honour ``cfg_wstrb``. A write to a
+read-only register is ignored and answered OKAY. An address with no
+register reads 0 and answers SLVERR (``2'b10``) to reads and writes.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``CAPABILITY``
+     - RO
+     - see fields
+     - [3:0] lane count; [12:8] users per group, 16; [20:16] layers per
+       group, 16; [31:24] revision, 1
+   * - 0x04
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``ENABLE``: groups may start; [1] ``CLEAR``: write 1 to clear
+       ``GROUPS`` and ``STATUS.FRAME_ERROR``, reads 0
+   * - 0x08
+     - ``SHIFT``
+     - RW
+     - 0
+     - [2:0] input shift S
+   * - 0x0C
+     - ``THRESHOLD``
+     - RW
+     - 0
+     - [31:0] convergence threshold T
+   * - 0x10
+     - ``POWER``
+     - RW
+     - 0x00010000
+     - [31:0] power budget P
+   * - 0x14
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ingest loading a group; [1] compute busy; [2] output sending;
+       [8] ``FRAME_ERROR``, sticky
+   * - 0x18
+     - ``GROUPS``
+     - RO
+     - 0
+     - [31:0] groups sent on the output stream
+
+``SHIFT``, ``THRESHOLD`` and ``POWER`` are taken into a group's context
+when its first beat is accepted, and that group uses them alone. A write
+whose response is sent before that beat is accepted applies to the group,
+and a later write applies to the next group. ``ENABLE`` is read only when
+ingest waits for a group's first beat, so clearing it lets the current
+group finish.
+
+A read and a write that are accepted on the same ``cfg_clk`` edge are
+handled independently, and the read returns the register as it was
+before the write. The slave accepts one write and one read at a time: a
+new address is not accepted before the previous response has been taken.
+A write address and its data may arrive in either order. While the core
+domain is in reset, ``cfg_awready`` and ``cfg_wready`` are held low, so
+no write that affects the core is lost. ``CLEAR`` on the same edge as a
+group's last output beat clears the count, and that group is not counted.
+
+3 Channel stream
+================
+
+A group is a sequence of users, each of one header beat and 32 data beats.
+``chan_tuser`` is high on the group's first beat, and ``chan_tlast`` on
+its last. Users arrive in order 0, 1, 2 and so on.
+
+.. list-table:: Channel header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - Noise level N, noise power per complex sample in squared input LSBs
+   * - 19:16
+     - User index (informative; users are counted in arrival order)
+   * - 127:20
+     - Reserved, 0
+
+Data beat j (0 to 31) of a user carries column c = j / 8 and beam ports
+4(j mod 8) to 4(j mod 8) + 3. Sample i (0 to 3) of the beat is in bits
+32i+31 to 32i, with I in the low 16 bits and Q in the high 16 bits, both
+signed.
+
+Ingest waits for a group with ``chan_tready`` high only when ``ENABLE`` is
+1, the configuration domain is out of reset and the next bank half is
+free. Beats that arrive while it waits and do not carry ``chan_tuser`` are
+accepted and discarded. This is how the stream is picked up again after a
+core reset in mid-group. ``chan_tuser`` is ignored inside a group.
+
+A group holds as many users as it has complete ones when ``chan_tlast``
+arrives, up to 16. ``chan_tlast`` on a beat other than a user's last data
+beat, or a 17th user, sets ``STATUS.FRAME_ERROR``. Beats after the 16th
+user are discarded until ``chan_tlast``, and an incomplete user is
+dropped. A group with no complete user is discarded and sends nothing.
+
+4 Output stream
+===============
+
+Each group sends one header beat, then for each layer one descriptor beat
+followed by eight vector beats. ``prec_tuser`` is high on the header beat,
+and ``prec_tlast`` on the group's last beat (the header beat itself when
+there is no layer).
+
+.. list-table:: Output header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 4:0
+     - Layer count L, 0 to 16
+   * - 12:8
+     - User count of the group, 1 to 16
+   * - 31:16
+     - Group sequence number, counting groups computed since reset, modulo
+       2^16
+   * - 127:32
+     - 0
+
+.. list-table:: Output descriptor beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - User
+   * - 5:4
+     - Mode (the user's column)
+   * - 11:8
+     - Layer index k
+   * - 63:32
+     - Power p_k, in the unit of the ``POWER`` register
+   * - 127:64, other bits
+     - 0
+
+Vector beat j (0 to 7) of layer k carries basis words 2j (bits 63:0) and
+2j+1 (bits 127:64), each in the bank word format: beam port 2w in bits
+31:0 and 2w+1 in bits 63:32 of word w, I low and Q high, with 15 fraction
+bits.
+
+5 Resets
+========
+
+Both resets are synchronous and must be held low for at least 8 cycles of
+their own clock. That covers the two-stage reset pipeline, the opening of
+every clock gate and the clearing edge behind it.
+
+.. list-table:: Effect of each reset alone
+   :header-rows: 1
+
+   * - Reset
+     - Clock domain
+     - Effect
+   * - ``rst_n``
+     - ``clk``
+     - Every group in ingest, compute and output is dropped. ``chan_tready``
+       and ``prec_tvalid`` are low from the first cycle in which ``rst_n`` is
+       sampled low until the reset has passed the pipeline. An output frame
+       in progress ends without ``prec_tlast``, and the next frame starts
+       with ``prec_tuser``. After the reset, ingest discards beats until one
+       with ``chan_tuser``. The configuration registers keep their values,
+       ``cfg_awready`` and ``cfg_wready`` stay low while the core domain is
+       in reset, and reads continue.
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - Every configuration register returns to its reset value, so
+       ``ENABLE`` is 0 and no new group starts. Every AXI4-Lite valid and
+       ready output is low from the first cycle in which ``cfg_rst_n`` is
+       sampled low until the reset has passed the pipeline. A group whose
+       first beat was accepted before continues with its own context.

@@ -1,0 +1,649 @@
+.. ==========================================================================
+.. specification.rst  trakai_rla design specification
+.. ==========================================================================
+
+=====================================
+trakai_rla rank and layer allocator
+=====================================
+
+1 Design
+========
+
+trakai_rla allocates ranks and layers for one 100 MHz carrier of a
+massive-MIMO baseband chip. For each subband group it takes the channel
+matrices of up to 16 users, finds each user's eigenmodes by one-sided
+Jacobi, and picks up to 16 layers greedily while water-filling a
+programmed power budget. The layer list and one orthonormal basis vector
+per layer go to the precoder. The block is one flat level, ``trakai_rla``,
+in ASAP7 at 1.0 GHz, with 16 column banks and 2 basis stores in SRAM.
+
+A group passes through three overlapped stages. Ingest loads group g+1
+into the idle half of every column bank while the lanes work on group g
+in the other half, and the output unit drains group g-1 from one basis
+store while group g fills the other. The compute stage alone sets the
+throughput, and it must finish a group in at most 48,000 cycles at the
+sweep cap.
+
+Every result is defined bit-exactly by section 2. The order of the
+arithmetic is fixed there and not by the schedule, so the outputs are the
+same whatever the lane timing, and the reference model
+(``model/rla_model.py``) computes them sequentially.
+
+The ports, registers and stream formats are specified in the interface
+specification (``doc/interface.rst``). This document covers the function,
+the units and their interfaces, the memories, clocks, resets and modes.
+
+2 Algorithm and number formats
+==============================
+
+All quantities are integers. ``>>>`` is an arithmetic (floor) right
+shift, ``satN(x)`` clamps x to the N-bit two's complement range, and
+``isqrt(x)`` is the floor of the square root. A complex sample has a
+16-bit signed real part (I) and a 16-bit signed imaginary part (Q).
+
+2.1 Ingest and whitening
+------------------------
+
+Each user arrives as one header beat that carries its noise level N
+(16 bits, unsigned), followed by 32 data beats of 4 samples each. The
+framing is given in the interface specification, section 3. When the
+header beat is accepted, ingest derives the user's weight:
+
+.. code-block:: text
+
+   n   = max(N, 1)
+   t   = isqrt(n << 16)                  16 bits, t in [256, 65535]
+   r_u = floor(2^24 / t)                 17 bits, r_u in [256, 65536]
+
+Every I and Q value x of that user's data beats is then whitened and
+shifted by the group's input shift S (0 to 7) before it is stored:
+
+.. code-block:: text
+
+   x_w = sat16((x * r_u + 2^(15+S)) >>> (16+S))
+
+so x_w is about x / sqrt(N) / 2^S. The noise level is the noise power per
+complex sample, in squared input LSBs. After whitening every gain below is
+a gain-to-noise ratio, divided by 4^S, and ranking, water-filling and the
+stop test all use that one figure.
+
+2.2 Column bank layout
+----------------------
+
+User u owns column bank u. A bank word holds two complex samples: sample
+0 in bits 31:0 and sample 1 in bits 63:32, each with I in the low 16 bits
+and Q in the high 16 bits. Bank word address bit 6 is the half, bits 5:4
+the column c (the receive antenna, later the user's eigenmode candidate)
+and bits 3:0 the word w. Word w of column c holds beam ports 2w and 2w+1.
+
+.. code-block:: text
+
+   address = {half, c[1:0], w[3:0]}      7 bits
+
+A column is therefore a vector of 32 complex samples, and one-sided
+Jacobi orthogonalizes the four columns of each user.
+
+2.3 Jacobi sweeps
+-----------------
+
+A sweep visits the six column pairs of a user in the fixed order
+(0,1) (2,3) (0,2) (1,3) (0,3) (1,2). The first index is column a and the
+second column b. A pair job starts only after every earlier pair job of
+the same user that shares a column with it has finished, so (0,1) and
+(2,3) may run at once and every other pair waits for its predecessors.
+Users are independent.
+
+A pair job either rotates its two columns or is skipped (section 2.4). A
+user has converged after a sweep in which all six pairs were skipped, and
+it stops after six sweeps in any case. Sweep k+1 starts only after sweep
+k has finished, because its first pair shares a column with the last two
+pairs of sweep k.
+
+2.4 Pair job
+------------
+
+**Read pass.** Over the 32 samples n of column a (values a_n) and column
+b (values b_n):
+
+.. code-block:: text
+
+   alpha    = sum |a_n|^2                       37 bits, unsigned
+   beta     = sum |b_n|^2                       37 bits, unsigned
+   gamma_re = sum (a_re*b_re + a_im*b_im)       38 bits, signed
+   gamma_im = sum (a_re*b_im - a_im*b_re)       38 bits, signed
+
+gamma is the inner product conj(a) . b. The sums are exact.
+
+**CORDIC.** The angle unit uses 16 iterations (i = 0 to 15) of CORDIC on
+42-bit signed x and y and a 20-bit angle z, in which a full turn is 2^20
+and z wraps modulo 2^20. The arctangent table and the two gain constants
+are:
+
+.. code-block:: text
+
+   A[0..15] = 131072 77376 40884 20753 10417 5213 2607 1304
+              652 326 163 81 41 20 10 5          round(atan(2^-i) * 2^20 / 2pi)
+   KQ = 53961                                    round(K * 2^15), K = 1.6467602579
+   CQ = 39797                                    round(2^16 / K)
+
+Vectoring V(x0, y0) returns (x, z):
+
+.. code-block:: text
+
+   if x0 < 0: x = -x0, y = -y0, z = 2^19  else: x = x0, y = y0, z = 0
+   for i in 0..15:
+       if y >= 0: x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+       else:      x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+
+Rotation R(x0, z0) returns (x, y), starting from y = 0:
+
+.. code-block:: text
+
+   x, y, z = x0, 0, z0
+   for i in 0..15:
+       if z >= 0: x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+       else:      x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+
+In both, the three updates of an iteration use the values from before it,
+and z is read as a signed 20-bit number.
+
+**Angle unit.** With T the group's threshold (32 bits, unsigned):
+
+.. code-block:: text
+
+   (M, phi) = V(gamma_re, gamma_im)              M ~ K |gamma|, phi = arg(gamma)
+   skip     = (M >>> 8) < T
+   D        = ((beta - alpha) * KQ) >>> 15
+   (_, z2)  = V(D, 2*M)                          z2 ~ 2 theta
+   theta    = z2 >>> 1                           z2 read as signed 20 bits
+   if theta >  2^17: theta = theta - 2^18
+   if theta < -2^17: theta = theta + 2^18
+   (c, s)   = R(CQ, theta)
+   if   phi >  2^18: (cp, sp) = R(-CQ, phi - 2^19)
+   elif phi < -2^18: (cp, sp) = R(-CQ, phi + 2^19)
+   else:             (cp, sp) = R(CQ, phi)
+
+A skipped pair ends after the read pass and changes nothing. The
+coefficients c, s, cp and sp are 18-bit signed values with 16 fraction
+bits (cos theta, sin theta, cos phi, sin phi).
+
+**Rotate pass.** Every sample pair (a_n, b_n) of the two columns is
+replaced as follows, with b first turned by -phi:
+
+.. code-block:: text
+
+   t_re  = sat17((cp*b_re + sp*b_im + 2^15) >>> 16)
+   t_im  = sat17((cp*b_im - sp*b_re + 2^15) >>> 16)
+   a_re' = sat16((c*a_re - s*t_re + 2^15) >>> 16)
+   a_im' = sat16((c*a_im - s*t_im + 2^15) >>> 16)
+   b_re' = sat16((s*a_re + c*t_re + 2^15) >>> 16)
+   b_im' = sat16((s*a_im + c*t_im + 2^15) >>> 16)
+
+This makes the new columns orthogonal (to the precision of the
+coefficients). Column b keeps the phase -phi, which is free in a singular
+vector.
+
+2.5 Column gains
+----------------
+
+When a user stops, its four column gains are read:
+
+.. code-block:: text
+
+   g[4u + c] = sum over the column's 32 samples of |x_n|^2     37 bits
+
+Candidate index 4u + c names column c of user u. Users at or above the
+group's user count have no candidates.
+
+2.6 Layer selection and water-filling
+-------------------------------------
+
+The group's power budget P (32 bits, unsigned) and input shift S give
+``P_eff = P << (2*S + 8)``. Layers are chosen one at a time, k = 0, 1, ...
+with S_k the sum of the accepted layers' q:
+
+.. code-block:: text
+
+   S_0 = 0
+   repeat:
+       c* = the live candidate with the largest g; on a tie the lowest index
+       stop if there is none, or if g[c*] = 0
+       q* = floor(2^48 / g[c*])                               49 bits
+       stop if P_eff + S_k <= k * q*                          (no added rate)
+       accept: layer k = (user c*/4, mode c* mod 4, q_k = q*), S_k+1 = S_k + q*
+       c* is no longer live
+       normalize c* into basis slot k (section 2.7)
+       stop if k = 15 (16 layers)
+       project every live candidate off basis vector k (section 2.8), new g
+       k = k + 1
+
+With L layers accepted, the water level and each layer's power are:
+
+.. code-block:: text
+
+   mu  = floor((P_eff + S_L) / L)
+   p_k = min(2^32 - 1, max(0, mu - q_k) >> (2*S + 8))
+
+A layer's power is in the unit of the power budget register. For k = 0 the
+stop test reads P_eff <= 0, so a zero budget gives no layers.
+
+2.7 Normalization
+-----------------
+
+Candidate c* (gain g, column x) is written into basis slot k as v:
+
+.. code-block:: text
+
+   s_g = isqrt(g)                       19 bits
+   e   = bit length of s_g              1 to 19
+   r_m = floor(2^(16+e) / s_g)          18 bits, unsigned
+   v   = sat16((x * r_m + 2^e) >>> (e+1))   for every I and Q value
+
+v has 15 fraction bits and unit norm to within rounding. Its 16 words use
+the bank word format and fill words 16k to 16k+15 of the basis store.
+
+2.8 Projection
+--------------
+
+Every live candidate x of every user is projected off basis vector v_k:
+
+.. code-block:: text
+
+   p_re = sum (v_re*x_re + v_im*x_im)           38 bits, signed
+   p_im = sum (v_re*x_im - v_im*x_re)           38 bits, signed
+   pc_re = sat18((p_re + 2^14) >>> 15)
+   pc_im = sat18((p_im + 2^14) >>> 15)
+   u_re = (pc_re*v_re - pc_im*v_im + 2^14) >>> 15
+   u_im = (pc_re*v_im + pc_im*v_re + 2^14) >>> 15
+   x_re' = sat16(x_re - u_re)
+   x_im' = sat16(x_im - u_im)
+   g'    = sum |x'_n|^2
+
+The new column is written back into the bank and g' replaces the gain.
+Candidates that are no longer live are left alone.
+
+2.9 Output
+----------
+
+The output unit sends the group's layer list (user, mode, power of each
+layer, in layer order) and the basis vector of each layer, in the frame
+format of the interface specification, section 4.
+
+3 Throughput
+============
+
+The budget below is for four lanes at the sweep cap: 16 users, six sweeps,
+every pair rotated, 16 layers. Port cycles are single-port bank cycles.
+
+.. list-table:: Cycle budget of one group at the sweep cap
+   :header-rows: 1
+
+   * - Phase
+     - Work
+     - Cycles
+   * - Rotation
+     - 576 pair jobs of about 190 cycles (32-cycle read pass, angle unit,
+       64-cycle rotate pass, latency) over 4 lanes
+     - 27,400
+   * - Gains
+     - 16 jobs of 64 reads over 4 lanes
+     - 300
+   * - Projection
+     - about 890 candidates of about 60 cycles over 4 lanes
+     - 13,400
+   * - Selection and normalization
+     - 16 layers of about 110 cycles (search, divide, normalize)
+     - 1,800
+   * - Total
+     -
+     - 42,900
+
+The margin to 48,000 is about 10%. The testbench measures the
+steady-state interval between group starts over back-to-back groups and
+prints it as ``FIGURE group_cycles N``, with the lane count read from the
+capability register as ``FIGURE lanes N``.
+
+4 Units and their interfaces
+============================
+
+4.1 Units
+---------
+
+Each unit is a module in ``rtl/``, one module per file.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``trakai_rla``
+     - Top level: port registers, reset pipelines, unit instances
+   * - ``reset_pipe``
+     - Two-stage synchronous reset pipeline of one clock domain
+   * - ``csr``
+     - AXI4-Lite slave and configuration registers on ``cfg_clk``
+   * - ``ingest``
+     - Channel stream, whitening, bank bursts, group context
+   * - ``dispatcher``
+     - Sweep and pair state, job issue to the lanes, group sequencing
+   * - ``selector``
+     - Gain table, candidate search, water-filling, normalization factor,
+       layer lists
+   * - ``lane``
+     - Complex multiply-accumulate, angle unit, rotation and projection
+       datapath, basis-vector buffer (``LANES`` copies)
+   * - ``xbar``
+     - Bank allocator, request routing, return network
+   * - ``bank_port``
+     - Clock gate, request register, SRAM wrapper and read register of one
+       column bank
+   * - ``basis_port``
+     - The same for one basis store, with the output unit's read port
+   * - ``output``
+     - Layer list and vectors onto the output stream
+   * - ``ram_bank``, ``ram_basis``
+     - Wrappers of the SRAM macros
+   * - ``clock_gate``
+     - Wrapper of the integrated clock gate cell
+
+The parameter ``LANES`` (3 to 5) sets the lane count. Requesters on the
+crossbar are numbered 0 to ``LANES``-1 for the lanes and 7 for ingest.
+
+4.2 Requests and bank locks
+---------------------------
+
+Every requester drives one request bus of 79 wires into the crossbar, and
+one lock interface.
+
+.. list-table:: Request bus of one requester
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``req_valid``
+     - 1
+     - A request is present in this cycle
+   * - ``req_we``
+     - 1
+     - 1 for a write, 0 for a read
+   * - ``req_target``
+     - 5
+     - 0 to 15: column bank; 16, 17: basis store 0, 1
+   * - ``req_addr``
+     - 8
+     - Word address (bit 7 is 0 for a bank)
+   * - ``req_wdata``
+     - 64
+     - Write data
+
+.. list-table:: Lock interface of one requester
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``lock_req``
+     - to crossbar
+     - Held high while the requester wants or owns ``lock_target``
+   * - ``lock_target``
+     - to crossbar
+     - 5 bits, stable while ``lock_req`` is high
+   * - ``lock_gnt``
+     - from crossbar
+     - Registered; high in every cycle in which the requester owns the
+       target
+
+A requester raises ``lock_req`` and waits for ``lock_gnt``. Its request
+register may hold requests to the target from the cycle after the first
+cycle in which ``lock_gnt`` is high. It drops ``lock_req`` in the same
+cycle in which its last request stands in the request register, and
+issues no further request to that target. The allocator clears the
+ownership at the end of that cycle, so the last request is still taken,
+and may grant the target to another requester from the next cycle. A
+target takes a request only from its owner and only when ``req_target``
+matches. Among requesters that ask for a free target in the same cycle,
+ingest wins, then the lowest lane number.
+
+4.3 Read latency and returns
+----------------------------
+
+The read pipeline is the same for every bank and both basis stores.
+
+.. list-table:: Read pipeline
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Module
+   * - 0
+     - request register
+     - requester
+   * - 1
+     - ``bank_req`` (valid, write, address, data, 3-bit tag)
+     - ``bank_port``
+   * - 2
+     - SRAM array
+     - SRAM macro
+   * - 3
+     - ``bank_rd`` (valid, tag, data)
+     - ``bank_port``
+   * - 4
+     - ``ret`` of each lane
+     - ``xbar``
+   * - 5
+     - lane input register
+     - ``lane``
+
+A request in a lane's request register in the cycle after edge E returns
+its data into the lane's input register at edge E+5, for every bank and
+basis store, whatever happens to the lock meanwhile. The return network
+selects by the tag carried with the data and never by the current owner.
+Each lane issues at most one request a cycle, so no two returns for one
+lane meet in a cycle. The crossbar's return to lane l is ``ret_valid`` and
+``ret_data[63:0]``.
+
+4.4 Lane jobs
+-------------
+
+The dispatcher hands a lane one job at a time with a valid and ready
+handshake. A lane reports the end of every job by a result record, also
+with a valid and ready handshake. The result is taken by the dispatcher
+and the selector together, one lane per cycle.
+
+.. list-table:: Job fields
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``job_kind``
+     - 2
+     - 0 PAIR, 1 GAIN, 2 UNIT, 3 PROJ
+   * - ``job_user``
+     - 4
+     - User, and so column bank
+   * - ``job_half``
+     - 1
+     - Bank half of the group
+   * - ``job_col_a``, ``job_col_b``
+     - 2, 2
+     - PAIR: the two columns; UNIT: ``job_col_a`` is the candidate
+   * - ``job_mask``
+     - 4
+     - PROJ: live candidates of the user
+   * - ``job_store``, ``job_layer``
+     - 1, 4
+     - UNIT: destination slot; PROJ: source slot of the basis vector
+   * - ``job_load_v``
+     - 1
+     - PROJ: load the basis vector into the lane's buffer first
+   * - ``job_scale``, ``job_scale_shift``
+     - 18, 5
+     - UNIT: r_m and e+1 of section 2.7
+
+.. list-table:: Result fields
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``res_kind``, ``res_user``
+     - 2, 4
+     - The finished job
+   * - ``res_rotated``
+     - 1
+     - PAIR: the pair was rotated
+   * - ``res_mask``
+     - 4
+     - GAIN and PROJ: which gains are new
+   * - ``res_gain0`` .. ``res_gain3``
+     - 4 x 37
+     - New gains of columns 0 to 3
+
+The group's threshold is an input of every lane. A lane copies the vector
+that a UNIT job writes into its own buffer, so a later PROJ job on the
+same slot needs no load. A GAIN job reads all four columns, a PROJ job
+reads and rewrites the masked columns only.
+
+4.5 Group sequencing
+--------------------
+
+Each bank half and each basis store belongs to one group at a time.
+Groups alternate between the halves and between the stores.
+
+.. list-table:: Signals between the stages
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``load_done``, ``load_half``
+     - ingest, dispatcher
+     - A group is complete in that half (one-cycle pulse)
+   * - ``comp_done``, ``comp_half``
+     - dispatcher, ingest
+     - The compute stage has finished with that half (one-cycle pulse)
+   * - ``ctx_*[half]``
+     - ingest, dispatcher and selector
+     - Group context: user count (1 to 16), shift, threshold, power budget
+   * - ``list_done``, ``list_store``
+     - selector, output
+     - A layer list and its basis store are ready to drain
+   * - ``drain_done``, ``drain_store``
+     - output, selector
+     - The store and its list are free again
+   * - ``store_drain[1:0]``
+     - selector, crossbar
+     - The store's SRAM port belongs to the output unit
+
+The context is written by ingest when a group's first beat is accepted
+(shift, threshold, power budget from the configuration registers) and
+when its last beat is accepted (user count), into the entry of the half
+that the group fills. It is read by the compute stage from the entry of
+the half that it works on.
+
+5 Memories
+==========
+
+Every macro is a single-port SRAM of the ASAP7 platform, instantiated only
+in its wrapper. Their views are abstract models with a typical corner
+only, so every timing and power figure that rests on them is an estimate.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Count
+     - Size (um)
+     - Contents
+   * - bank 0 to 15
+     - ``fakeram7_128x64``
+     - 16
+     - 16.72 x 21.60
+     - One user, two halves of four 16-word columns
+   * - basis 0, 1
+     - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.00
+     - 16 basis vectors of 16 words, one group
+
+The project's behavioural model of each macro (``tb/models/``) registers
+the read data one cycle after the address, with ``ce_in`` low holding the
+output and ``we_in`` writing the whole word. While ``test_mode`` is high
+every ``ce_in`` is held low.
+
+Every SRAM input has a 50 ps hold requirement at every corner. Each bank's
+clock gate drives the SRAM clock pin directly and the ``bank_req``
+registers through one clock buffer, so the SRAM is clocked about 25 ps
+before them, and any pin still short of hold gets a hold cell.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - everything but the AXI4-Lite slave
+   * - ``cfg_clk``
+     - ``cfg_clk``
+     - 2.0 ns
+     - AXI4-Lite slave and configuration registers
+
+``cfg_clk`` is made by the chip's clock divider from ``clk`` and rises
+with every second rising edge of ``clk``. The skew between the two ports
+must not exceed 25 ps at the block boundary, and that skew is added to
+the uncertainty of every path between the domains. Paths between the
+domains are single-cycle at 1.0 ns. A signal from ``clk`` to ``cfg_clk``
+is a level or is held for at least two ``clk`` cycles, and a ``cfg_clk``
+pulse becomes one ``clk`` cycle through an edge detector.
+
+6.2 Resets
+----------
+
+Each domain has a synchronous active-low reset (``rst_n``, ``cfg_rst_n``)
+that passes through two register stages. Port handshake registers reset
+from the first stage and the rest of the domain from the second, so a
+ready or valid output is low in every cycle in which the logic behind it
+is in reset. While a domain's reset is active, every clock gate of that
+domain is enabled so that the gated registers are cleared. No register has
+an asynchronous reset. The effect of each reset alone and its minimum
+length are given in the interface specification, section 5.
+
+6.3 Modes
+---------
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 1.0 ns, ``cfg_clk`` 2.0 ns
+   * - ``shift``
+     - 1
+     - 1
+     - one 10 ns test clock on both clock ports
+   * - ``capture``
+     - 0
+     - 1
+     - ``clk`` 1.0 ns, ``cfg_clk`` 2.0 ns
+
+Full scan uses eight chains of about equal length, stitched by placement,
+with a lockup latch wherever a chain passes from one clock tree to the
+other. The clock gates' test enable is ``scan_en``.
