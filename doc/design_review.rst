@@ -1,0 +1,166 @@
+.. ==========================================================================
+.. design_review.rst  review findings of the trakai_rla plan
+.. ==========================================================================
+
+===========================
+trakai_rla design review
+===========================
+
+1 Findings
+==========
+
+The plan was reviewed twice before design work, with only the
+requirements and the plan as input. Every finding below holds a failing
+case that was worked through the plan, and the plan was changed as
+stated. No requirement was eased. The last column names the test or run
+that shows the fix, and its state is given in section 2.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Ingest held a bank lock for a whole user, so an evenly paced
+       stream kept each bank for about 3,000 cycles and a group took
+       55,000 cycles or more.
+     - serious
+     - Ingest buffers 4 beats and locks a bank for one burst of at most
+       8 words.
+     - Bench run ``paced``: one beat every 70 cycles, compute time within
+       3% of the unpaced figure
+   * - R2
+     - Noise levels and settings were single copies, overwritten by the
+       next group's ingest before the current group used them.
+     - serious
+     - The context (user count, shift, threshold, power budget) is taken
+       at a group's first beat and kept per bank half. Noise levels are
+       consumed by whitening at ingest.
+     - Bench run ``settings``, with writes in mid-group
+   * - R3
+     - Returns followed the owner table, so a bank handed over right after
+       a read pass steered the last words to the new owner.
+     - serious
+     - ``bank_req`` and ``bank_rd`` carry valid and requester tag; the
+       return selects by tag; the bank clock gate follows the valid bits.
+     - Bench run ``handover``; crossbar assertion that every lane gets
+       exactly the words it asked for; latency simulation with handovers
+   * - R4
+     - Two lanes on disjoint pairs of one user serialize on its bank, and
+       a dispatcher that scans users in order does so at almost every
+       step.
+     - serious
+     - The dispatcher prefers a user with no job in flight; one lane
+       takes every candidate of a bank in projection.
+     - Bench runs ``workload`` (group cycles) and ``slow_user``
+   * - R5
+     - A registered ready input makes the output register send a beat
+       twice.
+     - serious
+     - ``prec_tready``, ``cfg_bready`` and ``cfg_rready`` drive their
+       output register's load enable directly.
+     - Bench run ``backpressure`` with transfer-counting checkers
+   * - R6
+     - One layer list served two basis stores, so a long output stall let
+       the next group overwrite it.
+     - serious
+     - One layer list per basis store; compute waits for its store.
+     - Bench run ``stall``
+   * - R7
+     - A divided ``cfg_clk`` cannot be 10 ns in shift, and chains across
+       the two clock trees lose a bit.
+     - serious
+     - The chip's clock controller bypasses its divider in shift; one
+       10 ns clock on each port; lockup latches between the trees.
+     - Scan shift simulation of all chains; sign-off in mode ``shift``
+   * - R8
+     - The 10 um quad channel could not hold ``bank_req``, ``bank_rd``
+       and the owner muxes.
+     - serious
+     - The channel holds only ``bank_req``, clock gates and hold cells;
+       ``bank_rd``, owner muxes and return gating stand at the mouth.
+     - First placement: channel density, overflow, layout picture
+   * - R9
+     - SRAM input hold fails at the fast corner on a common clock leaf.
+     - serious
+     - The bank clock gate drives the SRAM clock directly and
+       ``bank_req`` through one buffer, about 25 ps of designed skew; hold
+       cells where still short.
+     - Routed timing at FF; per-bank slack table
+   * - R10
+     - A ``clk`` pulse read by ``cfg_clk`` registers is missed half the
+       time.
+     - minor
+     - ``clk`` to ``cfg_clk`` signals are levels or held two cycles;
+       ``cfg_clk`` pulses pass an edge detector.
+     - Bench run ``cfg_phase``
+   * - R11
+     - ``chan_tready`` stayed high one cycle after reset was sampled.
+     - minor
+     - Two-stage reset; port handshake registers reset from the first
+       stage.
+     - Bench run ``resets``
+   * - R12
+     - The request bus was too narrow for a word and its address.
+     - minor
+     - 79 wires a requester.
+     - Global route congestion map of the inner corner
+   * - R13
+     - The output drained all 16 basis slots after an early stop.
+     - minor
+     - The output sends only the layers in the list.
+     - Bench run ``early_stop``
+   * - R14
+     - With ``scan_en`` set in the flow's shift timing, shift paths behind
+       clock gates got no hold repair.
+     - minor
+     - The flow leaves ``scan_en`` free; sign-off's shift mode sets it.
+     - Sign-off in mode ``shift``, hold at FF
+   * - S1
+     - The skew between the ``clk`` and ``cfg_clk`` ports was unbounded.
+       At 60 ps a configuration snapshot can take new bits on short paths
+       and old bits on long ones, and neither level's timing sees it.
+     - serious
+     - The ports' skew is limited to 25 ps, added to the uncertainty of
+       every path between the domains, and handed to chip integration.
+     - Constraints; integration notes
+   * - S2
+     - The input shift scaled the gains but not the noise levels, and
+       ranking by gain alone lost a strong candidate behind a noisy one.
+     - serious
+     - Ingest whitens every user by its noise level, so one figure (gain
+       over noise, divided by 4 to the shift) ranks, water-fills and
+       stops, in the RTL and the model alike.
+     - Bench runs ``settings`` and ``mixed``, bit-exact against the model
+   * - S3
+     - A valid bit behind a closed clock gate is never cleared by a
+       synchronous reset.
+     - serious
+     - Every clock gate is enabled while its domain's reset is active; the
+       minimum reset length covers the opening and the clearing edge.
+     - Bench run ``resets`` from a random start; four-state simulation
+   * - S4
+     - During a configuration reset alone a group started with reset
+       settings; during a core reset alone a write pulse was lost.
+     - serious
+     - A group starts only with ``ENABLE`` set and the configuration
+       domain out of reset; writes wait while the core domain is in reset.
+     - Bench run ``resets``
+   * - S5
+     - After a core reset in mid-group the rest of the group was taken as
+       a new group.
+     - serious
+     - ``chan_tuser`` marks a group's first beat and ``chan_tlast`` its
+       last; after reset ingest discards beats until one with
+       ``chan_tuser``.
+     - Bench runs ``resets`` and ``framing``
+
+2 State of the covering tests
+=============================
+
+The state of each covering test is kept in the README's table of
+targets and in ``tb/pending`` and ``signoff/pending``.

@@ -1,0 +1,318 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# test_model.py  self-check of the reference model
+# ==========================================================================
+
+import math
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, 'model'))
+import rla_model as model
+
+TURN = 1 << 20
+
+
+# --------------------------------------------------------------------------
+# Float references
+# --------------------------------------------------------------------------
+
+def random_column(rng, rms):
+    return [(round(rng.gauss(0, rms)), round(rng.gauss(0, rms))) for _ in range(32)]
+
+
+def float_gains(cols):
+    """Squared singular values of a 4-column matrix, by float Jacobi."""
+    vectors = [[complex(re, im) for re, im in col] for col in cols]
+    for _ in range(30):
+        for a, b in model.PAIR_ORDER:
+            alpha = sum(abs(x) ** 2 for x in vectors[a])
+            beta = sum(abs(x) ** 2 for x in vectors[b])
+            gamma = sum(x.conjugate() * y for x, y in zip(vectors[a], vectors[b]))
+            if abs(gamma) < 1e-12 * max(alpha * beta, 1.0):
+                continue
+            phase = gamma / abs(gamma)
+            theta = 0.5 * math.atan2(2 * abs(gamma), beta - alpha)
+            c, s = math.cos(theta), math.sin(theta)
+            turned = [y / phase for y in vectors[b]]
+            vectors[a], vectors[b] = (
+                [c * x - s * t for x, t in zip(vectors[a], turned)],
+                [s * x + c * t for x, t in zip(vectors[a], turned)])
+    return sorted(sum(abs(x) ** 2 for x in vector) for vector in vectors)
+
+
+def correlation(col_a, col_b):
+    alpha, beta, gamma_re, gamma_im = model.pair_read(col_a, col_b)
+    return math.hypot(gamma_re, gamma_im) / math.sqrt(max(alpha * beta, 1))
+
+
+def max_correlation(cols):
+    return max(correlation(cols[a], cols[b]) for a, b in model.PAIR_ORDER)
+
+
+def whitened_user(rng, rms, noise, shift):
+    r_u = model.whiten_weight(noise)
+    return [model.whiten_column(random_column(rng, rms), r_u, shift) for _ in range(4)]
+
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+
+def test_vectoring():
+    rng = random.Random(11)
+    for _ in range(3000):
+        x = rng.randint(-(1 << 38), 1 << 38)
+        y = rng.randint(-(1 << 38), 1 << 38)
+        magnitude, z = model.vectoring(x, y)
+        expected = math.atan2(y, x) / (2 * math.pi) * TURN
+        error = (z - expected + TURN / 2) % TURN - TURN / 2
+        assert abs(error) <= 12, (x, y, z, expected)
+        length = 1.6467602579 * math.hypot(x, y)
+        assert abs(magnitude - length) <= 1e-4 * length + 64, (x, y, magnitude)
+
+
+def test_rotation():
+    rng = random.Random(12)
+    for _ in range(3000):
+        z = rng.randint(-(1 << 18), 1 << 18)
+        radians = z * 2 * math.pi / TURN
+        c, s = model.rotation(model.CQ, z)
+        assert abs(c - 65536 * math.cos(radians)) <= 12, (z, c)
+        assert abs(s - 65536 * math.sin(radians)) <= 12, (z, s)
+        c, s = model.rotation(-model.CQ, z)
+        assert abs(c + 65536 * math.cos(radians)) <= 12, (z, c)
+
+
+def test_angle_phase():
+    rng = random.Random(13)
+    for _ in range(500):
+        gamma_re = rng.randint(-(1 << 36), 1 << 36)
+        gamma_im = rng.randint(-(1 << 36), 1 << 36)
+        alpha = rng.randint(1, 1 << 36)
+        beta = rng.randint(1, 1 << 36)
+        _, c, s, cp, sp = model.angle(alpha, beta, gamma_re, gamma_im, 0)
+        phi = math.atan2(gamma_im, gamma_re)
+        assert abs(cp - 65536 * math.cos(phi)) <= 12, (gamma_re, gamma_im, cp)
+        assert abs(sp - 65536 * math.sin(phi)) <= 12, (gamma_re, gamma_im, sp)
+        assert abs(c * c + s * s - (1 << 32)) < (1 << 32) * 1e-3
+        assert c > 0 and abs(s) <= c + 16
+
+
+def test_skip_rule():
+    col_a = [(1000, 0)] * 32
+    col_b = [(0, 1000)] * 32
+    rotated, new_a, new_b = model.pair_job(col_a, col_b, 0xFFFFFFFF)
+    assert not rotated and new_a == col_a and new_b == col_b
+    rotated, _, _ = model.pair_job(col_a, col_b, 0)
+    assert rotated
+
+
+def test_whitening():
+    assert model.whiten_weight(0) == 65536
+    assert model.whiten_weight(1) == 65536
+    assert model.whiten_weight(0xFFFF) == 256
+    assert model.whiten_weight(16) == 16384
+    rng = random.Random(14)
+    for _ in range(2000):
+        noise = rng.randint(1, 0xFFFF)
+        shift = rng.randint(0, 7)
+        x = rng.randint(-32768, 32767)
+        value = model.whiten(x, model.whiten_weight(noise), shift)
+        expected = max(-32768, min(32767, x / math.sqrt(noise) / (1 << shift)))
+        assert abs(value - expected) <= 1 + abs(expected) * 0.01, (x, noise, shift, value)
+    assert model.whiten(-32768, 65536, 0) == -32768
+    assert model.whiten(32767, 65536, 0) == 32767
+
+
+def test_jacobi_orthogonal():
+    rng = random.Random(15)
+    for _ in range(10):
+        cols = whitened_user(rng, 20000, rng.randint(16, 256), 1)
+        assert max_correlation(cols) > 0.01
+        done, sweeps, rotated = model.jacobi_user(cols, 0)
+        assert sweeps == 6 and rotated == 36
+        assert max_correlation(done) < 1e-3, max_correlation(done)
+
+
+def test_jacobi_gains():
+    rng = random.Random(16)
+    for _ in range(10):
+        cols = whitened_user(rng, 20000, rng.randint(16, 256), 1)
+        done, _, _ = model.jacobi_user(cols, 0)
+        gains = sorted(model.gain(col) for col in done)
+        expected = float_gains(cols)
+        for got, want in zip(gains, expected):
+            assert abs(got - want) <= 2e-3 * expected[-1], (gains, expected)
+
+
+def test_jacobi_converges():
+    rng = random.Random(17)
+    cols = whitened_user(rng, 20000, 64, 1)
+    done, sweeps, _ = model.jacobi_user(cols, 0)
+    again, sweeps_again, rotated_again = model.jacobi_user(done, 1 << 12)
+    assert sweeps_again == 1 and rotated_again == 0 and again == done
+
+
+def test_normalize():
+    rng = random.Random(18)
+    for _ in range(200):
+        col = random_column(rng, rng.choice((3, 100, 3000, 20000)))
+        g = model.gain(col)
+        if g == 0:
+            continue
+        r_m, shift = model.norm_factor(g)
+        assert (1 << 16) < r_m <= (1 << 17) and 2 <= shift <= 20
+        v = model.normalize(col, r_m, shift)
+        norm = model.gain(v) / (1 << 30)
+        assert abs(norm - 1) < 2e-3 + 32 * 2 / math.sqrt(g) / 4, (g, norm)
+
+
+def test_projection():
+    rng = random.Random(19)
+    for _ in range(100):
+        base = random_column(rng, 8000)
+        v = model.normalize(base, *model.norm_factor(model.gain(base)))
+        col = random_column(rng, 8000)
+        new_col, new_g = model.project(col, v)
+        assert new_g == model.gain(new_col)
+        assert new_g <= model.gain(col) + 64
+        assert correlation(v, new_col) < 2e-3, correlation(v, new_col)
+
+
+def test_selection():
+    rng = random.Random(20)
+    for users in (1, 3, 8, 16):
+        gains = []
+        columns = []
+        for _ in range(users):
+            done, _, _ = model.jacobi_user(whitened_user(rng, rng.uniform(2000, 20000), 64, 1), 0)
+            columns.extend(done)
+            gains.extend(model.gain(col) for col in done)
+        shift = rng.randint(0, 3)
+        power = 1 << 24
+        result = model.selection(gains, columns, users, shift, power)
+        layers = result['layers']
+        assert 1 <= len(layers) <= min(16, 4 * users)
+        chosen = [layer['candidate'] for layer in layers]
+        assert len(set(chosen)) == len(chosen)
+
+        total = sum(layer['power'] for layer in layers)
+        assert power - len(layers) <= total <= power, (power, total)
+        assert all(layer['power'] > 0 for layer in layers)
+        qs = [layer['q'] for layer in layers]
+        assert qs == sorted(qs)
+
+        vectors = result['vectors']
+        for k, v in enumerate(vectors):
+            assert abs(model.gain(v) / (1 << 30) - 1) < 1e-2
+            for other in vectors[:k]:
+                assert correlation(v, other) < 1e-2, (k, correlation(v, other))
+
+
+def test_selection_stops():
+    rng = random.Random(21)
+    columns = []
+    for _ in range(2):
+        columns.extend(whitened_user(rng, 10000, 64, 1))
+    gains = [model.gain(col) for col in columns]
+    assert model.select_layers(gains, columns, 2, 1, 0) == ([], [])
+    layers, vectors = model.select_layers(gains, columns, 2, 1, 0xFFFFFFFF)
+    assert len(layers) == len(vectors) == 8
+    layers, _ = model.select_layers(gains, columns, 1, 1, 0xFFFFFFFF)
+    assert all(user == 0 for user, _, _ in layers) and len(layers) == 4
+    zero = [[(0, 0)] * 32] * 4
+    assert model.select_layers([0] * 4, zero, 1, 1, 0xFFFFFFFF) == ([], [])
+
+
+def test_words_and_beats():
+    rng = random.Random(22)
+    col = random_column(rng, 30000)
+    col = [(max(-32768, min(32767, re)), max(-32768, min(32767, im))) for re, im in col]
+    assert model.words_column(model.column_words(col)) == col
+    word = model.pack_word((-1, 2), (32767, -32768))
+    assert word == 0x8000_7FFF_0002_FFFF
+    assert model.unpack_word(word) == ((-1, 2), (32767, -32768))
+    line = model.encode_beat((1 << 128) - 1, 1, 0)
+    assert line >> 128 == 1 and model.decode_beat(line) == ((1 << 128) - 1, 1, 0)
+    cols = [random_column(rng, 1000) for _ in range(4)]
+    beats = model.user_data(77, 3, cols)
+    assert len(beats) == 33 and beats[0] == 77 | (3 << 16)
+    assert model.data_columns(beats[1:]) == cols
+
+
+def stream_of(groups):
+    beats = []
+    for users in groups:
+        start = len(beats)
+        for index, (noise, cols) in enumerate(users):
+            beats.extend((tdata, 0, 0) for tdata in model.user_data(noise, index, cols))
+        beats[start] = (beats[start][0], 1, 0)
+        beats[-1] = (beats[-1][0], 0, 1)
+    return beats
+
+
+def test_stream_framing():
+    rng = random.Random(23)
+    user = (100, [random_column(rng, 3000) for _ in range(4)])
+    beats = [(5, 0, 0), (6, 0, 1)] + stream_of([[user, user]])
+    cut = stream_of([[user, user]])[:40]
+    cut[-1] = (cut[-1][0], 0, 1)
+    beats += cut + stream_of([[user] * 17]) + [(1, 1, 1)] + stream_of([[user]])
+    cfgs = [(1, 0, 1 << 16)] * 5
+    outputs, groups = model.run_stream_detail(beats, cfgs)
+
+    assert [len(group['users']) for group in groups] == [2, 1, 16, 0, 1]
+    assert [group['frame_error'] for group in groups] == [False, True, True, True, False]
+    assert groups[0]['first_line'] == 0 and groups[1]['first_line'] == 2 + 66
+    assert groups[3]['out_count'] == 0
+
+    headers = [tdata for tdata, tuser, _ in outputs if tuser]
+    assert [(tdata >> 16) & 0xFFFF for tdata in headers] == [0, 1, 2, 3]
+    assert [(tdata >> 8) & 0x1F for tdata in headers] == [2, 1, 16, 1]
+    assert sum(tlast for _, _, tlast in outputs) == 4
+    assert outputs[-1][2] == 1
+
+
+def test_output_frame():
+    rng = random.Random(24)
+    users = [(50, [random_column(rng, 3000) for _ in range(4)])]
+    outputs = model.run_stream(stream_of([users]), [(1, 0, 1 << 16)])
+    count = outputs[0][0] & 0x1F
+    assert len(outputs) == 1 + 9 * count
+    for k in range(count):
+        descriptor = outputs[1 + 9 * k][0]
+        assert (descriptor >> 8) & 0xF == k and descriptor >> 64 == 0
+    nothing = model.run_stream(stream_of([users]), [(1, 0, 0)])
+    assert nothing == [(1 << 8, 1, 1)]
+
+
+def test_cases():
+    folder = os.path.join(ROOT, 'tests', 'cases')
+    names = sorted(os.listdir(folder))
+    assert names, 'no case folders'
+    for name in names:
+        assert model.check_case(os.path.join(folder, name)), name
+
+
+def main():
+    tests = [(name, function) for name, function in sorted(globals().items())
+             if name.startswith('test_') and callable(function)]
+    passed = failed = 0
+    for name, function in tests:
+        try:
+            function()
+        except AssertionError as error:
+            failed += 1
+            print('FAIL %s %s' % (name, error))
+        else:
+            passed += 1
+            print('ok   %s' % name)
+    print('%d passed, %d failed' % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
