@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# run.sh  build and run the crossbar unit testbench
+# ==========================================================================
+
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+rtl=${RTL_DIR:-$root/rtl}
+build=${BUILD_DIR:-$root/build/xbar/unit}
+seeds=${SEEDS:-"1 2"}
+lanes_list=${*:-"3 4 5"}
+
+sources=(
+  "$rtl/xbar.sv"
+  "$rtl/bank_port.sv"
+  "$rtl/basis_port.sv"
+  "$rtl/ram_bank.sv"
+  "$rtl/ram_basis.sv"
+  "$rtl/clock_gate.sv"
+  "$root/tb/models/ICGx1_ASAP7_75t_L.sv"
+  "$root/tb/models/fakeram7_128x64.sv"
+  "$root/tb/models/fakeram_256x64.sv"
+  "$here/xbar_tb.sv"
+)
+
+failed=0
+for lanes in $lanes_list; do
+  dir=$build/lanes$lanes
+  mkdir -p "$dir"
+  verilator --binary --timing --assert --timescale 1ns/1ps \
+    --x-assign unique --x-initial unique \
+    -Wno-fatal -Wno-lint -Wno-style \
+    --top-module xbar_tb -GLANES="$lanes" \
+    --Mdir "$dir/obj" --build-jobs 4 -o xbar_tb \
+    "${sources[@]}" > "$dir/build.log" 2>&1 || {
+      echo "lanes $lanes: build failed, see $dir/build.log"
+      failed=1
+      continue
+    }
+
+  # A random start state shows any valid bit that reset cannot reach.
+  for seed in $seeds; do
+    log=$dir/seed$seed.log
+    if "$dir/obj/xbar_tb" +verilator+seed+"$seed" +verilator+rand+reset+2 \
+         +verilator+error+limit+20 > "$log" 2>&1 \
+       && grep -q "^XBAR UNIT PASS" "$log"; then
+      echo "lanes $lanes seed $seed: pass ($(grep '^words checked' "$log"))"
+    else
+      echo "lanes $lanes seed $seed: FAIL, see $log"
+      failed=1
+    fi
+  done
+done
+
+if [ "$failed" -ne 0 ]; then
+  echo "XBAR UNIT FAIL"
+  exit 1
+fi
+echo "XBAR UNIT PASS"
