@@ -1,0 +1,46 @@
+#!/bin/sh
+# ==========================================================================
+# run.sh  build and run the lane unit testbench
+# ==========================================================================
+
+# run.sh [SUITE SEED [PLUSARGS...]]   with no arguments, the regression set
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=$root/build/lane
+mkdir -p "$build"
+
+verilator --lint-only -Wall --top-module lane "$root/tests/unit/lane/lint.vlt" \
+  "$root/rtl/lane.sv" "$root/rtl/lane_mac.sv" "$root/rtl/angle_unit.sv" \
+  "$root/rtl/clock_gate.sv" "$root/tb/models/ICGx1_ASAP7_75t_L.sv"
+
+verilator --binary --timing --assert -j 4 -Wno-fatal \
+  --top-module lane_tb -Mdir "$build/obj" -o lane_tb \
+  "$root/rtl/lane.sv" "$root/rtl/lane_mac.sv" "$root/rtl/angle_unit.sv" \
+  "$root/rtl/clock_gate.sv" "$root/tb/models/ICGx1_ASAP7_75t_L.sv" \
+  "$root/tests/unit/lane/lane_tb.sv" > "$build/verilator.log" 2>&1 || {
+    cat "$build/verilator.log"
+    exit 1
+  }
+
+run() {
+  suite=$1
+  seed=$2
+  shift 2
+  vectors=$build/vectors/${suite}_$seed
+  python3 "$root/tests/unit/lane/gen_vectors.py" "$suite" "$seed" "$vectors"
+  "$build/obj/lane_tb" +vectors="$vectors" +seed="$seed" "$@"
+}
+
+if [ $# -gt 0 ]; then
+  run "$@"
+  exit 0
+fi
+
+run timing 1
+run mixed 1
+run mixed 2 +lock_wait=6 +stall=4 +idle=3
+run mixed 3 +lock_wait=2 +stall=1
+run mixed 4 +lock_wait=9 +idle=8
+run pairs 1
+run pairs 2 +lock_wait=5 +stall=2
+run mixed 5 +resets=5 +lock_wait=4 +stall=2
