@@ -1,0 +1,767 @@
+// ==========================================================================
+// selector.sv  candidate search, water-filling and layer lists
+// ==========================================================================
+
+module selector (
+  input  logic                clk,
+  input  logic                rst,
+
+  // group start
+  input  logic                group_start,
+  input  logic [4:0]          group_users,
+  input  logic [2:0]          group_shift,
+  input  logic [31:0]         group_power,
+  input  logic                group_store,
+  output logic                idle,
+  output logic [1:0]          store_free,
+
+  // lane results
+  input  logic                result_valid,
+  input  logic [1:0]          result_kind,
+  input  logic [3:0]          result_user,
+  input  logic [3:0]          result_mask,
+  input  logic [3:0][36:0]    result_gain,
+  input  logic                gains_done,
+
+  // job requests
+  output logic                unit_request,
+  output logic [3:0]          unit_user,
+  output logic [1:0]          unit_mode,
+  output logic [3:0]          layer,
+  output logic [17:0]         scale,
+  output logic [4:0]          scale_shift,
+  input  logic                unit_issued,
+  output logic [15:0]         proj_request,
+  output logic [15:0][3:0]    live,
+  input  logic                proj_issued,
+  input  logic [3:0]          proj_user,
+  output logic                bank_release,
+
+  // layer lists
+  output logic                list_done,
+  output logic                list_store,
+  input  logic                drain_done,
+  input  logic                drain_store,
+  output logic [1:0]          store_drain,
+  input  logic                list_rd_store,
+  input  logic [3:0]          list_rd_index,
+  output logic [3:0]          list_rd_user,
+  output logic [1:0]          list_rd_mode,
+  output logic [31:0]         list_rd_power,
+  output logic [1:0][4:0]     list_count,
+  output logic [1:0][4:0]     list_users,
+  output logic [1:0][15:0]    list_seq
+);
+
+  // ------------------------------------------------------------------------
+  // Constants
+  // ------------------------------------------------------------------------
+
+  localparam logic [1:0] KIND_GAIN = 2'd1;
+  localparam logic [1:0] KIND_UNIT = 2'd2;
+  localparam logic [1:0] KIND_PROJ = 2'd3;
+
+  localparam int TOTAL_WIDTH = 55;
+  localparam int ALU_WIDTH   = 56;
+
+  typedef enum logic [3:0] {
+    ST_IDLE,
+    ST_INIT,
+    ST_GAINS,
+    ST_SEARCH,
+    ST_WORK,
+    ST_ACCEPT,
+    ST_PROJ,
+    ST_RELEASE,
+    ST_LEVEL,
+    ST_POWER,
+    ST_FINAL
+  } state_t;
+
+  typedef enum logic [1:0] {
+    OP_PRODUCT,
+    OP_TEST,
+    OP_TOTAL,
+    OP_POWER
+  } op_t;
+
+  typedef enum logic [1:0] {
+    ALU_IDLE,
+    ALU_PRODUCT,
+    ALU_TEST,
+    ALU_TOTAL
+  } alu_phase_t;
+
+  state_t     state;
+  alu_phase_t alu_phase;
+
+  // ------------------------------------------------------------------------
+  // Group registers
+  // ------------------------------------------------------------------------
+
+  logic                   store;
+  logic [2:0]             shift;
+  logic [31:0]            power;
+  logic [15:0]            sequence_count;
+  logic [1:0]             filling;
+
+  // P_eff + S_k
+  logic [TOTAL_WIDTH-1:0] total;
+  logic [3:0]             layer_index;
+  logic [4:0]             count;
+
+  // ------------------------------------------------------------------------
+  // Layer lists
+  // ------------------------------------------------------------------------
+
+  // The list being built holds q_k until the powers replace it. The final
+  // list moves into the drain list once the previous group has drained,
+  // which is also when its basis store could first take a new group, so
+  // one drain list serves both stores.
+
+  logic [3:0]   fill_user   [16];
+  logic [1:0]   fill_mode   [16];
+  logic [48:0]  fill_value  [16];
+  logic [3:0]   drain_user  [16];
+  logic [1:0]   drain_mode  [16];
+  logic [31:0]  drain_power [16];
+
+  // ------------------------------------------------------------------------
+  // Running search
+  // ------------------------------------------------------------------------
+
+  // Every live candidate gets a new gain in each round of results (GAIN jobs
+  // before layer 0, PROJ jobs after every layer), so the best live gain is
+  // tracked as the results arrive instead of searching a stored table.
+
+  logic [3:0]   usable;
+  logic         low_pick;
+  logic         high_pick;
+
+  logic         pair_valid;
+  logic [3:0]   pair_user;
+  logic         pair_low_valid;
+  logic [36:0]  pair_low_gain;
+  logic         pair_low_column;
+  logic         pair_high_valid;
+  logic [36:0]  pair_high_gain;
+  logic         pair_high_column;
+
+  logic         four_valid;
+  logic [36:0]  four_gain;
+  logic [5:0]   four_index;
+  logic         four_take_high;
+
+  logic         best_valid;
+  logic [36:0]  best_gain;
+  logic [5:0]   best_index;
+  logic         best_take;
+
+  logic         search_busy;
+  logic         searching;
+
+  for (genvar column = 0; column < 4; column++) begin : g_usable
+    assign usable[column] = result_valid
+                          && (result_kind == KIND_GAIN || result_kind == KIND_PROJ)
+                          && result_mask[column]
+                          && live[result_user][column];
+  end
+
+  // columns 0 and 1, columns 2 and 3; a tie keeps the lower column
+  assign low_pick  = usable[1] && (!usable[0] || result_gain[1] > result_gain[0]);
+  assign high_pick = usable[3] && (!usable[2] || result_gain[3] > result_gain[2]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= |usable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|usable) begin
+      pair_user        <= result_user;
+      pair_low_valid   <= usable[0] || usable[1];
+      pair_low_gain    <= low_pick ? result_gain[1] : result_gain[0];
+      pair_low_column  <= low_pick;
+      pair_high_valid  <= usable[2] || usable[3];
+      pair_high_gain   <= high_pick ? result_gain[3] : result_gain[2];
+      pair_high_column <= high_pick;
+    end
+  end
+
+  // best of the four
+  assign four_take_high = pair_high_valid && (!pair_low_valid || pair_high_gain > pair_low_gain);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      four_valid <= 1'b0;
+    end else begin
+      four_valid <= pair_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_valid) begin
+      four_gain  <= four_take_high ? pair_high_gain : pair_low_gain;
+      four_index <= four_take_high ? {pair_user, 1'b1, pair_high_column}
+                                   : {pair_user, 1'b0, pair_low_column};
+    end
+  end
+
+  // merge into the running best; equal gains go to the lower index
+  assign best_take = four_valid
+                  && (!best_valid || {four_gain, ~four_index} > {best_gain, ~best_index});
+
+  assign search_busy = pair_valid || four_valid;
+  assign searching   = (state == ST_SEARCH);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      best_valid <= 1'b0;
+    end else if (group_start || searching) begin
+      best_valid <= 1'b0;
+    end else if (best_take) begin
+      best_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (best_take) begin
+      best_gain  <= four_gain;
+      best_index <= four_index;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Layer arithmetic
+  // ------------------------------------------------------------------------
+
+  logic [5:0]   candidate;
+  logic         found;
+  logic         layer_go;
+
+  logic         root_done;
+  logic [18:0]  root;
+  logic [4:0]   root_length;
+  logic [4:0]   norm_length;
+  logic         norm_go;
+  logic [17:0]  norm_numerator;
+  logic [18:0]  norm_remainder;
+  logic         norm_done;
+
+  logic         main_go;
+  logic [54:0]  main_numerator;
+  logic [36:0]  main_denominator;
+  logic [5:0]   main_steps;
+  logic         main_done;
+  logic [54:0]  main_quotient;
+  logic [48:0]  q;
+
+  logic         test_done;
+  logic         stop;
+  logic         total_done;
+  logic         unit_sent;
+  logic         unit_back;
+  logic         unit_open;
+
+  assign found    = best_valid && best_gain != '0 && power != '0;
+  assign layer_go = searching && found;
+
+  // bit length of the root, e of the normalization
+  always_comb begin
+    root_length = '0;
+    for (int bit_index = 0; bit_index < 19; bit_index++) begin
+      if (root[bit_index]) begin
+        root_length = 5'(bit_index + 1);
+      end
+    end
+  end
+
+  isqrt #(
+    .WIDTH (37)
+  ) u_isqrt (
+    .clk   (clk),
+    .rst   (rst),
+    .start (layer_go),
+    .value (best_gain),
+    .done  (root_done),
+    .root  (root)
+  );
+
+  // r_m = 2^(16+e) / s_g as 2^(e-2) * 2^18 / s_g, so the quotient takes
+  // 18 steps; for e = 1 the numerator carries 2^17 instead
+  always_comb begin
+    norm_numerator = '0;
+    norm_remainder = '0;
+    if (norm_length == 5'd1) begin
+      norm_numerator = 18'h20000;
+    end else begin
+      norm_remainder = 19'(1) << (norm_length - 5'd2);
+    end
+  end
+
+  divider #(
+    .NUM_WIDTH (18),
+    .DEN_WIDTH (19)
+  ) u_norm_divider (
+    .clk            (clk),
+    .rst            (rst),
+    .start          (norm_go),
+    .numerator      (norm_numerator),
+    .remainder_init (norm_remainder),
+    .denominator    (root),
+    .steps          (5'd18),
+    .done           (norm_done),
+    .quotient       (scale)
+  );
+
+  assign scale_shift = norm_length + 5'd1;
+
+  // q = 2^48 / g from the top 49 of 55 numerator bits, then mu = total / L;
+  // the gain stays put while q is divided, since no result is due then
+  always_comb begin
+    main_go          = layer_go;
+    main_numerator   = 55'(1) << 54;
+    main_denominator = best_gain;
+    main_steps       = 6'd49;
+    if (state == ST_RELEASE || state == ST_LEVEL) begin
+      main_go          = (state == ST_RELEASE) && (count != '0);
+      main_numerator   = total;
+      main_denominator = 37'(count);
+      main_steps       = 6'd55;
+    end
+  end
+
+  divider #(
+    .NUM_WIDTH (55),
+    .DEN_WIDTH (37)
+  ) u_main_divider (
+    .clk            (clk),
+    .rst            (rst),
+    .start          (main_go),
+    .numerator      (main_numerator),
+    .remainder_init (37'd0),
+    .denominator    (main_denominator),
+    .steps          (main_steps),
+    .done           (main_done),
+    .quotient       (main_quotient)
+  );
+
+  assign q = main_quotient[48:0];
+
+  // ------------------------------------------------------------------------
+  // Wide adder
+  // ------------------------------------------------------------------------
+
+  logic                 alu_valid;
+  op_t                  alu_op;
+  logic [3:0]           alu_tag;
+  logic [1:0]           product_bit;
+  logic                 product_first;
+  logic [ALU_WIDTH-1:0] alu_a;
+  logic [ALU_WIDTH-1:0] alu_b;
+  logic                 alu_carry;
+  logic                 sum_valid;
+  logic [3:0]           sum_tag;
+  logic [ALU_WIDTH-1:0] sum;
+  logic                 sum_carry;
+
+  // operands; the quotient register holds q, then mu
+  always_comb begin
+    alu_a     = '0;
+    alu_b     = '0;
+    alu_carry = 1'b0;
+    case (alu_op)
+      OP_PRODUCT: begin
+        alu_a = product_first ? '0 : {sum[ALU_WIDTH-2:0], 1'b0};
+        alu_b = layer_index[product_bit] ? ALU_WIDTH'(q) : '0;
+      end
+      OP_TEST: begin
+        alu_a = ALU_WIDTH'(total);
+        alu_b = ~sum;
+      end
+      OP_TOTAL: begin
+        alu_a = ALU_WIDTH'(total);
+        alu_b = ALU_WIDTH'(q);
+      end
+      default: begin
+        alu_a     = ALU_WIDTH'(main_quotient);
+        alu_b     = ~ALU_WIDTH'(fill_value[alu_tag]);
+        alu_carry = 1'b1;
+      end
+    endcase
+  end
+
+  split_adder #(
+    .WIDTH     (ALU_WIDTH),
+    .TAG_WIDTH (4)
+  ) u_adder (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (alu_valid),
+    .in_tag    (alu_tag),
+    .a         (alu_a),
+    .b         (alu_b),
+    .carry_in  (alu_carry),
+    .out_valid (sum_valid),
+    .out_tag   (sum_tag),
+    .sum       (sum),
+    .carry_out (sum_carry)
+  );
+
+  // ------------------------------------------------------------------------
+  // Powers
+  // ------------------------------------------------------------------------
+
+  logic [3:0]   power_issue;
+  logic         power_issuing;
+  logic [4:0]   scale_bits;
+  logic [46:0]  shifted;
+  logic [31:0]  power_value;
+  logic         power_write;
+  logic         power_last;
+
+  // mu - q_k, clamped at zero, scaled down and saturated
+  assign scale_bits  = {1'b0, shift, 1'b0} + 5'd8;
+  assign shifted     = 47'(sum[54:0] >> scale_bits);
+  assign power_value = !sum_carry ? '0 : (|shifted[46:32]) ? 32'hFFFF_FFFF : shifted[31:0];
+  assign power_write = sum_valid && (state == ST_POWER);
+  assign power_last  = power_write && ({1'b0, sum_tag} == count - 5'd1);
+
+  // ------------------------------------------------------------------------
+  // Sequencer
+  // ------------------------------------------------------------------------
+
+  logic [15:0]  proj_wait;
+  logic [15:0]  users_live;
+  logic         accept;
+  logic         copy;
+
+  for (genvar user = 0; user < 16; user++) begin : g_users_live
+    assign users_live[user] = |live[user];
+  end
+
+  assign unit_open = unit_request || (unit_sent && !unit_back);
+  assign accept    = (state == ST_WORK) && test_done && !stop && unit_back;
+  assign copy      = (state == ST_FINAL) && (store_drain == '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state          <= ST_IDLE;
+      filling        <= '0;
+      sequence_count <= '0;
+      live           <= '0;
+      proj_request   <= '0;
+      proj_wait      <= '0;
+      unit_request   <= 1'b0;
+      unit_sent      <= 1'b0;
+      unit_back      <= 1'b0;
+      norm_go        <= 1'b0;
+      power_issuing  <= 1'b0;
+      list_done      <= 1'b0;
+      list_store     <= 1'b0;
+      list_count     <= '0;
+      list_users     <= '0;
+      list_seq       <= '0;
+      norm_length    <= '0;
+      layer_index    <= '0;
+      count          <= '0;
+    end else begin
+      norm_go   <= 1'b0;
+      list_done <= 1'b0;
+
+      // The UNIT job goes out as soon as r_m is known, before the stop test
+      // ends. A refused layer still gets slot k written, but the list never
+      // names that slot, and the group waits for the job before it ends.
+      if (root_done) begin
+        norm_length <= root_length;
+        norm_go     <= 1'b1;
+      end
+      if (norm_done && !(test_done && stop)) begin
+        unit_request <= 1'b1;
+      end
+      if (unit_issued) begin
+        unit_request <= 1'b0;
+        unit_sent    <= 1'b1;
+      end else if (test_done && stop) begin
+        unit_request <= 1'b0;
+      end
+      if (result_valid && result_kind == KIND_UNIT) begin
+        unit_back <= 1'b1;
+      end
+
+      // projection bookkeeping
+      if (proj_issued) begin
+        proj_request[proj_user] <= 1'b0;
+      end
+      if (result_valid && result_kind == KIND_PROJ) begin
+        proj_wait[result_user] <= 1'b0;
+      end
+
+      case (state)
+        ST_IDLE: begin
+          if (group_start) begin
+            state                   <= ST_INIT;
+            store                   <= group_store;
+            shift                   <= group_shift;
+            power                   <= group_power;
+            filling[group_store]    <= 1'b1;
+            sequence_count          <= sequence_count + 16'd1;
+            list_seq[group_store]   <= sequence_count;
+            list_users[group_store] <= group_users;
+            layer_index             <= '0;
+            count                   <= '0;
+            for (int user = 0; user < 16; user++) begin
+              live[user] <= (5'(user) < group_users) ? 4'hF : 4'h0;
+            end
+          end
+        end
+
+        ST_INIT: begin
+          state <= ST_GAINS;
+        end
+
+        ST_GAINS: begin
+          if (gains_done && !result_valid && !search_busy) begin
+            state <= ST_SEARCH;
+          end
+        end
+
+        ST_SEARCH: begin
+          if (found) begin
+            candidate <= best_index;
+            unit_sent <= 1'b0;
+            unit_back <= 1'b0;
+            state     <= ST_WORK;
+          end else begin
+            state <= ST_RELEASE;
+          end
+        end
+
+        ST_WORK: begin
+          if (test_done && stop && !unit_open) begin
+            state <= ST_RELEASE;
+          end else if (accept) begin
+            live[candidate[5:2]][candidate[1:0]] <= 1'b0;
+            state                                <= ST_ACCEPT;
+          end
+        end
+
+        ST_ACCEPT: begin
+          if (total_done) begin
+            count <= {1'b0, layer_index} + 5'd1;
+            if (layer_index == 4'd15) begin
+              state <= ST_RELEASE;
+            end else begin
+              proj_request <= users_live;
+              proj_wait    <= users_live;
+              state        <= ST_PROJ;
+            end
+          end
+        end
+
+        ST_PROJ: begin
+          if (proj_request == '0 && proj_wait == '0 && !result_valid && !search_busy) begin
+            layer_index <= layer_index + 4'd1;
+            state       <= ST_SEARCH;
+          end
+        end
+
+        ST_RELEASE: begin
+          if (count == '0) begin
+            state <= ST_FINAL;
+          end else begin
+            state <= ST_LEVEL;
+          end
+        end
+
+        ST_LEVEL: begin
+          if (main_done) begin
+            power_issue   <= '0;
+            power_issuing <= 1'b1;
+            state         <= ST_POWER;
+          end
+        end
+
+        ST_POWER: begin
+          if (power_issuing) begin
+            power_issue <= power_issue + 4'd1;
+            if ({1'b0, power_issue} == count - 5'd1) begin
+              power_issuing <= 1'b0;
+            end
+          end
+          if (power_last) begin
+            state <= ST_FINAL;
+          end
+        end
+
+        ST_FINAL: begin
+          if (copy) begin
+            list_done         <= 1'b1;
+            list_store        <= store;
+            list_count[store] <= count;
+            filling[store]    <= 1'b0;
+            state             <= ST_IDLE;
+          end
+        end
+
+        default: begin
+          state <= ST_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Adder sequence: k*q by Horner, the stop test, S_k+1
+  // ------------------------------------------------------------------------
+
+  // The stop test P_eff + S_k <= k*q is taken from the carry of
+  // total + ~(k*q), which is set exactly when total > k*q.
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alu_phase  <= ALU_IDLE;
+      alu_valid  <= 1'b0;
+      alu_op     <= OP_PRODUCT;
+      test_done  <= 1'b0;
+      total_done <= 1'b0;
+    end else begin
+      alu_valid <= 1'b0;
+
+      if (layer_go) begin
+        test_done  <= 1'b0;
+        total_done <= 1'b0;
+      end
+
+      case (alu_phase)
+        ALU_IDLE: begin
+          if (main_done && state == ST_WORK) begin
+            alu_valid     <= 1'b1;
+            alu_op        <= OP_PRODUCT;
+            product_bit   <= 2'd3;
+            product_first <= 1'b1;
+            alu_phase     <= ALU_PRODUCT;
+          end else if (accept) begin
+            alu_valid <= 1'b1;
+            alu_op    <= OP_TOTAL;
+            alu_phase <= ALU_TOTAL;
+          end else if (state == ST_POWER && power_issuing) begin
+            alu_valid <= 1'b1;
+            alu_op    <= OP_POWER;
+            alu_tag   <= power_issue;
+          end
+        end
+
+        ALU_PRODUCT: begin
+          if (sum_valid) begin
+            alu_valid <= 1'b1;
+            if (product_bit == 2'd0) begin
+              alu_op    <= OP_TEST;
+              alu_phase <= ALU_TEST;
+            end else begin
+              product_bit   <= product_bit - 2'd1;
+              product_first <= 1'b0;
+            end
+          end
+        end
+
+        ALU_TEST: begin
+          if (sum_valid) begin
+            stop      <= !sum_carry;
+            test_done <= 1'b1;
+            alu_phase <= ALU_IDLE;
+          end
+        end
+
+        ALU_TOTAL: begin
+          if (sum_valid) begin
+            total_done <= 1'b1;
+            alu_phase  <= ALU_IDLE;
+          end
+        end
+
+        default: begin
+          alu_phase <= ALU_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == ST_INIT) begin
+      total <= TOTAL_WIDTH'({power, 8'd0}) << {shift, 1'b0};
+    end else if (sum_valid && alu_phase == ALU_TOTAL) begin
+      total <= sum[TOTAL_WIDTH-1:0];
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // List writes
+  // ------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      fill_user[layer_index]  <= candidate[5:2];
+      fill_mode[layer_index]  <= candidate[1:0];
+      fill_value[layer_index] <= q;
+    end
+    if (power_write) begin
+      fill_value[sum_tag] <= {17'd0, power_value};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy) begin
+      for (int index = 0; index < 16; index++) begin
+        drain_user[index]  <= fill_user[index];
+        drain_mode[index]  <= fill_mode[index];
+        drain_power[index] <= fill_value[index][31:0];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Store ownership and list read port
+  // ------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_drain <= '0;
+    end else begin
+      if (copy) begin
+        store_drain[store] <= 1'b1;
+      end
+      if (drain_done) begin
+        store_drain[drain_store] <= 1'b0;
+      end
+    end
+  end
+
+  // only a draining store has a list to read
+  always_ff @(posedge clk) begin
+    if (rst || !store_drain[list_rd_store]) begin
+      list_rd_user  <= '0;
+      list_rd_mode  <= '0;
+      list_rd_power <= '0;
+    end else begin
+      list_rd_user  <= drain_user[list_rd_index];
+      list_rd_mode  <= drain_mode[list_rd_index];
+      list_rd_power <= drain_power[list_rd_index];
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Outputs
+  // ------------------------------------------------------------------------
+
+  assign idle         = (state == ST_IDLE);
+  assign store_free   = ~filling & ~store_drain;
+  assign bank_release = (state == ST_RELEASE);
+  assign layer        = layer_index;
+  assign unit_user    = candidate[5:2];
+  assign unit_mode    = candidate[1:0];
+
+endmodule

@@ -1,0 +1,6 @@
+rtl/divider.sv
+rtl/isqrt.sv
+rtl/split_adder.sv
+rtl/selector.sv
+rtl/dispatcher.sv
+tests/unit/ctrl/dispatcher_tb.sv
