@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# run.sh  unit benches of ingest, output and configuration slave
+# ==========================================================================
+
+# Usage: tests/unit/top/run.sh [SEEDS]
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+here=$root/tests/unit/top
+rtl=$root/rtl
+work=$root/build/top
+seeds=${1:-4}
+
+declare -A sources=(
+  [ingest_tb]="$rtl/ingest.sv $rtl/ingest_weight.sv $rtl/reset_pipe.sv"
+  [output_tb]="$rtl/output_unit.sv $rtl/reset_pipe.sv"
+  [csr_tb]="$rtl/csr.sv $rtl/core_status.sv $rtl/reset_pipe.sv"
+)
+
+# --------------------------------------------------------------------------
+# Vectors and builds
+# --------------------------------------------------------------------------
+
+for set in 1 2; do
+  python3 "$here/gen_vectors.py" "$work/vectors$set" "$set"
+done
+
+for bench in "${!sources[@]}"; do
+  mkdir -p "$work/$bench"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+    --top-module "$bench" --Mdir "$work/$bench/obj" \
+    "$here/$bench.sv" ${sources[$bench]} > "$work/$bench/build.log" 2>&1 \
+    || { tail -20 "$work/$bench/build.log"; exit 1; }
+done
+
+# --------------------------------------------------------------------------
+# Runs
+# --------------------------------------------------------------------------
+
+failed=0
+for set in 1 2; do
+  for seed in $(seq 1 "$seeds"); do
+    for bench in ingest_tb output_tb csr_tb; do
+      log=$work/$bench/run_${set}_${seed}.log
+      "$work/$bench/obj/V$bench" +vectors="$work/vectors$set" +seed=$((set * 100 + seed)) > "$log" 2>&1 || true
+      if grep -q "^PASS $bench" "$log"; then
+        echo "PASS $bench vectors $set seed $seed"
+      else
+        echo "FAIL $bench vectors $set seed $seed ($log)"
+        failed=1
+      fi
+    done
+  done
+done
+
+exit $failed
