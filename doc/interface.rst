@@ -236,8 +236,14 @@ before the write. The slave accepts one write and one read at a time: a
 new address is not accepted before the previous response has been taken.
 A write address and its data may arrive in either order. While the core
 domain is in reset, ``cfg_awready`` and ``cfg_wready`` are held low, so
-no write that affects the core is lost. ``CLEAR`` on the same edge as a
-group's last output beat clears the count, and that group is not counted.
+no write that affects the core is lost.
+
+``GROUPS`` and ``STATUS.FRAME_ERROR`` are kept in the core domain. A
+``CLEAR`` write reaches them four ``clk`` edges after its write response
+handshake, and a group is counted four ``clk`` edges after its last output
+beat, so a group whose last beat is taken on or before the edge of the
+``CLEAR`` write response is cleared and a later one is counted. A frame
+error flagged on the clearing edge stays set.
 
 3 Channel stream
 ================
@@ -334,9 +340,11 @@ every clock gate and the clearing edge behind it.
      - Effect
    * - ``rst_n``
      - ``clk``
-     - Every group in ingest, compute and output is dropped. ``chan_tready``
-       and ``prec_tvalid`` are low from the first cycle in which ``rst_n`` is
-       sampled low until the reset has passed the pipeline. An output frame
+     - Every group in ingest, compute and output is dropped, and ``GROUPS``
+       and ``STATUS.FRAME_ERROR`` are cleared. ``chan_tready`` and
+       ``prec_tvalid`` go low at the clock edge after the one at which
+       ``rst_n`` is first sampled low, one edge before the logic behind them
+       enters reset, and stay low until the reset has passed the pipeline. An output frame
        in progress ends without ``prec_tlast``, and the next frame starts
        with ``prec_tuser``. After the reset, ingest discards beats until one
        with ``chan_tuser``. The configuration registers keep their values,
@@ -346,6 +354,7 @@ every clock gate and the clearing edge behind it.
      - ``cfg_clk``
      - Every configuration register returns to its reset value, so
        ``ENABLE`` is 0 and no new group starts. Every AXI4-Lite valid and
-       ready output is low from the first cycle in which ``cfg_rst_n`` is
-       sampled low until the reset has passed the pipeline. A group whose
+       ready output goes low at the clock edge after the one at which
+       ``cfg_rst_n`` is first sampled low and stays low until the reset has
+       passed the pipeline. ``GROUPS`` and ``STATUS.FRAME_ERROR`` keep their values. A group whose
        first beat was accepted before continues with its own context.

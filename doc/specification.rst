@@ -339,7 +339,7 @@ Each unit is a module in ``rtl/``, one module per file.
        column bank
    * - ``basis_port``
      - The same for one basis store, with the output unit's read port
-   * - ``output``
+   * - ``output_unit``
      - Layer list and vectors onto the output stream
    * - ``ram_bank``, ``ram_basis``
      - Wrappers of the SRAM macros
