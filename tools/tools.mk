@@ -1,0 +1,61 @@
+# ==========================================================================
+# tools.mk  command lines of the design tools
+# ==========================================================================
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= $(shell command -v laypnr)
+EQCHECK  ?= eqcheck
+OPENROAD ?= openroad
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+# gatesyn tools/synth.tcl OUT_DIR FILE_LIST SDC
+SYNTH_CMD = $(GATESYN) tools/synth.tcl
+
+# --------------------------------------------------------------------------
+# Layout
+# --------------------------------------------------------------------------
+
+# The stock flow runs on laypnr. Each stage is called by its do- target, so
+# that the top Makefile alone decides what is stale.
+FLOW_THREADS  ?= 4
+PLACE_THREADS ?= 8
+FLOW_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(abspath flow/config.mk) \
+           WORK_HOME=$(abspath $(FLOW_WORK)) \
+           SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+           OPENROAD_EXE=$(LAYPNR)
+
+# A script on a saved stage: PNR_SCRIPT SCRIPT with its inputs in the
+# environment.
+PNR_SCRIPT = $(LAYPNR) -no_init -threads $(FLOW_THREADS) -exit
+
+# Pictures and checks read DEF in openroad, which can't read laypnr's .odb.
+PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui -exit
+CHECK_CMD   = $(OPENROAD) -no_init -no_splash -exit
+
+# --------------------------------------------------------------------------
+# Equivalence
+# --------------------------------------------------------------------------
+
+# gatesyn writes the RTL as word-level cells, and eqcheck proves the placed
+# netlist against it with the synthesis stages as hints. eqcheck refuses a
+# path through a link and inputs in its working folder, so it runs in the
+# real folder with its inputs in in/.
+EQUIV_SOURCES = tools/eqcheck.yaml
+
+define EQUIV_RUN
+rm -rf $(EQUIV_DIR)
+mkdir -p $(EQUIV_DIR)/in
+$(GATESYN) ref --top trakai_rla --threads 4 $(addprefix --lib ,$(SLOW_LIBS)) \
+    -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) \
+    > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+cp $(FLOW_DIR)/place.v $(EQUIV_DIR)/in/netlist.v
+cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+sed 's|@LIB_DIR@|$(LIB_DIR)|g' tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+    || { tail -30 eqcheck.log; exit 1; }
+grep Verdict $(EQUIV_DIR)/eqcheck.log
+endef
