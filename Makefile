@@ -1,0 +1,143 @@
+# ==========================================================================
+# Makefile  trakai_rla from RTL through global placement
+# ==========================================================================
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+# Settings given on this command line stay out of the layout flow's make.
+MAKEOVERRIDES :=
+
+BUILD         = build
+STAMPS        = $(BUILD)/stamps
+SYNTH_DIR     = $(BUILD)/trakai_rla/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/trakai_rla.v
+FLOW_DIR      = $(BUILD)/flow
+FLOW_WORK     = $(FLOW_DIR)/work
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/trakai_rla/base
+EQUIV_DIR     = $(BUILD)/equivalence
+
+SDC          = constraints/trakai_rla.sdc
+FLOW_SOURCES = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+
+# The RTL as design.json lists it, else every file in rtl/
+RTL_FILES := $(shell if [ -f design.json ]; then \
+    python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
+    else ls rtl/*.sv; fi)
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS    = $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+               $(LIB_DIR)/fakeram7_128x64.lib \
+               $(LIB_DIR)/fakeram_256x64.lib
+VIEW_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+               $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+.DELETE_ON_ERROR:
+.PHONY: all ci synth floorplan place equivalence ci-flow check-floorplan check-place clean-flow FORCE
+all: ci-flow
+ci-flow: synth floorplan place equivalence
+
+# Every check of a landing: model, bench, mutants, latency, the flow through
+# placement, equivalence and the early sign-off of the placed layout
+ci:
+	scripts/ci.sh
+
+# --------------------------------------------------------------------------
+# Stamps
+# --------------------------------------------------------------------------
+
+# The checkout is laid anew each session, so sources count by content: a
+# stamp holds the hash of a stage's source files and is rewritten only when
+# that changes. Build results count by make's order.
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(1) | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: sources changed"; fi
+endef
+
+$(STAMPS)/synth.hash: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk Makefile)
+
+$(STAMPS)/floorplan.hash: FORCE
+	$(call stamp,$(SDC) $(FLOW_SOURCES) flow/export.tcl tools/tools.mk Makefile)
+
+$(STAMPS)/place.hash: FORCE
+	$(call stamp,flow/config.mk flow/export.tcl flow/report.tcl flow/picture.tcl tools/tools.mk Makefile)
+
+$(STAMPS)/equivalence.hash: FORCE
+	$(call stamp,$(RTL_FILES) $(EQUIV_SOURCES) tools/tools.mk Makefile)
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.hash
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl.f
+	$(SYNTH_CMD) $(SYNTH_DIR) $(SYNTH_DIR)/rtl.f $(SDC) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+
+# --------------------------------------------------------------------------
+# Floorplan: outline, macros, pins, taps and grid
+# --------------------------------------------------------------------------
+
+floorplan: $(FLOW_DIR)/floorplan.def check-floorplan
+
+$(FLOW_DIR)/floorplan.def: $(STAMPS)/floorplan.hash $(SYNTH_NETLIST)
+	rm -rf $(FLOW_WORK) $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.png
+	$(FLOW_CMD) NUM_CORES=$(FLOW_THREADS) do-yosys do-1_synth do-floorplan
+	STAGE_DB=$(FLOW_RESULTS)/2_floorplan.odb STAGE_DEF=$@ \
+	    $(PNR_SCRIPT) flow/export.tcl > $(FLOW_DIR)/floorplan_export.log
+
+check-floorplan: $(FLOW_DIR)/floorplan.def
+	CHECK_DEF=$< CHECK_STAGE=floorplan CHECK_LEFS="$(VIEW_LEFS)" \
+	    $(CHECK_CMD) scripts/check_floorplan.tcl
+
+# --------------------------------------------------------------------------
+# Placement: global placement with timing, electrical repair, legalization
+# --------------------------------------------------------------------------
+
+place: $(FLOW_DIR)/place.def check-place
+
+$(FLOW_DIR)/place.def: $(STAMPS)/place.hash $(FLOW_DIR)/floorplan.def
+	rm -f $@ $(FLOW_DIR)/place.v
+	$(FLOW_CMD) NUM_CORES=$(PLACE_THREADS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	    do-3_4_place_resized do-3_5_place_dp
+	STAGE_DB=$(FLOW_RESULTS)/3_5_place_dp.odb STAGE_DEF=$@ STAGE_NETLIST=$(FLOW_DIR)/place.v \
+	    $(PNR_SCRIPT) flow/export.tcl > $(FLOW_DIR)/place_export.log
+	STAGE_DB=$(FLOW_RESULTS)/3_5_place_dp.odb REPORT_DIR=$(FLOW_DIR)/place REPORT_SDC=$(SDC) \
+	REPORT_LIBS="$(SLOW_LIBS)" REPORT_RC=$(PLATFORM_DIR)/setRC.tcl \
+	    $(PNR_SCRIPT) flow/report.tcl > $(FLOW_DIR)/place_report.log
+	cat $(FLOW_DIR)/place/summary.txt $(FLOW_DIR)/place/units.txt
+	PICTURE_DEF=$@ PICTURE_LEFS="$(VIEW_LEFS)" PICTURE_FILE=$(FLOW_DIR)/place.png \
+	    $(PICTURE_CMD) flow/picture.tcl > $(FLOW_DIR)/place_picture.log 2>&1
+
+check-place: $(FLOW_DIR)/place.def
+	CHECK_DEF=$< CHECK_STAGE=place CHECK_LEFS="$(VIEW_LEFS)" \
+	    $(CHECK_CMD) scripts/check_floorplan.tcl
+
+# --------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# --------------------------------------------------------------------------
+
+equivalence: $(EQUIV_DIR)/pass
+
+$(EQUIV_DIR)/pass: $(STAMPS)/equivalence.hash $(FLOW_DIR)/place.def $(SYNTH_NETLIST)
+	$(EQUIV_RUN)
+	touch $@
+
+clean-flow:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(STAMPS)

@@ -1,0 +1,250 @@
+# ==========================================================================
+# check_floorplan.tcl  layout against the floorplan targets
+# ==========================================================================
+
+# Environment: CHECK_DEF (the layout), CHECK_LEFS (technology, cells and
+# macros), CHECK_STAGE (floorplan or place), and flow/config.mk beside it.
+set failures 0
+
+proc verdict {ok text} {
+    global failures
+    if {$ok} {
+        puts "PASS  $text"
+    } else {
+        puts "FAIL  $text"
+        incr failures
+    }
+}
+
+foreach name {CHECK_DEF CHECK_LEFS CHECK_STAGE} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "FAIL  $name is not set"
+        exit 1
+    }
+}
+set stage  $::env(CHECK_STAGE)
+set config [file join [file dirname [info script]] .. flow config.mk]
+foreach path [concat $::env(CHECK_LEFS) [list $::env(CHECK_DEF) $config]] {
+    if {![file readable $path]} {
+        puts "FAIL  $path is missing"
+        exit 1
+    }
+}
+
+foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# --------------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------------
+
+# Six corners, counterclockwise or not; the notch is the box that the L
+# leaves out of its bounding box.
+# Tools return the corners as a Tcl list or as a vector object.
+set corners [[$block getDieAreaPolygon] getPoints]
+set points  {}
+if {[llength $corners] == 1} {
+    for {set i 0} {$i < [$corners size]} {incr i} {
+        set point [$corners get $i]
+        lappend points [list [$point getX] [$point getY]]
+    }
+} else {
+    set points $corners
+}
+if {[lindex $points 0] eq [lindex $points end]} {
+    set points [lrange $points 0 end-1]
+}
+set die    [$block getDieArea]
+set die_lx [$die xMin]
+set die_ly [$die yMin]
+set die_ux [$die xMax]
+set die_uy [$die yMax]
+
+set area2 0
+foreach a $points b [concat [lrange $points 1 end] [lrange $points 0 0]] {
+    set area2 [expr {$area2 + [lindex $a 0] * [lindex $b 1] - [lindex $b 0] * [lindex $a 1]}]
+}
+set l_area [expr {abs($area2) / 2.0 / $dbu / $dbu}]
+
+set inner_x [lindex [lsort -integer -unique [lmap point $points { lindex $point 0 }]] 1]
+set inner_y [lindex [lsort -integer -unique [lmap point $points { lindex $point 1 }]] 1]
+set width   [expr {double($die_ux - $die_lx)}]
+set height  [expr {double($die_uy - $die_ly)}]
+set notch_width  [expr {($die_ux - $inner_x) / $width}]
+set notch_height [expr {($die_uy - $inner_y) / $height}]
+
+verdict [expr {[llength $points] == 6}] "outline has [llength $points] corners (an L has 6)"
+verdict [expr {abs($width / $height - 1.5) < 0.01}] \
+    [format "bounding box %.3f x %.3f um, aspect %.3f (3:2)" [expr {$width / $dbu}] [expr {$height / $dbu}] [expr {$width / $height}]]
+verdict [expr {abs($notch_width - 0.40) < 0.005 && abs($notch_height - 0.45) < 0.005}] \
+    [format "notch %.1f%% of the width by %.1f%% of the height (40 by 45)" [expr {100 * $notch_width}] [expr {100 * $notch_height}]]
+
+# --------------------------------------------------------------------------
+# Utilization of the L
+# --------------------------------------------------------------------------
+
+set cell_area  0
+set macro_area 0
+set macros     {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } elseif {[$master getType] eq "CORE"} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
+set summary [format "utilization %.1f%% of the L (%.0f um2 of cells, %.0f um2 of macros, L of %.0f um2)" \
+    $utilization $cell_area $macro_area $l_area]
+if {$stage eq "floorplan"} {
+    verdict [expr {abs($utilization - 52.0) <= 2.0}] "$summary, target 52 +/- 2"
+} else {
+    puts "NOTE  $summary"
+}
+
+# --------------------------------------------------------------------------
+# Notch
+# --------------------------------------------------------------------------
+
+proc in_notch {box} {
+    global inner_x inner_y die_ux die_uy
+    expr {[$box xMax] > $inner_x && [$box yMax] > $inner_y
+          && [$box xMin] < $die_ux && [$box yMin] < $die_uy}
+}
+
+set rows 0
+foreach row [$block getRows] {
+    if {[in_notch [$row getBBox]]} { incr rows }
+}
+verdict [expr {$rows == 0}] "$rows rows in the notch"
+
+set cells 0
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [in_notch [$inst getBBox]]} { incr cells }
+}
+verdict [expr {$cells == 0}] "$cells cells in the notch"
+
+set straps 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[in_notch $box]} { incr straps }
+        }
+    }
+}
+verdict [expr {$straps == 0}] "$straps supply shapes in the notch"
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+
+# Each interface has its edge. Pins on the notch's edges, the north edge or
+# the east edge fail whatever their name.
+set edges {
+    west  {clk rst_n chan_* cfg_*}
+    south {prec_* scan_* test_mode}
+}
+set misplaced {}
+set unplaced  {}
+set top_layer_pins {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+        if {[$bpin getPlacementStatus] ne "NONE"} {
+            set boxes [concat $boxes [$bpin getBoxes]]
+        }
+    }
+    if {[llength $boxes] == 0} {
+        if {[$bterm getSigType] ni {POWER GROUND}} { lappend unplaced $name }
+        continue
+    }
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set want ""
+    dict for {edge patterns} $edges {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { set want $edge }
+        }
+    }
+    foreach box $boxes {
+        set layer [[$box getTechLayer] getName]
+        if {[scan $layer M%d level] == 1 && $level > 7} { lappend top_layer_pins $name }
+        if {[$box xMin] <= $die_lx} {
+            set on west
+        } elseif {[$box yMin] <= $die_ly} {
+            set on south
+        } elseif {[$box yMax] >= $die_uy} {
+            set on north
+        } elseif {[$box xMax] >= $die_ux} {
+            set on east
+        } else {
+            set on notch
+        }
+        if {$on ne $want} { lappend misplaced "$name ($on)" }
+    }
+}
+verdict [expr {[llength $unplaced] == 0}] "[llength $unplaced] signal pins unplaced [lrange $unplaced 0 4]"
+verdict [expr {[llength $misplaced] == 0}] \
+    "[llength $misplaced] pins off their edge (clk, rst_n, chan_*, cfg_* west; prec_*, scan_*, test_mode south) [lrange $misplaced 0 4]"
+verdict [expr {[llength $top_layer_pins] == 0}] "[llength $top_layer_pins] signal pins above M7"
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+set turned {}
+foreach inst $macros {
+    if {![$inst isPlaced] || [$inst getOrient] ni {R0 MY}} {
+        lappend turned "[$inst getName] [$inst getOrient]"
+    }
+}
+verdict [expr {[llength $macros] == 18}] "[llength $macros] macros (16 banks, 2 basis stores)"
+verdict [expr {[llength $turned] == 0}] "[llength $turned] macros unplaced or not R0 or MY [lrange $turned 0 2]"
+
+# --------------------------------------------------------------------------
+# Flow settings
+# --------------------------------------------------------------------------
+
+set top_layer ""
+set file [open $config]
+foreach line [split [read $file] "\n"] {
+    regexp {^\s*export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $line -> top_layer
+}
+close $file
+verdict [expr {$top_layer eq "M7"}] "MAX_ROUTING_LAYER is '$top_layer' (M7)"
+
+# --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+
+# A chain starts at scan_in[i]. Until scan flops are swapped in, the count
+# is only noted.
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+set chains 0
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_in*} [$bterm getName]] && [$bterm getNet] ne "NULL"
+        && [llength [[$bterm getNet] getITerms]] > 0} {
+        incr chains
+    }
+}
+if {$scan_flops == 0} {
+    puts "NOTE  no scan flops yet, scan chains not checked"
+} else {
+    verdict [expr {$chains == 8}] "$chains scan chains start at scan_in ($scan_flops scan flops)"
+}
+
+puts [expr {$failures == 0 ? "floorplan check: all passed" : "floorplan check: $failures failed"}]
+if {$failures} {
+    exit 1
+}
