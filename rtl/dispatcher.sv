@@ -68,7 +68,8 @@ module dispatcher #(
   // Constants
   // ------------------------------------------------------------------------
 
-  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int LANE_BITS  = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int LANE_SLOTS = 1 << LANE_BITS;
 
   localparam logic [1:0] KIND_PAIR = 2'd0;
   localparam logic [1:0] KIND_GAIN = 2'd1;
@@ -456,13 +457,18 @@ module dispatcher #(
   // Sweep state update
   // ------------------------------------------------------------------------
 
-  logic         pair_result;
-  logic [3:0]   pair_user;
-  logic         pair_slot;
+  logic                  pair_result;
+  logic [3:0]            pair_user;
+  logic                  pair_slot;
+  logic [LANE_SLOTS-1:0] slot_by_index;
+
+  // Zero-extended to every lane number, so the read stays in range when
+  // LANES is not a power of two.
+  assign slot_by_index = LANE_SLOTS'(lane_slot);
 
   assign pair_result = result_valid && result_kind == KIND_PAIR;
   assign pair_user   = result_user;
-  assign pair_slot   = lane_slot[result_lane];
+  assign pair_slot   = slot_by_index[result_lane];
 
   always_ff @(posedge clk) begin
     if (rst) begin

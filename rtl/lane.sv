@@ -2,9 +2,7 @@
 // lane.sv  rotation and projection lane
 // ==========================================================================
 
-module lane #(
-  parameter int ID = 0
-) (
+module lane (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,

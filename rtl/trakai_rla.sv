@@ -304,9 +304,7 @@ module trakai_rla #(
   logic [LANES-1:0][63:0]  lane_ret_data;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    lane #(
-      .ID (i)
-    ) u_lane (
+    lane u_lane (
       .clk             (clk),
       .rst             (core_rst),
       .scan_en         (scan_en),

@@ -92,7 +92,7 @@ module lane_tb;
     cycle <= cycle + 1;
   end
 
-  lane #(.ID(0)) u_lane (
+  lane u_lane (
     .clk             (clk),
     .rst             (rst),
     .scan_en         (1'b0),

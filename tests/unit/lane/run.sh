@@ -9,7 +9,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/lane
 mkdir -p "$build"
 
-verilator --lint-only -Wall --top-module lane "$root/tests/unit/lane/lint.vlt" \
+verilator --lint-only -Wall --top-module lane \
   "$root/rtl/lane.sv" "$root/rtl/lane_mac.sv" "$root/rtl/angle_unit.sv" \
   "$root/rtl/clock_gate.sv" "$root/tb/models/ICGx1_ASAP7_75t_L.sv"
 
