@@ -239,11 +239,12 @@ domain is in reset, ``cfg_awready`` and ``cfg_wready`` are held low, so
 no write that affects the core is lost.
 
 ``GROUPS`` and ``STATUS.FRAME_ERROR`` are kept in the core domain. A
-``CLEAR`` write reaches them four ``clk`` edges after its write response
-handshake, and a group is counted four ``clk`` edges after its last output
-beat, so a group whose last beat is taken on or before the edge of the
-``CLEAR`` write response is cleared and a later one is counted. A frame
-error flagged on the clearing edge stays set.
+``CLEAR`` write reaches them four ``clk`` edges after the edge on which the
+slave has taken both its address and its data, and a group is counted
+four ``clk`` edges after its last output beat. A group whose last beat is
+taken on or before that edge of the ``CLEAR`` write is therefore cleared,
+and a later one is counted, even before the write response is sent. A
+frame error flagged on the clearing edge stays set.
 
 3 Channel stream
 ================

@@ -178,6 +178,81 @@ def power_for_layers(base, users, shift, layers):
 
 
 # --------------------------------------------------------------------------
+# Rounding boundaries and sparse columns
+# --------------------------------------------------------------------------
+
+def boundary_residue(x, r_u, shift):
+    """Distance of x * r_u from the rounding step of the whitening.
+
+    0 to 3 means that many units at or above the step, -1 to -4 that many
+    units below it.
+    """
+    modulus = 1 << (16 + shift)
+    residue = (x * r_u + (1 << (15 + shift))) % modulus
+    return residue if residue < modulus // 2 else residue - modulus
+
+
+def boundary_values(r_u, shift, reach=4):
+    """Every 16-bit x whose product with r_u lies within reach of a step."""
+    modulus = 1 << (16 + shift)
+    half = 1 << (15 + shift)
+    common = math.gcd(r_u, modulus)
+    period = modulus // common
+    inverse = pow(r_u // common, -1, period)
+    found = set()
+    for residue in range(-reach, reach):
+        target = (residue - half) % modulus
+        if target % common:
+            continue
+        first = (target // common * inverse) % period
+        found.update(range(-32768 + (first + 32768) % period, 32768, period))
+    return sorted(found)
+
+
+def noise_with_residue(rng, shift, wanted, used):
+    """A noise level whose weight reaches the given residue for some x."""
+    while True:
+        noise = rng.randrange(1, 1 << 16)
+        if noise in used:
+            continue
+        r_u = model.whiten_weight(noise)
+        values = boundary_values(r_u, shift, 4)
+        if any(boundary_residue(x, r_u, shift) == wanted for x in values):
+            used.add(noise)
+            return noise, values
+
+
+def sparse_user(samples):
+    """User whose columns hold only the given {column: {port: sample}}."""
+    cols = [[(0, 0)] * 32 for _ in range(4)]
+    for c, ports in samples.items():
+        for port, sample in ports.items():
+            cols[c][port] = sample
+    return cols
+
+
+def whiten_offset(offset):
+    """Whitening with its rounding constant moved by offset units."""
+    def whiten(x, r_u, shift):
+        return model.sat((x * r_u + (1 << (15 + shift)) + offset) >> (16 + shift), 16)
+    return whiten
+
+
+def group_result(users, cfg, whiten=None):
+    """Layer list, vectors and model result of a group, optionally with
+    another whitening function."""
+    original = model.whiten
+    if whiten is not None:
+        model.whiten = whiten
+    try:
+        result = model.compute_group(users, *cfg)
+    finally:
+        model.whiten = original
+    layers = [(layer['user'], layer['mode'], layer['power']) for layer in result['layers']]
+    return layers, result['vectors'], result
+
+
+# --------------------------------------------------------------------------
 # Case files
 # --------------------------------------------------------------------------
 
@@ -448,6 +523,229 @@ def case_short():
     write_case('short', beats, cfgs)
 
 
+def case_rounding():
+    rng = random.Random(1009)
+    thresholds = (0, 3, 40, 0, 200, 1, 0, 9)
+    beats = []
+    cfgs = []
+    for shift in range(8):
+        used = set()
+        users = []
+        counts = {}
+        for wanted in (-1, 0, rng.choice((-4, -3, -2, 1, 2, 3))):
+            noise, values = noise_with_residue(rng, shift, wanted, used)
+            r_u = model.whiten_weight(noise)
+            exact = [x for x in values if boundary_residue(x, r_u, shift) == wanted]
+            rms = log_uniform(rng, 2000, 12000)
+            flat = [exact[0]]
+            while len(flat) < 256:
+                if rng.random() < 0.4:
+                    flat.append(rng.choice(values))
+                else:
+                    flat.append(max(-32768, min(32767, round(rng.gauss(0.0, rms)))))
+            rng.shuffle(flat)
+            cols = [[(flat[2 * (32 * c + p)], flat[2 * (32 * c + p) + 1]) for p in range(32)]
+                    for c in range(4)]
+            for x in flat:
+                residue = boundary_residue(x, r_u, shift)
+                if -4 <= residue < 4:
+                    counts[residue] = counts.get(residue, 0) + 1
+            users.append((noise, cols))
+
+        # Both sides of the step, and the units next to it, must be present
+        below = sum(counts.get(residue, 0) for residue in range(-4, 0))
+        above = sum(counts.get(residue, 0) for residue in range(0, 4))
+        if below == 0 or above == 0 or not counts.get(-1) or not counts.get(0):
+            raise SystemExit('rounding: shift %d has values %s' % (shift, counts))
+        power = rng.randrange(1 << 28, 1 << 32)
+        cfg = (shift, thresholds[shift], power)
+
+        # A rounding constant off by one or four units must change the output
+        reference = group_result(users, cfg)[:2]
+        for offset in (-4, -1, 1, 4):
+            if group_result(users, cfg, whiten_offset(offset))[:2] == reference:
+                raise SystemExit('rounding: shift %d does not see a rounding offset of %d'
+                                 % (shift, offset))
+        print('rounding: shift %d, noise %s, %d values below and %d above the step'
+              % (shift, [noise for noise, _ in users], below, above))
+        cfgs.append(cfg)
+        beats.extend(group_beats(users))
+    write_case('rounding', beats, cfgs)
+
+
+def case_powers():
+    rng = random.Random(1010)
+    plans = (
+        (0, 1, 0xFFFFFFFF, (1,)),
+        (1, 1, 0x80000000, (1,)),
+        (2, 16, 0x7FFFFFFF, (2,)),
+        (0, 1, 0x9E3779B9, (1, 1)),
+        (3, 1, 0xC0000000 | rng.getrandbits(30), (1, 1, 1)),
+        (5, 1, 0xFFFFFFFF, (2, 1)),
+        (1, 0, 0x80000000 | rng.getrandbits(31), None),
+        (4, 2, 0x40000000 | rng.getrandbits(30), (1, 2)),
+    )
+    beats = []
+    cfgs = []
+    powers = []
+    for shift, threshold, power, strong in plans:
+        if strong is None:
+            users = [(log_uniform(rng, 16, 1024), rank4_user(rng, 6000))]
+        else:
+            # Strong columns on their own ports, every other column zero
+            ports = list(range(32))
+            rng.shuffle(ports)
+            share = 32 // sum(strong)
+            users = []
+            for count in strong:
+                samples = {}
+                for c in range(count):
+                    owned = [ports.pop() for _ in range(share)]
+                    rms = log_uniform(rng, 3000, 12000)
+                    samples[c] = {port: quantize(complex_gauss(rng) * rms) for port in owned}
+                users.append((log_uniform(rng, 16, 1024), sparse_user(samples)))
+        cfg = (shift, threshold, power)
+        layers = group_result(users, cfg)[0]
+        powers.extend(layer_power for _, _, layer_power in layers)
+        cfgs.append(cfg)
+        beats.extend(group_beats(users))
+
+    # Every bit of a layer power must be seen set and clear
+    for bit in range(32):
+        ones = sum((value >> bit) & 1 for value in powers)
+        if ones == 0 or ones == len(powers):
+            raise SystemExit('powers: bit %d of the layer powers is never %d'
+                             % (bit, 0 if ones else 1))
+    write_case('powers', beats, cfgs)
+
+
+def normalized_with(col, g, length):
+    """Basis vector of a column normalized with the given root bit length."""
+    root = math.isqrt(g)
+    return model.normalize(col, (1 << (16 + length)) // root, length + 1)
+
+
+def length_sensitive(col, g):
+    """True when one bit less of root length changes the basis vector."""
+    length = math.isqrt(g).bit_length()
+    return length > 1 and normalized_with(col, g, length - 1) != normalized_with(col, g, length)
+
+
+def column_for_length(rng, length, ports, low=0):
+    """Whitened samples on the given ports whose gain has that root length.
+
+    Values are drawn at random until the gain lands in [4^(length-1),
+    4^length) and the basis vector depends on every bit of the length.
+    """
+    floor_gain = 1 << (2 * length - 2)
+    while True:
+        target = rng.uniform(floor_gain, 4 * floor_gain)
+        limit = max(1, min(32767, int(math.sqrt(1.5 * target / len(ports)))))
+        samples = {}
+        for port in ports:
+            samples[port] = tuple(rng.choice((-1, 1)) * rng.randint(min(low, limit), limit)
+                                  for _ in range(2))
+        col = [samples.get(port, (0, 0)) for port in range(32)]
+        g = model.gain(col)
+        if floor_gain <= g < 4 * floor_gain and (length == 1 or length_sensitive(col, g)):
+            return samples
+
+
+def case_small_gains():
+    rng = random.Random(1011)
+    beats = []
+    cfgs = []
+    groups = []
+
+    # Shift 0 and noise 0 leave samples as they are: root lengths 18 down
+    # to 10, each column on ports of its own.
+    ports = list(range(32))
+    rng.shuffle(ports)
+    columns = [column_for_length(rng, 18, ports[0:12], 24000),
+               column_for_length(rng, 17, ports[12:16], 20000)]
+    for index, length in enumerate(range(16, 9, -1)):
+        columns.append(column_for_length(rng, length, ports[16 + 2 * index:18 + 2 * index]))
+    groups.append(([(0, sparse_user(dict(enumerate(columns[0:4])))),
+                    (0, sparse_user(dict(enumerate(columns[4:8])))),
+                    (0, sparse_user({0: columns[8]}))],
+                   (0, 0xFFFFFFFF, 0xFFFFFFFF)))
+
+    # Shift 7 and noise 1 whiten a raw 128 w to w: root lengths 9 down to 1
+    rng.shuffle(ports)
+    columns = []
+    for index, length in enumerate(range(9, 0, -1)):
+        white = column_for_length(rng, length, ports[3 * index:3 * index + 3])
+        columns.append({port: (128 * re, 128 * im) for port, (re, im) in white.items()})
+    groups.append(([(1, sparse_user(dict(enumerate(columns[0:4])))),
+                    (1, sparse_user(dict(enumerate(columns[4:8])))),
+                    (0, sparse_user({1: columns[8]}))],
+                   (7, 0xFFFFFFFF, 0xFFFFFFFF)))
+
+    # One column at the negative rail on every port: root length 19
+    rail = (-32768, -32768)
+    groups.append(([(0, sparse_user({0: {port: rail for port in range(32)}}))],
+                   (0, 1, rng.getrandbits(32))))
+
+    # Tiny dense samples that still rotate
+    groups.append(([(log_uniform(rng, 4, 16), gauss_user(rng, 40)) for _ in range(2)],
+                   (4, 0, 0xFFFFFFFF)))
+
+    # Root length of every selected layer, and whether its vector depends
+    # on every bit of it
+    lengths = {}
+    sensitive = set()
+    normalize = model.normalize
+    calls = []
+
+    def recording(col, r_m, shift):
+        calls.append(col)
+        return normalize(col, r_m, shift)
+
+    model.normalize = recording
+    try:
+        for users, cfg in groups:
+            calls.clear()
+            layers = group_result(users, cfg)[2]['layers']
+            for layer, col in zip(layers, calls):
+                length = layer['shift'] - 1
+                lengths[length] = lengths.get(length, 0) + 1
+                if length_sensitive(col, layer['gain']):
+                    sensitive.add(length)
+            cfgs.append(cfg)
+            beats.extend(group_beats(users))
+    finally:
+        model.normalize = normalize
+    missing = [length for length in range(1, 20) if length not in lengths]
+    if missing:
+        raise SystemExit('small_gains: no layer with a root of bit length %s' % missing)
+    blind = [length for length in range(2, 19) if length not in sensitive]
+    if blind:
+        raise SystemExit('small_gains: no layer of root bit length %s depends on its length' % blind)
+    print('small_gains: layers by root bit length %s' % sorted(lengths.items()))
+    write_case('small_gains', beats, cfgs)
+
+
+def case_restart():
+    rng = random.Random(1012)
+    plans = ((4, 1, None, 16), (3, 2, 0, 12), (2, 0, None, 3))
+    beats = []
+    cfgs = []
+    for count, shift, threshold, layers in plans:
+        users = [(log_uniform(rng, 16, 2048), rank4_user(rng, log_uniform(rng, 3000, 9000)))
+                 for _ in range(count)]
+        if threshold is None:
+            for step in range(200):
+                threshold = int(1.2 ** step)
+                base = base_group(users, shift, threshold)
+                if max(base['sweeps']) <= 3:
+                    break
+        else:
+            base = base_group(users, shift, threshold)
+        cfgs.append((shift, threshold, power_for_layers(base, count, shift, layers)))
+        beats.extend(group_beats(users))
+    write_case('restart', beats, cfgs)
+
+
 def main():
     case_workload()
     case_settings()
@@ -457,6 +755,10 @@ def main():
     case_mixed()
     case_framing()
     case_short()
+    case_rounding()
+    case_powers()
+    case_small_gains()
+    case_restart()
 
 
 if __name__ == '__main__':
