@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# ci.sh  every check of a landing, with a count of results
+# ==========================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+
+# Runs one step, keeps its log and counts it.
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -25 "$log" | sed 's/^/    /'
+    fi
+}
+
+# Reads the verdict line of a sign-off run; a missing line fails.
+verdict() {
+    local log=$1
+    shift
+    "$@" > "$log" 2>&1
+    local status=$?
+    grep -E '^(PASS|FAIL|OPEN|N/A) ' "$log" | sed 's/^/    /'
+    grep -E '^SIGNOFF ' "$log" || { echo "no verdict line"; return 1; }
+    return $status
+}
+
+# --------------------------------------------------------------------------
+# Model, bench and mutants
+# --------------------------------------------------------------------------
+
+step model python3 tests/test_model.py
+step function verdict build/ci/function.signoff \
+    signoff run signoff/trakai_rla.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+step latency tests/latency/run.sh 3
+
+# --------------------------------------------------------------------------
+# Flow through global placement, equivalence, constraints
+# --------------------------------------------------------------------------
+
+step flow make ci-flow
+step early verdict build/ci/early.signoff \
+    signoff run signoff/trakai_rla.toml --early build/flow/place.def --out build/signoff/ci_early
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
