@@ -37,12 +37,12 @@ verdict() {
 }
 
 # --------------------------------------------------------------------------
-# Model, bench and mutants
+# Model, bench, coverage and mutants
 # --------------------------------------------------------------------------
 
 step model python3 tests/test_model.py
 step function verdict build/ci/function.signoff \
-    signoff run signoff/trakai_rla.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+    signoff run signoff/trakai_rla.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step latency tests/latency/run.sh 3
 
 # --------------------------------------------------------------------------

@@ -1,0 +1,39 @@
+.. ==========================================================================
+.. runs.rst  table of the layout runs of trakai_rla
+.. ==========================================================================
+
+=================
+trakai_rla runs
+=================
+
+Each run below was made by ``make`` from the commit it names, on the slow
+corner (SS, LVT, 5% derate, 30 ps setup uncertainty). Slack before the
+clock tree is taken with ideal clocks and estimated parasitics, and
+overflow is that of the placed stage's global route on M2 to M7. A record
+of each run that decided something stands beside this table.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow (tracks)
+     - DRC
+     - Cells (synthesis)
+     - Cell area (um2)
+     - Record
+   * - r01
+     - e7cca36
+     - detailed placement
+     - +33.7
+     - 0
+     - +7.4
+     - 47
+     - not routed
+     - 87,199
+     - 12,631
+     - ``r01_first_placement.rst``
