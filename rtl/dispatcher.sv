@@ -576,9 +576,9 @@ module dispatcher #(
   // ------------------------------------------------------------------------
 
   // a lane returns a result only for the job it was given
-  assert property (@(posedge clk) disable iff (rst) (result_valid |-> lane_busy[result_lane]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (result_valid |-> lane_busy[result_lane]));
 
   // a pair result comes back from a user that has a pair in flight
-  assert property (@(posedge clk) disable iff (rst) (pair_result |-> !user_finished[pair_user][pair_slot]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (pair_result |-> !user_finished[pair_user][pair_slot]));
 
 endmodule

@@ -1073,23 +1073,23 @@ module lane (
   // --------------------------------------------------------------------------
 
   // Data returns exactly five cycles after each read
-  assert property (@(posedge clk) disable iff (rst) ret_valid == token[4].valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ret_valid == token[4].valid);
 
   // A request stands only while the lock is held
-  assert property (@(posedge clk) disable iff (rst) req_valid |-> lock_gnt);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) req_valid |-> lock_gnt);
 
   // A grant follows a request
-  assert property (@(posedge clk) disable iff (rst) lock_gnt |-> $past(lock_req));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) lock_gnt |-> $past(lock_req));
 
   // Reads never meet writes of the datapath
-  assert property (@(posedge clk) disable iff (rst) !(issue && (rotate_write || new_write)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issue && (rotate_write || new_write)));
 
   // Coefficients are in place before the multipliers use them
-  assert property (@(posedge clk) disable iff (rst) (mi_next == OP_ROT_A) |-> coef_ready);
-  assert property (@(posedge clk) disable iff (rst) (mi_next == OP_SUB) |-> !pc_pending && acc_op != ACC_CROSS && mo_op != OP_DOT);
-  assert property (@(posedge clk) disable iff (rst) (mi_next == OP_UNIT) |-> (scale_left == 5'd0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (mi_next == OP_ROT_A) |-> coef_ready);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (mi_next == OP_SUB) |-> !pc_pending && acc_op != ACC_CROSS && mo_op != OP_DOT);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (mi_next == OP_UNIT) |-> (scale_left == 5'd0));
 
   // The normalization shift is e + 1 with e from 1 to 19
-  assert property (@(posedge clk) disable iff (rst) (accept && job_kind == KIND_UNIT) |-> (job_scale_shift >= 5'd2 && job_scale_shift <= 5'd20));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (accept && job_kind == KIND_UNIT) |-> (job_scale_shift >= 5'd2 && job_scale_shift <= 5'd20));
 
 endmodule
