@@ -1,0 +1,31 @@
+# ==========================================================================
+# checks_tools.mk  command lines of the project's own checks
+# ==========================================================================
+
+POPPY  ?= poppy
+LAYPNR ?= laypnr
+PYTHON ?= python3
+
+# --------------------------------------------------------------------------
+# Simulation
+# --------------------------------------------------------------------------
+
+# RTL in four states from an unknown start: SIM_RESET_X -f FILE_LIST
+SIM_RESET_X = $(POPPY) sim --timescale 1ns/1ps --threads 4 --seed 1 --top xcheck_tb
+
+# Routed netlist in scan shift, zero-delay cells: SIM_SCAN FILES -f ARGUMENTS
+SIM_SCAN = $(POPPY) sim -nospecify --timescale 1ns/1ps --threads 4 --seed 1 --top scan_tb
+
+# --------------------------------------------------------------------------
+# Layout and timing scripts
+# --------------------------------------------------------------------------
+
+# A Tcl script on a layout or netlist, inputs in the environment
+LAYOUT_SCRIPT = $(LAYPNR) -no_init -threads 4 -exit
+
+# --------------------------------------------------------------------------
+# Netlist scripts
+# --------------------------------------------------------------------------
+
+FIND_CHAINS = $(PYTHON) tests/scan/find_chains.py
+VT_SHARE    = $(PYTHON) scripts/vt_share.py
