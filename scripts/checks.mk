@@ -1,0 +1,136 @@
+# ==========================================================================
+# checks.mk  the project's own checks beside sign-off
+# ==========================================================================
+
+# Inputs from the sign-off run: FINAL_NETLIST, FINAL_DEF, SPEF_SLOW and
+# SPEF_FAST. The RTL list (RTL_FILES) comes from the top Makefile.
+include tools/checks_tools.mk
+
+CHECKS_DIR     ?= build/checks
+CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+CHECK_LIB_DIR   = $(CHECK_PLATFORM)/lib/NLDM
+CHECK_LEF_DIR   = $(CHECK_PLATFORM)/lef
+CHECK_CELLS_DIR = $(CHECK_PLATFORM)/verilog/stdcell
+
+CHECK_LEFS = $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
+             $(CHECK_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(CHECK_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+             $(CHECK_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+             $(CHECK_LEF_DIR)/fakeram7_128x64.lef \
+             $(CHECK_LEF_DIR)/fakeram_256x64.lef
+
+# Liberty of every threshold at one corner (SS or FF), macros last
+check_libs = $(foreach vt,RVT LVT SLVT, \
+                 $(CHECK_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                 $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                 $(CHECK_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                 $(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                 $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+             $(CHECK_LIB_DIR)/fakeram7_128x64.lib $(CHECK_LIB_DIR)/fakeram_256x64.lib
+
+# A recipe line that fails unless the variable names a readable file
+require = @test -r "$($(1))" || { echo "FAIL  $(1) names no readable file: '$($(1))'"; exit 1; }
+
+OWN_CHECKS = check-reset-x check-scan-shift check-bank-slack check-vt-share check-congestion
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Every check runs, and any failure fails the whole. The inputs are passed
+# on, since the top Makefile keeps its command line from sub-makes.
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do \
+	    echo "== $$check"; \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check \
+	        FINAL_NETLIST="$(FINAL_NETLIST)" FINAL_DEF="$(FINAL_DEF)" \
+	        SPEF_SLOW="$(SPEF_SLOW)" SPEF_FAST="$(SPEF_FAST)" CHECKS_DIR="$(CHECKS_DIR)" \
+	        CONGESTION_SETUP="$(CONGESTION_SETUP)"; \
+	    then echo "PASS  $$check"; \
+	    else echo "FAIL  $$check"; status=1; fi; \
+	done; exit $$status
+
+# --------------------------------------------------------------------------
+# Control outputs known after reset
+# --------------------------------------------------------------------------
+
+check-reset-x:
+	@test -n "$(strip $(RTL_FILES))" || { echo "FAIL  RTL_FILES is empty"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/reset_x
+	@printf '%s\n' $(RTL_FILES) tb/models/fakeram7_128x64.sv tb/models/fakeram_256x64.sv \
+	    tb/models/ICGx1_ASAP7_75t_L.sv tests/xcheck/xcheck_tb.sv > $(CHECKS_DIR)/reset_x/files.f
+	@$(SIM_RESET_X) -f $(CHECKS_DIR)/reset_x/files.f > $(CHECKS_DIR)/reset_x/sim.log 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/reset_x/sim.log; echo "FAIL  the run ended with errors"; exit 1; }
+	@grep -E '^checked' $(CHECKS_DIR)/reset_x/sim.log
+	@grep -q '^XCHECK PASS' $(CHECKS_DIR)/reset_x/sim.log || { echo "FAIL  no verdict"; exit 1; }
+	@echo "PASS  no control output unknown after reset"
+
+# --------------------------------------------------------------------------
+# Scan shift through every chain
+# --------------------------------------------------------------------------
+
+# The kit models its cells at one threshold (RVT) only, so every threshold
+# gets a renamed copy at run time.
+check-scan-shift:
+	$(call require,FINAL_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/scan
+	@$(FIND_CHAINS) $(FINAL_NETLIST) --plusargs $(CHECKS_DIR)/scan/chains.args \
+	    > $(CHECKS_DIR)/scan/chains.txt || { cat $(CHECKS_DIR)/scan/chains.txt; exit 1; }
+	@cat $(CHECKS_DIR)/scan/chains.txt
+	@kit="$(wildcard $(addprefix $(CHECK_CELLS_DIR)/asap7sc7p5t_,AO_RVT_*.v INVBUF_RVT_*.v OA_RVT_*.v SEQ_RVT_*.v SIMPLE_RVT_*.v))"; \
+	    test $$(echo $$kit | wc -w) -eq 5 -a -r $(CHECK_CELLS_DIR)/empty.v \
+	    || { echo "FAIL  the kit's cell models are missing from $(CHECK_CELLS_DIR)"; exit 1; }; \
+	    for vt in R L SL; do \
+	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$kit $(CHECK_CELLS_DIR)/empty.v; \
+	    done > $(CHECKS_DIR)/scan/cells.v
+	@$(SIM_SCAN) $(CHECKS_DIR)/scan/cells.v \
+	    tb/models/fakeram7_128x64.sv tb/models/fakeram_256x64.sv $(FINAL_NETLIST) tests/scan/scan_tb.sv \
+	    -f $(CHECKS_DIR)/scan/chains.args > $(CHECKS_DIR)/scan/sim.log 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/scan/sim.log; echo "FAIL  the shift run ended with errors"; exit 1; }
+	@grep -E '^chain' $(CHECKS_DIR)/scan/sim.log
+	@grep -q '^SCAN PASS' $(CHECKS_DIR)/scan/sim.log || { echo "FAIL  no verdict"; exit 1; }
+	@echo "PASS  every chain shifts"
+
+# --------------------------------------------------------------------------
+# Slack by bank, SS setup and FF hold
+# --------------------------------------------------------------------------
+
+check-bank-slack:
+	$(call require,FINAL_NETLIST)
+	$(call require,SPEF_SLOW)
+	$(call require,SPEF_FAST)
+	@rm -rf $(CHECKS_DIR)/bank_slack
+	@mkdir -p $(CHECKS_DIR)/bank_slack
+	@SLACK_CORNER=slow SLACK_LIBS="$(strip $(call check_libs,SS))" SLACK_NETLIST=$(FINAL_NETLIST) \
+	SLACK_SPEF=$(SPEF_SLOW) SLACK_SDC=constraints/trakai_rla.sdc SLACK_OUT=$(CHECKS_DIR)/bank_slack \
+	    $(LAYOUT_SCRIPT) scripts/bank_slack.tcl > $(CHECKS_DIR)/bank_slack/slow.log 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/bank_slack/slow.log; exit 1; }
+	@SLACK_CORNER=fast SLACK_LIBS="$(strip $(call check_libs,FF))" SLACK_NETLIST=$(FINAL_NETLIST) \
+	SLACK_SPEF=$(SPEF_FAST) SLACK_SDC=constraints/trakai_rla.sdc SLACK_OUT=$(CHECKS_DIR)/bank_slack \
+	    $(LAYOUT_SCRIPT) scripts/bank_slack.tcl > $(CHECKS_DIR)/bank_slack/fast.log 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/bank_slack/fast.log; exit 1; }
+	@cat $(CHECKS_DIR)/bank_slack/bank_slack.txt
+
+# --------------------------------------------------------------------------
+# SLVT share of the standard cells
+# --------------------------------------------------------------------------
+
+check-vt-share:
+	$(call require,FINAL_NETLIST)
+	@$(VT_SHARE) $(FINAL_NETLIST)
+
+# --------------------------------------------------------------------------
+# Congestion at the inner corner and in the bank channels
+# --------------------------------------------------------------------------
+
+# CONGESTION_SETUP names the flow's own global routing settings, if any.
+CONGESTION_SETUP ?=
+
+check-congestion:
+	$(call require,FINAL_DEF)
+	@mkdir -p $(CHECKS_DIR)/congestion
+	@status=0; \
+	CONGESTION_DEF=$(FINAL_DEF) CONGESTION_LEFS="$(strip $(CHECK_LEFS))" CONGESTION_OUT=$(CHECKS_DIR)/congestion \
+	CONGESTION_SETUP=$(CONGESTION_SETUP) \
+	    $(LAYOUT_SCRIPT) scripts/congestion.tcl > $(CHECKS_DIR)/congestion/route.log 2>&1 || status=$$?; \
+	grep -E '^(region|inner|channel|whole|PASS|FAIL)' $(CHECKS_DIR)/congestion/route.log || true; \
+	test $$status -eq 0 || { grep -q '^FAIL' $(CHECKS_DIR)/congestion/route.log \
+	    || tail -5 $(CHECKS_DIR)/congestion/route.log; exit 1; }
