@@ -136,3 +136,52 @@ copy, outside the repository, and failed as below.
    * - ``scripts/check_floorplan.tcl``
      - Missing DEF, or ``CHECK_DEF`` unset
      - exit 1
+   * - Four-state reset check (``tests/xcheck``)
+     - The reset of ``prec_tuser`` removed
+     - 2,373 errors
+   * - Scan shift simulation (``tests/scan``)
+     - One scan flop with its scan enable tied low; one scan input tied
+       low
+     - 66 mismatches; "reaches nothing"
+   * - ``scripts/bank_slack.tcl``
+     - A SPEF cut to half its nets; one bank's SRAM deleted
+     - 54,456 nets without parasitics; 15 banks found
+   * - ``scripts/vt_share.py``
+     - 30% of the cells renamed to SLVT
+     - 30.00%, fails
+   * - ``scripts/congestion.tcl``
+     - Bank 2 moved by 6 um; the placed DEF of r01
+     - 5 channels found; 54 overflowing edges
+
+5 Own checks beside sign-off
+============================
+
+The sign-off command does not measure the targets below, so the project's
+own scripts do, from ``scripts/checks.mk``. Each fails on a missing input.
+
+.. list-table:: Own checks
+   :header-rows: 1
+
+   * - Target
+     - Script
+   * - No control output unknown after reset
+     - ``tests/xcheck/xcheck_tb.sv``, four-state simulation of the RTL
+   * - Scan shift through all eight chains
+     - ``tests/scan/find_chains.py`` and ``tests/scan/scan_tb.sv`` on the
+       routed netlist, zero delay
+   * - Worst slack into and out of each bank, SS, extracted; SRAM input
+       hold at FF and hold cells
+     - ``scripts/bank_slack.tcl``
+   * - SLVT at most 28% of cells
+     - ``scripts/vt_share.py``
+   * - Congestion at the inner corner and in the quad channels
+     - ``scripts/congestion.tcl``
+   * - Read latency of 5 cycles from every lane to every bank
+     - ``tests/latency/run.sh``
+   * - Floorplan and scan targets
+     - ``scripts/check_floorplan.tcl``
+
+The scan simulation is zero-delay, so lockup-latch timing is left to the
+sign-off timing of mode ``shift``. The bank slack table reads the kit's
+Liberty files as shipped and has not been compared with the sign-off
+command's own timing figures.
