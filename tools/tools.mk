@@ -22,11 +22,18 @@ SYNTH_CMD = $(GATESYN) tools/synth.tcl
 # that the top Makefile alone decides what is stale.
 FLOW_THREADS  ?= 4
 PLACE_THREADS ?= 8
+ROUTE_THREADS ?= 8
 FLOW_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(abspath flow/config.mk) \
            WORK_HOME=$(abspath $(FLOW_WORK)) \
            SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
-           OPENROAD_EXE=$(LAYPNR)
+           OPENROAD_EXE=$(LAYPNR) \
+           CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+
+# laypnr's tree builder spends skew on setup unless a limit bounds it (3% of
+# the 1.0 ns period), and it would copy the bank clock gates whose outputs
+# the SRAM clock pins are hung on after the tree.
+CTS_TOOL_ARGS = -max_skew 3% -no_gate_clones
 
 # A script on a saved stage: PNR_SCRIPT SCRIPT with its inputs in the
 # environment.
@@ -41,7 +48,9 @@ CHECK_CMD   = $(OPENROAD) -no_init -no_splash -exit
 # --------------------------------------------------------------------------
 
 # gatesyn writes the RTL as word-level cells, and eqcheck proves the placed
-# netlist against it with the synthesis stages as hints. eqcheck refuses a
+# netlist against it with the synthesis stages as hints. The scan chains are
+# held off (scan_en at 0) and scan_out, which they drive, is taken off both
+# sides. eqcheck refuses a
 # path through a link and inputs in its working folder, so it runs in the
 # real folder with its inputs in in/.
 EQUIV_SOURCES = tools/eqcheck.yaml
@@ -50,9 +59,10 @@ define EQUIV_RUN
 rm -rf $(EQUIV_DIR)
 mkdir -p $(EQUIV_DIR)/in
 $(GATESYN) ref --top trakai_rla --threads 4 $(addprefix --lib ,$(SLOW_LIBS)) \
-    -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) \
+    --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) \
     > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
-cp $(FLOW_DIR)/place.v $(EQUIV_DIR)/in/netlist.v
+perl -0pe 's/,\s*scan_out\)/)/; s/\bscan_out,\s*//; s/output \[7:0\] scan_out;/wire [7:0] scan_out;/' \
+    $(FLOW_DIR)/place.v > $(EQUIV_DIR)/in/netlist.v
 cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 sed 's|@LIB_DIR@|$(LIB_DIR)|g' tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
 cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
