@@ -1,5 +1,5 @@
 # ==========================================================================
-# Makefile  trakai_rla from RTL through global placement
+# Makefile  trakai_rla from RTL to a signed-off GDS
 # ==========================================================================
 
 include tools/tools.mk
@@ -18,9 +18,24 @@ FLOW_DIR      = $(BUILD)/flow
 FLOW_WORK     = $(FLOW_DIR)/work
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/trakai_rla/base
 EQUIV_DIR     = $(BUILD)/equivalence
+FINAL_DIR     = $(BUILD)/final
+SIGNOFF_DIR   = $(BUILD)/signoff/trakai_rla
 
 SDC          = constraints/trakai_rla.sdc
 FLOW_SOURCES = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+SCAN_SOURCES = flow/scan_swap.tcl flow/scan_stitch.tcl
+CTS_SOURCES  = flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl
+
+# The project's own checks of the signed-off layout (scripts/checks.mk), on
+# the netlist, layout and parasitics that the sign-off run wrote, and the
+# read-latency simulation
+PROJECT_CHECKS = "$(MAKE) --no-print-directory own-checks \
+                     FINAL_NETLIST=$(SIGNOFF_DIR)/layout/final.v \
+                     FINAL_DEF=$(SIGNOFF_DIR)/layout/final.def \
+                     SPEF_SLOW=$(SIGNOFF_DIR)/parasitics/SS.spef \
+                     SPEF_FAST=$(SIGNOFF_DIR)/parasitics/FF.spef \
+                     CONGESTION_SETUP=flow/route_capacity.tcl" \
+                 "tests/latency/run.sh 3"
 
 # The RTL as design.json lists it, else every file in rtl/
 RTL_FILES := $(shell if [ -f design.json ]; then \
@@ -42,7 +57,8 @@ VIEW_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan place equivalence ci-flow check-floorplan check-place clean-flow FORCE
+.PHONY: all ci synth floorplan place equivalence ci-flow check-floorplan check-place cts route final \
+        signoff project-checks clean-flow FORCE
 all: ci-flow
 ci-flow: synth floorplan place equivalence
 
@@ -71,7 +87,17 @@ $(STAMPS)/floorplan.hash: FORCE
 	$(call stamp,$(SDC) $(FLOW_SOURCES) flow/export.tcl tools/tools.mk Makefile)
 
 $(STAMPS)/place.hash: FORCE
-	$(call stamp,flow/config.mk flow/export.tcl flow/report.tcl flow/picture.tcl tools/tools.mk Makefile)
+	$(call stamp,flow/config.mk $(SCAN_SOURCES) flow/export.tcl flow/report.tcl flow/picture.tcl \
+	    tools/tools.mk Makefile)
+
+$(STAMPS)/cts.hash: FORCE
+	$(call stamp,$(SDC) flow/config.mk $(CTS_SOURCES) flow/export.tcl tools/tools.mk Makefile)
+
+$(STAMPS)/route.hash: FORCE
+	$(call stamp,flow/config.mk flow/route_capacity.tcl tools/tools.mk Makefile)
+
+$(STAMPS)/final.hash: FORCE
+	$(call stamp,flow/config.mk flow/final_rc.tcl flow/export.tcl flow/picture.tcl tools/tools.mk Makefile)
 
 $(STAMPS)/equivalence.hash: FORCE
 	$(call stamp,$(RTL_FILES) $(EQUIV_SOURCES) tools/tools.mk Makefile)
@@ -139,5 +165,77 @@ $(EQUIV_DIR)/pass: $(STAMPS)/equivalence.hash $(FLOW_DIR)/place.def $(SYNTH_NETL
 	$(EQUIV_RUN)
 	touch $@
 
+# --------------------------------------------------------------------------
+# Clock tree: designed tree, constraints read again, repair at both corners
+# --------------------------------------------------------------------------
+
+cts: $(FLOW_DIR)/cts.def
+
+$(FLOW_DIR)/cts.def: $(STAMPS)/cts.hash $(FLOW_DIR)/place.def
+	rm -f $@
+	$(FLOW_CMD) NUM_CORES=$(ROUTE_THREADS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	STAGE_DB=$(FLOW_RESULTS)/4_cts.odb STAGE_DEF=$@ \
+	    $(PNR_SCRIPT) flow/export.tcl > $(FLOW_DIR)/cts_export.log
+	CHECK_DEF=$@ CHECK_STAGE=cts CHECK_LEFS="$(VIEW_LEFS)" \
+	    $(CHECK_CMD) scripts/check_floorplan.tcl > $(FLOW_DIR)/cts_check.log \
+	    || { cat $(FLOW_DIR)/cts_check.log; rm -f $@; exit 1; }
+
+# --------------------------------------------------------------------------
+# Routing: global route, antennas, detailed route, filler cells
+# --------------------------------------------------------------------------
+
+route: $(FLOW_DIR)/route.def
+
+$(FLOW_DIR)/route.def: $(STAMPS)/route.hash $(FLOW_DIR)/cts.def
+	rm -f $@
+	$(FLOW_CMD) NUM_CORES=$(ROUTE_THREADS) do-route
+	STAGE_DB=$(FLOW_RESULTS)/5_route.odb STAGE_DEF=$@ \
+	    $(PNR_SCRIPT) flow/export.tcl > $(FLOW_DIR)/route_export.log
+
+# --------------------------------------------------------------------------
+# Final layout: report, GDS, DEF and netlist for sign-off, pictures
+# --------------------------------------------------------------------------
+
+final: $(FINAL_DIR)/trakai_rla.gds
+
+$(FINAL_DIR)/trakai_rla.gds: $(STAMPS)/final.hash $(FLOW_DIR)/route.def
+	rm -rf $(FINAL_DIR)
+	mkdir -p $(FINAL_DIR)
+	$(FLOW_CMD) NUM_CORES=$(ROUTE_THREADS) do-finish do-gds
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/trakai_rla.def
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/trakai_rla.v
+	cp $(FLOW_RESULTS)/6_final.sdc $(FINAL_DIR)/trakai_rla.sdc
+	CHECK_DEF=$(FINAL_DIR)/trakai_rla.def CHECK_STAGE=final CHECK_LEFS="$(VIEW_LEFS)" \
+	    $(CHECK_CMD) scripts/check_floorplan.tcl > $(FINAL_DIR)/check.log \
+	    || { cat $(FINAL_DIR)/check.log; exit 1; }
+	PICTURE_DEF=$(FINAL_DIR)/trakai_rla.def PICTURE_LEFS="$(VIEW_LEFS)" \
+	PICTURE_FILE=$(FINAL_DIR)/trakai_rla.png \
+	    $(PICTURE_CMD) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+# --------------------------------------------------------------------------
+# Sign-off: one whole run on the final layout, then the project's checks
+# --------------------------------------------------------------------------
+
+# The project's checks run whatever the verdict, and either failing fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
+SIGNOFF_ARGS ?=
+
+signoff: $(FINAL_DIR)/trakai_rla.gds $(SYNTH_NETLIST)
+	mkdir -p $(BUILD)/signoff
+	status=0; \
+	signoff run signoff/trakai_rla.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) 2>&1 \
+	    | tee $(BUILD)/signoff/trakai_rla.log || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status
+
+project-checks:
+	@status=0; for check in $(PROJECT_CHECKS); do \
+	    echo "== $$check"; eval "$$check" || status=1; \
+	done; exit $$status
+
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(STAMPS)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(STAMPS) $(FINAL_DIR)
+
+include scripts/checks.mk

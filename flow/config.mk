@@ -16,9 +16,13 @@ export PLATFORM        = asap7
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/trakai_rla/synth/trakai_rla.v
 export SDC_FILE             = $(PROJECT_ROOT)/constraints/trakai_rla.sdc
 
-# Slow corner, LVT
+# LVT. Synthesis and the placer's estimates use the slow corner; timing
+# repair from the clock tree on works at both.
 export CORNER       = WC
 export ASAP7_USE_VT = LVT
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -64,7 +68,44 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Scan
 # --------------------------------------------------------------------------
 
-# Scan insertion plugs in here: flops are swapped to SDFH after the floorplan
-# and the eight chains are stitched by location after global placement.
-export POST_FLOORPLAN_TCL    ?=
-export POST_GLOBAL_PLACE_TCL ?=
+# Flops are swapped to SDFH once the floorplan is saved, so that the
+# floorplan keeps the utilization of the netlist at RTL freeze, and the eight
+# chains are stitched by location after global placement.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CONFIG_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL        = $(CONFIG_DIR)/scan_stitch.tcl
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+# BUFx12-class buffers on M5 wires. CTS_TOOL_ARGS comes from the tool set-up.
+export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+                  -root_buf BUFx16f_ASAP7_75t_L \
+                  -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+                  -repair_clock_nets $(CTS_TOOL_ARGS)
+
+# Port budgets follow the tree, so the constraints are read again before
+# timing repair, in the hook after the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(CONFIG_DIR)/clock_tree_prepare.tcl
+export POST_CTS_TCL           = $(CONFIG_DIR)/clock_tree_finish.tcl
+export CONSTRAINTS_FILE       = $(SDC_FILE)
+
+# Every SRAM input needs 50 ps of hold; the margin is in ps like the SDC.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# Capacity over the SRAMs, antenna repair
+export PRE_GLOBAL_ROUTE_TCL         = $(CONFIG_DIR)/route_capacity.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# --------------------------------------------------------------------------
+# Final report
+# --------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(CONFIG_DIR)/final_rc.tcl

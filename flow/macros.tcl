@@ -46,6 +46,14 @@ set channel    [expr {round(12.0 * $dbu / $site_width) * $site_width}]
 set quad_width [expr {2 * $bank_width + $channel}]
 set pair_width [expr {2 * $store_width + $channel}]
 
+# Gaps between macros. A bank's first pin lies 48 nm above its edge, too
+# close to the M4 obstruction of a bank stacked right under it, and
+# neighbouring quads snapped to the site grid would stand 40 nm apart. Ten
+# M4 tracks between the banks of a column and about 1 um between quads keep
+# the router's spacing rules.
+set stack_gap [expr {round(0.48 * $dbu)}]
+set quad_gap  [expr {round(1.0 * $dbu / $site_width) * $site_width}]
+
 # Core corners of the L: the west leg's north edge ends at the notch, the
 # south leg's east edge runs under it. The core keeps the die's margin.
 set core    [$block getCoreArea]
@@ -79,14 +87,15 @@ proc snap_y {y direction} {
 }
 
 # Lower left corner of each quad, from the east
-set north_y [snap_y [expr {$core_uy - 2 * $bank_height}] down]
+set quad_height [expr {2 * $bank_height + $stack_gap}]
+set north_y [snap_y [expr {$core_uy - $quad_height}] down]
 set south_y [snap_y $core_ly up]
 set north_x [snap_x [expr {$inner_x - $quad_width}] down]
 set south_x [snap_x [expr {$core_ux - $quad_width}] down]
 set quads [list \
-    [list [snap_x [expr {$north_x - $quad_width}] down] $north_y] \
+    [list [snap_x [expr {$north_x - $quad_width - $quad_gap}] down] $north_y] \
     [list $north_x $north_y] \
-    [list [snap_x [expr {$south_x - $quad_width}] down] $south_y] \
+    [list [snap_x [expr {$south_x - $quad_width - $quad_gap}] down] $south_y] \
     [list $south_x $south_y]]
 
 # --------------------------------------------------------------------------
@@ -103,13 +112,13 @@ foreach inst $banks {
     set column [expr {($index % 4) / 2}]
     set row    [expr {1 - $index % 2}]
     set x      [expr {$quad_x + $column * ($bank_width + $channel)}]
-    set y      [expr {$quad_y + $row * $bank_height}]
+    set y      [expr {$quad_y + $row * ($bank_height + $stack_gap)}]
     set orient [expr {$column == 0 ? "MY" : "R0"}]
     place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] \
         [expr {double($y) / $dbu}]] -orientation $orient -exact
 }
 
-set pair_x [snap_x [expr {[lindex $quads 2 0] - $pair_width}] down]
+set pair_x [snap_x [expr {[lindex $quads 2 0] - $pair_width - $quad_gap}] down]
 foreach inst $stores column {0 1} {
     set x      [expr {$pair_x + $column * ($store_width + $channel)}]
     set orient [expr {$column == 0 ? "MY" : "R0"}]
@@ -136,7 +145,7 @@ foreach quad $quads {
     if {$quad_y == $north_y} {
         set blockage [odb::dbBlockage_create $block $lx [expr {$quad_y - $mouth}] $ux $quad_y]
     } else {
-        set top [expr {$quad_y + 2 * $bank_height}]
+        set top [expr {$quad_y + $quad_height}]
         set blockage [odb::dbBlockage_create $block $lx $top $ux [expr {$top + $mouth}]]
     }
     $blockage setSoft

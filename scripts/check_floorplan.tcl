@@ -225,23 +225,153 @@ verdict [expr {$top_layer eq "M7"}] "MAX_ROUTING_LAYER is '$top_layer' (M7)"
 # Scan chains
 # --------------------------------------------------------------------------
 
-# A chain starts at scan_in[i]. Until scan flops are swapped in, the count
-# is only noted.
-set scan_flops 0
-foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
-}
-set chains 0
-foreach bterm [$block getBTerms] {
-    if {[string match {scan_in*} [$bterm getName]] && [$bterm getNet] ne "NULL"
-        && [llength [[$bterm getNet] getITerms]] > 0} {
-        incr chains
+# The port that a clock pin's net comes from, through clock gates, buffers
+# and inverters
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
     }
+    return ""
 }
-if {$scan_flops == 0} {
-    puts "NOTE  no scan flops yet, scan chains not checked"
+
+# What a scan signal reaches through buffers, inverters and lockup latches:
+# a list of {kind object latches}, kind flop (at SI) or port (scan_out).
+proc scan_successors {net} {
+    set found {}
+    set queue [list [list $net {}]]
+    set seen  [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net latches
+        if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        foreach bterm [$net getBTerms] {
+            if {[string match {scan_out*} [$bterm getName]]} {
+                lappend found [list port $bterm $latches]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin    [[$iterm getMTerm] getName]
+            if {[string match SDF* $master] && $pin eq "SI"} {
+                lappend found [list flop $inst $latches]
+            } elseif {[string match DLL* $master] && $pin eq "D"} {
+                lappend queue [list [[$inst findITerm Q] getNet] [concat $latches [list $inst]]]
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                lappend queue [list [[$inst findITerm Y] getNet] $latches]
+            }
+        }
+    }
+    return $found
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} { lappend scan_flops $inst }
+}
+set plain_flops 0
+foreach inst [$block getInsts] {
+    if {[string match DFF* [[$inst getMaster] getName]]} { incr plain_flops }
+}
+
+if {$stage eq "floorplan"} {
+    puts "NOTE  [llength $scan_flops] scan flops at the floorplan; chains are stitched in placement"
 } else {
-    verdict [expr {$chains == 8}] "$chains scan chains start at scan_in ($scan_flops scan flops)"
+    verdict [expr {$plain_flops == 0 && [llength $scan_flops] > 0}] \
+        "[llength $scan_flops] scan flops, $plain_flops flops without scan"
+
+    set chained   [dict create]
+    set lengths   {}
+    set broken    {}
+    set unlatched {}
+    set reset_end {}
+    set lockups   0
+    for {set i 0} {$i < 8} {incr i} {
+        set bterm [$block findBTerm "scan_in\[$i\]"]
+        if {$bterm eq "NULL"} {
+            lappend broken "scan_in\[$i\] missing"
+            continue
+        }
+        set next   [scan_successors [$bterm getNet]]
+        set length 0
+        set last   ""
+        set root   ""
+        set clock  ""
+        while 1 {
+            if {[llength $next] != 1} {
+                lappend broken "chain $i forks or stops after $length flops ([llength $next] successors)"
+                break
+            }
+            lassign [lindex $next 0] kind object latches
+            if {$kind eq "port"} {
+                if {[$object getName] ne "scan_out\[$i\]"} {
+                    lappend broken "chain $i ends at [$object getName]"
+                }
+                break
+            }
+            if {[dict exists $chained [$object getId]]} {
+                lappend broken "chain $i meets [$object getName] twice"
+                break
+            }
+            dict set chained [$object getId] $i
+            set flop_clock [[$object findITerm CLK] getNet]
+            set flop_root  [clock_root $flop_clock]
+            if {$root ne "" && $flop_root ne $root} {
+                set held 0
+                foreach latch $latches {
+                    if {[clock_root [[$latch findITerm CLK] getNet]] eq $root} { set held 1 }
+                }
+                if {!$held} { lappend unlatched "chain $i at [$object getName] ($root to $flop_root)" }
+            }
+            incr lockups [llength $latches]
+            set root  $flop_root
+            set last  $object
+            incr length
+            set next [scan_successors [[$object findITerm QN] getNet]]
+        }
+        lappend lengths $length
+        if {$last ne "" && [string match *_reset.rst_first* [$last getName]]} {
+            lappend reset_end "chain $i"
+        }
+    }
+
+    set unchained [expr {[llength $scan_flops] - [dict size $chained]}]
+    verdict [expr {[llength $broken] == 0}] \
+        "8 chains from scan_in\[i\] to scan_out\[i\], [llength $broken] faults [lrange $broken 0 2]"
+    verdict [expr {$unchained == 0}] "$unchained scan flops on no chain"
+    set longest  [tcl::mathfunc::max {*}$lengths 0]
+    set shortest [tcl::mathfunc::min {*}$lengths $longest]
+    verdict [expr {[llength $lengths] == 8 && $longest - $shortest <= 0.02 * $longest}] \
+        "chain lengths $lengths (within 2% of each other)"
+    verdict [expr {[llength $unlatched] == 0}] \
+        "$lockups lockup latches, [llength $unlatched] passes between clock trees without one [lrange $unlatched 0 2]"
+    verdict [expr {[llength $reset_end] == 0}] \
+        "[llength $reset_end] chains end on the first stage of a reset pipeline [lrange $reset_end 0 2]"
+
+    # scan_en reaches its pins through a buffer tree
+    set widest 0
+    foreach iterm [concat [lmap flop $scan_flops { $flop findITerm SE }]] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { set widest [expr {max($widest, [llength [$net getITerms]])}] }
+    }
+    set port_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+    verdict [expr {$widest <= 160 && $port_loads <= 32}] \
+        "scan_en tree: the port drives $port_loads pins, the widest net at a scan flop $widest (at most 32 and 160)"
 }
 
 puts [expr {$failures == 0 ? "floorplan check: all passed" : "floorplan check: $failures failed"}]
