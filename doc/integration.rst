@@ -9,28 +9,39 @@ trakai_rla integration notes
 1 Deliverables
 ==============
 
-The block is handed over as the views below, all built by ``make
-handoff`` from the repository and the installed tools.
+The layout, netlist and constraints are built by ``make final`` from the
+repository and the installed tools. The LEF abstract of the L, the timing
+models and the SPEF are not yet built by a make target of their own; the
+sign-off run writes its extracted parasitics under
+``build/signoff/trakai_rla/parasitics/``.
 
 .. list-table:: Hand-off views
    :header-rows: 1
 
    * - View
      - File
+     - State
    * - Layout
-     - ``build/handoff/trakai_rla.gds``
-   * - Abstract
-     - ``build/handoff/trakai_rla.lef``
-   * - Timing models
-     - ``build/handoff/trakai_rla_{slow,fast}.lib``
+     - ``build/final/trakai_rla.gds``
+     - built
    * - Netlist
-     - ``build/handoff/trakai_rla.v``
-   * - Parasitics
-     - ``build/handoff/trakai_rla.spef``
+     - ``build/final/trakai_rla.v``
+     - built
    * - Constraints
-     - ``constraints/``
+     - ``constraints/trakai_rla.sdc``
+     - committed
    * - Macro and pin placement
      - ``flow/macros.tcl``, ``flow/pins.tcl``
+     - committed
+   * - Slack by bank
+     - ``doc/bank_slack.rst``
+     - committed
+   * - Parasitics
+     - ``build/signoff/trakai_rla/parasitics/SS.spef``
+     - written by the sign-off run
+   * - Abstract, timing models
+     - LEF and Liberty of the block
+     - not built yet
 
 The SRAM views are abstract models with a typical corner only, so every
 timing and power figure that involves them is an estimate.

@@ -714,10 +714,32 @@ area is set so that standard cells and macros fill 52% of the L. The L is
    * - L area and utilization at the floorplan
      - 37,774 um2, 51.8%
 
-The outline is fixed at RTL freeze. The notch carries no rows, cells,
-pins, signal wires or supply straps.
+The notch carries no rows, cells, pins, signal wires or supply straps.
 
-7.2 Placement of the memories
+7.2 RTL freeze
+--------------
+
+The RTL is frozen with the figures below. The outline is fixed from then
+on, and a later RTL change needs a reason from a report, a review row or a
+failing test.
+
+.. list-table:: Frozen figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``LANES``
+     - 3
+   * - Synthesized cells
+     - 87,181
+   * - Bounding box
+     - 262.872 x 175.230 um, 46,063 um2
+   * - L area
+     - 37,774 um2
+   * - Utilization of the L at the floorplan
+     - 51.8%
+
+7.3 Placement of the memories
 -----------------------------
 
 The data enter on the west edge, are processed by the lanes and leave on
@@ -730,7 +752,7 @@ corner. The two basis stores form a facing pair near the south edge
 between the lanes and the output unit. Macros are R0 or MY only, so their
 pins stay on a vertical edge facing the channel on M4.
 
-7.3 Power grid
+7.4 Power grid
 --------------
 
 .. list-table:: Power grid

@@ -37,3 +37,18 @@ of each run that decided something stands beside this table.
      - 87,199
      - 12,631
      - ``r01_first_placement.rst``
+   * - r02
+     - 9c23a8e
+     - GDS, whole sign-off
+     - +29.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 87,181
+     - 14,879
+     - ``r02_first_signoff.rst``
+
+From r02 on, WNS and hold are the sign-off command's worst over every
+mode and corner with extracted parasitics, and the DRC count is that of
+its deck.
