@@ -119,7 +119,9 @@ read latency from every lane to every bank.
   exactly: the tree builder put a root buffer and leaf buffers under each
   bank gate, so the SRAM is clocked about 10 to 30 ps early at FF and 40
   to 60 ps at SS (estimated at placement), not 25 ps. Setup and hold pass.
-* The passing run rebuilt the clock tree, routing and final stages only;
-  ``make signoff`` from a clean checkout has not been run.
+* The passing run rebuilt the clock tree, routing and final stages only.
+  ``make signoff`` on a clean clone of commit 0ff7f47 (empty build folder
+  and HOME) then rebuilt everything and gave SIGNOFF PASS with every own
+  check passing.
 * No metal fill: the platform has no fill rules; filler cells only.
 * The scan simulation is zero-delay.
