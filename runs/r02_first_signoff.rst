@@ -115,7 +115,7 @@ read latency from every lane to every bank.
 4 Open after this run
 =====================
 
-* The designed SRAM clock lead of one buffer (review row R9) is not built
+* The designed early SRAM clock of one buffer (review row R9) is not built
   exactly: the tree builder put a root buffer and leaf buffers under each
   bank gate, so the SRAM is clocked about 10 to 30 ps early at FF and 40
   to 60 ps at SS (estimated at placement), not 25 ps. Setup and hold pass.
