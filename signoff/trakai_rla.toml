@@ -8,10 +8,14 @@ design  = "design.json"
 # cfg_clk is clk divided by two at the chip's divider, phase-aligned
 related_clocks = [["clk", "cfg_clk"]]
 
+# A trial layout is judged with -D final=FOLDER.
+[vars]
+final = "build/final"
+
 [files]
 synth = "build/trakai_rla/synth/trakai_rla.v"
-def   = "build/final/trakai_rla.def"
-gds   = "build/final/trakai_rla.gds"
+def   = "$final/trakai_rla.def"
+gds   = "$final/trakai_rla.gds"
 
 # --------------------------------------------------------------------------
 # Modes
