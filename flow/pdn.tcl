@@ -12,9 +12,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # --------------------------------------------------------------------------
 
-# Pitches hold the static drop under 3% of the supply at the banks' current
-# density (1.5 mW on 361 um2), the densest part of the die: about 9 mV in
-# all, most of it along M7 and M8.
+# The chip's bumps stand in rows 50 um apart, and the banks north of the
+# last row draw 1.5 mW each. At a 21.6 um pitch on M8 and M9 that band
+# dropped 4.3% of the supply, nearly all of it across the straps between
+# bump and bank. M8 and M9 carry power alone, so their pairs stand at 5.4
+# um, which is as close as the wide-metal spacing of 1.0 um lets 1.6 um
+# straps go, and every bump still lands on a strap of its net.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -22,8 +25,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.200 -pitch 10.8 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 21.6 -offset 4.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 21.6 -offset 4.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 5.4  -offset 4.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 5.4  -offset 4.000
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
