@@ -9,8 +9,11 @@ foreach entry $::sram_clock_gates {
     lassign $entry sram gate
     set net [[[$block findInst $gate] findITerm GCLK] getNet]
     [[$block findInst $sram] findITerm clk] connect $net
+    [$block findInst $gate] setPlacementStatus PLACED
 }
 puts "Clock tree: [llength $::sram_clock_gates] SRAM clock pins on their clock gates"
+
+source $::env(SCAN_REORDER_TCL)
 
 # The port budgets count from the registers' mean clock arrival, which the
 # constraints measure once the tree is built.

@@ -30,6 +30,47 @@ foreach entry $::sram_clock_gates {
 }
 puts "Clock tree: [llength $::sram_clock_gates] SRAM clock pins taken off the tree"
 
+# Gates beside their SRAM clock pins
+#
+# The placer leaves a gate among its enable logic, up to 35 um from the
+# SRAM clock pin at the top of the macro's pin edge. That wire made the SRAM
+# clock 15 ps late at FF (28 ps in the placement estimate) and ate the
+# advance that the SRAM inputs' hold needs. Each gate goes to the row of the
+# pin, just outside the macro's halo on the pin side, and is legalized there.
+set dbu  [$block getDbUnitsPerMicron]
+set halo [expr {round(1.5 * $dbu)}]
+foreach entry $::sram_clock_gates {
+    lassign $entry sram gate
+    set macro [$block findInst $sram]
+    set cell  [$block findInst $gate]
+    set pin   [[$macro findITerm clk] getBBox]
+    set width [[$cell getMaster] getWidth]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {[$pin xMin] <= [[$macro getBBox] xMin]} {
+        set x [expr {[$pin xMin] - $halo - $width}]
+    } else {
+        set x [expr {[$pin xMax] + $halo}]
+    }
+    set height [[$cell getMaster] getHeight]
+    set y [expr {$pin_y - $height / 2}]
+    $cell setLocation $x $y
+}
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement
+# The tree builder moves gates to the middle of their registers unless
+# they are fixed; clock_tree_finish.tcl frees them again.
+foreach entry $::sram_clock_gates {
+    lassign $entry sram gate
+    [$block findInst $gate] setPlacementStatus FIRM
+    set pin   [[[$block findInst $sram] findITerm clk] getBBox]
+    set cell  [[$block findInst $gate] getBBox]
+    set distance [expr {(abs([$cell xCenter] - [$pin xCenter]) + abs([$cell yCenter] - [$pin yCenter])) / double($dbu)}]
+    puts [format "Clock tree: %s %.1f um from its SRAM clock pin" $gate $distance]
+}
+
 # The platform's estimate for clock wires is 51 ohm/um, where the tree
 # routes on M5 at about 19.
 set_wire_rc -clock -layer M5

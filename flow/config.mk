@@ -89,9 +89,13 @@ export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(CONFIG_DIR)/clock_tree_prepare.tcl
 export POST_CTS_TCL           = $(CONFIG_DIR)/clock_tree_finish.tcl
+export SCAN_REORDER_TCL       = $(CONFIG_DIR)/scan_reorder.tcl
 export CONSTRAINTS_FILE       = $(SDC_FILE)
 
-# Every SRAM input needs 50 ps of hold; the margin is in ps like the SDC.
+# Hold is repaired on estimated parasitics, which read up to 7 ps more
+# hold slack at the worst endpoint than the extracted layout after the last
+# repair at global route, and up to 14 ps more at 1% of register endpoints
+# after the tree. The margin is in ps like the SDC.
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 
