@@ -31,7 +31,8 @@ check_libs = $(foreach vt,RVT LVT SLVT, \
 # A recipe line that fails unless the variable names a readable file
 require = @test -r "$($(1))" || { echo "FAIL  $(1) names no readable file: '$($(1))'"; exit 1; }
 
-OWN_CHECKS = check-reset-x check-scan-shift check-bank-slack check-vt-share check-congestion
+OWN_CHECKS = check-reset-x check-scan-shift check-bank-slack check-vt-share check-congestion \
+             check-clock-tree check-hold-cells
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -43,7 +44,8 @@ own-checks:
 	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check \
 	        FINAL_NETLIST="$(FINAL_NETLIST)" FINAL_DEF="$(FINAL_DEF)" \
 	        SPEF_SLOW="$(SPEF_SLOW)" SPEF_FAST="$(SPEF_FAST)" CHECKS_DIR="$(CHECKS_DIR)" \
-	        CONGESTION_SETUP="$(CONGESTION_SETUP)"; \
+	        CONGESTION_SETUP="$(CONGESTION_SETUP)" CTS_DEF="$(CTS_DEF)" \
+	        ADVANCE_MIN="$(ADVANCE_MIN)" HOLD_SHARE_MAX="$(HOLD_SHARE_MAX)"; \
 	    then echo "PASS  $$check"; \
 	    else echo "FAIL  $$check"; status=1; fi; \
 	done; exit $$status
@@ -108,6 +110,62 @@ check-bank-slack:
 	    $(LAYOUT_SCRIPT) scripts/bank_slack.tcl > $(CHECKS_DIR)/bank_slack/fast.log 2>&1 \
 	    || { tail -20 $(CHECKS_DIR)/bank_slack/fast.log; exit 1; }
 	@cat $(CHECKS_DIR)/bank_slack/bank_slack.txt
+
+# --------------------------------------------------------------------------
+# Clock trees and SRAM clock advance, SS and FF
+# --------------------------------------------------------------------------
+
+# Every SRAM must be clocked at least ADVANCE_MIN ps ahead of the mean of
+# the registers that drive its inputs, at FF: its 50 ps input hold and the
+# 8 ps hold uncertainty less the fastest request path (38 ps, clock to QN
+# and one inverter, early derate included).
+ADVANCE_MIN ?= 20
+
+check-clock-tree:
+	$(call require,FINAL_NETLIST)
+	$(call require,SPEF_SLOW)
+	$(call require,SPEF_FAST)
+	@rm -rf $(CHECKS_DIR)/clock_tree
+	@mkdir -p $(CHECKS_DIR)/clock_tree
+	@CLOCK_CORNER=slow CLOCK_LIBS="$(strip $(call check_libs,SS))" CLOCK_NETLIST=$(FINAL_NETLIST) \
+	CLOCK_SPEF=$(SPEF_SLOW) CLOCK_SDC=constraints/trakai_rla.sdc CLOCK_OUT=$(CHECKS_DIR)/clock_tree \
+	    $(LAYOUT_SCRIPT) scripts/clock_tree.tcl > $(CHECKS_DIR)/clock_tree/slow.log 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/clock_tree/slow.log; exit 1; }
+	@cat $(CHECKS_DIR)/clock_tree/clock_tree_slow.txt
+	@status=0; \
+	CLOCK_CORNER=fast CLOCK_LIBS="$(strip $(call check_libs,FF))" CLOCK_NETLIST=$(FINAL_NETLIST) \
+	CLOCK_SPEF=$(SPEF_FAST) CLOCK_SDC=constraints/trakai_rla.sdc CLOCK_OUT=$(CHECKS_DIR)/clock_tree \
+	CLOCK_ADVANCE_MIN=$(ADVANCE_MIN) \
+	    $(LAYOUT_SCRIPT) scripts/clock_tree.tcl > $(CHECKS_DIR)/clock_tree/fast.log 2>&1 || status=$$?; \
+	if [ -r $(CHECKS_DIR)/clock_tree/clock_tree_fast.txt ]; then cat $(CHECKS_DIR)/clock_tree/clock_tree_fast.txt; fi; \
+	grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/clock_tree/fast.log || true; \
+	test $$status -eq 0 || { grep -q '^FAIL' $(CHECKS_DIR)/clock_tree/fast.log \
+	    || tail -20 $(CHECKS_DIR)/clock_tree/fast.log; exit 1; }
+
+# --------------------------------------------------------------------------
+# Hold buffers by path class and repair stage
+# --------------------------------------------------------------------------
+
+# CTS_DEF is the layout saved after the clock tree and its hold repair.
+# Hold buffers must stay within HOLD_SHARE_MAX percent of the placed cells.
+CTS_DEF        ?= build/flow/cts.def
+HOLD_SHARE_MAX ?= 10
+
+check-hold-cells:
+	$(call require,FINAL_DEF)
+	$(call require,SPEF_FAST)
+	$(call require,CTS_DEF)
+	@rm -rf $(CHECKS_DIR)/hold_cells
+	@mkdir -p $(CHECKS_DIR)/hold_cells
+	@status=0; \
+	HOLD_LIBS="$(strip $(call check_libs,FF))" HOLD_LEFS="$(strip $(CHECK_LEFS))" HOLD_DEF=$(FINAL_DEF) \
+	HOLD_SPEF=$(SPEF_FAST) HOLD_CTS_DEF=$(CTS_DEF) HOLD_SDC=constraints/trakai_rla.sdc \
+	HOLD_OUT=$(CHECKS_DIR)/hold_cells HOLD_SHARE_MAX=$(HOLD_SHARE_MAX) \
+	    $(LAYOUT_SCRIPT) scripts/hold_cells.tcl > $(CHECKS_DIR)/hold_cells/hold.log 2>&1 || status=$$?; \
+	if [ -r $(CHECKS_DIR)/hold_cells/hold_cells.txt ]; then cat $(CHECKS_DIR)/hold_cells/hold_cells.txt; fi; \
+	grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/hold_cells/hold.log || true; \
+	test $$status -eq 0 || { grep -q '^FAIL' $(CHECKS_DIR)/hold_cells/hold.log \
+	    || tail -20 $(CHECKS_DIR)/hold_cells/hold.log; exit 1; }
 
 # --------------------------------------------------------------------------
 # SLVT share of the standard cells

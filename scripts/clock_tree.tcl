@@ -1,0 +1,440 @@
+# ==========================================================================
+# clock_tree.tcl  clock insertion delay, skew and SRAM clock advance
+# ==========================================================================
+
+# Environment: CLOCK_CORNER (slow or fast), CLOCK_LIBS (that corner's
+# Liberty files), CLOCK_NETLIST and CLOCK_SPEF (the final netlist and that
+# corner's extracted parasitics), CLOCK_SDC, CLOCK_OUT, and for the fast run
+# CLOCK_ADVANCE_MIN in ps. The fast run writes the tables of both corners,
+# so it runs second.
+proc require {names} {
+    foreach name $names {
+        if {![info exists ::env($name)] || $::env($name) eq ""} {
+            puts "FAIL  $name is not set"
+            exit 1
+        }
+    }
+}
+proc readable {paths} {
+    foreach path $paths {
+        if {![file readable $path]} {
+            puts "FAIL  $path is missing"
+            exit 1
+        }
+    }
+}
+
+require {CLOCK_CORNER CLOCK_LIBS CLOCK_NETLIST CLOCK_SPEF CLOCK_SDC CLOCK_OUT}
+set corner $::env(CLOCK_CORNER)
+if {$corner ni {slow fast}} {
+    puts "FAIL  CLOCK_CORNER is '$corner', not slow or fast"
+    exit 1
+}
+readable [concat $::env(CLOCK_LIBS) [list $::env(CLOCK_NETLIST) $::env(CLOCK_SPEF) $::env(CLOCK_SDC)]]
+set out $::env(CLOCK_OUT)
+file mkdir $out
+if {$corner eq "fast"} {
+    require {CLOCK_ADVANCE_MIN}
+    set advance_min $::env(CLOCK_ADVANCE_MIN)
+    if {![string is double -strict $advance_min]} {
+        puts "FAIL  CLOCK_ADVANCE_MIN is '$advance_min', not a number"
+        exit 1
+    }
+    readable [list $out/slow.tsv]
+}
+set corner_name [dict get {slow SS fast FF} $corner]
+
+# --------------------------------------------------------------------------
+# Design, parasitics and constraints
+# --------------------------------------------------------------------------
+
+foreach lib $::env(CLOCK_LIBS) {
+    read_liberty $lib
+}
+read_verilog $::env(CLOCK_NETLIST)
+link_design trakai_rla
+read_spef $::env(CLOCK_SPEF)
+set parasitics [file tail $::env(CLOCK_SPEF)]
+
+# More than 1% of drivers unannotated means the SPEF is not of this netlist.
+with_output_to_variable report report_parasitic_annotation
+if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
+    puts "FAIL  no annotation report for $parasitics"
+    exit 1
+}
+set nets [llength [get_nets *]]
+puts "$unannotated of $nets nets without parasitics"
+if {$unannotated > $nets / 100} {
+    puts "FAIL  $parasitics leaves $unannotated of $nets nets without parasitics"
+    exit 1
+}
+
+set ::MODE func
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+# Arrivals are taken without the constraints' derates, so that they give
+# the tree's own delays and not the pessimism of the timing checks.
+unset_timing_derate
+
+# --------------------------------------------------------------------------
+# Tree structure
+# --------------------------------------------------------------------------
+
+proc plain {object} {
+    string map {\\ {}} [get_full_name $object]
+}
+
+# Late rise arrival at a pin, with the clock tree propagated
+proc arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || ![string is double $value] || abs($value) > 1e29} {
+        puts "FAIL  no clock arrival at [plain $pin]"
+        exit 1
+    }
+    return $value
+}
+
+# A clock net may load only buffers, inverters, clock gates and the clock
+# pins of registers and SRAMs. Anything else fails.
+proc walk_tree {clock} {
+    set tree [dict create buffers 0 inverters 0 gates 0 levels 0 registers {} srams {}]
+    set front [list [list [get_ports $clock] 0]]
+    while {[llength $front]} {
+        set next {}
+        foreach entry $front {
+            lassign $entry driver depth
+            foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+                set cell [get_cells -of_objects $load]
+                set master [get_lib_cells -of_objects $cell]
+                if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+                    dict incr tree [expr {[get_property $master is_buffer] ? "buffers" : "inverters"}]
+                    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                        lappend next [list $output [expr {$depth + 1}]]
+                    }
+                } elseif {[get_property $master is_clock_gate]} {
+                    dict incr tree gates
+                    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                        lappend next [list $output $depth]
+                    }
+                } elseif {[get_property $master is_memory]} {
+                    dict lappend tree srams $load
+                } elseif {[get_property $master is_sequential] && [get_property $load is_register_clock]} {
+                    dict lappend tree registers $load
+                    if {$depth > [dict get $tree levels]} {
+                        dict set tree levels $depth
+                    }
+                } else {
+                    puts "FAIL  $clock reaches [plain $load] ([get_property $cell ref_name]), which is no tree cell or clock pin"
+                    exit 1
+                }
+            }
+        }
+        set front $next
+    }
+    return $tree
+}
+
+# Largest skew between the launch and the capture pin of one path, from the
+# timer's own pair search, without the uncertainty. The launch arrival is
+# late and the capture arrival early, less the common part of the tree
+# (CRPR). Clock gate enable checks count as pairs.
+proc pair_skew {clock} {
+    with_output_to_variable report [list report_clock_skew -setup -clock $clock -digits 3]
+    if {![regexp {(-?[\d.]+) source latency (\S+)} $report -> source source_pin]
+        || ![regexp {(-?[\d.]+) target latency (\S+)} $report -> target target_pin]
+        || ![regexp {(-?[\d.]+) CRPR} $report -> common]} {
+        puts "FAIL  no launch and capture pair in the skew report of $clock"
+        exit 1
+    }
+    return [list [expr {abs($source + $target + $common)}] $source_pin $target_pin]
+}
+
+# --------------------------------------------------------------------------
+# Clock trees
+# --------------------------------------------------------------------------
+
+set clock_rows {}
+foreach clock {clk cfg_clk} {
+    set tree [walk_tree $clock]
+    set registers [dict get $tree registers]
+    set expected [llength [all_registers -clock $clock -clock_pins]]
+    set found [expr {[llength $registers] + [llength [dict get $tree srams]]}]
+    if {$found != $expected} {
+        puts "FAIL  the tree of $clock reaches $found register and SRAM clock pins, the timer finds $expected"
+        exit 1
+    }
+    if {[llength $registers] == 0} {
+        puts "FAIL  $clock reaches no register"
+        exit 1
+    }
+    set arrivals [lmap pin $registers { arrival $pin }]
+    set low  [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lassign [pair_skew $clock] pair source_pin target_pin
+    dict set clock_rows $clock [list [llength $registers] $low $mean $high [expr {$high - $low}] $pair \
+        [dict get $tree buffers] [dict get $tree inverters] [dict get $tree gates] [dict get $tree levels]]
+    set pairs($clock) [list $source_pin $target_pin]
+}
+
+# cfg_clk root delay buffers, a chain from the port
+set root_count 0
+set root_delay 0.0
+set driver [get_ports cfg_clk]
+while 1 {
+    set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+    if {[llength $loads] != 1} break
+    set cell [get_cells -of_objects $loads]
+    if {![string match cfg_clk_delay_* [plain $cell]]} break
+    set driver [get_pins -of_objects $cell -filter "direction == output"]
+    set root_delay [arrival $driver]
+    incr root_count
+}
+if {$root_count != [llength [get_cells -quiet cfg_clk_delay_*]]} {
+    puts "FAIL  $root_count of [llength [get_cells -quiet cfg_clk_delay_*]] cfg_clk root delay buffers form the chain from the port"
+    exit 1
+}
+
+# --------------------------------------------------------------------------
+# SRAM clock advance
+# --------------------------------------------------------------------------
+
+# The registers that drive an SRAM's inputs are the startpoints of the
+# paths into them, which should be its bank_req registers.
+set sram_rows {}
+foreach cell [get_cells -filter "ref_name =~ fakeram*"] {
+    if {![regexp {g_(bank|basis)\[(\d+)\]} [plain $cell] -> kind index]} {
+        puts "FAIL  [plain $cell] is no bank or basis store"
+        exit 1
+    }
+    set clock_pin {}
+    set inputs {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] eq "clk"} {
+            set clock_pin $pin
+        } else {
+            lappend inputs $pin
+        }
+    }
+    if {$clock_pin eq "" || $inputs eq ""} {
+        puts "FAIL  [plain $cell] has no clock or no input pins"
+        exit 1
+    }
+    set arrivals {}
+    set others 0
+    foreach start [get_fanin -to $inputs -startpoints_only -only_cells] {
+        set master [get_lib_cells -quiet -of_objects $start]
+        if {$master eq "" || ![get_property $master is_sequential] || [get_property $master is_memory]} continue
+        if {![string match *bank_req* [plain $start]]} {
+            incr others
+        }
+        set clock_pins [get_pins -of_objects $start -filter "is_register_clock == 1"]
+        if {[llength $clock_pins] != 1} {
+            puts "FAIL  [plain $start] has [llength $clock_pins] clock pins"
+            exit 1
+        }
+        lappend arrivals [arrival $clock_pins]
+    }
+    if {$arrivals eq ""} {
+        puts "FAIL  no register drives [plain $cell]"
+        exit 1
+    }
+    set sram  [arrival $clock_pin]
+    set low   [tcl::mathfunc::min {*}$arrivals]
+    set high  [tcl::mathfunc::max {*}$arrivals]
+    set mean  [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict set sram_rows "$kind $index" [list [llength $arrivals] $others $sram $low $mean $high \
+        [expr {$mean - $sram}] [expr {$low - $sram}]]
+}
+proc macro_order {macro} {
+    lassign $macro kind index
+    expr {($kind eq "basis" ? 100 : 0) + $index}
+}
+set order [lsort -command {apply {{a b} { expr {[macro_order $a] - [macro_order $b]} }}} [dict keys $sram_rows]]
+set banks  [llength [lsearch -all $order {bank *}]]
+set stores [llength [lsearch -all $order {basis *}]]
+if {$banks != 16 || $stores != 2} {
+    puts "FAIL  found $banks banks and $stores basis stores, not 16 and 2"
+    exit 1
+}
+
+# --------------------------------------------------------------------------
+# Text table of this corner
+# --------------------------------------------------------------------------
+
+set text [open $out/clock_tree_$corner.txt w]
+set lines {}
+lappend lines "Clock trees at $corner_name, $parasitics, func mode, late rise arrivals without derates (ps)"
+lappend lines ""
+lappend lines [format "%-8s %9s %8s %8s %8s %8s %8s %8s %6s %6s %6s" \
+    clock registers min mean max skew "pair" buffers invs gates levels]
+foreach clock {clk cfg_clk} {
+    lassign [dict get $clock_rows $clock] count low mean high skew pair buffers inverters gates levels
+    lappend lines [format "%-8s %9d %8.1f %8.1f %8.1f %8.1f %8.1f %8d %6d %6d %6d" \
+        $clock $count $low $mean $high $skew $pair $buffers $inverters $gates $levels]
+}
+lappend lines ""
+foreach clock {clk cfg_clk} {
+    lappend lines "pair skew of $clock: launch [lindex $pairs($clock) 0], capture [lindex $pairs($clock) 1]"
+}
+lappend lines [format "cfg_clk root delay: %d buffers, %.1f ps at the last one's output" $root_count $root_delay]
+lappend lines ""
+lappend lines [format "%-8s %5s %6s %8s %8s %8s %8s %9s %9s" \
+    macro regs other "SRAM" "reg min" "reg mean" "reg max" "adv mean" "adv min"]
+foreach macro $order {
+    lassign [dict get $sram_rows $macro] count others sram low mean high advance earliest
+    lappend lines [format "%-8s %5d %6d %8.1f %8.1f %8.1f %8.1f %9.1f %9.1f" \
+        $macro $count $others $sram $low $mean $high $advance $earliest]
+}
+lappend lines "regs: registers that drive the SRAM inputs; other: those of them outside bank_req"
+foreach line $lines {
+    puts $line
+    puts $text $line
+}
+close $text
+
+set data [open $out/$corner.tsv w]
+puts $data [join [list parasitics $::env(CLOCK_SPEF)] \t]
+foreach clock {clk cfg_clk} {
+    puts $data [join [concat clock $clock [dict get $clock_rows $clock]] \t]
+}
+puts $data [join [list root $root_count $root_delay] \t]
+foreach macro $order {
+    puts $data [join [concat sram [list $macro] [dict get $sram_rows $macro]] \t]
+}
+close $data
+if {$corner eq "slow"} {
+    puts "clock trees at SS written to $out/clock_tree_slow.txt"
+    exit 0
+}
+
+# --------------------------------------------------------------------------
+# Both corners
+# --------------------------------------------------------------------------
+
+set figures [dict create]
+foreach file {slow fast} {
+    set handle [open $out/$file.tsv]
+    foreach line [split [string trim [read $handle]] \n] {
+        set fields [split $line \t]
+        if {[lindex $fields 0] in {clock sram}} {
+            dict set figures $file [lindex $fields 0] [lindex $fields 1] [lrange $fields 2 end]
+        } else {
+            dict set figures $file [lindex $fields 0] [lrange $fields 1 end]
+        }
+    }
+    close $handle
+}
+foreach file {slow fast} {
+    foreach clock {clk cfg_clk} {
+        if {![dict exists $figures $file clock $clock]} {
+            puts "FAIL  $clock is missing from the $file corner"
+            exit 1
+        }
+    }
+    foreach macro $order {
+        if {![dict exists $figures $file sram $macro]} {
+            puts "FAIL  $macro is missing from the $file corner"
+            exit 1
+        }
+    }
+}
+set slow_parasitics [lindex [dict get $figures slow parasitics] 0]
+
+# SRAM clocked ahead of its request registers by at least the minimum
+set failures 0
+foreach macro $order {
+    set advance [lindex [dict get $figures fast sram $macro] 6]
+    if {$advance < $advance_min} {
+        puts [format "FAIL  %s is clocked %.1f ps ahead of the mean of the registers that drive it at FF, less than %s ps" \
+            $macro $advance $advance_min]
+        incr failures
+    }
+}
+
+set rst [open $out/clock_tree.rst w]
+puts $rst ".. [string repeat = 74]"
+puts $rst ".. clock_tree.rst  clock trees and SRAM clock advance"
+puts $rst ".. [string repeat = 74]"
+puts $rst ""
+puts $rst "These tables were written by ``scripts/clock_tree.tcl`` from the netlist"
+puts $rst "``$::env(CLOCK_NETLIST)`` with the parasitics ``$slow_parasitics``"
+puts $rst "at SS and ``$::env(CLOCK_SPEF)`` at FF."
+puts $rst ""
+puts $rst "The table below gives, for each clock, the number of register clock pins"
+puts $rst "that it reaches, the clock arrival at them (insertion delay), their skew,"
+puts $rst "the largest skew between the launch and the capture pin of one path, and"
+puts $rst "the cells and buffer levels of the tree. The clock gates and the SRAM clock"
+puts $rst "pins are not counted as registers. Arrivals are the late rising-edge"
+puts $rst "arrivals of the functional mode with extracted parasitics, without the"
+puts $rst "derates of the constraints. The launch and capture skew is taken as the"
+puts $rst "setup check takes it, late launch against early capture less the common"
+puts $rst "part of the tree, and it includes the enable checks of the clock gates."
+puts $rst ""
+puts $rst ".. list-table:: Clock trees (ps)"
+puts $rst "   :header-rows: 1"
+puts $rst ""
+foreach heading {Clock Corner Registers "Min arrival" "Mean arrival" "Max arrival" Skew \
+                 "Launch and capture skew" Buffers Inverters "Clock gates" Levels} {
+    puts $rst [expr {$heading eq "Clock" ? "   * - $heading" : "     - $heading"}]
+}
+foreach clock {clk cfg_clk} {
+    foreach file {slow fast} {
+        lassign [dict get $figures $file clock $clock] count low mean high skew pair buffers inverters gates levels
+        puts $rst "   * - ``$clock``"
+        puts $rst "     - [dict get {slow SS fast FF} $file]"
+        puts $rst "     - $count"
+        foreach value [list $low $mean $high $skew $pair] {
+            puts $rst [format "     - %.1f" $value]
+        }
+        puts $rst "     - $buffers"
+        puts $rst "     - $inverters"
+        puts $rst "     - $gates"
+        puts $rst "     - $levels"
+    }
+}
+puts $rst ""
+lassign [dict get $figures slow root] root_count slow_root
+lassign [dict get $figures fast root] - fast_root
+puts $rst [format "The %d root delay buffers of ``cfg_clk`` bring its clock to %.1f ps at SS" $root_count $slow_root]
+puts $rst [format "and %.1f ps at FF at the output of the last one." $fast_root]
+puts $rst ""
+puts $rst "The next table gives, for each SRAM, the clock arrival at its clock pin and"
+puts $rst "at the registers that drive its inputs, and the advance of the SRAM clock"
+puts $rst "over the mean and the earliest of these registers."
+puts $rst ""
+puts $rst ".. list-table:: SRAM clock advance (ps)"
+puts $rst "   :header-rows: 1"
+puts $rst ""
+puts $rst "   * - Macro"
+puts $rst "     - Registers"
+foreach file {SS FF} {
+    puts $rst "     - SRAM clock ($file)"
+    puts $rst "     - Register mean ($file)"
+    puts $rst "     - Advance on mean ($file)"
+    puts $rst "     - Advance on earliest ($file)"
+}
+foreach macro $order {
+    puts $rst "   * - [string totitle [lindex $macro 0]] [lindex $macro 1]"
+    lassign [dict get $figures fast sram $macro] count others
+    if {$others} {
+        puts $rst "     - $count ($others outside ``bank_req``)"
+    } else {
+        puts $rst "     - $count"
+    }
+    foreach file {slow fast} {
+        lassign [dict get $figures $file sram $macro] count others sram low mean high advance earliest
+        foreach value [list $sram $mean $advance $earliest] {
+            puts $rst [format "     - %.1f" $value]
+        }
+    }
+}
+close $rst
+puts "tables written to $out/clock_tree_fast.txt and $out/clock_tree.rst"
+
+if {$failures} {
+    exit 1
+}
+puts "PASS  every SRAM is clocked at least $advance_min ps ahead of the mean of the registers that drive it at FF"
