@@ -239,3 +239,4 @@ clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(STAMPS) $(FINAL_DIR)
 
 include scripts/checks.mk
+include scripts/unit_report.mk

@@ -27,16 +27,88 @@ gui::set_display_controls "Misc/Scale bar" visible true
 
 # Registers by unit, one colour each: lanes 0 to 3, dispatcher and selector,
 # ingest, crossbar, output. Gates carry no unit name. The database escapes
-# the brackets of g_lane[i], hence the wildcards.
-set units {g_lane??0??.* g_lane??1??.* g_lane??2??.* g_lane??3??.* u_dispatcher.* u_ingest.*
-           u_xbar.* u_output.*}
-foreach pattern $units group {0 1 2 3 4 5 6 7} {
-    select -type Inst -name $pattern -highlight $group
+# the brackets of g_lane[i], hence the wildcards. The colours are those that
+# the viewer gives highlight groups 0 to 7, read off its pictures.
+set units {
+    g_lane??0??.*  "lane 0"                  #00ff00
+    g_lane??1??.*  "lane 1"                  #ffff00
+    g_lane??2??.*  "lane 2"                  #00ffff
+    g_lane??3??.*  "lane 3"                  #ff00ff
+    u_dispatcher.* "dispatcher and selector" #ff0000
+    u_ingest.*     "ingest"                  #008000
+    u_xbar.*       "crossbar and banks"      #800080
+    u_output.*     "output"                  #0000ff
+}
+set group 0
+set legend {}
+foreach {pattern name colour} $units {
+    if {[select -type Inst -name $pattern -highlight $group] > 0} {
+        lappend legend $name $colour
+    }
+    incr group
 }
 gui::clear_selections
+
+# --------------------------------------------------------------------------
+# Legend
+# --------------------------------------------------------------------------
+
+# The legend stands in the notch, which holds no cells. The notch is the
+# box between the die outline's inner corner and the one corner of the
+# bounding box that the outline misses.
+set xs {}
+set ys {}
+set outline [[[ord::get_db_block] getDieAreaPolygon] getPoints]
+for {set index 0} {$index < [$outline size]} {incr index} {
+    set point [$outline get $index]
+    lappend xs [$point getX]
+    lappend ys [$point getY]
+}
+set inner {}
+set missing {}
+foreach x $xs y $ys {
+    if {$x ni [list [$die xMin] [$die xMax]] && $y ni [list [$die yMin] [$die yMax]]} {
+        set inner [list $x $y]
+    }
+}
+foreach x [list [$die xMin] [$die xMax]] {
+    foreach y [list [$die yMin] [$die yMax]] {
+        set found 0
+        foreach point_x $xs point_y $ys {
+            if {$point_x == $x && $point_y == $y} {
+                set found 1
+            }
+        }
+        if {!$found} {
+            set missing [list $x $y]
+        }
+    }
+}
+if {$inner eq "" || $missing eq ""} {
+    error "picture.tcl: the die outline has no notch to hold the legend"
+}
+set notch_x  [expr {double(min([lindex $inner 0], [lindex $missing 0])) / $dbu}]
+set notch_y  [expr {double(max([lindex $inner 1], [lindex $missing 1])) / $dbu}]
+set notch_dy [expr {abs([lindex $inner 1] - [lindex $missing 1]) / double($dbu)}]
+
+# Rows from the top of the notch down, a swatch in the colour and the
+# name in white, sized to stay legible when the picture is scaled to 640
+# pixels across.
+set pitch [expr {$notch_dy / (([llength $legend] / 2) + 1.5)}]
+set x [expr {$notch_x + 0.06 * $notch_dy}]
+set y [expr {$notch_y - 0.8 * $pitch}]
+add_label -position [list $x $y] -anchor "left center" -color white -size 26 "Registers by unit"
+foreach {name colour} $legend {
+    set y [expr {$y - $pitch}]
+    add_label -position [list $x $y] -anchor "left center" -color $colour -size 30 "\u25a0"
+    add_label -position [list [expr {$x + 0.10 * $notch_dy}] $y] -anchor "left center" -color white \
+        -size 26 $name
+}
+gui::set_display_controls "Misc/Labels" visible true
 save_image -area $area -width 1600 $::env(PICTURE_FILE)
 
 # Wire demand estimate of the placement
 gui::clear_highlights -1
+gui::clear_labels
 gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
 save_image -area $area -width 1600 ${stem}_rudy.png
