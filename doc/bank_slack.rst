@@ -6,7 +6,7 @@
 trakai_rla slack by bank
 =============================
 
-This table was written by ``scripts/bank_slack.tcl`` (``make signoff``) from the sign-off run of commit 9c23a8e and copied here unchanged.
+This table was written by ``scripts/bank_slack.tcl`` (``make signoff``) from the sign-off run r05 of commit a67d2e4 and copied here unchanged.
 
 The table below gives, for each column bank and basis store, the worst setup
 slack at the slow corner (SS) of the paths into it, which end at its request
@@ -27,92 +27,92 @@ figure is an estimate.
      - Hold at SRAM inputs (FF)
      - Hold cells
    * - Bank 0
-     - 368.3
-     - 356.7
-     - 38.8
-     - 280
+     - 344.7
+     - 347.9
+     - 38.4
+     - 0
    * - Bank 1
-     - 414.6
-     - 399.1
-     - 34.1
-     - 141
+     - 358.7
+     - 391.7
+     - 41.3
+     - 0
    * - Bank 2
-     - 407.1
-     - 375.3
-     - 40.3
-     - 202
+     - 360.2
+     - 361.6
+     - 43.3
+     - 0
    * - Bank 3
-     - 376.6
-     - 297.8
-     - 34.1
-     - 141
+     - 359.0
+     - 303.4
+     - 40.7
+     - 0
    * - Bank 4
-     - 412.3
-     - 366.1
-     - 30.2
-     - 80
+     - 364.7
+     - 371.6
+     - 28.2
+     - 0
    * - Bank 5
-     - 414.4
-     - 238.3
-     - 25.8
-     - 72
+     - 384.1
+     - 286.1
+     - 29.8
+     - 0
    * - Bank 6
-     - 409.6
-     - 349.0
-     - 31.0
-     - 139
+     - 359.0
+     - 331.2
+     - 31.4
+     - 0
    * - Bank 7
-     - 440.6
-     - 292.0
-     - 25.1
-     - 70
+     - 385.2
+     - 277.9
+     - 30.0
+     - 0
    * - Bank 8
-     - 305.6
-     - 356.0
-     - 19.2
+     - 303.1
+     - 355.7
+     - 29.9
      - 0
    * - Bank 9
-     - 269.9
-     - 360.8
-     - 21.9
+     - 261.4
+     - 363.5
+     - 27.9
      - 0
    * - Bank 10
-     - 301.3
-     - 328.9
-     - 20.4
+     - 295.6
+     - 354.9
+     - 27.9
      - 0
    * - Bank 11
-     - 288.7
-     - 343.4
-     - 22.0
+     - 255.6
+     - 354.3
+     - 28.0
      - 0
    * - Bank 12
-     - 318.7
-     - 268.4
-     - 29.4
-     - 70
+     - 278.9
+     - 267.4
+     - 43.2
+     - 0
    * - Bank 13
-     - 287.2
-     - 281.1
-     - 38.2
-     - 140
+     - 270.4
+     - 272.3
+     - 42.9
+     - 0
    * - Bank 14
-     - 326.1
-     - 269.0
-     - 30.1
-     - 112
+     - 247.7
+     - 269.2
+     - 40.4
+     - 0
    * - Bank 15
-     - 303.2
-     - 259.9
-     - 44.5
-     - 213
+     - 255.0
+     - 248.0
+     - 39.1
+     - 0
    * - Basis 0
-     - 368.7
-     - 287.8
-     - 13.3
-     - 3
+     - 372.9
+     - 310.2
+     - 21.3
+     - 14
    * - Basis 1
-     - 458.7
-     - 275.5
-     - 14.2
-     - 2
+     - 381.5
+     - 279.1
+     - 26.4
+     - 15

@@ -48,6 +48,39 @@ of each run that decided something stands beside this table.
      - 87,181
      - 14,879
      - ``r02_first_signoff.rst``
+   * - r03
+     - trial (75ca7a2 without the scan regrouping)
+     - GDS, ``--only ir,slack``
+     - +14.9
+     - 0
+     - +8.1
+     - 0
+     - not run
+     - 87,181
+     - not taken
+     - ``r05_closure.rst``
+   * - r04
+     - e4e0003
+     - GDS, whole sign-off
+     - +18.7
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 87,181
+     - 14,551
+     - ``r05_closure.rst``
+   * - r05
+     - a67d2e4
+     - GDS, whole sign-off
+     - +20.6
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 87,181
+     - 14,549
+     - ``r05_closure.rst``
 
 From r02 on, WNS and hold are the sign-off command's worst over every
 mode and corner with extracted parasitics, and the DRC count is that of
