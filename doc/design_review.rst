@@ -87,10 +87,13 @@ that shows the fix, and its state is given in section 2.
    * - R9
      - SRAM input hold fails at the fast corner on a common clock leaf.
      - serious
-     - The bank clock gate drives the SRAM clock directly and
-       ``bank_req`` through one buffer, about 25 ps of designed skew; hold
-       cells where still short.
-     - Routed timing at FF; per-bank slack table
+     - The bank clock gate stands beside the SRAM clock pin and drives it
+       directly, and ``bank_req`` hangs below the gate on the tree's root
+       and leaf buffers. The SRAM clock leads ``bank_req`` by 42 to 62 ps
+       at FF, against the 20 ps that its input hold needs (specification,
+       section 6.5).
+     - Routed timing at FF; per-bank slack table (no hold cells on a
+       bank's SRAM inputs); own clock report, lead of 20 ps or more
    * - R10
      - A ``clk`` pulse read by ``cfg_clk`` registers is missed half the
        time.

@@ -610,9 +610,9 @@ output and ``we_in`` writing the whole word. While ``test_mode`` is high
 every ``ce_in`` is held low.
 
 Every SRAM input has a 50 ps hold requirement at every corner. Each bank's
-clock gate drives the SRAM clock pin directly and the ``bank_req``
-registers through one clock buffer, so the SRAM is clocked about 25 ps
-before them, and any pin still short of hold gets a hold cell.
+clock gate drives the SRAM clock pin directly, and the ``bank_req``
+registers hang below the gate on the clock tree, so the SRAM is clocked
+ahead of them (section 6.5).
 
 6 Clocks, resets and modes
 ==========================
@@ -683,6 +683,126 @@ Full scan uses eight chains of about equal length, stitched by placement,
 with a lockup latch wherever a chain passes from one clock tree to the
 other. The clock gates' test enable is ``scan_en``.
 
+6.4 Clock trees
+---------------
+
+The clock trees are built by the layout flow from the period and the
+budgets of the constraints. ``clk`` is 1,000 ps with 30 ps of setup and
+8 ps of hold uncertainty, so the tree builder is allowed 3% of the period
+(30 ps) of skew, which it may spend on setup. Sinks are clustered by 24 to
+a leaf buffer within 40 um, for which the tree builder reported a largest
+slew at a register of 33 ps at SS. The tree uses BUFx12, BUFx12f and BUFx16f buffers with a
+BUFx16f root, and its wires are estimated on M5, where the router places
+them. Clock gates are not copied, because the SRAM clocks hang on them.
+The table below gives the trees of the signed-off layout, measured with
+extracted parasitics by the project's own clock report (``make
+check-clock-tree``). Insertion delay is the clock arrival at the
+registers' clock pins from the port, without derates.
+
+.. list-table:: Clock trees (run r05, commit a67d2e4)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Buffers
+     - Levels
+     - Insertion min / mean / max (ps)
+     - Skew (ps)
+   * - ``clk``
+     - SS
+     - 15,504
+     - 809
+     - 8
+     - 266.5 / 286.7 / 335.7
+     - 69.2
+   * - ``clk``
+     - FF
+     - 15,504
+     - 809
+     - 8
+     - 162.1 / 174.5 / 200.9
+     - 38.9
+   * - ``cfg_clk``
+     - SS
+     - 163
+     - 22
+     - 16
+     - 284.2 / 285.1 / 286.2
+     - 2.1
+   * - ``cfg_clk``
+     - FF
+     - 163
+     - 22
+     - 16
+     - 172.7 / 173.7 / 174.7
+     - 2.0
+
+``clk`` reaches 15,504 registers through 24 clock gates. Its latest
+registers are the 73 request registers of each column bank, which hang
+below the gate that stands at the bank's SRAM clock pin (section 6.5).
+The rest of the tree spreads over about 35 ps at SS.
+
+``cfg_clk`` reaches 163 registers through a root and eight leaf buffers,
+about 50 ps of insertion at SS against about 290 ps for ``clk``. Both
+clocks arrive at the block's ports together, and every path between the
+domains is timed as a single-cycle path whose port budget counts from the
+mean register arrival of each clock. A difference of mean arrivals would
+therefore be paid as skew by every crossing. Fourteen BUFx12f buffers at the
+``cfg_clk`` root bring its mean arrival to within 1.6 ps of that of
+``clk`` at SS and 0.8 ps at FF. The chain is built on the placement
+estimate, which reads the ``clk`` tree about 7 ps long and the chain about
+9 ps short against the extracted layout, so it aims 16 ps under the
+estimated ``clk`` arrival.
+
+6.5 SRAM clocks
+---------------
+
+Each SRAM is clocked by its bank's clock gate and must see its inputs
+stable for 50 ps after its clock edge, plus the 8 ps hold uncertainty.
+The fastest request path, from the clock of a ``bank_req`` register
+through its QN output and one inverter to the SRAM pin, takes about 38 ps
+at FF with the early derate. The SRAM clock must therefore lead the
+``bank_req`` registers by at least 20 ps at FF, or the SRAM inputs need
+hold cells. The lead is taken from the setup of the same paths at SS,
+whose worst slack into a bank (request registers and SRAM inputs) is
+248 ps in the signed-off layout with the lead included.
+
+The lead is built into the tree. The SRAM clock pin is connected straight
+to the output of its bank's clock gate, and the gate stands beside the
+pin, fixed there while the tree is built. The ``bank_req`` registers hang
+below the gate on the root and leaf buffers that the tree builder adds.
+The SRAM clock pins are taken off the tree while it is built and connected
+to their gates afterwards, so that the tree builder does not balance them
+with the registers. The table below gives the lead, the mean arrival of
+the driving registers less the arrival at the SRAM clock pin, over the 16
+column banks and the two basis stores.
+
+.. list-table:: SRAM clock lead (run r05, commit a67d2e4)
+   :header-rows: 1
+
+   * - Macros
+     - Lead at SS (ps)
+     - Lead at FF (ps)
+     - Hold cells on SRAM inputs
+   * - Banks 0 to 3 and 12 to 15 (the outer quads)
+     - 96 to 108
+     - 56 to 62
+     - 0
+   * - Banks 4 to 11 (the inner quads)
+     - 79 to 82
+     - 44 to 46
+     - 0
+   * - Basis stores
+     - 66 to 70
+     - 37 to 39
+     - 14 and 15
+
+Each basis store is also read by the output unit's drain registers and a
+selector register, 11 of its 85 driving registers, which sit on the
+ungated tree and lead the SRAM clock by only 10 to 12 ps at FF. Their
+inputs carry the basis stores' hold cells.
+
 7 Floorplan
 ===========
 
@@ -739,8 +859,8 @@ failing test.
    * - Utilization of the L at the floorplan
      - 51.8%
 
-7.3 Placement of the memories
------------------------------
+7.3 Placement
+-------------
 
 The data enter on the west edge, are processed by the lanes and leave on
 the south edge. The banks form four quads of 2 x 2, each quad's two
@@ -751,6 +871,73 @@ notch, with their channels opening toward the lanes near the inner
 corner. The two basis stores form a facing pair near the south edge
 between the lanes and the output unit. Macros are R0 or MY only, so their
 pins stay on a vertical edge facing the channel on M4.
+
+Standard cells are placed by the timing-driven placer without regions.
+The table below gives where each unit came to lie in run r05 (commit
+a67d2e4), as the project's unit report (``make unit-report``) measures
+it. Registers carry their unit in their names, and every gate takes the
+unit of most of its neighbours.
+
+.. list-table:: Units in the signed-off layout (run r05)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Centroid (um)
+     - Place
+   * - Ingest
+     - 7,767
+     - 26, 140
+     - Northwest corner, beside the channel stream's pins on the west edge
+   * - Configuration slave and reset pipelines
+     - 1,177
+     - 9, 110
+     - West edge, beside their pins
+   * - Dispatcher and selector
+     - 12,136
+     - 29, 81 and 24, 49
+     - A band along the west edge, south of ingest
+   * - Lane 2
+     - 20,143
+     - 82, 111
+     - Under the north quads
+   * - Lane 1
+     - 19,583
+     - 76, 40
+     - Southwest of the west leg
+   * - Lane 0
+     - 20,349
+     - 181, 73
+     - South leg, between the south quads and the notch
+   * - Crossbar allocator
+     - 1,415
+     - 140, 59
+     - Near the inner corner
+   * - Output unit
+     - 1,396
+     - 84, 6
+     - Along the south edge, beside its pins
+
+The placement has no measurable cost in timing. The worst setup paths at
+SS start and end inside one lane (lane 0 +19.6 ps, lane 1 +24.5 ps, lane 2
++31.0 ps), with spans of 14 to 24 um and under 1% of their delay in wires.
+The nearest path between two units, from the dispatcher's threshold
+register to lane 1, has +47.4 ps and is set by about 20 levels of compare
+logic rather than its 84 um span. Paths from the lanes to the banks have
++248 ps or more. Wire inside one unit is 73.5% of the 743,861 um of signal
+and clock wire, wire between two units 17.3% and wire across three or more
+4.0%. The largest share between units, 8.1%, runs among the bank quads
+and the basis stores, whose request and return multiplexers count with the
+banks they serve, and follows from where the macros stand. Wire between
+the lanes and the banks is 2.5%.
+
+The dispatcher and selector lie in the west band because most of their
+wires run to each other (4,491 um), to output (1,291 um) and to ingest
+(1,418 um), and little to the lanes (1,965 um between two units and
+2,737 um on nets that also reach several lanes). Lane 0 is
+stretched along the south leg under the notch and holds 14% of all wire
+against 12% for lane 1, with no cost in slack beyond its 5 ps against
+lane 1.
 
 7.4 Power grid
 --------------
@@ -781,9 +968,24 @@ pins stay on a vertical edge facing the channel on M4.
    * - M8, M9
      - Straps, the block's supply pins
      - 1.600
-     - 21.6
+     - 5.4
 
-The pitches hold the static drop under 3% of the 0.63 V supply at the
-current density of the banks (1.5 mW on 361 um2), the densest part of the
-die: the estimate is about 9 mV, most of it along M7 and M8. Signals may
-use M1 to M7 between the straps; M8 and M9 carry power only.
+The chip feeds the block from bumps in rows 50 um apart (at y = 25, 75
+and 125 um), each bump over every second M9 strap of its rail in a 21.6 um
+strap grid, and the static drop limit of 3% per rail is stated at the
+specification's SRAM powers of 1.5 mW for each column bank and 2.5 mW for
+each basis store at 1 GHz. The north quads stand beyond the last bump row,
+so their 12 mW is carried up to 44 um along the straps. With M8 and
+M9 at a 21.6 um pitch, the layout of run r02 dropped 3.71% on VDD and
+4.29% on VSS at bank 6 under these powers. About 5 mV of that lay in the
+via stack under a bump and the rest across the straps between the last
+bump row and the bank.
+
+M8 and M9 carry power alone, so their strap pairs stand at 5.4 um, the
+closest pitch at which 1.6 um straps keep the 1.0 um spacing of wide metal
+on these layers, and every bump still lands on a strap of its own rail.
+The lower layers are unchanged, since M5 to M7 also carry signals. Run r05
+(commit a67d2e4) dropped 1.57% (11.0 mV of 0.7 V) at the worst point of
+either rail, with a block power of 69.5 mW, of which the 18 SRAMs take
+37.0 mW at the specified powers. Signals use M1 to M7 between the
+straps.

@@ -86,13 +86,6 @@ mutant checks. Coverage is 98.9% of lines and 98.5% of branches, and the
 mutant check catches 28 of 30 mutants over all modules and 18 of 20 in
 control logic.
 
-Two mutants of the lane's reset (a state register and a buffer flag of
-the angle unit) survive. They change the outputs only for a core reset
-shorter than three cycles, and the specified minimum is eight, so no legal
-test reaches them. Two control mutants survive as well: a write that also
-returns data to the lane, which the lane ignores, and a reset of the
-selector's arithmetic valid bit.
-
 The bench sees only the ports, so two review rows rest partly on other
 checks. That every lane receives exactly the words it asked for (R3) is
 an assertion of the crossbar and lane RTL and of the latency simulation,
@@ -100,6 +93,185 @@ and that two lanes still share a slow user's bank (R4) is shown by the
 dispatcher's unit bench; at the ports the bench only prints each group's
 time. The bench does not hold the group interval to 48,000 cycles; the
 sign-off command's goal does.
+
+2.1 Surviving mutants
+---------------------
+
+Four mutants survive the mutant check, as listed below. None of them can
+change an output under the stimulus that the interface document allows,
+so no bench run was added for them. The reasons follow the table, cycle by
+cycle.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Change
+   * - 2 (all)
+     - ``lane.sv`` line 726, lane 0
+     - ``mi_op`` loses its reset
+   * - 32 (all)
+     - ``lane.sv`` line 726, lane 2
+     - ``new_fresh`` is reset to 1
+   * - 99 (control)
+     - ``bank_port.sv`` line 92, bank 14
+     - ``pending_valid`` is set by writes as well as reads
+   * - 101 (control)
+     - ``selector.sv`` line 625
+     - ``alu_valid`` loses its reset
+
+Edges are counted as the core logic sees the reset. The reset pipeline
+delays ``rst_n`` by two edges, and a core reset of the minimum length gives
+eight reset edges, numbered 1 to 8, at which the logic samples its reset
+high. Edge 9 is the first edge out of reset. The gated clocks of the lanes
+and banks are held open by the reset and pulse at every reset edge. The
+reset drops every group, and the dispatcher starts jobs only for a group
+that has been loaded whole, so no lane receives a job until at least 33
+input beats after the reset.
+
+**Mutant 2.** In lane 0, ``mi_op`` loads ``mi_next`` during the reset
+instead of ``OP_NONE``.
+
+1. At reset edge 1 it takes the operation that the state before the reset
+   gives. ``mo_op``, ``acc_op``, ``t_fresh``, ``new_fresh``, ``pc_pending``,
+   the token valid bits and the sequencer are cleared at the same edge.
+2. With those registers clear and no token arriving, ``mi_next`` is
+   ``OP_ENERGY`` if ``mi_op`` holds ``OP_GAMMA`` and ``OP_NONE`` otherwise.
+   At edge 2 ``mo_op`` is loaded with ``OP_NONE`` by its own reset, so the
+   stray operation goes no further.
+3. By edge 3 ``mi_op`` is ``OP_NONE`` and equals the unmutated register
+   from then on.
+
+The stray ``OP_ENERGY`` selects other multiplier operands before edge 2,
+and a stray ``mi_op`` raises ``pipe_busy`` until edge 3. ``pipe_busy`` is
+read only in the sequencer states PASS and DRAIN, which the reset has
+left. The operand, product and sum registers (``a_reg``, ``b_reg``,
+``product``, ``q0``, ``q1``) load at every pulse of the gated clock, so
+they agree again after edges 3, 4 and 5. ``acc`` and the cross sums are
+untouched because ``acc_op`` is held at ``ACC_NONE``. A core reset of three
+cycles or more therefore leaves lane 0 in the same state as the unmutated
+RTL, and the minimum is eight.
+
+**Mutant 32.** In lane 2, ``new_fresh`` is set to 1 by the reset instead
+of 0.
+
+1. From reset edge 1, ``mi_next`` is ``OP_SQUARE_NEW``, but ``mi_op`` and
+   the sequencer are held in reset. The multiplier registers (``a_reg``,
+   ``b_reg``, ``product``, ``q0``, ``q1``) load other values at the reset
+   edges, and the column tags carry ``new_col`` instead of the token
+   column.
+2. At edge 9 ``new_fresh`` still holds 1. ``mi_op`` takes
+   ``OP_SQUARE_NEW``, and the sequencer treats it as a datapath write, so
+   ``req_valid`` and ``req_we`` are set, ``req_addr`` is loaded and
+   ``write_count`` counts up. ``new_fresh`` loads 0 because ``mo_op`` is
+   clear.
+3. For one cycle after edge 9 the write request stands at the crossbar.
+   The crossbar passes a request to a bank only while its requester owns
+   that bank. Ownership follows ``lock_req``, which the reset cleared and
+   only a job sets, so the write reaches no bank.
+4. The stray operation reaches ``mo_op`` at edge 10 and ``acc_op`` (as
+   ``ACC_COLUMN``) at edge 11, and is gone at edge 12. The lane is idle, so
+   its gated clock has stopped and ``acc`` adds nothing. The column tags
+   ``mi_col``, ``mo_col``, ``acc_col`` and ``new_col`` carry ``new_col``
+   instead of the token column and agree again by edge 12.
+
+``pipe_busy`` is high until edge 12, while the sequencer is in IDLE, where
+it is not read. From edge 12 the lane differs from the unmutated RTL in two
+groups of registers, and the next job sets both before it uses them. The
+multiplier registers keep what they loaded at reset edge 8, because the
+lane clock stops after the reset, and they are reloaded in the first
+cycles of the job, before any operation reaches the accumulators.
+``write_count``, ``req_addr`` and ``req_we`` keep the stray write (START
+clears ``write_count``, and every request loads the other two).
+
+**Mutant 99.** In bank 14, ``pending_valid`` is set by every request, so a
+write returns a word as a read does. Bank 14 holds user 14. Ingest writes
+it while that user loads, and a lane writes it during the ROTATE and
+PROJ_SUB passes of that user. A request sent in cycle t is in the request
+register of the bank in t+1, sets ``pending_valid`` in t+2 and ``rd_valid``
+in t+3, and reaches the return register of the lane in t+4 and its input
+register ``ir_data`` in t+5, together with its read token.
+
+1. The returned word carries the tag of the requester. Ingest uses tag 7,
+   which names no lane, so its writes return nowhere.
+2. A lane's write in cycle t returns to that lane in t+4. Every target has
+   the same read latency and a lane sends one request a cycle, so no read
+   of that lane returns in the same cycle, and the word is not ORed onto
+   another one.
+3. A write sends no read token, so no token arrives in t+5. The lane uses
+   ``ir_data`` only when a token arrives (``hold_a``, ``hold_t``, the basis
+   buffer, and the operands of ``OP_GAMMA``, ``OP_DOT``, ``OP_GAIN``,
+   ``OP_UNIT`` and ``OP_TURN``, which only a token starts). ``ir_data`` is
+   reloaded at the next pulse of the lane clock, at the latest in the
+   START state of the next job, before any read of that job returns.
+4. In the lane, ``ret_valid`` is read only by an assertion.
+
+The clock gate of bank 14 stays open one or two cycles longer, which
+reloads ``pending_tag``, ``rd_tag`` and ``rd_data``. These are read only
+while ``rd_valid`` is high.
+
+**Mutant 101.** In the selector, ``alu_valid``, the valid input of the
+split adder, loads its next value during the reset instead of 0.
+
+1. At reset edge 1 it may be set by the state before the reset.
+   ``alu_phase``, the selector state, both dividers and the valid bits of
+   the adder (``stage_valid``, ``out_valid``) are cleared at the same edge.
+2. After edge 1 ``alu_phase`` is ALU_IDLE and the state is ST_IDLE, so none
+   of the conditions that set ``alu_valid`` holds, and it loads 0 at edge 2
+   as in the unmutated RTL.
+3. The stray 1 loads the stage data of the adder (``stage_tag``,
+   ``stage_low``, ``stage_carry``, ``stage_a``, ``stage_b``) at edge 2,
+   while the reset holds ``stage_valid`` at 0. ``sum``, ``carry_out`` and
+   ``out_tag`` load only when ``stage_valid`` is high. That needs a later
+   ``alu_valid``, which reloads the stage data first.
+
+Nothing behind the adder sees the difference once the reset has lasted two
+cycles.
+
+Each mutant was also simulated beside the unmutated RTL, on a copy outside
+the repository, with every output compared in every clk cycle. The first
+setup ran the twelve bench runs, from all zeros and from all ones. The
+second streamed the groups of cases workload, slow_user and mixed for 7.6
+million cycles, with 212 to 234 core resets of eight cycles and 363 to 391
+frames on the output. For mutants 2 and 101 each reset was placed where it
+excites the mutant, on an operation in ``mi_op`` of lane 0 and on a set
+``alu_valid``, and the other mutants were reset at fixed intervals.
+Mutant 1 (bank 11 loses its requests), which the mutant check catches, was
+run as a control. The table below gives the results.
+
+.. list-table:: Mutants simulated beside the unmutated RTL
+   :header-rows: 1
+
+   * - Mutant
+     - Cycles with the mutated register different, bench runs
+     - Cycles with the mutated register different, resets stream
+     - Cycles with an output different
+   * - 2
+     - 49
+     - 219
+     - 0
+   * - 32
+     - 856
+     - 1,926
+     - 0
+   * - 99
+     - 32,896
+     - 179,040
+     - 0
+   * - 101
+     - 0
+     - 212
+     - 0
+   * - 1 (control)
+     - not counted
+     - not counted
+     - 4,438 in the bench runs, 716,990 in the stream
+
+Mutants 32 and 99 do fail when the RTL is simulated with its assertions,
+as ``tb/run.sh`` does, because the lane checks that a request stands only
+under a lock and that data returns only for a read. The mutant check reads
+the RTL without assertions, so both survive there.
 
 3 Unit benches
 ==============
@@ -152,6 +324,32 @@ copy, outside the repository, and failed as below.
    * - ``scripts/congestion.tcl``
      - Bank 2 moved by 6 um; the placed DEF of r01
      - 5 channels found; 54 overflowing edges
+   * - ``scripts/clock_tree.tcl``
+     - ``ADVANCE_MIN`` of 40 ps; a missing SS SPEF; an FF SPEF cut to half
+       its nets
+     - 18 SRAMs under the lead, exit 2; "names no readable file";
+       59,868 nets without parasitics
+   * - ``scripts/hold_cells.tcl``
+     - The output of one hold buffer disconnected; no layout of the tree
+       stage; the netlist given as that layout; a share limit of 5%
+     - "cannot be classified"; missing input; "no COMPONENTS section";
+       6.88% over 5%
+   * - ``scripts/unit_report.tcl``
+     - A SPEF cut after 40,000 nets; the placed DEF; three nets without
+       wires; unit prefixes renamed
+     - 68,683 nets without parasitics; 1,578 nets without parasitics;
+       "3 nets ... have no routed wire"; 93.6% of cells without a unit
+   * - ``scripts/check_lef.py``
+     - A pin moved by 0.048 um; an obstruction in the notch; one M9 strap
+       missing; the OVERLAP given as the whole box; an unknown statement
+     - Each fails its item, exit 1
+   * - ``scripts/check_lef_read.tcl``
+     - One ``END`` line of a pin removed; an obstruction on layer M10
+     - Parse error, exit 1; "the router warned"
+   * - ``scripts/check_handoff_layout.py``
+     - One bit of the GDS flipped; one D pin rewired and one filler removed
+       in the netlist with supply pins; the SS SPEF given as FF
+     - Hash and byte compare fail; two items fail; the corner item fails
 
 5 Own checks beside sign-off
 ============================
@@ -180,8 +378,54 @@ own scripts do, from ``scripts/checks.mk``. Each fails on a missing input.
      - ``tests/latency/run.sh``
    * - Floorplan and scan targets
      - ``scripts/check_floorplan.tcl``
+   * - Insertion delay and skew of both clock trees at SS and FF, the
+       ``cfg_clk`` root delay, and an SRAM clock lead of at least 20 ps at
+       FF (specification, section 6.5)
+     - ``scripts/clock_tree.tcl``
+   * - Hold buffers by path class and repair stage, at most 10% of the
+       placed cells
+     - ``scripts/hold_cells.tcl``
+   * - Cells, wire and worst setup paths by unit (a report, run by ``make
+       unit-report``)
+     - ``scripts/unit_report.tcl``
 
 The scan simulation is zero-delay, so lockup-latch timing is left to the
 sign-off timing of mode ``shift``. The bank slack table reads the kit's
 Liberty files as shipped and has not been compared with the sign-off
 command's own timing figures.
+
+The clock report takes late arrivals without derates from the timer with
+propagated clocks. Its pair skew is the timer's worst launch and capture
+pair, which includes the enable checks of clock gates. The hold buffer
+report classes each buffer by the worst hold path through it at FF, with
+``scan_en`` and ``test_mode`` free as in the layout flow, so a buffer that
+only an SS path needs is classed by its FF path. The kit extracts one set
+of parasitics, so the three SPEF files of a sign-off run are equal and no
+check can tell a SPEF of one corner from another.
+
+5.1 Equivalence
+---------------
+
+Two checks compare netlists with the RTL, and they prove different
+things.
+
+.. list-table:: Equivalence checks
+   :header-rows: 1
+
+   * - Check
+     - Netlist
+     - Result
+   * - Equivalence check of ``make equivalence``, in CI
+     - The placed netlist with its scan chains, ``scan_en`` held at 0 and
+       ``scan_out`` taken off both sides
+     - A full proof: every compare point is proved, or the check fails
+   * - The sign-off command's ``equiv`` and ``rtl`` checks
+     - The final netlist
+     - Both pass. The ``rtl`` check notes that it is not a full proof:
+       1,629 of 48,523 compare points (lane accumulators and basis buffer
+       bits) rest on 20,000 random cycles
+
+After placement the flow adds clock and hold buffers, regroups the scan
+chains and routes, and the final netlist is compared with the RTL by the
+sign-off command's checks alone.
+
