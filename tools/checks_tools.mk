@@ -29,3 +29,13 @@ LAYOUT_SCRIPT = $(LAYPNR) -no_init -threads 4 -exit
 
 FIND_CHAINS = $(PYTHON) tests/scan/find_chains.py
 VT_SHARE    = $(PYTHON) scripts/vt_share.py
+
+# --------------------------------------------------------------------------
+# Hand-off timing views
+# --------------------------------------------------------------------------
+
+# Timing scripts of the hand-off, inputs in the environment: on the final
+# netlist with its parasitics, and on the timing model in a wrapper
+# netlist, which links a cell that has no LEF view
+TIMING_SCRIPT = $(LAYPNR) -no_init -threads 4 -exit
+MODEL_SCRIPT  = $(LAYPNR) -no_init -threads 4 -exit
