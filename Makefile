@@ -58,7 +58,7 @@ VIEW_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 .DELETE_ON_ERROR:
 .PHONY: all ci synth floorplan place equivalence ci-flow check-floorplan check-place cts route final \
-        signoff project-checks clean-flow FORCE
+        signoff project-checks handoff check-handoff clean-flow FORCE
 all: ci-flow
 ci-flow: synth floorplan place equivalence
 
@@ -235,8 +235,26 @@ project-checks:
 	    echo "== $$check"; eval "$$check" || status=1; \
 	done; exit $$status
 
+# --------------------------------------------------------------------------
+# Hand-off views of the signed-off layout and their checks
+# --------------------------------------------------------------------------
+
+# Every view is written into build/handoff/ from what the last make signoff
+# signed off (scripts/handoff_layout.mk, scripts/handoff_timing.mk), and
+# nothing here rebuilds the layout. The hand-off stays out of make ci.
+handoff: handoff-layout handoff-timing
+
+check-handoff:
+	@status=0; for check in check-handoff-layout check-handoff-sdc check-handoff-liberty; do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory -k $$check || { echo "FAIL  $$check"; status=1; }; \
+	done; \
+	if [ $$status = 0 ]; then echo "HANDOFF PASS"; else echo "HANDOFF FAIL"; fi; exit $$status
+
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(STAMPS) $(FINAL_DIR)
 
 include scripts/checks.mk
 include scripts/unit_report.mk
+include scripts/handoff_layout.mk
+include scripts/handoff_timing.mk
