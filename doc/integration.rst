@@ -6,81 +6,370 @@
 trakai_rla integration notes
 =============================
 
-1 Deliverables
-==============
+The figures below come from the signed-off layout of run r05 (commit
+a67d2e4, ``runs/r05_closure.rst``). The hand-off views were built from
+that layout, remade byte for byte from the same commit, by ``make
+handoff`` and checked by ``make check-handoff``; section 6 gives the
+figures of those checks.
 
-The layout, netlist and constraints are built by ``make final`` from the
-repository and the installed tools. The LEF abstract of the L, the timing
-models and the SPEF are not yet built by a make target of their own; the
-sign-off run writes its extracted parasitics under
-``build/signoff/trakai_rla/parasitics/``.
+1 Hand-off views
+================
+
+``make signoff`` builds and signs off the layout. ``make handoff`` then
+writes every view below into ``build/handoff/`` from what that sign-off
+run read and wrote (``build/final/``, ``build/signoff/trakai_rla/``), and
+rebuilds nothing of the layout. ``make check-handoff`` runs the checks of
+the last column and ends with ``HANDOFF PASS`` or ``HANDOFF FAIL``. Only
+the scripts are in the repository.
 
 .. list-table:: Hand-off views
    :header-rows: 1
 
    * - View
-     - File
-     - State
+     - File in ``build/handoff/``
+     - Make target
+     - Check (``make check-handoff``)
    * - Layout
-     - ``build/final/trakai_rla.gds``
-     - built
+     - ``trakai_rla.gds``
+     - ``handoff-layout``
+     - ``check-handoff-gds``: the signed-off GDS byte for byte, its SHA-256
+       that of the sign-off report, the report's verdict PASS
+   * - LEF abstract
+     - ``trakai_rla.lef``
+     - ``handoff-layout``
+     - ``check-handoff-lef``: outline, every pin's name, direction,
+       layer, edge and shape, the supply pins, obstructions over the L
+       only and nothing in the notch, against the final DEF; read by the
+       router without a warning
    * - Netlist
-     - ``build/final/trakai_rla.v``
-     - built
-   * - Constraints
-     - ``constraints/trakai_rla.sdc``
-     - committed
-   * - Macro and pin placement
-     - ``flow/macros.tcl``, ``flow/pins.tcl``
-     - committed
-   * - Slack by bank
-     - ``doc/bank_slack.rst``
-     - committed
+     - ``trakai_rla.v``
+     - ``handoff-layout``
+     - ``check-handoff-netlist``: the signed-off netlist byte for byte
+   * - Netlist with supply pins, for the chip's LVS
+     - ``trakai_rla.pg.v``
+     - ``handoff-layout``
+     - ``check-handoff-netlist``: every instance of the DEF, taps, fillers
+       and decaps included, with ``VDD`` and ``VSS`` connected
    * - Parasitics
-     - ``build/signoff/trakai_rla/parasitics/SS.spef``
-     - written by the sign-off run
-   * - Abstract, timing models
-     - LEF and Liberty of the block
-     - not built yet
+     - ``trakai_rla_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - ``handoff-layout``
+     - ``check-handoff-spef``: design name, corner in name and header,
+       every routed net of the DEF
+   * - Constraints, one file per mode
+     - ``trakai_rla_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - ``handoff-timing``
+     - ``check-handoff-sdc``: the same worst setup and hold slack and the
+       same slack at every port as the committed constraints, each mode at
+       SS, TT and FF
+   * - Timing models, functional mode
+     - ``trakai_rla_SS_func.lib``, ``_TT_func.lib``, ``_FF_func.lib``
+     - ``handoff-timing``
+     - ``check-handoff-liberty``: the slack of every port path within
+       10 ps of flat timing (section 6)
+   * - Timing models, shift mode
+     - ``trakai_rla_SS_shift.lib``, ``_FF_shift.lib``
+     - ``handoff-timing``
+     - as above
+   * - Macro and pin placement
+     - ``flow/macros.tcl``, ``flow/pins.tcl`` (in the repository)
+     - committed
+     - the floorplan check of ``make floorplan`` and ``make final``
+   * - Slack by bank
+     - ``doc/bank_slack.rst`` (in the repository)
+     - ``check-bank-slack``
+     - written by its script from the signed-off layout
 
-The SRAM views are abstract models with a typical corner only, so every
-timing and power figure that involves them is an estimate.
+The kit extracts one set of parasitics, so the three SPEF files hold the
+same extraction, and each names its corner in a comment under its first
+line. The constraints and models name their corner in their file name
+(SPEF, Liberty) or take it as ``CORNER`` (SDC, section 6).
 
 2 Clocks
 ========
 
-``cfg_clk`` must come from the chip's divider of ``clk`` with its rising
-edges on every second rising edge of ``clk``. The skew between the two
-clock ports must not exceed 25 ps at the block boundary in every corner.
-This is a required check of the chip's clock tree. Paths between the two
-domains are inside the block and do not appear in its timing models, so
-the chip's timing run cannot see a larger skew.
+.. list-table:: Clock requirements at the block's ports
+   :header-rows: 1
 
-In scan shift the chip's clock controller must bypass the divider and
-drive both clock ports with the same 10 ns test clock.
+   * - Item
+     - Requirement
+   * - ``clk``
+     - 1.0 GHz, 1000 ps, rising edge active
+   * - ``cfg_clk``
+     - ``clk`` divided by two at the chip's divider, its rising edges on
+       every second rising edge of ``clk``
+   * - Skew between ``clk`` and ``cfg_clk``
+     - At most 25 ps at the two ports, at every corner: a required check of
+       the chip's clock tree. The block's constraints add it to the
+       uncertainty between the two clocks (33 ps hold, 55 ps setup), and
+       paths between the two domains stay inside the block, so the chip's
+       timing run with the models cannot see a larger skew.
+   * - Scan shift
+     - The chip's clock controller bypasses the divider and drives both
+       clock ports with the same 10 ns test clock.
+   * - Insertion delay seen from the ports (r05, without derates)
+     - ``clk`` 287 ps mean at SS and 175 ps at FF; ``cfg_clk`` is matched
+       to it by 14 root delay buffers (``doc/clock_tree.rst``). The models
+       carry the trees as their ``min_clock_tree_path`` and
+       ``max_clock_tree_path`` arcs.
 
 3 Resets
 ========
 
-``rst_n`` and ``cfg_rst_n`` are synchronous and must be deasserted by the
-chip's reset controller on their own clock. Each must be held low for at
-least 8 cycles of its own clock. The effect of each reset alone is given
-in the interface specification, section 5.
+``rst_n`` and ``cfg_rst_n`` are synchronous, active low, and deasserted by
+the chip's reset controller on their own clock. The interface
+specification, section 5, gives the full effect of each.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - What it alone does
+   * - ``rst_n``
+     - ``clk``
+     - 8 cycles of ``clk``
+     - Drops every group in ingest, compute and output, clears ``GROUPS``
+       and ``STATUS.FRAME_ERROR``; ``chan_tready`` and ``prec_tvalid`` go
+       low one edge after ``rst_n`` is sampled low. The configuration
+       registers keep their values; AXI writes are held off while the core
+       is in reset.
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 8 cycles of ``cfg_clk``
+     - Returns every configuration register to its reset value
+       (``ENABLE`` 0, so no new group starts) and drives every AXI4-Lite
+       valid and ready low. ``GROUPS`` and ``STATUS.FRAME_ERROR`` keep
+       their values; a group already started finishes.
 
 4 Power
 =======
 
-The supply pins of the block are its M8 and M9 straps. The static drop
-limit of 3% per rail covers the block alone. In the chip the block's own
-drop adds to the drop of the chip's grid up to the block's pins, so the
-chip must hold its own share to the rest of its budget.
+The supply pins are the block's M8 and M9 straps: ``VDD`` is 31 straps on
+M8 and 48 on M9, ``VSS`` 32 on M8 and 48 on M9, 1.6 um wide at a pitch of
+5.4 um for each pair. The LEF gives them as the pins' ports, and no other
+metal of the supplies lies above M7.
 
-5 Placement
+The static drop limit of the specification is 3% of 0.7 V per rail for the
+block alone, at the specification's SRAM powers (1.5 mW for each
+``fakeram7_128x64``, 2.5 mW for each ``fakeram_256x64``, at 1 GHz). The
+chip's own grid drop up to the block's straps comes on top, so the chip
+holds its share to the rest of its budget.
+
+.. list-table:: Static drop, r05 (``signoff`` check ``ir``)
+   :header-rows: 1
+
+   * - Rail
+     - Feed points assumed
+     - Worst drop
+     - Share of the block's 3%
+   * - ``VDD``
+     - 48 points on M9: a 16 um bump on a ``VDD`` strap every 43.2 um
+       along x, in rows at y = 25, 75 and 125 um (only the first two east
+       of x = 160 um, under the notch), each bump meeting its strap at
+       three points 6 um apart
+     - 1.21%, 8.5 mV, at bank 15's SRAM
+     - 40%
+   * - ``VSS``
+     - 45 points on M9, placed alike on the ``VSS`` straps
+     - 1.57%, 11.0 mV, at bank 6's SRAM
+     - 52%
+
+The points are listed under ``[power]`` in ``signoff/trakai_rla.toml``.
+A chip that feeds the straps elsewhere, or more sparsely, must judge the
+drop again. Power at TT is 69.45 mW, 36.96 mW of it in the SRAMs at the
+specification's figures.
+
+5 Pins and placement
+====================
+
+The block is an L in a 262.872 x 175.230 um box. The northeast notch,
+from x = 157.734 um and y = 96.390 um to the box's corner, belongs to the
+fronthaul interface's hardened block. The LEF gives the L as one polygon
+on the OVERLAP layer, and no shape of the block lies in the notch. The
+kit's technology LEF has its OVERLAP layer commented out: the chip's
+technology LEF must define it, or a reader may drop the polygon and take
+the whole box as the block.
+
+.. list-table:: Pins by edge (final DEF of r05)
+   :header-rows: 1
+
+   * - Edge, layer
+     - Pins, from south to north or west to east
+   * - West, M4
+     - ``chan_*`` (131) at y = 75.0 to 87.6 um; ``clk`` at 91.2 um;
+       ``rst_n`` at 95.8 um; ``cfg_*`` (102) at 105.2 to 168.2 um
+   * - South, M5
+     - ``scan_in[7:0]`` at x = 5.3 to 6.0 um; ``scan_en`` at 20.7 um;
+       ``scan_out[7:0]`` at 30.3 to 31.4 um; ``test_mode`` at 31.5 um;
+       ``prec_*`` (132) at 44.1 to 105.1 um
+   * - North, east, both notch edges
+     - none
+
+The macro and pin placement scripts are hand-off items: ``flow/macros.tcl``
+places the 16 column banks and 2 basis stores, and ``flow/pins.tcl`` puts
+each interface on its edge span. A chip that moves a pin span changes the
+block and needs a new layout and sign-off.
+
+6 Timing models and constraints
+===============================
+
+6.1 How they are written
+------------------------
+
+Each file is written in a timing session of its own, on the signed-off
+netlist with that corner's Liberty files and SPEF alone, so that no view
+takes another corner's delays.
+
+The committed constraints budget the ports against the built clock tree
+(``-reference_pin`` on a register's clock pin). The stand-alone file of
+each mode resolves every such delay to a number against the block's clock
+port: an input delay holds the reference register's late clock arrival
+for setup and its early one for hold; an output delay holds the early
+arrival for setup and the late one for hold, and the clock reconvergence
+pessimism that the timer credits on the port's worst path (10.2 ps on the
+``clk`` outputs and 35.0 ps on the ``cfg_clk`` outputs at SS). The file
+takes the corner as ``CORNER`` or ``SIGNOFF_CORNER`` (a Tcl or
+environment variable) and sources nothing.
+
+The models are written from the stand-alone file with
+``DRIVING_CELLS`` set to 0, which puts the slew of each input's driving
+cell in place of the cell, since a driving cell on the clock port would be
+counted into every arc of the model. The model's checks and delays then
+hold the constraints' derates. Area is that of the L (37,774.0 um2) and
+leakage that of the corner with no activity (3.23 mW at SS). The inputs
+that nothing reads (``cfg_araddr[1:0]``, ``cfg_awaddr[1:0]``) and those
+held by the mode (``scan_en`` and ``test_mode`` in func, ``test_mode`` in
+shift) have no checks. In the shift models the case analysis of
+``scan_en`` stands on the scan flops' own scan enables rather than on the
+port, because the timer passes no clock through a clock gate whose test
+enable is held at 1.
+
+6.2 Tolerance of the models
+---------------------------
+
+The check reads each model in place of the block under the mode's
+stand-alone constraints and compares the slack of every port path (setup
+and hold at 195 inputs, the max and min path at 181 outputs) with flat
+timing of the final netlist under the committed constraints. Three things
+differ between the two:
+
+1. **Input net lumped.** The model gives each input one capacitance, wire
+   and pins together, where flat timing sees the wire's resistance shield
+   part of it from the driver. The driver's delay then differs, in the
+   same sense for setup and hold, and the difference grows with the net's
+   capacitance. At SS, inputs under 3 fF differ by under 0.3 ps and those
+   of 3 to 8 fF by up to 3.1 ps. The largest input nets, up to 15 fF
+   (``chan_tdata[96]``, ``chan_tdata[63]``, ``scan_in[2]``,
+   ``scan_in[6]``), differ most: at ``chan_tdata[63]`` (14.3 fF) the
+   model reads setup 7.2 ps worse and hold 6.5 ps better than flat timing
+   at SS, and 5.0 and 4.5 ps at FF.
+2. **Table interpolation.** Checks and clock-to-output delays are tables
+   over 7 or 8 slews and loads. At the outputs, where nothing is lumped,
+   model and flat differ by at most 0.72 ps.
+3. **Clock reconvergence pessimism.** The stand-alone constraints carry the
+   credit of each output's worst path (section 6.1), so model and flat
+   agree on it. A second launching register into the same output with a
+   smaller common clock path would read up to that credit better at the
+   top; the worst path of each output sets its figure.
+
+The tolerance is therefore the largest lumping difference, 7.2 ps at the
+slowest corner, plus 1 ps of interpolation, rounded up to **10 ps** for
+every kind of path. The check fails above it.
+
+.. list-table:: Model against flat timing, largest differences (model - flat, ps)
+   :header-rows: 1
+
+   * - Model
+     - Input setup
+     - Input hold
+     - Output max
+     - Output min
+   * - SS func
+     - -7.23 to +0.11
+     - -0.17 to +6.46
+     - -0.72 to +0.32
+     - -0.50 to +0.14
+   * - TT func
+     - -6.03 to +0.07
+     - -0.12 to +5.34
+     - -0.43 to +0.32
+     - -0.52 to +0.06
+   * - FF func
+     - -5.03 to +0.06
+     - -0.10 to +4.49
+     - -0.40 to +0.16
+     - -0.45 to +0.08
+   * - SS shift
+     - -7.23 to +0.11
+     - -0.17 to +6.46
+     - -0.72 to +0.32
+     - -0.50 to +0.14
+   * - FF shift
+     - -5.03 to +0.06
+     - -0.10 to +4.49
+     - -0.40 to +0.16
+     - -0.45 to +0.08
+
+A positive hold difference is optimistic: the model reads input hold up to
+6.5 ps better than flat timing on the longest input nets. The chip should
+keep 10 ps of hold margin on the block's inputs when it times with the
+models, or time hold at the block's boundary flat, with the netlist and
+SPEF. In shift, ``scan_en`` is held at 1 by the mode, so it has no path at
+the top; flat timing of the block times it, and the check notes it
+without a comparison.
+
+6.3 Stand-alone constraints
+---------------------------
+
+Read with the final netlist and SPEF of its corner, each mode's file gives
+the worst setup and hold slack of the committed constraints and the slack
+at every port within 0.001 ps, at SS, TT and FF. The check fails above
+0.1 ps, which covers the rounding of the written delays to 0.1 fs.
+
+.. list-table:: Worst slack under the stand-alone constraints (ps)
+   :header-rows: 1
+
+   * - Mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - func
+     - 19.59
+     - 10.93
+     - 229.08
+     - 4.35
+     - 280.00
+     - 2.97
+   * - shift
+     - 4,831.67
+     - 10.93
+     - 4,862.68
+     - 4.35
+     - 4,880.71
+     - 2.97
+   * - capture
+     - 19.59
+     - 10.93
+     - 229.08
+     - 4.35
+     - 280.00
+     - 2.97
+
+These figures are the project's timing of the hand-off, with the kit's
+Liberty files as shipped. The sign-off command's own figures for r05 are
++20.6 ps setup and +2.4 ps hold, worst over modes and corners.
+
+7 Estimates
 ===========
 
-The block is an L. The northeast notch, 40% of the width by 45% of the
-height of the bounding box, belongs to the fronthaul interface's hardened
-block and carries nothing of trakai_rla. The channel stream, the
-configuration port, the clocks and the resets are on the west edge; the
-output stream and the test ports on the south edge. No pin stands on the
-north edge, the east edge or the notch edges.
+The SRAM views are abstract models with a typical corner only, so every
+figure that involves them is an estimate: the SRAMs' setup, hold and
+clock-to-output at SS and FF (the constraints derate their cell delays by
+10%), the per-bank slack table, the SRAM clock lead, the power and the
+static drop, which take the specification's SRAM powers in place of any
+figure from the views. The block's own cells are timed from the kit's
+Liberty files at each corner and are not estimates in this sense.

@@ -350,6 +350,15 @@ copy, outside the repository, and failed as below.
      - One bit of the GDS flipped; one D pin rewired and one filler removed
        in the netlist with supply pins; the SS SPEF given as FF
      - Hash and byte compare fail; two items fail; the corner item fails
+   * - ``scripts/check_sdc.tcl``
+     - The SS max input delay of ``prec_tready`` in the func file raised
+       by 5 ps
+     - "prec_tready max: 157.9930 ps against 162.9929 ps", 1 figure over
+       0.1 ps, exit 1
+   * - ``scripts/check_liberty.tcl``
+     - Both hold tables of ``chan_tvalid`` in the SS func model raised by
+       20 ps
+     - "chan_tvalid hold: model 67.2706 ps, flat 85.21 ps", exit 1
 
 5 Own checks beside sign-off
 ============================
@@ -388,6 +397,18 @@ own scripts do, from ``scripts/checks.mk``. Each fails on a missing input.
    * - Cells, wire and worst setup paths by unit (a report, run by ``make
        unit-report``)
      - ``scripts/unit_report.tcl``
+   * - Hand-off LEF against the final DEF, read by the router (``make
+       check-handoff``, as every row below)
+     - ``scripts/check_lef.py``, ``scripts/check_lef_read.tcl``
+   * - Hand-off GDS, netlists and SPEF against the signed-off files
+     - ``scripts/check_handoff_layout.py``
+   * - Stand-alone constraints against the committed ones: worst setup
+       and hold and every port's slack, each mode at SS, TT and FF, within
+       0.1 ps
+     - ``scripts/check_sdc.tcl``
+   * - Timing models in place of the block against flat timing, every
+       port path within 10 ps (integration notes, section 6.2)
+     - ``scripts/check_liberty.tcl``
 
 The scan simulation is zero-delay, so lockup-latch timing is left to the
 sign-off timing of mode ``shift``. The bank slack table reads the kit's
@@ -422,8 +443,8 @@ things.
    * - The sign-off command's ``equiv`` and ``rtl`` checks
      - The final netlist
      - Both pass. The ``rtl`` check notes that it is not a full proof:
-       1,629 of 48,523 compare points (lane accumulators and basis buffer
-       bits) rest on 20,000 random cycles
+       1,611 of 48,523 compare points (lane accumulators and basis buffer
+       bits) rest on 20,000 random cycles in r05
 
 After placement the flow adds clock and hold buffers, regroups the scan
 chains and routes, and the final netlist is compared with the RTL by the

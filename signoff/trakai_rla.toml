@@ -77,7 +77,7 @@ reason = "the configuration slave decodes 32-bit words and ignores address bits 
 # --------------------------------------------------------------------------
 
 # The block is fed from the chip's bumps through its M9 straps. Each rail has
-# a 16 um bump over every second one of its straps, in rows at 25, 75 and
+# a 16 um bump on one of its straps every 43.2 um, in rows at 25, 75 and
 # 125 um, and each bump meets the strap under it at three points.
 [power]
 sources.VDD = [
