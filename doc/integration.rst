@@ -6,11 +6,12 @@
 trakai_rla integration notes
 =============================
 
-The figures below come from the signed-off layout of run r05 (commit
-a67d2e4, ``runs/r05_closure.rst``). The hand-off views were built from
-that layout, remade byte for byte from the same commit, by ``make
-handoff`` and checked by ``make check-handoff``; section 6 gives the
-figures of those checks.
+The layout figures below come from the signed-off layout of run r05
+(commit a67d2e4, ``runs/r05_closure.rst``). The figures of section 6 come
+from ``make handoff`` and ``make check-handoff`` on a layout that ``make
+signoff`` rebuilt from the same flow sources (commit 14522a8 with the
+hand-off scripts), whose sign-off figures equal those of r05 in every
+digit.
 
 1 Hand-off views
 ================
