@@ -81,6 +81,17 @@ of each run that decided something stands beside this table.
      - 87,181
      - 14,549
      - ``r05_closure.rst``
+   * - r06
+     - 843f81e
+     - GDS, whole sign-off, hand-off, release
+     - +20.6
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 87,181
+     - 14,549
+     - ``r06_release.rst``
 
 From r02 on, WNS and hold are the sign-off command's worst over every
 mode and corner with extracted parasitics, and the DRC count is that of
