@@ -52,6 +52,15 @@ reset, scan shift of all eight chains, per-bank slack, SLVT 0%,
 congestion, SRAM clock lead, hold buffers 1.87%) and the read latency is
 5 cycles in every entry.
 
+The DRC deck runs on a draw of 98 of the die's 486 windows of about
+10 um. After the release run, ``signoff run signoff/trakai_rla.toml
+--only drc --seed N`` was run in the same clone for N = 2 to 6, each into
+a folder of its own. Every draw passed with 0 violations (86,870 to
+89,435 markers in the 13 or 14 rules that stock blocks break too, not
+judged). ``scripts/drc_windows.py`` counts 266 of the 486 windows covered
+by the six draws together; the rest of the die was not checked by the
+deck.
+
 3 Hand-off
 ==========
 

@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# drc_windows.py  windows of the die that sign-off DRC runs have covered
+# ==========================================================================
+"""Count the 10 um windows of the die that one or more sign-off DRC runs
+checked. Each run leaves its windows as clips (window*.gds) in its drc
+folder. A clip's window is found from the median centre of those of its
+layers whose shapes span under 14 um (cells cut by the clip reach
+further), on a grid of 27 x 18 windows over the box. The count is a
+report: two windows of one run can fall on one grid cell, so it may read
+a few low.
+
+Usage: drc_windows.py DRC_FOLDER [DRC_FOLDER ...]   (in $PYTHON_EXE, which
+has the klayout module)
+"""
+import glob
+import statistics
+import sys
+
+import klayout.db as db
+
+BOX = (262.872, 175.230)
+GRID = (27, 18)
+
+
+def windows(folder):
+    clips = sorted(glob.glob(folder + "/window*.gds"))
+    if not clips:
+        sys.exit(f"drc_windows.py: no window*.gds in {folder}")
+    keys = set()
+    for clip in clips:
+        layout = db.Layout()
+        layout.read(clip)
+        top = layout.top_cell()
+        centres = []
+        for index in layout.layer_indexes():
+            box = top.dbbox_per_layer(index)
+            if not box.empty() and box.width() < 14 and box.height() < 14:
+                centres.append(((box.left + box.right) / 2, (box.bottom + box.top) / 2))
+        if not centres:
+            sys.exit(f"drc_windows.py: no layer of {clip} lies within one window")
+        x = statistics.median(c[0] for c in centres)
+        y = statistics.median(c[1] for c in centres)
+        keys.add((int(x / (BOX[0] / GRID[0])), int(y / (BOX[1] / GRID[1]))))
+    return len(clips), keys
+
+
+def main():
+    if len(sys.argv) < 2:
+        sys.exit(__doc__)
+    union = set()
+    for folder in sys.argv[1:]:
+        count, keys = windows(folder)
+        union |= keys
+        print(f"{folder}: {count} clips on {len(keys)} windows")
+    print(f"{len(union)} of {GRID[0] * GRID[1]} windows covered by {len(sys.argv) - 1} runs")
+
+
+if __name__ == "__main__":
+    main()
