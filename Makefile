@@ -23,7 +23,7 @@ SIGNOFF_DIR   = $(BUILD)/signoff/trakai_rla
 
 SDC          = constraints/trakai_rla.sdc
 FLOW_SOURCES = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
-SCAN_SOURCES = flow/scan_swap.tcl flow/scan_stitch.tcl
+SCAN_SOURCES = flow/scan_swap.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/spares.tcl
 CTS_SOURCES  = flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl flow/scan_reorder.tcl
 
 # The project's own checks of the signed-off layout (scripts/checks.mk), on

@@ -75,6 +75,15 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CONFIG_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL        = $(CONFIG_DIR)/scan_stitch.tcl
 
 # --------------------------------------------------------------------------
+# Port buffers and spare cells
+# --------------------------------------------------------------------------
+
+# Port buffers go back to their pins before electrical repair, and the spare
+# groups are added before legalization.
+export PRE_RESIZE_TCL       = $(CONFIG_DIR)/port_buffers.tcl
+export PRE_DETAIL_PLACE_TCL = $(CONFIG_DIR)/spares.tcl
+
+# --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------
 

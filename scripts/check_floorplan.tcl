@@ -281,8 +281,15 @@ proc scan_successors {net} {
 }
 
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} { lappend scan_flops $inst }
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        if {[regexp {^spare_c\d+_r\d+_flop$} [$inst getName]]} {
+            lappend spare_flops $inst
+        } else {
+            lappend scan_flops $inst
+        }
+    }
 }
 set plain_flops 0
 foreach inst [$block getInsts] {
@@ -294,6 +301,35 @@ if {$stage eq "floorplan"} {
 } else {
     verdict [expr {$plain_flops == 0 && [llength $scan_flops] > 0}] \
         "[llength $scan_flops] scan flops, $plain_flops flops without scan"
+
+    # Spare flops stay off the chains: their inputs are tied and their
+    # outputs open until a metal fix takes one.
+    set loose {}
+    foreach flop $spare_flops {
+        foreach pin {D SI SE CLK} {
+            set net [[$flop findITerm $pin] getNet]
+            if {$net eq "NULL" || ![string match spare_*_tie [$net getName]]} {
+                lappend loose "[$flop getName]/$pin"
+            }
+        }
+    }
+    verdict [expr {[llength $loose] == 0}] \
+        "[llength $spare_flops] spare flops off the chains, [llength $loose] pins not on their group's tie [lrange $loose 0 2]"
+
+    # Spare groups kept whole through repair, the tree and fill
+    set roles {tie_lo tie_hi inv_0 inv_1 buf nand2 nor2 and2 or2 aoi21 oai21 ao22 flop}
+    set spare_groups [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^(spare_c\d+_r\d+)_([a-z0-9_]+)$} [$inst getName] -> group role]} {
+            dict lappend spare_groups $group $role
+        }
+    }
+    set broken_groups {}
+    dict for {group found} $spare_groups {
+        if {[lsort $found] ne [lsort $roles]} { lappend broken_groups $group }
+    }
+    verdict [expr {[dict size $spare_groups] > 0 && [llength $broken_groups] == 0}] \
+        "[dict size $spare_groups] spare groups of [llength $roles] cells, [llength $broken_groups] incomplete [lrange $broken_groups 0 2]"
 
     set chained   [dict create]
     set lengths   {}
