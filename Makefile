@@ -97,7 +97,8 @@ $(STAMPS)/route.hash: FORCE
 	$(call stamp,flow/config.mk flow/route_capacity.tcl tools/tools.mk Makefile)
 
 $(STAMPS)/final.hash: FORCE
-	$(call stamp,flow/config.mk flow/final_rc.tcl flow/export.tcl flow/picture.tcl tools/tools.mk Makefile)
+	$(call stamp,flow/config.mk flow/final_rc.tcl flow/export.tcl flow/picture.tcl scripts/gds_timestamps.py \
+	    tools/tools.mk Makefile)
 
 $(STAMPS)/equivalence.hash: FORCE
 	$(call stamp,$(RTL_FILES) $(EQUIV_SOURCES) tools/tools.mk Makefile)
@@ -211,7 +212,7 @@ $(FINAL_DIR)/trakai_rla.gds: $(STAMPS)/final.hash $(FLOW_DIR)/route.def
 	PICTURE_DEF=$(FINAL_DIR)/trakai_rla.def PICTURE_LEFS="$(VIEW_LEFS)" \
 	PICTURE_FILE=$(FINAL_DIR)/trakai_rla.png \
 	    $(PICTURE_CMD) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
-	cp $(FLOW_RESULTS)/6_final.gds $@
+	$(PYTHON) scripts/gds_timestamps.py $(FLOW_RESULTS)/6_final.gds $@
 
 # --------------------------------------------------------------------------
 # Sign-off: one whole run on the final layout, then the project's checks
