@@ -49,6 +49,19 @@ foreach {pattern name colour} $units {
 }
 gui::clear_selections
 
+# Spare groups, a white square on each
+set spare_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_c\d+_r\d+_tie_lo$} [$inst getName]]} continue
+    set box [$inst getBBox]
+    add_label -position [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]] \
+        -anchor "center" -color white -size 18 "\u25a1"
+    incr spare_count
+}
+if {$spare_count > 0} {
+    lappend legend "spare group" #ffffff
+}
+
 # --------------------------------------------------------------------------
 # Legend
 # --------------------------------------------------------------------------
@@ -100,7 +113,8 @@ set y [expr {$notch_y - 0.8 * $pitch}]
 add_label -position [list $x $y] -anchor "left center" -color white -size 26 "Registers by unit"
 foreach {name colour} $legend {
     set y [expr {$y - $pitch}]
-    add_label -position [list $x $y] -anchor "left center" -color $colour -size 30 "\u25a0"
+    set swatch [expr {$name eq "spare group" ? "\u25a1" : "\u25a0"}]
+    add_label -position [list $x $y] -anchor "left center" -color $colour -size 30 $swatch
     add_label -position [list [expr {$x + 0.10 * $notch_dy}] $y] -anchor "left center" -color white \
         -size 26 $name
 }

@@ -24,22 +24,33 @@ set suffix _ASAP7_75t_L
 # Grid
 # --------------------------------------------------------------------------
 
-# 20 um pitch: no point of the core is further than 20 um (Manhattan) from
-# a group, which bounds a fix's detour as the specification derives. Points
-# off the rows (notch, SRAMs and their halo) get no group.
+# 20 um pitch: no point of the rows is further than 20 um (Manhattan) from a
+# group, which bounds a fix's detour as the specification derives. A group
+# stands at the centre of its grid cell, or where the centre is off the
+# rows (SRAMs and their halo, the notch) at the nearest point of the cell
+# that has rows, so that the channels between the SRAMs get one too.
 set pitch [expr {round(20.0 * $dbu)}]
 
-set ::row_boxes {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    lappend ::row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# Row boxes by row index, since macros split a row into several
+set ::row_height $row_height
+set ::row_base   [[$block getCoreArea] yMin]
+set ::row_boxes  [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend ::row_boxes [expr {([$box yMin] - $::row_base) / $row_height}] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 # The row under a point, with room for a group on both sides
 proc row_at {x y reach} {
-    foreach box $::row_boxes {
+    set index [expr {($y - $::row_base) / $::row_height}]
+    if {![dict exists $::row_boxes $index]} {
+        return {}
+    }
+    foreach box [dict get $::row_boxes $index] {
         lassign $box lx ly ux uy
         if {$y >= $ly && $y < $uy && $x - $reach >= $lx && $x + $reach < $ux} {
             return $box
@@ -48,10 +59,30 @@ proc row_at {x y reach} {
     return {}
 }
 
+# Nearest point of a grid cell with room for a group in two rows
+proc group_site {x y half step reach height} {
+    for {set distance 0} {$distance <= 2 * $half} {incr distance $step} {
+        for {set dx -$distance} {$dx <= $distance} {incr dx $step} {
+            set rest [expr {$distance - abs($dx)}]
+            foreach dy [lsort -unique [list -$rest $rest]] {
+                if {abs($dx) > $half || abs($dy) > $half} continue
+                set px [expr {$x + $dx}]
+                set py [expr {$y + $dy}]
+                set base [row_at $px $py $reach]
+                if {$base ne "" && [row_at $px [expr {$py + $height}] $reach] ne ""} {
+                    return [list $px $base]
+                }
+            }
+        }
+    }
+    return {}
+}
+
 set core [$block getCoreArea]
-set columns [expr {([$core xMax] - [$core xMin]) / $pitch}]
-set lines   [expr {([$core yMax] - [$core yMin]) / $pitch}]
+set columns [expr {([$core xMax] - [$core xMin] + $pitch - 1) / $pitch}]
+set lines   [expr {([$core yMax] - [$core yMin] + $pitch - 1) / $pitch}]
 set reach   [expr {round(3.0 * $dbu)}]
+set step    [expr {round(1.0 * $dbu)}]
 
 # --------------------------------------------------------------------------
 # Groups
@@ -63,9 +94,9 @@ for {set column 0} {$column < $columns} {incr column} {
     for {set line 0} {$line < $lines} {incr line} {
         set x [expr {[$core xMin] + $column * $pitch + $pitch / 2}]
         set y [expr {[$core yMin] + $line * $pitch + $pitch / 2}]
-        set base [row_at $x $y $reach]
-        set above [row_at $x [expr {$y + $row_height}] $reach]
-        if {$base eq "" || $above eq ""} continue
+        set found [group_site $x $y [expr {$pitch / 2 - $reach}] $step $reach $row_height]
+        if {$found eq ""} continue
+        lassign $found x base
 
         set name [format "spare_c%02d_r%02d" $column $line]
         set tie [odb::dbNet_create $block ${name}_tie]

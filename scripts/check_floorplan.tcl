@@ -331,6 +331,37 @@ if {$stage eq "floorplan"} {
     verdict [expr {[dict size $spare_groups] > 0 && [llength $broken_groups] == 0}] \
         "[dict size $spare_groups] spare groups of [llength $roles] cells, [llength $broken_groups] incomplete [lrange $broken_groups 0 2]"
 
+    # Reach of the groups: the farthest point of the rows (every fourth
+    # row, every 2 um) from its nearest group, Manhattan
+    set group_points {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_c\d+_r\d+_tie_lo$} [$inst getName]]} {
+            lappend group_points [$inst getLocation]
+        }
+    }
+    set farthest 0
+    set farthest_at {}
+    set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {([$box yMin] / $row_pitch) % 4 != 0} continue
+        for {set x [$box xMin]} {$x < [$box xMax]} {incr x [expr {2 * $dbu}]} {
+            set nearest inf
+            foreach point $group_points {
+                set distance [expr {abs($x - [lindex $point 0]) + abs([$box yMin] - [lindex $point 1])}]
+                if {$distance < $nearest} { set nearest $distance }
+            }
+            if {$nearest > $farthest} {
+                set farthest $nearest
+                set farthest_at [list [expr {double($x) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+            }
+        }
+    }
+    if {[llength $group_points]} {
+        puts [format "NOTE  farthest point of the rows from a spare group %.1f um, at (%.1f, %.1f)" \
+            [expr {double($farthest) / $dbu}] {*}$farthest_at]
+    }
+
     set chained   [dict create]
     set lengths   {}
     set broken    {}

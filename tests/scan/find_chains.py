@@ -13,6 +13,7 @@ OTHER_FLOP = re.compile(r"^(DFF|SDFL)")
 LATCH = re.compile(r"^(DLL|DHL)")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+SPARE_FLOP = re.compile(r"^(spare_c\d+_r\d+)_flop$")
 
 TOKEN = re.compile(r"""
     (?P<space>\s+)
@@ -265,9 +266,23 @@ def main():
     # Full scan: every flop of the netlist stands on a chain.
     chained = {name for chain in chains for name in chain["flops"]}
     scan_flops = [name for name, master in netlist.cells.items() if SCAN_FLOP.match(master)]
+    # Spare flops stay off the chains, every input on their group's tie.
+    spares = [name for name in scan_flops if SPARE_FLOP.match(name)]
+    untied = []
+    for name in spares:
+        tie = SPARE_FLOP.match(name).group(1) + "_tie"
+        pins = netlist.pins.get(name, {})
+        for pin in ("D", "SI", "SE", "CLK"):
+            if pin not in pins or netlist.net(pins[pin]) != netlist.net(tie):
+                untied.append(f"{name}/{pin}")
+    scan_flops = [name for name in scan_flops if name not in set(spares)]
     loose = sorted(set(scan_flops) - chained)
     others = sorted(name for name, master in netlist.cells.items() if OTHER_FLOP.match(master))
-    print(f"{len(chained)} of {len(scan_flops)} scan flops on the chains, {len(others)} other flops")
+    print(f"{len(chained)} of {len(scan_flops)} scan flops on the chains, {len(others)} other flops, "
+          f"{len(spares)} spare flops off the chains")
+    if untied:
+        print(f"FAIL  {len(untied)} spare flop inputs not on their group's tie, such as {', '.join(untied[:3])}")
+        failures += 1
     if loose:
         print(f"FAIL  {len(loose)} scan flops on no chain, such as {', '.join(loose[:3])}")
         failures += 1
