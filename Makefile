@@ -18,6 +18,9 @@ FLOW_DIR      = $(BUILD)/flow
 FLOW_WORK     = $(FLOW_DIR)/work
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/trakai_rla/base
 EQUIV_DIR     = $(BUILD)/equivalence
+ROUTED_DIR    = $(FLOW_DIR)/routed
+ECO_DIR       = $(BUILD)/eco
+ECO_RESULTS   = $(FLOW_WORK)/results/asap7/trakai_rla/eco
 FINAL_DIR     = $(BUILD)/final
 SIGNOFF_DIR   = $(BUILD)/signoff/trakai_rla
 
@@ -51,13 +54,22 @@ SLOW_LIBS    = $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
                $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
                $(LIB_DIR)/fakeram7_128x64.lib \
                $(LIB_DIR)/fakeram_256x64.lib
+FAST_LIBS    = $(subst _SS_,_FF_,$(SLOW_LIBS))
+
+# Input hold margin that the ECO keeps (the timing models' tolerance of the
+# integration notes), and the repair's own margin over it for the gap
+# between its timer and sign-off's (ps)
+ECO_INPUT_MARGIN = 10
+ECO_HOLD_MARGIN  = 2
+ECO_FILL_CELLS   = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+                   DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
 VIEW_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
                $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 .DELETE_ON_ERROR:
-.PHONY: all ci synth floorplan place equivalence ci-flow check-floorplan check-place cts route final \
+.PHONY: all ci synth floorplan place equivalence ci-flow check-floorplan check-place cts route routed eco final \
         signoff project-checks handoff check-handoff clean-flow FORCE
 all: ci-flow
 ci-flow: synth floorplan place equivalence
@@ -97,8 +109,13 @@ $(STAMPS)/route.hash: FORCE
 	$(call stamp,flow/config.mk flow/route_capacity.tcl tools/tools.mk Makefile)
 
 $(STAMPS)/final.hash: FORCE
-	$(call stamp,flow/config.mk flow/final_rc.tcl flow/export.tcl flow/picture.tcl scripts/gds_timestamps.py \
-	    tools/tools.mk Makefile)
+	$(call stamp,flow/config.mk flow/final_rc.tcl scripts/gds_timestamps.py tools/tools.mk Makefile)
+
+$(STAMPS)/picture.hash: FORCE
+	$(call stamp,flow/picture.tcl scripts/check_floorplan.tcl)
+
+$(STAMPS)/eco.hash: FORCE
+	$(call stamp,$(SDC) flow/eco.tcl tools/tools.mk Makefile)
 
 $(STAMPS)/equivalence.hash: FORCE
 	$(call stamp,$(RTL_FILES) $(EQUIV_SOURCES) tools/tools.mk Makefile)
@@ -194,25 +211,71 @@ $(FLOW_DIR)/route.def: $(STAMPS)/route.hash $(FLOW_DIR)/cts.def
 	    $(PNR_SCRIPT) flow/export.tcl > $(FLOW_DIR)/route_export.log
 
 # --------------------------------------------------------------------------
+# Routed layout before the ECO: report, GDS, DEF and netlist
+# --------------------------------------------------------------------------
+
+routed: $(ROUTED_DIR)/trakai_rla.gds
+
+$(ROUTED_DIR)/trakai_rla.gds: $(STAMPS)/final.hash $(FLOW_DIR)/route.def
+	rm -rf $(ROUTED_DIR)
+	mkdir -p $(ROUTED_DIR)
+	$(FLOW_CMD) NUM_CORES=$(ROUTE_THREADS) do-finish do-gds
+	cp $(FLOW_RESULTS)/6_final.def $(ROUTED_DIR)/trakai_rla.def
+	cp $(FLOW_RESULTS)/6_final.v $(ROUTED_DIR)/trakai_rla.v
+	$(PYTHON) scripts/gds_timestamps.py $(FLOW_RESULTS)/6_final.gds $@
+
+# --------------------------------------------------------------------------
+# ECO: input hold margin on the routed layout, from sign-off's extraction
+# --------------------------------------------------------------------------
+
+# The sign-off command extracts the routed layout, and the repair reads its
+# parasitics. The result is finished and streamed again as the flow's eco
+# variant.
+eco: $(ECO_RESULTS)/5_route.odb
+
+$(ECO_DIR)/signoff/parasitics/FF.spef: $(ROUTED_DIR)/trakai_rla.gds $(SYNTH_NETLIST)
+	rm -rf $(ECO_DIR)/signoff
+	mkdir -p $(ECO_DIR)
+	signoff run signoff/trakai_rla.toml --only parasitics -D final=$(ROUTED_DIR) \
+	    --out $(ECO_DIR)/signoff > $(ECO_DIR)/parasitics.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/parasitics.log; exit 1; }
+	grep -E '^PASS +parasitics' $(ECO_DIR)/parasitics.log
+	test -s $(ECO_DIR)/signoff/parasitics/SS.spef
+	test -s $@
+
+$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco.hash $(ECO_DIR)/signoff/parasitics/FF.spef
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	ECO_DB_IN=$(FLOW_RESULTS)/5_route.odb ECO_DB_OUT=$(ECO_DIR)/5_route.odb \
+	ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" \
+	ECO_SPEF_SLOW=$(ECO_DIR)/signoff/parasitics/SS.spef ECO_SPEF_FAST=$(ECO_DIR)/signoff/parasitics/FF.spef \
+	ECO_SDC=$(SDC) ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_INPUT_MARGIN=$(ECO_INPUT_MARGIN) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_REPORT=$(ECO_DIR)/eco.rpt \
+	    $(PNR_SCRIPT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+	cat $(ECO_DIR)/eco.rpt
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_DIR)/5_route.odb $@
+
+# --------------------------------------------------------------------------
 # Final layout: report, GDS, DEF and netlist for sign-off, pictures
 # --------------------------------------------------------------------------
 
 final: $(FINAL_DIR)/trakai_rla.gds
 
-$(FINAL_DIR)/trakai_rla.gds: $(STAMPS)/final.hash $(FLOW_DIR)/route.def
+$(FINAL_DIR)/trakai_rla.gds: $(STAMPS)/picture.hash $(ECO_RESULTS)/5_route.odb
 	rm -rf $(FINAL_DIR)
 	mkdir -p $(FINAL_DIR)
-	$(FLOW_CMD) NUM_CORES=$(ROUTE_THREADS) do-finish do-gds
-	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/trakai_rla.def
-	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/trakai_rla.v
-	cp $(FLOW_RESULTS)/6_final.sdc $(FINAL_DIR)/trakai_rla.sdc
+	$(FLOW_CMD) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) do-finish do-gds
+	cp $(ECO_RESULTS)/6_final.def $(FINAL_DIR)/trakai_rla.def
+	cp $(ECO_RESULTS)/6_final.v $(FINAL_DIR)/trakai_rla.v
+	cp $(ECO_RESULTS)/6_final.sdc $(FINAL_DIR)/trakai_rla.sdc
 	CHECK_DEF=$(FINAL_DIR)/trakai_rla.def CHECK_STAGE=final CHECK_LEFS="$(VIEW_LEFS)" \
 	    $(CHECK_CMD) scripts/check_floorplan.tcl > $(FINAL_DIR)/check.log \
 	    || { cat $(FINAL_DIR)/check.log; exit 1; }
 	PICTURE_DEF=$(FINAL_DIR)/trakai_rla.def PICTURE_LEFS="$(VIEW_LEFS)" \
 	PICTURE_FILE=$(FINAL_DIR)/trakai_rla.png \
 	    $(PICTURE_CMD) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
-	$(PYTHON) scripts/gds_timestamps.py $(FLOW_RESULTS)/6_final.gds $@
+	$(PYTHON) scripts/gds_timestamps.py $(ECO_RESULTS)/6_final.gds $@
 
 # --------------------------------------------------------------------------
 # Sign-off: one whole run on the final layout, then the project's checks
@@ -253,9 +316,10 @@ check-handoff:
 	if [ $$status = 0 ]; then echo "HANDOFF PASS"; else echo "HANDOFF FAIL"; fi; exit $$status
 
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(STAMPS) $(FINAL_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(ECO_DIR) $(STAMPS) $(FINAL_DIR)
 
 include scripts/checks.mk
 include scripts/unit_report.mk
 include scripts/handoff_layout.mk
 include scripts/handoff_timing.mk
+include scripts/drc_draws.mk

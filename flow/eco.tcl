@@ -1,0 +1,149 @@
+# ==========================================================================
+# eco.tcl  input hold margin repaired on the routed layout
+# ==========================================================================
+
+# Environment: ECO_DB_IN and ECO_DB_OUT (routed databases), ECO_SLOW_LIBS,
+# ECO_FAST_LIBS, ECO_SPEF_SLOW and ECO_SPEF_FAST (the sign-off extraction of
+# ECO_DB_IN), ECO_SDC, ECO_RC (the platform's wire model for new nets),
+# ECO_INPUT_MARGIN and ECO_HOLD_MARGIN (ps), ECO_FILL_CELLS, ECO_REPORT.
+foreach name {ECO_DB_IN ECO_DB_OUT ECO_SLOW_LIBS ECO_FAST_LIBS ECO_SPEF_SLOW ECO_SPEF_FAST
+              ECO_SDC ECO_RC ECO_INPUT_MARGIN ECO_HOLD_MARGIN ECO_FILL_CELLS ECO_REPORT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "eco.tcl: $name is not set"
+    }
+}
+
+# --------------------------------------------------------------------------
+# Layout, libraries and extracted parasitics
+# --------------------------------------------------------------------------
+
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(ECO_DB_IN)
+source $::env(ECO_RC)
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+set block [ord::get_db_block]
+set report [open $::env(ECO_REPORT) w]
+
+# --------------------------------------------------------------------------
+# Constraints with the input hold margin
+# --------------------------------------------------------------------------
+
+# The timing models read input hold up to the model tolerance optimistic,
+# so the block keeps that much hold slack at its inputs itself. In each
+# sign-off mode the inputs' minimum delays are moved earlier by the margin,
+# using the constraints' own port groups and clock references, and hold is
+# repaired against that.
+set input_margin $::env(ECO_INPUT_MARGIN)
+set ::clock_tree_built 1
+proc constrain {mode margin} {
+    set ::MODE $mode
+    uplevel #0 [list source $::env(ECO_SDC)]
+    set_propagated_clock [all_clocks]
+    if {$margin != 0} {
+        set early [expr {-double($margin)}]
+        uplevel #0 [list set_input_delay {*}$::core -min $early \
+            [concat $::chan_inputs $::prec_inputs $::other_inputs]]
+        uplevel #0 [list set_input_delay {*}$::config -min $early $::cfg_inputs]
+    }
+}
+
+proc input_hold {corner} {
+    set worst 1e9
+    foreach path_end [find_timing_paths -path_delay min -from [all_inputs] -corner $corner \
+                          -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e6] {
+        set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+    return $worst
+}
+
+proc summary {label} {
+    set lines {}
+    foreach mode {func capture shift} {
+        constrain $mode 0
+        lappend lines [format "%-7s %-8s setup SS %7.2f  hold FF %7.2f  input hold FF %7.2f" \
+            $label $mode [worst_slack -max -corner slow] [worst_slack -min -corner fast] \
+            [input_hold fast]]
+    }
+    foreach line $lines {
+        puts $line
+        puts $::report $line
+    }
+}
+
+summary before
+
+# --------------------------------------------------------------------------
+# Hold repair, mode by mode
+# --------------------------------------------------------------------------
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getPlacementStatus]
+}
+
+remove_fillers
+global_route -start_incremental
+
+foreach mode {func capture shift} {
+    constrain $mode $input_margin
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+
+# New cells are legalized around the old ones, which keep their sites.
+set added {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend added $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+        $inst setPlacementStatus [dict get $before [$inst getName]]
+    }
+}
+puts $report "added [llength $added] cells"
+summary after
+
+# --------------------------------------------------------------------------
+# Routing of the changed nets
+# --------------------------------------------------------------------------
+
+set touched [dict create]
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts $report "rerouted [dict size $touched] nets"
+
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(ECO_DB_OUT)
+close $report
