@@ -10,8 +10,9 @@ further), on a grid of 27 x 18 windows over the box. The count is a
 report: two windows of one run can fall on one grid cell, so it may read
 a few low.
 
-Usage: drc_windows.py DRC_FOLDER [DRC_FOLDER ...]   (in $PYTHON_EXE, which
-has the klayout module)
+Usage: drc_windows.py [--missing] DRC_FOLDER [DRC_FOLDER ...]   (in
+$PYTHON_EXE, which has the klayout module); --missing maps the windows and
+lists those that no run checked
 """
 import glob
 import statistics
@@ -46,14 +47,26 @@ def windows(folder):
 
 
 def main():
-    if len(sys.argv) < 2:
+    arguments = sys.argv[1:]
+    missing = "--missing" in arguments
+    folders = [argument for argument in arguments if argument != "--missing"]
+    if not folders:
         sys.exit(__doc__)
     union = set()
-    for folder in sys.argv[1:]:
+    for folder in folders:
         count, keys = windows(folder)
         union |= keys
-        print(f"{folder}: {count} clips on {len(keys)} windows")
-    print(f"{len(union)} of {GRID[0] * GRID[1]} windows covered by {len(sys.argv) - 1} runs")
+        print(f"{folder}: {count} clips on {len(keys)} windows, {len(union)} covered so far")
+    print(f"{len(union)} of {GRID[0] * GRID[1]} windows covered by {len(folders)} runs")
+    if missing:
+        width, height = BOX[0] / GRID[0], BOX[1] / GRID[1]
+        for row in reversed(range(GRID[1])):
+            print("".join("#" if (column, row) in union else "." for column in range(GRID[0])))
+        for column in range(GRID[0]):
+            for row in range(GRID[1]):
+                if (column, row) not in union:
+                    print(f"unchecked ({column},{row}) x {column * width:.1f}-{(column + 1) * width:.1f} "
+                          f"y {row * height:.1f}-{(row + 1) * height:.1f} um")
 
 
 if __name__ == "__main__":
