@@ -16,6 +16,11 @@ SIM_RESET_X = $(POPPY) sim --timescale 1ns/1ps --threads 4 --seed 1 --top xcheck
 # Routed netlist in scan shift, zero-delay cells: SIM_SCAN FILES -f ARGUMENTS
 SIM_SCAN = $(POPPY) sim -nospecify --timescale 1ns/1ps --threads 4 --seed 1 --top scan_tb
 
+# Unit benches and the read-latency simulation, in four states from an
+# unknown start, one compile and run a call:
+# SIM_BENCH --top TOP [-GNAME=VALUE] FILES [+PLUSARGS]
+SIM_BENCH = $(POPPY) sim --timescale 1ns/1ps --threads 4 --build-threads 4 --seed 1
+
 # --------------------------------------------------------------------------
 # Layout and timing scripts
 # --------------------------------------------------------------------------
