@@ -44,3 +44,19 @@ VT_SHARE    = $(PYTHON) scripts/vt_share.py
 # netlist, which links a cell that has no LEF view
 TIMING_SCRIPT = $(LAYPNR) -no_init -threads 4 -exit
 MODEL_SCRIPT  = $(LAYPNR) -no_init -threads 4 -exit
+
+# --------------------------------------------------------------------------
+# Tools of make ci
+# --------------------------------------------------------------------------
+
+# Synthesis, layout and equivalence (tools.mk), the simulator of the
+# read-latency run and openroad for the pictures and checks. LAYPNR holds
+# laypnr's full path, or nothing where it is not on PATH.
+CI_TOOLS = $(GATESYN) $(or $(LAYPNR),laypnr) $(EQCHECK) $(POPPY) $(OPENROAD)
+
+.PHONY: check-tools
+check-tools:
+	@status=0; for tool in $(CI_TOOLS); do \
+	    if path=$$(command -v $$tool); then echo "found  $$tool  $$path"; \
+	    else echo "FAIL  $$tool is not on PATH"; status=1; fi; \
+	done; exit $$status
