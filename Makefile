@@ -35,7 +35,7 @@ PROJECT_CHECKS = "$(MAKE) --no-print-directory own-checks \
                      SPEF_SLOW=$(SIGNOFF_DIR)/parasitics/SS.spef \
                      SPEF_FAST=$(SIGNOFF_DIR)/parasitics/FF.spef \
                      CONGESTION_SETUP=flow/route_capacity.tcl" \
-                 "tests/latency/run.sh 3"
+                 "$(MAKE) --no-print-directory latency LATENCY_LANES=3"
 
 # The RTL as design.json lists it, else every file in rtl/
 RTL_FILES := $(shell if [ -f design.json ]; then \
@@ -58,7 +58,7 @@ VIEW_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 .DELETE_ON_ERROR:
 .PHONY: all ci synth floorplan place equivalence ci-flow check-floorplan check-place cts route final \
-        signoff project-checks handoff check-handoff clean-flow FORCE
+        signoff project-checks latency unit handoff check-handoff clean-flow FORCE
 all: ci-flow
 ci-flow: synth floorplan place equivalence
 
@@ -233,6 +233,24 @@ signoff: $(FINAL_DIR)/trakai_rla.gds $(SYNTH_NETLIST)
 project-checks:
 	@status=0; for check in $(PROJECT_CHECKS); do \
 	    echo "== $$check"; eval "$$check" || status=1; \
+	done; exit $$status
+
+# --------------------------------------------------------------------------
+# Read-latency simulation and unit benches
+# --------------------------------------------------------------------------
+
+# The scripts take the simulator's command line from SIM_BENCH
+# (tools/checks_tools.mk). make ci runs the latency simulation at 3 lanes.
+LATENCY_LANES ?= 3 4 5
+UNIT_BENCHES   = lane xbar ctrl top
+
+latency:
+	SIM_BENCH="$(SIM_BENCH)" tests/latency/run.sh $(LATENCY_LANES)
+
+unit:
+	@status=0; for bench in $(UNIT_BENCHES); do \
+	    echo "== $$bench"; \
+	    SIM_BENCH="$(SIM_BENCH)" tests/unit/$$bench/run.sh || { echo "FAIL  $$bench"; status=1; }; \
 	done; exit $$status
 
 # --------------------------------------------------------------------------

@@ -43,7 +43,7 @@ verdict() {
 step model python3 tests/test_model.py
 step function verdict build/ci/function.signoff \
     signoff run signoff/trakai_rla.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-step latency tests/latency/run.sh 3
+step latency make --no-print-directory latency LATENCY_LANES=3
 
 # --------------------------------------------------------------------------
 # Flow through global placement, equivalence, constraints

@@ -3,8 +3,12 @@
 # run.sh  build and run the crossbar read latency simulation
 # ==========================================================================
 
+# Usage: make latency [LATENCY_LANES="3 4 5"], which passes the simulator's
+# command line as SIM_BENCH
+
 set -euo pipefail
 
+sim=${SIM_BENCH:?SIM_BENCH is not set, run make latency}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
@@ -29,21 +33,9 @@ failed=0
 for lanes in $lanes_list; do
   dir=$build/lanes$lanes
   mkdir -p "$dir"
-  verilator --binary --timing --assert --timescale 1ns/1ps \
-    --x-assign unique --x-initial unique \
-    -Wno-fatal -Wno-lint -Wno-style \
-    --top-module latency_tb -GLANES="$lanes" \
-    --Mdir "$dir/obj" --build-jobs 4 -o latency_tb \
-    "${sources[@]}" > "$dir/build.log" 2>&1 || {
-      echo "lanes $lanes: build failed, see $dir/build.log"
-      failed=1
-      continue
-    }
-
   for seed in $seeds; do
     log=$dir/seed$seed.log
-    if "$dir/obj/latency_tb" +seed="$seed" +verilator+seed+"$seed" +verilator+rand+reset+2 \
-         +verilator+error+limit+20 > "$log" 2>&1 \
+    if $sim --top latency_tb -GLANES="$lanes" "${sources[@]}" +seed="$seed" > "$log" 2>&1 \
        && grep -q "^LATENCY PASS" "$log"; then
       echo "lanes $lanes seed $seed: pass ($(grep '^words' "$log"))"
     else

@@ -4,31 +4,30 @@
 # ==========================================================================
 
 # run.sh [SUITE SEED [PLUSARGS...]]   with no arguments, the regression set
+# make unit passes the simulator's command line as SIM_BENCH.
 set -e
+sim=${SIM_BENCH:?SIM_BENCH is not set, run make unit}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/lane
 mkdir -p "$build"
 
-verilator --lint-only -Wall --top-module lane \
-  "$root/rtl/lane.sv" "$root/rtl/lane_mac.sv" "$root/rtl/angle_unit.sv" \
-  "$root/rtl/clock_gate.sv" "$root/tb/models/ICGx1_ASAP7_75t_L.sv"
+sources="$root/rtl/lane.sv $root/rtl/lane_mac.sv $root/rtl/angle_unit.sv \
+  $root/rtl/clock_gate.sv $root/tb/models/ICGx1_ASAP7_75t_L.sv"
 
-verilator --binary --timing --assert -j 4 -Wno-fatal \
-  --top-module lane_tb -Mdir "$build/obj" -o lane_tb \
-  "$root/rtl/lane.sv" "$root/rtl/lane_mac.sv" "$root/rtl/angle_unit.sv" \
-  "$root/rtl/clock_gate.sv" "$root/tb/models/ICGx1_ASAP7_75t_L.sv" \
-  "$root/tests/unit/lane/lane_tb.sv" > "$build/verilator.log" 2>&1 || {
-    cat "$build/verilator.log"
-    exit 1
-  }
+verilator --lint-only -Wall --top-module lane $sources
 
 run() {
   suite=$1
   seed=$2
   shift 2
   vectors=$build/vectors/${suite}_$seed
+  log=$build/${suite}_$seed.log
   python3 "$root/tests/unit/lane/gen_vectors.py" "$suite" "$seed" "$vectors"
-  "$build/obj/lane_tb" +vectors="$vectors" +seed="$seed" "$@"
+  status=0
+  $sim --top lane_tb $sources "$root/tests/unit/lane/lane_tb.sv" \
+    +vectors="$vectors" +seed="$seed" "$@" > "$log" 2>&1 || status=$?
+  cat "$log"
+  [ $status -eq 0 ] && grep -q '^PASS lane_tb' "$log"
 }
 
 if [ $# -gt 0 ]; then

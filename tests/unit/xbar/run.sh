@@ -3,13 +3,15 @@
 # run.sh  build and run the crossbar unit testbench
 # ==========================================================================
 
+# Usage: make unit, which passes the simulator's command line as SIM_BENCH
+
 set -euo pipefail
 
+sim=${SIM_BENCH:?SIM_BENCH is not set, run make unit}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
 build=${BUILD_DIR:-$root/build/xbar/unit}
-seeds=${SEEDS:-"1 2"}
 lanes_list=${*:-"3 4 5"}
 
 sources=(
@@ -25,33 +27,20 @@ sources=(
   "$here/xbar_tb.sv"
 )
 
+# Each run starts with every register unknown, so any valid bit that
+# reset cannot reach shows.
 failed=0
 for lanes in $lanes_list; do
   dir=$build/lanes$lanes
   mkdir -p "$dir"
-  verilator --binary --timing --assert --timescale 1ns/1ps \
-    --x-assign unique --x-initial unique \
-    -Wno-fatal -Wno-lint -Wno-style \
-    --top-module xbar_tb -GLANES="$lanes" \
-    --Mdir "$dir/obj" --build-jobs 4 -o xbar_tb \
-    "${sources[@]}" > "$dir/build.log" 2>&1 || {
-      echo "lanes $lanes: build failed, see $dir/build.log"
-      failed=1
-      continue
-    }
-
-  # A random start state shows any valid bit that reset cannot reach.
-  for seed in $seeds; do
-    log=$dir/seed$seed.log
-    if "$dir/obj/xbar_tb" +verilator+seed+"$seed" +verilator+rand+reset+2 \
-         +verilator+error+limit+20 > "$log" 2>&1 \
-       && grep -q "^XBAR UNIT PASS" "$log"; then
-      echo "lanes $lanes seed $seed: pass ($(grep '^words checked' "$log"))"
-    else
-      echo "lanes $lanes seed $seed: FAIL, see $log"
-      failed=1
-    fi
-  done
+  log=$dir/run.log
+  if $sim --top xbar_tb -GLANES="$lanes" "${sources[@]}" > "$log" 2>&1 \
+     && grep -q "^XBAR UNIT PASS" "$log"; then
+    echo "lanes $lanes: pass ($(grep '^words checked' "$log"))"
+  else
+    echo "lanes $lanes: FAIL, see $log"
+    failed=1
+  fi
 done
 
 if [ "$failed" -ne 0 ]; then
