@@ -16,6 +16,11 @@ SIM_RESET_X = $(POPPY) sim --timescale 1ns/1ps --threads 4 --seed 1 --top xcheck
 # Routed netlist in scan shift, zero-delay cells: SIM_SCAN FILES -f ARGUMENTS
 SIM_SCAN = $(POPPY) sim -nospecify --timescale 1ns/1ps --threads 4 --seed 1 --top scan_tb
 
+# Unit benches and the read-latency simulation, in four states from an
+# unknown start, one compile and run a call:
+# SIM_BENCH --top TOP [-GNAME=VALUE] FILES [+PLUSARGS]
+SIM_BENCH = $(POPPY) sim --timescale 1ns/1ps --threads 4 --build-threads 4 --seed 1
+
 # --------------------------------------------------------------------------
 # Layout and timing scripts
 # --------------------------------------------------------------------------
@@ -39,3 +44,19 @@ VT_SHARE    = $(PYTHON) scripts/vt_share.py
 # netlist, which links a cell that has no LEF view
 TIMING_SCRIPT = $(LAYPNR) -no_init -threads 4 -exit
 MODEL_SCRIPT  = $(LAYPNR) -no_init -threads 4 -exit
+
+# --------------------------------------------------------------------------
+# Tools of make ci
+# --------------------------------------------------------------------------
+
+# Synthesis, layout and equivalence (tools.mk), the simulator of the
+# read-latency run and openroad for the pictures and checks. LAYPNR holds
+# laypnr's full path, or nothing where it is not on PATH.
+CI_TOOLS = $(GATESYN) $(or $(LAYPNR),laypnr) $(EQCHECK) $(POPPY) $(OPENROAD)
+
+.PHONY: check-tools
+check-tools:
+	@status=0; for tool in $(CI_TOOLS); do \
+	    if path=$$(command -v $$tool); then echo "found  $$tool  $$path"; \
+	    else echo "FAIL  $$tool is not on PATH"; status=1; fi; \
+	done; exit $$status
