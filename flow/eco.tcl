@@ -80,17 +80,101 @@ proc summary {label} {
 
 summary before
 
-# --------------------------------------------------------------------------
-# Hold repair, mode by mode
-# --------------------------------------------------------------------------
-
 set before [dict create]
+set master_before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getPlacementStatus]
+    dict set master_before [$inst getName] [[$inst getMaster] getName]
 }
 
 remove_fillers
 global_route -start_incremental
+
+# --------------------------------------------------------------------------
+# cfg_clk root delay aimed at the extracted clk arrival
+# --------------------------------------------------------------------------
+
+# The tree stage aims the buffer chain at the cfg_clk port with the
+# placement estimate, whose error against the extraction changes from one
+# layout to the next. Here both trees are extracted. The chain as built and
+# the chain one buffer longer (or shorter, where cfg_clk comes late) are
+# each tried with every size of the buffer at the port that is no wider
+# than the chain's, and the pair that brings the mean arrivals at SS
+# closest is kept.
+constrain func 0
+proc arrival_gap {} {
+    expr {[mean_clock_arrival clk slow] - [mean_clock_arrival cfg_clk slow]}
+}
+proc port_buffer {} {
+    set net [[[ord::get_db_block] findBTerm cfg_clk] getNet]
+    set loads [$net getITerms]
+    set inst [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match cfg_clk_delay_* [$inst getName]]} {
+        error "eco.tcl: the cfg_clk port drives no delay chain"
+    }
+    return $inst
+}
+proc add_port_buffer {master} {
+    set net [[[ord::get_db_block] findBTerm cfg_clk] getNet]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $master \
+        -buffer_name cfg_clk_delay_eco -net_name cfg_clk_delay_eco_wire
+}
+proc remove_port_buffer {} {
+    set name [get_full_name [get_cells [[port_buffer] getName]]]
+    if {$name eq ""} {
+        error "eco.tcl: no cfg_clk delay buffer to remove"
+    }
+    remove_buffers $name
+}
+
+# Every size no wider than the chain's, with the gap that it leaves
+proc size_trials {chain_master} {
+    set width [[[ord::get_db] findMaster $chain_master] getWidth]
+    set trials {}
+    foreach size {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2} {
+        set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+        if {$master eq "NULL" || [$master getWidth] > $width} continue
+        replace_cell [get_cells [[port_buffer] getName]] [$master getName]
+        lappend trials [list [expr {abs([arrival_gap])}] [$master getName]]
+    }
+    replace_cell [get_cells [[port_buffer] getName]] $chain_master
+    return $trials
+}
+
+set chain_master [[[port_buffer] getMaster] getName]
+set gap_before [arrival_gap]
+set step [expr {$gap_before > 0 ? 1 : -1}]
+
+set trials {}
+foreach trial [size_trials $chain_master] {
+    lappend trials [concat $trial 0]
+}
+if {$step > 0} {
+    add_port_buffer $chain_master
+} else {
+    remove_port_buffer
+}
+foreach trial [size_trials $chain_master] {
+    lappend trials [concat $trial $step]
+}
+lassign [lindex [lsort -real -index 0 $trials] 0] - best_master chain_change
+if {$chain_change == 0} {
+    if {$step > 0} {
+        remove_port_buffer
+    } else {
+        add_port_buffer $chain_master
+    }
+}
+replace_cell [get_cells [[port_buffer] getName]] $best_master
+set gap_after [arrival_gap]
+set line [format "cfg_clk root: clk minus cfg_clk mean arrival at SS %.1f ps before, %.1f ps after (chain %+d, port buffer %s)" \
+    $gap_before $gap_after $chain_change $best_master]
+puts $line
+puts $report $line
+
+# --------------------------------------------------------------------------
+# Hold repair, mode by mode
+# --------------------------------------------------------------------------
 
 foreach mode {func capture shift} {
     constrain $mode $input_margin
@@ -121,8 +205,17 @@ summary after
 # Routing of the changed nets
 # --------------------------------------------------------------------------
 
+set changed $added
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $master_before $name] && [dict get $master_before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+puts $report "resized [expr {[llength $changed] - [llength $added]}] cells"
+
 set touched [dict create]
-foreach inst $added {
+foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
