@@ -32,7 +32,7 @@ check_libs = $(foreach vt,RVT LVT SLVT, \
 require = @test -r "$($(1))" || { echo "FAIL  $(1) names no readable file: '$($(1))'"; exit 1; }
 
 OWN_CHECKS = check-reset-x check-scan-shift check-bank-slack check-vt-share check-congestion \
-             check-clock-tree check-hold-cells
+             check-clock-tree check-hold-cells check-input-hold
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -166,6 +166,30 @@ check-hold-cells:
 	grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/hold_cells/hold.log || true; \
 	test $$status -eq 0 || { grep -q '^FAIL' $(CHECKS_DIR)/hold_cells/hold.log \
 	    || tail -20 $(CHECKS_DIR)/hold_cells/hold.log; exit 1; }
+
+# --------------------------------------------------------------------------
+# Hold slack at the inputs, FF, every mode
+# --------------------------------------------------------------------------
+
+# The timing models may read input hold up to their tolerance optimistic
+# (integration notes, section 6.2), so the block keeps that much itself.
+INPUT_HOLD_MIN ?= 10
+
+check-input-hold:
+	$(call require,FINAL_DEF)
+	$(call require,SPEF_FAST)
+	@rm -rf $(CHECKS_DIR)/input_hold
+	@mkdir -p $(CHECKS_DIR)/input_hold
+	@status=0; \
+	INPUT_LIBS="$(strip $(call check_libs,FF))" INPUT_LEFS="$(strip $(CHECK_LEFS))" \
+	INPUT_DEF=$(FINAL_DEF) INPUT_SPEF=$(SPEF_FAST) INPUT_SDC=constraints/trakai_rla.sdc \
+	INPUT_MARGIN=$(INPUT_HOLD_MIN) INPUT_OUT=$(CHECKS_DIR)/input_hold \
+	    $(LAYOUT_SCRIPT) scripts/input_hold.tcl > $(CHECKS_DIR)/input_hold/input_hold.log 2>&1 \
+	    || status=$$?; \
+	if [ -r $(CHECKS_DIR)/input_hold/input_hold.txt ]; then cat $(CHECKS_DIR)/input_hold/input_hold.txt; fi; \
+	grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/input_hold/input_hold.log || true; \
+	test $$status -eq 0 || { grep -q '^FAIL' $(CHECKS_DIR)/input_hold/input_hold.log \
+	    || tail -20 $(CHECKS_DIR)/input_hold/input_hold.log; exit 1; }
 
 # --------------------------------------------------------------------------
 # SLVT share of the standard cells
