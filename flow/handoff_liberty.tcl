@@ -56,8 +56,11 @@ read_verilog $::env(HANDOFF_NETLIST)
 link_design trakai_rla
 read_spef $::env(HANDOFF_SPEF)
 
-with_output_to_variable report report_parasitic_annotation
-if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
+source scripts/annotation.tcl
+
+set unannotated [unannotated_drivers]
+
+if {$unannotated < 0} {
     fail "no annotation report for $::env(HANDOFF_SPEF)"
 }
 set nets [llength [get_nets *]]

@@ -62,8 +62,9 @@ if {$extracted} {
 
     # Drivers without a load carry no parasitics. More than 1% unannotated
     # means the SPEF is not of this netlist.
-    with_output_to_variable report report_parasitic_annotation
-    if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
+    source scripts/annotation.tcl
+    set unannotated [unannotated_drivers]
+    if {$unannotated < 0} {
         puts "FAIL  no annotation report for $parasitics"
         exit 1
     }

@@ -57,8 +57,9 @@ read_spef $::env(CLOCK_SPEF)
 set parasitics [file tail $::env(CLOCK_SPEF)]
 
 # More than 1% of drivers unannotated means the SPEF is not of this netlist.
-with_output_to_variable report report_parasitic_annotation
-if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
+source scripts/annotation.tcl
+set unannotated [unannotated_drivers]
+if {$unannotated < 0} {
     puts "FAIL  no annotation report for $parasitics"
     exit 1
 }

@@ -68,8 +68,11 @@ read_def $::env(HOLD_DEF)
 read_spef $::env(HOLD_SPEF)
 set parasitics [file tail $::env(HOLD_SPEF)]
 
-with_output_to_variable report report_parasitic_annotation
-if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
+source scripts/annotation.tcl
+
+set unannotated [unannotated_drivers]
+
+if {$unannotated < 0} {
     puts "FAIL  no annotation report for $parasitics"
     exit 1
 }

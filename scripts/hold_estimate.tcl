@@ -109,8 +109,9 @@ constrain
 set estimated [endpoint_slacks]
 
 read_spef $::env(ESTIMATE_SPEF)
-with_output_to_variable report report_parasitic_annotation
-if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
+source scripts/annotation.tcl
+set unannotated [unannotated_drivers]
+if {$unannotated < 0} {
     puts "FAIL  no annotation report for [file tail $::env(ESTIMATE_SPEF)]"
     exit 1
 }

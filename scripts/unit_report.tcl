@@ -47,8 +47,9 @@ read_spef $::env(UNIT_SPEF)
 
 # Drivers without a load carry no parasitics. More than 1% unannotated
 # means the SPEF is not of this layout.
-with_output_to_variable annotation report_parasitic_annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+source scripts/annotation.tcl
+set unannotated [unannotated_drivers]
+if {$unannotated < 0} {
     fail "no annotation report for $::env(UNIT_SPEF)"
 }
 set signal_nets [llength [get_nets *]]
