@@ -750,10 +750,18 @@ domains is timed as a single-cycle path whose port budget counts from the
 mean register arrival of each clock. A difference of mean arrivals would
 therefore be paid as skew by every crossing. Fourteen BUFx12f buffers at the
 ``cfg_clk`` root bring its mean arrival to within 1.6 ps of that of
-``clk`` at SS and 0.8 ps at FF. The chain is built on the placement
-estimate, which reads the ``clk`` tree about 7 ps long and the chain about
-9 ps short against the extracted layout, so it aims 16 ps under the
-estimated ``clk`` arrival.
+``clk`` at SS and 0.8 ps at FF. The tree stage builds the chain on the
+placement estimate, which in run r04 read the ``clk`` tree about 7 ps long
+and the chain about 9 ps short against the extracted layout, so it aims
+16 ps under the estimated ``clk`` arrival. That bias did not hold on the
+first layout of release 1.1, where the extraction read ``clk`` 3.8 ps long
+and the chain 6.9 ps short, and ``cfg_clk`` arrived 9.1 ps early at SS.
+The ECO stage on the routed layout therefore aims the chain again with
+the sign-off extraction of both trees, which rests on no estimate. It
+tries the chain as built and one buffer longer (or shorter where
+``cfg_clk`` comes late), each with every buffer size at the port no wider
+than the chain's, and keeps the pair that leaves the smallest gap between
+the mean arrivals at SS.
 
 6.5 SRAM clocks
 ---------------
@@ -989,3 +997,96 @@ The lower layers are unchanged, since M5 to M7 also carry signals. Run r05
 either rail, with a block power of 69.5 mW, of which the 18 SRAMs take
 37.0 mW at the specified powers. Signals use M1 to M7 between the
 straps.
+
+7.5 Port buffers
+----------------
+
+Every port has one buffer, which stands beside its pin just inside the
+core. The flow inserts these buffers before global placement, and the
+placer then pulls each towards the logic that it serves. In release 1.0
+that left up to 60 um of wire between a ``chan_tdata`` pin and its buffer,
+and the scan stitch, which placed each ``scan_in`` buffer at its chain's
+first flop, left up to 107 um. The chip saw that wire as 12 to 15 fF of
+input load, and the timing models, which lump it into the pin, read input
+hold up to 6.5 ps optimistic. After global placement every buffer that is
+the only cell on a port's net is moved back to its pin (378 buffers, 19 um
+on average), and the legalizer gives it a site there.
+
+7.6 Spare cells
+---------------
+
+Spare cells allow a logic fix after the base layers are made, by changing
+metal and vias alone. They stand in groups of 13 cells, each group in two
+rows, on a grid of 20 um over the rows of the L. The table below gives the
+content of one group.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - TIELOx1
+     - 1
+     - Ties the group's inputs. A fix may take its output as a constant 0
+   * - TIEHIx1
+     - 1
+     - Constant 1
+   * - INVx2
+     - 2
+     - Inversion, the select inverter of a multiplexer, or a delay
+   * - BUFx2
+     - 1
+     - Buffering a long fix wire, or hold delay
+   * - NAND2x1, NOR2x1
+     - 1 each
+     - Gating of either polarity
+   * - AND2x2, OR2x2
+     - 1 each
+     - Gating of either polarity without an inverter, as in most of the
+       synthesized enables
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - A gated term added to or removed from an enable or a next-state
+       function
+   * - AO22x1
+     - 1
+     - A 2:1 multiplexer with one of the inverters, since the kit has no
+       multiplexer cell
+   * - SDFHx1
+     - 1
+     - A register, of the scan flop type that every register of the block
+       uses
+
+The mix follows the fixes that this design would need. Its control is
+enables and small state machines (bank locks, the group sequencer, the
+configuration slave), where a fix adds or drops a term of an enable, a
+pipeline stage of a flag, or a select between two values. The datapaths
+are adders and multipliers, whose faults no handful of gates mends.
+
+Every input of a group is tied to the group's TIELO, the flop's clock,
+data, scan input and scan enable too, and every output is left open. A
+spare flop is therefore never clocked and stands on no scan chain. Cells
+are named by their grid cell and role (``spare_c04_r07_nand2``, and the
+tie net ``spare_c04_r07_tie``). The gates and the tie net are marked so
+that repair and the tree builder leave them alone. The flop is not marked,
+because the tree builder stops at a marked flop.
+
+The pitch comes from the detour that a fix may cost at 1 GHz. A fix takes
+the signal to the spare and back, so a spare at a Manhattan distance d
+adds two wires of length d. With the platform's signal wire of
+0.0323 kOhm/um and 0.173 fF/um, driven by a BUFx2 or INVx2 of about
+2.55 kOhm at SS (the slope of its delay table), each wire costs
+0.44 ps/um x d + 0.0028 ps/um2 x d^2. A detour of 20 ps at SS, which is
+the block's worst setup slack in release 1.0, allows d = 20 um, and a
+square grid of 20 um leaves no point further than 20 um from a grid point.
+A group stands at the centre of its grid cell, or, where that centre lies
+on an SRAM, its halo or the notch, at the nearest point of the cell that
+has rows, so the channels between the SRAMs get groups too. The layout
+check reports the farthest point of the rows from a group, which is 24.5 um
+at the edge of the north quads in run r07 (about 24 ps of detour).
+
+The groups are added after global placement and before legalization, and
+the layout check counts them whole at placement, after the clock tree and
+in the final layout. The 83 groups hold 1,079 cells, 1.1% of the placed
+cells.

@@ -276,13 +276,30 @@ the RTL without assertions, so both survive there.
 3 Unit benches
 ==============
 
-Each unit has its own bench, run by its ``run.sh``: the lane
-(``tests/unit/lane``, every job kind bit-exact against the model), the
-crossbar (``tests/unit/xbar``), the dispatcher and selector
+Each unit has its own bench, run by its ``run.sh`` through ``make unit``:
+the lane (``tests/unit/lane``, every job kind bit-exact against the model),
+the crossbar (``tests/unit/xbar``), the dispatcher and selector
 (``tests/unit/ctrl``) and ingest, output and the configuration slave
-(``tests/unit/top``). ``tests/latency/run.sh`` measures the read latency
-from every lane to every bank and basis store and fails unless every entry
-is 5.
+(``tests/unit/top``). ``make latency`` runs ``tests/latency/run.sh``,
+which measures the read latency from every lane to every bank and basis
+store and fails unless every entry is 5. The simulator of each bench, and
+why, is given with the tool set-up in ``tools/``. The unit benches are not
+part of CI.
+
+Running the benches in a second simulator, in four states from an unknown
+start, found three weaknesses of the benches, which stay open:
+
+1. The top-level testbench holds ``rst_n`` high at time 0, so the design
+   runs four cycles unreset, and in four states an assertion of the lane
+   (``rtl/lane.sv``, line 1076) fails in every run before the first reset.
+   In Verilator, which the sign-off bench check uses, the run passes.
+2. In the top-level ``resets`` run the testbench tests ``cfg_rst_n`` in the
+   same time step as its nonblocking release at the end of a fork, and the
+   run hangs in that simulator. A copy that released both resets with
+   blocking assignments passed.
+3. The configuration slave's bench compares its count of CLEAR pulses with
+   its count of CLEAR writes at the end of a run, and a write that lands
+   2 ns before the end has no pulse yet: seeds 50 and 201 fail there.
 
 4 Checks seen to fail
 =====================
@@ -296,6 +313,13 @@ copy, outside the repository, and failed as below.
    * - Check
      - Broken input
      - Result
+   * - Read-latency run and unit benches, in the simulator that now runs
+       them
+     - A latency entry expected as 4; the lane's result mask, the
+       crossbar's return data, the ingest bank word and the output beat
+       each with bit 0 flipped; the dispatcher's ``job_half`` inverted
+     - 54 entries not 5; 7 errors; every lane count fails; every run of
+       each fails; all 12 runs fail
    * - ``tests/test_model.py``
      - One sign flipped in the model's gamma
      - 10 passed, 6 failed
@@ -308,6 +332,19 @@ copy, outside the repository, and failed as below.
    * - ``scripts/check_floorplan.tcl``
      - Missing DEF, or ``CHECK_DEF`` unset
      - exit 1
+   * - ``scripts/check_floorplan.tcl``, spare groups
+     - The first placement with spares, whose script left the spare
+       flops' clock pins unconnected (a clock pin is no signal pin in the
+       library)
+     - "65 pins not on their group's tie", exit 1
+   * - ``tests/scan/find_chains.py``, spare flops
+     - The clock of ``spare_c00_r01_flop`` moved to ``clk`` in a copy of
+       the final netlist
+     - "1 spare flop inputs not on their group's tie", exit 1
+   * - ``scripts/gds_timestamps.py``
+     - A truncated GDS, an empty file, data after ENDLIB, a file without a
+       HEADER record
+     - Each exits with an error and writes no output
    * - Four-state reset check (``tests/xcheck``)
      - The reset of ``prec_tuser`` removed
      - 2,373 errors
@@ -385,7 +422,9 @@ own scripts do, from ``scripts/checks.mk``. Each fails on a missing input.
      - ``scripts/congestion.tcl``
    * - Read latency of 5 cycles from every lane to every bank
      - ``tests/latency/run.sh``
-   * - Floorplan and scan targets
+   * - Floorplan and scan targets; spare groups whole at every stage,
+       spare flops off the chains with every input tied, and the farthest
+       point of the rows from a group (a note)
      - ``scripts/check_floorplan.tcl``
    * - Insertion delay and skew of both clock trees at SS and FF, the
        ``cfg_clk`` root delay, and an SRAM clock lead of at least 20 ps at
