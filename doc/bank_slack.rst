@@ -6,7 +6,7 @@
 trakai_rla slack by bank
 =============================
 
-This table was written by ``scripts/bank_slack.tcl`` (``make signoff``) from the sign-off run r05 of commit a67d2e4 and copied here unchanged.
+This table was written by ``scripts/bank_slack.tcl`` (``make signoff``) from the sign-off run r07 of commit c4a12bc (release 1.1) and copied here unchanged.
 
 The table below gives, for each column bank and basis store, the worst setup
 slack at the slow corner (SS) of the paths into it, which end at its request
@@ -27,92 +27,92 @@ figure is an estimate.
      - Hold at SRAM inputs (FF)
      - Hold cells
    * - Bank 0
-     - 344.7
-     - 347.9
-     - 38.4
-     - 0
-   * - Bank 1
-     - 358.7
-     - 391.7
-     - 41.3
-     - 0
-   * - Bank 2
-     - 360.2
+     - 400.1
      - 361.6
-     - 43.3
-     - 0
-   * - Bank 3
-     - 359.0
-     - 303.4
-     - 40.7
-     - 0
-   * - Bank 4
-     - 364.7
-     - 371.6
-     - 28.2
-     - 0
-   * - Bank 5
-     - 384.1
-     - 286.1
-     - 29.8
-     - 0
-   * - Bank 6
-     - 359.0
-     - 331.2
-     - 31.4
-     - 0
-   * - Bank 7
-     - 385.2
-     - 277.9
-     - 30.0
-     - 0
-   * - Bank 8
-     - 303.1
-     - 355.7
-     - 29.9
-     - 0
-   * - Bank 9
-     - 261.4
-     - 363.5
-     - 27.9
-     - 0
-   * - Bank 10
-     - 295.6
-     - 354.9
-     - 27.9
-     - 0
-   * - Bank 11
-     - 255.6
-     - 354.3
-     - 28.0
-     - 0
-   * - Bank 12
-     - 278.9
-     - 267.4
-     - 43.2
-     - 0
-   * - Bank 13
-     - 270.4
-     - 272.3
-     - 42.9
-     - 0
-   * - Bank 14
-     - 247.7
-     - 269.2
-     - 40.4
-     - 0
-   * - Bank 15
-     - 255.0
-     - 248.0
      - 39.1
      - 0
+   * - Bank 1
+     - 386.7
+     - 402.0
+     - 31.1
+     - 0
+   * - Bank 2
+     - 382.7
+     - 367.0
+     - 41.7
+     - 0
+   * - Bank 3
+     - 412.1
+     - 295.4
+     - 42.0
+     - 0
+   * - Bank 4
+     - 400.2
+     - 375.4
+     - 33.6
+     - 0
+   * - Bank 5
+     - 429.0
+     - 229.8
+     - 27.2
+     - 0
+   * - Bank 6
+     - 409.9
+     - 354.6
+     - 32.2
+     - 0
+   * - Bank 7
+     - 428.9
+     - 282.7
+     - 26.2
+     - 0
+   * - Bank 8
+     - 340.4
+     - 341.6
+     - 22.2
+     - 0
+   * - Bank 9
+     - 308.8
+     - 362.8
+     - 24.7
+     - 0
+   * - Bank 10
+     - 344.2
+     - 312.9
+     - 22.7
+     - 0
+   * - Bank 11
+     - 307.7
+     - 343.8
+     - 23.3
+     - 0
+   * - Bank 12
+     - 298.8
+     - 286.1
+     - 32.1
+     - 0
+   * - Bank 13
+     - 309.7
+     - 277.7
+     - 38.9
+     - 0
+   * - Bank 14
+     - 296.2
+     - 272.8
+     - 27.9
+     - 0
+   * - Bank 15
+     - 295.1
+     - 263.2
+     - 37.4
+     - 0
    * - Basis 0
-     - 372.9
-     - 310.2
-     - 21.3
-     - 14
+     - 379.7
+     - 297.7
+     - 18.8
+     - 0
    * - Basis 1
-     - 381.5
-     - 279.1
-     - 26.4
-     - 15
+     - 400.8
+     - 290.9
+     - 22.4
+     - 5

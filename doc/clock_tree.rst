@@ -6,9 +6,9 @@
 trakai_rla clock trees
 ===========================
 
-The sign-off run r05 of commit a67d2e4 (``make signoff``, own check
-``check-clock-tree``) made the tables below, and they were copied here
-unchanged. They were written by ``scripts/clock_tree.tcl`` from the netlist
+The sign-off run r07 of commit c4a12bc (release 1.1, ``make signoff``,
+own check ``check-clock-tree``) made the tables below, and they were copied
+here unchanged. They were written by ``scripts/clock_tree.tcl`` from the netlist
 ``build/signoff/trakai_rla/layout/final.v`` with the parasitics ``build/signoff/trakai_rla/parasitics/SS.spef``
 at SS and ``build/signoff/trakai_rla/parasitics/FF.spef`` at FF.
 
@@ -40,35 +40,35 @@ part of the tree, and it includes the enable checks of the clock gates.
    * - ``clk``
      - SS
      - 15504
-     - 266.5
-     - 286.7
-     - 335.7
-     - 69.2
-     - 174.1
-     - 809
+     - 270.7
+     - 288.7
+     - 339.0
+     - 68.3
+     - 181.9
+     - 821
      - 0
      - 24
-     - 8
+     - 9
    * - ``clk``
      - FF
      - 15504
-     - 162.1
-     - 174.5
-     - 200.9
-     - 38.9
-     - 99.9
-     - 809
+     - 162.4
+     - 173.9
+     - 206.8
+     - 44.4
+     - 104.6
+     - 821
      - 0
      - 24
-     - 8
+     - 9
    * - ``cfg_clk``
      - SS
      - 163
-     - 284.2
-     - 285.1
-     - 286.2
-     - 2.1
-     - 3.9
+     - 286.1
+     - 286.8
+     - 287.3
+     - 1.2
+     - 3.6
      - 22
      - 0
      - 0
@@ -76,18 +76,18 @@ part of the tree, and it includes the enable checks of the clock gates.
    * - ``cfg_clk``
      - FF
      - 163
-     - 172.7
-     - 173.7
-     - 174.7
-     - 2.0
-     - 2.4
+     - 172.9
+     - 173.8
+     - 174.3
+     - 1.4
+     - 2.3
      - 22
      - 0
      - 0
      - 16
 
-The 14 root delay buffers of ``cfg_clk`` bring its clock to 231.6 ps at SS
-and 140.7 ps at FF at the output of the last one.
+The 14 root delay buffers of ``cfg_clk`` bring its clock to 233.8 ps at SS
+and 141.2 ps at FF at the output of the last one.
 
 The next table gives, for each SRAM, the clock arrival at its clock pin and
 at the registers that drive its inputs, and the advance of the SRAM clock
@@ -108,181 +108,181 @@ over the mean and the earliest of these registers.
      - Advance on earliest (FF)
    * - Bank 0
      - 73
-     - 227.5
-     - 323.8
-     - 96.3
-     - 95.2
-     - 136.2
-     - 192.9
-     - 56.7
-     - 55.8
+     - 225.7
+     - 326.2
+     - 100.5
+     - 100.0
+     - 134.4
+     - 191.6
+     - 57.2
+     - 56.6
    * - Bank 1
      - 73
-     - 227.7
-     - 327.3
-     - 99.5
-     - 98.6
-     - 136.1
+     - 242.9
+     - 328.8
+     - 85.9
+     - 85.4
+     - 147.7
      - 195.5
-     - 59.4
-     - 58.3
+     - 47.8
+     - 47.0
    * - Bank 2
      - 73
-     - 221.9
-     - 329.8
-     - 107.9
-     - 107.4
+     - 224.5
+     - 330.6
+     - 106.2
+     - 102.8
      - 133.6
-     - 195.5
-     - 61.9
-     - 61.4
+     - 194.7
+     - 61.1
+     - 58.6
    * - Bank 3
      - 73
-     - 225.9
-     - 322.3
-     - 96.4
-     - 92.5
-     - 135.1
-     - 194.4
-     - 59.2
-     - 55.6
+     - 221.2
+     - 325.8
+     - 104.6
+     - 103.6
+     - 129.7
+     - 189.4
+     - 59.8
+     - 58.7
    * - Bank 4
      - 73
-     - 245.8
-     - 326.8
-     - 81.0
-     - 80.0
-     - 145.8
-     - 190.7
-     - 44.9
-     - 44.3
+     - 245.2
+     - 331.4
+     - 86.1
+     - 83.8
+     - 147.0
+     - 198.1
+     - 51.1
+     - 48.0
    * - Bank 5
      - 73
-     - 246.7
-     - 327.3
-     - 80.7
-     - 80.0
-     - 145.8
-     - 191.8
-     - 46.0
-     - 45.1
+     - 254.1
+     - 332.4
+     - 78.3
+     - 75.3
+     - 152.1
+     - 195.5
+     - 43.5
+     - 42.3
    * - Bank 6
      - 73
-     - 247.1
-     - 329.1
-     - 81.9
-     - 81.1
+     - 244.5
+     - 327.7
+     - 83.2
+     - 79.7
      - 146.4
-     - 192.8
-     - 46.4
-     - 45.6
+     - 193.8
+     - 47.5
+     - 46.1
    * - Bank 7
      - 73
-     - 246.5
-     - 328.2
-     - 81.7
-     - 81.1
-     - 146.0
-     - 192.5
-     - 46.5
-     - 45.7
+     - 252.8
+     - 330.1
+     - 77.3
+     - 76.6
+     - 151.4
+     - 193.8
+     - 42.4
+     - 41.4
    * - Bank 8
      - 73
-     - 249.6
-     - 329.9
-     - 80.3
-     - 78.5
-     - 150.6
-     - 196.5
-     - 45.9
-     - 44.0
+     - 260.5
+     - 334.3
+     - 73.8
+     - 69.5
+     - 156.6
+     - 196.9
+     - 40.3
+     - 36.9
    * - Bank 9
      - 73
-     - 247.2
-     - 327.2
-     - 80.0
-     - 79.3
-     - 148.4
-     - 193.5
-     - 45.2
-     - 44.5
+     - 258.4
+     - 335.7
+     - 77.3
+     - 76.2
+     - 155.9
+     - 197.8
+     - 42.0
+     - 40.7
    * - Bank 10
      - 73
-     - 248.9
-     - 327.6
-     - 78.6
-     - 76.6
-     - 150.3
-     - 194.2
-     - 43.8
-     - 41.8
+     - 259.3
+     - 331.4
+     - 72.1
+     - 69.8
+     - 155.7
+     - 194.9
+     - 39.2
+     - 36.5
    * - Bank 11
      - 73
-     - 247.7
-     - 328.1
-     - 80.4
-     - 79.4
-     - 148.8
-     - 194.0
-     - 45.2
-     - 44.3
+     - 258.0
+     - 331.7
+     - 73.7
+     - 72.5
+     - 155.4
+     - 195.7
+     - 40.3
+     - 39.4
    * - Bank 12
      - 73
-     - 226.9
-     - 326.4
-     - 99.5
-     - 96.0
-     - 136.3
-     - 197.2
-     - 60.9
-     - 56.7
+     - 245.7
+     - 331.9
+     - 86.2
+     - 79.1
+     - 150.5
+     - 198.2
+     - 47.7
+     - 42.2
    * - Bank 13
      - 73
-     - 227.1
-     - 326.8
-     - 99.7
-     - 90.8
-     - 137.7
-     - 197.1
-     - 59.5
-     - 51.9
+     - 234.4
+     - 328.0
+     - 93.6
+     - 88.9
+     - 144.1
+     - 198.3
+     - 54.2
+     - 51.1
    * - Bank 14
      - 73
-     - 224.4
-     - 321.0
-     - 96.7
-     - 94.0
-     - 135.3
-     - 194.7
-     - 59.4
-     - 57.8
+     - 245.1
+     - 327.2
+     - 82.1
+     - 81.4
+     - 150.3
+     - 195.7
+     - 45.4
+     - 44.2
    * - Bank 15
      - 73
-     - 222.5
-     - 324.0
-     - 101.4
-     - 100.6
-     - 136.0
-     - 192.3
-     - 56.3
+     - 235.5
+     - 327.1
+     - 91.7
+     - 90.8
+     - 144.6
+     - 199.8
      - 55.3
+     - 54.6
    * - Basis 0
      - 85 (11 outside ``bank_req``)
-     - 259.7
-     - 325.3
-     - 65.5
-     - 10.1
-     - 156.0
-     - 192.7
-     - 36.7
-     - 10.2
+     - 256.2
+     - 322.8
+     - 66.5
+     - 14.5
+     - 151.5
+     - 188.9
+     - 37.4
+     - 11.5
    * - Basis 1
      - 85 (11 outside ``bank_req``)
-     - 253.1
-     - 322.7
-     - 69.5
-     - 16.7
-     - 153.9
-     - 193.3
-     - 39.4
-     - 12.3
+     - 256.2
+     - 323.1
+     - 66.8
+     - 14.5
+     - 151.5
+     - 189.1
+     - 37.6
+     - 11.4

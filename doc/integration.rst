@@ -6,12 +6,9 @@
 trakai_rla integration notes
 =============================
 
-The layout figures below come from the signed-off layout of run r05
-(commit a67d2e4, ``runs/r05_closure.rst``). The figures of section 6 come
-from ``make handoff`` and ``make check-handoff`` on a layout that ``make
-signoff`` rebuilt from the same flow sources (commit 14522a8 with the
-hand-off scripts), whose sign-off figures equal those of r05 in every
-digit.
+The figures below come from release 1.1, run r07 (commit c4a12bc,
+``runs/r07_release.rst``): ``make signoff``, ``make handoff`` and ``make
+check-handoff`` on a clean clone, unless a section names another run.
 
 1 Hand-off views
 ================
@@ -79,6 +76,16 @@ the scripts are in the repository.
      - ``doc/bank_slack.rst`` (in the repository)
      - ``check-bank-slack``
      - written by its script from the signed-off layout
+
+The GDS of a commit is byte-identical from build to build. The layout
+flow's GDS merge writes the time of writing into the BGNLIB record and
+into the BGNSTR record of each of the 124 cells, and these 125 records were
+all that differed between two builds of the same sources. The final step
+therefore sets both dates of those records to zero
+(``scripts/gds_timestamps.py``), as KLayout writes them with its timestamp
+option off, and copies every other byte. Released GDS files can so be
+compared by checksum. The netlists and DEF of one commit were already
+identical from build to build.
 
 The kit extracts one set of parasitics, so the three SPEF files hold the
 same extraction, and each names its corner in a comment under its first
@@ -259,26 +266,27 @@ differ between the two:
    and pins together, where flat timing sees the wire's resistance shield
    part of it from the driver. The driver's delay then differs, in the
    same sense for setup and hold, and the difference grows with the net's
-   capacitance. At SS, inputs under 3 fF differ by under 0.3 ps and those
-   of 3 to 8 fF by up to 3.1 ps. The largest input nets, up to 15 fF
-   (``chan_tdata[96]``, ``chan_tdata[63]``, ``scan_in[2]``,
-   ``scan_in[6]``), differ most: at ``chan_tdata[63]`` (14.3 fF) the
-   model reads setup 7.2 ps worse and hold 6.5 ps better than flat timing
-   at SS, and 5.0 and 4.5 ps at FF.
+   capacitance. In release 1.0, whose port buffers stood up to 107 um from
+   their pins, the input nets of up to 15 fF differed most: at
+   ``chan_tdata[63]`` (14.3 fF) the model read setup 7.2 ps worse and hold
+   6.5 ps better than flat timing at SS. With every port buffer beside its
+   pin (specification, section 7.5), the largest difference in r07 is at
+   ``scan_in[4]``: setup 3.80 ps worse and hold 3.28 ps better at SS.
 2. **Table interpolation.** Checks and clock-to-output delays are tables
    over 7 or 8 slews and loads. At the outputs, where nothing is lumped,
-   model and flat differ by at most 0.72 ps.
+   model and flat differ by at most 0.85 ps.
 3. **Clock reconvergence pessimism.** The stand-alone constraints carry the
    credit of each output's worst path (section 6.1), so model and flat
    agree on it. A second launching register into the same output with a
    smaller common clock path would read up to that credit better at the
    top; the worst path of each output sets its figure.
 
-The tolerance is therefore the largest lumping difference, 7.2 ps at the
-slowest corner, plus 1 ps of interpolation, rounded up to **10 ps** for
-every kind of path. The check fails above it.
+The tolerance was set from the largest lumping difference of release 1.0,
+7.2 ps at the slowest corner, plus 1 ps of interpolation, rounded up to
+**10 ps** for every kind of path, and is kept for 1.1. The check fails
+above it.
 
-.. list-table:: Model against flat timing, largest differences (model - flat, ps)
+.. list-table:: Model against flat timing, largest differences (model - flat, ps, run r07)
    :header-rows: 1
 
    * - Model
@@ -287,36 +295,48 @@ every kind of path. The check fails above it.
      - Output max
      - Output min
    * - SS func
-     - -7.23 to +0.11
-     - -0.17 to +6.46
-     - -0.72 to +0.32
-     - -0.50 to +0.14
+     - -3.80 to +0.21
+     - -0.27 to +3.28
+     - -0.85 to -0.14
+     - -0.42 to +0.18
    * - TT func
-     - -6.03 to +0.07
-     - -0.12 to +5.34
-     - -0.43 to +0.32
-     - -0.52 to +0.06
+     - -3.02 to +0.16
+     - -0.21 to +3.09
+     - -0.58 to -0.23
+     - -0.30 to +0.12
    * - FF func
-     - -5.03 to +0.06
-     - -0.10 to +4.49
-     - -0.40 to +0.16
-     - -0.45 to +0.08
+     - -3.41 to +0.13
+     - -0.19 to +2.91
+     - -0.50 to -0.04
+     - -0.26 to +0.03
    * - SS shift
-     - -7.23 to +0.11
-     - -0.17 to +6.46
-     - -0.72 to +0.32
-     - -0.50 to +0.14
+     - -3.80 to +0.21
+     - -0.27 to +3.28
+     - -0.85 to -0.14
+     - -0.42 to +0.18
    * - FF shift
-     - -5.03 to +0.06
-     - -0.10 to +4.49
-     - -0.40 to +0.16
-     - -0.45 to +0.08
+     - -3.41 to +0.13
+     - -0.19 to +2.91
+     - -0.50 to -0.04
+     - -0.26 to +0.03
 
 A positive hold difference is optimistic: the model reads input hold up to
-6.5 ps better than flat timing on the longest input nets. The chip should
-keep 10 ps of hold margin on the block's inputs when it times with the
-models, or time hold at the block's boundary flat, with the netlist and
-SPEF. In shift, ``scan_en`` is held at 1 by the mode, so it has no path at
+3.28 ps (2.91 ps at FF) better than flat timing.
+
+The block keeps at least the tolerance, 10 ps, of hold slack on every
+input port path at FF with its extracted parasitics, in every mode, for
+data that arrives at the minimum input delays of the stand-alone
+constraints. The ECO stage repairs hold against those delays moved 10 ps
+earlier, and the own check ``check-input-hold`` fails under 10 ps. In run
+r07 the worst input port path has +15.97 ps in the sign-off run
+(``cfg_wdata[26]``). A chip whose data into the block arrives no earlier
+than those minimum delays therefore needs no hold margin at the block's
+inputs beyond its own clock uncertainty. A chip that times hold with the
+models against earlier arrivals should keep 4 ps of
+margin there, the models' largest optimism, or time the boundary flat with
+the netlist and SPEF.
+
+In shift, ``scan_en`` is held at 1 by the mode, so it has no path at
 the top; flat timing of the block times it, and the check notes it
 without a comparison.
 
@@ -339,30 +359,30 @@ at every port within 0.001 ps, at SS, TT and FF. The check fails above
      - FF setup
      - FF hold
    * - func
-     - 19.59
-     - 10.93
-     - 229.08
-     - 4.35
-     - 280.00
-     - 2.97
+     - 30.01
+     - 29.06
+     - 227.23
+     - 16.18
+     - 282.53
+     - 9.23
    * - shift
-     - 4,831.67
-     - 10.93
-     - 4,862.68
-     - 4.35
-     - 4,880.71
-     - 2.97
+     - 4,824.11
+     - 29.06
+     - 4,857.95
+     - 16.18
+     - 4,876.71
+     - 9.23
    * - capture
-     - 19.59
-     - 10.93
-     - 229.08
-     - 4.35
-     - 280.00
-     - 2.97
+     - 30.01
+     - 29.06
+     - 227.23
+     - 16.18
+     - 282.53
+     - 9.23
 
 These figures are the project's timing of the hand-off, with the kit's
-Liberty files as shipped. The sign-off command's own figures for r05 are
-+20.6 ps setup and +2.4 ps hold, worst over modes and corners.
+Liberty files as shipped. The sign-off command's own figures for r07 are
++30.3 ps setup and +9.2 ps hold, worst over modes and corners.
 
 7 Estimates
 ===========
@@ -374,3 +394,55 @@ clock-to-output at SS and FF (the constraints derate their cell delays by
 static drop, which take the specification's SRAM powers in place of any
 figure from the views. The block's own cells are timed from the kit's
 Liberty files at each corner and are not estimates in this sense.
+
+8 Spare cells and metal-only fixes
+==================================
+
+The block holds 83 spare groups of 13 cells (1,079 cells) on a 20 um grid
+over its rows. No point of the rows is further than 24.5 um (Manhattan)
+from a group in run r07. The
+specification (section 7.6) gives the content of a group and the reason
+for it. The hand-off netlist, DEF and GDS contain every spare, named by
+grid cell and role.
+
+.. list-table:: Spare cell names
+   :header-rows: 1
+
+   * - Name
+     - Cell
+   * - ``spare_cCC_rRR_tie_lo``, ``spare_cCC_rRR_tie_hi``
+     - TIELOx1, TIEHIx1
+   * - ``spare_cCC_rRR_inv_0``, ``spare_cCC_rRR_inv_1``
+     - INVx2
+   * - ``spare_cCC_rRR_buf``
+     - BUFx2
+   * - ``spare_cCC_rRR_nand2``, ``_nor2``, ``_and2``, ``_or2``
+     - NAND2x1, NOR2x1, AND2x2, OR2x2
+   * - ``spare_cCC_rRR_aoi21``, ``_oai21``, ``_ao22``
+     - AOI21x1, OAI21x1, AO22x1
+   * - ``spare_cCC_rRR_flop``
+     - SDFHx1, clock and inputs tied low
+   * - ``spare_cCC_rRR_tie`` (net)
+     - The TIELO output, on every input of the group
+
+A metal-only fix keeps every cell where it is and changes only wires and
+vias. Signals are routed on M2 to M7, and cell pins lie on M1, so a fix
+changes signal wires and vias on V1 to V6 and M2 to M7. M1 and every
+layer below it stay as released, as do V7, V8, M8 and M9 and the supply
+grid on every layer. The procedure on the routed database of the release:
+
+1. Pick the groups nearest the logic to be changed, and disconnect the
+   spare inputs that the fix uses from their tie net.
+2. Connect them, and disconnect or reconnect the pins of the logic to be
+   changed, with the database's connect and disconnect commands. No cell
+   is added, removed, moved or resized.
+3. Remove the wires of every net whose pins changed, then route again
+   incrementally (global route with ``-start_incremental`` and
+   ``-end_incremental``, then detailed route), with every cell placement
+   locked.
+4. Stream the GDS again, compare its layers below M2 with those of the
+   release (an XOR that must be empty), and run the whole sign-off.
+
+A fix needing a register uses a spare flop, whose clock must then be
+connected to a leaf of its domain's tree. It stands on no scan chain, so
+a register added this way is not scan tested.

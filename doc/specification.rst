@@ -699,7 +699,7 @@ extracted parasitics by the project's own clock report (``make
 check-clock-tree``). Insertion delay is the clock arrival at the
 registers' clock pins from the port, without derates.
 
-.. list-table:: Clock trees (run r05, commit a67d2e4)
+.. list-table:: Clock trees (run r07, commit c4a12bc)
    :header-rows: 1
 
    * - Clock
@@ -712,31 +712,31 @@ registers' clock pins from the port, without derates.
    * - ``clk``
      - SS
      - 15,504
-     - 809
-     - 8
-     - 266.5 / 286.7 / 335.7
-     - 69.2
+     - 821
+     - 9
+     - 270.7 / 288.7 / 339.0
+     - 68.3
    * - ``clk``
      - FF
      - 15,504
-     - 809
-     - 8
-     - 162.1 / 174.5 / 200.9
-     - 38.9
+     - 821
+     - 9
+     - 162.4 / 173.9 / 206.8
+     - 44.4
    * - ``cfg_clk``
      - SS
      - 163
      - 22
      - 16
-     - 284.2 / 285.1 / 286.2
-     - 2.1
+     - 286.1 / 286.8 / 287.3
+     - 1.2
    * - ``cfg_clk``
      - FF
      - 163
      - 22
      - 16
-     - 172.7 / 173.7 / 174.7
-     - 2.0
+     - 172.9 / 173.8 / 174.3
+     - 1.4
 
 ``clk`` reaches 15,504 registers through 24 clock gates. Its latest
 registers are the 73 request registers of each column bank, which hang
@@ -748,9 +748,11 @@ about 50 ps of insertion at SS against about 290 ps for ``clk``. Both
 clocks arrive at the block's ports together, and every path between the
 domains is timed as a single-cycle path whose port budget counts from the
 mean register arrival of each clock. A difference of mean arrivals would
-therefore be paid as skew by every crossing. Fourteen BUFx12f buffers at the
-``cfg_clk`` root bring its mean arrival to within 1.6 ps of that of
-``clk`` at SS and 0.8 ps at FF. The tree stage builds the chain on the
+therefore be paid as skew by every crossing. Fourteen buffers at the
+``cfg_clk`` root (thirteen BUFx12f, and a BUFx3 at the port chosen by the
+ECO stage) bring its mean arrival to within 1.9 ps of that of ``clk`` at
+SS and 0.1 ps at FF by this report, and 0.57 and 0.78 ps by the sign-off
+command's own figures. The tree stage builds the chain on the
 placement estimate, which in run r04 read the ``clk`` tree about 7 ps long
 and the chain about 9 ps short against the extracted layout, so it aims
 16 ps under the estimated ``clk`` arrival. That bias did not hold on the

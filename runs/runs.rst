@@ -92,6 +92,17 @@ of each run that decided something stands beside this table.
      - 87,181
      - 14,549
      - ``r06_release.rst``
+   * - r07
+     - c4a12bc
+     - GDS after ECO, whole sign-off, hand-off, release, 40 DRC draws
+     - +30.3
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 87,181
+     - 14,621
+     - ``r07_release.rst``
 
 From r02 on, WNS and hold are the sign-off command's worst over every
 mode and corner with extracted parasitics, and the DRC count is that of
