@@ -287,19 +287,27 @@ why, is given with the tool set-up in ``tools/``. The unit benches are not
 part of CI.
 
 Running the benches in a second simulator, in four states from an unknown
-start, found three weaknesses of the benches, which stay open:
+start, found three weaknesses of the benches. Each is mended:
 
-1. The top-level testbench holds ``rst_n`` high at time 0, so the design
-   runs four cycles unreset, and in four states an assertion of the lane
-   (``rtl/lane.sv``, line 1076) fails in every run before the first reset.
-   In Verilator, which the sign-off bench check uses, the run passes.
-2. In the top-level ``resets`` run the testbench tests ``cfg_rst_n`` in the
-   same time step as its nonblocking release at the end of a fork, and the
-   run hangs in that simulator. A copy that released both resets with
-   blocking assignments passed.
-3. The configuration slave's bench compares its count of CLEAR pulses with
-   its count of CLEAR writes at the end of a run, and a write that lands
-   2 ns before the end has no pulse yet: seeds 50 and 201 fail there.
+1. The top-level testbench held ``rst_n`` high at time 0, so the design
+   ran four cycles unreset, and in four states an assertion of the lane
+   (``rtl/lane.sv``, line 1076) failed in every run before the first
+   reset. Both resets are now low from time 0, as at power-up.
+2. In the top-level ``resets`` run the testbench tested ``cfg_rst_n`` in
+   the same time step as its nonblocking release at the end of a fork, and
+   the run hung in that simulator. The resets now change by blocking
+   assignment, a quarter period after a clock edge.
+3. The configuration slave's bench compared its count of CLEAR pulses with
+   its count of CLEAR writes at the end of a run, and a write that landed
+   2 ns before the end had no pulse yet: seeds 50 and 201 failed there. It
+   now starts no new transfer or core reset once its transfers are done,
+   lets the open ones end, and compares four ``cfg_clk`` edges later.
+
+After the changes all 12 top-level runs and all unit bench runs pass in
+both simulators from an unknown start, and ``make bench`` runs the
+top-level testbench in the simulator of the unit benches (8 s for the 12
+runs). The runs and the failures before the changes are listed with the
+tool set-up in ``tools/``.
 
 4 Checks seen to fail
 =====================

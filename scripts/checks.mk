@@ -51,6 +51,20 @@ own-checks:
 	done; exit $$status
 
 # --------------------------------------------------------------------------
+# Top-level testbench
+# --------------------------------------------------------------------------
+
+# Every run of design.json's bench list in the simulator of SIM_BENCH,
+# every register unknown at the start (the sign-off command's bench check
+# runs the same bench in its own simulator). BENCH_RUNS picks runs by test
+# name and may add +seed=N.
+BENCH_RUNS ?=
+
+.PHONY: bench
+bench:
+	SIM_BENCH="$(SIM_BENCH)" tb/run.sh $(BENCH_RUNS)
+
+# --------------------------------------------------------------------------
 # Control outputs known after reset
 # --------------------------------------------------------------------------
 

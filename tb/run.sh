@@ -1,12 +1,16 @@
 #!/usr/bin/env bash
 # ==========================================================================
-# run.sh  build the testbench and run every bench run
+# run.sh  every run of the top-level testbench
 # ==========================================================================
 
-# Usage: tb/run.sh [TEST ...] [+seed=N ...]
+# Usage: tb/run.sh [TEST ...] [+seed=N ...], or make bench, which passes
+# the simulator's command line as SIM_BENCH (tools/checks_tools.mk). The
+# sign-off command's bench check runs the same bench in its own simulator.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
+
+sim=${SIM_BENCH:?SIM_BENCH is not set, run make bench}
 
 build=build/bench
 mkdir -p "$build/logs"
@@ -43,15 +47,6 @@ for argument in "$@"; do
 done
 
 # --------------------------------------------------------------------------
-# Build
-# --------------------------------------------------------------------------
-
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -j 4 --top-module trakai_rla_tb -Mdir "$build/obj" -o trakai_rla_tb \
-  tb/models/*.sv "${files[@]}" > "$build/logs/build.log" 2>&1 \
-  || { tail -30 "$build/logs/build.log"; echo "build failed"; exit 1; }
-
-# --------------------------------------------------------------------------
 # Runs
 # --------------------------------------------------------------------------
 
@@ -73,15 +68,19 @@ for entry in "${runs[@]}"; do
   log="$build/logs/$name.log"
   start=$(date +%s.%N)
   status=0
-  "$build/obj/trakai_rla_tb" "${arguments[@]}" "${extra[@]}" "+period_ns=$period" > "$log" 2>&1 || status=$?
+  # One compile and run a call, every register unknown at the start
+  $sim --top trakai_rla_tb tb/models/*.sv "${files[@]}" \
+    "${arguments[@]}" "${extra[@]}" "+period_ns=$period" > "$log" 2>&1 || status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  last=$(grep -v '^- ' "$log" | tail -1)
+  # The bench's verdict line, and no error from the bench or the simulator
+  last=$(grep -E '^BENCH ' "$log" | tail -1)
   grep '^FIGURE ' "$log" || true
-  if [ "$last" = "BENCH PASS" ] && [ $status -eq 0 ] && ! grep -q 'BENCH FAIL' "$log"; then
+  if [ "$last" = "BENCH PASS" ] && [ $status -eq 0 ] && ! grep -q 'BENCH FAIL' "$log" \
+     && ! grep -qiE '^%?error' "$log"; then
     printf '%-20s PASS  %6.2f s\n' "$name" "$seconds"
   else
     printf '%-20s FAIL  %6.2f s  (%s)\n' "$name" "$seconds" "$log"
-    grep -m 5 '^ERROR' "$log" || tail -3 "$log"
+    grep -m 5 -iE '^%?error' "$log" || tail -3 "$log"
     failed=$((failed + 1))
   fi
 done

@@ -261,6 +261,10 @@ module csr_tb;
   int          reset_wait = 0;
   int          cfg_resets = 0;
   bit          started = 1'b0;
+  // Set at the end of a run: no new transfer or core reset starts, so that
+  // the open transfers end and the last CLEAR write's pulse arrives before
+  // the counts are compared
+  bit          draining = 1'b0;
   logic [67:0] settings_seen;
   logic [67:0] settings_before = {1'b0, 3'd0, 32'd0, 32'h0001_0000};
   logic [67:0] settings_after = {1'b0, 3'd0, 32'd0, 32'h0001_0000};
@@ -418,7 +422,7 @@ module csr_tb;
       end
 
       // New transfers
-      if (!write_open && (random_below(3) == 0)) begin
+      if (!write_open && !draining && (random_below(3) == 0)) begin
         write_open = 1'b1;
         aw_sent    = 1'b0;
         w_sent     = 1'b0;
@@ -435,7 +439,7 @@ module csr_tb;
         aw_wait = int'(random_below(4));
         w_wait  = int'(random_below(4));
       end
-      if (!read_open && (random_below(2) == 0)) begin
+      if (!read_open && !draining && (random_below(2) == 0)) begin
         read_open = 1'b1;
         ar_sent   = 1'b0;
         read_addr = random_address();
@@ -561,7 +565,7 @@ module csr_tb;
       if (core_reset_wait == 0) begin
         core_in_reset <= 1'b0;
       end
-    end else if (!quiet && (random_below(3000) == 0)) begin
+    end else if (!quiet && !draining && (random_below(3000) == 0)) begin
       core_in_reset   <= 1'b1;
       core_reset_wait = 8 + int'(random_below(8));
     end
@@ -587,6 +591,17 @@ module csr_tb;
     while (writes + reads < TRANSFERS) begin
       @(posedge cfg_clk);
     end
+
+    // A CLEAR write reaches the counter four clk edges after its transfer:
+    // let the open transfers and any reset end, then wait for that pulse
+    draining = 1'b1;
+    for (int edges = 0; (write_open || read_open || !cfg_rst_n || core_in_reset) && (edges < 200); edges++) begin
+      @(posedge cfg_clk);
+    end
+    if (write_open || read_open || !cfg_rst_n || core_in_reset) begin
+      fail("transfers or resets still open 200 cfg_clk edges after the last transfer");
+    end
+    repeat (4) @(posedge cfg_clk);
 
     $display("csr: %0d writes, %0d reads, %0d status reads checked, %0d CLEAR writes, %0d clear pulses, %0d resets",
              writes, reads, status_checks, clears_written, clear_pulses, cfg_resets);

@@ -22,22 +22,12 @@ declare -A sources=(
 )
 
 # --------------------------------------------------------------------------
-# Vectors and the csr_tb build
+# Vectors
 # --------------------------------------------------------------------------
 
 for set in 1 2; do
   python3 "$here/gen_vectors.py" "$work/vectors$set" "$set"
 done
-
-# csr_tb stays in Verilator. It counts clear pulses without waiting for the
-# pulse of a CLEAR write in the last cycles of a run, and the event order of
-# the unit bench simulator meets that in one run of this set (see
-# tools/README.rst). The other benches compile in each run.
-mkdir -p "$work/csr_tb"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-  --top-module csr_tb --Mdir "$work/csr_tb/obj" \
-  "$here/csr_tb.sv" ${sources[csr_tb]} > "$work/csr_tb/build.log" 2>&1 \
-  || { tail -20 "$work/csr_tb/build.log"; exit 1; }
 
 # --------------------------------------------------------------------------
 # Runs
@@ -50,11 +40,7 @@ for set in 1 2; do
       mkdir -p "$work/$bench"
       log=$work/$bench/run_${set}_${seed}.log
       plusargs=(+vectors="$work/vectors$set" +seed=$((set * 100 + seed)))
-      if [ "$bench" = csr_tb ]; then
-        "$work/csr_tb/obj/Vcsr_tb" "${plusargs[@]}" > "$log" 2>&1 || true
-      else
-        $sim --top "$bench" "$here/$bench.sv" ${sources[$bench]} "${plusargs[@]}" > "$log" 2>&1 || true
-      fi
+      $sim --top "$bench" "$here/$bench.sv" ${sources[$bench]} "${plusargs[@]}" > "$log" 2>&1 || true
       if grep -q "^PASS $bench" "$log"; then
         echo "PASS $bench vectors $set seed $seed"
       else
