@@ -3,13 +3,16 @@
 # ==========================================================================
 
 # Each sign-off DRC run checks a random draw of the die's 10 um windows.
-# These draws of the final layout, one folder a seed, together reach every
-# window that the draw takes from, and scripts/drc_windows.py maps what they
-# covered. Run with make -j, outside CI.
-DRC_SEEDS      ?= $(shell seq 1 40)
+# These draws of the final layout, one folder a seed, and
+# scripts/drc_windows.py maps what they covered. Outside CI, one draw at a
+# time (make -j1): each draw takes every core, and draws side by side ran
+# out of memory. The seeds are those of the run record.
+DRC_SEEDS      ?= $(shell seq 2 40)
 DRC_DRAWS_DIR   = $(BUILD)/signoff/drc_draws
 DRC_DRAW_DONE   = $(addprefix $(DRC_DRAWS_DIR)/logs/seed,$(addsuffix .pass,$(DRC_SEEDS)))
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+# The draw of the last make signoff, where there is one, counts too
+DRC_SIGNOFF_DRAW = $(wildcard $(BUILD)/signoff/trakai_rla/drc)
 
 .PHONY: drc-draws
 drc-draws: $(DRC_DRAW_DONE)
@@ -17,7 +20,7 @@ drc-draws: $(DRC_DRAW_DONE)
 	@for seed in $(DRC_SEEDS); do \
 	    printf 'seed %-3s %s\n' $$seed "$$(grep -E '^PASS +drc' $(DRC_DRAWS_DIR)/logs/seed$$seed.log)"; \
 	done
-	$(KLAYOUT_PYTHON) scripts/drc_windows.py --missing \
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --missing $(DRC_SIGNOFF_DRAW) \
 	    $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS_DIR)/seed$(seed)/drc) | tee $(DRC_DRAWS_DIR)/windows.txt
 
 # Logs and pass marks in a folder of their own
@@ -28,3 +31,22 @@ $(DRC_DRAWS_DIR)/logs/seed%.pass: $(FINAL_DIR)/trakai_rla.gds
 	    > $(DRC_DRAWS_DIR)/logs/seed$*.log 2>&1 || { tail -5 $(DRC_DRAWS_DIR)/logs/seed$*.log; exit 1; }
 	@grep -qE '^PASS +drc' $(DRC_DRAWS_DIR)/logs/seed$*.log || { tail -5 $(DRC_DRAWS_DIR)/logs/seed$*.log; exit 1; }
 	@touch $@
+
+# --------------------------------------------------------------------------
+# The flow's deck on the windows that no draw took
+# --------------------------------------------------------------------------
+
+# The draws never take the notch or the windows wholly over the SRAMs.
+# scripts/drc_undrawn.py runs the kit's deck of the flow on each of those
+# that holds shapes, against the drawn windows beside them, and keeps its
+# clips and reports in one folder; a report of an unchanged clip is kept.
+DRC_DECK            ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_UNDRAWN_WORKERS ?= 6
+
+.PHONY: drc-undrawn
+drc-undrawn: $(DRC_DRAW_DONE)
+	@test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL  PYTHON_EXE (Python with klayout) is not set"; exit 1; }
+	@$(KLAYOUT_PYTHON) scripts/drc_undrawn.py --gds $(FINAL_DIR)/trakai_rla.gds \
+	    --deck $(DRC_DECK) --out $(DRC_DRAWS_DIR)/undrawn --workers $(DRC_UNDRAWN_WORKERS) \
+	    $(DRC_SIGNOFF_DRAW) $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS_DIR)/seed$(seed)/drc) \
+	    | tee $(DRC_DRAWS_DIR)/undrawn.txt
