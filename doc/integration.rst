@@ -87,6 +87,16 @@ option off, and copies every other byte. Released GDS files can so be
 compared by checksum. The netlists and DEF of one commit were already
 identical from build to build.
 
+Besides the kit's mask layers and their pin and label datatypes, the GDS
+holds two layers that no mask uses, both read from the final DEF by the
+GDS merge (as read with KLayout in release 1.1's GDS): 235/0 carries the
+die box, one rectangle of 262.872 x 175.230 um that takes in the notch,
+and 31/0 carries the DEF's six placement blockages, one rectangle over
+the notch and five soft ones at the mouths of SRAM channels. The kit's DRC deck
+reads neither. The chip's merge should drop both, or map them to layers
+of no mask, so that the notch holds nothing of this block; the LEF
+abstract gives the L itself on the OVERLAP layer.
+
 The kit extracts one set of parasitics, so the three SPEF files hold the
 same extraction, and each names its corner in a comment under its first
 line. The constraints and models name their corner in their file name
