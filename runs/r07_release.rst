@@ -21,9 +21,11 @@ folder and an empty HOME, in that order:
 3. ``signoff run signoff/trakai_rla.toml --release --out
    build/signoff/release``.
 
-The DRC draws (section 4) ran in an earlier clean clone of commit 921a0f3,
-whose flow sources are those of c4a12bc. Its GDS has the SHA-256 of the
-r07 GDS (section 4), so the draws checked the released layout.
+The DRC draws and their stand-in (section 4) ran in an earlier clean
+clone of commit 921a0f3, whose flow sources are those of c4a12bc. Its GDS
+has the SHA-256 of the r07 GDS (section 4), so the draws checked the
+released layout. Seeds 13 to 48 ran on 2026-12-23, and the stand-in
+then ran with ``scripts/drc_undrawn.py`` of commit 10270c8.
 ``flow/picture.tcl`` drew the layout as ``images/r07_final.png``, with a
 white square on each spare group.
 
@@ -151,7 +153,8 @@ The table below compares r07 with release 1.0 (run r06).
      - 69.38 mW
    * - DRC windows checked
      - 266 of 486 (six draws)
-     - 311 of 486 (13 draws), 80 of the rest in the notch (section 4)
+     - 333 of 486 by sign-off (48 draws); the other 73 with shapes by the
+       project's stand-in, 80 in the notch without shapes (section 4)
 
 The hold buffer table classes each buffer by the worst hold path through
 it. Its stage columns read 1,079 from the tree stage and 656 from global
@@ -161,31 +164,103 @@ is a scan path inside lane 2 (``buffer[860]`` to ``buffer[453]/SI``).
 4 DRC over the whole die
 ========================
 
-``make -j1 drc-draws`` ran ``signoff run --only drc --seed N`` for N = 2 to
-12, one folder a seed, on the layout of a clean build of 921a0f3 whose GDS
-has the SHA-256 of r07's (0205242c2cd5221d...). Each draw runs the deck on
-98 of the die's 486 windows of about 10 um with the machine's 15 cores and
-took 5 to 14 minutes beside the other runs. Every draw passed with 0
-violations (about 87,000 to 89,500 markers in the 13 or 14 rules that stock
-blocks break too, which are not judged). The draw of seed 1 lost its log
-and is not counted, and the draws were stopped after seed 12 for the
-release. ``scripts/drc_windows.py`` counts:
+**Draws.** ``signoff run --only drc --seed N`` ran for N = 2 to 48, one
+folder a seed and one draw at a time, on the layout of a clean build of
+921a0f3 whose GDS has the SHA-256 of the r07 GDS (0205242c2cd5221d...).
+Seeds 2 to 12 ran through ``make -j1 drc-draws``, seeds 13 to 48 through a
+loop of the same command on 2026-12-23. Each draw runs the deck on 98 of
+the die's 486 windows of about 10 um with the machine's 15 cores, and
+took 303 to 844 s. Every draw passed with 0 violations, with 86,421 to
+91,383 markers in the rules that stock blocks break too, which sign-off
+does not judge. The draw of seed 1 lost its log and is not counted. With
+the draw of r07's ``make signoff``, ``scripts/drc_windows.py`` counts as
+below (the lines that ``make drc-draws`` prints, made here by the same
+two commands over the 48 folders):
 
 .. code-block:: text
 
-   seed2/drc: 98 clips on 97 windows, 97 covered so far
-   seed6/drc: 98 clips on 98 windows, 250 covered so far
-   seed12/drc: 98 clips on 98 windows, 309 covered so far
-   (r07 sign-off run)  311 covered so far
-   311 of 486 windows covered by 13 runs
+   seed 2   PASS  drc          3 of 3 items passed, 486 s
+   ...      (seeds 3 to 47 alike, each 3 of 3 items passed)
+   seed 48  PASS  drc          3 of 3 items passed, 333 s
+   signoff/trakai_rla/drc: 98 clips on 98 windows, 98 covered so far
+   seed2/drc: 98 clips on 97 windows, 167 covered so far
+   seed6/drc: 98 clips on 98 windows, 268 covered so far
+   seed12/drc: 98 clips on 98 windows, 311 covered so far
+   seed20/drc: 98 clips on 97 windows, 325 covered so far
+   seed30/drc: 98 clips on 98 windows, 329 covered so far
+   seed40/drc: 98 clips on 98 windows, 333 covered so far
+   seed48/drc: 98 clips on 98 windows, 333 covered so far
+   333 of 486 windows covered by 48 runs
 
-Of the 175 windows not checked, 80 lie wholly in the notch, outside the
-die outline, where the block has no shape and which no draw took. 67 lie
-half or more over an SRAM, whose layout is a black box, and 28 lie
-elsewhere on the L. Draws did take windows over SRAMs (9 of the first 268
-covered), so more draws would reach more of the 95; they were not run.
-The whole die is therefore not checked: the DRC row of the README stays
-open.
+The last eight draws (41 to 48) added no window. All 4,704 windows that
+the 48 draws took hold standard cells (fill cells included), as counted
+from the final DEF: 333 of the 346 windows that hold any. No draw took a
+window without one. Of the 153 windows left:
+
+* 80 lie wholly in the notch, outside the outline. They hold no shape on
+  any layer that the deck reads (only the die box, 235/0, and the notch's
+  placement blockage, 31/0, cross them).
+* 60 hold no standard cell: 56 lie 74 to 100% over an SRAM, a black box
+  without layout, and hold the power grid and wiring over it; 4 (column
+  16, rows 14 to 17) lie 80% in the notch and hold the edge of the L.
+* 13 hold standard cells and lie at the outer edge of the L or beside the
+  notch: (0,0), (1,17), (2,17), (5,17), (16,8), (16,9), (16,10), (16,12),
+  (17,9), (25,4), (26,4), (26,5) and (26,8) (column, row of the 27 x 18
+  grid from the south-west corner). The draw took none of them in 48
+  draws. How the command chooses among windows was not read.
+
+**Stand-in for the undrawn windows.** Sign-off's draw does not reach the
+73 undrawn windows that hold shapes, so ``scripts/drc_undrawn.py``, the
+script of ``make drc-undrawn``, ran the flow's KLayout deck of the kit on a
+clip of each, with 1 um of margin, and on the 101 drawn windows beside
+them as a reference. The rules that fire inside the reference windows,
+which the sign-off draws passed, are taken as those that sign-off does
+not judge: 14 named rules and one category without a name, as against the
+14 rules that sign-off's report counts as not judged. A marker of any
+other rule inside an undrawn window fails the check. It ran with the
+folders of all 48 draws, 6 deck runs at a time, and passed (222 s with
+the reports of an earlier run of the same clips kept):
+
+.. code-block:: text
+
+   333 of 486 windows covered by 48 draws, 153 undrawn
+   80 undrawn windows hold no shape, 73 hold shapes; 101 drawn windows beside them are the reference
+   map, north up: # drawn by sign-off, + run here, . no shape
+   #++##+#+##+++##++..........
+   #######+##+++##++..........
+   #######+##+++##++..........
+   #######+##+++##++..........
+   #################..........
+   ################+..........
+   #################..........
+   ################+..........
+   ################++#########
+   ################+#########+
+   ###########################
+   ###########################
+   ##########################+
+   #########################++
+   #############+##+++##+++#++
+   #############+##+++##+++#++
+   #############+##+++##+++#++
+   +############+##+++##+++#++
+   73 undrawn windows with shapes run, 80 empty; 0 markers in rules absent from 101 reference windows
+   PASS  drc_undrawn
+
+With a 10 nm square of M3 added to the clip of window (7,15), over an
+SRAM, the check failed on M3.W.1 and M3.A.1. An earlier run with the
+draws of seeds 2 to 21 failed on 11 GATE.S.1 markers in window (10,13),
+at the abutment of a filler between two buffers; a later draw took that
+window and passed it, so GATE.S.1 is among the rules that sign-off does
+not judge, and the final run counts it so.
+
+What the stand-in does not do: the SRAMs are empty cells in the GDS, so
+their pins and inner layout are not checked (sign-off takes them as
+their LEF pins); the set of unjudged rules is inferred from the drawn
+windows beside the undrawn ones, not read from the sign-off command; and
+the clips are the project's, not sign-off's. Sign-off itself has
+therefore checked 333 of the 486 windows, the stand-in the other 73 that
+hold shapes, and 80 hold none.
 
 5 Hand-off and release
 ======================
@@ -228,8 +303,11 @@ equivalence of the placed netlist with its spare cells included.
 6 Unchecked and open
 ====================
 
-* DRC: 311 of the 486 windows checked by 13 draws, all clean; 80 notch
-  windows hold no shape, and 95 windows of the L were not drawn (section 4).
+* DRC: sign-off checked 333 of the 486 windows in 48 clean draws; the
+  other 73 windows that hold shapes, which no draw takes, passed only the
+  project's stand-in run of the kit's deck, and 80 notch windows hold no
+  shape (section 4). Pending, as ``tool:`` the sign-off draw never takes
+  a window without standard cells.
 * The farthest point of the rows from a spare group is 24.5 um, above the
   20 um that the specification derives for a square grid, because groups
   on SRAMs moved into the channels.

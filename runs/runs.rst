@@ -94,7 +94,8 @@ of each run that decided something stands beside this table.
      - ``r06_release.rst``
    * - r07
      - c4a12bc
-     - GDS after ECO, whole sign-off, hand-off, release, 40 DRC draws
+     - GDS after ECO, whole sign-off, hand-off, release, 48 DRC draws and
+       the stand-in on the undrawn windows
      - +30.3
      - 0
      - +9.2
