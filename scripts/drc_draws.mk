@@ -7,7 +7,7 @@
 # scripts/drc_windows.py maps what they covered. Outside CI, one draw at a
 # time (make -j1): each draw takes every core, and draws side by side ran
 # out of memory. The seeds are those of the run record.
-DRC_SEEDS      ?= $(shell seq 2 40)
+DRC_SEEDS      ?= $(shell seq 2 48)
 DRC_DRAWS_DIR   = $(BUILD)/signoff/drc_draws
 DRC_DRAW_DONE   = $(addprefix $(DRC_DRAWS_DIR)/logs/seed,$(addsuffix .pass,$(DRC_SEEDS)))
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
