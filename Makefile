@@ -282,6 +282,8 @@ $(FINAL_DIR)/trakai_rla.gds: $(STAMPS)/picture.hash $(ECO_RESULTS)/5_route.odb
 # --------------------------------------------------------------------------
 
 # The project's checks run whatever the verdict, and either failing fails.
+# The revision 2 ECO (scripts/eco2.mk) is signed off and checked after the
+# 1.1 base that it is made on.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
 SIGNOFF_ARGS ?=
@@ -292,6 +294,7 @@ signoff: $(FINAL_DIR)/trakai_rla.gds $(SYNTH_NETLIST)
 	signoff run signoff/trakai_rla.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) 2>&1 \
 	    | tee $(BUILD)/signoff/trakai_rla.log || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	exit $$status
 
 project-checks:
@@ -325,13 +328,17 @@ unit:
 # signed off (scripts/handoff_layout.mk, scripts/handoff_timing.mk), and
 # nothing here rebuilds the layout. The hand-off stays out of make ci.
 handoff: handoff-layout handoff-timing
+	$(MAKE) --no-print-directory eco2-handoff
 
 check-handoff:
 	@status=0; for check in check-handoff-layout check-handoff-sdc check-handoff-liberty; do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory -k $$check || { echo "FAIL  $$check"; status=1; }; \
 	done; \
-	if [ $$status = 0 ]; then echo "HANDOFF PASS"; else echo "HANDOFF FAIL"; fi; exit $$status
+	if [ $$status = 0 ]; then echo "HANDOFF PASS"; else echo "HANDOFF FAIL"; fi; \
+	echo "== revision 2 ECO"; \
+	$(MAKE) --no-print-directory eco2-check-handoff || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(ECO_DIR) $(STAMPS) $(FINAL_DIR)
@@ -341,3 +348,4 @@ include scripts/unit_report.mk
 include scripts/handoff_layout.mk
 include scripts/handoff_timing.mk
 include scripts/drc_draws.mk
+include scripts/eco2.mk

@@ -266,8 +266,10 @@ def main():
     # Full scan: every flop of the netlist stands on a chain.
     chained = {name for chain in chains for name in chain["flops"]}
     scan_flops = [name for name, master in netlist.cells.items() if SCAN_FLOP.match(master)]
-    # Spare flops stay off the chains, every input on their group's tie.
-    spares = [name for name in scan_flops if SPARE_FLOP.match(name)]
+    # Spare flops stay off the chains, every input on their group's tie,
+    # until a metal fix takes one into a chain as a scan flop.
+    spares = [name for name in scan_flops if SPARE_FLOP.match(name) and name not in chained]
+    used = [name for name in scan_flops if SPARE_FLOP.match(name) and name in chained]
     untied = []
     for name in spares:
         tie = SPARE_FLOP.match(name).group(1) + "_tie"
@@ -279,7 +281,7 @@ def main():
     loose = sorted(set(scan_flops) - chained)
     others = sorted(name for name, master in netlist.cells.items() if OTHER_FLOP.match(master))
     print(f"{len(chained)} of {len(scan_flops)} scan flops on the chains, {len(others)} other flops, "
-          f"{len(spares)} spare flops off the chains")
+          f"{len(spares)} spare flops off the chains, {len(used)} on them ({', '.join(used)})")
     if untied:
         print(f"FAIL  {len(untied)} spare flop inputs not on their group's tie, such as {', '.join(untied[:3])}")
         failures += 1
