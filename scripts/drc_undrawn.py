@@ -31,11 +31,14 @@ they are black boxes to sign-off; the clips hold the wiring and the grid
 over them, not their pins.
 
 Usage: drc_undrawn.py --gds GDS --deck DECK --out DIR [--workers N]
-                      [--windows C,R] ... [--inject C,R]
+                      [--windows C,R] ... [--inject C,R] [--scope FILE]
                       DRAW_FOLDER [DRAW_FOLDER ...]
 (in $PYTHON_EXE, which has the klayout module; the deck runs in the
 klayout binary). --windows, given once a window, runs only the undrawn
 windows named, for a test of the script, and the run then fails.
+--scope FILE limits the run to the windows that the file lists, one
+"column,row" a line (the windows that an ECO changed, say); the undrawn
+among them are run as above.
 --inject C,R adds a 10 nm square of M3 (30/0) in the middle of undrawn
 window C,R: a test of the check, which must then fail.
 """
@@ -167,6 +170,7 @@ def main():
     parser.add_argument("--workers", type=int, default=2)
     parser.add_argument("--inject")
     parser.add_argument("--windows", action="append")
+    parser.add_argument("--scope", help="file of the windows (column,row) to cover; others are left out")
     parser.add_argument("draws", nargs="+")
     arguments = parser.parse_args()
 
@@ -181,6 +185,14 @@ def main():
         covered |= keys
     columns, rows = drc_windows.GRID
     undrawn = [(c, r) for c in range(columns) for r in range(rows) if (c, r) not in covered]
+    if arguments.scope:
+        with open(arguments.scope) as handle:
+            scope = {tuple(int(v) for v in line.split(",")) for line in handle if line.strip()}
+        if not scope:
+            sys.exit(f"FAIL  {arguments.scope} names no window")
+        print(f"scope: {len(scope)} windows, {len(scope & covered)} of them drawn: "
+              + " ".join(f"({c},{r})" for c, r in sorted(scope & covered)))
+        undrawn = [w for w in undrawn if w in scope]
     print(f"{len(covered)} of {columns * rows} windows covered by {len(arguments.draws)} draws, "
           f"{len(undrawn)} undrawn")
 
