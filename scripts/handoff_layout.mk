@@ -80,7 +80,8 @@ check-handoff-layout:
 	    echo "== $$check"; \
 	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check \
 	        HANDOFF_DIR="$(HANDOFF_DIR)" FINAL_DEF="$(FINAL_DEF)" FINAL_NETLIST="$(FINAL_NETLIST)" \
-	        FINAL_GDS="$(FINAL_GDS)" SIGNOFF_REPORT="$(SIGNOFF_REPORT)" CHECKS_DIR="$(CHECKS_DIR)"; \
+	        FINAL_GDS="$(FINAL_GDS)" SIGNOFF_REPORT="$(SIGNOFF_REPORT)" CHECKS_DIR="$(CHECKS_DIR)" \
+	        HANDOFF_SIGNOFF="$(HANDOFF_SIGNOFF)" SPEF_SS="$(SPEF_SS)" SPEF_TT="$(SPEF_TT)" SPEF_FF="$(SPEF_FF)"; \
 	    then echo "PASS  $$check"; \
 	    else echo "FAIL  $$check"; status=1; fi; \
 	done; exit $$status
