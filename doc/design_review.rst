@@ -162,7 +162,79 @@ that shows the fix, and its state is given in section 2.
        ``chan_tuser``.
      - Bench runs ``resets`` and ``framing``
 
-2 State of the covering tests
+2 Review of revision 2
+======================
+
+Revision 2 adds ``STATUS.SWEEP_CAP`` and reads 2 in the revision field of
+``CAPABILITY``, as a metal-only change on the spare cells of the 1.1
+layout. Before the change was wired, it was reviewed with the
+requirements, the specification, the interface and the RTL change alone
+as input. The reviewer worked the event against the dispatcher's stop
+rule, the clearing edge, the resets, the ``cfg_clk`` read of the
+core-domain bit, scan and hold, and reported four findings.
+
+.. list-table:: Findings on revision 2
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The RTL change edited the frozen sources in place, so ``make``
+       would build a new layout instead of the 1.1 database that the
+       metal-only change is made on.
+     - serious
+     - The frozen sources stay as in 1.1. The RTL, model and test change
+       is the patch ``eco/revision2.patch``, which ``make`` applies to a
+       copy, and the layout change is a script on the 1.1 database with
+       its own sign-off configuration.
+     - The 1.1 GDS rebuilt byte-identical (run record r08); sign-off
+       check ``frozen`` of the ECO
+   * - E2
+     - The interface still described revision 1, so a testbench written
+       from it expected revision 1 and ``STATUS[9]`` at 0.
+     - serious
+     - The interface gives ``SWEEP_CAP``, the revision field, ``CLEAR``
+       and the reset table from revision 2 on.
+     - Bench run ``sweep_cap`` and the revision checks of every run
+   * - E3
+     - A ``CLEAR`` that meets a stop at the cap has an outcome that
+       depends on the lanes' timing, which no port shows, so a testbench
+       could not predict it.
+     - minor
+     - The interface gives the window of ``clk`` edges in which a stop
+       sets the bit and the rule on the clearing edge. The block is
+       deterministic from a core reset, so a testbench finds the edge of a
+       stop by repeating the same group and reading ``STATUS``.
+     - Bench run ``sweep_cap``: ``CLEAR`` acting on the edge before the
+       stop, on it and after it
+   * - E4
+     - After a ``CLEAR``, ``GROUPS`` and ``SWEEP_CAP`` can cover different
+       groups, since the bit is set while a group is computed and the count
+       follows its last output beat.
+     - minor
+     - The interface says that the bit records compute events, up to one
+       group ahead of the count, as ``FRAME_ERROR`` does for ingest.
+     - Interface, section 2
+
+Cases that the reviewer worked through without a fault: the event fires
+once for each user that stops at the cap with a pair rotated, never for
+a user that converges in its sixth sweep, and for any of 16 users on
+three lanes; ``start`` never meets a pair result, and the term is kept
+so that the RTL and the wired logic are the same function; an event one
+edge before, on and after the clearing edge behaves as ``FRAME_ERROR``;
+a core reset clears the bit, a configuration reset keeps it; a read
+takes bits 8 and 9 on one edge. The reviewer also set conditions for
+the wiring, each met as the run record r08 shows: the register is
+clocked from an ungated ``clk`` leaf, reset by the core reset, joined to
+scan chain 6 between two ``clk`` flops with ``scan_en`` on its scan
+enable, and its hold at FF, the hold into ``cfg_rdata[9]`` and the shift
+hold into its chain neighbour are met with extracted parasitics.
+
+3 State of the covering tests
 =============================
 
 The state of each covering test is kept in the README's table of
