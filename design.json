@@ -63,7 +63,7 @@
       "+test=paced",
       "+test=settings",
       "+test=handover",
-      "+test=slow_user",
+      "+test=sweep_cap",
       "+test=backpressure",
       "+test=stall",
       "+test=cfg_phase",
