@@ -341,3 +341,4 @@ include scripts/unit_report.mk
 include scripts/handoff_layout.mk
 include scripts/handoff_timing.mk
 include scripts/drc_draws.mk
+include scripts/eco_source.mk
