@@ -45,6 +45,16 @@ step function verdict build/ci/function.signoff \
     signoff run signoff/trakai_rla.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step latency make --no-print-directory latency LATENCY_LANES=3
 
+# Revision 2: the patch applied to a copy of the sources, its model tests
+# and its bench
+eco_function() {
+    make --no-print-directory eco-source \
+        && python3 build/eco2/src/tests/test_model.py \
+        && verdict build/ci/eco.signoff \
+            signoff run signoff/trakai_rla_eco.toml --only lock,design,bench --out build/signoff/ci_eco
+}
+step eco eco_function
+
 # --------------------------------------------------------------------------
 # Flow through global placement, equivalence, constraints
 # --------------------------------------------------------------------------
