@@ -19,7 +19,8 @@ eco-source:
 	rm -rf $(ECO_SOURCE) $(ECO_DESIGN)
 	mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
-	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	@echo "patch -p1 -d $(ECO_SOURCE) -i $(ECO_PATCH)"
+	@patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
 	    -d $(ECO_SOURCE) -i $(abspath $(ECO_PATCH)) > $(ECO_ROOT)/patch.log 2>&1 \
 	    || { cat $(ECO_ROOT)/patch.log; echo "FAIL  $(ECO_PATCH) does not apply"; rm -rf $(ECO_SOURCE); exit 1; }
 	python3 scripts/eco_design.py $(ECO_SOURCE) $(ECO_DESIGN)
