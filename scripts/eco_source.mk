@@ -14,15 +14,17 @@ ECO_COPIED = design.json rtl tb model tests
 
 .PHONY: eco-source eco-bench eco-unit
 
-# Any hunk that does not apply exactly fails, and nothing is left behind
+# Any hunk that does not apply exactly fails, and no patched source is
+# left behind. The benches' outputs in the copy's build/ stay.
 eco-source:
-	rm -rf $(ECO_SOURCE) $(ECO_DESIGN)
+	rm -rf $(addprefix $(ECO_SOURCE)/,$(ECO_COPIED)) $(ECO_DESIGN)
 	mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
 	@echo "patch -p1 -d $(ECO_SOURCE) -i $(ECO_PATCH)"
 	@patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
 	    -d $(ECO_SOURCE) -i $(abspath $(ECO_PATCH)) > $(ECO_ROOT)/patch.log 2>&1 \
-	    || { cat $(ECO_ROOT)/patch.log; echo "FAIL  $(ECO_PATCH) does not apply"; rm -rf $(ECO_SOURCE); exit 1; }
+	    || { cat $(ECO_ROOT)/patch.log; echo "FAIL  $(ECO_PATCH) does not apply"; \
+	         rm -rf $(addprefix $(ECO_SOURCE)/,$(ECO_COPIED)); exit 1; }
 	python3 scripts/eco_design.py $(ECO_SOURCE) $(ECO_DESIGN)
 	@echo "$(ECO_PATCH): $$(grep -c '^patching file' $(ECO_ROOT)/patch.log) files patched in $(ECO_SOURCE)"
 
