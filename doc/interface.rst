@@ -189,13 +189,13 @@ register reads 0 and answers SLVERR (``2'b10``) to reads and writes.
      - RO
      - see fields
      - [3:0] lane count; [12:8] users per group, 16; [20:16] layers per
-       group, 16; [31:24] revision, 1
+       group, 16; [31:24] revision, 2 from revision 2 on (1 in revision 1)
    * - 0x04
      - ``CONTROL``
      - RW
      - 0
      - [0] ``ENABLE``: groups may start; [1] ``CLEAR``: write 1 to clear
-       ``GROUPS`` and ``STATUS.FRAME_ERROR``, reads 0
+       ``GROUPS``, ``STATUS.FRAME_ERROR`` and ``STATUS.SWEEP_CAP``, reads 0
    * - 0x08
      - ``SHIFT``
      - RW
@@ -216,7 +216,8 @@ register reads 0 and answers SLVERR (``2'b10``) to reads and writes.
      - RO
      - 0
      - [0] ingest loading a group; [1] compute busy; [2] output sending;
-       [8] ``FRAME_ERROR``, sticky
+       [8] ``FRAME_ERROR``, sticky; [9] ``SWEEP_CAP``, sticky, from
+       revision 2 on (reads 0 in revision 1)
    * - 0x18
      - ``GROUPS``
      - RO
@@ -238,13 +239,26 @@ A write address and its data may arrive in either order. While the core
 domain is in reset, ``cfg_awready`` and ``cfg_wready`` are held low, so
 no write that affects the core is lost.
 
-``GROUPS`` and ``STATUS.FRAME_ERROR`` are kept in the core domain. A
-``CLEAR`` write reaches them four ``clk`` edges after the edge on which the
-slave has taken both its address and its data, and a group is counted
-four ``clk`` edges after its last output beat. A group whose last beat is
-taken on or before that edge of the ``CLEAR`` write is therefore cleared,
-and a later one is counted, even before the write response is sent. A
-frame error flagged on the clearing edge stays set.
+``GROUPS``, ``STATUS.FRAME_ERROR`` and ``STATUS.SWEEP_CAP`` are kept in
+the core domain. A ``CLEAR`` write reaches them four ``clk`` edges after
+the edge on which the slave has taken both its address and its data, and
+a group is counted four ``clk`` edges after its last output beat. A group
+whose last beat is taken on or before that edge of the ``CLEAR`` write is
+therefore cleared, and a later one is counted, even before the write
+response is sent. A frame error flagged on the clearing edge stays set.
+A read returns these values as they stand after the ``clk`` edge that
+follows the edge on which the slave takes the read address.
+
+From revision 2 on, ``STATUS.SWEEP_CAP`` is set when a user of a group
+ends its sixth sweep with at least one pair of that sweep rotated, so
+that the user stops at the sweep cap and not below the threshold
+(specification, section 2.3). A user whose sixth sweep skips all six
+pairs has converged and sets nothing. A stop sets the bit on a ``clk``
+edge between the group's last input beat and its first output beat.
+Otherwise the bit follows the rules of ``FRAME_ERROR``: it is 0 after a
+core reset, ``cfg_rst_n`` leaves it as it is, and a ``CLEAR`` write
+clears it on the same edge as ``FRAME_ERROR``. A stop at the cap on the
+clearing edge keeps it set. In revision 1 the bit reads 0.
 
 3 Channel stream
 ================
@@ -341,9 +355,9 @@ every clock gate and the clearing edge behind it.
      - Effect
    * - ``rst_n``
      - ``clk``
-     - Every group in ingest, compute and output is dropped, and ``GROUPS``
-       and ``STATUS.FRAME_ERROR`` are cleared. ``chan_tready`` and
-       ``prec_tvalid`` go low at the clock edge after the one at which
+     - Every group in ingest, compute and output is dropped, and
+       ``GROUPS``, ``STATUS.FRAME_ERROR`` and ``STATUS.SWEEP_CAP`` are
+       cleared. ``chan_tready`` and ``prec_tvalid`` go low at the clock edge after the one at which
        ``rst_n`` is first sampled low, one edge before the logic behind them
        enters reset, and stay low until the reset has passed the pipeline. An output frame
        in progress ends without ``prec_tlast``, and the next frame starts
@@ -357,5 +371,6 @@ every clock gate and the clearing edge behind it.
        ``ENABLE`` is 0 and no new group starts. Every AXI4-Lite valid and
        ready output goes low at the clock edge after the one at which
        ``cfg_rst_n`` is first sampled low and stays low until the reset has
-       passed the pipeline. ``GROUPS`` and ``STATUS.FRAME_ERROR`` keep their values. A group whose
+       passed the pipeline. ``GROUPS``, ``STATUS.FRAME_ERROR`` and
+       ``STATUS.SWEEP_CAP`` keep their values. A group whose
        first beat was accepted before continues with its own context.

@@ -33,6 +33,13 @@ The ports, registers and stream formats are specified in the interface
 specification (``doc/interface.rst``). This document covers the function,
 the units and their interfaces, the memories, clocks, resets and modes.
 
+Two revisions of the block are specified. Revision 1 is the RTL of
+releases 1.0 and 1.1. Revision 2 adds the sticky bit ``STATUS.SWEEP_CAP``
+(section 2.3), and its ``CAPABILITY`` register reads 2 in the revision
+field, bits 31:24, where revision 1 reads 1. Everything else is the same
+in both. Revision 2 is made as a metal-only change of the 1.1 layout, so
+its sources are kept as a patch on those of 1.1 (``eco/revision2.patch``).
+
 2 Algorithm and number formats
 ==============================
 
@@ -98,6 +105,14 @@ user has converged after a sweep in which all six pairs were skipped, and
 it stops after six sweeps in any case. Sweep k+1 starts only after sweep
 k has finished, because its first pair shares a column with the last two
 pairs of sweep k.
+
+A user that ends its sixth sweep with at least one pair of that sweep
+rotated stops at the sweep cap, not below the threshold. A user whose
+sixth sweep skips all six pairs has converged. From revision 2 on, a stop
+at the cap sets the sticky bit ``STATUS.SWEEP_CAP``, which a core reset
+and a ``CLEAR`` write clear as they clear ``STATUS.FRAME_ERROR``, and a
+stop on the clearing edge keeps it set (interface specification, section
+2). Revision 1 has no such bit and reads 0 there.
 
 2.4 Pair job
 ------------
@@ -350,7 +365,8 @@ Each unit is a module in ``rtl/``, one module per file.
    * - ``ingest``
      - Channel stream, whitening, bank bursts, group context
    * - ``dispatcher``
-     - Sweep and pair state, job issue to the lanes, group sequencing
+     - Sweep and pair state, job issue to the lanes, group sequencing,
+       stops at the sweep cap
    * - ``selector``
      - Gain table, candidate search, water-filling, normalization factor,
        layer lists
@@ -359,6 +375,9 @@ Each unit is a module in ``rtl/``, one module per file.
        datapath, basis-vector buffer (``LANES`` copies)
    * - ``xbar``
      - Bank allocator, request routing, return network
+   * - ``core_status``
+     - ``GROUPS`` counter, sticky ``STATUS`` bits, the ``CLEAR`` pulse in
+       the ``clk`` domain
    * - ``bank_port``
      - Clock gate, request register, SRAM wrapper and read register of one
        column bank
@@ -561,6 +580,10 @@ Groups alternate between the halves and between the stores.
    * - ``store_drain[1:0]``
      - selector, crossbar
      - The store's SRAM port belongs to the output unit
+   * - ``sweep_cap``
+     - dispatcher, core status
+     - From revision 2 on: the result that ends a user's sixth sweep is
+       taken, and a pair of that sweep was rotated (one-cycle pulse)
 
 The selector does not keep a table of 64 gains. Every live candidate
 gets a new gain in each round of lane results (the gain jobs, then each

@@ -497,3 +497,154 @@ After placement the flow adds clock and hold buffers, regroups the scan
 chains and routes, and the final netlist is compared with the RTL by the
 sign-off command's checks alone.
 
+
+6 Revision 2
+============
+
+Revision 2 adds the sticky bit ``STATUS.SWEEP_CAP`` and reads 2 in the
+revision field of ``CAPABILITY`` (interface specification, section 2).
+The sources of release 1.1 stay as released, and revision 2 is the patch
+``eco/revision2.patch`` on them: the RTL, the model and its cases, the
+top-level testbench, the configuration slave's bench and the bench list.
+``make eco-source`` copies ``design.json``, ``rtl/``, ``tb/``, ``model/``
+and ``tests/`` into ``build/eco2/src/`` and applies the patch there,
+failing on any hunk that does not apply exactly. The sign-off command
+takes every path of a design.json from the project root, wherever the
+file lies, so ``make eco-source`` also writes ``build/eco2/design.json``
+with the copy's folder in front of the copy's files. It defines
+``CASE_ROOT`` for the bench, which reads its case folders at run time
+from the folder it runs in. ``signoff/trakai_rla_eco.toml`` judges that
+design with the limits of release 1.1, and ``make eco-bench`` and ``make
+eco-unit`` run the patched benches in the copy.
+
+6.1 Model and benches
+---------------------
+
+The patched model records which pairs of every sweep rotate, and gives
+the sticky ``STATUS`` bits that each group sets. Every case folder holds
+them in ``status.hex``, and case ``sweep_cap`` is added.
+``tests/test_model.py`` has 17 checks, the new bit's among them.
+
+The testbench predicts ``SWEEP_CAP`` for every ``STATUS`` read from
+``status.hex``. A group that sets it does so between its last input beat
+and its first output beat, a ``CLEAR`` acts four edges after its write
+and keeps a stop on that edge, and a core reset clears it. Where the
+prediction depends on the timing inside the block, the read is not
+judged. Every run checks every field of ``CAPABILITY``.
+
+The sign-off command allows 12 bench runs, so run ``sweep_cap`` takes the
+place of ``slow_user`` and sends its two groups as well. The table below
+gives the runs that check the new bit.
+
+.. list-table:: Revision 2 bench runs
+   :header-rows: 1
+
+   * - Run
+     - Case folders
+     - Shows
+   * - ``sweep_cap``
+     - sweep_cap, slow_user
+     - ``SWEEP_CAP`` 0 after reset and after a group in which every user
+       converges, two of them in their sixth sweep; 1 after a group whose
+       one capped user rotates only pair (0,2) in its sixth sweep, and
+       still 1 after a later group with no stop at the cap; 0 after
+       ``CLEAR``; 1 after a group whose capped user rotates only pair
+       (0,3) in its sixth sweep; a ``CLEAR`` acting on the edge before a
+       stop at the cap, on it and on the edge after it; each slow_user
+       group, with a ``CLEAR`` after it (R4)
+   * - ``framing``
+     - framing
+     - ``SWEEP_CAP`` beside ``FRAME_ERROR`` after every group and every
+       ``CLEAR``; groups 1 and 5 set both, and one ``CLEAR`` clears both
+   * - every run
+     -
+     - ``CAPABILITY`` in every field; ``SWEEP_CAP`` in every background
+       ``STATUS`` read and at the end of the run
+
+The edge on which a stop sets the bit follows from the lane schedule,
+which the interface leaves open, so run ``sweep_cap`` finds it at the
+ports. It runs the group of one capped user from a core reset again and
+again, with the first beat taken on a chosen edge, and relies on the
+block repeating its schedule from the same reset and input timing. A
+read shows the bit as it stands after the edge
+that follows its address, and a ``CLEAR`` acts on the fourth edge after
+its write, so each reaches every second ``clk`` edge only. The run
+therefore takes the first beat on either phase of ``cfg_clk``. One trial
+reads ``STATUS`` every 8 edges, two more halve the gap between the last
+0 and the first 1, and one on the other phase settles the last edge.
+Three trials then put a ``CLEAR`` on the edge before the stop, on it and
+on the edge after it.
+
+``csr_tb`` drives ``sweep_cap`` pulses as it drives ``frame_error``, most
+of them near a ``CLEAR``, and 17 to 27 a run land on the clearing edge.
+
+6.2 Results
+-----------
+
+The results below are those of the revision 2 sources made by ``make
+eco-source``.
+
+.. list-table:: Revision 2 results
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make eco-bench`` (simulator of the unit benches)
+     - 12 of 12 runs pass; in ``sweep_cap`` the stop sets the bit on edge
+       4,526 after the group's first beat, and a ``CLEAR`` acting on the
+       edge before it, on it and after it leaves 1, 1 and 0
+   * - Bench check of the sign-off command (Verilator)
+     - 12 of 12 runs pass, with the same edge and the same three values
+   * - ``make eco-unit``
+     - every run of every unit bench passes
+   * - ``tests/test_model.py`` in the copy
+     - 17 passed
+   * - ``signoff run signoff/trakai_rla_eco.toml --only
+       lock,design,bench,coverage,mutants``
+     - PASS; 98.9% of lines (1,810 of 1,830), 98.5% of branches (747 of
+       758); mutants 27 of 30 over all modules and 18 of 20 in control
+       logic
+
+Mutants 2, 33 (mutant 32 of release 1.1), 99 and 101 survive as in
+section 2.1. Mutant 27 is new. In the dispatcher's ``sweep_cap`` pulse
+(``dispatcher.sv``, line 476) it holds ``start`` at 0 in the term
+``!start``, so the pulse no longer waits for a cycle without a group
+start. A group starts only while no group is active and the selector is
+idle. The selector leaves its gain state only after every user has
+stopped and no result is pending, and it returns to idle only after the
+layer list. No pair result is therefore taken in a cycle in which a
+group starts, and no stimulus reaches the mutant. On a copy of the RTL
+with the term removed and an error whenever a start and a pair result
+fall on one edge, all 12 runs passed in the simulator of ``make bench``
+without that error, which fired at once when given a start alone. The
+term is redundant in the RTL, which is kept as the layout ECO implements
+it.
+
+The checks below were each seen to fail once, on copies outside the
+repository.
+
+.. list-table:: Revision 2 checks on broken inputs
+   :header-rows: 1
+
+   * - Check
+     - Broken input
+     - Result
+   * - Patched testbench
+     - The 1.1 RTL
+     - All 12 runs fail, first with "ERROR at edge 30: CAPABILITY reads
+       01101003"; ``sweep_cap`` also with "STATUS.SWEEP_CAP reads 0 after
+       a group in which one user stops at the cap, expected 1"
+   * - Run ``sweep_cap``
+     - ``CLEAR`` given priority over the stop in ``core_status``; the
+       status input tied low; either term of the rotated test removed;
+       the stop taken in the fifth sweep; the bit read one register late
+     - Fails each time, the first with "CLEAR acting 0 edges from the
+       stop at the cap leaves SWEEP_CAP 0"
+   * - ``csr_tb``
+     - ``CLEAR`` given priority over the stop; the 1.1 RTL
+     - 3 of 4 runs fail; every run fails
+   * - ``make eco-source``
+     - The patch applied to sources that already hold it; the patch with
+       one context line of ``core_status`` changed
+     - Hunks refused, "FAIL  eco/revision2.patch does not apply" and the
+       patched sources removed, make exits 2
