@@ -63,7 +63,7 @@
       "+test=paced",
       "+test=settings",
       "+test=handover",
-      "+test=sweep_cap",
+      "+test=slow_user",
       "+test=backpressure",
       "+test=stall",
       "+test=cfg_phase",
