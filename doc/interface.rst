@@ -259,6 +259,10 @@ Otherwise the bit follows the rules of ``FRAME_ERROR``: it is 0 after a
 core reset, ``cfg_rst_n`` leaves it as it is, and a ``CLEAR`` write
 clears it on the same edge as ``FRAME_ERROR``. A stop at the cap on the
 clearing edge keeps it set. In revision 1 the bit reads 0.
+The bit is set while a group is computed, before that group is sent and
+counted in ``GROUPS``. A ``CLEAR`` that acts between the two therefore
+clears the bit of a group that ``GROUPS`` counts afterwards, as it does
+``FRAME_ERROR`` for a group in ingest.
 
 3 Channel stream
 ================
