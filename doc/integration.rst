@@ -454,5 +454,38 @@ grid on every layer. The procedure on the routed database of the release:
    release (an XOR that must be empty), and run the whole sign-off.
 
 A fix needing a register uses a spare flop, whose clock must then be
-connected to a leaf of its domain's tree. It stands on no scan chain, so
-a register added this way is not scan tested.
+connected to a leaf of its domain's tree. It stands on no scan chain until
+the fix joins it to one by wiring, between two flops of the same clock
+tree, as revision 2 does.
+
+8.1 Revision 2
+--------------
+
+Release 1.2 is revision 2 (``STATUS.SWEEP_CAP`` and revision 2 in
+``CAPABILITY``) made on the 1.1 layout by the procedure above, with
+``flow/eco2.tcl`` on the routed database. It takes ten spare cells of the
+two groups nearest the logic, both at the west edge beside the
+configuration slave.
+
+.. list-table:: Spare cells of revision 2
+   :header-rows: 1
+
+   * - Cell
+     - Function
+   * - ``spare_c00_r04_flop``
+     - The ``SWEEP_CAP`` register, on ``clknet_leaf_170_clk`` of the
+       ``clk`` tree, in scan chain 6 after ``u_ingest.ctx_power[22]``
+   * - ``spare_c00_r04_nand2``, ``_inv_0``, ``_ao22``, ``_and2``
+     - Any pair rotated, the register's output, set or hold, reset
+   * - ``spare_c00_r05_and2``, ``_ao22``
+     - ``STATUS[9]`` into the read data
+   * - ``spare_c00_r05_inv_0``, ``_nor2``, ``_or2``
+     - ``CAPABILITY[24]`` cleared and ``CAPABILITY[25]`` set
+
+The other 81 groups are whole, and the two groups keep their other cells.
+Scan chain 6 holds 1,959 flops. Against the 1.1 GDS, the masks M2 to M6
+and V1 to V5 change, in 10 DRC windows at the west edge (columns 0 and 1,
+rows 7 to 12); every other layer, M1 and the supply grid among them, is
+unchanged (run record r08). The LEF abstract of 1.2 equals that of 1.1,
+so the chip's floorplan and its abstract need no change, and the chip
+takes the 1.2 GDS, netlists, SPEF and timing models in place of 1.1's.
