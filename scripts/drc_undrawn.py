@@ -153,8 +153,9 @@ def run_deck(deck, clip, report, log):
         if os.path.exists(path):
             os.remove(path)
     with open(log, "w") as handle:
-        status = subprocess.run(["klayout", "-b", "-r", deck, "-rd", f"in_gds={clip}",
-                                 "-rd", f"report_file={report}"],
+        # The deck takes a relative report path from the clip's folder.
+        status = subprocess.run(["klayout", "-b", "-r", deck, "-rd", f"in_gds={os.path.abspath(clip)}",
+                                 "-rd", f"report_file={os.path.abspath(report)}"],
                                 stdout=handle, stderr=subprocess.STDOUT, check=False).returncode
     if status != 0 or not os.path.exists(report):
         raise RuntimeError(f"the deck stopped on {clip} (exit {status}), see {log}")
