@@ -104,6 +104,18 @@ of each run that decided something stands beside this table.
      - 87,181
      - 14,621
      - ``r07_release.rst``
+   * - r08
+     - aa23f3d (b23209f for the DRC of the changed windows)
+     - 1.1 rebuilt and signed off, revision 2 ECO on it, whole sign-off of
+       both, hand-off, release
+     - +30.3
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 87,815 (patched RTL)
+     - 14,621
+     - ``r08_release.rst``
 
 From r02 on, WNS and hold are the sign-off command's worst over every
 mode and corner with extracted parasitics, and the DRC count is that of

@@ -10,8 +10,24 @@ trakai_rla,exceptions,2
 trakai_rla,group_cycles_at_four_lanes,42039.8
 trakai_rla,hold_slack_ns,0.009237
 trakai_rla,period_ns,1
-trakai_rla,power_mw,69.3799
+trakai_rla,power_mw,69.3812
 trakai_rla,setup_slack_ns,0.030315
 trakai_rla,synth_cells,87181
 trakai_rla,timed_endpoints,98526
 trakai_rla,wire_length_um,740048
+trakai_rla_eco,bench_cycles,56053
+trakai_rla_eco,bench_group_cycles,56053
+trakai_rla_eco,bench_lanes,3
+trakai_rla_eco,cell_area_um2,14621.1
+trakai_rla_eco,core_area_um2,45121.4
+trakai_rla_eco,die_area_um2,46063.1
+trakai_rla_eco,excepted_endpoints,0
+trakai_rla_eco,exceptions,2
+trakai_rla_eco,group_cycles_at_four_lanes,42039.8
+trakai_rla_eco,hold_slack_ns,0.009237
+trakai_rla_eco,period_ns,1
+trakai_rla_eco,power_mw,69.3829
+trakai_rla_eco,setup_slack_ns,0.030316
+trakai_rla_eco,synth_cells,87815
+trakai_rla_eco,timed_endpoints,98532
+trakai_rla_eco,wire_length_um,740205
