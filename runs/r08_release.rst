@@ -25,6 +25,13 @@ build folder and an empty HOME, in that order:
    ``signoff run signoff/trakai_rla_eco.toml --release``, the last beside
    the hand-off checks.
 
+To see the ECO's checks pass in one clean run, ``make eco2 eco2-synth``
+and then ``make eco2-signoff SIGNOFF_ARGS=--record`` ran on a second clean
+clone, of commit 1a8a885 (the sources of b23209f and the figures of this
+record), with an empty build folder and HOME: the 1.1 and 1.2 GDS had the
+SHA-256 above, the ECO gave SIGNOFF PASS with 29 passed, and every project
+check on it passed, the DRC of the changed windows among them.
+
 Release 1.2 is commit b23209f. CI (``.ci/run``) passed on a clean clone of
 34e6a70, between the two, with an empty HOME: 6 passed in 1,082 s, beside
 the release run.
