@@ -27,13 +27,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.869,
+      "target_ns": 0.869
     },
     {
       "port": "cfg_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
+      "period_ns": 1.738,
+      "target_ns": 1.738
     }
   ],
   "reset": {
@@ -63,7 +63,7 @@
       "+test=paced",
       "+test=settings",
       "+test=handover",
-      "+test=slow_user",
+      "+test=sweep_cap",
       "+test=backpressure",
       "+test=stall",
       "+test=cfg_phase",

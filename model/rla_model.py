@@ -16,6 +16,10 @@ BEATS_PER_USER = 33
 
 PAIR_ORDER = ((0, 1), (2, 3), (0, 2), (1, 3), (0, 3), (1, 2))
 
+REVISION = 2
+STATUS_FRAME_ERROR = 1 << 8
+STATUS_SWEEP_CAP = 1 << 9
+
 ATAN_TABLE = (131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
               652, 326, 163, 81, 41, 20, 10, 5)
 KQ = 53961
@@ -275,21 +279,32 @@ def pair_job(col_a, col_b, threshold):
     return True, new_a, new_b
 
 
-def jacobi_user(cols, threshold):
-    """Jacobi sweeps of one user: (cols, sweeps, rotated_pairs)."""
+def jacobi_detail(cols, threshold):
+    """Jacobi sweeps of one user: (cols, flags), with one list of six
+    rotated flags for each sweep, in pair order."""
     cols = [list(col) for col in cols]
-    rotated_pairs = 0
-    sweeps = 0
-    while sweeps < MAX_SWEEPS:
-        sweeps += 1
-        rotated_in_sweep = 0
+    flags = []
+    while len(flags) < MAX_SWEEPS:
+        sweep = []
         for a, b in PAIR_ORDER:
             rotated, cols[a], cols[b] = pair_job(cols[a], cols[b], threshold)
-            rotated_in_sweep += rotated
-        rotated_pairs += rotated_in_sweep
-        if rotated_in_sweep == 0:
+            sweep.append(rotated)
+        flags.append(sweep)
+        if not any(sweep):
             break
-    return cols, sweeps, rotated_pairs
+    return cols, flags
+
+
+def jacobi_user(cols, threshold):
+    """Jacobi sweeps of one user: (cols, sweeps, rotated_pairs)."""
+    cols, flags = jacobi_detail(cols, threshold)
+    return cols, len(flags), sum(sum(sweep) for sweep in flags)
+
+
+def stopped_at_cap(flags):
+    """True when a user ends its last allowed sweep with a pair still
+    rotated, so it stops at the sweep cap and not below the threshold."""
+    return len(flags) == MAX_SWEEPS and any(flags[-1])
 
 
 # --------------------------------------------------------------------------
@@ -406,27 +421,31 @@ def compute_group(users, shift, threshold, power):
     """Compute one group from its users [(noise, raw cols)].
 
     Returns a dict with the layer list, basis vectors, whitened and final
-    columns, gains, sweeps and rotated pairs of every user.
+    columns, gains, sweeps, rotated pairs and sweep cap stops of every user.
     """
     whitened = []
     final = []
     sweeps = []
     rotations = []
+    flags = []
     gains = []
     for noise, cols in users:
         r_u = whiten_weight(noise)
         white = [whiten_column(col, r_u, shift) for col in cols]
-        done, count, rotated = jacobi_user(white, threshold)
+        done, user_flags = jacobi_detail(white, threshold)
         whitened.append(white)
         final.append(done)
-        sweeps.append(count)
-        rotations.append(rotated)
+        sweeps.append(len(user_flags))
+        rotations.append(sum(sum(sweep) for sweep in user_flags))
+        flags.append(user_flags)
         gains.extend(gain(col) for col in done)
 
     candidates = [col for cols in final for col in cols]
     result = selection(gains, candidates, len(users), shift, power)
     result.update({'whitened': whitened, 'columns': final, 'sweeps': sweeps,
-                   'rotations': rotations, 'user_gains': gains})
+                   'rotations': rotations, 'rotated_flags': flags,
+                   'capped': [stopped_at_cap(user_flags) for user_flags in flags],
+                   'user_gains': gains})
     return result
 
 
@@ -504,6 +523,37 @@ def run_stream_detail(beats, cfgs):
     return outputs, groups
 
 
+def group_status(group):
+    """STATUS bits that a group of run_stream_detail sets: FRAME_ERROR, and
+    SWEEP_CAP when one of its users stops at the sweep cap."""
+    status = STATUS_FRAME_ERROR if group['frame_error'] else 0
+    if 'result' in group and any(group['result']['capped']):
+        status |= STATUS_SWEEP_CAP
+    return status
+
+
+def sticky_status(statuses, clears):
+    """Sticky STATUS bits read after each group, once it has been sent.
+
+    statuses holds the bits that each group sets, in order, and clears the
+    indices of the groups before which CONTROL.CLEAR is written, after the
+    previous group has been sent.
+    """
+    value = 0
+    reads = []
+    for index, status in enumerate(statuses):
+        if index in clears:
+            value = 0
+        value |= status
+        reads.append(value)
+    return reads
+
+
+def capability(lanes):
+    """CAPABILITY register of a block with the given lane count."""
+    return (REVISION << 24) | (MAX_LAYERS << 16) | (MAX_USERS << 8) | (lanes & 0xF)
+
+
 def run_stream(beats, cfgs):
     """Output beats [(tdata, tuser, tlast)] of the whole block from reset."""
     return run_stream_detail(beats, cfgs)[0]
@@ -551,12 +601,18 @@ def info_words(beats, outputs, groups):
     return words
 
 
+def status_words(groups):
+    """status.hex words of a case, one for each group."""
+    return [group_status(group) for group in groups]
+
+
 def check_case(folder):
-    """Run a case folder and compare with its out.hex and info.hex."""
+    """Run a case folder and compare with its out.hex, info.hex and status.hex."""
     beats = [decode_beat(line) for line in read_hex(os.path.join(folder, 'in.hex'))]
     cfgs = [decode_cfg(value) for value in read_hex(os.path.join(folder, 'cfg.hex'))]
     expected = read_hex(os.path.join(folder, 'out.hex'))
     info = read_hex(os.path.join(folder, 'info.hex'))
+    status = read_hex(os.path.join(folder, 'status.hex'))
 
     outputs, groups = run_stream_detail(beats, cfgs)
     lines = [encode_beat(*beat) for beat in outputs]
@@ -572,6 +628,9 @@ def check_case(folder):
         return False
     if info_words(beats, outputs, groups) != info:
         print('FAIL %s: info.hex differs' % name)
+        return False
+    if status_words(groups) != status:
+        print('FAIL %s: status.hex differs' % name)
         return False
     print('PASS %s: %d groups, %d input lines, %d output lines'
           % (name, len(groups), len(beats), len(lines)))

@@ -1,5 +1,5 @@
 // ==========================================================================
-// core_status.sv  group counter, sticky frame error, clear pulse
+// core_status.sv  group counter, sticky status bits, clear pulse
 // ==========================================================================
 
 module core_status (
@@ -8,8 +8,10 @@ module core_status (
   input  logic        cfg_clear,
   input  logic        group_sent,
   input  logic        frame_error,
+  input  logic        sweep_cap,
   output logic [31:0] stat_groups,
-  output logic        stat_frame_error
+  output logic        stat_frame_error,
+  output logic        stat_sweep_cap
 );
 
   logic       clear_seen;
@@ -57,6 +59,17 @@ module core_status (
       stat_frame_error <= 1'b1;
     end else if (clear) begin
       stat_frame_error <= 1'b0;
+    end
+  end
+
+  // A stop at the sweep cap on the clearing edge stays set.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stat_sweep_cap <= 1'b0;
+    end else if (sweep_cap) begin
+      stat_sweep_cap <= 1'b1;
+    end else if (clear) begin
+      stat_sweep_cap <= 1'b0;
     end
   end
 

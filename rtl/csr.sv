@@ -39,6 +39,7 @@ module csr #(
   input  logic        stat_busy,
   input  logic        stat_sending,
   input  logic        stat_frame_error,
+  input  logic        stat_sweep_cap,
   input  logic [31:0] stat_groups
 );
 
@@ -54,7 +55,7 @@ module csr #(
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   localparam logic [31:0] POWER_RESET = 32'h0001_0000;
-  localparam logic [31:0] CAPABILITY  = {8'd1, 3'd0, 5'd16, 3'd0, 5'd16, 4'd0, 4'(LANES)};
+  localparam logic [31:0] CAPABILITY  = {8'd2, 3'd0, 5'd16, 3'd0, 5'd16, 4'd0, 4'(LANES)};
 
   logic [3:0] unused_byte_offset;
 
@@ -235,7 +236,7 @@ module csr #(
       ADDR_SHIFT:      read_value = {29'd0, cfg_shift};
       ADDR_THRESHOLD:  read_value = cfg_threshold;
       ADDR_POWER:      read_value = cfg_power;
-      ADDR_STATUS:     read_value = {23'd0, stat_frame_error, 5'd0, stat_sending, stat_busy, stat_loading};
+      ADDR_STATUS:     read_value = {22'd0, stat_sweep_cap, stat_frame_error, 5'd0, stat_sending, stat_busy, stat_loading};
       ADDR_GROUPS:     read_value = stat_groups;
       default: begin
         read_value = 32'd0;

@@ -61,6 +61,7 @@ module dispatcher #(
   output logic [1:0][4:0]             list_users,
   output logic [1:0][15:0]            list_seq,
 
+  output logic                        sweep_cap,
   output logic                        stat_busy
 );
 
@@ -469,6 +470,15 @@ module dispatcher #(
   assign pair_result = result_valid && result_kind == KIND_PAIR;
   assign pair_user   = result_user;
   assign pair_slot   = slot_by_index[result_lane];
+
+  // The last pair of a user's sixth sweep ends with a pair still rotated,
+  // so the user stops at the cap and not below the threshold.
+  assign sweep_cap = !start
+                  && pair_result
+                  && user_finished[pair_user][!pair_slot]
+                  && user_step[pair_user] == 2'd2
+                  && user_sweep[pair_user] == 3'd5
+                  && (user_rotated[pair_user] || result_rotated);
 
   always_ff @(posedge clk) begin
     if (rst) begin

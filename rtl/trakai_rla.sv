@@ -96,6 +96,7 @@ module trakai_rla #(
   logic        stat_busy;
   logic        stat_sending;
   logic        stat_frame_error;
+  logic        stat_sweep_cap;
   logic [31:0] stat_groups;
 
   csr #(
@@ -132,6 +133,7 @@ module trakai_rla #(
     .stat_busy        (stat_busy),
     .stat_sending     (stat_sending),
     .stat_frame_error (stat_frame_error),
+    .stat_sweep_cap   (stat_sweep_cap),
     .stat_groups      (stat_groups)
   );
 
@@ -234,6 +236,7 @@ module trakai_rla #(
   logic [1:0][4:0]         list_count;
   logic [1:0][4:0]         list_users;
   logic [1:0][15:0]        list_seq;
+  logic                    sweep_cap;
 
   dispatcher #(
     .LANES (LANES)
@@ -285,6 +288,7 @@ module trakai_rla #(
     .list_count      (list_count),
     .list_users      (list_users),
     .list_seq        (list_seq),
+    .sweep_cap       (sweep_cap),
     .stat_busy       (stat_busy)
   );
 
@@ -434,8 +438,10 @@ module trakai_rla #(
     .cfg_clear        (cfg_clear),
     .group_sent       (group_sent),
     .frame_error      (frame_error),
+    .sweep_cap        (sweep_cap),
     .stat_groups      (stat_groups),
-    .stat_frame_error (stat_frame_error)
+    .stat_frame_error (stat_frame_error),
+    .stat_sweep_cap   (stat_sweep_cap)
   );
 
 endmodule

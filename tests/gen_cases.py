@@ -274,6 +274,7 @@ def write_case(name, beats, cfgs):
                     [model.encode_beat(*beat) for beat in outputs], 33)
     model.write_hex(os.path.join(folder, 'info.hex'),
                     model.info_words(beats, outputs, groups), 8)
+    model.write_hex(os.path.join(folder, 'status.hex'), model.status_words(groups), 8)
 
     print('%s: %d groups, %d input lines, %d output lines'
           % (name, len(groups), len(beats), len(outputs)))
@@ -282,10 +283,10 @@ def write_case(name, beats, cfgs):
         text = '  group %d: S %d T %d P %d' % (index, shift, threshold, power)
         if 'result' in group:
             result = group['result']
-            text += ', %d users, %d layers, sweeps %s, %d pair rotations' % (
+            text += ', %d users, %d layers, sweeps %s, %d pair rotations, %d at the sweep cap' % (
                 len(group['users']), len(result['layers']),
                 ''.join(str(count) for count in result['sweeps']),
-                sum(result['rotations']))
+                sum(result['rotations']), sum(result['capped']))
         else:
             text += ', discarded'
         if group['frame_error']:
@@ -725,6 +726,52 @@ def case_small_gains():
     write_case('small_gains', beats, cfgs)
 
 
+def stop_kind(flags):
+    """How a user stops, from the rotated flags of its sweeps: 'converged'
+    before its sixth sweep, 'last' in it, or at the cap with rotations in
+    its last sweep before the last two pairs ('cap_early'), only in them
+    ('cap_late') or in both ('cap')."""
+    if not model.stopped_at_cap(flags):
+        return 'last' if len(flags) == model.MAX_SWEEPS else 'converged'
+    early = any(flags[-1][:4])
+    late = any(flags[-1][4:])
+    if early and late:
+        return 'cap'
+    return 'cap_early' if early else 'cap_late'
+
+
+def user_of_kind(rng, shift, threshold, kind):
+    """A random rank-4 user that stops as stop_kind names."""
+    while True:
+        noise = log_uniform(rng, 16, 1024)
+        cols = rank4_user(rng, log_uniform(rng, 2000, 12000))
+        white = [model.whiten_column(col, model.whiten_weight(noise), shift) for col in cols]
+        if stop_kind(model.jacobi_detail(white, threshold)[1]) == kind:
+            return noise, cols
+
+
+def case_sweep_cap():
+    rng = random.Random(1013)
+    shift = 1
+    plans = (
+        (8, ('converged', 'cap_early', 'last', 'converged')),
+        (8, ('last', 'converged', 'last')),
+        (0, ('cap',)),
+        (8, ('last', 'cap_late', 'converged')),
+    )
+    beats = []
+    cfgs = []
+    for threshold, kinds in plans:
+        users = [user_of_kind(rng, shift, threshold, kind) for kind in kinds]
+        base = base_group(users, shift, threshold)
+        cfgs.append((shift, threshold, power_for_layers(base, len(users), shift, 2)))
+        beats.extend(group_beats(users))
+    groups = write_case('sweep_cap', beats, cfgs)
+    stops = [group['result']['capped'] for group in groups]
+    if stops != [[False, True, False, False], [False] * 3, [True], [False, True, False]]:
+        raise SystemExit('sweep_cap: users at the cap %s' % stops)
+
+
 def case_restart():
     rng = random.Random(1012)
     plans = ((4, 1, None, 16), (3, 2, 0, 12), (2, 0, None, 3))
@@ -759,6 +806,7 @@ def main():
     case_powers()
     case_small_gains()
     case_restart()
+    case_sweep_cap()
 
 
 if __name__ == '__main__':

@@ -156,6 +156,35 @@ def test_jacobi_converges():
     assert sweeps_again == 1 and rotated_again == 0 and again == done
 
 
+def test_sweep_cap():
+    rotated = [True] * 6
+    skipped = [False] * 6
+    assert model.stopped_at_cap([rotated] * 6)
+    assert model.stopped_at_cap([rotated] * 5 + [[False] * 5 + [True]])
+    assert model.stopped_at_cap([rotated] * 5 + [[True] + [False] * 5])
+    assert not model.stopped_at_cap([rotated] * 5 + [skipped])
+    assert not model.stopped_at_cap([rotated] * 4 + [skipped])
+
+    rng = random.Random(25)
+    user = (64, [random_column(rng, 20000) for _ in range(4)])
+    quiet = (64, [user[1][0]] + [[(0, 0)] * 32] * 3)
+    _, groups = model.run_stream_detail(
+        stream_of([[user], [quiet], [quiet, user]]), [(1, 1, 1 << 16)] * 3)
+    assert [group['result']['capped'] for group in groups] == [[True], [False], [False, True]]
+    statuses = [model.group_status(group) for group in groups]
+    assert statuses == [model.STATUS_SWEEP_CAP, 0, model.STATUS_SWEEP_CAP]
+
+    beats = stream_of([[user, user]])[:40]
+    beats[-1] = (beats[-1][0], 0, 1)
+    _, groups = model.run_stream_detail(beats, [(1, 1, 1 << 16)])
+    assert model.group_status(groups[0]) == model.STATUS_FRAME_ERROR | model.STATUS_SWEEP_CAP
+
+    cap, error = model.STATUS_SWEEP_CAP, model.STATUS_FRAME_ERROR
+    reads = model.sticky_status([cap, 0, error, 0, 0, cap | error, 0], {2, 3, 6})
+    assert reads == [cap, cap, error, 0, 0, cap | error, 0], reads
+    assert model.capability(3) == 0x02101003
+
+
 def test_normalize():
     rng = random.Random(18)
     for _ in range(200):

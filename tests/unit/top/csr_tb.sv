@@ -12,7 +12,7 @@ module csr_tb;
   localparam int MAX_ERRORS = 20;
   localparam int PHASE      = 300;
 
-  localparam logic [31:0] CAPABILITY = 32'h0110_1000 | LANES;
+  localparam logic [31:0] CAPABILITY = 32'h0210_1000 | LANES;
 
   // ------------------------------------------------------------------------
   // Clocks, resets and the design
@@ -72,9 +72,11 @@ module csr_tb;
   logic        stat_busy = 1'b0;
   logic        stat_sending = 1'b0;
   logic        stat_frame_error;
+  logic        stat_sweep_cap;
   logic [31:0] stat_groups;
   logic        group_sent = 1'b0;
   logic        frame_error = 1'b0;
+  logic        sweep_cap = 1'b0;
 
   csr #(
     .LANES (LANES)
@@ -110,6 +112,7 @@ module csr_tb;
     .stat_busy        (stat_busy),
     .stat_sending     (stat_sending),
     .stat_frame_error (stat_frame_error),
+    .stat_sweep_cap   (stat_sweep_cap),
     .stat_groups      (stat_groups)
   );
 
@@ -119,8 +122,10 @@ module csr_tb;
     .cfg_clear        (cfg_clear),
     .group_sent       (group_sent),
     .frame_error      (frame_error),
+    .sweep_cap        (sweep_cap),
     .stat_groups      (stat_groups),
-    .stat_frame_error (stat_frame_error)
+    .stat_frame_error (stat_frame_error),
+    .stat_sweep_cap   (stat_sweep_cap)
   );
 
   // ------------------------------------------------------------------------
@@ -164,17 +169,20 @@ module csr_tb;
   logic [31:0] model_threshold = '0;
   logic [31:0] model_power = 32'h0001_0000;
 
-  // Core status model: times in ps of group_sent, frame_error and CLEAR
+  // Core status model: times in ps of group_sent, frame_error, sweep_cap
+  // and CLEAR
   realtime     last_clear = 0;
   int          groups_after_clear = 0;
   realtime     sent_times [$];
   realtime     error_times [$];
+  realtime     cap_times [$];
   bit          quiet = 1'b0;
   int          phase_count = 0;
   realtime     quiet_since = 0;
   int          clears_written = 0;
   int          clear_pulses = 0;
   int          same_edge_clears = 0;
+  int          same_edge_caps = 0;
   int          same_edge_accesses = 0;
   int          status_checks = 0;
 
@@ -220,6 +228,15 @@ module csr_tb;
   function automatic bit error_expected();
     foreach (error_times[i]) begin
       if (error_times[i] >= last_clear + 3.0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit cap_expected();
+    foreach (cap_times[i]) begin
+      if (cap_times[i] >= last_clear + 3.0) begin
         return 1'b1;
       end
     end
@@ -330,7 +347,7 @@ module csr_tb;
         read_time  = now;
         read_check = 1'b1;
         if (read_addr[7:2] == 6'h05) begin
-          read_want  = {23'd0, error_expected(), 5'd0, stat_sending, stat_busy, stat_loading};
+          read_want  = {22'd0, cap_expected(), error_expected(), 5'd0, stat_sending, stat_busy, stat_loading};
           read_check = quiet && (now - quiet_since > 20.0) && (phase_count < PHASE - 20) && (now - last_clear > 20.0);
           status_checks += int'(read_check);
         end
@@ -508,7 +525,7 @@ module csr_tb;
   assign settings_seen = {cfg_enable, cfg_shift, cfg_threshold, cfg_power};
 
   // ------------------------------------------------------------------------
-  // Core side: status levels, group_sent, frame_error, core reset
+  // Core side: status levels, group_sent, frame_error, sweep_cap, core reset
   // ------------------------------------------------------------------------
 
   int core_reset_wait = 0;
@@ -518,6 +535,7 @@ module csr_tb;
   always @(posedge clk) begin
     group_sent  <= 1'b0;
     frame_error <= 1'b0;
+    sweep_cap   <= 1'b0;
 
     // One clk cycle of clear per cfg_clk pulse
     if (u_core_status.clear) begin
@@ -551,6 +569,13 @@ module csr_tb;
       if (random_below(($realtime - last_clear < 8.0) ? 3 : 400) == 0) begin
         frame_error <= 1'b1;
         error_times.push_back($realtime);
+      end
+      if (random_below(($realtime - last_clear < 8.0) ? 3 : 400) == 0) begin
+        sweep_cap <= 1'b1;
+        cap_times.push_back($realtime);
+        if ($realtime == last_clear + 3.0) begin
+          same_edge_caps++;
+        end
       end
       if (random_below(50) == 0) begin
         stat_loading <= 1'(random_word());
@@ -607,6 +632,7 @@ module csr_tb;
              writes, reads, status_checks, clears_written, clear_pulses, cfg_resets);
     $display("csr: %0d group_sent on a CLEAR edge or the one before, %0d read and write of one register on one edge",
              same_edge_clears, same_edge_accesses);
+    $display("csr: %0d sweep_cap on the clearing edge of a CLEAR", same_edge_caps);
     if (clear_pulses != clears_written) begin
       fail("clear pulses differ from CLEAR writes");
     end

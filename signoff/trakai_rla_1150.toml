@@ -1,8 +1,8 @@
 # ==========================================================================
-# trakai_rla.toml  sign-off configuration of trakai_rla
+# trakai_rla_1150.toml  sign-off configuration of the 1,150 MHz grade
 # ==========================================================================
 
-include = "signoff/trakai_rla.limits.toml"
+include = "signoff/trakai_rla_1150.limits.toml"
 design  = "design.json"
 
 # cfg_clk is clk divided by two at the chip's divider, phase-aligned
