@@ -35,7 +35,8 @@ if {$mode eq "shift"} {
     create_clock -name clk     -period 10000 [get_ports clk]
     create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 } else {
-    create_clock -name clk -period 1000 [get_ports clk]
+    # The 1,150 MHz grade: 869 ps
+    create_clock -name clk -period 869 [get_ports clk]
     # cfg_clk comes from the chip's divider and rises with every second
     # rising edge of clk, so the two domains are timed together.
     create_generated_clock -name cfg_clk -source [get_ports clk] -divide_by 2 \
@@ -118,7 +119,8 @@ if {$mode eq "shift"} {
     set chan_budget   400
     set prec_budget   450
     set cfg_budget    1000
-    set other_budget  500
+    # half the 869 ps period
+    set other_budget  434.5
 }
 
 # Channel stream
@@ -144,3 +146,12 @@ set_input_delay  {*}$core   -max $other_budget $other_inputs
 set_input_delay  {*}$core   -min 0             $other_inputs
 set_output_delay {*}$core   -max $other_budget $other_outputs
 set_output_delay {*}$core   -min 0             $other_outputs
+
+# The test pins are held constant in func and capture, and timed on the
+# 10 ns test clock in shift. The layout flow times them on the 869 ps clock
+# to repair hold in the scan paths; there they get the whole period, so
+# that setup repair is not spent on the scan enable's fan-out to every flop
+# and clock gate, which no sign-off mode times at speed.
+if {$mode eq "flow"} {
+    set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
+}
