@@ -47,11 +47,13 @@ RTL_FILES := $(shell if [ -f design.json ]; then \
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
-SLOW_LIBS    = $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
-               $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
-               $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
-               $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
-               $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+# LVT first, then the SLVT that timing repair may use (flow/vt_plan.tcl)
+SLOW_LIBS    = $(foreach vt,LVT SLVT, \
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
                $(LIB_DIR)/fakeram7_128x64.lib \
                $(LIB_DIR)/fakeram_256x64.lib
 FAST_LIBS    = $(subst _SS_,_FF_,$(SLOW_LIBS))
@@ -61,10 +63,16 @@ FAST_LIBS    = $(subst _SS_,_FF_,$(SLOW_LIBS))
 # between its timer and sign-off's (ps)
 ECO_INPUT_MARGIN = 10
 ECO_HOLD_MARGIN  = 2
-ECO_FILL_CELLS   = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-                   DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# Fill of both thresholds, since the placer matches a filler to the
+# threshold of its neighbours
+ECO_FILL_CELLS   = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+                       DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) \
+                       DECAPx10_ASAP7_75t_$(vt))
+# Hold repair on the routed layout adds and sizes LVT cells alone.
+ECO_DONT_USE = *_ASAP7_75t_SL
 VIEW_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
                $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
@@ -99,11 +107,11 @@ $(STAMPS)/floorplan.hash: FORCE
 	$(call stamp,$(SDC) $(FLOW_SOURCES) flow/export.tcl tools/tools.mk Makefile)
 
 $(STAMPS)/place.hash: FORCE
-	$(call stamp,flow/config.mk $(SCAN_SOURCES) flow/export.tcl flow/report.tcl flow/picture.tcl \
+	$(call stamp,flow/config.mk $(SCAN_SOURCES) flow/export.tcl flow/report.tcl flow/picture.tcl flow/path_classes.tcl \
 	    tools/tools.mk Makefile)
 
 $(STAMPS)/cts.hash: FORCE
-	$(call stamp,$(SDC) flow/config.mk $(CTS_SOURCES) flow/export.tcl tools/tools.mk Makefile)
+	$(call stamp,$(SDC) flow/config.mk $(CTS_SOURCES) flow/export.tcl flow/path_classes.tcl tools/tools.mk Makefile)
 
 $(STAMPS)/route.hash: FORCE
 	$(call stamp,flow/config.mk flow/route_capacity.tcl tools/tools.mk Makefile)
@@ -165,7 +173,11 @@ $(FLOW_DIR)/place.def: $(STAMPS)/place.hash $(FLOW_DIR)/floorplan.def
 	STAGE_DB=$(FLOW_RESULTS)/3_5_place_dp.odb REPORT_DIR=$(FLOW_DIR)/place REPORT_SDC=$(SDC) \
 	REPORT_LIBS="$(SLOW_LIBS)" REPORT_RC=$(PLATFORM_DIR)/setRC.tcl \
 	    $(PNR_SCRIPT) flow/report.tcl > $(FLOW_DIR)/place_report.log
-	cat $(FLOW_DIR)/place/summary.txt $(FLOW_DIR)/place/units.txt
+	STAGE_DB=$(FLOW_RESULTS)/3_5_place_dp.odb REPORT_DIR=$(FLOW_DIR)/place REPORT_SDC=$(SDC) \
+	REPORT_LIBS="$(SLOW_LIBS)" REPORT_RC=$(PLATFORM_DIR)/setRC.tcl \
+	    $(PNR_SCRIPT) flow/path_classes.tcl > $(FLOW_DIR)/place_classes.log \
+	    || { grep FAIL $(FLOW_DIR)/place_classes.log; exit 1; }
+	cat $(FLOW_DIR)/place/summary.txt $(FLOW_DIR)/place/units.txt $(FLOW_DIR)/place/path_classes.txt
 	PICTURE_DEF=$@ PICTURE_LEFS="$(VIEW_LEFS)" PICTURE_FILE=$(FLOW_DIR)/place.png \
 	    $(PICTURE_CMD) flow/picture.tcl > $(FLOW_DIR)/place_picture.log 2>&1
 
@@ -191,9 +203,14 @@ cts: $(FLOW_DIR)/cts.def
 
 $(FLOW_DIR)/cts.def: $(STAMPS)/cts.hash $(FLOW_DIR)/place.def
 	rm -f $@
-	$(FLOW_CMD) NUM_CORES=$(ROUTE_THREADS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	$(FLOW_CMD) VT_REPAIR=1 NUM_CORES=$(ROUTE_THREADS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 	STAGE_DB=$(FLOW_RESULTS)/4_cts.odb STAGE_DEF=$@ \
 	    $(PNR_SCRIPT) flow/export.tcl > $(FLOW_DIR)/cts_export.log
+	STAGE_DB=$(FLOW_RESULTS)/4_cts.odb REPORT_DIR=$(FLOW_DIR)/cts REPORT_SDC=$(SDC) CLOCKS_PROPAGATED=1 \
+	REPORT_LIBS="$(SLOW_LIBS)" REPORT_RC=$(PLATFORM_DIR)/setRC.tcl \
+	    $(PNR_SCRIPT) flow/path_classes.tcl > $(FLOW_DIR)/cts_classes.log \
+	    || { grep FAIL $(FLOW_DIR)/cts_classes.log; rm -f $@; exit 1; }
+	cat $(FLOW_DIR)/cts/path_classes.txt
 	CHECK_DEF=$@ CHECK_STAGE=cts CHECK_LEFS="$(VIEW_LEFS)" \
 	    $(CHECK_CMD) scripts/check_floorplan.tcl > $(FLOW_DIR)/cts_check.log \
 	    || { cat $(FLOW_DIR)/cts_check.log; rm -f $@; exit 1; }
@@ -206,7 +223,7 @@ route: $(FLOW_DIR)/route.def
 
 $(FLOW_DIR)/route.def: $(STAMPS)/route.hash $(FLOW_DIR)/cts.def
 	rm -f $@
-	$(FLOW_CMD) NUM_CORES=$(ROUTE_THREADS) do-route
+	$(FLOW_CMD) VT_REPAIR=1 NUM_CORES=$(ROUTE_THREADS) do-route
 	STAGE_DB=$(FLOW_RESULTS)/5_route.odb STAGE_DEF=$@ \
 	    $(PNR_SCRIPT) flow/export.tcl > $(FLOW_DIR)/route_export.log
 
@@ -219,7 +236,7 @@ routed: $(ROUTED_DIR)/trakai_rla.gds
 $(ROUTED_DIR)/trakai_rla.gds: $(STAMPS)/final.hash $(FLOW_DIR)/route.def
 	rm -rf $(ROUTED_DIR)
 	mkdir -p $(ROUTED_DIR)
-	$(FLOW_CMD) NUM_CORES=$(ROUTE_THREADS) do-finish do-gds
+	$(FLOW_CMD) VT_REPAIR=1 NUM_CORES=$(ROUTE_THREADS) do-finish do-gds
 	cp $(FLOW_RESULTS)/6_final.def $(ROUTED_DIR)/trakai_rla.def
 	cp $(FLOW_RESULTS)/6_final.v $(ROUTED_DIR)/trakai_rla.v
 	$(PYTHON) scripts/gds_timestamps.py $(FLOW_RESULTS)/6_final.gds $@
@@ -236,7 +253,7 @@ eco: $(ECO_RESULTS)/5_route.odb
 $(ECO_DIR)/signoff/parasitics/FF.spef: $(ROUTED_DIR)/trakai_rla.gds $(SYNTH_NETLIST)
 	rm -rf $(ECO_DIR)/signoff
 	mkdir -p $(ECO_DIR)
-	signoff run signoff/trakai_rla.toml --only parasitics -D final=$(ROUTED_DIR) \
+	signoff run signoff/trakai_rla_1150.toml --only parasitics -D final=$(ROUTED_DIR) \
 	    --out $(ECO_DIR)/signoff > $(ECO_DIR)/parasitics.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/parasitics.log; exit 1; }
 	grep -E '^PASS +parasitics' $(ECO_DIR)/parasitics.log
@@ -251,6 +268,7 @@ $(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco.hash $(ECO_DIR)/signoff/parasitics/FF.
 	ECO_SPEF_SLOW=$(ECO_DIR)/signoff/parasitics/SS.spef ECO_SPEF_FAST=$(ECO_DIR)/signoff/parasitics/FF.spef \
 	ECO_SDC=$(SDC) ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_INPUT_MARGIN=$(ECO_INPUT_MARGIN) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_REPORT=$(ECO_DIR)/eco.rpt \
+	ECO_DONT_USE="$(ECO_DONT_USE)" \
 	    $(PNR_SCRIPT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
 	cat $(ECO_DIR)/eco.rpt
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
@@ -265,7 +283,7 @@ final: $(FINAL_DIR)/trakai_rla.gds
 $(FINAL_DIR)/trakai_rla.gds: $(STAMPS)/picture.hash $(ECO_RESULTS)/5_route.odb
 	rm -rf $(FINAL_DIR)
 	mkdir -p $(FINAL_DIR)
-	$(FLOW_CMD) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) do-finish do-gds
+	$(FLOW_CMD) VT_REPAIR=1 FLOW_VARIANT=eco NUM_CORES=$(ROUTE_THREADS) do-finish do-gds
 	cp $(ECO_RESULTS)/6_final.def $(FINAL_DIR)/trakai_rla.def
 	cp $(ECO_RESULTS)/6_final.v $(FINAL_DIR)/trakai_rla.v
 	cp $(ECO_RESULTS)/6_final.sdc $(FINAL_DIR)/trakai_rla.sdc
@@ -282,8 +300,6 @@ $(FINAL_DIR)/trakai_rla.gds: $(STAMPS)/picture.hash $(ECO_RESULTS)/5_route.odb
 # --------------------------------------------------------------------------
 
 # The project's checks run whatever the verdict, and either failing fails.
-# The revision 2 ECO (scripts/eco2.mk) is signed off and checked after the
-# 1.1 base that it is made on.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the figures.
 SIGNOFF_ARGS ?=
@@ -291,10 +307,9 @@ SIGNOFF_ARGS ?=
 signoff: $(FINAL_DIR)/trakai_rla.gds $(SYNTH_NETLIST)
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/trakai_rla.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) 2>&1 \
+	signoff run signoff/trakai_rla_1150.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) 2>&1 \
 	    | tee $(BUILD)/signoff/trakai_rla.log || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
-	$(MAKE) --no-print-directory eco2-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	exit $$status
 
 project-checks:
@@ -328,7 +343,6 @@ unit:
 # signed off (scripts/handoff_layout.mk, scripts/handoff_timing.mk), and
 # nothing here rebuilds the layout. The hand-off stays out of make ci.
 handoff: handoff-layout handoff-timing
-	$(MAKE) --no-print-directory eco2-handoff
 
 check-handoff:
 	@status=0; for check in check-handoff-layout check-handoff-sdc check-handoff-liberty; do \
@@ -336,8 +350,6 @@ check-handoff:
 	    $(MAKE) --no-print-directory -k $$check || { echo "FAIL  $$check"; status=1; }; \
 	done; \
 	if [ $$status = 0 ]; then echo "HANDOFF PASS"; else echo "HANDOFF FAIL"; fi; \
-	echo "== revision 2 ECO"; \
-	$(MAKE) --no-print-directory eco2-check-handoff || status=1; \
 	exit $$status
 
 clean-flow:
@@ -345,8 +357,7 @@ clean-flow:
 
 include scripts/checks.mk
 include scripts/unit_report.mk
+include scripts/vt_units.mk
 include scripts/handoff_layout.mk
 include scripts/handoff_timing.mk
 include scripts/drc_draws.mk
-include scripts/eco_source.mk
-include scripts/eco2.mk

@@ -16,10 +16,11 @@ export PLATFORM        = asap7
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/trakai_rla/synth/trakai_rla.v
 export SDC_FILE             = $(PROJECT_ROOT)/constraints/trakai_rla.sdc
 
-# LVT. Synthesis and the placer's estimates use the slow corner; timing
-# repair from the clock tree on works at both.
+# LVT, with SLVT for timing repair (below). Synthesis and the placer's
+# estimates use the slow corner; timing repair from the clock tree on works
+# at both.
 export CORNER       = WC
-export ASAP7_USE_VT = LVT
+export ASAP7_USE_VT = LVT SLVT
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -31,7 +32,20 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
 
 # The platform sets this list after the design's settings, so it is forced.
 # DFFHQx4 has no scan twin: flops stay DFFHQN for the swap to SDFH.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L
+#
+# Vt plan: LVT everywhere. The stages from the clock tree on are called
+# with VT_REPAIR = 1, and their timing repair may then give a
+# combinational cell its SLVT twin and size a scan flop (SDFHx1 to x4, all
+# LVT) where a path needs it. Flops, latches and clock gates stay LVT, and
+# fill takes the threshold of its neighbours.
+VT_REPAIR ?= 0
+ifeq ($(VT_REPAIR),1)
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_L \
+                                 SDF*_SL DFF*_SL DHL*_SL DLL*_SL TIE*_SL
+else
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L \
+                                 *_ASAP7_75t_SL
+endif
 
 # --------------------------------------------------------------------------
 # Floorplan

@@ -5,9 +5,11 @@
 # Environment: ECO_DB_IN and ECO_DB_OUT (routed databases), ECO_SLOW_LIBS,
 # ECO_FAST_LIBS, ECO_SPEF_SLOW and ECO_SPEF_FAST (the sign-off extraction of
 # ECO_DB_IN), ECO_SDC, ECO_RC (the platform's wire model for new nets),
-# ECO_INPUT_MARGIN and ECO_HOLD_MARGIN (ps), ECO_FILL_CELLS, ECO_REPORT.
+# ECO_INPUT_MARGIN and ECO_HOLD_MARGIN (ps), ECO_FILL_CELLS, ECO_REPORT and
+# ECO_DONT_USE (cells that the hold repair leaves alone).
 foreach name {ECO_DB_IN ECO_DB_OUT ECO_SLOW_LIBS ECO_FAST_LIBS ECO_SPEF_SLOW ECO_SPEF_FAST
-              ECO_SDC ECO_RC ECO_INPUT_MARGIN ECO_HOLD_MARGIN ECO_FILL_CELLS ECO_REPORT} {
+              ECO_SDC ECO_RC ECO_INPUT_MARGIN ECO_HOLD_MARGIN ECO_FILL_CELLS ECO_REPORT
+              ECO_DONT_USE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "eco.tcl: $name is not set"
     }
@@ -28,6 +30,7 @@ read_db $::env(ECO_DB_IN)
 source $::env(ECO_RC)
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
+set_dont_use $::env(ECO_DONT_USE)
 
 set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT) w]

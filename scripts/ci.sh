@@ -42,18 +42,8 @@ verdict() {
 
 step model python3 tests/test_model.py
 step function verdict build/ci/function.signoff \
-    signoff run signoff/trakai_rla.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+    signoff run signoff/trakai_rla_1150.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step latency make --no-print-directory latency LATENCY_LANES=3
-
-# Revision 2: the patch applied to a copy of the sources, its model tests
-# and its bench
-eco_function() {
-    make --no-print-directory eco-source \
-        && python3 build/eco2/src/tests/test_model.py \
-        && verdict build/ci/eco.signoff \
-            signoff run signoff/trakai_rla_eco.toml --only lock,design,bench --out build/signoff/ci_eco
-}
-step eco eco_function
 
 # --------------------------------------------------------------------------
 # Flow through global placement, equivalence, constraints
@@ -61,7 +51,7 @@ step eco eco_function
 
 step flow make ci-flow
 step early verdict build/ci/early.signoff \
-    signoff run signoff/trakai_rla.toml --early build/flow/place.def --out build/signoff/ci_early
+    signoff run signoff/trakai_rla_1150.toml --early build/flow/place.def --out build/signoff/ci_early
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
