@@ -89,6 +89,12 @@ check-handoff-layout:
 # Notch of the outline in the design specification, section 7.1
 LEF_NOTCH = 157.734 96.390 262.872 175.230
 
+# The 1,150 MHz grade drops into the place of release 1.2, so its abstract
+# must equal 1.2's byte for byte. This is the SHA-256 of the abstract that
+# flow/handoff_lef.tcl of commit b23209f writes from the 1.2 layout, rebuilt
+# there with the GDS SHA-256 of the release (ef4a7a09...).
+LEF_RELEASE_SHA256 = 48e683e56f3e991f77681b8354ef894baa5ab2e22304176d03af16089eae92ad
+
 check-handoff-lef:
 	$(call require,FINAL_DEF)
 	@test -r $(HANDOFF_DIR)/trakai_rla.lef || { echo "FAIL  no $(HANDOFF_DIR)/trakai_rla.lef"; exit 1; }
@@ -96,6 +102,12 @@ check-handoff-lef:
 	@$(PYTHON) scripts/check_lef.py $(HANDOFF_DIR)/trakai_rla.lef $(FINAL_DEF) --tech-lef $(LEF_TECH) \
 	    --obstruct $(LEF_OBS_LAYERS) --supply $(LEF_SUPPLY_LAYERS) --clearance $(LEF_PIN_CLEARANCE) \
 	    --notch $(LEF_NOTCH)
+	@sum=$$(sha256sum < $(HANDOFF_DIR)/trakai_rla.lef | cut -d' ' -f1); \
+	if [ "$$sum" = "$(LEF_RELEASE_SHA256)" ]; then \
+	    echo "PASS  the LEF abstract equals that of release 1.2"; \
+	else \
+	    echo "FAIL  the LEF abstract differs from that of release 1.2 (SHA-256 $$sum)"; exit 1; \
+	fi
 	@READ_TECH_LEF=$(LEF_TECH) READ_LEFS="$(strip $(LEF_CELLS))" READ_BLOCK_LEF=$(HANDOFF_DIR)/trakai_rla.lef \
 	READ_DEF=$(FINAL_DEF) READ_DIR=$(HANDOFF_LAYOUT_WORK) \
 	    $(LAYOUT_SCRIPT) scripts/check_lef_read.tcl > $(HANDOFF_LAYOUT_WORK)/read.log 2>&1 \
