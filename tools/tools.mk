@@ -31,7 +31,7 @@ FLOW_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 
 # laypnr's tree builder spends skew on setup unless a limit bounds it (3% of
-# the 1.0 ns period), and it would copy the bank clock gates whose outputs
+# the period, 26 ps), and it would copy the bank clock gates whose outputs
 # the SRAM clock pins are hung on after the tree.
 CTS_TOOL_ARGS = -max_skew 3% -no_gate_clones
 
