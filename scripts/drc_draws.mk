@@ -6,8 +6,9 @@
 # These draws of the final layout, one folder a seed, and
 # scripts/drc_windows.py maps what they covered. Outside CI, one draw at a
 # time (make -j1): each draw takes every core, and draws side by side ran
-# out of memory. The seeds are those of the run record.
-DRC_SEEDS      ?= $(shell seq 2 48)
+# out of memory. No seed is drawn by default: the draw of make signoff
+# counts, and drc-undrawn runs the deck on every window that it left.
+DRC_SEEDS      ?=
 DRC_DRAWS_DIR   = $(BUILD)/signoff/drc_draws
 DRC_DRAW_DONE   = $(addprefix $(DRC_DRAWS_DIR)/logs/seed,$(addsuffix .pass,$(DRC_SEEDS)))
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
@@ -46,6 +47,7 @@ DRC_UNDRAWN_WORKERS ?= 6
 .PHONY: drc-undrawn
 drc-undrawn: $(DRC_DRAW_DONE)
 	@test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL  PYTHON_EXE (Python with klayout) is not set"; exit 1; }
+	@mkdir -p $(DRC_DRAWS_DIR)
 	@$(KLAYOUT_PYTHON) scripts/drc_undrawn.py --gds $(FINAL_DIR)/trakai_rla.gds \
 	    --deck $(DRC_DECK) --out $(DRC_DRAWS_DIR)/undrawn --workers $(DRC_UNDRAWN_WORKERS) \
 	    $(DRC_SIGNOFF_DRAW) $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS_DIR)/seed$(seed)/drc) \
