@@ -111,7 +111,7 @@ line. The constraints and models name their corner in their file name
    * - Item
      - Requirement
    * - ``clk``
-     - 1.0 GHz, 1000 ps, rising edge active
+     - 1,150 MHz, 869 ps, rising edge active
    * - ``cfg_clk``
      - ``clk`` divided by two at the chip's divider, its rising edges on
        every second rising edge of ``clk``
@@ -169,8 +169,8 @@ M8 and 48 on M9, ``VSS`` 32 on M8 and 48 on M9, 1.6 um wide at a pitch of
 metal of the supplies lies above M7.
 
 The static drop limit of the specification is 3% of 0.7 V per rail for the
-block alone, at the specification's SRAM powers (1.5 mW for each
-``fakeram7_128x64``, 2.5 mW for each ``fakeram_256x64``, at 1 GHz). The
+block alone, at the specification's SRAM powers (1.73 mW for each
+``fakeram7_128x64``, 2.88 mW for each ``fakeram_256x64``, at 1,150 MHz). The
 chip's own grid drop up to the block's straps comes on top, so the chip
 holds its share to the rest of its budget.
 
@@ -461,31 +461,8 @@ tree, as revision 2 does.
 8.1 Revision 2
 --------------
 
-Release 1.2 is revision 2 (``STATUS.SWEEP_CAP`` and revision 2 in
-``CAPABILITY``) made on the 1.1 layout by the procedure above, with
-``flow/eco2.tcl`` on the routed database. It takes ten spare cells of the
-two groups nearest the logic, both at the west edge beside the
-configuration slave.
-
-.. list-table:: Spare cells of revision 2
-   :header-rows: 1
-
-   * - Cell
-     - Function
-   * - ``spare_c00_r04_flop``
-     - The ``SWEEP_CAP`` register, on ``clknet_leaf_170_clk`` of the
-       ``clk`` tree, in scan chain 6 after ``u_ingest.ctx_power[22]``
-   * - ``spare_c00_r04_nand2``, ``_inv_0``, ``_ao22``, ``_and2``
-     - Any pair rotated, the register's output, set or hold, reset
-   * - ``spare_c00_r05_and2``, ``_ao22``
-     - ``STATUS[9]`` into the read data
-   * - ``spare_c00_r05_inv_0``, ``_nor2``, ``_or2``
-     - ``CAPABILITY[24]`` cleared and ``CAPABILITY[25]`` set
-
-The other 81 groups are whole, and the two groups keep their other cells.
-Scan chain 6 holds 1,959 flops. Against the 1.1 GDS, the masks M2 to M6
-and V1 to V5 change, in 10 DRC windows at the west edge (columns 0 and 1,
-rows 7 to 12); every other layer, M1 and the supply grid among them, is
-unchanged (run record r08). The LEF abstract of 1.2 equals that of 1.1,
-so the chip's floorplan and its abstract need no change, and the chip
-takes the 1.2 GDS, netlists, SPEF and timing models in place of 1.1's.
+Release 1.2 made revision 2 (``STATUS.SWEEP_CAP`` and revision 2 in
+``CAPABILITY``) on the 1.1 layout by the procedure above, and took ten
+spare cells of two groups for it (run record r08). Release 2.0 is a new
+layout of the revision 2 RTL, so all 83 groups are whole again, and the
+``SWEEP_CAP`` register is an ordinary scan flop of the ``clk`` tree.

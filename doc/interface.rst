@@ -27,7 +27,7 @@ a rising clock edge at which valid and ready are both high at the ports.
      - in
      - 1
      -
-     - Core clock, 1.0 GHz
+     - Core clock, 1,150 MHz
    * - ``rst_n``
      - in
      - 1

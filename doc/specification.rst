@@ -15,7 +15,9 @@ matrices of up to 16 users, finds each user's eigenmodes by one-sided
 Jacobi, and picks up to 16 layers greedily while water-filling a
 programmed power budget. The layer list and one orthonormal basis vector
 per layer go to the precoder. The block is one flat level, ``trakai_rla``,
-in ASAP7 at 1.0 GHz, with 16 column banks and 2 basis stores in SRAM.
+in ASAP7 at 1,150 MHz, with 16 column banks and 2 basis stores in SRAM.
+Releases 1.x ran the same block at 1.0 GHz; section 8 gives the 1,150 MHz
+grade and what it changes.
 
 A group passes through three overlapped stages. Ingest loads group g+1
 into the idle half of every column bank while the lanes work on group g
@@ -37,8 +39,9 @@ Two revisions of the block are specified. Revision 1 is the RTL of
 releases 1.0 and 1.1. Revision 2 adds the sticky bit ``STATUS.SWEEP_CAP``
 (section 2.3), and its ``CAPABILITY`` register reads 2 in the revision
 field, bits 31:24, where revision 1 reads 1. Everything else is the same
-in both. Revision 2 is made as a metal-only change of the 1.1 layout, so
-its sources are kept as a patch on those of 1.1 (``eco/revision2.patch``).
+in both. Release 1.2 made revision 2 as a metal-only change of the 1.1
+layout. From release 2.0 on, the sources are those of revision 2, and the
+1,150 MHz grade is a new layout of them.
 
 2 Algorithm and number formats
 ==============================
@@ -652,18 +655,18 @@ ahead of them (section 6.5).
      - Domain
    * - ``clk``
      - ``clk``
-     - 1.0 ns
+     - 0.869 ns
      - everything but the AXI4-Lite slave
    * - ``cfg_clk``
      - ``cfg_clk``
-     - 2.0 ns
+     - 1.738 ns
      - AXI4-Lite slave and configuration registers
 
 ``cfg_clk`` is made by the chip's clock divider from ``clk`` and rises
 with every second rising edge of ``clk``. The skew between the two ports
 must not exceed 25 ps at the block boundary, and that skew is added to
 the uncertainty of every path between the domains. Paths between the
-domains are single-cycle at 1.0 ns. A signal from ``clk`` to ``cfg_clk``
+domains are single-cycle at 0.869 ns. A signal from ``clk`` to ``cfg_clk``
 is a level or is held for at least two ``clk`` cycles, and a ``cfg_clk``
 pulse becomes one ``clk`` cycle through an edge detector.
 
@@ -692,7 +695,7 @@ length are given in the interface specification, section 5.
    * - ``func``
      - 0
      - 0
-     - ``clk`` 1.0 ns, ``cfg_clk`` 2.0 ns
+     - ``clk`` 0.869 ns, ``cfg_clk`` 1.738 ns
    * - ``shift``
      - 1
      - 1
@@ -700,7 +703,7 @@ length are given in the interface specification, section 5.
    * - ``capture``
      - 0
      - 1
-     - ``clk`` 1.0 ns, ``cfg_clk`` 2.0 ns
+     - ``clk`` 0.869 ns, ``cfg_clk`` 1.738 ns
 
 Full scan uses eight chains of about equal length, stitched by placement,
 with a lockup latch wherever a chain passes from one clock tree to the
@@ -710,9 +713,9 @@ other. The clock gates' test enable is ``scan_en``.
 ---------------
 
 The clock trees are built by the layout flow from the period and the
-budgets of the constraints. ``clk`` is 1,000 ps with 30 ps of setup and
+budgets of the constraints. ``clk`` is 869 ps with 30 ps of setup and
 8 ps of hold uncertainty, so the tree builder is allowed 3% of the period
-(30 ps) of skew, which it may spend on setup. Sinks are clustered by 24 to
+(26 ps) of skew, which it may spend on setup. Sinks are clustered by 24 to
 a leaf buffer within 40 um, for which the tree builder reported a largest
 slew at a register of 33 ps at SS. The tree uses BUFx12, BUFx12f and BUFx16f buffers with a
 BUFx16f root, and its wires are estimated on M5, where the router places
@@ -1115,3 +1118,101 @@ The groups are added after global placement and before legalization, and
 the layout check counts them whole at placement, after the clock tree and
 in the final layout. The 83 groups hold 1,079 cells, 1.1% of the placed
 cells.
+
+8 The 1,150 MHz grade
+=====================
+
+Three lanes take 56,053 cycles for a group at the sweep cap (section 3),
+which is 56.1 us at 1.0 GHz and 8.9 groups in a 0.5 ms slot. The chip
+needs ten groups a slot for each carrier without the area of a fourth
+lane, so release 2.0 runs the same RTL (revision 2) at 1,150 MHz. It is a
+new layout from synthesis on, and drops into the place of the 1.x layout
+in the chip.
+
+8.1 Clocks and budgets
+----------------------
+
+The clocks and budgets below replace those of the 1.0 GHz grade. The
+uncertainties, the 25 ps of port skew between the clocks and the shift
+clock are unchanged. The port budgets of the streams and the
+configuration slave are the neighbours' paths in ns and do not scale with
+the clock. The reset, test and scan ports keep half the period.
+
+.. list-table:: Clocks and port budgets of the 1,150 MHz grade
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz grade
+     - 1,150 MHz grade
+   * - ``clk`` period
+     - 1,000 ps
+     - 869 ps
+   * - ``cfg_clk`` period (``clk`` divided by two)
+     - 2,000 ps
+     - 1,738 ps
+   * - ``chan_*`` input and output budget
+     - 400 ps
+     - 400 ps
+   * - ``prec_*`` input and output budget
+     - 450 ps
+     - 450 ps
+   * - ``cfg_*`` input and output budget
+     - 1,000 ps
+     - 1,000 ps
+   * - Reset, test and scan ports in ``func`` and ``capture``
+     - 500 ps
+     - 434.5 ps
+   * - Every port in ``shift`` (10 ns clock)
+     - 3,000 ps
+     - 3,000 ps
+
+8.2 SRAM power
+--------------
+
+The static drop limit of 3% per rail is stated at the SRAM powers of
+section 7.4 scaled with the clock and rounded up: 1.73 mW for each
+``fakeram7_128x64`` and 2.88 mW for each ``fakeram_256x64``.
+
+8.3 Throughput
+--------------
+
+The RTL, and so the cycle count of a group, is that of revision 2. A
+group must take at most 50 us at the sweep cap, and the count scaled to
+four lanes stays within the 48,000 cycles of section 3.
+
+.. list-table:: Group time at the sweep cap (bench run sweep_cap)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 1,150 MHz grade
+   * - Cycles a group, 3 lanes
+     -
+     - 56,053
+   * - Group time (cycles x 0.869 ns)
+     - 50,000 ns
+     - 48,710 ns
+   * - Groups in a 0.5 ms slot
+     - 10
+     - 10.26
+   * - Cycles scaled to four lanes
+     - 48,000
+     - 42,040
+
+8.4 Drop-in
+-----------
+
+The outline, the pin places and order, and the M8 and M9 supply straps
+are those of release 1.2, so that the LEF abstract of the block equals
+1.2's. The macro places and the lower layers of the grid may change where
+the paths need it. ``CAPABILITY`` keeps revision 2, and the block reads
+the same at its ports in every cycle as at 1.0 GHz.
+
+8.5 Threshold voltages
+----------------------
+
+Every cell is LVT after synthesis and placement. From the clock tree on,
+setup repair may give a combinational cell its SLVT twin where a path
+needs it, and may size a scan flop up. Flops, latches, clock gates, tie
+cells and the clock tree stay LVT. The SLVT share must stay within 28% of
+the standard cells, taps and fill not counted.

@@ -503,19 +503,11 @@ sign-off command's checks alone.
 
 Revision 2 adds the sticky bit ``STATUS.SWEEP_CAP`` and reads 2 in the
 revision field of ``CAPABILITY`` (interface specification, section 2).
-The sources of release 1.1 stay as released, and revision 2 is the patch
-``eco/revision2.patch`` on them: the RTL, the model and its cases, the
-top-level testbench, the configuration slave's bench and the bench list.
-``make eco-source`` copies ``design.json``, ``rtl/``, ``tb/``, ``model/``
-and ``tests/`` into ``build/eco2/src/`` and applies the patch there,
-failing on any hunk that does not apply exactly. The sign-off command
-takes every path of a design.json from the project root, wherever the
-file lies, so ``make eco-source`` also writes ``build/eco2/design.json``
-with the copy's folder in front of the copy's files. It defines
-``CASE_ROOT`` for the bench, which reads its case folders at run time
-from the folder it runs in. ``signoff/trakai_rla_eco.toml`` judges that
-design with the limits of release 1.1, and ``make eco-bench`` and ``make
-eco-unit`` run the patched benches in the copy.
+Release 1.2 kept it as a patch on the sources of 1.1 and wired it into
+the 1.1 layout. From release 2.0 on, the RTL, the model and its cases,
+the top-level testbench, the configuration slave's bench and the bench
+list are those of revision 2 themselves, and the testbench, its models and
+cases are those of the specification's locked copy.
 
 6.1 Model and benches
 ---------------------
