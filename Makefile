@@ -25,7 +25,7 @@ FINAL_DIR     = $(BUILD)/final
 SIGNOFF_DIR   = $(BUILD)/signoff/trakai_rla
 
 SDC          = constraints/trakai_rla.sdc
-FLOW_SOURCES = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+FLOW_SOURCES = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_places.tsv flow/pdn.tcl
 SCAN_SOURCES = flow/scan_swap.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/spares.tcl
 CTS_SOURCES  = flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl flow/scan_reorder.tcl
 

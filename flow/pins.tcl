@@ -10,23 +10,55 @@ set dbu    [$block getDbUnitsPerMicron]
 set width  [expr {[[$block getDieArea] dx] / double($dbu)}]
 set height [expr {[[$block getDieArea] dy] / double($dbu)}]
 
-proc span {edge from to} {
-    format "%s:%.3f-%.3f" $edge $from $to
+# Pins on M4 along the west edge and on M5 along the south edge. The
+# 1,150 MHz grade drops into the place of release 1.2, so every signal pin
+# keeps the place, layer and size that it has there (flow/pin_places.tsv,
+# written from that layout by scripts/pin_table.py).
+set table [open [file join [file dirname [info script]] pin_places.tsv]]
+set placed 0
+foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} continue
+    lassign [split $line "\t"] name layer x y pin_width pin_height
+    if {[llength [get_ports -quiet $name]] != 1} {
+        error "pins.tcl: port $name of pin_places.tsv is not in the design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $pin_width $pin_height]
+    incr placed
 }
+close $table
 
-# West edge, south to north
-set_io_pin_constraint -region [span left [expr {0.04 * $height}] [expr {0.50 * $height}]] \
-    -pin_names [get_ports {chan_*}]
-set_io_pin_constraint -region [span left [expr {0.52 * $height}] [expr {0.58 * $height}]] \
-    -pin_names [get_ports {clk rst_n}]
-set_io_pin_constraint -region [span left [expr {0.60 * $height}] [expr {0.96 * $height}]] \
-    -pin_names [get_ports {cfg_*}]
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} { incr signal_ports }
+}
+if {$placed != $signal_ports} {
+    error "pins.tcl: pin_places.tsv places $placed pins, the design has $signal_ports ports"
+}
+puts "Pins: $placed placed from pin_places.tsv"
 
-# South edge, west to east
-set_io_pin_constraint -region [span bottom [expr {0.02 * $width}] [expr {0.12 * $width}]] \
-    -pin_names [get_ports {scan_* test_mode}]
-set_io_pin_constraint -region [span bottom [expr {0.13 * $width}] [expr {0.40 * $width}]] \
-    -pin_names [get_ports {prec_*}]
-
-# Pins on M4 along the west edge and on M5 along the south edge
-place_pins -hor_layers M4 -ver_layers M5
+# Interfaces by edge span, in fractions of the edge: west from south to
+# north, south from west to east
+set spans {
+    left   0.04 0.50 {chan_*}
+    left   0.52 0.58 {clk rst_n}
+    left   0.60 0.96 {cfg_*}
+    bottom 0.02 0.12 {scan_* test_mode}
+    bottom 0.13 0.40 {prec_*}
+}
+foreach {edge from to patterns} $spans {
+    set length [expr {$edge eq "left" ? $height : $width}]
+    foreach port [get_ports $patterns] {
+        set box [[$block findBTerm [get_full_name $port]] getBBox]
+        if {$edge eq "left"} {
+            set on_edge [expr {[$box xMin] == 0}]
+            set along   [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        } else {
+            set on_edge [expr {[$box yMin] == 0}]
+            set along   [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        }
+        if {!$on_edge || $along < $from * $length || $along > $to * $length} {
+            error [format "pins.tcl: %s at %.3f um is outside its span of the %s edge" \
+                [get_full_name $port] $along $edge]
+        }
+    }
+}
