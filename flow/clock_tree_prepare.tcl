@@ -24,7 +24,11 @@ foreach inst [$block getInsts] {
 
 # Each of these gates will drive an SRAM clock pin of 25 fF beside its
 # subtree, which an ICGx1 takes over 100 ps to charge at the slow corner.
-set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+# The request registers below the gate face the SRAM's pins, and sign-off
+# holds such registers within 5% of the period (43 ps at 869 ps) of the
+# mean clock arrival. Behind an ICGx4 they came 41 to 49 ps late at SS in
+# the first layout at 869 ps, behind an ICGx6p67DC 21 ps in a trial on it.
+set strong_gate [[ord::get_db] findMaster ICGx6p67DC_ASAP7_75t_L]
 foreach entry $::sram_clock_gates {
     [$block findInst [lindex $entry 1]] swapMaster $strong_gate
 }

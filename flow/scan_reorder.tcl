@@ -123,6 +123,13 @@ while {[set input [$block findInst "scan_input_buffer_$chain_index"]] ne "NULL"}
             set clock [$latch findITerm CLK]
             $clock disconnect
             $clock connect [[[lindex $segment end] findITerm CLK] getNet]
+            # The latch moves beside the flop that launches into it, so that
+            # its clock wire stays as short as that flop's. Standing at the
+            # next flop, across the other tree, one took 61.6 ps of clock
+            # slew at TT, over the 60 ps limit.
+            set box [[lindex $segment end] getBBox]
+            $latch setLocation [$box xMin] [$box yMin]
+            $latch setPlacementStatus PLACED
             set net [[$latch findITerm Q] getNet]
         }
     }
