@@ -6,7 +6,7 @@
 trakai_rla slack by bank
 =============================
 
-This table was written by ``scripts/bank_slack.tcl`` (``make signoff``) from the sign-off run r07 of commit c4a12bc (release 1.1) and copied here unchanged.
+This table was written by ``scripts/bank_slack.tcl`` (``make signoff``) from the sign-off run r09 of commit d9f9ad2 (release 2.0, ``clk`` at 869 ps) and copied here unchanged.
 
 The table below gives, for each column bank and basis store, the worst setup
 slack at the slow corner (SS) of the paths into it, which end at its request
@@ -27,92 +27,92 @@ figure is an estimate.
      - Hold at SRAM inputs (FF)
      - Hold cells
    * - Bank 0
-     - 400.1
-     - 361.6
-     - 39.1
+     - 251.9
+     - 202.7
+     - 45.8
      - 0
    * - Bank 1
-     - 386.7
-     - 402.0
-     - 31.1
+     - 271.6
+     - 206.9
+     - 44.4
      - 0
    * - Bank 2
-     - 382.7
-     - 367.0
-     - 41.7
+     - 311.2
+     - 207.3
+     - 45.9
      - 0
    * - Bank 3
-     - 412.1
-     - 295.4
-     - 42.0
+     - 312.5
+     - 208.1
+     - 24.0
      - 0
    * - Bank 4
-     - 400.2
-     - 375.4
-     - 33.6
+     - 322.0
+     - 219.0
+     - 55.7
      - 0
    * - Bank 5
-     - 429.0
-     - 229.8
-     - 27.2
+     - 347.9
+     - 181.3
+     - 25.3
      - 0
    * - Bank 6
-     - 409.9
-     - 354.6
-     - 32.2
+     - 337.3
+     - 205.6
+     - 36.8
      - 0
    * - Bank 7
-     - 428.9
-     - 282.7
-     - 26.2
+     - 348.6
+     - 183.0
+     - 36.4
      - 0
    * - Bank 8
-     - 340.4
-     - 341.6
-     - 22.2
+     - 184.6
+     - 181.8
+     - 17.1
      - 0
    * - Bank 9
-     - 308.8
-     - 362.8
-     - 24.7
+     - 149.3
+     - 180.4
+     - 34.3
      - 0
    * - Bank 10
-     - 344.2
-     - 312.9
-     - 22.7
+     - 166.6
+     - 214.9
+     - 18.1
      - 0
    * - Bank 11
-     - 307.7
-     - 343.8
-     - 23.3
+     - 141.6
+     - 211.0
+     - 37.0
      - 0
    * - Bank 12
-     - 298.8
-     - 286.1
-     - 32.1
+     - 155.8
+     - 189.8
+     - 39.7
      - 0
    * - Bank 13
-     - 309.7
-     - 277.7
-     - 38.9
+     - 115.6
+     - 209.3
+     - 45.8
      - 0
    * - Bank 14
-     - 296.2
-     - 272.8
-     - 27.9
+     - 124.7
+     - 223.2
+     - 40.2
      - 0
    * - Bank 15
-     - 295.1
-     - 263.2
-     - 37.4
+     - 137.0
+     - 173.7
+     - 42.0
      - 0
    * - Basis 0
-     - 379.7
-     - 297.7
-     - 18.8
+     - 239.5
+     - 278.4
+     - 17.4
      - 0
    * - Basis 1
-     - 400.8
-     - 290.9
-     - 22.4
-     - 5
+     - 266.0
+     - 157.3
+     - 22.7
+     - 0

@@ -6,9 +6,9 @@
 trakai_rla clock trees
 ===========================
 
-The sign-off run r07 of commit c4a12bc (release 1.1, ``make signoff``,
-own check ``check-clock-tree``) made the tables below, and they were copied
-here unchanged. They were written by ``scripts/clock_tree.tcl`` from the netlist
+The sign-off run r09 of commit d9f9ad2 (release 2.0, ``clk`` at 869 ps,
+``make signoff``, own check ``check-clock-tree``) made the tables below,
+and they were copied here unchanged. They were written by ``scripts/clock_tree.tcl`` from the netlist
 ``build/signoff/trakai_rla/layout/final.v`` with the parasitics ``build/signoff/trakai_rla/parasitics/SS.spef``
 at SS and ``build/signoff/trakai_rla/parasitics/FF.spef`` at FF.
 
@@ -39,55 +39,55 @@ part of the tree, and it includes the enable checks of the clock gates.
      - Levels
    * - ``clk``
      - SS
-     - 15504
-     - 270.7
-     - 288.7
-     - 339.0
-     - 68.3
-     - 181.9
-     - 821
+     - 15506
+     - 304.4
+     - 316.8
+     - 349.8
+     - 45.4
+     - 172.1
+     - 891
      - 0
      - 24
      - 9
    * - ``clk``
      - FF
-     - 15504
-     - 162.4
-     - 173.9
-     - 206.8
-     - 44.4
-     - 104.6
-     - 821
+     - 15506
+     - 183.1
+     - 191.4
+     - 210.0
+     - 26.9
+     - 100.5
+     - 891
      - 0
      - 24
      - 9
    * - ``cfg_clk``
      - SS
      - 163
-     - 286.1
-     - 286.8
-     - 287.3
-     - 1.2
-     - 3.6
-     - 22
+     - 312.7
+     - 313.6
+     - 314.4
+     - 1.7
+     - 4.2
+     - 30
      - 0
      - 0
-     - 16
+     - 17
    * - ``cfg_clk``
      - FF
      - 163
-     - 172.9
-     - 173.8
-     - 174.3
-     - 1.4
+     - 189.6
+     - 190.8
+     - 191.8
      - 2.3
-     - 22
+     - 3.4
+     - 30
      - 0
      - 0
-     - 16
+     - 17
 
-The 14 root delay buffers of ``cfg_clk`` bring its clock to 233.8 ps at SS
-and 141.2 ps at FF at the output of the last one.
+The 14 root delay buffers of ``cfg_clk`` bring its clock to 241.0 ps at SS
+and 145.4 ps at FF at the output of the last one.
 
 The next table gives, for each SRAM, the clock arrival at its clock pin and
 at the registers that drive its inputs, and the advance of the SRAM clock
@@ -108,181 +108,181 @@ over the mean and the earliest of these registers.
      - Advance on earliest (FF)
    * - Bank 0
      - 73
-     - 225.7
-     - 326.2
-     - 100.5
-     - 100.0
-     - 134.4
-     - 191.6
-     - 57.2
-     - 56.6
+     - 237.4
+     - 342.2
+     - 104.8
+     - 104.0
+     - 140.7
+     - 205.2
+     - 64.6
+     - 62.9
    * - Bank 1
      - 73
-     - 242.9
-     - 328.8
-     - 85.9
-     - 85.4
-     - 147.7
-     - 195.5
-     - 47.8
-     - 47.0
+     - 238.2
+     - 342.8
+     - 104.6
+     - 103.7
+     - 141.7
+     - 204.9
+     - 63.3
+     - 62.4
    * - Bank 2
      - 73
-     - 224.5
-     - 330.6
-     - 106.2
-     - 102.8
-     - 133.6
-     - 194.7
-     - 61.1
-     - 58.6
+     - 234.0
+     - 340.9
+     - 106.9
+     - 104.5
+     - 140.4
+     - 205.9
+     - 65.5
+     - 62.0
    * - Bank 3
      - 73
-     - 221.2
-     - 325.8
-     - 104.6
-     - 103.6
-     - 129.7
-     - 189.4
-     - 59.8
-     - 58.7
+     - 265.7
+     - 337.5
+     - 71.8
+     - 71.0
+     - 160.5
+     - 201.7
+     - 41.2
+     - 40.0
    * - Bank 4
      - 73
-     - 245.2
-     - 331.4
-     - 86.1
-     - 83.8
-     - 147.0
-     - 198.1
-     - 51.1
-     - 48.0
+     - 217.0
+     - 338.7
+     - 121.7
+     - 120.9
+     - 131.3
+     - 206.2
+     - 74.9
+     - 73.4
    * - Bank 5
      - 73
-     - 254.1
-     - 332.4
-     - 78.3
-     - 75.3
-     - 152.1
-     - 195.5
-     - 43.5
+     - 273.8
+     - 346.9
+     - 73.2
+     - 72.4
+     - 164.3
+     - 206.6
      - 42.3
+     - 41.3
    * - Bank 6
      - 73
-     - 244.5
-     - 327.7
-     - 83.2
-     - 79.7
-     - 146.4
-     - 193.8
-     - 47.5
-     - 46.1
+     - 254.4
+     - 346.1
+     - 91.7
+     - 91.1
+     - 152.5
+     - 207.2
+     - 54.7
+     - 53.5
    * - Bank 7
      - 73
-     - 252.8
-     - 330.1
-     - 77.3
-     - 76.6
-     - 151.4
-     - 193.8
-     - 42.4
-     - 41.4
+     - 255.8
+     - 347.4
+     - 91.6
+     - 90.1
+     - 153.3
+     - 208.0
+     - 54.7
+     - 53.3
    * - Bank 8
      - 73
-     - 260.5
-     - 334.3
-     - 73.8
-     - 69.5
-     - 156.6
-     - 196.9
-     - 40.3
-     - 36.9
+     - 280.8
+     - 341.4
+     - 60.6
+     - 59.8
+     - 166.5
+     - 200.0
+     - 33.5
+     - 32.5
    * - Bank 9
      - 73
-     - 258.4
-     - 335.7
-     - 77.3
-     - 76.2
-     - 155.9
-     - 197.8
-     - 42.0
-     - 40.7
+     - 254.8
+     - 346.1
+     - 91.3
+     - 90.5
+     - 153.2
+     - 205.2
+     - 52.0
+     - 51.2
    * - Bank 10
      - 73
-     - 259.3
-     - 331.4
-     - 72.1
-     - 69.8
-     - 155.7
-     - 194.9
-     - 39.2
-     - 36.5
+     - 282.2
+     - 341.6
+     - 59.4
+     - 58.0
+     - 166.8
+     - 200.5
+     - 33.6
+     - 32.4
    * - Bank 11
      - 73
-     - 258.0
-     - 331.7
-     - 73.7
-     - 72.5
-     - 155.4
-     - 195.7
-     - 40.3
-     - 39.4
+     - 249.7
+     - 343.4
+     - 93.7
+     - 93.0
+     - 153.6
+     - 208.2
+     - 54.6
+     - 53.7
    * - Bank 12
      - 73
-     - 245.7
-     - 331.9
-     - 86.2
-     - 79.1
-     - 150.5
-     - 198.2
-     - 47.7
-     - 42.2
+     - 246.4
+     - 343.6
+     - 97.2
+     - 96.4
+     - 150.4
+     - 208.0
+     - 57.6
+     - 57.0
    * - Bank 13
      - 73
-     - 234.4
-     - 328.0
-     - 93.6
-     - 88.9
-     - 144.1
-     - 198.3
-     - 54.2
-     - 51.1
+     - 235.3
+     - 341.4
+     - 106.0
+     - 104.9
+     - 141.8
+     - 206.4
+     - 64.7
+     - 64.1
    * - Bank 14
      - 73
-     - 245.1
-     - 327.2
-     - 82.1
-     - 81.4
-     - 150.3
-     - 195.7
-     - 45.4
-     - 44.2
+     - 241.7
+     - 339.7
+     - 98.0
+     - 97.3
+     - 145.7
+     - 204.8
+     - 59.0
+     - 58.5
    * - Bank 15
      - 73
-     - 235.5
-     - 327.1
-     - 91.7
-     - 90.8
-     - 144.6
-     - 199.8
-     - 55.3
-     - 54.6
+     - 242.0
+     - 342.9
+     - 100.9
+     - 100.1
+     - 146.1
+     - 205.9
+     - 59.9
+     - 59.0
    * - Basis 0
      - 85 (11 outside ``bank_req``)
-     - 256.2
-     - 322.8
-     - 66.5
-     - 14.5
-     - 151.5
-     - 188.9
-     - 37.4
-     - 11.5
+     - 276.9
+     - 339.0
+     - 62.1
+     - 32.2
+     - 166.5
+     - 202.1
+     - 35.6
+     - 21.5
    * - Basis 1
      - 85 (11 outside ``bank_req``)
-     - 256.2
-     - 323.1
-     - 66.8
-     - 14.5
-     - 151.5
-     - 189.1
-     - 37.6
-     - 11.4
+     - 279.9
+     - 341.9
+     - 61.9
+     - 29.2
+     - 168.2
+     - 203.9
+     - 35.8
+     - 19.9

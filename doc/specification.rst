@@ -725,7 +725,7 @@ extracted parasitics by the project's own clock report (``make
 check-clock-tree``). Insertion delay is the clock arrival at the
 registers' clock pins from the port, without derates.
 
-.. list-table:: Clock trees (run r07, commit c4a12bc)
+.. list-table:: Clock trees (run r09, commit d9f9ad2)
    :header-rows: 1
 
    * - Clock
@@ -737,48 +737,48 @@ registers' clock pins from the port, without derates.
      - Skew (ps)
    * - ``clk``
      - SS
-     - 15,504
-     - 821
+     - 15,506
+     - 891
      - 9
-     - 270.7 / 288.7 / 339.0
-     - 68.3
+     - 304.4 / 316.8 / 349.8
+     - 45.4
    * - ``clk``
      - FF
-     - 15,504
-     - 821
+     - 15,506
+     - 891
      - 9
-     - 162.4 / 173.9 / 206.8
-     - 44.4
+     - 183.1 / 191.4 / 210.0
+     - 26.9
    * - ``cfg_clk``
      - SS
      - 163
-     - 22
-     - 16
-     - 286.1 / 286.8 / 287.3
-     - 1.2
+     - 30
+     - 17
+     - 312.7 / 313.6 / 314.4
+     - 1.7
    * - ``cfg_clk``
      - FF
      - 163
-     - 22
-     - 16
-     - 172.9 / 173.8 / 174.3
-     - 1.4
+     - 30
+     - 17
+     - 189.6 / 190.8 / 191.8
+     - 2.3
 
-``clk`` reaches 15,504 registers through 24 clock gates. Its latest
+``clk`` reaches 15,506 registers through 24 clock gates. Its latest
 registers are the 73 request registers of each column bank, which hang
 below the gate that stands at the bank's SRAM clock pin (section 6.5).
 The rest of the tree spreads over about 35 ps at SS.
 
-``cfg_clk`` reaches 163 registers through a root and eight leaf buffers,
-about 50 ps of insertion at SS against about 290 ps for ``clk``. Both
+``cfg_clk`` reaches 163 registers through 30 buffers in 17 levels, 14 of
+them a chain at its root (run r09). Both
 clocks arrive at the block's ports together, and every path between the
 domains is timed as a single-cycle path whose port budget counts from the
 mean register arrival of each clock. A difference of mean arrivals would
 therefore be paid as skew by every crossing. Fourteen buffers at the
-``cfg_clk`` root (thirteen BUFx12f, and a BUFx3 at the port chosen by the
-ECO stage) bring its mean arrival to within 1.9 ps of that of ``clk`` at
-SS and 0.1 ps at FF by this report, and 0.57 and 0.78 ps by the sign-off
-command's own figures. The tree stage builds the chain on the
+``cfg_clk`` root (a chain of thirteen, and a port buffer chosen by the
+ECO stage, BUFx4 in run r09) bring its mean arrival to within 3.2 ps of that of ``clk`` at
+SS and 0.6 ps at FF by this report, and 2.0 and 0.45 ps by the sign-off
+command's own figures (run r09). The tree stage builds the chain on the
 placement estimate, which in run r04 read the ``clk`` tree about 7 ps long
 and the chain about 9 ps short against the extracted layout, so it aims
 16 ps under the estimated ``clk`` arrival. That bias did not hold on the
@@ -802,7 +802,7 @@ at FF with the early derate. The SRAM clock must therefore lead the
 ``bank_req`` registers by at least 20 ps at FF, or the SRAM inputs need
 hold cells. The lead is taken from the setup of the same paths at SS,
 whose worst slack into a bank (request registers and SRAM inputs) is
-248 ps in the signed-off layout with the lead included.
+115.6 ps (bank 13) in the layout of run r09 with the lead included.
 
 The lead is built into the tree. The SRAM clock pin is connected straight
 to the output of its bank's clock gate, and the gate stands beside the
@@ -814,7 +814,7 @@ with the registers. The table below gives the lead, the mean arrival of
 the driving registers less the arrival at the SRAM clock pin, over the 16
 column banks and the two basis stores.
 
-.. list-table:: SRAM clock lead (run r05, commit a67d2e4)
+.. list-table:: SRAM clock lead (run r09, commit d9f9ad2)
    :header-rows: 1
 
    * - Macros
@@ -822,22 +822,23 @@ column banks and the two basis stores.
      - Lead at FF (ps)
      - Hold cells on SRAM inputs
    * - Banks 0 to 3 and 12 to 15 (the outer quads)
-     - 96 to 108
-     - 56 to 62
+     - 71.8 to 106.9
+     - 41.2 to 65.5
      - 0
    * - Banks 4 to 11 (the inner quads)
-     - 79 to 82
-     - 44 to 46
+     - 59.4 to 121.7
+     - 33.5 to 74.9
      - 0
    * - Basis stores
-     - 66 to 70
-     - 37 to 39
-     - 14 and 15
+     - 61.9 to 62.1
+     - 35.6 to 35.8
+     - 0 and 0
 
 Each basis store is also read by the output unit's drain registers and a
 selector register, 11 of its 85 driving registers, which sit on the
-ungated tree and lead the SRAM clock by only 10 to 12 ps at FF. Their
-inputs carry the basis stores' hold cells.
+ungated tree and lead the SRAM clock by only 19.9 to 21.5 ps at FF in
+run r09 (10 to 12 ps in run r05, when the basis stores' inputs carried
+hold cells; in run r09 they carry none).
 
 7 Floorplan
 ===========
@@ -1023,8 +1024,10 @@ on these layers, and every bump still lands on a strap of its own rail.
 The lower layers are unchanged, since M5 to M7 also carry signals. Run r05
 (commit a67d2e4) dropped 1.57% (11.0 mV of 0.7 V) at the worst point of
 either rail, with a block power of 69.5 mW, of which the 18 SRAMs take
-37.0 mW at the specified powers. Signals use M1 to M7 between the
-straps.
+37.0 mW at the specified powers. At the 1,150 MHz grade (section 8.2),
+run r09 (commit d9f9ad2) dropped 1.39% (9.75 mV) on VDD at bank 15 and
+1.80% (12.6 mV) on VSS at bank 6, with a block power of 80.8 mW, of which
+the SRAMs take 42.2 mW. Signals use M1 to M7 between the straps.
 
 7.5 Port buffers
 ----------------

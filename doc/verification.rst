@@ -512,7 +512,7 @@ cases are those of the specification's locked copy.
 6.1 Model and benches
 ---------------------
 
-The patched model records which pairs of every sweep rotate, and gives
+The model of revision 2 records which pairs of every sweep rotate, and gives
 the sticky ``STATUS`` bits that each group sets. Every case folder holds
 them in ``status.hex``, and case ``sweep_cap`` is added.
 ``tests/test_model.py`` has 17 checks, the new bit's among them.
@@ -573,29 +573,32 @@ of them near a ``CLEAR``, and 17 to 27 a run land on the clearing edge.
 6.2 Results
 -----------
 
-The results below are those of the revision 2 sources made by ``make
-eco-source``.
+The results below are those of the revision 2 sources of release 2.0,
+from run r09 and from ``make bench`` and ``make unit`` on the same
+sources.
 
 .. list-table:: Revision 2 results
    :header-rows: 1
 
    * - Check
      - Result
-   * - ``make eco-bench`` (simulator of the unit benches)
-     - 12 of 12 runs pass; in ``sweep_cap`` the stop sets the bit on edge
-       4,526 after the group's first beat, and a ``CLEAR`` acting on the
-       edge before it, on it and after it leaves 1, 1 and 0
-   * - Bench check of the sign-off command (Verilator)
-     - 12 of 12 runs pass, with the same edge and the same three values
-   * - ``make eco-unit``
+   * - ``make bench`` (simulator of the unit benches)
+     - 12 of 12 runs pass, 21 s in all, ``FIGURE cycles 56053``
+   * - Bench check of the sign-off command (Verilator), and ``gatesim``
+       on the final netlist
+     - 12 of 12 runs pass on the RTL (16 of 16 items) and on the final
+       netlist (24 of 24 items)
+   * - ``make unit``
      - every run of every unit bench passes
-   * - ``tests/test_model.py`` in the copy
+   * - ``tests/test_model.py``
      - 17 passed
-   * - ``signoff run signoff/trakai_rla_eco.toml --only
-       lock,design,bench,coverage,mutants``
-     - PASS; 98.9% of lines (1,810 of 1,830), 98.5% of branches (747 of
-       758); mutants 27 of 30 over all modules and 18 of 20 in control
-       logic
+   * - Sign-off checks ``coverage`` and ``mutants``
+     - 98.9% of lines (1,810 of 1,830), 98.5% of branches (747 of 758);
+       mutants 27 of 30 over all modules and 18 of 20 in control logic
+
+Release 1.2 found the same edge for the stop at the cap in run
+``sweep_cap`` (4,526 edges after the group's first beat) and the same
+three ``CLEAR`` results in both simulators.
 
 Mutants 2, 33 (mutant 32 of release 1.1), 99 and 101 survive as in
 section 2.1. Mutant 27 is new. In the dispatcher's ``sweep_cap`` pulse
@@ -609,8 +612,8 @@ group starts, and no stimulus reaches the mutant. On a copy of the RTL
 with the term removed and an error whenever a start and a pair result
 fall on one edge, all 12 runs passed in the simulator of ``make bench``
 without that error, which fired at once when given a start alone. The
-term is redundant in the RTL, which is kept as the layout ECO implements
-it.
+term is redundant in the RTL, which was kept as the layout ECO of
+release 1.2 implemented it.
 
 The checks below were each seen to fail once, on copies outside the
 repository.
@@ -621,7 +624,7 @@ repository.
    * - Check
      - Broken input
      - Result
-   * - Patched testbench
+   * - Revision 2 testbench
      - The 1.1 RTL
      - All 12 runs fail, first with "ERROR at edge 30: CAPABILITY reads
        01101003"; ``sweep_cap`` also with "STATUS.SWEEP_CAP reads 0 after
@@ -635,8 +638,3 @@ repository.
    * - ``csr_tb``
      - ``CLEAR`` given priority over the stop; the 1.1 RTL
      - 3 of 4 runs fail; every run fails
-   * - ``make eco-source``
-     - The patch applied to sources that already hold it; the patch with
-       one context line of ``core_status`` changed
-     - Hunks refused, "FAIL  eco/revision2.patch does not apply" and the
-       patched sources removed, make exits 2
