@@ -7,7 +7,9 @@ trakai_rla runs
 =================
 
 Each run below was made by ``make`` from the commit it names, on the slow
-corner (SS, LVT, 5% derate, 30 ps setup uncertainty). Slack before the
+corner (SS, 5% derate, 30 ps setup uncertainty), in LVT up to r08 and with
+SLVT from setup repair after the clock tree in r09. Runs up to r08 are at
+1.0 GHz, r09 at 1,150 MHz. Slack before the
 clock tree is taken with ideal clocks and estimated parasitics, and
 overflow is that of the placed stage's global route on M2 to M7. A record
 of each run that decided something stands beside this table.
@@ -116,6 +118,18 @@ of each run that decided something stands beside this table.
      - 87,815 (patched RTL)
      - 14,621
      - ``r08_release.rst``
+   * - r09
+     - d9f9ad2
+     - 1,150 MHz grade: GDS, whole sign-off, hand-off, release, DRC
+       stand-in on the windows that the sign-off draw left
+     - +18.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 93,784
+     - 15,055
+     - ``r09_release.rst``
 
 From r02 on, WNS and hold are the sign-off command's worst over every
 mode and corner with extracted parasitics, and the DRC count is that of
