@@ -7,6 +7,7 @@ module dispatcher #(
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        scan_en,
 
   // lane jobs
   output logic [LANES-1:0]            job_valid,
@@ -541,6 +542,7 @@ module dispatcher #(
   selector u_selector (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .group_start   (start),
     .group_users   (ctx_users[start_half]),
     .group_shift   (ctx_shift[start_half]),

@@ -6,6 +6,7 @@ module ingest (
   input  logic              clk,
   input  logic              rst,
   input  logic              rst_port,
+  input  logic              scan_en,
 
   input  logic [127:0]      chan_tdata,
   input  logic              chan_tuser,

@@ -6,6 +6,7 @@ module output_unit (
   input  logic              clk,
   input  logic              rst,
   input  logic              rst_port,
+  input  logic              scan_en,
 
   output logic [127:0]      prec_tdata,
   output logic              prec_tuser,

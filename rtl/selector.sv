@@ -5,6 +5,7 @@
 module selector (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   // group start
   input  logic                group_start,

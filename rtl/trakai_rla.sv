@@ -163,6 +163,7 @@ module trakai_rla #(
     .clk           (clk),
     .rst           (core_rst),
     .rst_port      (core_rst_port),
+    .scan_en       (scan_en),
     .chan_tdata    (chan_tdata),
     .chan_tuser    (chan_tuser),
     .chan_tlast    (chan_tlast),
@@ -243,6 +244,7 @@ module trakai_rla #(
   ) u_dispatcher (
     .clk             (clk),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .job_valid       (job_valid),
     .job_ready       (job_ready),
     .job_kind        (job_kind),
@@ -402,6 +404,7 @@ module trakai_rla #(
     .clk             (clk),
     .rst             (core_rst),
     .rst_port        (core_rst_port),
+    .scan_en         (scan_en),
     .prec_tdata      (prec_tdata),
     .prec_tuser      (prec_tuser),
     .prec_tlast      (prec_tlast),

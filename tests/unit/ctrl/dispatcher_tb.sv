@@ -76,6 +76,7 @@ module dispatcher_tb;
   ) u_dispatcher (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (1'b0),
     .job_valid       (job_valid),
     .job_ready       (job_ready),
     .job_kind        (job_kind),

@@ -62,6 +62,7 @@ module ingest_tb;
     .clk           (clk),
     .rst           (rst),
     .rst_port      (rst_port),
+    .scan_en       (1'b0),
     .chan_tdata    (chan_tdata),
     .chan_tuser    (chan_tuser),
     .chan_tlast    (chan_tlast),

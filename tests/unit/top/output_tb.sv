@@ -59,6 +59,7 @@ module output_tb;
     .clk             (clk),
     .rst             (rst),
     .rst_port        (rst_port),
+    .scan_en         (1'b0),
     .prec_tdata      (prec_tdata),
     .prec_tuser      (prec_tuser),
     .prec_tlast      (prec_tlast),
