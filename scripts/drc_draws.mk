@@ -52,3 +52,28 @@ drc-undrawn: $(DRC_DRAW_DONE)
 	    --deck $(DRC_DECK) --out $(DRC_DRAWS_DIR)/undrawn --workers $(DRC_UNDRAWN_WORKERS) \
 	    $(DRC_SIGNOFF_DRAW) $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS_DIR)/seed$(seed)/drc) \
 	    | tee $(DRC_DRAWS_DIR)/undrawn.txt
+
+# --------------------------------------------------------------------------
+# One-site fillers at the end of a gate line
+# --------------------------------------------------------------------------
+
+# The places where the deck's GATE.S.1 check marks gates that keep the
+# 54 nm pitch (scripts/filler_gates.py), with their windows, to be compared
+# with the windows that the draws took. FILLER_GATES_EXPECT=N fails the
+# target unless exactly N places are found.
+PLATFORM_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
+FILLER_GATES_DEF ?= $(FINAL_DIR)/trakai_rla.def
+FILLER_GATES_GDS ?= $(FINAL_DIR)/trakai_rla.gds
+
+.PHONY: filler-gates
+filler-gates:
+	$(call require,FILLER_GATES_DEF)
+	$(call require,FILLER_GATES_GDS)
+	@test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL  PYTHON_EXE (Python with klayout) is not set"; exit 1; }
+	@mkdir -p $(DRC_DRAWS_DIR)
+	@$(KLAYOUT_PYTHON) scripts/filler_gates.py \
+	    --lef $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	    --lef $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    $(if $(FILLER_GATES_EXPECT),--expect $(FILLER_GATES_EXPECT)) \
+	    $(FILLER_GATES_DEF) $(FILLER_GATES_GDS) > $(DRC_DRAWS_DIR)/filler_gates.txt; \
+	    status=$$?; cat $(DRC_DRAWS_DIR)/filler_gates.txt; exit $$status
