@@ -8,6 +8,7 @@ module divider #(
 ) (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              scan_en,
   input  logic                              start,
   input  logic [NUM_WIDTH-1:0]              numerator,
   input  logic [DEN_WIDTH-1:0]              remainder_init,
@@ -33,6 +34,7 @@ module divider #(
   logic [DEN_WIDTH:0]     partial;
   logic [DEN_WIDTH+1:0]   difference;
   logic                   take;
+  logic                   data_clk;
 
   // one step
   assign partial    = {remainder, bits[NUM_WIDTH-1]};
@@ -61,11 +63,18 @@ module divider #(
   end
 
   // datapath
-  always_ff @(posedge clk) begin
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (start | busy | rst),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (start) begin
       bits      <= numerator;
       remainder <= remainder_init;
-    end else if (busy) begin
+    end else begin
       bits <= {bits[NUM_WIDTH-2:0], take};
       if (take) begin
         remainder <= difference[DEN_WIDTH-1:0];

@@ -7,6 +7,7 @@ module isqrt #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
   input  logic                     start,
   input  logic [WIDTH-1:0]         value,
   output logic                     done,
@@ -29,6 +30,7 @@ module isqrt #(
   logic [REM_WIDTH+1:0]    trial;
   logic [REM_WIDTH+2:0]    difference;
   logic                    take;
+  logic                    data_clk;
 
   // one step
   assign partial    = {remainder, bits[2*ROOT_WIDTH-1 -: 2]};
@@ -58,12 +60,19 @@ module isqrt #(
   end
 
   // datapath
-  always_ff @(posedge clk) begin
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (start | busy | rst),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (start) begin
       bits      <= {{(2*ROOT_WIDTH-WIDTH){1'b0}}, value};
       remainder <= '0;
       root      <= '0;
-    end else if (busy) begin
+    end else begin
       bits <= {bits[2*ROOT_WIDTH-3:0], 2'b00};
       root <= {root[ROOT_WIDTH-2:0], take};
       if (take) begin

@@ -283,12 +283,13 @@ module selector (
   isqrt #(
     .WIDTH (37)
   ) u_isqrt (
-    .clk   (clk),
-    .rst   (rst),
-    .start (layer_go),
-    .value (best_gain),
-    .done  (root_done),
-    .root  (root)
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .start   (layer_go),
+    .value   (best_gain),
+    .done    (root_done),
+    .root    (root)
   );
 
   // r_m = 2^(16+e) / s_g as 2^(e-2) * 2^18 / s_g, so the quotient takes
@@ -309,6 +310,7 @@ module selector (
   ) u_norm_divider (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .start          (norm_go),
     .numerator      (norm_numerator),
     .remainder_init (norm_remainder),
@@ -341,6 +343,7 @@ module selector (
   ) u_main_divider (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .start          (main_go),
     .numerator      (main_numerator),
     .remainder_init (37'd0),
@@ -401,6 +404,7 @@ module selector (
   ) u_adder (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (alu_valid),
     .in_tag    (alu_tag),
     .a         (alu_a),

@@ -8,6 +8,7 @@ module split_adder #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 in_valid,
   input  logic [TAG_WIDTH-1:0] in_tag,
   input  logic [WIDTH-1:0]     a,
@@ -31,6 +32,8 @@ module split_adder #(
 
   logic [LOW:0]         low_sum;
   logic [HIGH:0]        high_sum;
+  logic                 stage_clk;
+  logic                 out_clk;
 
   // low half
   assign low_sum = {1'b0, a[LOW-1:0]} + {1'b0, b[LOW-1:0]} + {{LOW{1'b0}}, carry_in};
@@ -43,14 +46,19 @@ module split_adder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      stage_tag   <= in_tag;
-      stage_low   <= low_sum[LOW-1:0];
-      stage_carry <= low_sum[LOW];
-      stage_a     <= a[WIDTH-1:LOW];
-      stage_b     <= b[WIDTH-1:LOW];
-    end
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (in_valid | rst),
+    .test_enable (scan_en),
+    .gclk        (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_tag   <= in_tag;
+    stage_low   <= low_sum[LOW-1:0];
+    stage_carry <= low_sum[LOW];
+    stage_a     <= a[WIDTH-1:LOW];
+    stage_b     <= b[WIDTH-1:LOW];
   end
 
   // high half
@@ -64,12 +72,17 @@ module split_adder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid) begin
-      out_tag   <= stage_tag;
-      sum       <= {high_sum[HIGH-1:0], stage_low};
-      carry_out <= high_sum[HIGH];
-    end
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (stage_valid | rst),
+    .test_enable (scan_en),
+    .gclk        (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_tag   <= stage_tag;
+    sum       <= {high_sum[HIGH-1:0], stage_low};
+    carry_out <= high_sum[HIGH];
   end
 
 endmodule
