@@ -122,7 +122,10 @@ module selector (
 
   logic [3:0]   fill_user   [16];
   logic [1:0]   fill_mode   [16];
+  // fill_value entries are written under their own gated clocks
+  /* verilator lint_off MULTIDRIVEN */
   logic [48:0]  fill_value  [16];
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]   drain_user  [16];
   logic [1:0]   drain_mode  [16];
   logic [31:0]  drain_power [16];
@@ -467,7 +470,6 @@ module selector (
       power_issuing  <= 1'b0;
       list_done      <= 1'b0;
       list_store     <= 1'b0;
-      list_count     <= '0;
       list_users     <= '0;
       list_seq       <= '0;
       norm_length    <= '0;
@@ -604,11 +606,10 @@ module selector (
 
         ST_FINAL: begin
           if (copy) begin
-            list_done         <= 1'b1;
-            list_store        <= store;
-            list_count[store] <= count;
-            filling[store]    <= 1'b0;
-            state             <= ST_IDLE;
+            list_done      <= 1'b1;
+            list_store     <= store;
+            filling[store] <= 1'b0;
+            state          <= ST_IDLE;
           end
         end
 
@@ -707,24 +708,65 @@ module selector (
   // List writes
   // ------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      fill_user[layer_index]  <= candidate[5:2];
-      fill_mode[layer_index]  <= candidate[1:0];
-      fill_value[layer_index] <= q;
-    end
-    if (power_write) begin
-      fill_value[sum_tag] <= {17'd0, power_value};
+  logic         fill_user_clk;
+  logic [15:0]  fill_value_load;
+  logic [15:0]  fill_value_clk;
+  logic         drain_clk;
+
+  clock_gate u_fill_user_gate (
+    .clk         (clk),
+    .enable      (accept | rst),
+    .test_enable (scan_en),
+    .gclk        (fill_user_clk)
+  );
+
+  always_ff @(posedge fill_user_clk) begin
+    fill_user[layer_index] <= candidate[5:2];
+    fill_mode[layer_index] <= candidate[1:0];
+  end
+
+  // q_k on accept, then the power in its place
+  for (genvar index = 0; index < 16; index++) begin : g_fill_value
+    assign fill_value_load[index] = (accept && layer_index == 4'(index))
+                                 || (power_write && sum_tag == 4'(index));
+
+    clock_gate u_fill_value_gate (
+      .clk         (clk),
+      .enable      (fill_value_load[index] | rst),
+      .test_enable (scan_en),
+      .gclk        (fill_value_clk[index])
+    );
+
+    always_ff @(posedge fill_value_clk[index]) begin
+      if (power_write) begin
+        fill_value[index] <= {17'd0, power_value};
+      end else begin
+        fill_value[index] <= q;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (copy) begin
-      for (int index = 0; index < 16; index++) begin
-        drain_user[index]  <= fill_user[index];
-        drain_mode[index]  <= fill_mode[index];
-        drain_power[index] <= fill_value[index][31:0];
-      end
+  // drain list copy
+  clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (copy | rst),
+    .test_enable (scan_en),
+    .gclk        (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
+    for (int index = 0; index < 16; index++) begin
+      drain_user[index]  <= fill_user[index];
+      drain_mode[index]  <= fill_mode[index];
+      drain_power[index] <= fill_value[index][31:0];
+    end
+  end
+
+  always_ff @(posedge drain_clk) begin
+    if (rst) begin
+      list_count <= '0;
+    end else begin
+      list_count[store] <= count;
     end
   end
 
@@ -745,8 +787,29 @@ module selector (
     end
   end
 
-  // only a draining store has a list to read
+  logic was_draining;
+  logic list_rd_clk;
+
   always_ff @(posedge clk) begin
+    if (rst) begin
+      was_draining <= 1'b0;
+    end else begin
+      was_draining <= |store_drain;
+    end
+  end
+
+  // The read registers load every cycle, but hold zero while no store
+  // drains. The gate stays open for one cycle after the last drain ends so
+  // that they clear as before.
+  clock_gate u_list_rd_gate (
+    .clk         (clk),
+    .enable      ((|store_drain) | was_draining | rst),
+    .test_enable (scan_en),
+    .gclk        (list_rd_clk)
+  );
+
+  // only a draining store has a list to read
+  always_ff @(posedge list_rd_clk) begin
     if (rst || !store_drain[list_rd_store]) begin
       list_rd_user  <= '0;
       list_rd_mode  <= '0;
