@@ -51,7 +51,10 @@ module selector (
   output logic [31:0]         list_rd_power,
   output logic [1:0][4:0]     list_count,
   output logic [1:0][4:0]     list_users,
+  // entries are written under their own gated clocks
+  /* verilator lint_off MULTIDRIVEN */
   output logic [1:0][15:0]    list_seq
+  /* verilator lint_on MULTIDRIVEN */
 );
 
   // ------------------------------------------------------------------------
@@ -163,6 +166,8 @@ module selector (
 
   logic         search_busy;
   logic         searching;
+  logic         pair_clk;
+  logic         four_clk;
 
   for (genvar column = 0; column < 4; column++) begin : g_usable
     assign usable[column] = result_valid
@@ -183,16 +188,21 @@ module selector (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|usable) begin
-      pair_user        <= result_user;
-      pair_low_valid   <= usable[0] || usable[1];
-      pair_low_gain    <= low_pick ? result_gain[1] : result_gain[0];
-      pair_low_column  <= low_pick;
-      pair_high_valid  <= usable[2] || usable[3];
-      pair_high_gain   <= high_pick ? result_gain[3] : result_gain[2];
-      pair_high_column <= high_pick;
-    end
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      ((|usable) | rst),
+    .test_enable (scan_en),
+    .gclk        (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_user        <= result_user;
+    pair_low_valid   <= usable[0] || usable[1];
+    pair_low_gain    <= low_pick ? result_gain[1] : result_gain[0];
+    pair_low_column  <= low_pick;
+    pair_high_valid  <= usable[2] || usable[3];
+    pair_high_gain   <= high_pick ? result_gain[3] : result_gain[2];
+    pair_high_column <= high_pick;
   end
 
   // best of the four
@@ -206,15 +216,22 @@ module selector (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pair_valid) begin
-      four_gain  <= four_take_high ? pair_high_gain : pair_low_gain;
-      four_index <= four_take_high ? {pair_user, 1'b1, pair_high_column}
-                                   : {pair_user, 1'b0, pair_low_column};
-    end
+  clock_gate u_four_gate (
+    .clk         (clk),
+    .enable      (pair_valid | rst),
+    .test_enable (scan_en),
+    .gclk        (four_clk)
+  );
+
+  always_ff @(posedge four_clk) begin
+    four_gain  <= four_take_high ? pair_high_gain : pair_low_gain;
+    four_index <= four_take_high ? {pair_user, 1'b1, pair_high_column}
+                                 : {pair_user, 1'b0, pair_low_column};
   end
 
-  // merge into the running best; equal gains go to the lower index
+  // Merge into the running best; equal gains go to the lower index. The
+  // best registers stay on clk because their load term is a 43-bit compare,
+  // too deep for a clock gate enable.
   assign best_take = four_valid
                   && (!best_valid || {four_gain, ~four_index} > {best_gain, ~best_index});
 
@@ -446,6 +463,10 @@ module selector (
   logic [15:0]  users_live;
   logic         accept;
   logic         copy;
+  logic         group_load;
+  logic         group_clk;
+  logic [1:0]   list_seq_clk;
+  logic         live_clk;
 
   for (genvar user = 0; user < 16; user++) begin : g_users_live
     assign users_live[user] = |live[user];
@@ -453,14 +474,74 @@ module selector (
 
   assign unit_open = unit_request || (unit_sent && !unit_back);
   assign accept    = (state == ST_WORK) && test_done && !stop && unit_back;
-  assign copy      = (state == ST_FINAL) && (store_drain == '0);
+  assign copy       = (state == ST_FINAL) && (store_drain == '0);
+  assign group_load = (state == ST_IDLE) && group_start;
+
+  // group context and list sequence
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (group_load | rst),
+    .test_enable (scan_en),
+    .gclk        (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    store <= group_store;
+    shift <= group_shift;
+    power <= group_power;
+  end
+
+  always_ff @(posedge group_clk) begin
+    if (rst) begin
+      sequence_count <= '0;
+      list_users     <= '0;
+    end else begin
+      sequence_count          <= sequence_count + 16'd1;
+      list_users[group_store] <= group_users;
+    end
+  end
+
+  for (genvar index = 0; index < 2; index++) begin : g_list_seq
+    clock_gate u_list_seq_gate (
+      .clk         (clk),
+      .enable      ((group_load && group_store == 1'(index)) | rst),
+      .test_enable (scan_en),
+      .gclk        (list_seq_clk[index])
+    );
+
+    always_ff @(posedge list_seq_clk[index]) begin
+      if (rst) begin
+        list_seq[index] <= '0;
+      end else begin
+        list_seq[index] <= sequence_count;
+      end
+    end
+  end
+
+  // live candidates
+  clock_gate u_live_gate (
+    .clk         (clk),
+    .enable      (group_load | accept | rst),
+    .test_enable (scan_en),
+    .gclk        (live_clk)
+  );
+
+  always_ff @(posedge live_clk) begin
+    if (rst) begin
+      live <= '0;
+    end else if (group_load) begin
+      for (int user = 0; user < 16; user++) begin
+        live[user] <= (5'(user) < group_users) ? 4'hF : 4'h0;
+      end
+    end else begin
+      live[candidate[5:2]][candidate[1:0]] <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state          <= ST_IDLE;
       filling        <= '0;
-      sequence_count <= '0;
-      live           <= '0;
       proj_request   <= '0;
       proj_wait      <= '0;
       unit_request   <= 1'b0;
@@ -470,8 +551,6 @@ module selector (
       power_issuing  <= 1'b0;
       list_done      <= 1'b0;
       list_store     <= 1'b0;
-      list_users     <= '0;
-      list_seq       <= '0;
       norm_length    <= '0;
       layer_index    <= '0;
       count          <= '0;
@@ -510,19 +589,10 @@ module selector (
       case (state)
         ST_IDLE: begin
           if (group_start) begin
-            state                   <= ST_INIT;
-            store                   <= group_store;
-            shift                   <= group_shift;
-            power                   <= group_power;
-            filling[group_store]    <= 1'b1;
-            sequence_count          <= sequence_count + 16'd1;
-            list_seq[group_store]   <= sequence_count;
-            list_users[group_store] <= group_users;
-            layer_index             <= '0;
-            count                   <= '0;
-            for (int user = 0; user < 16; user++) begin
-              live[user] <= (5'(user) < group_users) ? 4'hF : 4'h0;
-            end
+            state                <= ST_INIT;
+            filling[group_store] <= 1'b1;
+            layer_index          <= '0;
+            count                <= '0;
           end
         end
 
@@ -551,8 +621,7 @@ module selector (
           if (test_done && stop && !unit_open) begin
             state <= ST_RELEASE;
           end else if (accept) begin
-            live[candidate[5:2]][candidate[1:0]] <= 1'b0;
-            state                                <= ST_ACCEPT;
+            state <= ST_ACCEPT;
           end
         end
 
@@ -696,10 +765,22 @@ module selector (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic total_load;
+  logic total_clk;
+
+  assign total_load = (state == ST_INIT) || (sum_valid && alu_phase == ALU_TOTAL);
+
+  clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (total_load | rst),
+    .test_enable (scan_en),
+    .gclk        (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
     if (state == ST_INIT) begin
       total <= TOTAL_WIDTH'({power, 8'd0}) << {shift, 1'b0};
-    end else if (sum_valid && alu_phase == ALU_TOTAL) begin
+    end else begin
       total <= sum[TOTAL_WIDTH-1:0];
     end
   end
