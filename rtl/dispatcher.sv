@@ -111,7 +111,6 @@ module dispatcher #(
       loaded       <= '0;
       last_half    <= 1'b1;
       next_store   <= 1'b0;
-      threshold    <= '0;
       comp_done    <= 1'b0;
       comp_half    <= 1'b0;
     end else begin
@@ -126,7 +125,6 @@ module dispatcher #(
         loaded[start_half] <= 1'b0;
         last_half          <= start_half;
         next_store         <= !next_store;
-        threshold          <= ctx_threshold[start_half];
       end
       if (bank_release) begin
         group_active <= 1'b0;
@@ -137,6 +135,24 @@ module dispatcher #(
   end
 
   assign stat_busy = group_active || !selector_idle;
+
+  // group threshold, loaded at the start
+  logic threshold_clk;
+
+  clock_gate u_threshold_gate (
+    .clk         (clk),
+    .enable      (start | rst),
+    .test_enable (scan_en),
+    .gclk        (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk) begin
+    if (rst) begin
+      threshold <= '0;
+    end else begin
+      threshold <= ctx_threshold[start_half];
+    end
+  end
 
   // ------------------------------------------------------------------------
   // Result arbitration
@@ -178,20 +194,36 @@ module dispatcher #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // result record, loaded on a transfer
+  logic                 result_clk;
+  logic [LANE_BITS-1:0] taken_lane;
+
+  always_comb begin
+    taken_lane = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (taken[lane]) begin
-        result_lane    <= LANE_BITS'(lane);
-        result_kind    <= res_kind[lane];
-        result_user    <= res_user[lane];
-        result_rotated <= res_rotated[lane];
-        result_mask    <= res_mask[lane];
-        result_gain[0] <= res_gain0[lane];
-        result_gain[1] <= res_gain1[lane];
-        result_gain[2] <= res_gain2[lane];
-        result_gain[3] <= res_gain3[lane];
+        taken_lane = LANE_BITS'(lane);
       end
     end
+  end
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      ((|taken) | rst),
+    .test_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_lane    <= taken_lane;
+    result_kind    <= res_kind[taken_lane];
+    result_user    <= res_user[taken_lane];
+    result_rotated <= res_rotated[taken_lane];
+    result_mask    <= res_mask[taken_lane];
+    result_gain[0] <= res_gain0[taken_lane];
+    result_gain[1] <= res_gain1[taken_lane];
+    result_gain[2] <= res_gain2[taken_lane];
+    result_gain[3] <= res_gain3[taken_lane];
   end
 
   // ------------------------------------------------------------------------
@@ -383,7 +415,9 @@ module dispatcher #(
     end
   end
 
-  assign unit_issued = issue && issue_kind == KIND_UNIT;
+  // A UNIT job goes out whenever a lane is free, so unit_issued is taken
+  // straight from the two flags and stays shallow for the clock gate below.
+  assign unit_issued = lane_free && selector_unit;
   assign proj_issued = issue && issue_kind == KIND_PROJ;
 
   // ------------------------------------------------------------------------
@@ -435,12 +469,21 @@ module dispatcher #(
   end
 
   // UNIT and PROJ jobs of one layer share the slot and the scale
-  always_ff @(posedge clk) begin
+  logic shared_clk;
+
+  clock_gate u_shared_gate (
+    .clk         (clk),
+    .enable      (unit_issued | rst),
+    .test_enable (scan_en),
+    .gclk        (shared_clk)
+  );
+
+  always_ff @(posedge shared_clk) begin
     if (rst) begin
       shared_layer       <= '0;
       shared_scale       <= '0;
       shared_scale_shift <= '0;
-    end else if (unit_issued) begin
+    end else begin
       shared_layer       <= selector_layer;
       shared_scale       <= selector_scale;
       shared_scale_shift <= selector_scale_shift;
@@ -481,22 +524,15 @@ module dispatcher #(
                   && user_sweep[pair_user] == 3'd5
                   && (user_rotated[pair_user] || result_rotated);
 
+  // Phase and issued bits, which also change on an issue
   always_ff @(posedge clk) begin
     if (rst) begin
-      user_phase    <= {16{USER_DONE}};
-      user_sweep    <= '0;
-      user_step     <= '0;
-      user_issued   <= '0;
-      user_finished <= '0;
-      user_rotated  <= '0;
+      user_phase  <= {16{USER_DONE}};
+      user_issued <= '0;
     end else if (start) begin
       for (int user = 0; user < 16; user++) begin
-        user_phase[user]    <= (5'(user) < ctx_users[start_half]) ? USER_JACOBI : USER_DONE;
-        user_sweep[user]    <= '0;
-        user_step[user]     <= '0;
-        user_issued[user]   <= '0;
-        user_finished[user] <= '0;
-        user_rotated[user]  <= 1'b0;
+        user_phase[user]  <= (5'(user) < ctx_users[start_half]) ? USER_JACOBI : USER_DONE;
+        user_issued[user] <= '0;
       end
     end else begin
       // issue
@@ -507,30 +543,61 @@ module dispatcher #(
         user_phase[issue_user] <= USER_GAIN_RUN;
       end
 
-      // pair finished: next step, next sweep or stop
-      if (pair_result) begin
-        user_finished[pair_user][pair_slot] <= 1'b1;
-        if (result_rotated) begin
-          user_rotated[pair_user] <= 1'b1;
-        end
-        if (user_finished[pair_user][!pair_slot]) begin
-          user_issued[pair_user]   <= '0;
-          user_finished[pair_user] <= '0;
-          if (user_step[pair_user] != 2'd2) begin
-            user_step[pair_user] <= user_step[pair_user] + 2'd1;
-          end else begin
-            user_step[pair_user]    <= '0;
-            user_sweep[pair_user]   <= user_sweep[pair_user] + 3'd1;
-            user_rotated[pair_user] <= 1'b0;
-            if (!(user_rotated[pair_user] || result_rotated) || user_sweep[pair_user] == 3'd5) begin
-              user_phase[pair_user] <= USER_GAIN_WAIT;
-            end
+      // both pairs of the step finished: reopen, or stop after the sweep
+      if (pair_result && user_finished[pair_user][!pair_slot]) begin
+        user_issued[pair_user] <= '0;
+        if (user_step[pair_user] == 2'd2) begin
+          if (!(user_rotated[pair_user] || result_rotated) || user_sweep[pair_user] == 3'd5) begin
+            user_phase[pair_user] <= USER_GAIN_WAIT;
           end
         end
       end
 
       if (result_valid && result_kind == KIND_GAIN) begin
         user_phase[result_user] <= USER_DONE;
+      end
+    end
+  end
+
+  // Sweep, step, finished and rotated change only at the start and on a
+  // pair result
+  logic sweep_clk;
+
+  clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (start | pair_result | rst),
+    .test_enable (scan_en),
+    .gclk        (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk) begin
+    if (rst) begin
+      user_sweep    <= '0;
+      user_step     <= '0;
+      user_finished <= '0;
+      user_rotated  <= '0;
+    end else if (start) begin
+      for (int user = 0; user < 16; user++) begin
+        user_sweep[user]    <= '0;
+        user_step[user]     <= '0;
+        user_finished[user] <= '0;
+        user_rotated[user]  <= 1'b0;
+      end
+    end else begin
+      // pair finished: next step, next sweep or stop
+      user_finished[pair_user][pair_slot] <= 1'b1;
+      if (result_rotated) begin
+        user_rotated[pair_user] <= 1'b1;
+      end
+      if (user_finished[pair_user][!pair_slot]) begin
+        user_finished[pair_user] <= '0;
+        if (user_step[pair_user] != 2'd2) begin
+          user_step[pair_user] <= user_step[pair_user] + 2'd1;
+        end else begin
+          user_step[pair_user]    <= '0;
+          user_sweep[pair_user]   <= user_sweep[pair_user] + 3'd1;
+          user_rotated[pair_user] <= 1'b0;
+        end
       end
     end
   end

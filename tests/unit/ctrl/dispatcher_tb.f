@@ -3,4 +3,6 @@ rtl/isqrt.sv
 rtl/split_adder.sv
 rtl/selector.sv
 rtl/dispatcher.sv
+rtl/clock_gate.sv
+tb/models/ICGx1_ASAP7_75t_L.sv
 tests/unit/ctrl/dispatcher_tb.sv
