@@ -96,6 +96,7 @@ module output_unit (
   logic         beat_first;
   logic         beat_last;
   logic         beat_fill;
+  logic         header_fill;
 
   // prec_tready goes straight to the load enable, so a beat is never held
   // for a second transfer.
@@ -155,7 +156,8 @@ module output_unit (
 
   // header_next and list_next copy the state decode into their own
   // registers, since they select all 130 bits of the beat.
-  assign beat_fill = (header_next & ~beat_valid) | list_next | (drain_ret_valid & high_word);
+  assign header_fill = header_next & ~beat_valid;
+  assign beat_fill   = header_fill | list_next | (drain_ret_valid & high_word);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -273,23 +275,51 @@ module output_unit (
   // Beat contents
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (header_next && !beat_valid) begin
-      beat_data  <= {96'd0, list_seq[store], 3'd0, list_users[store], 3'd0, layers};
-      beat_first <= 1'b1;
-      beat_last  <= layers == 5'd0;
+  // Each half of the beat has its own clock gate, because a basis vector
+  // fills the low half and the high half in separate cycles.
+  logic low_fill;
+  logic low_clk;
+  logic high_clk;
+
+  assign low_fill = header_fill | list_next | (drain_ret_valid & ~high_word);
+
+  clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (low_fill | rst),
+    .test_enable (scan_en),
+    .gclk        (low_clk)
+  );
+
+  clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (beat_fill | rst),
+    .test_enable (scan_en),
+    .gclk        (high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    if (header_fill) begin
+      beat_data[63:0] <= {32'd0, list_seq[store], 3'd0, list_users[store], 3'd0, layers};
     end else if (list_next) begin
-      beat_data  <= {64'd0, list_rd_power, 20'd0, layer, 2'd0, list_rd_mode, list_rd_user};
-      beat_first <= 1'b0;
-      beat_last  <= 1'b0;
-    end else if (drain_ret_valid) begin
-      if (high_word) begin
-        beat_data[127:64] <= drain_ret_data;
-        beat_first        <= 1'b0;
-        beat_last         <= final_layer & (vector_beat == 3'd7);
-      end else begin
-        beat_data[63:0] <= drain_ret_data;
-      end
+      beat_data[63:0] <= {list_rd_power, 20'd0, layer, 2'd0, list_rd_mode, list_rd_user};
+    end else begin
+      beat_data[63:0] <= drain_ret_data;
+    end
+  end
+
+  always_ff @(posedge high_clk) begin
+    if (header_fill) begin
+      beat_data[127:64] <= '0;
+      beat_first        <= 1'b1;
+      beat_last         <= layers == 5'd0;
+    end else if (list_next) begin
+      beat_data[127:64] <= '0;
+      beat_first        <= 1'b0;
+      beat_last         <= 1'b0;
+    end else begin
+      beat_data[127:64] <= drain_ret_data;
+      beat_first        <= 1'b0;
+      beat_last         <= final_layer & (vector_beat == 3'd7);
     end
   end
 

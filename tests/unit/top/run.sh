@@ -17,7 +17,7 @@ seeds=${1:-4}
 
 declare -A sources=(
   [ingest_tb]="$rtl/ingest.sv $rtl/ingest_weight.sv $rtl/reset_pipe.sv"
-  [output_tb]="$rtl/output_unit.sv $rtl/reset_pipe.sv"
+  [output_tb]="$rtl/output_unit.sv $rtl/reset_pipe.sv $rtl/clock_gate.sv $root/tb/models/ICGx1_ASAP7_75t_L.sv"
   [csr_tb]="$rtl/csr.sv $rtl/core_status.sv $rtl/reset_pipe.sv"
 )
 
