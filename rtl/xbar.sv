@@ -111,12 +111,30 @@ module xbar #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Ownership changes only while some requester's lock_req differs from its
+  // grant: a wait for a target or a release. In any other cycle owner_next
+  // equals owner, as long as lock_target is held while lock_req is high.
+  logic owner_clk;
+
+  clock_gate u_owner_gate (
+    .clk         (clk),
+    .enable      ((|(lock_req ^ grant)) | rst),
+    .test_enable (scan_en),
+    .gclk        (owner_clk)
+  );
+
+  always_ff @(posedge owner_clk) begin
     if (rst) begin
       owner <= '0;
-      grant <= '0;
     end else begin
       owner <= owner_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant <= '0;
+    end else begin
       grant <= grant_next;
     end
   end
@@ -263,11 +281,21 @@ module xbar #(
     end
   end
 
+  logic drain_clk;
+
+  clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (drain_pending | rst),
+    .test_enable (scan_en),
+    .gclk        (drain_clk)
+  );
+
   always_ff @(posedge clk) begin
     drain_pending_store <= drain_rd_store;
-    if (drain_pending) begin
-      drain_ret_data <= store_rdata[drain_pending_store];
-    end
+  end
+
+  always_ff @(posedge drain_clk) begin
+    drain_ret_data <= store_rdata[drain_pending_store];
   end
 
   // --------------------------------------------------------------------------
