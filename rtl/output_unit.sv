@@ -111,20 +111,10 @@ module output_unit (
     end
   end
 
-  // prec_tready goes from the port straight into this gate's enable, which
-  // is timed to the gate's earlier clock. It is the tightest enable of the
-  // block and must be checked at the port budget after layout.
-  logic data_clk;
-
-  clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      ((load & beat_valid) | rst),
-    .test_enable (scan_en),
-    .gclk        (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    prec_tdata <= beat_data;
+  always_ff @(posedge clk) begin
+    if (load & beat_valid) begin
+      prec_tdata <= beat_data;
+    end
   end
 
   always_ff @(posedge clk) begin
