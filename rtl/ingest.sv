@@ -71,6 +71,8 @@ module ingest (
   logic [31:0]  snap_threshold;
   logic [31:0]  snap_power;
 
+  logic         input_clk;
+
   assign port_take = chan_tvalid & chan_tready;
 
   always_ff @(posedge clk) begin
@@ -81,12 +83,20 @@ module ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (port_take) begin
-      in_data  <= chan_tdata;
-      in_first <= chan_tuser;
-      in_last  <= chan_tlast;
-    end
+  // Reset opens every gate of the unit, so the gated registers that have no
+  // reset take new values while rst is high. Each of them is read only
+  // behind a valid flag or a count that reset clears.
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (port_take | rst),
+    .test_enable (scan_en),
+    .gclk        (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    in_data  <= chan_tdata;
+    in_first <= chan_tuser;
+    in_last  <= chan_tlast;
   end
 
   // The group context is taken from this copy, so a register write that
@@ -249,20 +259,34 @@ module ingest (
   // Group context
   // --------------------------------------------------------------------------
 
+  logic [1:0] context_clk;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      ctx_users     <= '0;
-      ctx_shift     <= '0;
-      ctx_threshold <= '0;
-      ctx_power     <= '0;
-    end else begin
-      if (group_start) begin
-        ctx_shift[next_half]     <= snap_shift;
-        ctx_threshold[next_half] <= snap_threshold;
-        ctx_power[next_half]     <= snap_power;
-      end
-      if (group_close) begin
-        ctx_users[group_half_next] <= group_users;
+      ctx_users <= '0;
+    end else if (group_close) begin
+      ctx_users[group_half_next] <= group_users;
+    end
+  end
+
+  // Context gate of each half
+  for (genvar h = 0; h < 2; h++) begin : g_context
+    clock_gate u_context_gate (
+      .clk         (clk),
+      .enable      ((group_start & (next_half == h[0])) | rst),
+      .test_enable (scan_en),
+      .gclk        (context_clk[h])
+    );
+
+    always_ff @(posedge context_clk[h]) begin
+      if (rst) begin
+        ctx_shift[h]     <= '0;
+        ctx_threshold[h] <= '0;
+        ctx_power[h]     <= '0;
+      end else begin
+        ctx_shift[h]     <= snap_shift;
+        ctx_threshold[h] <= snap_threshold;
+        ctx_power[h]     <= snap_power;
       end
     end
   end
@@ -283,16 +307,25 @@ module ingest (
   logic [2:0]        count;
   logic [2:0]        count_next;
   logic              pop;
+  logic [3:0]        entry_clk;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      buffer_data[write_pointer]   <= in_data;
-      buffer_kind[write_pointer]   <= push_kind;
-      buffer_last[write_pointer]   <= push_last;
-      buffer_commit[write_pointer] <= group_commit;
-      buffer_user[write_pointer]   <= user_index[3:0];
-      buffer_beat[write_pointer]   <= beat_index[4:0] - 5'd1;
-      buffer_half[write_pointer]   <= group_half_next;
+  // Entry clock gates
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((push & (write_pointer == e[1:0])) | rst),
+      .test_enable (scan_en),
+      .gclk        (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      buffer_data[e]   <= in_data;
+      buffer_kind[e]   <= push_kind;
+      buffer_last[e]   <= push_last;
+      buffer_commit[e] <= group_commit;
+      buffer_user[e]   <= user_index[3:0];
+      buffer_beat[e]   <= beat_index[4:0] - 5'd1;
+      buffer_half[e]   <= group_half_next;
     end
   end
 

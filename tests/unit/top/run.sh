@@ -16,7 +16,7 @@ work=$root/build/top
 seeds=${1:-4}
 
 declare -A sources=(
-  [ingest_tb]="$rtl/ingest.sv $rtl/ingest_weight.sv $rtl/reset_pipe.sv"
+  [ingest_tb]="$rtl/ingest.sv $rtl/ingest_weight.sv $rtl/reset_pipe.sv $rtl/clock_gate.sv $root/tb/models/ICGx1_ASAP7_75t_L.sv"
   [output_tb]="$rtl/output_unit.sv $rtl/reset_pipe.sv"
   [csr_tb]="$rtl/csr.sv $rtl/core_status.sv $rtl/reset_pipe.sv"
 )
