@@ -554,6 +554,32 @@ module ingest (
   logic [3:0][32:0]        rounded;
   logic [3:0][15:0]        whitened;
 
+  logic                    stage0_clk;
+  logic                    stage1_clk;
+  logic                    request_clk;
+
+  // Stage clock gates
+  clock_gate u_stage0_gate (
+    .clk         (clk),
+    .enable      (issue | rst),
+    .test_enable (scan_en),
+    .gclk        (stage0_clk)
+  );
+
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (w0_valid | rst),
+    .test_enable (scan_en),
+    .gclk        (stage1_clk)
+  );
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (w1_valid | rst),
+    .test_enable (scan_en),
+    .gclk        (request_clk)
+  );
+
   // Stage 0: word select
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -563,12 +589,10 @@ module ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      w0_value <= word_select ? head_data[127:64] : head_data[63:0];
-      w0_addr  <= {burst_half, head_beat, word_select};
-      w0_last  <= word_select & burst_end;
-    end
+  always_ff @(posedge stage0_clk) begin
+    w0_value <= word_select ? head_data[127:64] : head_data[63:0];
+    w0_addr  <= {burst_half, head_beat, word_select};
+    w0_last  <= word_select & burst_end;
   end
 
   // Stage 1: two partial products of x * r_u per value
@@ -590,15 +614,13 @@ module ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (w0_valid) begin
-      for (int i = 0; i < 4; i++) begin
-        w1_low[i]  <= product_low[i];
-        w1_high[i] <= product_high[i];
-      end
-      w1_addr <= w0_addr;
-      w1_last <= w0_last;
+  always_ff @(posedge stage1_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      w1_low[i]  <= product_low[i];
+      w1_high[i] <= product_high[i];
     end
+    w1_addr <= w0_addr;
+    w1_last <= w0_last;
   end
 
   // Stage 2: sum, rounding and shift into the request register. r_u is at
@@ -621,12 +643,10 @@ module ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (w1_valid) begin
-      req_wdata  <= whitened;
-      req_addr   <= {1'b0, w1_addr};
-      req_target <= {1'b0, burst_user};
-    end
+  always_ff @(posedge request_clk) begin
+    req_wdata  <= whitened;
+    req_addr   <= {1'b0, w1_addr};
+    req_target <= {1'b0, burst_user};
   end
 
   assign req_we = 1'b1;
