@@ -525,12 +525,13 @@ module ingest (
   end
 
   ingest_weight u_weight (
-    .clk    (clk),
-    .rst    (rst),
-    .start  (weight_start),
-    .noise  (head_data[15:0]),
-    .done   (weight_done),
-    .weight (weight)
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .start   (weight_start),
+    .noise   (head_data[15:0]),
+    .done    (weight_done),
+    .weight  (weight)
   );
 
   // --------------------------------------------------------------------------

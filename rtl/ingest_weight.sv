@@ -5,6 +5,7 @@
 module ingest_weight (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [15:0] noise,
   output logic        done,
@@ -23,6 +24,8 @@ module ingest_weight (
   logic        fits;
   logic        last_step;
   logic [1:0]  unused_difference;
+  logic        datapath_clk;
+  logic        root_clk;
 
   // --------------------------------------------------------------------------
   // Shared compare and subtract
@@ -82,21 +85,43 @@ module ingest_weight (
   // Datapath
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  // Clock gates
+  clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (start | busy | rst),
+    .test_enable (scan_en),
+    .gclk        (datapath_clk)
+  );
+
+  // The root holds while the quotient is formed, so it has a gate of its own.
+  clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (start | (busy & ~dividing) | rst),
+    .test_enable (scan_en),
+    .gclk        (root_clk)
+  );
+
+  always_ff @(posedge datapath_clk) begin
     if (start) begin
       remainder <= 18'd0;
-      root      <= 16'd0;
       shifter   <= {(noise == 16'd0) ? 16'd1 : noise, 16'd0};
-    end else if (busy & ~dividing) begin
+    end else if (!dividing) begin
       remainder <= fits ? difference[17:0] : minuend[17:0];
-      root      <= {root[14:0], fits};
       shifter   <= {shifter[29:0], 2'b00};
       if (last_step) begin
         remainder <= 18'd128;
       end
-    end else if (busy) begin
+    end else begin
       remainder <= fits ? difference[17:0] : minuend[17:0];
       shifter   <= {shifter[30:0], fits};
+    end
+  end
+
+  always_ff @(posedge root_clk) begin
+    if (start) begin
+      root <= 16'd0;
+    end else begin
+      root <= {root[14:0], fits};
     end
   end
 
