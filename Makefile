@@ -78,12 +78,13 @@ VIEW_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 .DELETE_ON_ERROR:
 .PHONY: all ci synth floorplan place equivalence ci-flow check-floorplan check-place cts route routed eco final \
-        signoff project-checks latency unit handoff check-handoff clean-flow FORCE
+        signoff project-checks latency gates unit handoff check-handoff clean-flow FORCE
 all: ci-flow
 ci-flow: synth floorplan place equivalence
 
-# Every check of a landing: model, bench, mutants, latency, the flow through
-# placement, equivalence and the early sign-off of the placed layout
+# Every check of a landing: model, bench, mutants, latency, clock gates, the
+# flow through placement, equivalence and the early sign-off of the placed
+# layout
 ci:
 	scripts/ci.sh
 
@@ -318,16 +319,22 @@ project-checks:
 	done; exit $$status
 
 # --------------------------------------------------------------------------
-# Read-latency simulation and unit benches
+# Read-latency simulation, clock gate checks and unit benches
 # --------------------------------------------------------------------------
 
 # The scripts take the simulator's command line from SIM_BENCH
 # (tools/checks_tools.mk). make ci runs the latency simulation at 3 lanes.
 LATENCY_LANES ?= 3 4 5
+GATE_RUNS     ?= workload framing
 UNIT_BENCHES   = lane xbar ctrl top
 
 latency:
 	SIM_BENCH="$(SIM_BENCH)" tests/latency/run.sh $(LATENCY_LANES)
+
+# Every clock gate of tests/gates/gates.txt, checked beside the top-level
+# testbench in the runs of GATE_RUNS
+gates:
+	SIM_BENCH="$(SIM_BENCH)" tests/gates/run.sh $(GATE_RUNS)
 
 unit:
 	@status=0; for bench in $(UNIT_BENCHES); do \

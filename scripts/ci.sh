@@ -37,13 +37,14 @@ verdict() {
 }
 
 # --------------------------------------------------------------------------
-# Model, bench, coverage and mutants
+# Model, bench, coverage, mutants, latency and clock gates
 # --------------------------------------------------------------------------
 
 step model python3 tests/test_model.py
 step function verdict build/ci/function.signoff \
     signoff run signoff/trakai_rla_1150.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step latency make --no-print-directory latency LATENCY_LANES=3
+step gates make --no-print-directory gates
 
 # --------------------------------------------------------------------------
 # Flow through global placement, equivalence, constraints
