@@ -309,6 +309,140 @@ top-level testbench in the simulator of the unit benches (8 s for the 12
 runs). The runs and the failures before the changes are listed with the
 tool set-up in ``tools/``.
 
+3.1 Clock gate test
+-------------------
+
+A clock gate that stays open, or opens a cycle late, may change no output
+in some cases, so the top-level testbench cannot see every such fault.
+``make gates`` runs ``tests/gates/run.sh``, which runs the testbench's
+``workload`` and ``framing`` runs with a monitor bound into the
+testbench. ``tests/gates/gen_monitor.py`` writes the monitor from the
+table ``tests/gates/gates.txt``, one entry a gate. At every rising edge of
+``clk`` from the one at which ``rst_n`` is first sampled high, the monitor
+reads each gate's ``enable`` and ``test_enable`` by hierarchical reference
+and judges two conditions that the table states over the unit's ports:
+
+- (a) In every cycle in which the gate's registers must load, or its unit
+  is in reset (specification, section 6.2), ``enable`` is high.
+- (b) In every cycle outside reset in which its unit is idle, ``enable``
+  and ``test_enable`` are low. An entry may allow the first few cycles of
+  each idle stretch (``grace``) and must then give the reason.
+
+A run fails on a violation of either, on an unknown condition, on a gate
+that never opens outside reset, never must load or is never idle, on a
+path that does not resolve (the monitor does not compile, and the gate is
+named), and unless the testbench passes too. ``make ci`` runs the test
+after the read-latency run. Both runs take about 8 s in all.
+
+The conditions are written from what the specification says each unit
+does, not from the gate's own enable, as the table below shows.
+
+.. list-table:: Gates in the table
+   :header-rows: 1
+
+   * - Gates
+     - Must load
+     - Idle
+     - Open in run ``workload``
+   * - Lane datapath, ``g_lane[i].u_lane.u_gate``, 3
+     - From the cycle after a job is accepted until the result record
+       stands, and whenever a return arrives (specification, sections 4.3
+       and 4.4)
+     - Otherwise
+     - 83.5 to 90.7%
+   * - Column bank port, ``u_xbar.g_bank[b].u_bank.u_gate``, 16
+     - In the cycle of a request at the port and the next, and two and
+       three cycles after a read (``bank_req``, SRAM, ``bank_rd``, its valid
+       bit cleared; specification, section 4.3)
+     - Nothing in flight
+     - 11.5 to 13.4%
+   * - Basis store port, ``u_xbar.g_basis[s].u_basis.u_gate``, 2
+     - As a bank, and in the cycle of a drain read (specification,
+       section 4.5)
+     - Nothing in flight and no drain read
+     - 0.9%
+
+The lane's basis buffer gate (``u_buffer_gate``) is not in the table. Its
+enable follows the lane's read tokens and the UNIT write inside the lane,
+which the specification does not describe at any port. Runs
+``handover``, ``settings``, ``stall`` and ``backpressure`` were also tried
+and fail, because some banks open only in reset there. Run ``resets``,
+with 24 core resets spread over the compute stage, met (a) and (b) at every
+gate, and fails for the same reason.
+
+An entry holds the keys below, one a line, and entries are separated by a
+blank line. In the expressions ``dut`` is the testbench's instance of the
+block, ``past(x, n)`` is x at the n-th edge before, and ``held(set,
+clear)`` rises at the edge after ``set`` and falls at the edge after
+``clear``, which wins. A new gate is added by one entry, and ``make
+gates`` then fails until the runs open it, load it and leave it idle.
+
+.. list-table:: Keys of a table entry
+   :header-rows: 1
+
+   * - Key
+     - Value
+   * - ``gate``
+     - Name in the report, with ``{i}`` for the index of ``each``
+   * - ``each``
+     - Index, first and last value: one entry for each value
+   * - ``instance`` or ``signal``
+     - Path of the ``clock_gate`` instance, or of an isolation enable
+   * - ``let``
+     - A name and the expression that it stands for, in the lines below
+   * - ``reset``
+     - The unit's reset
+   * - ``must_load``, ``idle``
+     - The two conditions
+   * - ``grace``, ``reason``
+     - Idle cycles allowed open at the start of each idle stretch (0 by
+       default), and why
+   * - ``source``
+     - The sections that the conditions come from
+
+Each check was seen to fail once on a copy of the RTL or table under
+``build/``, outside the repository. The table below gives what the two
+runs reported.
+
+.. list-table:: Clock gate test on broken inputs
+   :header-rows: 1
+
+   * - Broken input
+     - Clock gate test
+     - Testbench
+   * - The lane's gate enable tied to 1
+     - Fails (b) at every lane in both runs, for example lane 0 open in
+       23,622 idle cycles of ``workload``
+     - Passes
+   * - The lane's ``busy`` term taken one cycle late
+     - Fails (a) and (b) at every lane, for example lane 0 closed in 816
+       must-load cycles of ``workload``, first at edge 2,164
+     - Fails, wrong output beats and the watchdog
+   * - The bank port's gate enable tied to 1
+     - Fails (b) at all 16 banks in both runs
+     - Passes
+   * - The bank port's ``rd_valid`` term dropped
+     - Fails (a) at every bank and lane in ``workload``, and basis store 1
+       never opens there, since the testbench ends the run at its tenth
+       error, after 49,339 cycles
+     - Fails, the lane's return assertion
+   * - The bank port's ``pending_valid`` term dropped
+     - Passes
+     - Passes
+   * - The lane gates' path misspelt in the table
+     - "FAIL lane0: u_gates is not declared ...", for each lane, exit 1
+     - Not run
+   * - One ``idle`` line removed from the table
+     - "entry has no idle", exit 1
+     - Not run
+
+The ``pending_valid`` term is needed for a lone read, which these runs
+never make. The copy without it met (a) at every bank, so two cycles after
+each read a newer request or an older read was in flight and held the
+gate open anyway. A count at bank 0 found no cycle in either run in which
+``pending_valid`` alone held the gate open. The table asks for that cycle
+and would fail on a lone read, but no run of the testbench makes one.
+
 4 Checks seen to fail
 =====================
 
