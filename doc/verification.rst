@@ -328,14 +328,21 @@ and judges two conditions that the table states over the unit's ports:
   and ``test_enable`` are low. An entry may allow the first few cycles of
   each idle stretch (``grace``) and must then give the reason.
 
-A run fails on a violation of either, on an unknown condition, on a gate
-that never opens outside reset, never must load or is never idle, on a
-path that does not resolve (the monitor does not compile, and the gate is
-named), and unless the testbench passes too. ``make ci`` runs the test
-after the read-latency run. Both runs take about 8 s in all.
+A run fails on a violation of either, on an unknown condition, on a path
+that does not resolve (the monitor does not compile, and the gate is
+named), and unless the testbench passes too. A gate that never opens
+outside reset, never must load or is never idle in a run is listed under
+that run, and the test fails only if that holds in every run of the list.
+The ``framing`` groups have at most five layers, so slots 5 to 15 of the
+layer list get no work there. ``make ci`` runs the test after the
+read-latency run. Both runs take about 10 s in all.
 
 The conditions are written from what the specification says each unit
-does, not from the gate's own enable, as the table below shows.
+does, not from the gate's own enable, as the table below shows. Where the
+specification does not time a step (the beat buffer, the bank bursts of
+ingest, the selector's accept and its adder), the entry takes it from the
+unit's state and handshakes, and its comment says so. The table holds 72
+gates.
 
 .. list-table:: Gates in the table
    :header-rows: 1
@@ -361,14 +368,88 @@ does, not from the gate's own enable, as the table below shows.
        section 4.5)
      - Nothing in flight and no drain read
      - 0.9%
+   * - Ingest input register, ``u_ingest.u_input_gate``, 1
+     - An accepted beat of the channel stream
+     - No accepted beat
+     - 0.93%
+   * - Ingest context, ``u_ingest.g_context[h].u_context_gate``, 2
+     - The first beat of a group that fills half h, in the input register
+       while ingest waits for a group
+     - Otherwise
+     - 2 cycles
+   * - Beat buffer entry, ``u_ingest.g_entry[e].u_entry_gate``, 4
+     - A kept beat pushed into entry e
+     - Otherwise
+     - 0.23%
+   * - Whitening stages 0 and 1 and the request register of ingest, 3
+     - Each bank word of a burst while ingest owns the bank, and one and
+       two cycles later
+     - Otherwise
+     - 1.80%
+   * - Weight datapath and root, ``u_ingest.u_weight``, 2
+     - From the start until done, the root only in the square-root steps
+     - Otherwise
+     - 0.95% and 0.48%
+   * - Dispatcher threshold, result record, shared job fields and sweep
+       state, 4
+     - A group start; a result transfer; a UNIT job issue; a group start
+       or a PAIR result in the result record
+     - Otherwise
+     - 4 cycles, 1.49%, 0.03% and 1.01%
+   * - Selector search stages, 2
+     - A GAIN or PROJ result with a new gain of a live candidate, and one
+       cycle later
+     - Otherwise
+     - 0.45%
+   * - Selector group registers and list sequence, 3
+     - A group start taken by the idle selector (into store i)
+     - Otherwise
+     - 2 to 4 cycles
+   * - Live flags, total and list user and mode, 3
+     - The group start and each accept; the cycle after the group start
+       and three cycles after each accept (the sum S_k+1); each accept
+     - Otherwise
+     - 0.03%
+   * - Layer list slot, ``u_selector.g_fill_value[k]``, 16
+     - The accept of layer k, and its power from the adder three cycles
+       after it is issued
+     - Otherwise
+     - 8 cycles each
+   * - Drain list and list read registers, 2
+     - The list copy; while a store drains and one cycle after
+     - Otherwise
+     - 4 cycles and 1.47%
+   * - Square root and the two dividers, 3
+     - From the start until done
+     - Otherwise
+     - 0.53 to 1.50%
+   * - Adder stages, ``u_selector.u_adder``, 2
+     - A valid operand, and one cycle later
+     - Otherwise
+     - 0.20%
+   * - Output beat register halves, ``u_output``, 2
+     - The header once the beat register is free, a list entry the cycle
+       after its read, and that half's basis word two cycles after its
+       drain read
+     - Otherwise
+     - 0.25%
+   * - Crossbar owners, ``u_xbar.u_owner_gate``, 1
+     - A requester that waits for a grant or has dropped its lock request
+     - Every ``lock_req`` equal to its ``lock_gnt``
+     - 8.83%
+   * - Crossbar drain return, ``u_xbar.u_drain_gate``, 1
+     - One cycle after a drain read
+     - Otherwise
+     - 0.45%
 
 The lane's basis buffer gate (``u_buffer_gate``) is not in the table. Its
 enable follows the lane's read tokens and the UNIT write inside the lane,
-which the specification does not describe at any port. Runs
-``handover``, ``settings``, ``stall`` and ``backpressure`` were also tried
-and fail, because some banks open only in reset there. Run ``resets``,
-with 24 core resets spread over the compute stage, met (a) and (b) at every
-gate, and fails for the same reason.
+which the specification does not describe at any port. Every other run
+of the testbench (the sweep-cap run under its bench name ``sweep_cap``)
+was also tried with the 72 gates and met (a) and (b) at every gate,
+``resets`` with its 24 core resets spread over the compute stage among
+them. Apart from ``paced``, they leave some banks or layer list slots
+without work, so they are not in the list.
 
 An entry holds the keys below, one a line, and entries are separated by a
 blank line. In the expressions ``dut`` is the testbench's instance of the
@@ -435,6 +516,32 @@ runs reported.
    * - One ``idle`` line removed from the table
      - "entry has no idle", exit 1
      - Not run
+   * - The selector's group gate enable tied to 1
+     - Fails (b) at ``group`` in both runs, open in 115,211 idle cycles of
+       ``workload``
+     - Fails, since store, shift and power change during the group
+   * - The adder's first stage gate enable tied to 1
+     - Fails (b) at ``adder_in`` in both runs, open in 227,435 idle cycles
+       of ``workload``
+     - Passes
+   * - The dividers' ``start`` term dropped
+     - Fails (a) at both dividers, for example ``main_div`` closed in 8
+       must-load cycles of ``workload``, first at edge 37,472, and
+       unknown conditions at ``isqrt`` and ``main_div``
+     - Fails
+   * - The crossbar's drain return gate opened by ``drain_ret_valid``, one
+       cycle late
+     - Fails (a) and (b) at ``drain_data`` in both runs, 11 cycles each in
+       ``workload``, first at edge 58,284
+     - Fails
+   * - The run list cut to ``framing``
+     - "FAIL slot5: the gate never opens outside reset in the run, in
+       every run", for slots 5 to 15, exit 1
+     - Passes
+
+A held-open adder stage changes no output, so of the broken copies of the
+new gates only that one passes the testbench, and the gate test alone
+finds it.
 
 The ``pending_valid`` term is needed for a lone read, which these runs
 never make. The copy without it met (a) at every bank, so two cycles after
