@@ -35,9 +35,12 @@ module ingest (
   input  logic              comp_half,
 
   output logic [1:0][4:0]   ctx_users,
+  // halves are written under their own gated clocks
+  /* verilator lint_off MULTIDRIVEN */
   output logic [1:0][2:0]   ctx_shift,
   output logic [1:0][31:0]  ctx_threshold,
   output logic [1:0][31:0]  ctx_power,
+  /* verilator lint_on MULTIDRIVEN */
 
   output logic              stat_loading,
   output logic              frame_error
@@ -295,6 +298,8 @@ module ingest (
   // Beat buffer
   // --------------------------------------------------------------------------
 
+  // entries are written under their own gated clocks
+  /* verilator lint_off MULTIDRIVEN */
   logic [3:0][127:0] buffer_data;
   logic [3:0][1:0]   buffer_kind;
   logic [3:0]        buffer_last;
@@ -302,6 +307,7 @@ module ingest (
   logic [3:0][3:0]   buffer_user;
   logic [3:0][4:0]   buffer_beat;
   logic [3:0]        buffer_half;
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]        write_pointer;
   logic [1:0]        read_pointer;
   logic [2:0]        count;

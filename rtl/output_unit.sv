@@ -92,7 +92,10 @@ module output_unit (
   logic         load;
   logic         last_taken;
   logic         beat_valid;
+  // halves are written under their own gated clocks
+  /* verilator lint_off MULTIDRIVEN */
   logic [127:0] beat_data;
+  /* verilator lint_on MULTIDRIVEN */
   logic         beat_first;
   logic         beat_last;
   logic         beat_fill;

@@ -472,8 +472,8 @@ module selector (
     assign users_live[user] = |live[user];
   end
 
-  assign unit_open = unit_request || (unit_sent && !unit_back);
-  assign accept    = (state == ST_WORK) && test_done && !stop && unit_back;
+  assign unit_open  = unit_request || (unit_sent && !unit_back);
+  assign accept     = (state == ST_WORK) && test_done && !stop && unit_back;
   assign copy       = (state == ST_FINAL) && (store_drain == '0);
   assign group_load = (state == ST_IDLE) && group_start;
 
@@ -879,9 +879,9 @@ module selector (
     end
   end
 
-  // The read registers load every cycle, but hold zero while no store
-  // drains. The gate stays open for one cycle after the last drain ends so
-  // that they clear as before.
+  // The read registers hold zero while no store drains. The gate stays
+  // open for one cycle after the last drain ends, so that they return to
+  // zero.
   clock_gate u_list_rd_gate (
     .clk         (clk),
     .enable      ((|store_drain) | was_draining | rst),
