@@ -230,3 +230,22 @@ check-congestion:
 	grep -E '^(region|inner|channel|whole|PASS|FAIL)' $(CHECKS_DIR)/congestion/route.log || true; \
 	test $$status -eq 0 || { grep -q '^FAIL' $(CHECKS_DIR)/congestion/route.log \
 	    || tail -5 $(CHECKS_DIR)/congestion/route.log; exit 1; }
+
+# --------------------------------------------------------------------------
+# Clock gate enables
+# --------------------------------------------------------------------------
+
+# Setup slack at the enable of every clock gate at SS, mode func, from the
+# final netlist and its extracted parasitics. A report, not a check: the
+# sign-off timing judges these paths with the rest.
+.PHONY: gate-slack
+gate-slack:
+	$(call require,FINAL_NETLIST)
+	$(call require,SPEF_SLOW)
+	@mkdir -p $(CHECKS_DIR)/gate_slack
+	@GATE_LIBS="$(strip $(call check_libs,SS))" GATE_NETLIST=$(FINAL_NETLIST) GATE_SPEF=$(SPEF_SLOW) \
+	GATE_SDC=constraints/trakai_rla.sdc GATE_OUT=$(CHECKS_DIR)/gate_slack/gate_slack.txt \
+	    $(LAYOUT_SCRIPT) scripts/gate_slack.tcl > $(CHECKS_DIR)/gate_slack/slow.log 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/gate_slack/slow.log; exit 1; }
+	@grep -E '^(FAIL|[0-9]+ clock gates)' $(CHECKS_DIR)/gate_slack/slow.log
+	@head -12 $(CHECKS_DIR)/gate_slack/gate_slack.txt
