@@ -13,7 +13,7 @@ The plan was reviewed twice before design work, with only the
 requirements and the plan as input. Every finding below holds a failing
 case that was worked through the plan, and the plan was changed as
 stated. No requirement was eased. The last column names the test or run
-that shows the fix, and its state is given in section 2.
+that shows the fix, and its state is given in section 4.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -234,7 +234,104 @@ scan chain 6 between two ``clk`` flops with ``scan_en`` on its scan
 enable, and its hold at FF, the hold into ``cfg_rdata[9]`` and the shift
 hold into its chain neighbour are met with extracted parasitics.
 
-3 State of the covering tests
+3 Review of the clock gates of release 2.1
+==========================================
+
+Release 2.1 puts the registers of the selector and its arithmetic
+units, ingest, the dispatcher, the output unit and two register groups of
+the crossbar behind 51 new clock gates (specification, section 8.6).
+Before layout, the RTL change was reviewed with the requirements, the
+specification, the interface and the change alone as input. The reviewer
+read every changed file, compared each enable with the load condition
+that it replaced, ran a lint of the old and new RTL and synthesized both
+with enable slacks reported, and ran no simulation. No functional error
+was found. The findings:
+
+.. list-table:: Findings on the clock gates of release 2.1
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The dispatcher's sweep gate is enabled by ``start``, which drives
+       67 loads, through an inverter and an OR gate. A gate stands near
+       the clock root, so its enable has 100 to 150 ps less than a normal
+       path: synthesis gave 98 ps at ideal clocks. A late enable misses
+       the edge after a pair result, and that user's sweep state does not
+       advance.
+     - timing
+     - None in the RTL. The layout repairs the enable path with the rest.
+     - Sign-off timing of run r10, and ``make gate-slack``: 200.2 ps at
+       SS for this gate
+   * - G2
+     - Other enables with little slack at ideal clocks: the 16 list
+       entries of the selector (150 to 158 ps, through a state decode of
+       38 loads), the noise weight's root and datapath gates (154 and
+       172 ps), the group and threshold gates (189 ps), the pair gate
+       (199 ps).
+     - timing
+     - None in the RTL.
+     - Sign-off timing of run r10; ``make gate-slack`` reads 107.3 ps or
+       more at every one of the 75 gates
+   * - G3
+     - The square root's data path is now the latest path of the
+       synthesis estimate (44 ps short of the period against 6 ps
+       before), as a chain of full adders.
+     - timing
+     - None in the RTL. Part of the change is synthesis variation, since
+       lane paths whose RTL did not change moved as well.
+     - Sign-off timing of run r10 (setup met at SS, TT and FF)
+   * - G4
+     - 308 flops behind shared gates keep a hold multiplexer, because one
+       gate serves registers of which only one entry loads: the sweep
+       state of 16 users, the fill list's users and modes, the list
+       counts and user counts of the two stores, and the 64 live flags.
+     - power
+     - Left: the hold paths are correct, and a gate per entry would add
+       gates for a saving that the power table of run r10 does not ask
+       for.
+     - Power table of run r10, section 2
+   * - G5
+     - Arrays written in parts under different gated clocks give the
+       simulator's multiple-driver warning in ingest and the output unit,
+       which the selector waived and they did not.
+     - style
+     - The same waiver on the arrays of ingest and the output unit; the
+       netlist is unchanged.
+     - Sign-off ``design`` and ``bench`` of run r10
+   * - G6
+     - Assignments of the selector were not aligned, and a comment
+       referred to the code before the change.
+     - style
+     - Aligned and reworded.
+     - None needed
+   * - G7
+     - The crossbar's owner gate is open in every cycle in which a
+       requester waits for a lock, so its 72 flops are clocked through
+       long waits.
+     - power
+     - Left: the gate is correct, and it is open in 8.8% of the cycles of
+       the workload.
+     - Clock gate test (``make gates``), share open
+
+Cases that the reviewer worked through without a fault: every enable
+equals the old load condition in the same cycle, plus ``rst``; no enable
+depends on its own registers, and none can be held closed or open; after
+reset every enable is low; the registers without a reset that now load
+during reset are all read only behind a valid flag, a count, a state or
+the drain flags; every gate's test enable is ``scan_en``; no gated
+register feeds the ``cfg_clk`` domain or a port, and no ``cfg_clk``
+signal reaches an enable; the bank and basis ports and the return path
+are unchanged, so the read latency is. The reviewer also found that the
+lane's basis-buffer gate, present since release 1.0, has no ``rst`` in
+its enable, against section 6.2 of the specification; it is left and
+listed in the README.
+
+4 State of the covering tests
 =============================
 
 The state of each covering test is kept in the README's table of

@@ -125,9 +125,10 @@ module selector (
 
   logic [3:0]   fill_user   [16];
   logic [1:0]   fill_mode   [16];
-  // fill_value entries are written under their own gated clocks
+  // Entries are written under their own gated clocks. A packed array, so
+  // that no tool takes the 16 write clocks for a memory.
   /* verilator lint_off MULTIDRIVEN */
-  logic [48:0]  fill_value  [16];
+  logic [15:0][48:0] fill_value;
   /* verilator lint_on MULTIDRIVEN */
   logic [3:0]   drain_user  [16];
   logic [1:0]   drain_mode  [16];
