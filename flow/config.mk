@@ -45,6 +45,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASA
 else
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L \
                                  *_ASAP7_75t_SL
+# At the floorplan, the repair's threshold swap gave 37 flops an SLVT
+# master, which has no scan twin, though the list above bars them.
+export SKIP_VT_SWAP      = 1
+export SKIP_CRIT_VT_SWAP = 1
 endif
 
 # --------------------------------------------------------------------------
