@@ -23,3 +23,30 @@ vt-units:
 	    --rst $(VT_UNITS_DIR)/vt_units.rst > $(VT_UNITS_DIR)/vt_units.txt \
 	    || { cat $(VT_UNITS_DIR)/vt_units.txt; rm -f $(VT_UNITS_DIR)/vt_units.rst; exit 1; }
 	@cat $(VT_UNITS_DIR)/vt_units.txt
+
+# --------------------------------------------------------------------------
+# Power by unit
+# --------------------------------------------------------------------------
+
+# The sign-off's power of each instance and the workload's activity that
+# it was computed with, summed by the units above, with the share of
+# cycles in which each unit's registers are clocked and change
+POWER_SIGNOFF    ?= build/signoff/trakai_rla
+POWER_UNITS_DIR  ?= build/power_units
+POWER_UNITS      ?= $(PYTHON) scripts/power_units.py
+POWER_INSTANCES   = $(POWER_SIGNOFF)/power/instances.tsv
+POWER_ACTIVITY    = $(POWER_SIGNOFF)/activity/activity.tcl
+POWER_NETLIST     = $(POWER_SIGNOFF)/layout/final.v
+
+.PHONY: power-units
+power-units:
+	$(call require,POWER_INSTANCES)
+	$(call require,POWER_ACTIVITY)
+	$(call require,POWER_NETLIST)
+	@mkdir -p $(POWER_UNITS_DIR)
+	@rm -f $(POWER_UNITS_DIR)/power_units.txt $(POWER_UNITS_DIR)/power_units.rst
+	@$(POWER_UNITS) $(POWER_NETLIST) $(POWER_INSTANCES) $(POWER_ACTIVITY) \
+	    $(strip $(call check_libs,TT)) --rst $(POWER_UNITS_DIR)/power_units.rst \
+	    > $(POWER_UNITS_DIR)/power_units.txt \
+	    || { cat $(POWER_UNITS_DIR)/power_units.txt; rm -f $(POWER_UNITS_DIR)/power_units.rst; exit 1; }
+	@cat $(POWER_UNITS_DIR)/power_units.txt
