@@ -6,7 +6,7 @@
 trakai_rla slack by bank
 =============================
 
-This table was written by ``scripts/bank_slack.tcl`` (``make signoff``) from the sign-off run r09 of commit d9f9ad2 (release 2.0, ``clk`` at 869 ps) and copied here unchanged.
+This table was written by ``scripts/bank_slack.tcl`` (``make signoff``) from the sign-off run r10 of commit 41ff990 (release 2.1, ``clk`` at 869 ps) and copied here unchanged.
 
 The table below gives, for each column bank and basis store, the worst setup
 slack at the slow corner (SS) of the paths into it, which end at its request
@@ -27,92 +27,92 @@ figure is an estimate.
      - Hold at SRAM inputs (FF)
      - Hold cells
    * - Bank 0
-     - 251.9
-     - 202.7
-     - 45.8
+     - 260.9
+     - 231.4
+     - 50.9
      - 0
    * - Bank 1
-     - 271.6
-     - 206.9
-     - 44.4
+     - 297.2
+     - 195.7
+     - 52.3
      - 0
    * - Bank 2
-     - 311.2
-     - 207.3
-     - 45.9
+     - 252.3
+     - 264.7
+     - 46.0
      - 0
    * - Bank 3
-     - 312.5
-     - 208.1
-     - 24.0
+     - 293.1
+     - 263.6
+     - 50.4
      - 0
    * - Bank 4
-     - 322.0
-     - 219.0
-     - 55.7
+     - 261.0
+     - 207.9
+     - 49.6
      - 0
    * - Bank 5
-     - 347.9
-     - 181.3
-     - 25.3
+     - 299.1
+     - 195.3
+     - 43.7
      - 0
    * - Bank 6
-     - 337.3
-     - 205.6
-     - 36.8
+     - 298.5
+     - 203.4
+     - 50.9
      - 0
    * - Bank 7
-     - 348.6
-     - 183.0
-     - 36.4
+     - 296.8
+     - 184.4
+     - 32.3
      - 0
    * - Bank 8
-     - 184.6
-     - 181.8
-     - 17.1
+     - 151.3
+     - 276.4
+     - 35.2
      - 0
    * - Bank 9
-     - 149.3
-     - 180.4
-     - 34.3
+     - 136.3
+     - 236.5
+     - 29.2
      - 0
    * - Bank 10
-     - 166.6
-     - 214.9
-     - 18.1
+     - 145.4
+     - 264.7
+     - 24.5
      - 0
    * - Bank 11
-     - 141.6
-     - 211.0
-     - 37.0
+     - 136.8
+     - 262.3
+     - 33.0
      - 0
    * - Bank 12
-     - 155.8
-     - 189.8
-     - 39.7
+     - 136.3
+     - 283.6
+     - 50.3
      - 0
    * - Bank 13
-     - 115.6
-     - 209.3
-     - 45.8
+     - 126.2
+     - 211.7
+     - 43.9
      - 0
    * - Bank 14
-     - 124.7
-     - 223.2
-     - 40.2
+     - 135.1
+     - 291.4
+     - 44.0
      - 0
    * - Bank 15
-     - 137.0
-     - 173.7
-     - 42.0
+     - 125.8
+     - 266.4
+     - 43.2
      - 0
    * - Basis 0
-     - 239.5
-     - 278.4
-     - 17.4
+     - 258.4
+     - 253.4
+     - 23.3
      - 0
    * - Basis 1
-     - 266.0
-     - 157.3
-     - 22.7
+     - 244.0
+     - 193.1
+     - 21.5
      - 0

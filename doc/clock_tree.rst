@@ -6,7 +6,7 @@
 trakai_rla clock trees
 ===========================
 
-The sign-off run r09 of commit d9f9ad2 (release 2.0, ``clk`` at 869 ps,
+The sign-off run r10 of commit 41ff990 (release 2.1, ``clk`` at 869 ps,
 ``make signoff``, own check ``check-clock-tree``) made the tables below,
 and they were copied here unchanged. They were written by ``scripts/clock_tree.tcl`` from the netlist
 ``build/signoff/trakai_rla/layout/final.v`` with the parasitics ``build/signoff/trakai_rla/parasitics/SS.spef``
@@ -40,54 +40,54 @@ part of the tree, and it includes the enable checks of the clock gates.
    * - ``clk``
      - SS
      - 15506
-     - 304.4
-     - 316.8
-     - 349.8
-     - 45.4
-     - 172.1
-     - 891
+     - 304.2
+     - 319.9
+     - 356.7
+     - 52.5
+     - 174.3
+     - 1103
      - 0
-     - 24
-     - 9
+     - 75
+     - 8
    * - ``clk``
      - FF
      - 15506
-     - 183.1
-     - 191.4
-     - 210.0
-     - 26.9
-     - 100.5
-     - 891
+     - 187.2
+     - 198.1
+     - 222.1
+     - 35.0
+     - 107.2
+     - 1103
      - 0
-     - 24
-     - 9
+     - 75
+     - 8
    * - ``cfg_clk``
      - SS
      - 163
-     - 312.7
-     - 313.6
-     - 314.4
-     - 1.7
-     - 4.2
-     - 30
+     - 318.6
+     - 319.5
+     - 320.1
+     - 1.5
+     - 3.6
+     - 28
      - 0
      - 0
-     - 17
+     - 18
    * - ``cfg_clk``
      - FF
      - 163
-     - 189.6
-     - 190.8
-     - 191.8
-     - 2.3
-     - 3.4
-     - 30
+     - 192.9
+     - 193.7
+     - 194.4
+     - 1.5
+     - 2.5
+     - 28
      - 0
      - 0
-     - 17
+     - 18
 
-The 14 root delay buffers of ``cfg_clk`` bring its clock to 241.0 ps at SS
-and 145.4 ps at FF at the output of the last one.
+The 16 root delay buffers of ``cfg_clk`` bring its clock to 262.4 ps at SS
+and 158.7 ps at FF at the output of the last one.
 
 The next table gives, for each SRAM, the clock arrival at its clock pin and
 at the registers that drive its inputs, and the advance of the SRAM clock
@@ -108,181 +108,181 @@ over the mean and the earliest of these registers.
      - Advance on earliest (FF)
    * - Bank 0
      - 73
-     - 237.4
-     - 342.2
-     - 104.8
-     - 104.0
-     - 140.7
-     - 205.2
-     - 64.6
-     - 62.9
+     - 234.3
+     - 348.2
+     - 113.9
+     - 113.1
+     - 144.7
+     - 214.6
+     - 69.9
+     - 69.2
    * - Bank 1
      - 73
-     - 238.2
-     - 342.8
-     - 104.6
-     - 103.7
-     - 141.7
-     - 204.9
-     - 63.3
-     - 62.4
+     - 235.1
+     - 348.5
+     - 113.4
+     - 113.0
+     - 144.9
+     - 216.2
+     - 71.4
+     - 68.7
    * - Bank 2
      - 73
-     - 234.0
-     - 340.9
-     - 106.9
-     - 104.5
-     - 140.4
-     - 205.9
-     - 65.5
-     - 62.0
+     - 234.9
+     - 344.8
+     - 109.8
+     - 109.1
+     - 149.1
+     - 214.3
+     - 65.2
+     - 64.2
    * - Bank 3
      - 73
-     - 265.7
-     - 337.5
-     - 71.8
-     - 71.0
-     - 160.5
-     - 201.7
-     - 41.2
-     - 40.0
+     - 235.3
+     - 346.9
+     - 111.7
+     - 110.7
+     - 145.1
+     - 215.4
+     - 70.4
+     - 66.3
    * - Bank 4
      - 73
-     - 217.0
-     - 338.7
-     - 121.7
-     - 120.9
-     - 131.3
-     - 206.2
-     - 74.9
-     - 73.4
+     - 232.2
+     - 344.8
+     - 112.7
+     - 111.6
+     - 145.6
+     - 214.2
+     - 68.5
+     - 67.7
    * - Bank 5
      - 73
-     - 273.8
-     - 346.9
-     - 73.2
-     - 72.4
-     - 164.3
-     - 206.6
-     - 42.3
-     - 41.3
+     - 251.0
+     - 353.1
+     - 102.0
+     - 101.3
+     - 156.1
+     - 217.3
+     - 61.2
+     - 60.3
    * - Bank 6
      - 73
-     - 254.4
-     - 346.1
-     - 91.7
-     - 91.1
-     - 152.5
-     - 207.2
-     - 54.7
-     - 53.5
+     - 233.6
+     - 345.8
+     - 112.2
+     - 111.2
+     - 146.9
+     - 216.0
+     - 69.1
+     - 67.8
    * - Bank 7
      - 73
-     - 255.8
-     - 347.4
-     - 91.6
-     - 90.1
-     - 153.3
-     - 208.0
-     - 54.7
-     - 53.3
+     - 264.6
+     - 351.9
+     - 87.3
+     - 85.7
+     - 163.4
+     - 212.6
+     - 49.3
+     - 47.3
    * - Bank 8
      - 73
-     - 280.8
-     - 341.4
-     - 60.6
-     - 59.8
-     - 166.5
-     - 200.0
-     - 33.5
-     - 32.5
+     - 260.1
+     - 351.7
+     - 91.6
+     - 89.5
+     - 157.8
+     - 210.6
+     - 52.7
+     - 51.3
    * - Bank 9
      - 73
-     - 254.8
-     - 346.1
-     - 91.3
-     - 90.5
-     - 153.2
-     - 205.2
-     - 52.0
-     - 51.2
+     - 266.9
+     - 350.8
+     - 83.9
+     - 82.7
+     - 162.7
+     - 209.9
+     - 47.2
+     - 46.0
    * - Bank 10
      - 73
-     - 282.2
-     - 341.6
-     - 59.4
-     - 58.0
-     - 166.8
-     - 200.5
-     - 33.6
-     - 32.4
+     - 278.6
+     - 349.9
+     - 71.3
+     - 70.3
+     - 167.6
+     - 208.1
+     - 40.5
+     - 39.5
    * - Bank 11
      - 73
-     - 249.7
-     - 343.4
-     - 93.7
-     - 93.0
-     - 153.6
-     - 208.2
-     - 54.6
-     - 53.7
+     - 260.8
+     - 349.1
+     - 88.3
+     - 86.7
+     - 158.8
+     - 209.5
+     - 50.8
+     - 49.1
    * - Bank 12
      - 73
-     - 246.4
-     - 343.6
-     - 97.2
-     - 96.4
-     - 150.4
-     - 208.0
-     - 57.6
-     - 57.0
+     - 235.5
+     - 347.8
+     - 112.4
+     - 110.3
+     - 143.8
+     - 211.9
+     - 68.1
+     - 66.5
    * - Bank 13
      - 73
-     - 235.3
-     - 341.4
-     - 106.0
-     - 104.9
-     - 141.8
-     - 206.4
-     - 64.7
-     - 64.1
+     - 243.8
+     - 346.6
+     - 102.8
+     - 99.0
+     - 150.7
+     - 212.2
+     - 61.5
+     - 57.6
    * - Bank 14
      - 73
-     - 241.7
-     - 339.7
-     - 98.0
-     - 97.3
-     - 145.7
-     - 204.8
-     - 59.0
-     - 58.5
+     - 244.6
+     - 348.7
+     - 104.0
+     - 102.7
+     - 150.9
+     - 213.5
+     - 62.6
+     - 61.5
    * - Bank 15
      - 73
-     - 242.0
-     - 342.9
-     - 100.9
-     - 100.1
-     - 146.1
-     - 205.9
-     - 59.9
-     - 59.0
+     - 243.4
+     - 346.1
+     - 102.7
+     - 101.2
+     - 150.3
+     - 211.6
+     - 61.2
+     - 60.0
    * - Basis 0
      - 85 (11 outside ``bank_req``)
-     - 276.9
-     - 339.0
-     - 62.1
-     - 32.2
-     - 166.5
-     - 202.1
-     - 35.6
-     - 21.5
+     - 273.2
+     - 339.6
+     - 66.3
+     - 36.1
+     - 172.8
+     - 211.5
+     - 38.7
+     - 19.7
    * - Basis 1
      - 85 (11 outside ``bank_req``)
-     - 279.9
-     - 341.9
-     - 61.9
-     - 29.2
-     - 168.2
-     - 203.9
-     - 35.8
-     - 19.9
+     - 275.2
+     - 340.1
+     - 64.9
+     - 34.2
+     - 174.2
+     - 210.4
+     - 36.2
+     - 18.3

@@ -725,7 +725,7 @@ extracted parasitics by the project's own clock report (``make
 check-clock-tree``). Insertion delay is the clock arrival at the
 registers' clock pins from the port, without derates.
 
-.. list-table:: Clock trees (run r09, commit d9f9ad2)
+.. list-table:: Clock trees (run r10, commit 41ff990)
    :header-rows: 1
 
    * - Clock
@@ -738,47 +738,47 @@ registers' clock pins from the port, without derates.
    * - ``clk``
      - SS
      - 15,506
-     - 891
-     - 9
-     - 304.4 / 316.8 / 349.8
-     - 45.4
+     - 1,103
+     - 8
+     - 304.2 / 319.9 / 356.7
+     - 52.5
    * - ``clk``
      - FF
      - 15,506
-     - 891
-     - 9
-     - 183.1 / 191.4 / 210.0
-     - 26.9
+     - 1,103
+     - 8
+     - 187.2 / 198.1 / 222.1
+     - 35.0
    * - ``cfg_clk``
      - SS
      - 163
-     - 30
-     - 17
-     - 312.7 / 313.6 / 314.4
-     - 1.7
+     - 28
+     - 18
+     - 318.6 / 319.5 / 320.1
+     - 1.5
    * - ``cfg_clk``
      - FF
      - 163
-     - 30
-     - 17
-     - 189.6 / 190.8 / 191.8
-     - 2.3
+     - 28
+     - 18
+     - 192.9 / 193.7 / 194.4
+     - 1.5
 
-``clk`` reaches 15,506 registers through 24 clock gates. Its latest
-registers are the 73 request registers of each column bank, which hang
-below the gate that stands at the bank's SRAM clock pin (section 6.5).
-The rest of the tree spreads over about 35 ps at SS.
+``clk`` reaches 15,506 registers through 75 clock gates, 51 of them the
+unit gates of release 2.1 (section 8.6). Its latest registers are the 73
+request registers of each column bank, which hang below the gate that
+stands at the bank's SRAM clock pin (section 6.5).
 
-``cfg_clk`` reaches 163 registers through 30 buffers in 17 levels, 14 of
-them a chain at its root (run r09). Both
+``cfg_clk`` reaches 163 registers through 28 buffers in 18 levels, 16 of
+them at its root (run r10). Both
 clocks arrive at the block's ports together, and every path between the
 domains is timed as a single-cycle path whose port budget counts from the
 mean register arrival of each clock. A difference of mean arrivals would
-therefore be paid as skew by every crossing. Fourteen buffers at the
-``cfg_clk`` root (a chain of thirteen, and a port buffer chosen by the
-ECO stage, BUFx4 in run r09) bring its mean arrival to within 3.2 ps of that of ``clk`` at
-SS and 0.6 ps at FF by this report, and 2.0 and 0.45 ps by the sign-off
-command's own figures (run r09). The tree stage builds the chain on the
+therefore be paid as skew by every crossing. The buffers at the
+``cfg_clk`` root (a chain, and a port buffer chosen by the ECO stage,
+BUFx6f in run r10) bring its mean arrival to within 0.4 ps of that of
+``clk`` at SS and 4.4 ps at FF by this report, and 1.9 and 2.8 ps by the
+sign-off command's own figures (run r10). The tree stage builds the chain on the
 placement estimate, which in run r04 read the ``clk`` tree about 7 ps long
 and the chain about 9 ps short against the extracted layout, so it aims
 16 ps under the estimated ``clk`` arrival. That bias did not hold on the
@@ -802,7 +802,7 @@ at FF with the early derate. The SRAM clock must therefore lead the
 ``bank_req`` registers by at least 20 ps at FF, or the SRAM inputs need
 hold cells. The lead is taken from the setup of the same paths at SS,
 whose worst slack into a bank (request registers and SRAM inputs) is
-115.6 ps (bank 13) in the layout of run r09 with the lead included.
+125.8 ps (bank 15) in the layout of run r10 with the lead included.
 
 The lead is built into the tree. The SRAM clock pin is connected straight
 to the output of its bank's clock gate, and the gate stands beside the
@@ -814,7 +814,7 @@ with the registers. The table below gives the lead, the mean arrival of
 the driving registers less the arrival at the SRAM clock pin, over the 16
 column banks and the two basis stores.
 
-.. list-table:: SRAM clock lead (run r09, commit d9f9ad2)
+.. list-table:: SRAM clock lead (run r10, commit 41ff990)
    :header-rows: 1
 
    * - Macros
@@ -822,23 +822,23 @@ column banks and the two basis stores.
      - Lead at FF (ps)
      - Hold cells on SRAM inputs
    * - Banks 0 to 3 and 12 to 15 (the outer quads)
-     - 71.8 to 106.9
-     - 41.2 to 65.5
+     - 102.7 to 113.9
+     - 61.2 to 71.4
      - 0
    * - Banks 4 to 11 (the inner quads)
-     - 59.4 to 121.7
-     - 33.5 to 74.9
+     - 71.3 to 112.7
+     - 40.5 to 69.1
      - 0
    * - Basis stores
-     - 61.9 to 62.1
-     - 35.6 to 35.8
+     - 64.9 to 66.3
+     - 36.2 to 38.7
      - 0 and 0
 
 Each basis store is also read by the output unit's drain registers and a
 selector register, 11 of its 85 driving registers, which sit on the
-ungated tree and lead the SRAM clock by only 19.9 to 21.5 ps at FF in
-run r09 (10 to 12 ps in run r05, when the basis stores' inputs carried
-hold cells; in run r09 they carry none).
+ungated tree and lead the SRAM clock by only 18.3 to 19.7 ps at FF in
+run r10 (19.9 to 21.5 ps in run r09; 10 to 12 ps in run r05, when the
+basis stores' inputs carried hold cells; in run r10 they carry none).
 
 7 Floorplan
 ===========
@@ -1025,9 +1025,9 @@ The lower layers are unchanged, since M5 to M7 also carry signals. Run r05
 (commit a67d2e4) dropped 1.57% (11.0 mV of 0.7 V) at the worst point of
 either rail, with a block power of 69.5 mW, of which the 18 SRAMs take
 37.0 mW at the specified powers. At the 1,150 MHz grade (section 8.2),
-run r09 (commit d9f9ad2) dropped 1.39% (9.75 mV) on VDD at bank 15 and
-1.80% (12.6 mV) on VSS at bank 6, with a block power of 80.8 mW, of which
-the SRAMs take 42.2 mW. Signals use M1 to M7 between the straps.
+run r10 (commit 41ff990) dropped 1.38% (9.68 mV) on VDD at bank 15 and
+1.81% (12.6 mV) on VSS at bank 6, with a block power of 72.8 mW, of which
+the SRAMs take 42.3 mW. Signals use M1 to M7 between the straps.
 
 7.5 Port buffers
 ----------------
@@ -1219,3 +1219,67 @@ setup repair may give a combinational cell its SLVT twin where a path
 needs it, and may size a scan flop up. Flops, latches, clock gates, tie
 cells and the clock tree stay LVT. The SLVT share must stay within 28% of
 the standard cells, taps and fill not counted.
+
+
+8.6 Power and clock gating
+--------------------------
+
+The block's power budget at this grade is 76 mW on the workload at TT,
+the SRAMs counted at the powers of section 8.2 with their Liberty clock
+power. Release 2.0 drew 80.80 mW (run r09), of which 17.4 mW in
+registers: the selector, ingest, the dispatcher and the output unit
+clocked every register in every cycle, though these change in under 0.3%
+of the cycles of a group. From release 2.1 their registers stand behind
+51 clock gates, which open only in the cycles in which the registers
+load. The lanes, bank ports and basis ports keep their 24 gates.
+
+.. list-table:: Clock gates added in release 2.1
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Registers behind them
+     - What opens them
+   * - Selector
+     - 26
+     - layer lists (fill list, one gate a fill entry, and drain list),
+       list read port, search stages, running total, group context,
+       list sequence numbers, live flags
+     - a layer accept, a power write, a list copy, a result that reaches
+       the search, a group start, a drain
+   * - Square root, dividers and adder of the selector
+     - 5
+     - data registers
+     - a start and the busy period, a valid at the stage
+   * - Ingest
+     - 10
+     - input register, each beat-buffer entry, each context half, the
+       three whitening stages
+     - an accepted beat, a push into that entry, a group start, a word in
+       the stage
+   * - Noise weight of ingest
+     - 2
+     - divider data and root
+     - a start and the busy period
+   * - Dispatcher
+     - 4
+     - result record, sweep state, threshold, shared scale
+     - a result taken, a pair result or group start, a unit job issue
+   * - Output unit
+     - 2
+     - the two halves of the beat register
+     - a beat filled
+   * - Crossbar
+     - 2
+     - bank owners, drain return data
+     - a lock request or release, a drain read in flight
+
+Each gate follows the rules of sections 6.2 and 6.3: its enable is the
+union of the load conditions of the registers behind it and the unit's
+``rst``, and its test enable is ``scan_en``. The registers behind a gate
+have no hold multiplexer, except where one gate serves an array of which
+one entry loads (the sweep state of the 16 users, the fill list's users
+and modes, the counts of the two stores and the live flags). Registers
+without a reset load while the core is in reset and are not read before
+their next load. No gate changes the cycle of any port or register, so
+the read latency and the cycle count of a group are those of 2.0.

@@ -814,9 +814,10 @@ of them near a ``CLEAR``, and 17 to 27 a run land on the clearing edge.
 6.2 Results
 -----------
 
-The results below are those of the revision 2 sources of release 2.0,
-from run r09 and from ``make bench`` and ``make unit`` on the same
-sources.
+The results below are those of the revision 2 sources of release 2.1,
+with the clock gates of its units, from run r10 and from ``make unit``
+and ``make gates`` on the same sources; ``make bench`` was last run on
+the sources of release 2.0.
 
 .. list-table:: Revision 2 results
    :header-rows: 1
@@ -830,19 +831,23 @@ sources.
      - 12 of 12 runs pass on the RTL (16 of 16 items) and on the final
        netlist (24 of 24 items)
    * - ``make unit``
-     - every run of every unit bench passes
+     - every run of every unit bench passes (46 runs)
+   * - ``make gates`` (section 3.1)
+     - 72 gates meet both conditions in the workload and framing runs
    * - ``tests/test_model.py``
      - 17 passed
    * - Sign-off checks ``coverage`` and ``mutants``
-     - 98.9% of lines (1,810 of 1,830), 98.5% of branches (747 of 758);
-       mutants 27 of 30 over all modules and 18 of 20 in control logic
+     - 98.9% of lines, 98.5% of branches; mutants 90% over all modules
+       and 90% in control logic (survivors 2, 27, 30, 97 and 99)
 
 Release 1.2 found the same edge for the stop at the cap in run
 ``sweep_cap`` (4,526 edges after the group's first beat) and the same
 three ``CLEAR`` results in both simulators.
 
-Mutants 2, 33 (mutant 32 of release 1.1), 99 and 101 survive as in
-section 2.1. Mutant 27 is new. In the dispatcher's ``sweep_cap`` pulse
+In release 2.0, mutants 2, 33 (mutant 32 of release 1.1), 99 and 101
+survived as in section 2.1, and mutant 27 was new. Release 2.1's draw
+(run r10) leaves 2, 27, 97 and 99, and 30, a lane state decode
+(``lane.sv``, the ``ANGLE`` case), which has not been analysed. In the dispatcher's ``sweep_cap`` pulse
 (``dispatcher.sv``, line 476) it holds ``start`` at 0 in the term
 ``!start``, so the pulse no longer waits for a cycle without a group
 start. A group starts only while no group is active and the selector is

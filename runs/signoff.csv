@@ -18,20 +18,20 @@ trakai_rla,wire_length_um,740048
 trakai_rla_1150,bench_cycles,56053
 trakai_rla_1150,bench_group_cycles,56053
 trakai_rla_1150,bench_lanes,3
-trakai_rla_1150,cell_area_um2,15055
+trakai_rla_1150,cell_area_um2,14545
 trakai_rla_1150,core_area_um2,45121.4
 trakai_rla_1150,die_area_um2,46063.1
 trakai_rla_1150,excepted_endpoints,0
 trakai_rla_1150,exceptions,2
 trakai_rla_1150,group_cycles_at_four_lanes,42039.8
 trakai_rla_1150,group_time_ns,48710.1
-trakai_rla_1150,hold_slack_ns,0.009346
+trakai_rla_1150,hold_slack_ns,0.009028
 trakai_rla_1150,period_ns,0.869
-trakai_rla_1150,power_mw,80.8009
-trakai_rla_1150,setup_slack_ns,0.018414
-trakai_rla_1150,synth_cells,93784
-trakai_rla_1150,timed_endpoints,98535
-trakai_rla_1150,wire_length_um,782492
+trakai_rla_1150,power_mw,72.822
+trakai_rla_1150,setup_slack_ns,0.023366
+trakai_rla_1150,synth_cells,86178
+trakai_rla_1150,timed_endpoints,98685
+trakai_rla_1150,wire_length_um,764605
 trakai_rla_eco,bench_cycles,56053
 trakai_rla_eco,bench_group_cycles,56053
 trakai_rla_eco,bench_lanes,3
