@@ -202,26 +202,196 @@ foreach inst [$block getInsts] {
     }
 }
 puts $report "added [llength $added] cells"
+
+# --------------------------------------------------------------------------
+# One-site gaps at the end of a gate line
+# --------------------------------------------------------------------------
+
+# The kit's one-site filler draws its gate 0.5 nm shorter than the logic
+# cells do, at the cell's top edge (their bottom ends agree). Where a row
+# has no row beyond that edge (along an SRAM, the notch or the core edge)
+# the gate lines end there, and a one-site filler between two logic cells
+# leaves its gate short of both neighbours' gates; the deck's GATE.S.1
+# check (exact 54 nm gate pitch, by projection) then marks the 0.5 nm
+# strip, though every gate keeps the pitch. Every one-site gap between two
+# cells at such an edge (whatever the cells, so the test is wider than the
+# rule) is closed or widened to two sites by moving one of its two cells
+# by one site, where that leaves no new such gap, and the moved cells'
+# nets are routed again with the others below. A gap that no move can fix
+# stops the ECO.
+proc row_spans {} {
+    set spans [dict create]
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+        set ::row_orient([$box yMin]) [$row getOrient]
+    }
+    return $spans
+}
+proc in_row {spans y x} {
+    if {[dict exists $spans $y]} {
+        foreach span [dict get $spans $y] {
+            if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+# Cells of each row, by the row's lower edge; taller instances (the SRAMs)
+# in every row that they cross
+proc row_cells {spans height} {
+    set cells [dict create]
+    set y0 [lindex [lsort -integer [dict keys $spans]] 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        set y [expr {$y0 + (([$box yMin] - $y0) / $height) * $height}]
+        for {} {$y < [$box yMax]} {incr y $height} {
+            if {$y + $height > [$box yMin] && [dict exists $spans $y]} {
+                dict lappend cells $y $inst
+            }
+        }
+    }
+    return $cells
+}
+# Intervals {xMin xMax inst} of a row, sorted
+proc row_intervals {insts y} {
+    set intervals {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        lappend intervals [list [$box xMin] [$box xMax] $inst]
+    }
+    return [lsort -integer -index 0 $intervals]
+}
+# One-site gaps between two cells of row y whose site has no row beyond the
+# cells' top edge (above an R0 row, below an MX row): {x left right} each
+proc line_end_gaps {spans cells y site height} {
+    set gaps {}
+    set intervals [row_intervals [dict get $cells $y] $y]
+    foreach left [lrange $intervals 0 end-1] right [lrange $intervals 1 end] {
+        set x [lindex $left 1]
+        if {[lindex $right 0] - $x != $site} continue
+        set middle [expr {$x + $site / 2}]
+        if {![in_row $spans $y $middle]} continue
+        set beyond [expr {$::row_orient($y) eq "MX" ? $y - $height : $y + $height}]
+        if {![in_row $spans $beyond $middle]} {
+            lappend gaps [list $x [lindex $left 2] [lindex $right 2]]
+        }
+    }
+    return $gaps
+}
+
+# The cells that abut inst to the right (direction 1) or to the left (-1),
+# inst first, up to a gap; 40 at most
+proc abutting {intervals inst direction} {
+    set index [lsearch -exact -index 2 $intervals $inst]
+    set run [list $inst]
+    while {[llength $run] < 40} {
+        set next [expr {$index + $direction}]
+        if {$next < 0 || $next >= [llength $intervals]} break
+        set here [lindex $intervals $index]
+        set there [lindex $intervals $next]
+        if {$direction > 0 ? [lindex $there 0] != [lindex $here 1] : [lindex $there 1] != [lindex $here 0]} break
+        lappend run [lindex $there 2]
+        set index $next
+    }
+    return $run
+}
+proc shift {insts step} {
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $step}] $y
+    }
+}
+
+set spans [row_spans]
+set first_row [lindex [$block getRows] 0]
+set site [[$first_row getSite] getWidth]
+set height [[$first_row getSite] getHeight]
+set dbu [$block getDbUnitsPerMicron]
+set cells [row_cells $spans $height]
+set moved {}
+set gap_count 0
+foreach y [lsort -integer [dict keys $cells]] {
+    set gaps [line_end_gaps $spans $cells $y $site $height]
+    set tries 0
+    while {[llength $gaps] > 0} {
+        incr gap_count
+        if {[incr tries] > 20} {
+            error "eco.tcl: one-site gaps at a gate line's end in the row at y = $y stay after 20 moves"
+        }
+        lassign [lindex $gaps 0] x left right
+        set intervals [row_intervals [dict get $cells $y] $y]
+        set fixed 0
+        # Widen first (the right cell right, the left cell left), then
+        # close; each cell with the cells that abut it on the far side
+        foreach {inst step} [list $right $site $left [expr {-$site}] $right [expr {-$site}] $left $site] {
+            set run [abutting $intervals $inst [expr {$inst eq $right ? 1 : -1}]]
+            set movable 1
+            foreach cell $run {
+                if {[$cell getPlacementStatus] ne "PLACED" || [[$cell getMaster] getHeight] != $height} {
+                    set movable 0
+                }
+            }
+            if {!$movable} continue
+            shift $run $step
+            set legal 1
+            foreach cell $run {
+                set box [$cell getBBox]
+                if {![in_row $spans $y [$box xMin]] || ![in_row $spans $y [expr {[$box xMax] - 1}]]} {
+                    set legal 0
+                }
+            }
+            if {$legal} {
+                set intervals_after [row_intervals [dict get $cells $y] $y]
+                foreach a [lrange $intervals_after 0 end-1] b [lrange $intervals_after 1 end] {
+                    if {[lindex $b 0] < [lindex $a 1]} {
+                        set legal 0
+                        break
+                    }
+                }
+            }
+            if {$legal} {
+                set after [line_end_gaps $spans $cells $y $site $height]
+                if {[llength $after] < [llength $gaps]} {
+                    lappend moved {*}$run
+                    puts $report [format "moved %d cells from %s (%s) by %+.3f um, gap at x %.3f y %.3f um" \
+                        [llength $run] [$inst getName] [[$inst getMaster] getName] \
+                        [expr {double($step) / $dbu}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+                    set gaps $after
+                    set fixed 1
+                    break
+                }
+            }
+            shift $run [expr {-$step}]
+        }
+        if {!$fixed} {
+            error "eco.tcl: no one-site move fixes the gap at x = $x in the row at y = $y"
+        }
+    }
+}
+puts $report "one-site gaps at a gate line's end: $gap_count, [llength $moved] cells moved"
 summary after
 
 # --------------------------------------------------------------------------
 # Routing of the changed nets
 # --------------------------------------------------------------------------
 
-set changed $added
+set changed [concat $added $moved]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $master_before $name] && [dict get $master_before $name] ne [[$inst getMaster] getName]} {
         lappend changed $inst
     }
 }
-puts $report "resized [expr {[llength $changed] - [llength $added]}] cells"
+puts $report "resized [expr {[llength $changed] - [llength $added] - [llength $moved]}] cells"
 
 set touched [dict create]
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        if {$net ne "NULL" && ([$net getSigType] eq "SIGNAL"
+                               || ([$net getSigType] eq "CLOCK" && [lsearch -exact $moved $inst] >= 0))} {
             dict set touched [$net getName] $net
         }
     }

@@ -32,7 +32,7 @@ check_libs = $(foreach vt,RVT LVT SLVT, \
 require = @test -r "$($(1))" || { echo "FAIL  $(1) names no readable file: '$($(1))'"; exit 1; }
 
 OWN_CHECKS = check-reset-x check-scan-shift check-bank-slack check-vt-share check-congestion \
-             check-clock-tree check-hold-cells check-input-hold
+             check-clock-tree check-hold-cells check-input-hold check-filler-gates
 
 .PHONY: own-checks $(OWN_CHECKS)
 

@@ -77,3 +77,10 @@ filler-gates:
 	    $(if $(FILLER_GATES_EXPECT),--expect $(FILLER_GATES_EXPECT)) \
 	    $(FILLER_GATES_DEF) $(FILLER_GATES_GDS) > $(DRC_DRAWS_DIR)/filler_gates.txt; \
 	    status=$$?; cat $(DRC_DRAWS_DIR)/filler_gates.txt; exit $$status
+
+# One of the own checks of make signoff: the final layout holds no such
+# place, since the ECO stage moves a cell off each one-site gap at a gate
+# line's end (flow/eco.tcl).
+.PHONY: check-filler-gates
+check-filler-gates:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) filler-gates FILLER_GATES_EXPECT=0
