@@ -49,9 +49,10 @@ with the case's expected beats, and ends each run with ``BENCH PASS``.
    * - ``handover``
      - handover
      - One or two users, so lanes hand one bank over back to back (R3)
-   * - ``slow_user``
-     - slow_user
-     - One user needs six sweeps while the others stop after one (R4)
+   * - ``sweep_cap``
+     - sweep_cap, slow_user
+     - STATUS.SWEEP_CAP across groups, CLEAR and its clearing edge; one
+       user needs six sweeps while the others stop after one (R4)
    * - ``backpressure``
      - short
      - Random valid and ready on both streams and every AXI4-Lite channel,

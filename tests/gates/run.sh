@@ -3,7 +3,7 @@
 # run.sh  clock gate checks beside the top-level testbench
 # ==========================================================================
 
-# Usage: make gates [GATE_RUNS="workload handover"], which passes the
+# Usage: make gates [GATE_RUNS="workload framing"], which passes the
 # simulator's command line as SIM_BENCH. RTL_DIR and GATE_TABLE point the
 # run at another copy of the RTL or table, BUILD_DIR at another folder.
 
@@ -15,7 +15,7 @@ root=$(cd "$here/../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
 table=${GATE_TABLE:-$here/gates.txt}
 build=${BUILD_DIR:-$root/build/gates}
-runs=${*:-workload handover}
+runs=${*:-workload framing}
 
 cd "$root"
 mkdir -p "$build"
