@@ -847,8 +847,8 @@ three ``CLEAR`` results in both simulators.
 
 In release 2.0, mutants 2, 33 (mutant 32 of release 1.1), 99 and 101
 survived as in section 2.1, and mutant 27 was new. Release 2.1's draw
-(run r10) leaves 2, 27, 97 and 99, and 30, a lane state decode
-(``lane.sv``, the ``ANGLE`` case), which has not been analysed. In the dispatcher's ``sweep_cap`` pulse
+(run r10) leaves 2, 27, 97 and 99, and 30, a lane state decode; 30 is
+analysed at the end of this section. In the dispatcher's ``sweep_cap`` pulse
 (``dispatcher.sv``, line 476) it holds ``start`` at 0 in the term
 ``!start``, so the pulse no longer waits for a cycle without a group
 start. A group starts only while no group is active and the selector is
@@ -861,6 +861,24 @@ fall on one edge, all 12 runs passed in the simulator of ``make bench``
 without that error, which fired at once when given a start alone. The
 term is redundant in the RTL, which was kept as the layout ECO of
 release 1.2 implemented it.
+
+**Mutant 30.** In lane 1 it inverts bit 0 of ``state`` in the decode of
+the ``ANGLE`` case (``lane.sv``, line 620) in the logic of ``count`` only.
+``ANGLE`` is 3'b111 and ``DRAIN`` 3'b110, so in the mutant the ``ANGLE``
+branch's ``count <= '0`` is taken in ``DRAIN`` (when ``angle_finishing``
+is high) and not in ``ANGLE``. ``count`` changes only by an issued read,
+which needs ``state == PASS``, and by the clears of ``START``, ``LOCK``,
+the last read of a pass and ``ANGLE``. ``DRAIN``, ``TAIL`` and ``ANGLE``
+are entered only from the last read of a pass (``TAIL`` and ``DRAIN``) or
+from ``DRAIN`` (``ANGLE``), and the last read clears ``count`` at the same
+edge. So ``count`` is 0 in every cycle in ``DRAIN``, ``TAIL`` and
+``ANGLE``, whatever its value out of reset (it has no reset), and both
+changes of the mutant write 0 over 0: the mutant is equivalent, and no
+bench run can catch it. On a copy of the RTL with an error whenever
+``count`` is not 0 in ``DRAIN``, ``ANGLE`` or ``TAIL``, all 12 runs of
+``make bench`` passed without that error (RTL of main at
+782a7d3); with ``PASS`` added to the three states it fired in run
+``workload`` ("count 1 in state 3"). The mutant itself was not simulated.
 
 The checks below were each seen to fail once, on copies outside the
 repository.
