@@ -23,8 +23,14 @@ SRAMs stay out of every draw. This script:
    reference windows fires in an undrawn window, or if a clip, a deck run
    or a report can't be made or read.
 
-A report is kept from an earlier run where the clip and the deck are
-byte-identical to those it was made from (a .sha256 file beside it).
+A report is kept from an earlier run where the deck is byte-identical to
+the one it was made from and the clip is either byte-identical to that
+run's clip or holds the same shapes and texts on every layer (the clip of
+that run is kept beside it, with the SHA-256 of clip and deck in a
+.sha256 file). A changed layout, even in a few nets, writes its GDS in
+another order, so equal windows give clips of other bytes; the deck reads
+shapes and texts only. The summary counts the reports kept each way and
+the deck runs.
 
 The SRAMs are empty cells in the GDS (the kit has no layout for them), as
 they are black boxes to sign-off; the clips hold the wiring and the grid
@@ -141,14 +147,54 @@ def digest(path):
         return hashlib.sha256(handle.read()).hexdigest()
 
 
+def same_shapes(path_a, path_b):
+    """Whether two flat clips hold the same shapes and texts on every layer"""
+    layouts = []
+    for path in (path_a, path_b):
+        layout = db.Layout()
+        layout.read(path)
+        layouts.append(layout)
+    keys = set()
+    for layout in layouts:
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            keys.add((info.layer, info.datatype))
+    for key in keys:
+        regions = []
+        texts = []
+        for layout in layouts:
+            index = layout.find_layer(*key)
+            if index is None:
+                regions.append(db.Region())
+                texts.append(set())
+                continue
+            regions.append(db.Region(layout.top_cell().begin_shapes_rec(index)))
+            texts.append({(text.string, text.x, text.y)
+                          for text in db.Texts(layout.top_cell().begin_shapes_rec(index)).each()})
+        if not (regions[0] ^ regions[1]).is_empty() or texts[0] != texts[1]:
+            return False
+    return True
+
+
 def run_deck(deck, clip, report, log):
-    """The deck on one clip; a report of an equal clip and deck is kept"""
+    """The deck on one clip (written as clip + '.new'); a report of an
+    equal clip and deck is kept. Returns how: 'bytes', 'shapes' or 'run'."""
     stamp = report + ".sha256"
-    key = digest(clip) + " " + digest(deck)
-    if os.path.exists(report) and os.path.exists(stamp):
+    fresh = clip + ".new"
+    key = digest(fresh) + " " + digest(deck)
+    if os.path.exists(report) and os.path.exists(stamp) and os.path.exists(clip):
         with open(stamp) as handle:
-            if handle.read().strip() == key:
-                return
+            old_clip, old_deck = (handle.read().split() + ["", ""])[:2]
+        if old_deck == digest(deck) and old_clip == digest(clip):
+            if old_clip == digest(fresh):
+                os.replace(fresh, clip)
+                return "bytes"
+            if same_shapes(clip, fresh):
+                os.replace(fresh, clip)
+                with open(stamp, "w") as handle:
+                    handle.write(key + "\n")
+                return "shapes"
+    os.replace(fresh, clip)
     for path in (report, stamp):
         if os.path.exists(path):
             os.remove(path)
@@ -161,6 +207,7 @@ def run_deck(deck, clip, report, log):
         raise RuntimeError(f"the deck stopped on {clip} (exit {status}), see {log}")
     with open(stamp, "w") as handle:
         handle.write(key + "\n")
+    return "run"
 
 
 def main():
@@ -221,18 +268,19 @@ def main():
     for kind, windows in (("undrawn", filled), ("reference", neighbours)):
         for column, row in windows:
             stem = os.path.join(arguments.out, f"{kind}_{column}_{row}")
-            write_clip(layout, top, window_box(column, row), stem + ".gds", inject == (column, row))
+            write_clip(layout, top, window_box(column, row), stem + ".gds.new", inject == (column, row))
             jobs.append((kind, (column, row), stem))
 
     results = {}
     failures = 0
+    ways = collections.Counter()
     with concurrent.futures.ThreadPoolExecutor(arguments.workers) as pool:
         futures = {pool.submit(run_deck, arguments.deck, stem + ".gds", stem + ".lyrdb", stem + ".log"):
                    (kind, window, stem) for kind, window, stem in jobs}
         for future in concurrent.futures.as_completed(futures):
             kind, window, stem = futures[future]
             try:
-                future.result()
+                ways[future.result()] += 1
                 results[(kind, window)] = markers(stem + ".lyrdb", window_box(*window))
             except RuntimeError as error:
                 print(f"FAIL  {error}")
@@ -261,6 +309,8 @@ def main():
     for row in reversed(range(rows)):
         print("".join("#" if (c, row) in covered else "+" if (c, row) in filled else "." if (c, row) in empty
                       else "?" for c in range(columns)))
+    print(f"deck reports: {ways['run']} run here, {ways['bytes']} kept from a byte-identical clip, "
+          f"{ways['shapes']} kept from a clip with the same shapes and texts")
     checked = sum(1 for kind, _ in results if kind == "undrawn")
     print(f"{checked} undrawn windows with shapes run, {len(empty)} empty; "
           f"{sum(judged.values())} markers in rules absent from {len(neighbours)} reference windows")
