@@ -6,7 +6,7 @@
 trakai_rla slack by bank
 =============================
 
-This table was written by ``scripts/bank_slack.tcl`` (``make signoff``) from the sign-off run r10 of commit 41ff990 (release 2.1, ``clk`` at 869 ps) and copied here unchanged.
+This table was written by ``scripts/bank_slack.tcl`` (``make signoff``) from the sign-off run r11 of commit ac3d2fe (release 2.1, ``clk`` at 869 ps) and copied here unchanged.
 
 The table below gives, for each column bank and basis store, the worst setup
 slack at the slow corner (SS) of the paths into it, which end at its request

@@ -6,7 +6,7 @@
 trakai_rla clock trees
 ===========================
 
-The sign-off run r10 of commit 41ff990 (release 2.1, ``clk`` at 869 ps,
+The sign-off run r11 of commit ac3d2fe (release 2.1, ``clk`` at 869 ps,
 ``make signoff``, own check ``check-clock-tree``) made the tables below,
 and they were copied here unchanged. They were written by ``scripts/clock_tree.tcl`` from the netlist
 ``build/signoff/trakai_rla/layout/final.v`` with the parasitics ``build/signoff/trakai_rla/parasitics/SS.spef``
@@ -41,7 +41,7 @@ part of the tree, and it includes the enable checks of the clock gates.
      - SS
      - 15506
      - 304.2
-     - 319.9
+     - 320.0
      - 356.7
      - 52.5
      - 174.3
@@ -223,7 +223,7 @@ over the mean and the earliest of these registers.
      - 88.3
      - 86.7
      - 158.8
-     - 209.5
+     - 209.6
      - 50.8
      - 49.1
    * - Bank 12
@@ -248,7 +248,7 @@ over the mean and the earliest of these registers.
      - 57.6
    * - Bank 14
      - 73
-     - 244.6
+     - 244.7
      - 348.7
      - 104.0
      - 102.7

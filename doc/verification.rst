@@ -646,6 +646,16 @@ copy, outside the repository, and failed as below.
      - Both hold tables of ``chan_tvalid`` in the SS func model raised by
        20 ps
      - "chan_tvalid hold: model 67.2706 ps, flat 85.21 ps", exit 1
+   * - ``scripts/filler_gates.py`` (``check-filler-gates``)
+     - The final layout of run r10 (before the ECO stage moved cells off
+       one-site gaps at a gate line's end)
+     - "expected 0, found 2", at (7,13) and (20,9)
+   * - ``scripts/drc_undrawn.py``
+     - A 10 nm square of M3 added to undrawn window (7,13) of run r11's
+       layout, whose clip of run r10 had a report (``--windows 7,13
+       --inject 7,13``)
+     - The report was not kept, the deck ran again: "FAIL 2 markers of
+       M3.W.1 in undrawn window 7,13", with M3.A.1
 
 5 Own checks beside sign-off
 ============================
@@ -698,6 +708,13 @@ own scripts do, from ``scripts/checks.mk``. Each fails on a missing input.
    * - Timing models in place of the block against flat timing, every
        port path within 10 ps (integration notes, section 6.2)
      - ``scripts/check_liberty.tcl``
+   * - No one-site filler between two logic cells at a gate line's end,
+       where the kit's deck marks GATE.S.1 (own check of ``make signoff``)
+     - ``scripts/filler_gates.py``
+   * - The kit's DRC deck on every window of the die that no sign-off
+       draw took (``make drc-undrawn``, after ``make drc-draws``; not in
+       ``make signoff``)
+     - ``scripts/drc_undrawn.py``
 
 The scan simulation is zero-delay, so lockup-latch timing is left to the
 sign-off timing of mode ``shift``. The bank slack table reads the kit's

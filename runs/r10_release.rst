@@ -327,10 +327,28 @@ every mode and corner; the timing models agree with flat timing within
 1.02 ps (``scan_out[3]``, output max), against 6.56 ps in 2.0.
 
 ``signoff run signoff/trakai_rla_1150.toml --release`` reached no
-verdict. It ran beside the DRC stand-in and a second build, the machine
-ran out of memory, and the kernel stopped it after 16 checks had passed
-(lock, design, bench, coverage, crossings, equiv, slack, corners, lvs
-among them). It is to be run again on its own.
+verdict at first. It ran beside the DRC stand-in and a second build, the
+machine ran out of memory, and the kernel stopped it after 16 checks had
+passed (lock, design, bench, coverage, crossings, equiv, slack, corners,
+lvs among them). Run again on the same clone and build with nothing else
+heavy on the machine, it passed in 3,268 s (last lines of its log):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3137 s
+           note: the deck ran on 98 of the die's 486 windows; --seed draws others
+           note: 92720 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  routing      6 of 6 items passed, 3171 s
+   PASS  rtl          7 of 7 items passed, 3192 s
+   PASS  mutants      2 of 2 items passed, 3208 s
+   PASS  ir           2 of 2 items passed, 3268 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS trakai_rla_1150: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of ``make signoff`` above. Release 2.1 was then
+moved to the layout of run r11, which removes the two GATE.S.1 places of
+section 5.
 
 7 Release 2.1 against 2.0
 =========================
@@ -417,8 +435,10 @@ port.
   38.7 ps) to 20 ps.
 * The ``rtl`` check is not a full proof. Mutants 2, 27, 30, 97 and 99 of
   the sign-off's draw survive (30 is new in this draw, a lane state
-  decode; it is not analysed yet).
-* The ``--release`` run has no verdict (section 6).
+  decode; analysed after this run as equivalent, verification section
+  6.2).
+* The ``--release`` run had no verdict when this record was first
+  written; its rerun passed (section 6).
 * CI (``.ci/run`` on a clean clone of main, empty HOME) passed, 6 steps
   with the clock-gate test, in 1,306 s beside the release run, the DRC
   stand-in and a second build; it was not timed on an idle machine.

@@ -9,7 +9,7 @@ trakai_rla runs
 Each run below was made by ``make`` from the commit it names, on the slow
 corner (SS, 5% derate, 30 ps setup uncertainty), in LVT up to r08 and with
 SLVT from setup repair after the clock tree in r09. Runs up to r08 are at
-1.0 GHz, r09 and r10 at 1,150 MHz. Slack before the
+1.0 GHz, r09 to r11 at 1,150 MHz. Slack before the
 clock tree is taken with ideal clocks and estimated parasitics, and
 overflow is that of the placed stage's global route on M2 to M7. A record
 of each run that decided something stands beside this table.
@@ -141,6 +141,17 @@ of each run that decided something stands beside this table.
      - 86,178
      - 14,545
      - ``r10_release.rst``
+   * - r11
+     - ac3d2fe
+     - sign-off, release 2.1 (r10 with the ECO's one-site gap moves)
+     - +23.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 86,178
+     - 14,545
+     - ``r11_release.rst``
 
 From r02 on, WNS and hold are the sign-off command's worst over every
 mode and corner with extracted parasitics, and the DRC count is that of

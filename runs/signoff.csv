@@ -25,10 +25,10 @@ trakai_rla_1150,excepted_endpoints,0
 trakai_rla_1150,exceptions,2
 trakai_rla_1150,group_cycles_at_four_lanes,42039.8
 trakai_rla_1150,group_time_ns,48710.1
-trakai_rla_1150,hold_slack_ns,0.009028
+trakai_rla_1150,hold_slack_ns,0.009027
 trakai_rla_1150,period_ns,0.869
 trakai_rla_1150,power_mw,72.822
-trakai_rla_1150,setup_slack_ns,0.023366
+trakai_rla_1150,setup_slack_ns,0.023428
 trakai_rla_1150,synth_cells,86178
 trakai_rla_1150,timed_endpoints,98685
 trakai_rla_1150,wire_length_um,764605
