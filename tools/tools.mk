@@ -19,12 +19,13 @@ SYNTH_CMD = $(GATESYN) tools/synth.tcl
 # --------------------------------------------------------------------------
 
 # The stock flow runs on laypnr. Each stage is called by its do- target, so
-# that the top Makefile alone decides what is stale.
+# that the top Makefile alone decides what is stale. FLOW_LEVEL tells
+# flow/config.mk which level's floorplan to lay out.
 FLOW_THREADS  ?= 4
 PLACE_THREADS ?= 8
 ROUTE_THREADS ?= 8
 FLOW_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(abspath flow/config.mk) \
+           DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_LEVEL=$(LEVEL) \
            WORK_HOME=$(abspath $(FLOW_WORK)) \
            SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
            OPENROAD_EXE=$(LAYPNR) \
