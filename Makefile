@@ -10,9 +10,28 @@ SHELL := /bin/bash
 # Settings given on this command line stay out of the layout flow's make.
 MAKEOVERRIDES :=
 
-BUILD         = build
+# The level that every target from the floorplan to the hand-off builds:
+# the 1,150 MHz grade in the L (trakai_rla_1150, the default, build/) or
+# the derivative in the rectangular slot (trakai_rla_rect, in a build
+# folder of its own, so that both can be built in one checkout at once).
+# Both lay out the same synthesized netlist, which is built once.
+LEVEL ?= trakai_rla_1150
+ifeq ($(LEVEL),trakai_rla_1150)
+BUILD              = build
+FLOORPLAN_CHECK    = scripts/check_floorplan.tcl
+LEVEL_FLOW_SOURCES =
+else ifeq ($(LEVEL),trakai_rla_rect)
+BUILD              = build/trakai_rla_rect
+FLOORPLAN_CHECK    = scripts/check_floorplan_rect.tcl
+LEVEL_FLOW_SOURCES = $(wildcard flow/rect/*)
+else
+$(error LEVEL is trakai_rla_1150 or trakai_rla_rect, not '$(LEVEL)')
+endif
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+
 STAMPS        = $(BUILD)/stamps
-SYNTH_DIR     = $(BUILD)/trakai_rla/synth
+SYNTH_STAMPS  = build/stamps
+SYNTH_DIR     = build/trakai_rla/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/trakai_rla.v
 FLOW_DIR      = $(BUILD)/flow
 FLOW_WORK     = $(FLOW_DIR)/work
@@ -23,16 +42,18 @@ ECO_DIR       = $(BUILD)/eco
 ECO_RESULTS   = $(FLOW_WORK)/results/asap7/trakai_rla/eco
 FINAL_DIR     = $(BUILD)/final
 SIGNOFF_DIR   = $(BUILD)/signoff/trakai_rla
+CHECKS_DIR    = $(BUILD)/checks
 
 SDC          = constraints/trakai_rla.sdc
-FLOW_SOURCES = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_places.tsv flow/pdn.tcl
+FLOW_SOURCES = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_places.tsv flow/pdn.tcl \
+               $(LEVEL_FLOW_SOURCES)
 SCAN_SOURCES = flow/scan_swap.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/spares.tcl
 CTS_SOURCES  = flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl flow/scan_reorder.tcl
 
 # The project's own checks of the signed-off layout (scripts/checks.mk), on
 # the netlist, layout and parasitics that the sign-off run wrote, and the
 # read-latency simulation
-PROJECT_CHECKS = "$(MAKE) --no-print-directory own-checks \
+PROJECT_CHECKS = "$(MAKE) --no-print-directory own-checks LEVEL=$(LEVEL) \
                      FINAL_NETLIST=$(SIGNOFF_DIR)/layout/final.v \
                      FINAL_DEF=$(SIGNOFF_DIR)/layout/final.def \
                      SPEF_SLOW=$(SIGNOFF_DIR)/parasitics/SS.spef \
@@ -101,30 +122,32 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: sources changed"; fi
 endef
 
-$(STAMPS)/synth.hash: FORCE
+$(SYNTH_STAMPS)/synth.hash: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk Makefile)
 
 $(STAMPS)/floorplan.hash: FORCE
 	$(call stamp,$(SDC) $(FLOW_SOURCES) flow/export.tcl tools/tools.mk Makefile)
 
 $(STAMPS)/place.hash: FORCE
-	$(call stamp,flow/config.mk $(SCAN_SOURCES) flow/export.tcl flow/report.tcl flow/picture.tcl flow/path_classes.tcl \
-	    tools/tools.mk Makefile)
+	$(call stamp,flow/config.mk $(LEVEL_FLOW_SOURCES) $(SCAN_SOURCES) flow/export.tcl flow/report.tcl flow/picture.tcl \
+	    flow/path_classes.tcl tools/tools.mk Makefile)
 
 $(STAMPS)/cts.hash: FORCE
-	$(call stamp,$(SDC) flow/config.mk $(CTS_SOURCES) flow/export.tcl flow/path_classes.tcl tools/tools.mk Makefile)
+	$(call stamp,$(SDC) flow/config.mk $(LEVEL_FLOW_SOURCES) $(CTS_SOURCES) flow/export.tcl flow/path_classes.tcl \
+	    tools/tools.mk Makefile)
 
 $(STAMPS)/route.hash: FORCE
-	$(call stamp,flow/config.mk flow/route_capacity.tcl tools/tools.mk Makefile)
+	$(call stamp,flow/config.mk $(LEVEL_FLOW_SOURCES) flow/route_capacity.tcl tools/tools.mk Makefile)
 
 $(STAMPS)/final.hash: FORCE
-	$(call stamp,flow/config.mk flow/final_rc.tcl scripts/gds_timestamps.py tools/tools.mk Makefile)
+	$(call stamp,flow/config.mk $(LEVEL_FLOW_SOURCES) flow/final_rc.tcl scripts/gds_timestamps.py tools/tools.mk \
+	    Makefile)
 
 $(STAMPS)/picture.hash: FORCE
-	$(call stamp,flow/picture.tcl scripts/check_floorplan.tcl)
+	$(call stamp,flow/picture.tcl $(FLOORPLAN_CHECK))
 
 $(STAMPS)/eco.hash: FORCE
-	$(call stamp,$(SDC) flow/eco.tcl tools/tools.mk Makefile)
+	$(call stamp,$(SDC) flow/eco.tcl $(LEVEL_FLOW_SOURCES) tools/tools.mk Makefile)
 
 $(STAMPS)/equivalence.hash: FORCE
 	$(call stamp,$(RTL_FILES) $(EQUIV_SOURCES) tools/tools.mk Makefile)
@@ -135,7 +158,7 @@ $(STAMPS)/equivalence.hash: FORCE
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(STAMPS)/synth.hash
+$(SYNTH_NETLIST): $(SYNTH_STAMPS)/synth.hash
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl.f
@@ -157,7 +180,7 @@ $(FLOW_DIR)/floorplan.def: $(STAMPS)/floorplan.hash $(SYNTH_NETLIST)
 
 check-floorplan: $(FLOW_DIR)/floorplan.def
 	CHECK_DEF=$< CHECK_STAGE=floorplan CHECK_LEFS="$(VIEW_LEFS)" \
-	    $(CHECK_CMD) scripts/check_floorplan.tcl
+	    $(CHECK_CMD) $(FLOORPLAN_CHECK)
 
 # --------------------------------------------------------------------------
 # Placement: global placement with timing, electrical repair, legalization
@@ -184,7 +207,7 @@ $(FLOW_DIR)/place.def: $(STAMPS)/place.hash $(FLOW_DIR)/floorplan.def
 
 check-place: $(FLOW_DIR)/place.def
 	CHECK_DEF=$< CHECK_STAGE=place CHECK_LEFS="$(VIEW_LEFS)" \
-	    $(CHECK_CMD) scripts/check_floorplan.tcl
+	    $(CHECK_CMD) $(FLOORPLAN_CHECK)
 
 # --------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
@@ -213,7 +236,7 @@ $(FLOW_DIR)/cts.def: $(STAMPS)/cts.hash $(FLOW_DIR)/place.def
 	    || { grep FAIL $(FLOW_DIR)/cts_classes.log; rm -f $@; exit 1; }
 	cat $(FLOW_DIR)/cts/path_classes.txt
 	CHECK_DEF=$@ CHECK_STAGE=cts CHECK_LEFS="$(VIEW_LEFS)" \
-	    $(CHECK_CMD) scripts/check_floorplan.tcl > $(FLOW_DIR)/cts_check.log \
+	    $(CHECK_CMD) $(FLOORPLAN_CHECK) > $(FLOW_DIR)/cts_check.log \
 	    || { cat $(FLOW_DIR)/cts_check.log; rm -f $@; exit 1; }
 
 # --------------------------------------------------------------------------
@@ -254,7 +277,7 @@ eco: $(ECO_RESULTS)/5_route.odb
 $(ECO_DIR)/signoff/parasitics/FF.spef: $(ROUTED_DIR)/trakai_rla.gds $(SYNTH_NETLIST)
 	rm -rf $(ECO_DIR)/signoff
 	mkdir -p $(ECO_DIR)
-	signoff run signoff/trakai_rla_1150.toml --only parasitics -D final=$(ROUTED_DIR) \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D final=$(ROUTED_DIR) \
 	    --out $(ECO_DIR)/signoff > $(ECO_DIR)/parasitics.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/parasitics.log; exit 1; }
 	grep -E '^PASS +parasitics' $(ECO_DIR)/parasitics.log
@@ -289,7 +312,7 @@ $(FINAL_DIR)/trakai_rla.gds: $(STAMPS)/picture.hash $(ECO_RESULTS)/5_route.odb
 	cp $(ECO_RESULTS)/6_final.v $(FINAL_DIR)/trakai_rla.v
 	cp $(ECO_RESULTS)/6_final.sdc $(FINAL_DIR)/trakai_rla.sdc
 	CHECK_DEF=$(FINAL_DIR)/trakai_rla.def CHECK_STAGE=final CHECK_LEFS="$(VIEW_LEFS)" \
-	    $(CHECK_CMD) scripts/check_floorplan.tcl > $(FINAL_DIR)/check.log \
+	    $(CHECK_CMD) $(FLOORPLAN_CHECK) > $(FINAL_DIR)/check.log \
 	    || { cat $(FINAL_DIR)/check.log; exit 1; }
 	PICTURE_DEF=$(FINAL_DIR)/trakai_rla.def PICTURE_LEFS="$(VIEW_LEFS)" \
 	PICTURE_FILE=$(FINAL_DIR)/trakai_rla.png \
@@ -308,9 +331,9 @@ SIGNOFF_ARGS ?=
 signoff: $(FINAL_DIR)/trakai_rla.gds $(SYNTH_NETLIST)
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/trakai_rla_1150.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) 2>&1 \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) 2>&1 \
 	    | tee $(BUILD)/signoff/trakai_rla.log || status=1; \
-	$(MAKE) --no-print-directory project-checks || status=1; \
+	$(MAKE) --no-print-directory project-checks LEVEL=$(LEVEL) || status=1; \
 	exit $$status
 
 project-checks:

@@ -140,3 +140,15 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # --------------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL = $(CONFIG_DIR)/final_rc.tcl
+
+# --------------------------------------------------------------------------
+# Level
+# --------------------------------------------------------------------------
+
+# The derivative in the rectangular slot (FLOW_LEVEL = trakai_rla_rect)
+# takes its outline, macro places, pins and placement settings from
+# flow/rect/config.mk; the L (trakai_rla_1150) is laid out by the settings
+# above alone.
+ifeq ($(FLOW_LEVEL),trakai_rla_rect)
+include $(CONFIG_DIR)/rect/config.mk
+endif

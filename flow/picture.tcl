@@ -97,12 +97,21 @@ foreach x [list [$die xMin] [$die xMax]] {
         }
     }
 }
-if {$inner eq "" || $missing eq ""} {
+if {[llength $xs] == 4} {
+    # A rectangle has no notch: the picture grows eastward by a strip of
+    # 45% of the die's height, and the legend stands in the strip's upper
+    # part.
+    set notch_x  [expr {double([$die xMax]) / $dbu}]
+    set notch_y  [expr {double([$die yMax]) / $dbu}]
+    set notch_dy [expr {0.45 * [$die dy] / double($dbu)}]
+    lset area 2 [expr {[lindex $area 2] + $notch_dy}]
+} elseif {$inner eq "" || $missing eq ""} {
     error "picture.tcl: the die outline has no notch to hold the legend"
+} else {
+    set notch_x  [expr {double(min([lindex $inner 0], [lindex $missing 0])) / $dbu}]
+    set notch_y  [expr {double(max([lindex $inner 1], [lindex $missing 1])) / $dbu}]
+    set notch_dy [expr {abs([lindex $inner 1] - [lindex $missing 1]) / double($dbu)}]
 }
-set notch_x  [expr {double(min([lindex $inner 0], [lindex $missing 0])) / $dbu}]
-set notch_y  [expr {double(max([lindex $inner 1], [lindex $missing 1])) / $dbu}]
-set notch_dy [expr {abs([lindex $inner 1] - [lindex $missing 1]) / double($dbu)}]
 
 # Rows from the top of the notch down, a swatch in the colour and the
 # name in white, sized to stay legible when the picture is scaled to 640
