@@ -1283,3 +1283,225 @@ and modes, the counts of the two stores and the live flags). Registers
 without a reset load while the core is in reset and are not read before
 their next load. No gate changes the cycle of any port or register, so
 the read latency and the cycle count of a group are those of 2.0.
+
+9 The rectangular derivative
+============================
+
+A derivative chip places the fronthaul interface's block away from the
+allocator, so each instance gets a rectangular slot. The derivative is the
+1,150 MHz grade of section 8 (``trakai_rla_rect``): the same RTL,
+synthesized netlist, constraints, modes, port names and budgets, laid out
+anew from the floorplan on. The L stays the product of the first chip and
+keeps its released GDS.
+
+9.1 Slot
+--------
+
+The slot is the chip's and is not derived here. The table below sets it
+against the L.
+
+.. list-table:: Slot of the derivative
+   :header-rows: 1
+
+   * - Figure
+     - L
+     - Rectangle
+   * - Outline
+     - L in a 262.872 x 175.230 um box
+     - 217.080 x 144.720 um, 4,020 sites by 536 rows
+   * - Area
+     - 37,774 um2 (box 46,063 um2)
+     - 31,415.8 um2
+   * - Core (margin of four rows)
+     - the L less 1.08 um
+     - 1.080 to 216.000 x 1.080 to 143.640 um, 528 rows
+   * - Cells and macros at the floorplan
+     - 19,455 um2
+     - 19,455 um2
+   * - Utilization of the outline at the floorplan, this netlist
+     - 51.5%
+     - 61.9%
+
+The derivative takes 17% less silicon than the L and 32% less than its
+box. With the cells at 63% of the core at the floorplan, the placer's
+target density rises from 0.60 to 0.70.
+
+9.2 Macro places
+----------------
+
+The banks keep the quads of section 7.3: two columns of two banks facing a
+12 um pin channel, columns 0.48 um apart and quads 1 um apart, R0 and MY
+only, with a 1.5 um halo and a soft placement blockage 8 um deep in each
+channel's mouth. Without the notch the crossbar's buses need not turn a
+corner, so all four quads stand flush with the core's east edge, two along
+the north edge and two along the south edge, and each north channel faces
+a south channel across the 55 um band between the rows. The basis stores
+form a facing pair west of the south quads, beside the output unit and
+its pins. The table below gives the places, as flow/rect/macros.tcl writes
+them from the core's corners.
+
+.. list-table:: Macro places (lower left corners, um)
+   :header-rows: 1
+
+   * - Macros
+     - x of the columns
+     - y of the rows
+     - Channel
+   * - Banks 0 to 3 (north, west quad)
+     - 124.038 (MY), 152.746
+     - 122.016, 99.936
+     - 140.758 to 152.746
+   * - Banks 4 to 7 (north, east quad)
+     - 170.532 (MY), 199.240
+     - 122.016, 99.936
+     - 187.252 to 199.240
+   * - Banks 8 to 11 (south, west quad)
+     - 124.038 (MY), 152.746
+     - 23.184, 1.104
+     - 140.758 to 152.746
+   * - Banks 12 to 15 (south, east quad)
+     - 170.532 (MY), 199.240
+     - 23.184, 1.104
+     - 187.252 to 199.240
+   * - Basis stores 0 and 1
+     - 77.544 (MY), 106.252
+     - 1.104
+     - 94.264 to 106.252
+
+The centroid of the 16 banks lies at (170.0, 72.4) um, in the middle of
+the band between the rows. The rest of the die west of the macros is one
+free block, 124 um wide over the full height less the basis stores. The
+placer puts one lane in the band, between the four channel mouths, and the
+two others in the west block beside ingest, the configuration slave and
+the dispatcher, which keep the west edge by their pins. The first trial
+layout, with the north quads 55 um from the west edge and the south quads
+flush east, left a free pocket in the northeast corner and split two
+lanes across it (section 9.7).
+
+9.3 Pins
+--------
+
+The pins keep the L's edges, layers, sizes and order. ``clk``, ``rst_n``,
+``chan_*`` and ``cfg_*`` stand on the west edge on M4, and ``prec_*``,
+``scan_*`` and ``test_mode`` on the south edge on M5. The north and east
+edges carry no pins. Each interface keeps its span of the edge as a
+fraction of the edge's length (``chan_*`` 0.04 to 0.50 of the west edge,
+``clk`` and ``rst_n`` 0.52 to 0.58, ``cfg_*`` 0.60 to 0.96, ``scan_*``
+and ``test_mode`` 0.02 to 0.12 of the south edge, ``prec_*`` 0.13 to
+0.40). scripts/pin_table_rect.py moves each run of pins as a whole to its
+place on the shorter edge, keeping the spacing of its pins, so every pin
+stays on its track. The output stream's 132 pins are drawn together to 30%
+of their length (36.4 to 72.0 um), so that they end west of the basis
+stores' halo at 76.0 um. The west edge of 144.72 um holds 234 pins at the
+M4 pitch of 0.096 um in about 22 um of its length.
+
+9.4 Power grid
+--------------
+
+The grid is the L's (section 7.4) over the rectangle: rails on M1 and M2,
+straps on M5 to M7, and 1.6 um straps on M8 and M9 at a 5.4 um pitch,
+which are the block's supply pins. The M5 straps cross the SRAMs' M4
+supply pins. The bumps keep the L's pitch: each rail has a bump every
+43.2 um along x, on the same straps as in the L, in rows at 25, 75 and
+125 um. The rectangle holds five columns of each rail in all three rows,
+15 bumps a rail against 16 in the L.
+
+The strap pitch follows from the 3% static drop budget as in the L. In the
+L at a 21.6 um pitch the drop was set by the north quads beyond the last
+bump row, 44 um from it. In the rectangle no point lies more than 24 um
+from a bump row (the south edge of the core, against the row at 25 um),
+so the 5.4 um pitch keeps the drop under the L's 1.81%, although the
+block's power is spread over 17% less area. The SRAMs are fed at
+the powers of section 8.2. The figure of the layout is given in section
+9.7.
+
+9.5 Read latency distance budget
+--------------------------------
+
+The read pipeline of section 4.3 is unchanged, so every bank and basis
+store returns its data five cycles after the request, with no extra stage.
+Two stages cross the die. The request stage runs from a lane's request
+register through the crossbar's owner selection to the bank's
+``bank_req`` register in the channel. The return stage runs from the
+bank's ``bank_rd`` register through the return selection to the lane's
+``ret`` register. A buffered signal wire at SS costs about 0.8 ps/um: with
+the wire and driver of section 7.6, 0.44 ps/um x d + 0.0028 ps/um2 x d^2
+with a repeater of about 12 ps every 65 um. The longest Manhattan path
+between a point of the die and a channel is 341 um, from the northwest
+corner to the foot of the southeast quad's channel, which costs about
+275 ps of wire. The table below gives the worst path of each stage at SS
+in trial 2 at placement (placement parasitics, ideal clocks), and the
+wire that its slack would still pay for.
+
+.. list-table:: Distance budget of the crossing stages at SS (trial 2, placement)
+   :header-rows: 1
+
+   * - Stage
+     - Worst path
+     - Slack (ps)
+     - Further wire (um)
+   * - Request (lane register to ``bank_req``)
+     - lane 0 ``wdata`` to bank 4
+     - +223.3
+     - 280
+   * - Return (``bank_rd`` to ``lane_ret_data``)
+     - basis store 1 ``rd_valid`` to the return of lane 0
+     - +237.2
+     - 295
+   * - Lane input (``lane_ret_data`` to the lane)
+     - return of lane 2 to its input register
+     - +616.2
+     - 770
+
+The worst request path runs from the west block to the northeast quad,
+about 160 um, so the request stage closes up to about 440 um of wire,
+more than the die's longest path of 341 um. No bank needs a sixth cycle.
+The per-bank slack table of the final layout
+(scripts/bank_slack.tcl) holds the five cycles at the derivative's
+extraction, with SS setup and FF hold on each stage of the request and
+return paths, the return rows per lane.
+
+9.6 Spares, scan and clocks
+---------------------------
+
+Spare groups stand on the L's 20 um grid over the rows of the rectangle
+(section 7.6). The eight scan chains are stitched by location after
+global placement, with a lockup latch where a chain passes from the
+``clk`` tree to the ``cfg_clk`` tree, as in the L. The clock tree is
+built as in section 6.4 from ``clk`` at 75.4 um on the west edge, and the
+SRAM clocks lead their driving registers as in section 6.5. Each register
+that drives an SRAM input must see the SRAM clock at least 20 ps ahead at
+FF, or the path needs a hold cell.
+
+9.7 Trial layouts
+-----------------
+
+Two floorplans were judged at placement before the layout went on.
+The table below gives the worst setup slack at placement (SS, ideal
+clocks, placement parasitics) for each.
+
+.. list-table:: Trial floorplans at placement
+   :header-rows: 1
+
+   * - Trial
+     - Macros
+     - Worst setup (ps)
+     - Total negative slack (ps)
+     - What the picture showed
+   * - 1
+     - north quads 55 um from the west edge, south quads and basis
+       stores flush east
+     - -53.7 (lane 2)
+     - -1,239.7
+     - lanes 1 and 2 each split between the northeast pocket and the
+       band
+   * - 2
+     - all four quads flush east, basis stores west of the south quads
+     - -19.9 (lane 0)
+     - -696.4
+     - each lane in one piece
+   * - L, run r11
+     - section 7.3
+     - -15.8 (lane 1)
+     - -950.9
+     -

@@ -97,13 +97,14 @@ foreach x [list [$die xMin] [$die xMax]] {
         }
     }
 }
-if {[llength $xs] == 4} {
+set corners [lsort -unique [lmap x $xs y $ys { list $x $y }]]
+if {[llength $corners] == 4} {
     # A rectangle has no notch: the picture grows eastward by a strip of
-    # 45% of the die's height, and the legend stands in the strip's upper
+    # 75% of the die's height, and the legend stands in the strip's upper
     # part.
     set notch_x  [expr {double([$die xMax]) / $dbu}]
     set notch_y  [expr {double([$die yMax]) / $dbu}]
-    set notch_dy [expr {0.45 * [$die dy] / double($dbu)}]
+    set notch_dy [expr {0.75 * [$die dy] / double($dbu)}]
     lset area 2 [expr {[lindex $area 2] + $notch_dy}]
 } elseif {$inner eq "" || $missing eq ""} {
     error "picture.tcl: the die outline has no notch to hold the legend"

@@ -4,13 +4,13 @@
 # ==========================================================================
 
 # Four quads of 2 x 2 banks, each quad's two columns facing a vertical pin
-# channel, as in the L. Two quads stand along the north edge, starting
-# WEST_BAND um east of the core's west edge, which leaves a band along the
-# west edge to ingest and the configuration slave. The two others stand
-# along the south edge flush with the core's east edge, and the basis
-# stores form a facing pair west of them, beside the output unit. Every
-# channel opens toward the band between the north and south rows, where
-# the lanes sit, and the five mouths alternate north and south along it.
+# channel, as in the L. Two quads stand along the north edge and two along
+# the south edge, all flush with the core's east edge, so that each north
+# channel faces a south channel across the band between the rows, where the
+# crossbar and a lane sit. The basis stores form a facing pair west of the
+# south quads, beside the output unit. The rest of the die west of the
+# macros is one free block for ingest, the configuration slave, the
+# dispatcher and the other lanes.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -64,7 +64,6 @@ set core_lx   [$core xMin]
 set core_ly   [$core yMin]
 set core_ux   [$core xMax]
 set core_uy   [$core yMax]
-set west_band [expr {round(55.0 * $dbu)}]
 
 # Macros sit on the site grid across and on the M4 track grid upright, so
 # that their pins meet the tracks; a corner that would leave the core is
@@ -88,18 +87,17 @@ proc snap_y {y direction} {
     expr {[snap [expr {$y + $pin_y}] $origin $step $direction] - $pin_y}
 }
 
-# Lower left corner of each quad: the north pair from the west band
-# eastward, the south pair from the east edge westward
+# Lower left corner of each quad, from the east edge westward
 set quad_height [expr {2 * $bank_height + $stack_gap}]
 set north_y [snap_y [expr {$core_uy - $quad_height}] down]
 set south_y [snap_y $core_ly up]
-set north_x [snap_x [expr {$core_lx + $west_band}] up]
-set south_x [snap_x [expr {$core_ux - $quad_width}] down]
+set east_x  [snap_x [expr {$core_ux - $quad_width}] down]
+set west_x  [snap_x [expr {$east_x - $quad_width - $quad_gap}] down]
 set quads [list \
-    [list $north_x $north_y] \
-    [list [snap_x [expr {$north_x + $quad_width + $quad_gap}] up] $north_y] \
-    [list [snap_x [expr {$south_x - $quad_width - $quad_gap}] down] $south_y] \
-    [list $south_x $south_y]]
+    [list $west_x $north_y] \
+    [list $east_x $north_y] \
+    [list $west_x $south_y] \
+    [list $east_x $south_y]]
 
 # --------------------------------------------------------------------------
 # Placement
