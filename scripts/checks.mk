@@ -129,10 +129,13 @@ check-bank-slack:
 # Clock trees and SRAM clock advance, SS and FF
 # --------------------------------------------------------------------------
 
-# Every SRAM must be clocked at least ADVANCE_MIN ps ahead of the mean of
-# the registers that drive its inputs, at FF: its 50 ps input hold and the
-# 8 ps hold uncertainty less the fastest request path (38 ps, clock to QN
-# and one inverter, early derate included).
+# Every register that drives an SRAM input must be clocked at least
+# ADVANCE_MIN ps after the SRAM's clock pin at FF, or each of its paths into
+# the SRAM must carry a hold buffer (specification, section 6.5): the SRAM's
+# 50 ps input hold and the 8 ps hold uncertainty less the fastest request
+# path (38 ps, clock to QN and one inverter, early derate included). Each
+# register short of it is listed with its lead and the sign-off hold slack
+# of its paths into the SRAM, which is given for the record only.
 ADVANCE_MIN ?= 20
 
 check-clock-tree:

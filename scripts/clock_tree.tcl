@@ -7,6 +7,15 @@
 # corner's extracted parasitics), CLOCK_SDC, CLOCK_OUT, and for the fast run
 # CLOCK_ADVANCE_MIN in ps. The fast run writes the tables of both corners,
 # so it runs second.
+#
+# The fast run judges every register that drives an SRAM input by the rule
+# of the specification, section 6.5: its clock arrives at least
+# CLOCK_ADVANCE_MIN after the SRAM's clock pin at FF (the SRAM clock leads
+# it by that much), or every path from it to that SRAM input carries a hold
+# buffer. A register that breaks the rule is listed with its lead, the SRAM
+# pins it reaches without a hold buffer and the sign-off hold slack of its
+# paths into them. That slack is for the record only: it never stands in
+# for the lead.
 proc require {names} {
     foreach name $names {
         if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -75,6 +84,146 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
+proc plain {object} {
+    string map {\\ {}} [get_full_name $object]
+}
+
+# --------------------------------------------------------------------------
+# SRAM inputs and the registers that drive them
+# --------------------------------------------------------------------------
+
+# A hold buffer is recognised as scripts/hold_cells.tcl recognises it: the
+# repair names it holdN, and it is a buffer.
+proc is_hold_buffer {cell} {
+    expr {[regexp {^hold\d+$} [plain $cell]] && [get_property [get_lib_cells -of_objects $cell] is_buffer]}
+}
+
+# The sequential cells whose outputs reach the pin through combinational
+# cells alone, each with 1 where a hold buffer lies on every way from it
+# and 0 where some way carries none.
+proc drivers_of {pin} {
+    set found [dict create]
+    set queue [list [list $pin 0]]
+    set seen  [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry load held
+        set key "[get_full_name $load] $held"
+        if {[dict exists $seen $key]} continue
+        dict set seen $key 1
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $load] -filter "direction == output"] {
+            set cell   [get_cells -of_objects $driver]
+            set master [get_lib_cells -quiet -of_objects $cell]
+            if {$master eq ""} continue
+            if {[get_property $master is_sequential]} {
+                set name [plain $cell]
+                if {![dict exists $found $name] || [dict get $found $name] > $held} {
+                    dict set found $name $held
+                }
+                continue
+            }
+            set through [expr {$held || [is_hold_buffer $cell]}]
+            foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+                lappend queue [list $input $through]
+            }
+        }
+    }
+    return $found
+}
+
+# For each SRAM: its clock pin, and each register that drives its inputs,
+# which should be its bank_req registers, with the pins it reaches without
+# a hold buffer (open) and those it reaches through hold buffers alone
+# (held). The registers are the startpoints of the paths into the inputs.
+set srams {}
+foreach cell [get_cells -filter "ref_name =~ fakeram*"] {
+    if {![regexp {g_(bank|basis)\[(\d+)\]} [plain $cell] -> kind index] || $kind ni {bank basis}} {
+        puts "FAIL  [plain $cell] is no bank or basis store"
+        exit 1
+    }
+    set macro "$kind $index"
+    set clock_pin {}
+    set inputs {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] eq "clk"} {
+            set clock_pin $pin
+        } else {
+            lappend inputs $pin
+        }
+    }
+    if {$clock_pin eq "" || $inputs eq ""} {
+        puts "FAIL  [plain $cell] has no clock or no input pins"
+        exit 1
+    }
+    set starts [dict create]
+    foreach start [get_fanin -to $inputs -startpoints_only -only_cells] {
+        set master [get_lib_cells -quiet -of_objects $start]
+        if {$master eq "" || ![get_property $master is_sequential] || [get_property $master is_memory]} continue
+        set clock_pins [get_pins -of_objects $start -filter "is_register_clock == 1"]
+        if {[llength $clock_pins] != 1} {
+            puts "FAIL  [plain $start] has [llength $clock_pins] clock pins"
+            exit 1
+        }
+        dict set starts [plain $start] [dict create clock $clock_pins open {} held {}]
+    }
+    if {[dict size $starts] == 0} {
+        puts "FAIL  no register drives [plain $cell]"
+        exit 1
+    }
+    foreach pin $inputs {
+        dict for {name held} [drivers_of $pin] {
+            if {![dict exists $starts $name]} continue
+            set side [expr {$held ? "held" : "open"}]
+            dict set starts $name $side [concat [dict get $starts $name $side] [list $pin]]
+        }
+    }
+    dict for {name register} $starts {
+        if {[dict get $register open] eq "" && [dict get $register held] eq ""} {
+            puts "FAIL  $name is a startpoint into [plain $cell], but no SRAM input of it is found behind its output"
+            exit 1
+        }
+    }
+    dict set srams $macro [dict create cell $cell clock $clock_pin inputs $inputs registers $starts]
+}
+
+# Sign-off hold slack at FF, with the constraints' derates: the worst hold
+# slack of the paths from each register into the SRAM inputs that it
+# reaches without a hold buffer, and the worst hold slack at those inputs
+# from any register.
+proc pin_slack {pins} {
+    set found ""
+    foreach pin $pins {
+        set slack [get_property $pin slack_min]
+        if {$slack eq "" || ![string is double $slack] || abs($slack) > 1e29} continue
+        if {$found eq "" || $slack < $found} {
+            set found $slack
+        }
+    }
+    return $found
+}
+proc hold_slack {clock_pin pins} {
+    set paths [find_timing_paths -path_delay min -from $clock_pin -to $pins -group_path_count 1 \
+                   -endpoint_path_count 1]
+    if {$paths eq ""} {
+        return ""
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    if {$slack eq "" || ![string is double $slack] || abs($slack) > 1e29} {
+        return ""
+    }
+    return $slack
+}
+if {$corner eq "fast"} {
+    dict for {macro sram} $srams {
+        dict for {name register} [dict get $sram registers] {
+            set open [dict get $register open]
+            set slack [expr {$open eq "" ? "" : [hold_slack [dict get $register clock] $open]}]
+            dict set srams $macro registers $name hold $slack
+            dict set srams $macro registers $name pin_hold [pin_slack $open]
+        }
+    }
+}
+
 # Arrivals are taken without the constraints' derates, so that they give
 # the tree's own delays and not the pessimism of the timing checks.
 unset_timing_derate
@@ -82,10 +231,6 @@ unset_timing_derate
 # --------------------------------------------------------------------------
 # Tree structure
 # --------------------------------------------------------------------------
-
-proc plain {object} {
-    string map {\\ {}} [get_full_name $object]
-}
 
 # Late rise arrival at a pin, with the clock tree propagated
 proc arrival {pin} {
@@ -202,52 +347,31 @@ if {$root_count != [llength [get_cells -quiet cfg_clk_delay_*]]} {
 # SRAM clock advance
 # --------------------------------------------------------------------------
 
-# The registers that drive an SRAM's inputs are the startpoints of the
-# paths into them, which should be its bank_req registers.
+# The lead of a register is its clock arrival less that of the SRAM's
+# clock pin. Rows give the mean and the earliest over the registers.
 set sram_rows {}
-foreach cell [get_cells -filter "ref_name =~ fakeram*"] {
-    if {![regexp {g_(bank|basis)\[(\d+)\]} [plain $cell] -> kind index]} {
-        puts "FAIL  [plain $cell] is no bank or basis store"
-        exit 1
-    }
-    set clock_pin {}
-    set inputs {}
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-        if {[get_property $pin lib_pin_name] eq "clk"} {
-            set clock_pin $pin
-        } else {
-            lappend inputs $pin
-        }
-    }
-    if {$clock_pin eq "" || $inputs eq ""} {
-        puts "FAIL  [plain $cell] has no clock or no input pins"
-        exit 1
-    }
+set leads {}
+dict for {macro sram} $srams {
     set arrivals {}
     set others 0
-    foreach start [get_fanin -to $inputs -startpoints_only -only_cells] {
-        set master [get_lib_cells -quiet -of_objects $start]
-        if {$master eq "" || ![get_property $master is_sequential] || [get_property $master is_memory]} continue
-        if {![string match *bank_req* [plain $start]]} {
+    set sram_arrival [arrival [dict get $sram clock]]
+    set held 0
+    dict for {name register} [dict get $sram registers] {
+        if {![string match *bank_req* $name]} {
             incr others
         }
-        set clock_pins [get_pins -of_objects $start -filter "is_register_clock == 1"]
-        if {[llength $clock_pins] != 1} {
-            puts "FAIL  [plain $start] has [llength $clock_pins] clock pins"
-            exit 1
+        if {[dict get $register open] eq ""} {
+            incr held
         }
-        lappend arrivals [arrival $clock_pins]
+        set value [arrival [dict get $register clock]]
+        lappend arrivals $value
+        lappend leads [list $macro $name [expr {$value - $sram_arrival}]]
     }
-    if {$arrivals eq ""} {
-        puts "FAIL  no register drives [plain $cell]"
-        exit 1
-    }
-    set sram  [arrival $clock_pin]
     set low   [tcl::mathfunc::min {*}$arrivals]
     set high  [tcl::mathfunc::max {*}$arrivals]
     set mean  [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    dict set sram_rows "$kind $index" [list [llength $arrivals] $others $sram $low $mean $high \
-        [expr {$mean - $sram}] [expr {$low - $sram}]]
+    dict set sram_rows $macro [list [llength $arrivals] $others $sram_arrival $low $mean $high \
+        [expr {$mean - $sram_arrival}] [expr {$low - $sram_arrival}] $held]
 }
 proc macro_order {macro} {
     lassign $macro kind index
@@ -282,14 +406,61 @@ foreach clock {clk cfg_clk} {
 }
 lappend lines [format "cfg_clk root delay: %d buffers, %.1f ps at the last one's output" $root_count $root_delay]
 lappend lines ""
-lappend lines [format "%-8s %5s %6s %8s %8s %8s %8s %9s %9s" \
-    macro regs other "SRAM" "reg min" "reg mean" "reg max" "adv mean" "adv min"]
+lappend lines [format "%-8s %5s %6s %8s %8s %8s %8s %9s %9s %5s" \
+    macro regs other "SRAM" "reg min" "reg mean" "reg max" "adv mean" "adv min" held]
 foreach macro $order {
-    lassign [dict get $sram_rows $macro] count others sram low mean high advance earliest
-    lappend lines [format "%-8s %5d %6d %8.1f %8.1f %8.1f %8.1f %9.1f %9.1f" \
-        $macro $count $others $sram $low $mean $high $advance $earliest]
+    lassign [dict get $sram_rows $macro] count others sram low mean high advance earliest held
+    lappend lines [format "%-8s %5d %6d %8.1f %8.1f %8.1f %8.1f %9.1f %9.1f %5d" \
+        $macro $count $others $sram $low $mean $high $advance $earliest $held]
 }
-lappend lines "regs: registers that drive the SRAM inputs; other: those of them outside bank_req"
+lappend lines "regs: registers that drive the SRAM inputs; other: those of them outside bank_req;"
+lappend lines "held: those of them whose every path into the SRAM carries a hold buffer (holdN)"
+
+# Every driving register at FF: its lead, and the SRAM pins it reaches
+# without a hold buffer. A register short of the minimum fails unless it
+# has no such pin.
+proc slack_text {slack} {
+    expr {$slack eq "" ? "none" : [format %.1f $slack]}
+}
+proc pin_names {pins} {
+    join [lmap pin $pins { get_property $pin lib_pin_name }] " "
+}
+set short {}
+if {$corner eq "fast"} {
+    set registers [open $out/sram_registers.tsv w]
+    puts $registers [join {macro register lead_ff_ps open_pins held_pins hold_slack_ff_ps pin_hold_slack_ff_ps} \t]
+    foreach entry [lsort -real -index 2 $leads] {
+        lassign $entry macro name lead
+        set register [dict get $srams $macro registers $name]
+        set open [dict get $register open]
+        set slack [dict get $register hold]
+        set pin_slack [dict get $register pin_hold]
+        puts $registers [join [list $macro $name [format %.2f $lead] [llength $open] \
+            [llength [dict get $register held]] [slack_text $slack] [slack_text $pin_slack]] \t]
+        if {$lead < $advance_min && $open ne ""} {
+            lappend short [list $macro $name $lead [pin_names $open] $slack $pin_slack]
+        }
+    }
+    close $registers
+    set short [lsort -command {apply {{a b} {
+        set order [expr {[macro_order [lindex $a 0]] - [macro_order [lindex $b 0]]}]
+        expr {$order ? $order : [lindex $a 2] < [lindex $b 2] ? -1 : [lindex $a 2] > [lindex $b 2]}
+    }}} $short]
+    lappend lines ""
+    lappend lines [format "Registers clocked less than %s ps after the SRAM clock pin at FF without a hold buffer: %d of %d" \
+        $advance_min [llength $short] [llength $leads]]
+    if {[llength $short]} {
+        lappend lines [format "%-8s %-52s %7s %9s %9s  %s" macro register lead "hold slk" "pin slk" "SRAM pins"]
+        foreach entry $short {
+            lassign $entry macro name lead pins slack pin_slack
+            lappend lines [format "%-8s %-52s %7.2f %9s %9s  %s" $macro $name $lead \
+                [slack_text $slack] [slack_text $pin_slack] $pins]
+        }
+        lappend lines "lead: the register's clock arrival less the SRAM clock pin's, without derates;"
+        lappend lines "hold slk: sign-off hold slack at FF (derates of the constraints) of its paths into those pins;"
+        lappend lines "pin slk: the worst sign-off hold slack at FF at those pins, from any register"
+    }
+}
 foreach line $lines {
     puts $line
     puts $text $line
@@ -344,15 +515,14 @@ foreach file {slow fast} {
 }
 set slow_parasitics [lindex [dict get $figures slow parasitics] 0]
 
-# SRAM clocked ahead of its request registers by at least the minimum
+# Every register that drives an SRAM input clocked at least the minimum
+# after the SRAM, or a hold buffer on each of its paths into the SRAM
 set failures 0
-foreach macro $order {
-    set advance [lindex [dict get $figures fast sram $macro] 6]
-    if {$advance < $advance_min} {
-        puts [format "FAIL  %s is clocked %.1f ps ahead of the mean of the registers that drive it at FF, less than %s ps" \
-            $macro $advance $advance_min]
-        incr failures
-    }
+foreach entry $short {
+    lassign $entry macro name lead pins slack pin_slack
+    puts [format "FAIL  %s: %s leads by %.2f ps at FF, less than %s ps, with no hold buffer into %s (hold slack %s ps, %s at the pins)" \
+        $macro $name $lead $advance_min $pins [slack_text $slack] [slack_text $pin_slack]]
+    incr failures
 }
 
 set rst [open $out/clock_tree.rst w]
@@ -432,10 +602,48 @@ foreach macro $order {
         }
     }
 }
+puts $rst ""
+puts $rst "The rule of the specification (section 6.5) is kept register by register:"
+puts $rst "every register that drives an SRAM input must be clocked at least"
+puts $rst "$advance_min ps after the SRAM's clock pin at FF (a lead of the SRAM clock of"
+puts $rst "at least $advance_min ps), or each of its paths into the SRAM must carry a hold"
+puts $rst "buffer. The leads are taken without derates, as above. The hold slack given"
+puts $rst "with a register is the sign-off's at FF, with the derates of the"
+puts $rst "constraints, of its paths into the SRAM pins that it reaches without a hold"
+puts $rst "buffer; it is given for the record and does not stand in for the lead."
+puts $rst ""
+if {[llength $short] == 0} {
+    puts $rst "Every one of the [llength $leads] driving registers keeps the rule."
+} else {
+    puts $rst ".. list-table:: Registers short of the SRAM clock lead at FF"
+    puts $rst "   :header-rows: 1"
+    puts $rst ""
+    puts $rst "   * - Macro"
+    puts $rst "     - Register"
+    puts $rst "     - Lead at FF (ps)"
+    puts $rst "     - Hold slack at FF (ps)"
+    puts $rst "     - Worst hold slack at the pins (ps)"
+    puts $rst "     - SRAM pins without a hold buffer"
+    foreach entry $short {
+        lassign $entry macro name lead pins slack pin_slack
+        puts $rst "   * - [string totitle [lindex $macro 0]] [lindex $macro 1]"
+        puts $rst "     - ``$name``"
+        puts $rst [format "     - %.2f" $lead]
+        puts $rst "     - [slack_text $slack]"
+        puts $rst "     - [slack_text $pin_slack]"
+        puts $rst "     - ``$pins``"
+    }
+}
 close $rst
-puts "tables written to $out/clock_tree_fast.txt and $out/clock_tree.rst"
+puts "tables written to $out/clock_tree_fast.txt, $out/sram_registers.tsv and $out/clock_tree.rst"
 
+# A register that drives two SRAMs (the drain registers drive both basis
+# stores) is judged against each and counted once for each.
+set count [llength $leads]
+set held  [tcl::mathop::+ {*}[lmap macro $order { lindex [dict get $figures fast sram $macro] 8 }]]
 if {$failures} {
+    set distinct [llength [lsort -unique [lmap entry $short { lindex $entry 1 }]]]
+    puts "FAIL  $failures of $count driving registers ($distinct distinct, some drive two SRAMs) are clocked less than $advance_min ps after their SRAM at FF without a hold buffer"
     exit 1
 }
-puts "PASS  every SRAM is clocked at least $advance_min ps ahead of the mean of the registers that drive it at FF"
+puts "PASS  each of the $count driving registers is clocked at least $advance_min ps after its SRAM at FF or reaches it through hold buffers alone ($held do)"
