@@ -3,8 +3,11 @@
 # ==========================================================================
 
 # Inputs from the sign-off run: FINAL_NETLIST, FINAL_DEF, SPEF_SLOW and
-# SPEF_FAST. The RTL list (RTL_FILES) comes from the top Makefile.
+# SPEF_FAST, and FINAL_GDS, the GDS that the sign-off judged. The RTL list
+# (RTL_FILES) comes from the top Makefile.
 include tools/checks_tools.mk
+
+FINAL_GDS ?= $(FINAL_DIR)/trakai_rla.gds
 
 CHECKS_DIR     ?= build/checks
 CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
@@ -33,8 +36,12 @@ require = @test -r "$($(1))" || { echo "FAIL  $(1) names no readable file: '$($(
 
 OWN_CHECKS = check-reset-x check-scan-shift check-bank-slack check-vt-share check-congestion \
              check-clock-tree check-hold-cells check-input-hold check-filler-gates
+# The L's layout is release 2.1's, so its sign-off takes no other GDS.
+ifeq ($(LEVEL),trakai_rla_1150)
+OWN_CHECKS += check-gds-digest
+endif
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) check-gds-digest
 
 # Every check runs, and any failure fails the whole. The inputs are passed
 # on, since the top Makefile keeps its command line from sub-makes.
@@ -42,13 +49,24 @@ own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \
 	    echo "== $$check"; \
 	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check \
-	        FINAL_NETLIST="$(FINAL_NETLIST)" FINAL_DEF="$(FINAL_DEF)" \
+	        FINAL_NETLIST="$(FINAL_NETLIST)" FINAL_DEF="$(FINAL_DEF)" FINAL_GDS="$(FINAL_GDS)" \
 	        SPEF_SLOW="$(SPEF_SLOW)" SPEF_FAST="$(SPEF_FAST)" CHECKS_DIR="$(CHECKS_DIR)" \
 	        CONGESTION_SETUP="$(CONGESTION_SETUP)" CTS_DEF="$(CTS_DEF)" \
 	        ADVANCE_MIN="$(ADVANCE_MIN)" HOLD_SHARE_MAX="$(HOLD_SHARE_MAX)"; \
 	    then echo "PASS  $$check"; \
 	    else echo "FAIL  $$check"; status=1; fi; \
 	done; exit $$status
+
+# --------------------------------------------------------------------------
+# GDS digest of the level
+# --------------------------------------------------------------------------
+
+# The SHA-256 of the GDS that the sign-off judged against the one committed
+# for the level (signoff/LEVEL.gds.sha256). Only the L has one.
+GDS_DIGEST ?= signoff/$(LEVEL).gds.sha256
+
+check-gds-digest:
+	@$(PYTHON) scripts/gds_digest.py $(GDS_DIGEST) $(FINAL_GDS)
 
 # --------------------------------------------------------------------------
 # Top-level testbench
