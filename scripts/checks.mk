@@ -7,9 +7,12 @@
 # (RTL_FILES) comes from the top Makefile.
 include tools/checks_tools.mk
 
+# Paths by level: the top Makefile sets LEVEL and, for it, BUILD, FLOW_DIR,
+# FINAL_DIR, SIGNOFF_DIR and CHECKS_DIR before it includes this file.
+LEVEL     ?= trakai_rla_1150
 FINAL_GDS ?= $(FINAL_DIR)/trakai_rla.gds
 
-CHECKS_DIR     ?= build/checks
+CHECKS_DIR     ?= $(BUILD)/checks
 CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 CHECK_LIB_DIR   = $(CHECK_PLATFORM)/lib/NLDM
 CHECK_LEF_DIR   = $(CHECK_PLATFORM)/lef
@@ -48,7 +51,7 @@ endif
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \
 	    echo "== $$check"; \
-	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check LEVEL="$(LEVEL)" \
 	        FINAL_NETLIST="$(FINAL_NETLIST)" FINAL_DEF="$(FINAL_DEF)" FINAL_GDS="$(FINAL_GDS)" \
 	        SPEF_SLOW="$(SPEF_SLOW)" SPEF_FAST="$(SPEF_FAST)" CHECKS_DIR="$(CHECKS_DIR)" \
 	        CONGESTION_SETUP="$(CONGESTION_SETUP)" CTS_DEF="$(CTS_DEF)" \
@@ -183,7 +186,7 @@ check-clock-tree:
 
 # CTS_DEF is the layout saved after the clock tree and its hold repair.
 # Hold buffers must stay within HOLD_SHARE_MAX percent of the placed cells.
-CTS_DEF        ?= build/flow/cts.def
+CTS_DEF        ?= $(FLOW_DIR)/cts.def
 HOLD_SHARE_MAX ?= 10
 
 check-hold-cells:
