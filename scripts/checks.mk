@@ -238,7 +238,9 @@ check-vt-share:
 	@$(VT_SHARE) $(FINAL_NETLIST)
 
 # --------------------------------------------------------------------------
-# Congestion at the inner corner and in the bank channels
+# Congestion at the inner corner and in the bank channels (the L), at the
+# channel mouths, in the channels and the band between the macro rows (the
+# rectangular derivative)
 # --------------------------------------------------------------------------
 
 # CONGESTION_SETUP names the flow's own global routing settings, if any.
@@ -249,9 +251,9 @@ check-congestion:
 	@mkdir -p $(CHECKS_DIR)/congestion
 	@status=0; \
 	CONGESTION_DEF=$(FINAL_DEF) CONGESTION_LEFS="$(strip $(CHECK_LEFS))" CONGESTION_OUT=$(CHECKS_DIR)/congestion \
-	CONGESTION_SETUP=$(CONGESTION_SETUP) \
+	CONGESTION_SETUP=$(CONGESTION_SETUP) CONGESTION_LEVEL=$(LEVEL) \
 	    $(LAYOUT_SCRIPT) scripts/congestion.tcl > $(CHECKS_DIR)/congestion/route.log 2>&1 || status=$$?; \
-	grep -E '^(region|inner|channel|whole|PASS|FAIL)' $(CHECKS_DIR)/congestion/route.log || true; \
+	grep -E '^(region|inner|mouth|channel|band|whole|PASS|FAIL)' $(CHECKS_DIR)/congestion/route.log || true; \
 	test $$status -eq 0 || { grep -q '^FAIL' $(CHECKS_DIR)/congestion/route.log \
 	    || tail -5 $(CHECKS_DIR)/congestion/route.log; exit 1; }
 
