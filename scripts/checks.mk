@@ -127,7 +127,8 @@ check-scan-shift:
 	@echo "PASS  every chain shifts"
 
 # --------------------------------------------------------------------------
-# Slack by bank, SS setup and FF hold
+# Slack by bank, SS setup and FF hold, into and out of each macro and on
+# each stage of the read pipeline; a negative slack or a missing stage fails
 # --------------------------------------------------------------------------
 
 check-bank-slack:
@@ -140,11 +141,14 @@ check-bank-slack:
 	SLACK_SPEF=$(SPEF_SLOW) SLACK_SDC=constraints/trakai_rla.sdc SLACK_OUT=$(CHECKS_DIR)/bank_slack \
 	    $(LAYOUT_SCRIPT) scripts/bank_slack.tcl > $(CHECKS_DIR)/bank_slack/slow.log 2>&1 \
 	    || { tail -20 $(CHECKS_DIR)/bank_slack/slow.log; exit 1; }
-	@SLACK_CORNER=fast SLACK_LIBS="$(strip $(call check_libs,FF))" SLACK_NETLIST=$(FINAL_NETLIST) \
+	@status=0; \
+	SLACK_CORNER=fast SLACK_LIBS="$(strip $(call check_libs,FF))" SLACK_NETLIST=$(FINAL_NETLIST) \
 	SLACK_SPEF=$(SPEF_FAST) SLACK_SDC=constraints/trakai_rla.sdc SLACK_OUT=$(CHECKS_DIR)/bank_slack \
-	    $(LAYOUT_SCRIPT) scripts/bank_slack.tcl > $(CHECKS_DIR)/bank_slack/fast.log 2>&1 \
-	    || { tail -20 $(CHECKS_DIR)/bank_slack/fast.log; exit 1; }
-	@cat $(CHECKS_DIR)/bank_slack/bank_slack.txt
+	    $(LAYOUT_SCRIPT) scripts/bank_slack.tcl > $(CHECKS_DIR)/bank_slack/fast.log 2>&1 || status=$$?; \
+	if [ -r $(CHECKS_DIR)/bank_slack/bank_slack.txt ]; then cat $(CHECKS_DIR)/bank_slack/bank_slack.txt; fi; \
+	grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/bank_slack/fast.log || true; \
+	test $$status -eq 0 || { grep -q '^FAIL' $(CHECKS_DIR)/bank_slack/fast.log \
+	    || tail -20 $(CHECKS_DIR)/bank_slack/fast.log; exit 1; }
 
 # --------------------------------------------------------------------------
 # Clock trees and SRAM clock advance, SS and FF
