@@ -3,10 +3,16 @@
 # ==========================================================================
 
 # Inputs from the sign-off run: FINAL_NETLIST, FINAL_DEF, SPEF_SLOW and
-# SPEF_FAST. The RTL list (RTL_FILES) comes from the top Makefile.
+# SPEF_FAST, and FINAL_GDS, the GDS that the sign-off judged. The RTL list
+# (RTL_FILES) comes from the top Makefile.
 include tools/checks_tools.mk
 
-CHECKS_DIR     ?= build/checks
+# Paths by level: the top Makefile sets LEVEL and, for it, BUILD, FLOW_DIR,
+# FINAL_DIR, SIGNOFF_DIR and CHECKS_DIR before it includes this file.
+LEVEL     ?= trakai_rla_1150
+FINAL_GDS ?= $(FINAL_DIR)/trakai_rla.gds
+
+CHECKS_DIR     ?= $(BUILD)/checks
 CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 CHECK_LIB_DIR   = $(CHECK_PLATFORM)/lib/NLDM
 CHECK_LEF_DIR   = $(CHECK_PLATFORM)/lef
@@ -33,22 +39,37 @@ require = @test -r "$($(1))" || { echo "FAIL  $(1) names no readable file: '$($(
 
 OWN_CHECKS = check-reset-x check-scan-shift check-bank-slack check-vt-share check-congestion \
              check-clock-tree check-hold-cells check-input-hold check-filler-gates
+# The L's layout is release 2.1's, so its sign-off takes no other GDS.
+ifeq ($(LEVEL),trakai_rla_1150)
+OWN_CHECKS += check-gds-digest
+endif
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) check-gds-digest
 
 # Every check runs, and any failure fails the whole. The inputs are passed
 # on, since the top Makefile keeps its command line from sub-makes.
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \
 	    echo "== $$check"; \
-	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check \
-	        FINAL_NETLIST="$(FINAL_NETLIST)" FINAL_DEF="$(FINAL_DEF)" \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check LEVEL="$(LEVEL)" \
+	        FINAL_NETLIST="$(FINAL_NETLIST)" FINAL_DEF="$(FINAL_DEF)" FINAL_GDS="$(FINAL_GDS)" \
 	        SPEF_SLOW="$(SPEF_SLOW)" SPEF_FAST="$(SPEF_FAST)" CHECKS_DIR="$(CHECKS_DIR)" \
 	        CONGESTION_SETUP="$(CONGESTION_SETUP)" CTS_DEF="$(CTS_DEF)" \
 	        ADVANCE_MIN="$(ADVANCE_MIN)" HOLD_SHARE_MAX="$(HOLD_SHARE_MAX)"; \
 	    then echo "PASS  $$check"; \
 	    else echo "FAIL  $$check"; status=1; fi; \
 	done; exit $$status
+
+# --------------------------------------------------------------------------
+# GDS digest of the level
+# --------------------------------------------------------------------------
+
+# The SHA-256 of the GDS that the sign-off judged against the one committed
+# for the level (signoff/LEVEL.gds.sha256). Only the L has one.
+GDS_DIGEST ?= signoff/$(LEVEL).gds.sha256
+
+check-gds-digest:
+	@$(PYTHON) scripts/gds_digest.py $(GDS_DIGEST) $(FINAL_GDS)
 
 # --------------------------------------------------------------------------
 # Top-level testbench
@@ -106,7 +127,8 @@ check-scan-shift:
 	@echo "PASS  every chain shifts"
 
 # --------------------------------------------------------------------------
-# Slack by bank, SS setup and FF hold
+# Slack by bank, SS setup and FF hold, into and out of each macro and on
+# each stage of the read pipeline; a negative slack or a missing stage fails
 # --------------------------------------------------------------------------
 
 check-bank-slack:
@@ -119,20 +141,26 @@ check-bank-slack:
 	SLACK_SPEF=$(SPEF_SLOW) SLACK_SDC=constraints/trakai_rla.sdc SLACK_OUT=$(CHECKS_DIR)/bank_slack \
 	    $(LAYOUT_SCRIPT) scripts/bank_slack.tcl > $(CHECKS_DIR)/bank_slack/slow.log 2>&1 \
 	    || { tail -20 $(CHECKS_DIR)/bank_slack/slow.log; exit 1; }
-	@SLACK_CORNER=fast SLACK_LIBS="$(strip $(call check_libs,FF))" SLACK_NETLIST=$(FINAL_NETLIST) \
+	@status=0; \
+	SLACK_CORNER=fast SLACK_LIBS="$(strip $(call check_libs,FF))" SLACK_NETLIST=$(FINAL_NETLIST) \
 	SLACK_SPEF=$(SPEF_FAST) SLACK_SDC=constraints/trakai_rla.sdc SLACK_OUT=$(CHECKS_DIR)/bank_slack \
-	    $(LAYOUT_SCRIPT) scripts/bank_slack.tcl > $(CHECKS_DIR)/bank_slack/fast.log 2>&1 \
-	    || { tail -20 $(CHECKS_DIR)/bank_slack/fast.log; exit 1; }
-	@cat $(CHECKS_DIR)/bank_slack/bank_slack.txt
+	    $(LAYOUT_SCRIPT) scripts/bank_slack.tcl > $(CHECKS_DIR)/bank_slack/fast.log 2>&1 || status=$$?; \
+	if [ -r $(CHECKS_DIR)/bank_slack/bank_slack.txt ]; then cat $(CHECKS_DIR)/bank_slack/bank_slack.txt; fi; \
+	grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/bank_slack/fast.log || true; \
+	test $$status -eq 0 || { grep -q '^FAIL' $(CHECKS_DIR)/bank_slack/fast.log \
+	    || tail -20 $(CHECKS_DIR)/bank_slack/fast.log; exit 1; }
 
 # --------------------------------------------------------------------------
 # Clock trees and SRAM clock advance, SS and FF
 # --------------------------------------------------------------------------
 
-# Every SRAM must be clocked at least ADVANCE_MIN ps ahead of the mean of
-# the registers that drive its inputs, at FF: its 50 ps input hold and the
-# 8 ps hold uncertainty less the fastest request path (38 ps, clock to QN
-# and one inverter, early derate included).
+# Every register that drives an SRAM input must be clocked at least
+# ADVANCE_MIN ps after the SRAM's clock pin at FF, or each of its paths into
+# the SRAM must carry a hold buffer (specification, section 6.5): the SRAM's
+# 50 ps input hold and the 8 ps hold uncertainty less the fastest request
+# path (38 ps, clock to QN and one inverter, early derate included). Each
+# register short of it is listed with its lead and the sign-off hold slack
+# of its paths into the SRAM, which is given for the record only.
 ADVANCE_MIN ?= 20
 
 check-clock-tree:
@@ -162,7 +190,7 @@ check-clock-tree:
 
 # CTS_DEF is the layout saved after the clock tree and its hold repair.
 # Hold buffers must stay within HOLD_SHARE_MAX percent of the placed cells.
-CTS_DEF        ?= build/flow/cts.def
+CTS_DEF        ?= $(FLOW_DIR)/cts.def
 HOLD_SHARE_MAX ?= 10
 
 check-hold-cells:
@@ -214,7 +242,9 @@ check-vt-share:
 	@$(VT_SHARE) $(FINAL_NETLIST)
 
 # --------------------------------------------------------------------------
-# Congestion at the inner corner and in the bank channels
+# Congestion at the inner corner and in the bank channels (the L), at the
+# channel mouths, in the channels and the band between the macro rows (the
+# rectangular derivative)
 # --------------------------------------------------------------------------
 
 # CONGESTION_SETUP names the flow's own global routing settings, if any.
@@ -225,9 +255,9 @@ check-congestion:
 	@mkdir -p $(CHECKS_DIR)/congestion
 	@status=0; \
 	CONGESTION_DEF=$(FINAL_DEF) CONGESTION_LEFS="$(strip $(CHECK_LEFS))" CONGESTION_OUT=$(CHECKS_DIR)/congestion \
-	CONGESTION_SETUP=$(CONGESTION_SETUP) \
+	CONGESTION_SETUP=$(CONGESTION_SETUP) CONGESTION_LEVEL=$(LEVEL) \
 	    $(LAYOUT_SCRIPT) scripts/congestion.tcl > $(CHECKS_DIR)/congestion/route.log 2>&1 || status=$$?; \
-	grep -E '^(region|inner|channel|whole|PASS|FAIL)' $(CHECKS_DIR)/congestion/route.log || true; \
+	grep -E '^(region|inner|mouth|channel|band|whole|PASS|FAIL)' $(CHECKS_DIR)/congestion/route.log || true; \
 	test $$status -eq 0 || { grep -q '^FAIL' $(CHECKS_DIR)/congestion/route.log \
 	    || tail -5 $(CHECKS_DIR)/congestion/route.log; exit 1; }
 
