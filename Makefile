@@ -369,15 +369,16 @@ unit:
 # Hand-off views of the signed-off layout and their checks
 # --------------------------------------------------------------------------
 
-# Every view is written into build/handoff/ from what the last make signoff
-# signed off (scripts/handoff_layout.mk, scripts/handoff_timing.mk), and
-# nothing here rebuilds the layout. The hand-off stays out of make ci.
+# Every view is written into the level's handoff folder (build/handoff/ for
+# the L) from what the last make signoff of the level signed off
+# (scripts/handoff_layout.mk, scripts/handoff_timing.mk), and nothing here
+# rebuilds the layout. The hand-off stays out of make ci.
 handoff: handoff-layout handoff-timing
 
 check-handoff:
 	@status=0; for check in check-handoff-layout check-handoff-sdc check-handoff-liberty; do \
 	    echo "== $$check"; \
-	    $(MAKE) --no-print-directory -k $$check || { echo "FAIL  $$check"; status=1; }; \
+	    $(MAKE) --no-print-directory -k $$check $(HANDOFF_INPUTS) || { echo "FAIL  $$check"; status=1; }; \
 	done; \
 	if [ $$status = 0 ]; then echo "HANDOFF PASS"; else echo "HANDOFF FAIL"; fi; \
 	exit $$status

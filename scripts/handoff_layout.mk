@@ -2,13 +2,15 @@
 # handoff_layout.mk  layout views of the hand-off and their checks
 # ==========================================================================
 
-# Every view comes from the signed-off run: its GDS, DEF, netlist and
-# parasitics. The LEF lists and tool commands come from scripts/checks.mk.
-HANDOFF_DIR     ?= build/handoff
-HANDOFF_SIGNOFF ?= build/signoff/trakai_rla
+# Every view comes from the signed-off run of the level: its GDS, DEF,
+# netlist and parasitics. The build folders are the level's (BUILD,
+# FINAL_DIR and SIGNOFF_DIR of the top Makefile), and the LEF lists and
+# tool commands come from scripts/checks.mk.
+HANDOFF_DIR     ?= $(BUILD)/handoff
+HANDOFF_SIGNOFF ?= $(SIGNOFF_DIR)
 FINAL_DEF       ?= $(HANDOFF_SIGNOFF)/layout/final.def
 FINAL_NETLIST   ?= $(HANDOFF_SIGNOFF)/layout/final.v
-FINAL_GDS       ?= build/final/trakai_rla.gds
+FINAL_GDS       ?= $(FINAL_DIR)/trakai_rla.gds
 SIGNOFF_REPORT  ?= $(HANDOFF_SIGNOFF)/report.json
 SPEF_SS         ?= $(HANDOFF_SIGNOFF)/parasitics/SS.spef
 SPEF_TT         ?= $(HANDOFF_SIGNOFF)/parasitics/TT.spef
@@ -21,6 +23,13 @@ LEF_CELLS           = $(wordlist 2,$(words $(CHECK_LEFS)),$(CHECK_LEFS))
 
 .PHONY: handoff-layout check-handoff-layout check-handoff-lef check-handoff-gds check-handoff-netlist \
         check-handoff-spef
+
+# The top Makefile keeps its command line from sub-makes, so the checks
+# pass the level and every input on.
+HANDOFF_INPUTS = LEVEL="$(LEVEL)" HANDOFF_DIR="$(HANDOFF_DIR)" HANDOFF_SIGNOFF="$(HANDOFF_SIGNOFF)" \
+                 FINAL_DEF="$(FINAL_DEF)" FINAL_NETLIST="$(FINAL_NETLIST)" FINAL_GDS="$(FINAL_GDS)" \
+                 SIGNOFF_REPORT="$(SIGNOFF_REPORT)" SPEF_SS="$(SPEF_SS)" SPEF_TT="$(SPEF_TT)" SPEF_FF="$(SPEF_FF)" \
+                 CHECKS_DIR="$(CHECKS_DIR)" HANDOFF_TIMING_WORK="$(HANDOFF_TIMING_WORK)"
 
 # --------------------------------------------------------------------------
 # Views
@@ -78,10 +87,7 @@ HANDOFF_LAYOUT_CHECKS = check-handoff-lef check-handoff-gds check-handoff-netlis
 check-handoff-layout:
 	@status=0; for check in $(HANDOFF_LAYOUT_CHECKS); do \
 	    echo "== $$check"; \
-	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check \
-	        HANDOFF_DIR="$(HANDOFF_DIR)" FINAL_DEF="$(FINAL_DEF)" FINAL_NETLIST="$(FINAL_NETLIST)" \
-	        FINAL_GDS="$(FINAL_GDS)" SIGNOFF_REPORT="$(SIGNOFF_REPORT)" CHECKS_DIR="$(CHECKS_DIR)" \
-	        HANDOFF_SIGNOFF="$(HANDOFF_SIGNOFF)" SPEF_SS="$(SPEF_SS)" SPEF_TT="$(SPEF_TT)" SPEF_FF="$(SPEF_FF)"; \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check $(HANDOFF_INPUTS); \
 	    then echo "PASS  $$check"; \
 	    else echo "FAIL  $$check"; status=1; fi; \
 	done; exit $$status

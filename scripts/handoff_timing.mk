@@ -4,13 +4,14 @@
 
 # Inputs from the sign-off run. The corner lists (check_libs, CHECK_LEFS)
 # come from scripts/checks.mk and the commands from tools/checks_tools.mk.
-HANDOFF_DIR         ?= build/handoff
-HANDOFF_TIMING_WORK ?= build/handoff_timing
-FINAL_NETLIST       ?= build/signoff/trakai_rla/layout/final.v
-FINAL_DEF           ?= build/signoff/trakai_rla/layout/final.def
-SPEF_SS             ?= build/signoff/trakai_rla/parasitics/SS.spef
-SPEF_TT             ?= build/signoff/trakai_rla/parasitics/TT.spef
-SPEF_FF             ?= build/signoff/trakai_rla/parasitics/FF.spef
+HANDOFF_DIR         ?= $(BUILD)/handoff
+HANDOFF_TIMING_WORK ?= $(BUILD)/handoff_timing
+HANDOFF_SIGNOFF     ?= $(SIGNOFF_DIR)
+FINAL_NETLIST       ?= $(HANDOFF_SIGNOFF)/layout/final.v
+FINAL_DEF           ?= $(HANDOFF_SIGNOFF)/layout/final.def
+SPEF_SS             ?= $(HANDOFF_SIGNOFF)/parasitics/SS.spef
+SPEF_TT             ?= $(HANDOFF_SIGNOFF)/parasitics/TT.spef
+SPEF_FF             ?= $(HANDOFF_SIGNOFF)/parasitics/FF.spef
 HANDOFF_SOURCE_SDC  ?= constraints/trakai_rla.sdc
 
 # Tolerances in ps, derived in the integration notes, sections 6.2 and 6.3
