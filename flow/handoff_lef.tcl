@@ -1,5 +1,5 @@
 # ==========================================================================
-# handoff_lef.tcl  LEF abstract of the L from the final DEF
+# handoff_lef.tcl  LEF abstract of the block from the final DEF
 # ==========================================================================
 
 # Environment: ABSTRACT_DEF, ABSTRACT_LEFS (technology, cells and macros),
@@ -217,16 +217,21 @@ if {$supply_count == 0} {
 # Obstructions
 # --------------------------------------------------------------------------
 
-# The L itself is given on the overlap layer, so that the parent may place
-# the fronthaul interface's block in the notch. Every signal layer is
-# blocked over the L, except for a clearance around each pin on its own
-# layer, where the parent's router reaches the pin from outside the edge.
-set obs_text [list "  OBS" "    LAYER OVERLAP ;"]
-set polygon "      POLYGON"
-foreach point $outline {
-    append polygon " [um [expr {[lindex $point 0] - $die_lx}]] [um [expr {[lindex $point 1] - $die_ly}]]"
+# An L is given on the overlap layer, so that the parent may place the
+# fronthaul interface's block in the notch. A rectangle gets no overlap
+# shape, since SIZE already describes it, and the parent's technology then
+# needs no overlap layer. Every signal layer is blocked over the outline,
+# except for a clearance around each pin on its own layer, where the
+# parent's router reaches the pin from outside the edge.
+set obs_text [list "  OBS"]
+if {[llength $outline] > 4} {
+    lappend obs_text "    LAYER OVERLAP ;"
+    set polygon "      POLYGON"
+    foreach point $outline {
+        append polygon " [um [expr {[lindex $point 0] - $die_lx}]] [um [expr {[lindex $point 1] - $die_ly}]]"
+    }
+    lappend obs_text "$polygon ;"
 }
-lappend obs_text "$polygon ;"
 
 foreach layer $::env(ABSTRACT_OBS_LAYERS) {
     set boxes {}

@@ -527,12 +527,21 @@ def check(arguments):
     l_region = polygon_region(outline)
     box = [(low_x, low_y, high_x, high_y)]
     notch = combine(box, l_region, "minus")
-    notch_box = (min(r[0] for r in notch), min(r[1] for r in notch),
-                 max(r[2] for r in notch), max(r[3] for r in notch)) if notch else None
-    expected = tuple(int(round(value * dbu)) for value in arguments.notch)
-    verdict(notch_box == expected and area(notch) == (expected[2] - expected[0]) * (expected[3] - expected[1]),
-            f"the DEF outline leaves out the notch ({', '.join(um(v, dbu) for v in notch_box or ())}),"
-            f" expected ({', '.join(f'{v:.3f}' for v in arguments.notch)})")
+    if arguments.notch:
+        shape = "L"
+        notch_box = (min(r[0] for r in notch), min(r[1] for r in notch),
+                     max(r[2] for r in notch), max(r[3] for r in notch)) if notch else None
+        expected = tuple(int(round(value * dbu)) for value in arguments.notch)
+        verdict(notch_box == expected and area(notch) == (expected[2] - expected[0]) * (expected[3] - expected[1]),
+                f"the DEF outline leaves out the notch ({', '.join(um(v, dbu) for v in notch_box or ())}),"
+                f" expected ({', '.join(f'{v:.3f}' for v in arguments.notch)})")
+    else:
+        shape = "rectangle"
+        expected = (0, 0) + tuple(int(round(value * dbu)) for value in arguments.slot)
+        verdict(len(outline) == 4 and not notch and (low_x, low_y, high_x, high_y) == expected,
+                f"the DEF outline is the slot's rectangle: {len(outline)} corners, box"
+                f" ({', '.join(um(v, dbu) for v in (low_x, low_y, high_x, high_y))}), expected"
+                f" (0.000, 0.000, {', '.join(f'{v:.3f}' for v in arguments.slot)})")
 
     verdict(macro.get("class") == ["BLOCK"], f"CLASS {' '.join(macro.get('class', ['missing']))}")
     size = macro.get("size")
@@ -543,10 +552,14 @@ def check(arguments):
 
     overlap = macro["obs_polygons"].get("OVERLAP", [])
     overlap_region = [r for points in overlap for r in polygon_region([(x + shift_x, y + shift_y) for x, y in points])]
-    same = (len(overlap) == 1 and not combine(overlap_region, l_region, "minus")
-            and not combine(l_region, overlap_region, "minus"))
-    verdict(same and "OVERLAP" not in macro["obs"],
-            f"the OVERLAP layer holds one polygon equal to the DEF outline ({len(overlap)} polygons)")
+    if arguments.notch:
+        same = (len(overlap) == 1 and not combine(overlap_region, l_region, "minus")
+                and not combine(l_region, overlap_region, "minus"))
+        verdict(same and "OVERLAP" not in macro["obs"],
+                f"the OVERLAP layer holds one polygon equal to the DEF outline ({len(overlap)} polygons)")
+    else:
+        shapes = len(overlap) + len(macro["obs"].get("OVERLAP", []))
+        verdict(shapes == 0, f"the OVERLAP layer is empty, since SIZE is the whole outline ({shapes} shapes)")
 
     # Signal pins
     edges = edge_names(outline)
@@ -582,6 +595,16 @@ def check(arguments):
     verdict(not differ, "every signal pin has the DEF's direction, use, layer and shape", differ)
     verdict(not off_edge, "every signal pin is on the DEF's edge: " +
             ", ".join(f"{count} {edge} on {layer}" for (edge, layer), count in sorted(by_edge.items())), off_edge)
+    if arguments.pin_edges:
+        allowed_edges = {tuple(entry.split(":", 1)) for entry in arguments.pin_edges}
+        if any(len(entry) != 2 for entry in allowed_edges):
+            raise CheckError(f"--pin-edges takes EDGE:LAYER, not {' '.join(arguments.pin_edges)}")
+        elsewhere = [f"{count} on {edge} {layer}" for (edge, layer), count in sorted(by_edge.items())
+                     if (edge, layer) not in allowed_edges]
+        empty = [f"none on {edge} {layer}" for edge, layer in sorted(allowed_edges) if not by_edge.get((edge, layer))]
+        verdict(not elsewhere and not empty,
+                f"signal pins only on {', '.join(f'{edge} {layer}' for edge, layer in sorted(allowed_edges))},"
+                f" and some on each", elsewhere + empty)
 
     # Supply pins
     supply = {name: pin for name, pin in macro["pins"].items() if pin.get("use") in ("POWER", "GROUND")}
@@ -605,6 +628,8 @@ def check(arguments):
         for layer in arguments.supply:
             straps = sorted(layout["special"][net].get(layer, []))
             pin_shapes = sorted(r for port in def_supply[name]["ports"] for l, r in port if l == layer)
+            if not straps:
+                problems.append(f"{layer}: no straps of {net}")
             if sorted(lef_shapes.get(layer, [])) != straps:
                 problems.append(f"{layer}: {len(lef_shapes.get(layer, []))} LEF shapes differ from the {len(straps)} straps of {net}")
             if pin_shapes and pin_shapes != straps:
@@ -621,8 +646,8 @@ def check(arguments):
     allowed = set(arguments.obstruct) | upper
     metal = re.compile(r"^M\d+$")
     stray_layers = sorted(layer for layer in layout["net_layers"] if metal.match(layer) and layer not in arguments.obstruct)
-    verdict(not stray_layers, f"signal nets are routed on {', '.join(sorted(l for l in layout['net_layers'] if metal.match(l)))}"
-            f" only, all obstructed", [f"routing on {layer}" for layer in stray_layers])
+    verdict(not stray_layers, f"signal nets are routed on"
+            f" {', '.join(sorted(l for l in layout['net_layers'] if metal.match(l))) or 'no layer'} only, all obstructed", [f"routing on {layer}" for layer in stray_layers])
     stray_layers = sorted(layer for layer in layout["special_layers"] if metal.match(layer) and layer not in allowed)
     verdict(not stray_layers, "supply nets use no metal above the supply pins", stray_layers)
 
@@ -639,25 +664,31 @@ def check(arguments):
         problems = []
         outside = combine(region, l_region, "minus")
         if outside:
-            problems.append(f"{um(area(outside), dbu * dbu)} um2 outside the L")
+            problems.append(f"{um(area(outside), dbu * dbu)} um2 outside the {shape}")
         covered = combine(region, pins, "and")
         if covered:
             problems.append(f"{um(area(covered), dbu * dbu)} um2 over pins")
         free = combine(l_region, region, "minus")
         far = combine(free, [bloat(rect, clearance) for rect in pins], "minus")
         if far:
-            problems.append(f"{um(area(far), dbu * dbu)} um2 of the L left free away from pins,"
+            problems.append(f"{um(area(far), dbu * dbu)} um2 of the {shape} left free away from pins,"
                             f" first at ({um(far[0][0], dbu)}, {um(far[0][1], dbu)})")
-        verdict(not problems, f"{layer} is obstructed over the L, open only around its {len(pins)} pins", problems)
+        verdict(not problems, f"{layer} is obstructed over the {shape}, open only around its {len(pins)} pins",
+                problems)
 
-    # Notch
+    # Notch, or the die box of a rectangle
     shapes = [(f"pin {name}", layer, placed(rect)) for name, pin in macro["pins"].items()
               for port in pin["ports"] for layer, rect in port]
     shapes += [("obstruction", layer, placed(rect)) for layer, rects in obs.items() for rect in rects]
     shapes += [("overlap", "OVERLAP", rect) for rect in overlap_region]
-    inside = [f"{what} on {layer} at ({um(rect[0], dbu)}, {um(rect[1], dbu)})"
-              for what, layer, rect in shapes if combine([rect], notch, "and")]
-    verdict(not inside, f"nothing of the LEF in the notch ({len(shapes)} shapes)", inside)
+    if arguments.notch:
+        inside = [f"{what} on {layer} at ({um(rect[0], dbu)}, {um(rect[1], dbu)})"
+                  for what, layer, rect in shapes if combine([rect], notch, "and")]
+        verdict(not inside, f"nothing of the LEF in the notch ({len(shapes)} shapes)", inside)
+    else:
+        beyond = [f"{what} on {layer} at ({um(rect[0], dbu)}, {um(rect[1], dbu)})"
+                  for what, layer, rect in shapes if combine([rect], box, "minus")]
+        verdict(not beyond, f"nothing of the LEF beyond the die box ({len(shapes)} shapes)", beyond)
     return 1 if verdict.failed else 0
 
 
@@ -666,10 +697,16 @@ def main():
     parser.add_argument("lef")
     parser.add_argument("def_file", metavar="def")
     parser.add_argument("--tech-lef", required=True, help="technology LEF, for the vias of the nets")
-    parser.add_argument("--obstruct", nargs="+", required=True, help="layers blocked over the L")
+    parser.add_argument("--obstruct", nargs="+", required=True, help="layers blocked over the outline")
     parser.add_argument("--supply", nargs="+", required=True, help="layers of the supply pins")
     parser.add_argument("--clearance", type=float, required=True, help="free margin around a pin, um")
-    parser.add_argument("--notch", type=float, nargs=4, required=True, metavar=("X0", "Y0", "X1", "Y1"))
+    outline = parser.add_mutually_exclusive_group(required=True)
+    outline.add_argument("--notch", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                         help="notch that the L leaves out of its box, um")
+    outline.add_argument("--slot", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                         help="rectangle from the origin that the outline must be, um")
+    parser.add_argument("--pin-edges", nargs="+", metavar="EDGE:LAYER",
+                        help="the only edges and layers that may hold signal pins, each with some")
     arguments = parser.parse_args()
     try:
         status = check(arguments)

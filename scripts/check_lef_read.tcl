@@ -35,7 +35,8 @@ foreach path [concat [list $::env(READ_TECH_LEF) $::env(READ_BLOCK_LEF) $::env(R
 
 # The kit's technology LEF has no overlap layer, and without one the L
 # outline of the block is dropped with a warning. A run-time copy gets the
-# layer ahead of the first layer of the kit.
+# layer ahead of the first layer of the kit. A rectangle has no overlap
+# shape, so its abstract reads alike with either.
 set handle [open $::env(READ_TECH_LEF)]
 set tech [read $handle]
 close $handle
@@ -139,13 +140,21 @@ if {[llength $corners] == 1} {
 } else {
     set points $corners
 }
+if {[lindex $points 0] eq [lindex $points end]} {
+    set points [lrange $points 0 end-1]
+}
 set area2 0
 foreach a $points b [concat [lrange $points 1 end] [lrange $points 0 0]] {
     set area2 [expr {$area2 + double([lindex $a 0]) * [lindex $b 1] - double([lindex $b 0]) * [lindex $a 1]}]
 }
 set dbu [$block getDbUnitsPerMicron]
-verdict [expr {$overlap > 0 && abs($overlap - abs($area2) / 2.0) < 1}] \
-    [format "overlap shapes of %.1f um2, L of %.1f um2" [expr {$overlap / $dbu / $dbu}] [expr {abs($area2) / 2.0 / $dbu / $dbu}]]
+if {[llength $points] > 4} {
+    verdict [expr {$overlap > 0 && abs($overlap - abs($area2) / 2.0) < 1}] \
+        [format "overlap shapes of %.1f um2, L of %.1f um2" [expr {$overlap / $dbu / $dbu}] [expr {abs($area2) / 2.0 / $dbu / $dbu}]]
+} else {
+    verdict [expr {$overlap == 0}] [format "overlap shapes of %.1f um2 on a rectangle, which the master's box gives" \
+                                        [expr {$overlap / $dbu / $dbu}]]
+}
 puts "NOTE  obstructed layers [lsort -dictionary $layers]"
 
 if {$failures > 0} {

@@ -21,7 +21,7 @@ HANDOFF_LAYOUT_WORK = $(CHECKS_DIR)/handoff_layout
 LEF_TECH            = $(firstword $(CHECK_LEFS))
 LEF_CELLS           = $(wordlist 2,$(words $(CHECK_LEFS)),$(CHECK_LEFS))
 
-.PHONY: handoff-layout check-handoff-layout check-handoff-lef check-handoff-gds check-handoff-netlist \
+.PHONY: handoff-layout handoff-lef check-handoff-layout check-handoff-lef check-handoff-gds check-handoff-netlist \
         check-handoff-spef
 
 # The top Makefile keeps its command line from sub-makes, so the checks
@@ -30,6 +30,25 @@ HANDOFF_INPUTS = LEVEL="$(LEVEL)" HANDOFF_DIR="$(HANDOFF_DIR)" HANDOFF_SIGNOFF="
                  FINAL_DEF="$(FINAL_DEF)" FINAL_NETLIST="$(FINAL_NETLIST)" FINAL_GDS="$(FINAL_GDS)" \
                  SIGNOFF_REPORT="$(SIGNOFF_REPORT)" SPEF_SS="$(SPEF_SS)" SPEF_TT="$(SPEF_TT)" SPEF_FF="$(SPEF_FF)" \
                  CHECKS_DIR="$(CHECKS_DIR)" HANDOFF_TIMING_WORK="$(HANDOFF_TIMING_WORK)"
+
+# --------------------------------------------------------------------------
+# Outline by level
+# --------------------------------------------------------------------------
+
+# The L has the notch of the design specification, section 7.1, and drops
+# into the place of release 1.2, so its abstract must equal 1.2's byte for
+# byte. The SHA-256 is that of the abstract that flow/handoff_lef.tcl of
+# commit b23209f writes from the 1.2 layout, rebuilt there with the GDS
+# SHA-256 of the release (ef4a7a09...). The derivative fills its chip's
+# slot from the origin and has no earlier abstract, so its check holds the
+# outline to the slot and the signal pins to their edges and layers.
+ifeq ($(LEVEL),trakai_rla_rect)
+LEF_OUTLINE        = --slot 217.080 144.720 --pin-edges west:M4 south:M5
+LEF_RELEASE_SHA256 =
+else
+LEF_OUTLINE        = --notch 157.734 96.390 262.872 175.230
+LEF_RELEASE_SHA256 = 48e683e56f3e991f77681b8354ef894baa5ab2e22304176d03af16089eae92ad
+endif
 
 # --------------------------------------------------------------------------
 # Views
@@ -53,28 +72,31 @@ spef_note = // Corner $(1), extracted from the signed-off layout with the one RC
 # netlist with supply pins is written by the router from the signed-off
 # DEF, because the sign-off run's own leaves out taps, fillers and decaps,
 # and the chip's LVS needs every cell of the GDS.
-handoff-layout:
+handoff-layout: handoff-lef
 	$(call require,FINAL_GDS)
-	$(call require,FINAL_DEF)
 	$(call require,FINAL_NETLIST)
 	$(call require,SPEF_SS)
 	$(call require,SPEF_TT)
 	$(call require,SPEF_FF)
-	@mkdir -p $(HANDOFF_LAYOUT_LOGS)
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/trakai_rla.gds
 	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/trakai_rla.v
-	ABSTRACT_DEF=$(FINAL_DEF) ABSTRACT_LEFS="$(strip $(CHECK_LEFS))" ABSTRACT_OUT=$(HANDOFF_DIR)/trakai_rla.lef \
-	ABSTRACT_SUPPLY_LAYERS="$(LEF_SUPPLY_LAYERS)" ABSTRACT_OBS_LAYERS="$(LEF_OBS_LAYERS)" \
-	ABSTRACT_PIN_CLEARANCE=$(LEF_PIN_CLEARANCE) \
-	    $(LAYOUT_SCRIPT) flow/handoff_lef.tcl > $(HANDOFF_LAYOUT_LOGS)/lef.log 2>&1 \
-	    || { tail -20 $(HANDOFF_LAYOUT_LOGS)/lef.log; rm -f $(HANDOFF_DIR)/trakai_rla.lef; exit 1; }
-	@grep -E '^(M[0-9]+:|wrote)' $(HANDOFF_LAYOUT_LOGS)/lef.log
 	NETLIST_DEF=$(FINAL_DEF) NETLIST_LEFS="$(strip $(CHECK_LEFS))" NETLIST_OUT=$(HANDOFF_DIR)/trakai_rla.pg.v \
 	    $(LAYOUT_SCRIPT) flow/handoff_netlist.tcl > $(HANDOFF_LAYOUT_LOGS)/netlist.log 2>&1 \
 	    || { tail -20 $(HANDOFF_LAYOUT_LOGS)/netlist.log; rm -f $(HANDOFF_DIR)/trakai_rla.pg.v; exit 1; }
 	sed '1a $(call spef_note,SS)' $(SPEF_SS) > $(HANDOFF_DIR)/trakai_rla_SS.spef
 	sed '1a $(call spef_note,TT)' $(SPEF_TT) > $(HANDOFF_DIR)/trakai_rla_TT.spef
 	sed '1a $(call spef_note,FF)' $(SPEF_FF) > $(HANDOFF_DIR)/trakai_rla_FF.spef
+
+# The abstract alone also serves a trial layout, given its DEF.
+handoff-lef:
+	$(call require,FINAL_DEF)
+	@mkdir -p $(HANDOFF_LAYOUT_LOGS)
+	ABSTRACT_DEF=$(FINAL_DEF) ABSTRACT_LEFS="$(strip $(CHECK_LEFS))" ABSTRACT_OUT=$(HANDOFF_DIR)/trakai_rla.lef \
+	ABSTRACT_SUPPLY_LAYERS="$(LEF_SUPPLY_LAYERS)" ABSTRACT_OBS_LAYERS="$(LEF_OBS_LAYERS)" \
+	ABSTRACT_PIN_CLEARANCE=$(LEF_PIN_CLEARANCE) \
+	    $(LAYOUT_SCRIPT) flow/handoff_lef.tcl > $(HANDOFF_LAYOUT_LOGS)/lef.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LAYOUT_LOGS)/lef.log; rm -f $(HANDOFF_DIR)/trakai_rla.lef; exit 1; }
+	@grep -E '^(M[0-9]+:|wrote)' $(HANDOFF_LAYOUT_LOGS)/lef.log
 
 # --------------------------------------------------------------------------
 # Checks
@@ -92,28 +114,24 @@ check-handoff-layout:
 	    else echo "FAIL  $$check"; status=1; fi; \
 	done; exit $$status
 
-# Notch of the outline in the design specification, section 7.1
-LEF_NOTCH = 157.734 96.390 262.872 175.230
-
-# The 1,150 MHz grade drops into the place of release 1.2, so its abstract
-# must equal 1.2's byte for byte. This is the SHA-256 of the abstract that
-# flow/handoff_lef.tcl of commit b23209f writes from the 1.2 layout, rebuilt
-# there with the GDS SHA-256 of the release (ef4a7a09...).
-LEF_RELEASE_SHA256 = 48e683e56f3e991f77681b8354ef894baa5ab2e22304176d03af16089eae92ad
-
 check-handoff-lef:
 	$(call require,FINAL_DEF)
 	@test -r $(HANDOFF_DIR)/trakai_rla.lef || { echo "FAIL  no $(HANDOFF_DIR)/trakai_rla.lef"; exit 1; }
 	@mkdir -p $(HANDOFF_LAYOUT_WORK)
 	@$(PYTHON) scripts/check_lef.py $(HANDOFF_DIR)/trakai_rla.lef $(FINAL_DEF) --tech-lef $(LEF_TECH) \
 	    --obstruct $(LEF_OBS_LAYERS) --supply $(LEF_SUPPLY_LAYERS) --clearance $(LEF_PIN_CLEARANCE) \
-	    --notch $(LEF_NOTCH)
+	    $(LEF_OUTLINE)
+ifeq ($(LEF_RELEASE_SHA256),)
+	@echo "N/A   no earlier release of $(LEVEL), so the LEF abstract is held by the slot, pin edge and" \
+	    "strap checks above"
+else
 	@sum=$$(sha256sum < $(HANDOFF_DIR)/trakai_rla.lef | cut -d' ' -f1); \
 	if [ "$$sum" = "$(LEF_RELEASE_SHA256)" ]; then \
 	    echo "PASS  the LEF abstract equals that of release 1.2"; \
 	else \
 	    echo "FAIL  the LEF abstract differs from that of release 1.2 (SHA-256 $$sum)"; exit 1; \
 	fi
+endif
 	@READ_TECH_LEF=$(LEF_TECH) READ_LEFS="$(strip $(LEF_CELLS))" READ_BLOCK_LEF=$(HANDOFF_DIR)/trakai_rla.lef \
 	READ_DEF=$(FINAL_DEF) READ_DIR=$(HANDOFF_LAYOUT_WORK) \
 	    $(LAYOUT_SCRIPT) scripts/check_lef_read.tcl > $(HANDOFF_LAYOUT_WORK)/read.log 2>&1 \
