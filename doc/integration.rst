@@ -466,3 +466,52 @@ Release 1.2 made revision 2 (``STATUS.SWEEP_CAP`` and revision 2 in
 spare cells of two groups for it (run record r08). Release 2.0 is a new
 layout of the revision 2 RTL, so all 83 groups are whole again, and the
 ``SWEEP_CAP`` register is an ordinary scan flop of the ``clk`` tree.
+
+9 Derivative in the rectangular slot
+====================================
+
+The derivative ``trakai_rla_rect`` is the same netlist, with the same
+constraints and modes, laid out in a rectangular slot of 217.080 x
+144.720 um with its lower left corner at the origin. Its pins keep the
+L's edges and layers (west on M4, south on M5), and its M8 and M9 straps
+are the supply pins. ``make LEVEL=trakai_rla_rect handoff`` writes its
+views into ``build/trakai_rla_rect/handoff/`` from its own sign-off run
+(``build/trakai_rla_rect/final/`` and
+``build/trakai_rla_rect/signoff/trakai_rla/``), under the file names of
+section 1, and ``make LEVEL=trakai_rla_rect check-handoff`` checks them.
+``make handoff-lef`` writes the LEF abstract alone from the DEF named by
+``FINAL_DEF``, which also serves a trial layout.
+
+The views and checks differ from the L's in the items below. All others
+are written and checked as in section 1.
+
+.. list-table:: Views of the two levels
+   :header-rows: 1
+
+   * - Item
+     - L (``trakai_rla_1150``)
+     - Rectangle (``trakai_rla_rect``)
+   * - LEF size
+     - 262.872 by 175.230 um
+     - 217.080 by 144.720 um
+   * - LEF overlap layer
+     - The L as one polygon
+     - No shape, since the size gives the outline, so the chip's
+       technology LEF needs no overlap layer
+   * - LEF obstructions
+     - M1 to M7 over the L, open around each pin
+     - M1 to M7 over the rectangle, open around each pin
+   * - Model area
+     - 37,774.0 um2
+     - 31,415.8 um2
+   * - Abstract against an earlier release
+     - Equal to release 1.2's, byte for byte
+     - Not applicable, since no earlier release exists. The check holds
+       the outline to the slot, every signal pin to the west edge on M4
+       or the south edge on M5 with pins on both, nothing of the LEF
+       beyond the die box, and straps of both supplies on M8 and M9.
+
+The clock and reset requirements of sections 2 and 3 hold for both
+levels. The static drop, pin positions and timing figures of sections 4
+to 6 are the L's, and the derivative's will come from its own sign-off
+run, of which none has been made yet.

@@ -121,7 +121,8 @@ if {$area eq ""} {
 # Area and leakage
 # --------------------------------------------------------------------------
 
-# The area is the L's, since the notch belongs to another block.
+# The area is that of the DEF's outline: for the L without the notch, which
+# belongs to another block, and for the derivative the whole slot.
 set handle [open $::env(HANDOFF_DEF)]
 set units ""
 set outline ""
