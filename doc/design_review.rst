@@ -13,7 +13,7 @@ The plan was reviewed twice before design work, with only the
 requirements and the plan as input. Every finding below holds a failing
 case that was worked through the plan, and the plan was changed as
 stated. No requirement was eased. The last column names the test or run
-that shows the fix, and its state is given in section 4.
+that shows the fix, and its state is given in section 5.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -331,7 +331,154 @@ lane's basis-buffer gate, present since release 1.0, has no ``rst`` in
 its enable, against section 6.2 of the specification; it is left and
 listed in the README.
 
-4 State of the covering tests
+4 Review of the derivative's floorplan
+======================================
+
+The rectangular derivative (specification, section 9) was reviewed with
+the requirements and the rest of the specification as input, chiefly
+sections 4.3, 5, 6, 7 and 8. Its claims were tested on the kit's
+technology and SRAM LEFs, on trial 2's floorplan and placement, and on the
+clock tree and global route that the flow built on trial 2's placement.
+Those figures rest on placement parasitics and on the abstract SRAM
+models, so they are estimates. Detailed routing, extraction, DRC, LVS,
+sign-off timing, power and IR, and the figures of trial 1 were not
+checked.
+
+Several parts hold. A quad's mouth must pass the four banks' 77 request
+and 64 read wires (564), and its 11.988 um hold about 720 tracks on M3, M5
+and M7 after the straps. The SRAMs obstruct only M1 to M4, so the rest of
+a channel's wires leave over them on M6, and trial 2's global route took
+204 to 445 nets through a bank quad's mouth. With the clock tree in place
+every bank closes the five cycles at SS, the request stage with +212.3 ps
+or more (bank 8) and the return stage with +155.8 ps or more (bank 6).
+That is 81 ps below the ideal-clock figure of section 9.5, because the
+``bank_rd`` registers hang below the bank's gate, but it still pays for
+195 um of further wire. The 234 west pins fit in 22.5 um, and every
+interface keeps its span. The M5 to M9 straps over the SRAMs meet no
+obstruction, since the macros' signal pins lie on M4 at the channel edge.
+The three lockup latches all stand beside the configuration slave. Chain 7
+ends in bank 4's channel, about 310 um from ``scan_out[7]``. That path was
+the tightest output path at placement (+5.9 ps), and after the tree's
+repair the output paths have +122.0 ps. The ``clk`` tree from the west pin
+at 75.4 um reaches the east quads in 9 to 11 levels with an insertion of
+298.3 to 312.5 ps at SS, against 8 to 9 levels and 322.4 to 333.9 ps for
+the L at the same stage.
+
+The findings are listed in the table below.
+
+.. list-table:: Findings on the derivative's floorplan
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Section 9.3 states that every pin stays on its track, but 138 of
+       the 150 south pins do not (120 ``prec_*`` pins, the 17 scan pins
+       and ``test_mode``). The pin table moves M5 pins in steps of
+       0.032 um, while the M5 tracks stand at 0.012 + 0.048 k um. For
+       example ``prec_tdata[0]`` lies at x = 37.292 um, between the
+       tracks at 37.260 and 37.308 um. A wire on either track then comes
+       within 0.008 um of the pin, so the pin blocks two tracks and must be
+       reached off the grid, in the block's LEF abstract as well. The
+       output stream's group is 35.6 um long, 58% of the L's 61.1 um and
+       not 30%. The west pins stand on every second M4 track, and the M4
+       pitch is 0.048 um rather than 0.096 um.
+     - serious
+     - The pin table steps M5 pins by the M5 pitch of 0.048 um and is
+       written again. Section 9.3 gives the group's length and the pin
+       spacing as two tracks.
+     - A check in the derivative's floorplan check that every signal pin
+       is centred on a track of its layer; LEF check of the derivative's
+       hand-off
+   * - F2
+     - Section 9.6 states that the SRAM clocks lead their driving
+       registers as in section 6.5. In the tree built on trial 2, the
+       gate of bank 12 drives its ``bank_req`` registers through a single
+       leaf buffer. At nine banks (0, 1, 3, 8 to 12 and 14) the lead at
+       FF is 20.7 to 25.9 ps, only 0.7 ps above the 20 ps rule at bank 12,
+       and the SRAM input hold slack is 11.3 to 12.0 ps. The L's tree at
+       the same stage leads by at least 37.6 ps, with a hold slack of
+       21.6 ps or more. At each basis store 11 registers lead by only 9.2
+       to 11.9 ps (the output unit's ``drain_rd_*`` and the selector's
+       ``store_drain``), against 20.5 ps or more in the L. Their paths
+       therefore take hold cells (a hold buffer after
+       ``drain_rd_addr[0]`` into basis store 1), which section 6.5 shows
+       at none.
+     - serious
+     - The clock tree stage puts a root buffer above the leaves under
+       every bank and basis gate, as the L's tree has, so that the lead
+       no longer depends on the depth at which the builder reaches the
+       gate. Section 9.6 gives the derivative's own lead table and states
+       whether hold cells are accepted on the basis stores' inputs.
+     - Clock report of the derivative (``make check-clock-tree``): lead
+       of 20 ps or more at FF for every driving register; FF hold rows of
+       the derivative's per-bank slack table
+   * - F3
+     - Section 9.2 keeps the quads of section 7.3, whose channels hold
+       only the ``bank_req`` registers, clock gates and hold cells (R8).
+       In trial 2, 418 ``bank_rd`` registers of the 1,088 stand inside the
+       four bank channels (191 of 272 in the southwest channel), against
+       74 in the L. The channel rows are filled to 0.63 to 0.65, against
+       0.47 to 0.60 in the L. The tightest spot of the placement's global
+       route (105%) lies inside the southwest channel below its mouth.
+       After the clock tree the tightest spot is 122%, at bank 4's pin edge
+       beside the northeast channel, and 3.9% of the die is above 100%
+       against 2.0% for the L at the same stage.
+     - serious
+     - The ``bank_rd`` registers are kept at the mouths as in the L, with
+       a partial placement blockage on the channel rows at the L's
+       density of 0.60 or a region at each mouth. Section 9.2 states what
+       the channels hold.
+     - Congestion check of the derivative at the mouths and channels,
+       with no more of the die above capacity than the L's 2.0% after the
+       clock tree
+   * - F4
+     - Section 9.6 puts spare groups on the 20 um grid over every row,
+       but the rows of the basis stores' channel (x 95.8 to 104.7 um, y 1.1
+       to 43.1 um) have none. The grid cell centres next to the channel lie
+       at x = 91.08 and 111.08 um, and the spare placement looks only 7 um
+       either way from a centre, while a group in the channel needs x
+       between 98.8 and 101.7 um. The channel's foot at (104.3, 1.2) um is
+       45.3 um from the nearest group, so a fix there costs a detour of
+       2 x (0.44 x 45.3 + 0.0028 x 45.3^2) = 51.4 ps at SS, against the
+       20 ps of section 7.6 and 24.5 um at worst in the L.
+     - minor
+     - The spare placement searches the whole grid cell, or the basis pair
+       is placed so that its channel falls within one cell's search.
+     - Derivative's floorplan check, with the farthest row point from a
+       group held to 24.5 um
+   * - F5
+     - Section 9.4 bounds the drop by the distance to a bump row alone.
+       Along x the last VDD bump column stands at 180.48 um, so banks 6,
+       7, 14 and 15 (x 199.24 to 215.96 um) lie 18.8 to 35.5 um east of
+       it, and the corner of bank 7 at (215.96, 99.94) um is 60.4 um from
+       the nearest VDD bump. The L had 16 VDD but 15 VSS bumps, not 16 a
+       rail. A static estimate at placement with the SRAM powers of
+       section 8.2 and 30.5 mW in the cells gives 1.30% on VDD in the west
+       block and 1.12% at bank 15. The same method gives 1.65% (VDD, bank
+       4) and 1.99% (VSS, bank 6) for the L, so the limit holds as
+       estimated but not for the stated reason.
+     - minor
+     - Section 9.4 gives the distance to the bumps in both axes, the bump
+       count of each rail, and the derivative's own figure with its worst
+       point.
+     - Sign-off IR item of the derivative's release run, worst rail and
+       bank named
+   * - F6
+     - Section 9.2 gives the quads' columns as 0.48 um apart. The 0.48 um
+       gap lies between the two banks of a column (bank 1 ends at
+       121.536 um, bank 0 starts at 122.016 um), and the columns stand
+       11.988 um apart across the channel.
+     - minor
+     - Section 9.2 gives the gap between the banks of a column and the
+       channel width.
+     - None needed
+
+5 State of the covering tests
 =============================
 
 The state of each covering test is kept in the README's table of
