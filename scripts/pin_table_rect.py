@@ -10,7 +10,7 @@ the order of the pins along each edge is the L's:
   L's position scaled by the ratio of the edge lengths (144.720 / 175.230
   um on the west edge, 217.080 / 262.872 um on the south edge), then into
   its interface's span of the edge if that left it outside, by a whole
-  number of track steps (0.096 um on M4, 0.032 um on M5), so that every pin
+  number of track steps (0.096 um on M4, 0.048 um on M5), so that every pin
   stays on its track;
 - the output stream's group on the south edge is also compressed to 30% of
   its length (never under 0.096 um between pins), so that it ends west of the basis
@@ -24,8 +24,9 @@ import sys
 
 L_W, L_H = 262.872, 175.230
 R_W, R_H = 217.080, 144.720
-STEP = {"M4": 0.096, "M5": 0.032}
+STEP = {"M4": 0.096, "M5": 0.048}
 PITCH = 0.096               # the least spacing of two pins on either edge of the L
+TRACK = (0.012, 0.048)      # origin and step of the M4 rows and M5 columns of tracks
 # Interfaces by edge span, in fractions of the edge (flow/rect/pins.tcl)
 SPANS = [("left", 0.04, 0.50, ("chan_",)), ("left", 0.52, 0.58, ("clk", "rst_n")),
          ("left", 0.60, 0.96, ("cfg_",)), ("bottom", 0.02, 0.12, ("scan_", "test_mode")),
@@ -105,6 +106,9 @@ def main():
         bad += [f"two pins {b - a:.3f} um apart at {a:.3f} um on the {edge} edge"
                 for a, b in zip(places, places[1:]) if b - a < pitch - 1e-6]
     for name, layer, x, y, width, height, edge, length in rows:
+        along = y if edge == "left" else x
+        if abs((along - TRACK[0]) / TRACK[1] - round((along - TRACK[0]) / TRACK[1])) > 1e-6:
+            bad.append(f"{name} at {along:.3f} um is off the {layer} tracks")
         low, high = span_of(name, edge)
         along = y if edge == "left" else x
         if not low * length <= along <= high * length:
