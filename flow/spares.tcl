@@ -83,6 +83,13 @@ set columns [expr {([$core xMax] - [$core xMin] + $pitch - 1) / $pitch}]
 set lines   [expr {([$core yMax] - [$core yMin] + $pitch - 1) / $pitch}]
 set reach   [expr {round(3.0 * $dbu)}]
 set step    [expr {round(1.0 * $dbu)}]
+set half    [expr {$pitch / 2 - $reach}]
+
+# The derivative lets a group look over its whole grid cell, so that the
+# basis stores' channel, which falls between two cell centres, gets one.
+if {[info exists ::env(SPARE_SEARCH_HALF)]} {
+    set half [expr {round($::env(SPARE_SEARCH_HALF) * $dbu)}]
+}
 
 # --------------------------------------------------------------------------
 # Groups
@@ -94,7 +101,7 @@ for {set column 0} {$column < $columns} {incr column} {
     for {set line 0} {$line < $lines} {incr line} {
         set x [expr {[$core xMin] + $column * $pitch + $pitch / 2}]
         set y [expr {[$core yMin] + $line * $pitch + $pitch / 2}]
-        set found [group_site $x $y [expr {$pitch / 2 - $reach}] $step $reach $row_height]
+        set found [group_site $x $y $half $step $reach $row_height]
         if {$found eq ""} continue
         lassign $found x base
 
