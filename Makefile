@@ -116,10 +116,12 @@ ci:
 # The checkout is laid anew each session, so sources count by content: a
 # stamp holds the hash of a stage's source files and is rewritten only when
 # that changes. Build results count by make's order.
+# Both levels share the synthesis stamp, so each make writes its own
+# temporary file.
 define stamp
 @mkdir -p $(@D)
-@sha256sum $(1) | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: sources changed"; fi
+@sha256sum $(1) | sha256sum > $@.$$PPID.new
+@if cmp -s $@.$$PPID.new $@; then rm $@.$$PPID.new; else mv $@.$$PPID.new $@; echo "$@: sources changed"; fi
 endef
 
 $(SYNTH_STAMPS)/synth.hash: FORCE
