@@ -50,9 +50,37 @@ step gates make --no-print-directory gates
 # Flow through global placement, equivalence, constraints
 # --------------------------------------------------------------------------
 
+# Both levels lay out one synthesized netlist, so it is built first. The
+# derivative's floorplan, its check and its early sign-off run then go
+# beside the L's placement, each writing its log and exit status.
+step synth make --no-print-directory synth
+
+background() {
+    local name=$1
+    shift
+    "$@" > build/ci/$name.log 2>&1
+    echo $? > build/ci/$name.status
+}
+(
+    background rect_floorplan make --no-print-directory LEVEL=trakai_rla_rect floorplan
+    background rect_early verdict build/ci/rect_early.signoff \
+        signoff run signoff/trakai_rla_rect.toml --early build/trakai_rla_rect/flow/floorplan.def \
+        --out build/signoff/ci_rect_early
+) &
+rect=$!
+
 step flow make ci-flow
 step early verdict build/ci/early.signoff \
     signoff run signoff/trakai_rla_1150.toml --early build/flow/place.def --out build/signoff/ci_early
+
+# A step that ran in the background passes on its recorded status alone.
+finished() {
+    cat build/ci/$1.log
+    [ "$(cat build/ci/$1.status 2>/dev/null)" = 0 ]
+}
+wait $rect
+step rect_floorplan_done finished rect_floorplan
+step rect_early_done finished rect_early
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
