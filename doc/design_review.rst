@@ -364,9 +364,11 @@ at 75.4 um reaches the east quads in 9 to 11 levels with an insertion of
 298.3 to 312.5 ps at SS, against 8 to 9 levels and 322.4 to 333.9 ps for
 the L at the same stage.
 
-The findings are listed in the table below.
+The findings are listed in the table below. Rows D1 to D5 come from the
+review of the derivative's work order, before its floorplan was written,
+and rows F1 to F6 from the review of the floorplan.
 
-.. list-table:: Findings on the derivative's floorplan
+.. list-table:: Findings on the derivative
    :header-rows: 1
    :widths: 5 30 8 30 27
 
@@ -375,6 +377,55 @@ The findings are listed in the table below.
      - Severity
      - Fix
      - Covered by
+   * - D1
+     - The SRAM clock lead check held the mean arrival of each macro's
+       driving registers, so 7 drain registers of the output unit that
+       lead the basis stores by 18.3 to 19.98 ps at FF passed a 20 ps
+       rule. A check against each path's own need (58 ps less the path
+       delay) is only hold slack without the derates, which sign-off
+       already times, and would pass them too.
+     - serious
+     - Each driving register is held to the rule of section 6.5 (a lead
+       of at least 20 ps at FF, or a hold cell on that SRAM input), on
+       both levels. The L's 13 failing register and store pairs go on the
+       open list with their hold slack.
+     - Own check ``check-clock-tree`` on both levels, seen to fail on the
+       L's release layout (13 pairs) and to pass one pair fewer on a
+       netlist copy with a hold buffer added
+   * - D2
+     - CI took 1,046 s, 154 s under 20 minutes, and an early sign-off run
+       of the synthesized netlist alone judges nothing of the
+       derivative.
+     - serious
+     - CI builds the derivative's floorplan from the shared netlist,
+       checks it and runs the early sign-off on that floorplan, beside the
+       L's placement. CI is timed on an idle machine.
+     - CI time in the derivative's release record
+   * - D3
+     - Nothing held the L's GDS to release 2.1's: CI places the L only,
+       and the hand-off check compares a build with itself.
+     - serious
+     - 2.1's SHA-256 is committed in full, and the L's ``make signoff``
+       fails on any other GDS.
+     - Own check ``check-gds-digest``, seen to fail on a copy with one
+       byte changed and on run r10's GDS
+   * - D4
+     - The read-latency simulation counts cycles in the RTL and reads no
+       layout, so it could never fail on the derivative's layout.
+     - serious
+     - The simulation stands as the RTL's cycle count for both levels.
+       The derivative's five cycles at its layout are held by the per-bank
+       slack table, with SS setup and FF hold on each stage of the request
+       and return paths and the return rows per lane.
+     - Per-bank slack table of the derivative's release run
+   * - D5
+     - The acceptance asked SIGNOFF PASS of the derivative while allowing
+       it to stay open after three floorplans.
+     - serious
+     - The acceptance names that alternative, with the hand-off from the
+       best routed database and the README saying that the derivative is
+       not signed off.
+     - Derivative's release record
    * - F1
      - Section 9.3 states that every pin stays on its track, but 138 of
        the 150 south pins do not (120 ``prec_*`` pins, the 17 scan pins

@@ -840,6 +840,17 @@ ungated tree and lead the SRAM clock by only 18.3 to 19.7 ps at FF in
 run r10 (19.9 to 21.5 ps in run r09; 10 to 12 ps in run r05, when the
 basis stores' inputs carried hold cells; in run r10 they carry none).
 
+The rule holds for each driving register, not for their mean: every
+register that drives an SRAM input must be clocked at least 20 ps after
+the SRAM's clock pin at FF, or each of its paths into the SRAM must carry
+a hold cell. The own check ``check-clock-tree`` judges it so from release
+3.0. Judged so, the L's release layout (run r11) falls short in 13
+register and store pairs: seven registers of the output unit's drain
+(``drain_rd_valid`` and ``drain_rd_addr`` bits 1, 2 and 4 to 7), each of
+which reads both stores, lead by 18.28 to 19.98 ps, with a sign-off hold
+slack of 23.7 to 45.6 ps at FF on those paths. The L's layout is not
+changed for them, and they stay on the list of open items.
+
 7 Floorplan
 ===========
 
@@ -1330,7 +1341,8 @@ target density rises from 0.60 to 0.70.
 ----------------
 
 The banks keep the quads of section 7.3: two columns of two banks facing a
-12 um pin channel, columns 0.48 um apart and quads 1 um apart, R0 and MY
+12 um pin channel (11.988 um on the site grid), the two banks of a
+column 0.48 um apart and quads 1 um apart, R0 and MY
 only, with a 1.5 um halo and a soft placement blockage 8 um deep in each
 channel's mouth. Without the notch the crossbar's buses need not turn a
 corner, so all four quads stand flush with the core's east edge, two along
@@ -1390,10 +1402,11 @@ fraction of the edge's length (``chan_*`` 0.04 to 0.50 of the west edge,
 and ``test_mode`` 0.02 to 0.12 of the south edge, ``prec_*`` 0.13 to
 0.40). scripts/pin_table_rect.py moves each run of pins as a whole to its
 place on the shorter edge, keeping the spacing of its pins, so every pin
-stays on its track. The output stream's 132 pins are drawn together to 30%
-of their length (36.4 to 72.0 um), so that they end west of the basis
-stores' halo at 76.0 um. The west edge of 144.72 um holds 234 pins at the
-M4 pitch of 0.096 um in about 22 um of its length.
+stays on its track (M4 rows and M5 columns at 0.012 + 0.048 k um). The
+output stream's 132 pins are drawn together to 58% of their length (36.4
+to 72.0 um, 0.096 um or more apart), so that they end west of the basis
+stores' halo at 76.0 um. The west edge of 144.72 um holds 234 pins on
+every second M4 track in about 22 um of its length.
 
 9.4 Power grid
 --------------
@@ -1404,13 +1417,18 @@ which are the block's supply pins. The M5 straps cross the SRAMs' M4
 supply pins. The bumps keep the L's pitch: each rail has a bump every
 43.2 um along x, on the same straps as in the L, in rows at 25, 75 and
 125 um. The rectangle holds five columns of each rail in all three rows,
-15 bumps a rail against 16 in the L.
+15 bumps a rail against 16 on VDD and 15 on VSS in the L.
 
 The strap pitch follows from the 3% static drop budget as in the L. In the
 L at a 21.6 um pitch the drop was set by the north quads beyond the last
 bump row, 44 um from it. In the rectangle no point lies more than 24 um
-from a bump row (the south edge of the core, against the row at 25 um),
-so the 5.4 um pitch keeps the drop under the L's 1.81%, although the
+from a bump row (the south edge of the core, against the row at 25 um).
+Along x the last VDD column stands at 180.48 um, so the east banks (6, 7,
+14 and 15) lie up to 35.5 um beyond it, and the northeast corner of bank 7
+is 60.4 um from the nearest VDD bump. A static estimate at placement, with
+the SRAM powers below and 30.5 mW in the cells, gives 1.30% on VDD (west
+block) and 1.12% at bank 15, where the same method gives the L 1.65% and
+1.99%. The 5.4 um pitch therefore holds the 3% limit, although the
 block's power is spread over 17% less area. The SRAMs are fed at
 the powers of section 8.2. The figure of the layout is given in section
 9.7.
@@ -1465,13 +1483,21 @@ return paths, the return rows per lane.
 ---------------------------
 
 Spare groups stand on the L's 20 um grid over the rows of the rectangle
-(section 7.6). The eight scan chains are stitched by location after
+(section 7.6). A group may stand anywhere in its grid cell, where the L's
+keeps within 7 um of the cell's centre, so that the basis stores'
+channel, which falls between two cell centres, gets a group too. The eight scan chains are stitched by location after
 global placement, with a lockup latch where a chain passes from the
 ``clk`` tree to the ``cfg_clk`` tree, as in the L. The clock tree is
 built as in section 6.4 from ``clk`` at 75.4 um on the west edge, and the
 SRAM clocks lead their driving registers as in section 6.5. Each register
 that drives an SRAM input must see the SRAM clock at least 20 ps ahead at
-FF, or the path needs a hold cell.
+FF, or the path needs a hold cell. The tree of trial 2 led by only 20.7
+to 25.9 ps at nine banks and by 9.2 to 11.9 ps at the basis stores' drain
+registers, which sit on the ungated tree. Once the tree is built, every
+SRAM input with a driving register that leads by less than 45 ps at SS
+(about 25 ps at FF, since the lead at FF was 0.55 to 0.60 of that at SS
+in the L) therefore gets a hold cell right before its pin. These paths
+have over 400 ps of setup slack.
 
 9.7 Trial layouts
 -----------------
