@@ -291,7 +291,11 @@ set after [figures after]
 # --------------------------------------------------------------------------
 
 # Setup may fall to the margin, or stay where it was if it was under the
-# margin already. Hold and the electrical limits must be no worse.
+# margin already, and no more pins may exceed a slew or capacitance limit.
+# Hold is allowed 1 ps less than before: an LVT input pin loads its driver
+# about 3% less than its SLVT twin, so a path beside a swapped cell can get
+# a fraction of a ps faster. The hold repair of the ECO stage follows.
+set hold_tolerance 1.0
 set failures {}
 foreach mode {func capture shift} {
     lassign [dict get $before $mode] setup_before hold_before slew_before load_before
@@ -300,7 +304,7 @@ foreach mode {func capture shift} {
         lappend failures [format "%s setup at SS %.2f ps under %.2f ps" $mode $setup_after \
             [expr {min($margin, $setup_before)}]]
     }
-    if {$hold_after < $hold_before} {
+    if {$hold_after < $hold_before - $hold_tolerance} {
         lappend failures [format "%s hold at FF %.2f ps, was %.2f ps" $mode $hold_after $hold_before]
     }
     if {$slew_after > $slew_before || $load_after > $load_before} {
