@@ -1505,3 +1505,45 @@ clocks, placement parasitics) for each.
      - -15.8 (lane 1)
      - -950.9
      -
+
+9.8 Threshold recovery
+----------------------
+
+The setup repair after the clock tree works on estimated parasitics. On
+the L it gave 11,173 cells their SLVT twin (11.5%, run r10), though with
+the extracted routed layout no path through any of them had less than
+22 ps of setup slack at SS. The derivative's standard-cell leakage at TT
+must not exceed 178.9 uW, the figure of release 2.0, counted by ``make
+vt-units`` on the final netlist.
+
+After routing and before the ECO stage, ``flow/vt_recovery.tcl`` returns
+every SLVT cell of the derivative to its LVT twin wherever the path
+through the cell keeps at least 10 ps of setup slack at SS, in every mode,
+with the sign-off's extraction of the routed layout. Cells are taken from
+the most slack to the least, and each swap is timed at once and taken
+back where a path drops under the margin. The twins have the same pins
+and routing-layer shapes, so no wire changes. Cells on a clock network
+are left as they are. The step fails where setup falls under the margin
+(or under the slack it found, if that was less), FF hold falls by more
+than 1 ps or more pins exceed a slew or capacitance limit. The L keeps its released layout and does not run this step.
+
+The constraints carry the uncertainties and the 5% derates, so the margin
+covers only what separates this step's timing from the sign-off of the
+final layout. The table below gives those gaps as seen on the L.
+
+.. list-table:: Setup gaps between the recovery step and the sign-off
+   :header-rows: 1
+
+   * - Source
+     - Seen
+   * - Flow's timer against the sign-off, same extraction
+     - 0.96 ps pessimistic (run r11), 0.04 ps (run r12)
+   * - ``cfg_clk`` root aimed again by the ECO stage
+     - 0.9 ps of mean arrival (runs r11 and r12)
+   * - Hold cells and nets routed again by the ECO stage
+     - worst setup unchanged (runs r11 and r12)
+
+10 ps is ten times the largest gap. Each extra ps of margin keeps more
+cells at SLVT: on the L, 10 ps left 965 SLVT cells and 163.6 uW, 20 ps
+left 1,520 cells and 170.7 uW. 10 ps keeps 15 uW under the limit for a
+layout whose paths differ from the L's.

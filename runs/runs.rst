@@ -152,6 +152,18 @@ of each run that decided something stands beside this table.
      - 86,178
      - 14,545
      - ``r11_release.rst``
+   * - r12
+     - fc25da1
+     - threshold recovery, ECO and finish on a copy of r11's routed
+       layout, sign-off timing only
+     - +10.1
+     - 0
+     - +9.0
+     - 0 (r11's routing)
+     - not run
+     - 86,178
+     - not run
+     - ``r12_vt_recovery.rst``
 
 From r02 on, WNS and hold are the sign-off command's worst over every
 mode and corner with extracted parasitics, and the DRC count is that of
