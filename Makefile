@@ -91,6 +91,19 @@ ECO_FILL_CELLS   = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_
                        DECAPx10_ASAP7_75t_$(vt))
 # Hold repair on the routed layout adds and sizes LVT cells alone.
 ECO_DONT_USE = *_ASAP7_75t_SL
+
+# The derivative's SLVT cells go back to their LVT twins on the routed
+# layout before the ECO stage, where the path through each keeps this setup
+# margin at SS (ps) with the same extraction (specification, section 9.8).
+# The L's layout is released and does not run the step.
+VT_SETUP_MARGIN = 10
+ifeq ($(LEVEL),trakai_rla_rect)
+VT_RECOVERY_SOURCES = flow/vt_recovery.tcl
+VT_RECOVERY_DB      = $(ECO_DIR)/vt_recovery.odb
+else
+VT_RECOVERY_SOURCES =
+VT_RECOVERY_DB      =
+endif
 VIEW_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -149,7 +162,7 @@ $(STAMPS)/picture.hash: FORCE
 	$(call stamp,flow/picture.tcl $(FLOORPLAN_CHECK))
 
 $(STAMPS)/eco.hash: FORCE
-	$(call stamp,$(SDC) flow/eco.tcl $(LEVEL_FLOW_SOURCES) tools/tools.mk Makefile)
+	$(call stamp,$(SDC) flow/eco.tcl $(VT_RECOVERY_SOURCES) $(LEVEL_FLOW_SOURCES) tools/tools.mk Makefile)
 
 $(STAMPS)/equivalence.hash: FORCE
 	$(call stamp,$(RTL_FILES) $(EQUIV_SOURCES) tools/tools.mk Makefile)
@@ -286,10 +299,22 @@ $(ECO_DIR)/signoff/parasitics/FF.spef: $(ROUTED_DIR)/trakai_rla.gds $(SYNTH_NETL
 	test -s $(ECO_DIR)/signoff/parasitics/SS.spef
 	test -s $@
 
-$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco.hash $(ECO_DIR)/signoff/parasitics/FF.spef
+$(ECO_DIR)/vt_recovery.odb: $(STAMPS)/eco.hash $(ECO_DIR)/signoff/parasitics/FF.spef
+	rm -f $@
+	VT_DB_IN=$(FLOW_RESULTS)/5_route.odb VT_DB_OUT=$@ \
+	VT_SLOW_LIBS="$(SLOW_LIBS)" VT_FAST_LIBS="$(FAST_LIBS)" \
+	VT_SPEF_SLOW=$(ECO_DIR)/signoff/parasitics/SS.spef VT_SPEF_FAST=$(ECO_DIR)/signoff/parasitics/FF.spef \
+	VT_SDC=$(SDC) VT_RC=$(PLATFORM_DIR)/setRC.tcl VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) \
+	VT_REPORT=$(ECO_DIR)/vt_recovery.rpt \
+	    $(PNR_SCRIPT) flow/vt_recovery.tcl > $(ECO_DIR)/vt_recovery.log 2>&1 \
+	    || { tail -30 $(ECO_DIR)/vt_recovery.log; exit 1; }
+	cat $(ECO_DIR)/vt_recovery.rpt
+
+# The swap changes no wire, so the ECO reads the same extraction.
+$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco.hash $(ECO_DIR)/signoff/parasitics/FF.spef $(VT_RECOVERY_DB)
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
-	ECO_DB_IN=$(FLOW_RESULTS)/5_route.odb ECO_DB_OUT=$(ECO_DIR)/5_route.odb \
+	ECO_DB_IN=$(or $(VT_RECOVERY_DB),$(FLOW_RESULTS)/5_route.odb) ECO_DB_OUT=$(ECO_DIR)/5_route.odb \
 	ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" \
 	ECO_SPEF_SLOW=$(ECO_DIR)/signoff/parasitics/SS.spef ECO_SPEF_FAST=$(ECO_DIR)/signoff/parasitics/FF.spef \
 	ECO_SDC=$(SDC) ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_INPUT_MARGIN=$(ECO_INPUT_MARGIN) \
