@@ -28,7 +28,7 @@ drc-draws: $(DRC_DRAW_DONE)
 $(DRC_DRAWS_DIR)/logs/seed%.pass: $(FINAL_DIR)/trakai_rla.gds
 	@mkdir -p $(DRC_DRAWS_DIR)/logs
 	@rm -rf $(DRC_DRAWS_DIR)/seed$* $@
-	@signoff run signoff/trakai_rla_1150.toml --only drc --seed $* --out $(DRC_DRAWS_DIR)/seed$* \
+	@signoff run $(SIGNOFF_CONFIG) --only drc --seed $* --out $(DRC_DRAWS_DIR)/seed$* \
 	    > $(DRC_DRAWS_DIR)/logs/seed$*.log 2>&1 || { tail -5 $(DRC_DRAWS_DIR)/logs/seed$*.log; exit 1; }
 	@grep -qE '^PASS +drc' $(DRC_DRAWS_DIR)/logs/seed$*.log || { tail -5 $(DRC_DRAWS_DIR)/logs/seed$*.log; exit 1; }
 	@touch $@
@@ -83,4 +83,4 @@ filler-gates:
 # line's end (flow/eco.tcl).
 .PHONY: check-filler-gates
 check-filler-gates:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) filler-gates FILLER_GATES_EXPECT=0
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) filler-gates LEVEL=$(LEVEL) FILLER_GATES_EXPECT=0

@@ -8,9 +8,9 @@ ifeq ($(origin check_libs),undefined)
 include scripts/checks.mk
 endif
 
-UNIT_DEF              ?= build/signoff/trakai_rla/layout/final.def
-UNIT_SPEF             ?= build/signoff/trakai_rla/parasitics/SS.spef
-UNIT_REPORT_DIR       ?= build/unit_report
+UNIT_DEF              ?= $(SIGNOFF_DIR)/layout/final.def
+UNIT_SPEF             ?= $(SIGNOFF_DIR)/parasitics/SS.spef
+UNIT_REPORT_DIR       ?= $(BUILD)/unit_report
 UNIT_UNASSIGNED_LIMIT ?= 1.0
 
 .PHONY: unit-report

@@ -8,9 +8,9 @@ ifeq ($(origin check_libs),undefined)
 include scripts/checks.mk
 endif
 
-NETLIST      ?= build/signoff/trakai_rla/layout/final.v
+NETLIST      ?= $(SIGNOFF_DIR)/layout/final.v
 VT_CORNER    ?= TT
-VT_UNITS_DIR ?= build/vt_units
+VT_UNITS_DIR ?= $(BUILD)/vt_units
 VT_UNITS     ?= $(PYTHON) scripts/vt_units.py
 
 .PHONY: vt-units
@@ -31,8 +31,8 @@ vt-units:
 # The sign-off's power of each instance and the workload's activity that
 # it was computed with, summed by the units above, with the share of
 # cycles in which each unit's registers are clocked and change
-POWER_SIGNOFF    ?= build/signoff/trakai_rla
-POWER_UNITS_DIR  ?= build/power_units
+POWER_SIGNOFF    ?= $(SIGNOFF_DIR)
+POWER_UNITS_DIR  ?= $(BUILD)/power_units
 POWER_UNITS      ?= $(PYTHON) scripts/power_units.py
 POWER_INSTANCES   = $(POWER_SIGNOFF)/power/instances.tsv
 POWER_ACTIVITY    = $(POWER_SIGNOFF)/activity/activity.tcl
