@@ -100,9 +100,11 @@ VT_SETUP_MARGIN = 10
 ifeq ($(LEVEL),trakai_rla_rect)
 VT_RECOVERY_SOURCES = flow/vt_recovery.tcl
 VT_RECOVERY_DB      = $(ECO_DIR)/vt_recovery.odb
+ECO_GAPS_BOTH_EDGES = 1
 else
 VT_RECOVERY_SOURCES =
 VT_RECOVERY_DB      =
+ECO_GAPS_BOTH_EDGES = 0
 endif
 VIEW_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -319,7 +321,7 @@ $(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco.hash $(ECO_DIR)/signoff/parasitics/FF.
 	ECO_SPEF_SLOW=$(ECO_DIR)/signoff/parasitics/SS.spef ECO_SPEF_FAST=$(ECO_DIR)/signoff/parasitics/FF.spef \
 	ECO_SDC=$(SDC) ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_INPUT_MARGIN=$(ECO_INPUT_MARGIN) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_REPORT=$(ECO_DIR)/eco.rpt \
-	ECO_DONT_USE="$(ECO_DONT_USE)" \
+	ECO_DONT_USE="$(ECO_DONT_USE)" ECO_GAPS_BOTH_EDGES=$(ECO_GAPS_BOTH_EDGES) \
 	    $(PNR_SCRIPT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
 	cat $(ECO_DIR)/eco.rpt
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc

@@ -219,6 +219,12 @@ puts $report "added [llength $added] cells"
 # by one site, where that leaves no new such gap, and the moved cells'
 # nets are routed again with the others below. A gap that no move can fix
 # stops the ECO.
+# The derivative's rows end in x at the quads' halos, and its first
+# layout kept one such filler where the row behind the cells' bottom edge
+# ended (a row along a south quad's halo), which the test above does not
+# see. With ECO_GAPS_BOTH_EDGES = 1 a gap counts where either neighbouring
+# row is missing at it.
+set ::gaps_both_edges [expr {[info exists ::env(ECO_GAPS_BOTH_EDGES)] && $::env(ECO_GAPS_BOTH_EDGES) == 1}]
 proc row_spans {} {
     set spans [dict create]
     foreach row [[ord::get_db_block] getRows] {
@@ -274,7 +280,9 @@ proc line_end_gaps {spans cells y site height} {
         set middle [expr {$x + $site / 2}]
         if {![in_row $spans $y $middle]} continue
         set beyond [expr {$::row_orient($y) eq "MX" ? $y - $height : $y + $height}]
-        if {![in_row $spans $beyond $middle]} {
+        set behind [expr {$::row_orient($y) eq "MX" ? $y + $height : $y - $height}]
+        if {![in_row $spans $beyond $middle]
+                || ($::gaps_both_edges && ![in_row $spans $behind $middle])} {
             lappend gaps [list $x [lindex $left 2] [lindex $right 2]]
         }
     }
