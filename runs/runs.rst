@@ -9,7 +9,8 @@ trakai_rla runs
 Each run below was made by ``make`` from the commit it names, on the slow
 corner (SS, 5% derate, 30 ps setup uncertainty), in LVT up to r08 and with
 SLVT from setup repair after the clock tree in r09. Runs up to r08 are at
-1.0 GHz, r09 to r11 at 1,150 MHz. Slack before the
+1.0 GHz, r09 to r14 at 1,150 MHz; r13 and r14 are the rectangular
+derivative (``trakai_rla_rect``), the others the L. Slack before the
 clock tree is taken with ideal clocks and estimated parasitics, and
 overflow is that of the placed stage's global route on M2 to M7. A record
 of each run that decided something stands beside this table.
@@ -164,6 +165,30 @@ of each run that decided something stands beside this table.
      - 86,178
      - not run
      - ``r12_vt_recovery.rst``
+   * - r13
+     - ce343e2 to 66abf40
+     - trials 1 to 4 of the derivative's floorplan: placement (trial 1,
+       -53.7 ps), placement to detailed route (trial 2, 1 overflow
+       edge, 141 pin markers), GDS (trials 3 and 4)
+     - -19.9 at placement (trial 2)
+     - -696.4
+     - +3.8
+     - 1 (trial 2)
+     - 0 (trials 3 and 4)
+     - 86,178
+     - not run
+     - ``r13_rect_trials.rst``
+   * - r14
+     - 937ba93 (derivative)
+     - sign-off of the derivative, built in main, not a release
+     - +10.1
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 86,178
+     - 14,540
+     - ``r14_rect.rst``
 
 From r02 on, WNS and hold are the sign-off command's worst over every
 mode and corner with extracted parasitics, and the DRC count is that of

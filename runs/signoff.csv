@@ -48,3 +48,20 @@ trakai_rla_eco,setup_slack_ns,0.030316
 trakai_rla_eco,synth_cells,87815
 trakai_rla_eco,timed_endpoints,98532
 trakai_rla_eco,wire_length_um,740205
+trakai_rla_rect,bench_cycles,56053
+trakai_rla_rect,bench_group_cycles,56053
+trakai_rla_rect,bench_lanes,3
+trakai_rla_rect,cell_area_um2,14539.7
+trakai_rla_rect,core_area_um2,30639
+trakai_rla_rect,die_area_um2,31415.8
+trakai_rla_rect,excepted_endpoints,0
+trakai_rla_rect,exceptions,2
+trakai_rla_rect,group_cycles_at_four_lanes,42039.8
+trakai_rla_rect,group_time_ns,48710.1
+trakai_rla_rect,hold_slack_ns,0.009391
+trakai_rla_rect,period_ns,0.869
+trakai_rla_rect,power_mw,72.3663
+trakai_rla_rect,setup_slack_ns,0.010057
+trakai_rla_rect,synth_cells,86178
+trakai_rla_rect,timed_endpoints,98691
+trakai_rla_rect,wire_length_um,684489
