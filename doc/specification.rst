@@ -1390,6 +1390,13 @@ layout, with the north quads 55 um from the west edge and the south quads
 flush east, left a free pocket in the northeast corner and split two
 lanes across it (section 9.7).
 
+The channels hold more than the ``bank_req`` registers, clock gates and
+hold cells of section 7.3: at the derivative's density the placer also
+puts part of the ``bank_rd`` registers there (418 of 1,088 in trial 2,
+against 74 in the L). No placement blockage keeps them out. The
+congestion check finds no gcell edge over capacity in the channels or at
+their mouths, and the router leaves no marker (run r14).
+
 9.3 Pins
 --------
 
@@ -1531,6 +1538,16 @@ clocks, placement parasitics) for each.
      - -15.8 (lane 1)
      - -950.9
      -
+
+Trial 2 went on to a global route with one track over on one gcell edge
+(the L's had six) and routed in detail once its south pins stood on the
+M5 tracks (trial 3, 0 markers). Run r14, on the floorplan of trial 2 with
+the hold cells of section 9.6, the spare search of section 9.6 and the
+threshold recovery of section 9.8, signed off with setup +10.1 ps and hold
++9.4 ps at 1,150 MHz, 72.37 mW, a static drop of 1.27% on VDD (bank 15)
+and 1.01% on VSS (bank 11), and 684,489 um of wire against the L's
+764,605 um. The trials are recorded in run record r13 and the sign-off in
+r14.
 
 9.8 Threshold recovery
 ----------------------
