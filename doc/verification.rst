@@ -656,6 +656,37 @@ copy, outside the repository, and failed as below.
        --inject 7,13``)
      - The report was not kept, the deck ran again: "FAIL 2 markers of
        M3.W.1 in undrawn window 7,13", with M3.A.1
+   * - ``scripts/clock_tree.tcl``, lead of each register
+     - The L's release layout (run r11), and a copy of its netlist with a
+       hold buffer added before one basis store input
+     - 13 register and store pairs under 20 ps at FF, exit 1; 12 pairs
+   * - ``scripts/gds_digest.py`` (``check-gds-digest``)
+     - A copy of 2.1's GDS with one byte changed; run r10's GDS; a
+       missing file
+     - Each fails
+   * - ``scripts/check_floorplan_rect.tcl``
+     - ``prec_tdata[0]`` moved to the north edge of a copy of the
+       derivative's floorplan; one wire moved to M8 in a final DEF
+     - Pin edge items fail; the layer item fails
+   * - ``scripts/pin_table_rect.py``
+     - The derivative's pin table with M5 pins moved by 0.032 um steps
+     - "off the M5 tracks" for 138 pins, exit 1
+   * - ``scripts/congestion.tcl``, derivative
+     - The derivative's first placement
+     - 4 gcell edges over capacity, 2 in channel 0 to 3
+   * - ``scripts/bank_slack.tcl``, stages
+     - A copy of the constraints with more hold uncertainty and one false
+       path
+     - 64 findings, exit 1
+   * - ``flow/vt_recovery.tcl``
+     - A copy that keeps every swap; a copy with 91 cells on the worst
+       hold paths set back to SLVT
+     - "setup at SS -64.11 ps under 10.00 ps"; "hold at FF 5.16 ps, was
+       6.31 ps"
+   * - ``scripts/check_lef.py``, rectangle
+     - A LEF copy with ``SIZE 217.080 BY 145.800``; a DEF copy with
+       ``prec_tvalid`` on the north edge
+     - The size item fails; "1 on north M5"
 
 5 Own checks beside sign-off
 ============================
@@ -674,11 +705,14 @@ own scripts do, from ``scripts/checks.mk``. Each fails on a missing input.
      - ``tests/scan/find_chains.py`` and ``tests/scan/scan_tb.sv`` on the
        routed netlist, zero delay
    * - Worst slack into and out of each bank, SS, extracted; SRAM input
-       hold at FF and hold cells
+       hold at FF and hold cells; SS setup and FF hold of each stage of the
+       read pipeline, the return stages per lane
      - ``scripts/bank_slack.tcl``
    * - SLVT at most 28% of cells
      - ``scripts/vt_share.py``
-   * - Congestion at the inner corner and in the quad channels
+   * - Congestion at the inner corner and in the quad channels (the L),
+       at the channel mouths, in the channels and in the band between
+       the macro rows (the derivative)
      - ``scripts/congestion.tcl``
    * - Read latency of 5 cycles from every lane to every bank
      - ``tests/latency/run.sh``
@@ -688,8 +722,15 @@ own scripts do, from ``scripts/checks.mk``. Each fails on a missing input.
      - ``scripts/check_floorplan.tcl``
    * - Insertion delay and skew of both clock trees at SS and FF, the
        ``cfg_clk`` root delay, and an SRAM clock lead of at least 20 ps at
-       FF (specification, section 6.5)
+       FF for each driving register, or hold cells on its SRAM inputs
+       (specification, section 6.5)
      - ``scripts/clock_tree.tcl``
+   * - The L's GDS is release 2.1's, by its committed SHA-256 (the L only)
+     - ``scripts/gds_digest.py``
+   * - The derivative's floorplan: slot, rows, utilization, pin edges,
+       macro orientation, halos, layers, taps, and from placement on the
+       L's scan and spare items
+     - ``scripts/check_floorplan_rect.tcl``
    * - Hold buffers by path class and repair stage, at most 10% of the
        placed cells
      - ``scripts/hold_cells.tcl``
