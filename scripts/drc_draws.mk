@@ -14,6 +14,12 @@ DRC_DRAW_DONE   = $(addprefix $(DRC_DRAWS_DIR)/logs/seed,$(addsuffix .pass,$(DRC
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 # The draw of the last make signoff, where there is one, counts too
 DRC_SIGNOFF_DRAW = $(wildcard $(BUILD)/signoff/trakai_rla/drc)
+# The die's box, which the sign-off cuts into windows of at most 10 um
+ifeq ($(LEVEL),trakai_rla_rect)
+DRC_BOX = 217.080 144.720
+else
+DRC_BOX = 262.872 175.230
+endif
 
 .PHONY: drc-draws
 drc-draws: $(DRC_DRAW_DONE)
@@ -21,7 +27,7 @@ drc-draws: $(DRC_DRAW_DONE)
 	@for seed in $(DRC_SEEDS); do \
 	    printf 'seed %-3s %s\n' $$seed "$$(grep -E '^PASS +drc' $(DRC_DRAWS_DIR)/logs/seed$$seed.log)"; \
 	done
-	$(KLAYOUT_PYTHON) scripts/drc_windows.py --missing $(DRC_SIGNOFF_DRAW) \
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --missing --box $(DRC_BOX) $(DRC_SIGNOFF_DRAW) \
 	    $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS_DIR)/seed$(seed)/drc) | tee $(DRC_DRAWS_DIR)/windows.txt
 
 # Logs and pass marks in a folder of their own
@@ -49,7 +55,7 @@ drc-undrawn: $(DRC_DRAW_DONE)
 	@test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL  PYTHON_EXE (Python with klayout) is not set"; exit 1; }
 	@mkdir -p $(DRC_DRAWS_DIR)
 	@$(KLAYOUT_PYTHON) scripts/drc_undrawn.py --gds $(FINAL_DIR)/trakai_rla.gds \
-	    --deck $(DRC_DECK) --out $(DRC_DRAWS_DIR)/undrawn --workers $(DRC_UNDRAWN_WORKERS) \
+	    --deck $(DRC_DECK) --out $(DRC_DRAWS_DIR)/undrawn --workers $(DRC_UNDRAWN_WORKERS) --box $(DRC_BOX) \
 	    $(DRC_SIGNOFF_DRAW) $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS_DIR)/seed$(seed)/drc) \
 	    | tee $(DRC_DRAWS_DIR)/undrawn.txt
 
@@ -74,7 +80,7 @@ filler-gates:
 	@$(KLAYOUT_PYTHON) scripts/filler_gates.py \
 	    --lef $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 	    --lef $(PLATFORM_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
-	    $(if $(FILLER_GATES_EXPECT),--expect $(FILLER_GATES_EXPECT)) \
+	    $(if $(FILLER_GATES_EXPECT),--expect $(FILLER_GATES_EXPECT)) --box $(DRC_BOX) \
 	    $(FILLER_GATES_DEF) $(FILLER_GATES_GDS) > $(DRC_DRAWS_DIR)/filler_gates.txt; \
 	    status=$$?; cat $(DRC_DRAWS_DIR)/filler_gates.txt; exit $$status
 

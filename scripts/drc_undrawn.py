@@ -7,7 +7,7 @@ never take. The draws (scripts/drc_windows.py maps them) take windows only
 where standard cells stand, so the notch and the windows wholly over the
 SRAMs stay out of every draw. This script:
 
-1. finds the windows of the 27 x 18 grid that none of the given draw
+1. finds the windows of the sign-off's grid that none of the given draw
    folders covered;
 2. counts the shapes of the final GDS in each of them on the layers that
    the deck reads (its input() lines). A window with none holds nothing
@@ -219,8 +219,11 @@ def main():
     parser.add_argument("--inject")
     parser.add_argument("--windows", action="append")
     parser.add_argument("--scope", help="file of the windows (column,row) to cover; others are left out")
+    parser.add_argument("--box", nargs=2, type=float, help="the die's box in um (the L's by default)")
     parser.add_argument("draws", nargs="+")
     arguments = parser.parse_args()
+    if arguments.box:
+        drc_windows.set_box(*arguments.box)
 
     for path in [arguments.gds, arguments.deck]:
         if not os.path.isfile(path):

@@ -6,15 +6,18 @@
 checked. Each run leaves its windows as clips (window*.gds) in its drc
 folder. A clip's window is found from the median centre of those of its
 layers whose shapes span under 14 um (cells cut by the clip reach
-further), on a grid of 27 x 18 windows over the box. The count is a
+further), on the sign-off's grid of windows of at most 10 um a side over
+the die's box (27 x 18 on the L, 22 x 15 on the rectangle). The count is a
 report: two windows of one run can fall on one grid cell, so it may read
 a few low.
 
-Usage: drc_windows.py [--missing] DRC_FOLDER [DRC_FOLDER ...]   (in
+Usage: drc_windows.py [--missing] [--box W H] DRC_FOLDER [DRC_FOLDER ...]   (in
 $PYTHON_EXE, which has the klayout module); --missing maps the windows and
-lists those that no run checked
+lists those that no run checked; --box gives the die's box in um (the
+L's by default)
 """
 import glob
+import math
 import statistics
 import sys
 
@@ -22,6 +25,12 @@ import klayout.db as db
 
 BOX = (262.872, 175.230)
 GRID = (27, 18)
+
+
+def set_box(width, height):
+    global BOX, GRID
+    BOX = (width, height)
+    GRID = (math.ceil(width / 10.0 - 1e-9), math.ceil(height / 10.0 - 1e-9))
 
 
 def windows(folder):
@@ -49,7 +58,12 @@ def windows(folder):
 def main():
     arguments = sys.argv[1:]
     missing = "--missing" in arguments
-    folders = [argument for argument in arguments if argument != "--missing"]
+    arguments = [argument for argument in arguments if argument != "--missing"]
+    if "--box" in arguments:
+        at = arguments.index("--box")
+        set_box(float(arguments[at + 1]), float(arguments[at + 2]))
+        del arguments[at:at + 3]
+    folders = arguments
     if not folders:
         sys.exit(__doc__)
     union = set()

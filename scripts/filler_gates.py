@@ -27,6 +27,7 @@ which has the klayout module); --expect N fails unless exactly N places
 are found.
 """
 import argparse
+import math
 import collections
 import re
 import sys
@@ -99,7 +100,12 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("--lef", action="append", required=True, help="LEF of the cells, for their widths")
     parser.add_argument("--expect", type=int)
+    parser.add_argument("--box", nargs=2, type=float, help="the die's box in um (the L's by default)")
     arguments = parser.parse_args()
+    if arguments.box:
+        global BOX, GRID
+        BOX = tuple(arguments.box)
+        GRID = tuple(math.ceil(value / 10.0 - 1e-9) for value in BOX)
 
     widths = {}
     for path in arguments.lef:
