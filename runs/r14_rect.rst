@@ -97,9 +97,12 @@ end in y along the notch, the core and the SRAMs, and missed it. The
 derivative's ECO now also counts a gap where the row behind the bottom
 edge is missing (``ECO_GAPS_BOTH_EDGES``, set for the derivative alone, so
 that the L's ECO keeps 2.1's moves). That change came after this run and
-was not run on it. The window map of ``scripts/filler_gates.py`` assumes
-the L's box of 27 by 18 windows; the derivative's die has 330 windows in
-the sign-off's draw, so the window named above is the L's grid's.
+was not run on it. Run on r14's recovered database alone, the ECO with
+the wider test found 12 such gaps, among them this one, and moved 20
+cells (a clock buffer among them), with setup and hold as before; that
+database was not finished or signed off. The window above is that of the
+derivative's grid of 22 by 15 windows, which the DRC scripts now take from
+the level's box.
 
 5 The derivative against the L
 ==============================
@@ -184,6 +187,6 @@ but the outline.
   yet run.
 * ``signoff run ... --release``, ``make handoff`` and ``make
   check-handoff``, the DRC draws of other seeds and the stand-in did not
-  run on this layout. The DRC scripts' window maps assume the L's box.
+  run on this layout.
 * The bank_rd registers stand partly in the bank channels (design review,
   F3); the congestion check passes and the router left no marker.
