@@ -6,9 +6,12 @@
 trakai_rla clock trees
 ===========================
 
-The sign-off run r11 of commit ac3d2fe (release 2.1, ``clk`` at 869 ps,
-``make signoff``, own check ``check-clock-tree``) made the tables below,
-and they were copied here unchanged. They were written by ``scripts/clock_tree.tcl`` from the netlist
+The L's ``make signoff`` on a clean clone of commit e64ad0a (the GDS of
+release 2.1, SHA-256 8e1847d9..., ``clk`` at 869 ps, own check
+``check-clock-tree``) made the tables below, and they were copied here
+unchanged.
+
+These tables were written by ``scripts/clock_tree.tcl`` from the netlist
 ``build/signoff/trakai_rla/layout/final.v`` with the parasitics ``build/signoff/trakai_rla/parasitics/SS.spef``
 at SS and ``build/signoff/trakai_rla/parasitics/FF.spef`` at FF.
 
@@ -286,3 +289,100 @@ over the mean and the earliest of these registers.
      - 210.4
      - 36.2
      - 18.3
+
+The rule of the specification (section 6.5) is kept register by register:
+every register that drives an SRAM input must be clocked at least
+20 ps after the SRAM's clock pin at FF (a lead of the SRAM clock of
+at least 20 ps), or each of its paths into the SRAM must carry a hold
+buffer. The leads are taken without derates, as above. The hold slack given
+with a register is the sign-off's at FF, with the derates of the
+constraints, of its paths into the SRAM pins that it reaches without a hold
+buffer; it is given for the record and does not stand in for the lead.
+
+.. list-table:: Registers short of the SRAM clock lead at FF
+   :header-rows: 1
+
+   * - Macro
+     - Register
+     - Lead at FF (ps)
+     - Hold slack at FF (ps)
+     - Worst hold slack at the pins (ps)
+     - SRAM pins without a hold buffer
+   * - Basis 0
+     - ``u_output.drain_rd_addr[7]$_SDFFE_PP0P_``
+     - 19.68
+     - 25.2
+     - 25.2
+     - ``addr_in[7]``
+   * - Basis 0
+     - ``u_output.drain_rd_valid$_SDFF_PP0_``
+     - 19.79
+     - 44.8
+     - 44.8
+     - ``ce_in``
+   * - Basis 0
+     - ``u_output.drain_rd_addr[1]$_SDFFE_PP0P_``
+     - 19.84
+     - 24.6
+     - 24.6
+     - ``addr_in[1]``
+   * - Basis 0
+     - ``u_output.drain_rd_addr[5]$_SDFFE_PP0P_``
+     - 19.96
+     - 23.7
+     - 23.7
+     - ``addr_in[5]``
+   * - Basis 0
+     - ``u_output.drain_rd_addr[6]$_SDFFE_PP0P_``
+     - 19.97
+     - 25.3
+     - 25.3
+     - ``addr_in[6]``
+   * - Basis 0
+     - ``u_output.drain_rd_addr[4]$_SDFFE_PP0P_``
+     - 19.98
+     - 26.6
+     - 26.6
+     - ``addr_in[4]``
+   * - Basis 1
+     - ``u_output.drain_rd_addr[7]$_SDFFE_PP0P_``
+     - 18.28
+     - 29.3
+     - 29.3
+     - ``addr_in[7]``
+   * - Basis 1
+     - ``u_output.drain_rd_valid$_SDFF_PP0_``
+     - 18.40
+     - 45.6
+     - 45.6
+     - ``ce_in``
+   * - Basis 1
+     - ``u_output.drain_rd_addr[1]$_SDFFE_PP0P_``
+     - 18.45
+     - 27.6
+     - 27.6
+     - ``addr_in[1]``
+   * - Basis 1
+     - ``u_output.drain_rd_addr[5]$_SDFFE_PP0P_``
+     - 18.57
+     - 28.6
+     - 28.6
+     - ``addr_in[5]``
+   * - Basis 1
+     - ``u_output.drain_rd_addr[6]$_SDFFE_PP0P_``
+     - 18.58
+     - 28.2
+     - 28.2
+     - ``addr_in[6]``
+   * - Basis 1
+     - ``u_output.drain_rd_addr[4]$_SDFFE_PP0P_``
+     - 18.59
+     - 29.6
+     - 29.6
+     - ``addr_in[4]``
+   * - Basis 1
+     - ``u_output.drain_rd_addr[2]$_SDFFE_PP0P_``
+     - 18.65
+     - 27.8
+     - 27.8
+     - ``addr_in[2]``
