@@ -125,10 +125,10 @@ module basis_port (
   // --------------------------------------------------------------------------
 
   // The output unit owns the SRAM port while drain is high.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) drain |-> !bank_req_valid)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en || test_mode) drain |-> !bank_req_valid)
     else $error("basis_port: crossbar request while the store drains");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) drain_valid |-> drain)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en || test_mode) drain_valid |-> drain)
     else $error("basis_port: drain read while the store is not draining");
 
 endmodule

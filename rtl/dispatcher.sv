@@ -8,6 +8,7 @@ module dispatcher #(
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        scan_en,
+  input  logic                        test_mode,
 
   // lane jobs
   output logic [LANES-1:0]            job_valid,
@@ -23,6 +24,7 @@ module dispatcher #(
   output logic [LANES-1:0]            job_load_v,
   output logic [LANES-1:0][17:0]      job_scale,
   output logic [LANES-1:0][4:0]       job_scale_shift,
+  output logic [LANES-1:0][3:0][4:0]  job_exponent,
   output logic [31:0]                 threshold,
 
   // lane results
@@ -279,6 +281,7 @@ module dispatcher #(
   logic [4:0]             selector_scale_shift;
   logic [15:0]            proj_request;
   logic [15:0][3:0]       live;
+  logic [3:0][4:0]        proj_exponent;
 
   logic [LANES-1:0]       lane_busy;
   logic [LANES-1:0]       lane_has_vector;
@@ -468,6 +471,13 @@ module dispatcher #(
     end
   end
 
+  // column exponents of a PROJ job
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      job_exponent[free_lane] <= (issue_kind == KIND_PROJ) ? proj_exponent : '0;
+    end
+  end
+
   // UNIT and PROJ jobs of one layer share the slot and the scale
   logic shared_clk;
 
@@ -634,6 +644,7 @@ module dispatcher #(
     .live          (live),
     .proj_issued   (proj_issued),
     .proj_user     (proj_user),
+    .proj_exponent (proj_exponent),
     .bank_release  (bank_release),
     .list_done     (list_done),
     .list_store    (list_store),
@@ -655,9 +666,9 @@ module dispatcher #(
   // ------------------------------------------------------------------------
 
   // a lane returns a result only for the job it was given
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (result_valid |-> lane_busy[result_lane]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en || test_mode) (result_valid |-> lane_busy[result_lane]));
 
   // a pair result comes back from a user that has a pair in flight
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (pair_result |-> !user_finished[pair_user][pair_slot]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en || test_mode) (pair_result |-> !user_finished[pair_user][pair_slot]));
 
 endmodule

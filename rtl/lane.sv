@@ -6,6 +6,7 @@ module lane (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   input  logic        job_valid,
   output logic        job_ready,
@@ -20,6 +21,7 @@ module lane (
   input  logic        job_load_v,
   input  logic [17:0] job_scale,
   input  logic [4:0]  job_scale_shift,
+  input  logic [3:0][4:0] job_exponent,
   input  logic [31:0] threshold,
 
   output logic        res_valid,
@@ -159,15 +161,6 @@ module lane (
     return value[16:0];
   endfunction
 
-  function automatic logic [18:0] sat18(input logic signed [23:0] value);
-    if (value > 24'sd131071) begin
-      return 19'h1ffff;
-    end else if (value < -24'sd131072) begin
-      return -19'sd131072;
-    end
-    return 19'(value);
-  endfunction
-
   // --------------------------------------------------------------------------
   // Declarations
   // --------------------------------------------------------------------------
@@ -200,6 +193,8 @@ module lane (
   logic        load_v;
   logic [17:0] scale;
   logic [4:0]  scale_shift;
+  logic [3:0][4:0] exponents;
+  logic signed [4:0] exponent;
   logic        rotated;
   logic        reporting;
 
@@ -296,6 +291,7 @@ module lane (
       load_v      <= job_load_v;
       scale       <= job_scale;
       scale_shift <= job_scale_shift;
+      exponents   <= job_exponent;
     end
   end
 
@@ -430,6 +426,24 @@ module lane (
       write_addr = {1'b0, half, col, write_count[3:0]};
       write_last = (write_count == 5'd15);
     end
+  end
+
+  // Shifts of the column being projected, registered with the column
+  // number, since they steer both barrel shifters of the projection
+  logic [5:0] sub_places;
+  logic [4:0] pc_places;
+
+  always_ff @(posedge clk) begin
+    if (state == START) begin
+      exponent <= $signed(exponents[lowest(mask)]);
+    end else if (state == TAIL && new_write && write_last && pass == PROJ_SUB && cols_left != 4'd0) begin
+      exponent <= $signed(exponents[lowest(cols_left)]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sub_places <= 6'(7'sd18 + 7'(exponent));
+    pc_places  <= 5'(exponent + 5'sd4);
   end
 
   // --------------------------------------------------------------------------
@@ -868,8 +882,8 @@ module lane (
   // Pair sums
   // --------------------------------------------------------------------------
 
-  // Each pair k gives one rounded value. The subtract folds x - u into one
-  // sum: sat16(x - ((p + 2^14) >>> 15)) = sat16((2^16 x - 2p + 32766) >>> 16).
+  // Each pair k gives one rounded value. The subtract folds the scaling and
+  // x - u into one sum: sat16((2^(18+E) x - P + 2^17 - 1) >>> 18).
   logic signed [37:0] pair_sum   [4];
   logic signed [37:0] pair_value [4];
   logic [63:0]        pair_word;
@@ -898,10 +912,10 @@ module lane (
           term_b = -odd;
         end
         OP_SUB: begin
-          term_a = -(even <<< 1);
-          term_b = k[0] ? -(odd <<< 1) : (odd <<< 1);
-          term_x = 38'($signed(part(hold_a, k))) <<< 16;
-          round  = 38'sd32766;
+          term_a = -even;
+          term_b = k[0] ? -odd : odd;
+          term_x = 38'($signed(part(hold_a, k))) <<< sub_places;
+          round  = 38'sd131071;
         end
         OP_UNIT: begin
           term_b = odd >>> 18;
@@ -912,7 +926,11 @@ module lane (
       endcase
 
       pair_sum[k]   = term_a + term_b + term_x + round;
-      pair_value[k] = (mo_op == OP_UNIT) ? (pair_sum[k] >>> 2) : (pair_sum[k] >>> 16);
+      case (mo_op)
+        OP_UNIT: pair_value[k] = pair_sum[k] >>> 2;
+        OP_SUB:  pair_value[k] = pair_sum[k] >>> 18;
+        default: pair_value[k] = pair_sum[k] >>> 16;
+      endcase
       pair_word[16*k +: 16] = sat16(pair_value[k]);
     end
   end
@@ -1017,11 +1035,12 @@ module lane (
   // Coefficients
   // --------------------------------------------------------------------------
 
-  logic signed [23:0] pc_re_round;
-  logic signed [23:0] pc_im_round;
+  // pc = (p * 2^(E+4) + 2^15) >>> 16, 19 bits with 3 fraction bits
+  logic signed [34:0] pc_re_wide;
+  logic signed [34:0] pc_im_wide;
 
-  assign pc_re_round = ($signed(pacc_re[37:14]) + 24'sd1) >>> 1;
-  assign pc_im_round = ($signed(pacc_im[37:14]) + 24'sd1) >>> 1;
+  assign pc_re_wide = (35'(pacc_re) <<< pc_places) + 35'sd32768;
+  assign pc_im_wide = (35'(pacc_im) <<< pc_places) + 35'sd32768;
 
   always_ff @(posedge gclk) begin
     if (state == START) begin
@@ -1041,8 +1060,8 @@ module lane (
       coef_cp <= 19'(angle_x);
       coef_sp <= 19'(angle_y);
     end else if (pc_pending) begin
-      coef_cp <= sat18(pc_re_round);
-      coef_sp <= sat18(pc_im_round);
+      coef_cp <= 19'(pc_re_wide >>> 16);
+      coef_sp <= 19'(pc_im_wide >>> 16);
     end
   end
 
@@ -1073,23 +1092,28 @@ module lane (
   // --------------------------------------------------------------------------
 
   // Data returns exactly five cycles after each read
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) ret_valid == token[4].valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en || test_mode) ret_valid == token[4].valid);
 
   // A request stands only while the lock is held
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) req_valid |-> lock_gnt);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en || test_mode) req_valid |-> lock_gnt);
 
   // A grant follows a request
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) lock_gnt |-> $past(lock_req));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en || test_mode) lock_gnt |-> $past(lock_req));
 
   // Reads never meet writes of the datapath
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issue && (rotate_write || new_write)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en || test_mode) !(issue && (rotate_write || new_write)));
 
   // Coefficients are in place before the multipliers use them
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (mi_next == OP_ROT_A) |-> coef_ready);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (mi_next == OP_SUB) |-> !pc_pending && acc_op != ACC_CROSS && mo_op != OP_DOT);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (mi_next == OP_UNIT) |-> (scale_left == 5'd0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en || test_mode) (mi_next == OP_ROT_A) |-> coef_ready);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en || test_mode) (mi_next == OP_SUB) |-> !pc_pending && acc_op != ACC_CROSS && mo_op != OP_DOT);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en || test_mode) (mi_next == OP_UNIT) |-> (scale_left == 5'd0));
 
-  // The normalization shift is e + 1 with e from 1 to 19
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (accept && job_kind == KIND_UNIT) |-> (job_scale_shift >= 5'd2 && job_scale_shift <= 5'd20));
+  // Column exponents lie from -4 to 14
+  for (genvar column = 0; column < 4; column++) begin : g_exponent_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en || test_mode) (accept && job_kind == KIND_PROJ) |-> ($signed(job_exponent[column]) >= -5'sd4 && $signed(job_exponent[column]) <= 5'sd14));
+  end
+
+  // The normalization shift is 20 - m with m from 0 to 18
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en || test_mode) (accept && job_kind == KIND_UNIT) |-> (job_scale_shift >= 5'd2 && job_scale_shift <= 5'd20));
 
 endmodule

@@ -36,6 +36,7 @@ module selector (
   output logic [15:0][3:0]    live,
   input  logic                proj_issued,
   input  logic [3:0]          proj_user,
+  output logic [3:0][4:0]     proj_exponent,
   output logic                bank_release,
 
   // layer lists
@@ -85,7 +86,7 @@ module selector (
   typedef enum logic [1:0] {
     OP_PRODUCT,
     OP_TEST,
-    OP_TOTAL,
+    OP_TRIAL,
     OP_POWER
   } op_t;
 
@@ -93,7 +94,7 @@ module selector (
     ALU_IDLE,
     ALU_PRODUCT,
     ALU_TEST,
-    ALU_TOTAL
+    ALU_TRIAL
   } alu_phase_t;
 
   state_t     state;
@@ -142,26 +143,49 @@ module selector (
   // before layer 0, PROJ jobs after every layer), so the best live gain is
   // tracked as the results arrive instead of searching a stored table.
 
+  // A gain arrives as the lane measured it. Once layer 0 has been
+  // projected, a column holds its samples times 2^E, so the ranking gain is
+  // the measured one divided by 4^E. The search carries both, since
+  // normalization needs the measured gain.
+
   logic [3:0]   usable;
   logic         low_pick;
   logic         high_pick;
+
+  logic         entry_valid;
+  logic         entry_scaled;
+  logic [3:0]   entry_user;
+  logic [3:0]   entry_usable;
+  logic [3:0][36:0] entry_gain;
+  logic [3:0][4:0]  entry_exponent;
+  logic [3:0][36:0] entry_rank;
+  logic         entry_clk;
+
+  logic [15:0][3:0][4:0] exponent;
+  logic         exponent_load;
+  logic         exponent_clk;
 
   logic         pair_valid;
   logic [3:0]   pair_user;
   logic         pair_low_valid;
   logic [36:0]  pair_low_gain;
+  logic [36:0]  pair_low_raw;
   logic         pair_low_column;
   logic         pair_high_valid;
   logic [36:0]  pair_high_gain;
+  logic [36:0]  pair_high_raw;
   logic         pair_high_column;
 
   logic         four_valid;
   logic [36:0]  four_gain;
+  logic [36:0]  four_raw;
   logic [5:0]   four_index;
   logic         four_take_high;
 
   logic         best_valid;
   logic [36:0]  best_gain;
+  logic [36:0]  best_raw;
+  logic [4:0]   best_norm;
   logic [5:0]   best_index;
   logic         best_take;
 
@@ -170,6 +194,16 @@ module selector (
   logic         pair_clk;
   logic         four_clk;
 
+  // bit length of a gain
+  function automatic logic [5:0] gain_length(input logic [36:0] value);
+    gain_length = '0;
+    for (int bit_index = 0; bit_index < 37; bit_index++) begin
+      if (value[bit_index]) begin
+        gain_length = 6'(bit_index + 1);
+      end
+    end
+  endfunction
+
   for (genvar column = 0; column < 4; column++) begin : g_usable
     assign usable[column] = result_valid
                           && (result_kind == KIND_GAIN || result_kind == KIND_PROJ)
@@ -177,32 +211,90 @@ module selector (
                           && live[result_user][column];
   end
 
+  // entry stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= |usable;
+    end
+  end
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      ((|usable) | rst),
+    .test_enable (scan_en),
+    .gclk        (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_scaled   <= (result_kind == KIND_PROJ);
+    entry_user     <= result_user;
+    entry_usable   <= usable;
+    entry_gain     <= result_gain;
+    entry_exponent <= exponent[result_user];
+  end
+
+  // E of each column from its gain at the end of its sweeps
+  assign exponent_load = entry_valid && !entry_scaled;
+
+  clock_gate u_exponent_gate (
+    .clk         (clk),
+    .enable      (exponent_load),
+    .test_enable (scan_en),
+    .gclk        (exponent_clk)
+  );
+
+  always_ff @(posedge exponent_clk) begin
+    for (int column = 0; column < 4; column++) begin
+      exponent[entry_user][column] <= 5'((7'sd29 - $signed({1'b0, gain_length(entry_gain[column])})) >>> 1);
+    end
+  end
+
+  // Ranking gains. A scaled column below the floor ranks as 0.
+  always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      logic [5:0]  places;
+
+      places  = 6'($signed(entry_exponent[column]) * 2 + 8);
+      if (!entry_scaled) begin
+        entry_rank[column] = entry_gain[column];
+      end else if (entry_gain[column][36:18] == '0) begin
+        entry_rank[column] = '0;
+      end else begin
+        entry_rank[column] = 37'({entry_gain[column], 8'd0} >> places);
+      end
+    end
+  end
+
   // columns 0 and 1, columns 2 and 3; a tie keeps the lower column
-  assign low_pick  = usable[1] && (!usable[0] || result_gain[1] > result_gain[0]);
-  assign high_pick = usable[3] && (!usable[2] || result_gain[3] > result_gain[2]);
+  assign low_pick  = entry_usable[1] && (!entry_usable[0] || entry_rank[1] > entry_rank[0]);
+  assign high_pick = entry_usable[3] && (!entry_usable[2] || entry_rank[3] > entry_rank[2]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pair_valid <= 1'b0;
     end else begin
-      pair_valid <= |usable;
+      pair_valid <= entry_valid;
     end
   end
 
   clock_gate u_pair_gate (
     .clk         (clk),
-    .enable      ((|usable) | rst),
+    .enable      (entry_valid | rst),
     .test_enable (scan_en),
     .gclk        (pair_clk)
   );
 
   always_ff @(posedge pair_clk) begin
-    pair_user        <= result_user;
-    pair_low_valid   <= usable[0] || usable[1];
-    pair_low_gain    <= low_pick ? result_gain[1] : result_gain[0];
+    pair_user        <= entry_user;
+    pair_low_valid   <= entry_usable[0] || entry_usable[1];
+    pair_low_gain    <= low_pick ? entry_rank[1] : entry_rank[0];
+    pair_low_raw     <= low_pick ? entry_gain[1] : entry_gain[0];
     pair_low_column  <= low_pick;
-    pair_high_valid  <= usable[2] || usable[3];
-    pair_high_gain   <= high_pick ? result_gain[3] : result_gain[2];
+    pair_high_valid  <= entry_usable[2] || entry_usable[3];
+    pair_high_gain   <= high_pick ? entry_rank[3] : entry_rank[2];
+    pair_high_raw    <= high_pick ? entry_gain[3] : entry_gain[2];
     pair_high_column <= high_pick;
   end
 
@@ -226,6 +318,7 @@ module selector (
 
   always_ff @(posedge four_clk) begin
     four_gain  <= four_take_high ? pair_high_gain : pair_low_gain;
+    four_raw   <= four_take_high ? pair_high_raw : pair_low_raw;
     four_index <= four_take_high ? {pair_user, 1'b1, pair_high_column}
                                  : {pair_user, 1'b0, pair_low_column};
   end
@@ -236,7 +329,7 @@ module selector (
   assign best_take = four_valid
                   && (!best_valid || {four_gain, ~four_index} > {best_gain, ~best_index});
 
-  assign search_busy = pair_valid || four_valid;
+  assign search_busy = entry_valid || pair_valid || four_valid;
   assign searching   = (state == ST_SEARCH);
 
   always_ff @(posedge clk) begin
@@ -249,9 +342,12 @@ module selector (
     end
   end
 
+  // m of the normalization: the measured gain times 4^m has 36 or 37 bits
   always_ff @(posedge clk) begin
     if (best_take) begin
       best_gain  <= four_gain;
+      best_raw   <= four_raw;
+      best_norm  <= 5'((6'd37 - gain_length(four_raw)) >> 1);
       best_index <= four_index;
     end
   end
@@ -266,8 +362,8 @@ module selector (
 
   logic         root_done;
   logic [18:0]  root;
-  logic [4:0]   root_length;
-  logic [4:0]   norm_length;
+  logic [36:0]  root_value;
+  logic [4:0]   norm_m;
   logic         norm_go;
   logic [17:0]  norm_numerator;
   logic [18:0]  norm_remainder;
@@ -283,6 +379,9 @@ module selector (
 
   logic         test_done;
   logic         stop;
+  logic [54:0]  trial;
+  logic [48:0]  q_level;
+  logic [48:0]  q_max;
   logic         total_done;
   logic         unit_sent;
   logic         unit_back;
@@ -291,15 +390,7 @@ module selector (
   assign found    = best_valid && best_gain != '0 && power != '0;
   assign layer_go = searching && found;
 
-  // bit length of the root, e of the normalization
-  always_comb begin
-    root_length = '0;
-    for (int bit_index = 0; bit_index < 19; bit_index++) begin
-      if (root[bit_index]) begin
-        root_length = 5'(bit_index + 1);
-      end
-    end
-  end
+  assign root_value = best_raw << {best_norm, 1'b0};
 
   isqrt #(
     .WIDTH (37)
@@ -308,22 +399,14 @@ module selector (
     .rst     (rst),
     .scan_en (scan_en),
     .start   (layer_go),
-    .value   (best_gain),
+    .value   (root_value),
     .done    (root_done),
     .root    (root)
   );
 
-  // r_m = 2^(16+e) / s_g as 2^(e-2) * 2^18 / s_g, so the quotient takes
-  // 18 steps; for e = 1 the numerator carries 2^17 instead
-  always_comb begin
-    norm_numerator = '0;
-    norm_remainder = '0;
-    if (norm_length == 5'd1) begin
-      norm_numerator = 18'h20000;
-    end else begin
-      norm_remainder = 19'(1) << (norm_length - 5'd2);
-    end
-  end
+  // r_m = 2^35 / s as 2^17 * 2^18 / s, so the quotient takes 18 steps
+  assign norm_numerator = '0;
+  assign norm_remainder = 19'(1) << 17;
 
   divider #(
     .NUM_WIDTH (18),
@@ -341,7 +424,7 @@ module selector (
     .quotient       (scale)
   );
 
-  assign scale_shift = norm_length + 5'd1;
+  assign scale_shift = 5'd20 - norm_m;
 
   // q = 2^48 / g from the top 49 of 55 numerator bits, then mu = total / L;
   // the gain stays put while q is divided, since no result is due then
@@ -383,7 +466,8 @@ module selector (
   logic                 alu_valid;
   op_t                  alu_op;
   logic [3:0]           alu_tag;
-  logic [1:0]           product_bit;
+  logic [2:0]           product_bit;
+  logic [4:0]           multiplier;
   logic                 product_first;
   logic [ALU_WIDTH-1:0] alu_a;
   logic [ALU_WIDTH-1:0] alu_b;
@@ -394,6 +478,8 @@ module selector (
   logic                 sum_carry;
 
   // operands; the quotient register holds q, then mu
+  assign multiplier = {1'b0, layer_index} + 5'd1;
+
   always_comb begin
     alu_a     = '0;
     alu_b     = '0;
@@ -401,13 +487,13 @@ module selector (
     case (alu_op)
       OP_PRODUCT: begin
         alu_a = product_first ? '0 : {sum[ALU_WIDTH-2:0], 1'b0};
-        alu_b = layer_index[product_bit] ? ALU_WIDTH'(q) : '0;
+        alu_b = multiplier[product_bit] ? ALU_WIDTH'(q_level) : '0;
       end
       OP_TEST: begin
-        alu_a = ALU_WIDTH'(total);
+        alu_a = ALU_WIDTH'(trial);
         alu_b = ~sum;
       end
-      OP_TOTAL: begin
+      OP_TRIAL: begin
         alu_a = ALU_WIDTH'(total);
         alu_b = ALU_WIDTH'(q);
       end
@@ -444,15 +530,13 @@ module selector (
   logic [3:0]   power_issue;
   logic         power_issuing;
   logic [4:0]   scale_bits;
-  logic [46:0]  shifted;
   logic [31:0]  power_value;
   logic         power_write;
   logic         power_last;
 
-  // mu - q_k, clamped at zero, scaled down and saturated
+  // mu - q_k scaled down; the stop test keeps it from 0 to P
   assign scale_bits  = {1'b0, shift, 1'b0} + 5'd8;
-  assign shifted     = 47'(sum[54:0] >> scale_bits);
-  assign power_value = !sum_carry ? '0 : (|shifted[46:32]) ? 32'hFFFF_FFFF : shifted[31:0];
+  assign power_value = 32'(sum[54:0] >> scale_bits);
   assign power_write = sum_valid && (state == ST_POWER);
   assign power_last  = power_write && ({1'b0, sum_tag} == count - 5'd1);
 
@@ -552,7 +636,7 @@ module selector (
       power_issuing  <= 1'b0;
       list_done      <= 1'b0;
       list_store     <= 1'b0;
-      norm_length    <= '0;
+      norm_m         <= '0;
       layer_index    <= '0;
       count          <= '0;
     end else begin
@@ -562,9 +646,11 @@ module selector (
       // The UNIT job goes out as soon as r_m is known, before the stop test
       // ends. A refused layer still gets slot k written, but the list never
       // names that slot, and the group waits for the job before it ends.
+      if (layer_go) begin
+        norm_m <= best_norm;
+      end
       if (root_done) begin
-        norm_length <= root_length;
-        norm_go     <= 1'b1;
+        norm_go <= 1'b1;
       end
       if (norm_done && !(test_done && stop)) begin
         unit_request <= 1'b1;
@@ -691,11 +777,11 @@ module selector (
   end
 
   // ------------------------------------------------------------------------
-  // Adder sequence: k*q by Horner, the stop test, S_k+1
+  // Adder sequence: S_k+1, (k+1)*q_m by Horner, the stop test
   // ------------------------------------------------------------------------
 
-  // The stop test P_eff + S_k <= k*q is taken from the carry of
-  // total + ~(k*q), which is set exactly when total > k*q.
+  // The stop test P_eff + S_k + q <= (k+1)*q_m is taken from the carry of
+  // trial + ~((k+1)*q_m), which is set exactly when trial > (k+1)*q_m.
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -711,19 +797,16 @@ module selector (
         test_done  <= 1'b0;
         total_done <= 1'b0;
       end
+      if (accept) begin
+        total_done <= 1'b1;
+      end
 
       case (alu_phase)
         ALU_IDLE: begin
           if (main_done && state == ST_WORK) begin
-            alu_valid     <= 1'b1;
-            alu_op        <= OP_PRODUCT;
-            product_bit   <= 2'd3;
-            product_first <= 1'b1;
-            alu_phase     <= ALU_PRODUCT;
-          end else if (accept) begin
             alu_valid <= 1'b1;
-            alu_op    <= OP_TOTAL;
-            alu_phase <= ALU_TOTAL;
+            alu_op    <= OP_TRIAL;
+            alu_phase <= ALU_TRIAL;
           end else if (state == ST_POWER && power_issuing) begin
             alu_valid <= 1'b1;
             alu_op    <= OP_POWER;
@@ -731,14 +814,24 @@ module selector (
           end
         end
 
+        ALU_TRIAL: begin
+          if (sum_valid) begin
+            alu_valid     <= 1'b1;
+            alu_op        <= OP_PRODUCT;
+            product_bit   <= 3'd4;
+            product_first <= 1'b1;
+            alu_phase     <= ALU_PRODUCT;
+          end
+        end
+
         ALU_PRODUCT: begin
           if (sum_valid) begin
             alu_valid <= 1'b1;
-            if (product_bit == 2'd0) begin
+            if (product_bit == 3'd0) begin
               alu_op    <= OP_TEST;
               alu_phase <= ALU_TEST;
             end else begin
-              product_bit   <= product_bit - 2'd1;
+              product_bit   <= product_bit - 3'd1;
               product_first <= 1'b0;
             end
           end
@@ -752,13 +845,6 @@ module selector (
           end
         end
 
-        ALU_TOTAL: begin
-          if (sum_valid) begin
-            total_done <= 1'b1;
-            alu_phase  <= ALU_IDLE;
-          end
-        end
-
         default: begin
           alu_phase <= ALU_IDLE;
         end
@@ -766,10 +852,15 @@ module selector (
     end
   end
 
+  // P_eff + S_k and Q_k, the largest accepted q, load at the group's start
+  // and on accept; the trial sum and q_m load once q is known
   logic total_load;
   logic total_clk;
+  logic trial_load;
+  logic trial_clk;
 
-  assign total_load = (state == ST_INIT) || (sum_valid && alu_phase == ALU_TOTAL);
+  assign total_load = (state == ST_INIT) || accept;
+  assign trial_load = sum_valid && alu_phase == ALU_TRIAL;
 
   clock_gate u_total_gate (
     .clk         (clk),
@@ -781,9 +872,23 @@ module selector (
   always_ff @(posedge total_clk) begin
     if (state == ST_INIT) begin
       total <= TOTAL_WIDTH'({power, 8'd0}) << {shift, 1'b0};
+      q_max <= '0;
     end else begin
-      total <= sum[TOTAL_WIDTH-1:0];
+      total <= trial;
+      q_max <= q_level;
     end
+  end
+
+  clock_gate u_trial_gate (
+    .clk         (clk),
+    .enable      (trial_load | rst),
+    .test_enable (scan_en),
+    .gclk        (trial_clk)
+  );
+
+  always_ff @(posedge trial_clk) begin
+    trial   <= sum[TOTAL_WIDTH-1:0];
+    q_level <= (q > q_max) ? q : q_max;
   end
 
   // ------------------------------------------------------------------------
@@ -913,5 +1018,8 @@ module selector (
   assign layer        = layer_index;
   assign unit_user    = candidate[5:2];
   assign unit_mode    = candidate[1:0];
+
+  // columns are scaled by the projection after layer 0 alone
+  assign proj_exponent = (layer_index == 4'd0) ? exponent[proj_user] : '0;
 
 endmodule

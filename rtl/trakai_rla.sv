@@ -211,6 +211,7 @@ module trakai_rla #(
   logic [LANES-1:0]        job_load_v;
   logic [LANES-1:0][17:0]  job_scale;
   logic [LANES-1:0][4:0]   job_scale_shift;
+  logic [LANES-1:0][3:0][4:0] job_exponent;
   logic [31:0]             threshold;
 
   logic [LANES-1:0]        res_valid;
@@ -245,6 +246,7 @@ module trakai_rla #(
     .clk             (clk),
     .rst             (core_rst),
     .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .job_valid       (job_valid),
     .job_ready       (job_ready),
     .job_kind        (job_kind),
@@ -258,6 +260,7 @@ module trakai_rla #(
     .job_load_v      (job_load_v),
     .job_scale       (job_scale),
     .job_scale_shift (job_scale_shift),
+    .job_exponent    (job_exponent),
     .threshold       (threshold),
     .res_valid       (res_valid),
     .res_ready       (res_ready),
@@ -314,6 +317,7 @@ module trakai_rla #(
       .clk             (clk),
       .rst             (core_rst),
       .scan_en         (scan_en),
+      .test_mode       (test_mode),
       .job_valid       (job_valid[i]),
       .job_ready       (job_ready[i]),
       .job_kind        (job_kind[i]),
@@ -327,6 +331,7 @@ module trakai_rla #(
       .job_load_v      (job_load_v[i]),
       .job_scale       (job_scale[i]),
       .job_scale_shift (job_scale_shift[i]),
+      .job_exponent    (job_exponent[i]),
       .threshold       (threshold),
       .res_valid       (res_valid[i]),
       .res_ready       (res_ready[i]),

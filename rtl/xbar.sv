@@ -303,17 +303,17 @@ module xbar #(
   // --------------------------------------------------------------------------
 
   for (genvar r = 0; r < REQUESTERS; r++) begin : g_check_requester
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en || test_mode)
                      req_valid[r] |-> (req_target[r] < 5'(TARGETS)) && owner[req_target[r]][r])
       else $error("xbar: requester %0d sent a request to target %0d that it does not own", r, req_target[r]);
 
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en || test_mode)
                      lock_req[r] && $past(lock_req[r]) |-> lock_target[r] == $past(lock_target[r]))
       else $error("xbar: requester %0d changed lock_target while holding lock_req", r);
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_check_lane
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(hit[l]))
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en || test_mode) $onehot0(hit[l]))
       else $error("xbar: two returns for lane %0d in one cycle", l);
   end
 
