@@ -206,6 +206,10 @@ module lane (
   op_t         mi_op;
   logic [1:0]  mi_col;
   op_t         mo_op;
+  logic        mo_turn;
+  logic        mo_rot_a;
+  logic        mo_sub;
+  logic        mo_unit;
   logic [1:0]  mo_col;
   acc_t        acc_op;
   logic [1:0]  acc_col;
@@ -740,6 +744,10 @@ module lane (
     if (rst) begin
       mi_op      <= OP_NONE;
       mo_op      <= OP_NONE;
+      mo_turn    <= 1'b0;
+      mo_rot_a   <= 1'b0;
+      mo_sub     <= 1'b0;
+      mo_unit    <= 1'b0;
       acc_op     <= ACC_NONE;
       t_fresh    <= 1'b0;
       new_fresh  <= 1'b0;
@@ -747,6 +755,10 @@ module lane (
     end else begin
       mi_op      <= mi_next;
       mo_op      <= mi_op;
+      mo_turn    <= (mi_op == OP_TURN);
+      mo_rot_a   <= (mi_op == OP_ROT_A);
+      mo_sub     <= (mi_op == OP_SUB);
+      mo_unit    <= (mi_op == OP_UNIT);
       acc_op     <= acc_next;
       t_fresh    <= (mo_op == OP_TURN);
       new_fresh  <= (mo_op == OP_SUB);
@@ -904,33 +916,28 @@ module lane (
       term_x = '0;
       round  = 38'sd32768;
 
-      case (mo_op)
-        OP_TURN: begin
-          term_b = k[0] ? -odd : odd;
-        end
-        OP_ROT_A: begin
-          term_b = -odd;
-        end
-        OP_SUB: begin
-          term_a = -even;
-          term_b = k[0] ? -odd : odd;
-          term_x = 38'($signed(part(hold_a, k))) <<< sub_places;
-          round  = 38'sd131071;
-        end
-        OP_UNIT: begin
-          term_b = odd >>> 18;
-          round  = 38'sd2;
-        end
-        default: begin
-        end
-      endcase
+      if (mo_turn) begin
+        term_b = k[0] ? -odd : odd;
+      end else if (mo_rot_a) begin
+        term_b = -odd;
+      end else if (mo_sub) begin
+        term_a = -even;
+        term_b = k[0] ? -odd : odd;
+        term_x = 38'($signed(part(hold_a, k))) <<< sub_places;
+        round  = 38'sd131071;
+      end else if (mo_unit) begin
+        term_b = odd >>> 18;
+        round  = 38'sd2;
+      end
 
-      pair_sum[k]   = term_a + term_b + term_x + round;
-      case (mo_op)
-        OP_UNIT: pair_value[k] = pair_sum[k] >>> 2;
-        OP_SUB:  pair_value[k] = pair_sum[k] >>> 18;
-        default: pair_value[k] = pair_sum[k] >>> 16;
-      endcase
+      pair_sum[k] = term_a + term_b + term_x + round;
+      if (mo_unit) begin
+        pair_value[k] = pair_sum[k] >>> 2;
+      end else if (mo_sub) begin
+        pair_value[k] = pair_sum[k] >>> 18;
+      end else begin
+        pair_value[k] = pair_sum[k] >>> 16;
+      end
       pair_word[16*k +: 16] = sat16(pair_value[k]);
     end
   end
