@@ -48,7 +48,8 @@ SDC          = constraints/trakai_rla.sdc
 FLOW_SOURCES = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_places.tsv flow/pdn.tcl \
                $(LEVEL_FLOW_SOURCES)
 SCAN_SOURCES = flow/scan_swap.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/spares.tcl
-CTS_SOURCES  = flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl flow/scan_reorder.tcl
+CTS_SOURCES  = flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl flow/sram_hold_cells.tcl \
+               flow/scan_reorder.tcl
 
 # The project's own checks of the signed-off layout (scripts/checks.mk), on
 # the netlist, layout and parasitics that the sign-off run wrote, and the

@@ -91,3 +91,6 @@ estimate_parasitics -placement
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# SRAM inputs whose driving registers lead the SRAM clock too little
+source [file join [file dirname [info script]] sram_hold_cells.tcl]

@@ -23,10 +23,6 @@ export POST_MACRO_PLACE_TCL = $(CONFIG_DIR)/rect/pins.tcl
 # the cells take.
 export PLACE_DENSITY = 0.70
 
-# The tree is finished as in the L, and then every SRAM input whose driving
-# registers lead its SRAM clock too little gets a hold cell.
-export POST_CTS_TCL = $(CONFIG_DIR)/rect/clock_tree_finish.tcl
-
 # Spare groups may stand anywhere in their 20 um grid cell (7 um from its
 # centre in the L), so that the basis stores' channel gets a group.
 export SPARE_SEARCH_HALF = 10.0
