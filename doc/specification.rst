@@ -77,6 +77,14 @@ complex sample, in squared input LSBs. After whitening every gain below is
 a gain-to-noise ratio, divided by 4^S, and ranking, water-filling and the
 stop test all use that one figure.
 
+The shift keeps the sweeps in range. With n * 4^S >= 16 for every user of
+a group, |x_w| is at most 8,193, and since a rotation keeps the energy of
+each beam port across a user's four columns, no rotated sample exceeds
+23,200 and nothing below saturates, whatever the samples. S = 2 meets the
+rule for any noise level. The rule, and the loss of resolution that a
+larger S brings to weak users, are given to software in the interface
+specification, section 2.
+
 2.2 Column bank layout
 ----------------------
 
@@ -218,17 +226,20 @@ group's user count have no candidates.
 
 The group's power budget P (32 bits, unsigned) and input shift S give
 ``P_eff = P << (2*S + 8)``. Layers are chosen one at a time, k = 0, 1, ...
-with S_k the sum of the accepted layers' q:
+with S_k the sum of the accepted layers' q and Q_k the largest of them.
+Each candidate ranks by its gain g as section 2.8 defines it:
 
 .. code-block:: text
 
-   S_0 = 0
+   S_0 = 0, Q_0 = 0
    repeat:
        c* = the live candidate with the largest g; on a tie the lowest index
        stop if there is none, or if g[c*] = 0
-       q* = floor(2^48 / g[c*])                               49 bits
-       stop if P_eff + S_k <= k * q*                          (no added rate)
-       accept: layer k = (user c*/4, mode c* mod 4, q_k = q*), S_k+1 = S_k + q*
+       q*  = floor(2^48 / g[c*])                              49 bits
+       q_m = max(q*, Q_k)
+       stop if P_eff + S_k + q* <= (k+1) * q_m                (no added rate)
+       accept: layer k = (user c*/4, mode c* mod 4, q_k = q*)
+               S_k+1 = S_k + q*, Q_k+1 = q_m
        c* is no longer live
        normalize c* into basis slot k (section 2.7)
        stop if k = 15 (16 layers)
@@ -240,44 +251,73 @@ With L layers accepted, the water level and each layer's power are:
 .. code-block:: text
 
    mu  = floor((P_eff + S_L) / L)
-   p_k = min(2^32 - 1, max(0, mu - q_k) >> (2*S + 8))
+   p_k = (mu - q_k) >> (2*S + 8)
 
-A layer's power is in the unit of the power budget register. For k = 0 the
-stop test reads P_eff <= 0, so a zero budget gives no layers.
+The stop test accepts a layer only if the water level of the layers so far
+and the new one lies above the largest of their q. A projection can raise
+a live candidate's gain above that of a layer already accepted, so the
+new q is not always the largest. Because P_eff + S_L > L * Q_L, mu is at
+least every q_k, each power is 0 or more, and the powers add up to at most
+P. A layer's power is in the unit of the power budget register. For k = 0
+the stop test reads P_eff <= 0, so a zero budget gives no layers.
 
 2.7 Normalization
 -----------------
 
-Candidate c* (gain g, column x) is written into basis slot k as v:
+Candidate c* is written into basis slot k as v. Its column x is read as
+the bank holds it, and g_x is the sum of |x_n|^2 over that column (for a
+scaled column the measured gain of section 2.8, before any division):
 
 .. code-block:: text
 
-   s_g = isqrt(g)                       19 bits
-   e   = bit length of s_g              1 to 19
-   r_m = floor(2^(16+e) / s_g)          18 bits, unsigned
-   v   = sat16((x * r_m + 2^e) >>> (e+1))   for every I and Q value
+   m   = floor((37 - bit length of g_x) / 2)       0 to 18
+   s   = isqrt(g_x << 2m)                          19 bits, 2^17.5 to 2^18.5
+   r_m = floor(2^35 / s)                           18 bits, unsigned
+   v   = sat16((x * r_m + 2^(19-m)) >>> (20-m))    for every I and Q value
 
-v has 15 fraction bits and unit norm to within rounding. Its 16 words use
-the bank word format and fill words 16k to 16k+15 of the basis store.
+Shifting g_x into 36 or 37 bits before the root keeps 18 significant bits
+in s whatever the gain, so v has 15 fraction bits and | |v|^2 - 1 | stays
+below 10^-3 for every gain from 1 up. Its 16 words use the bank word
+format and fill words 16k to 16k+15 of the basis store.
 
 2.8 Projection
 --------------
 
-Every live candidate x of every user is projected off basis vector v_k:
+Every live candidate x of every user is projected off basis vector v_k.
+The projection after layer 0 also scales each column by 2^E, with E from
+the candidate's gain g_0 at the end of its sweeps (section 2.5), so that
+its norm lies between 2^13.5 and 2^14.5. Later projections use E = 0:
 
 .. code-block:: text
 
-   p_re = sum (v_re*x_re + v_im*x_im)           38 bits, signed
-   p_im = sum (v_re*x_im - v_im*x_re)           38 bits, signed
-   pc_re = sat18((p_re + 2^14) >>> 15)
-   pc_im = sat18((p_im + 2^14) >>> 15)
-   u_re = (pc_re*v_re - pc_im*v_im + 2^14) >>> 15
-   u_im = (pc_re*v_im + pc_im*v_re + 2^14) >>> 15
-   x_re' = sat16(x_re - u_re)
-   x_im' = sat16(x_im - u_im)
-   g'    = sum |x'_n|^2
+   E     = floor((29 - bit length of g_0) / 2)      -4 to 14, for k = 0
+   E     = 0                                        for k > 0
+   p_re  = sum (v_re*x_re + v_im*x_im)              38 bits, signed
+   p_im  = sum (v_re*x_im - v_im*x_re)              38 bits, signed
+   pc_re = (p_re * 2^(E+4) + 2^15) >>> 16           19 bits, 3 fraction bits
+   pc_im = (p_im * 2^(E+4) + 2^15) >>> 16
+   P_re  = pc_re*v_re - pc_im*v_im
+   P_im  = pc_re*v_im + pc_im*v_re
+   x_re' = sat16((x_re * 2^(18+E) - P_re + 2^17 - 1) >>> 18)
+   x_im' = sat16((x_im * 2^(18+E) - P_im + 2^17 - 1) >>> 18)
+   g_x'  = sum |x'_n|^2
 
-The new column is written back into the bank and g' replaces the gain.
+The new column is written back into the bank, and the candidate's gain for
+ranking and water-filling becomes
+
+.. code-block:: text
+
+   g = 0                     if g_x' < 2^18
+   g = floor(g_x' / 4^E0)    otherwise, E0 the candidate's E of layer 0
+
+The gain thus stays in the unit of section 2.1 while the column keeps 14
+to 15 significant bits, so the rounding of each projection, about half an
+LSB, is a small fraction of the column. A scaled column whose gain falls
+below 2^18 (a norm under 512, that is, under about 1/32 of its length
+when it was scaled) lies within the rounding of the accepted layers' span
+and ranks as 0. Basis vectors of one group are then orthogonal to within
+|<v_j, v_k>| <= 0.01 in units of 2^30. Since |pc| never exceeds the
+column's scaled norm times 8, pc fits its 19 bits and nothing saturates.
 Candidates that are no longer live are left alone.
 
 2.9 Output
