@@ -6,9 +6,13 @@
 trakai_rla integration notes
 =============================
 
-The figures below come from release 1.1, run r07 (commit c4a12bc,
-``runs/r07_release.rst``): ``make signoff``, ``make handoff`` and ``make
-check-handoff`` on a clean clone, unless a section names another run.
+The notes cover the layouts that the two levels hand off. The L
+(``trakai_rla_1150``) is release 2.1, made by run r11 from commit ac3d2fe
+with ``make signoff``, ``make handoff`` and ``make check-handoff`` on a
+clean clone. The derivative in its rectangular slot (``trakai_rla_rect``,
+section 9) is the layout of commit 937ba93, signed off in run r14. A
+figure of the L is that of run r11, and one of the derivative that of run
+r14, unless the text names another run.
 
 1 Hand-off views
 ================
@@ -79,8 +83,9 @@ the scripts are in the repository.
 
 The GDS of a commit is byte-identical from build to build. The layout
 flow's GDS merge writes the time of writing into the BGNLIB record and
-into the BGNSTR record of each of the 124 cells, and these 125 records were
-all that differed between two builds of the same sources. The final step
+into the BGNSTR record of each cell, and in release 1.1 these records (125
+for its 124 cells) were all that differed between two builds of the same
+sources. The final step
 therefore sets both dates of those records to zero
 (``scripts/gds_timestamps.py``), as KLayout writes them with its timestamp
 option off, and copies every other byte. Released GDS files can so be
@@ -89,10 +94,11 @@ identical from build to build.
 
 Besides the kit's mask layers and their pin and label datatypes, the GDS
 holds two layers that no mask uses, both read from the final DEF by the
-GDS merge (as read with KLayout in release 1.1's GDS): 235/0 carries the
-die box, one rectangle of 262.872 x 175.230 um that takes in the notch,
-and 31/0 carries the DEF's six placement blockages, one rectangle over
-the notch and five soft ones at the mouths of SRAM channels. The kit's DRC deck
+GDS merge (as read with KLayout in release 1.1's GDS, whose floorplan the
+L keeps): 235/0 carries the die box, one rectangle of 262.872 x
+175.230 um that takes in the notch, and 31/0 carries the DEF's six
+placement blockages, one rectangle over the notch and five soft ones at
+the mouths of SRAM channels. The kit's DRC deck
 reads neither. The chip's merge should drop both, or map them to layers
 of no mask, so that the notch holds nothing of this block; the LEF
 abstract gives the L itself on the OVERLAP layer.
@@ -104,6 +110,9 @@ line. The constraints and models name their corner in their file name
 
 2 Clocks
 ========
+
+The table below gives what the block needs at its clock ports, and the
+insertion delay of each level's trees.
 
 .. list-table:: Clock requirements at the block's ports
    :header-rows: 1
@@ -124,11 +133,14 @@ line. The constraints and models name their corner in their file name
    * - Scan shift
      - The chip's clock controller bypasses the divider and drives both
        clock ports with the same 10 ns test clock.
-   * - Insertion delay seen from the ports (r05, without derates)
-     - ``clk`` 287 ps mean at SS and 175 ps at FF; ``cfg_clk`` is matched
-       to it by 14 root delay buffers (``doc/clock_tree.rst``). The models
-       carry the trees as their ``min_clock_tree_path`` and
-       ``max_clock_tree_path`` arcs.
+   * - Insertion delay seen from the ports, mean over the registers,
+       without derates
+     - L: ``clk`` 320.0 ps at SS and 198.1 ps at FF, ``cfg_clk`` 319.5
+       and 193.7 ps behind 16 root delay buffers. Derivative: ``clk``
+       301.1 ps at SS and 182.4 ps at FF, ``cfg_clk`` 295.9 and 179.2 ps
+       behind 14 root delay buffers. The clock tree report of each level
+       gives the whole trees. The models carry the trees as their
+       ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
 3 Resets
 ========
@@ -147,61 +159,87 @@ specification, section 5, gives the full effect of each.
    * - ``rst_n``
      - ``clk``
      - 8 cycles of ``clk``
-     - Drops every group in ingest, compute and output, clears ``GROUPS``
-       and ``STATUS.FRAME_ERROR``; ``chan_tready`` and ``prec_tvalid`` go
-       low one edge after ``rst_n`` is sampled low. The configuration
-       registers keep their values; AXI writes are held off while the core
-       is in reset.
+     - Drops every group in ingest, compute and output, and clears
+       ``GROUPS``, ``STATUS.FRAME_ERROR`` and ``STATUS.SWEEP_CAP``.
+       ``chan_tready`` and ``prec_tvalid`` go low one edge after ``rst_n``
+       is sampled low. The configuration registers keep their values, and
+       ``cfg_awready`` and ``cfg_wready`` stay low from the first
+       ``cfg_clk`` edge after that until the core reset has passed its
+       pipeline.
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - 8 cycles of ``cfg_clk``
      - Returns every configuration register to its reset value
        (``ENABLE`` 0, so no new group starts) and drives every AXI4-Lite
-       valid and ready low. ``GROUPS`` and ``STATUS.FRAME_ERROR`` keep
-       their values; a group already started finishes.
+       valid and ready low. ``GROUPS``, ``STATUS.FRAME_ERROR`` and
+       ``STATUS.SWEEP_CAP`` keep their values, and a group already started
+       finishes with its own configuration.
 
 4 Power
 =======
 
-The supply pins are the block's M8 and M9 straps: ``VDD`` is 31 straps on
-M8 and 48 on M9, ``VSS`` 32 on M8 and 48 on M9, 1.6 um wide at a pitch of
-5.4 um for each pair. The LEF gives them as the pins' ports, and no other
+The supply pins are the block's M8 and M9 straps, 1.6 um wide at a pitch
+of 5.4 um for each pair. In the L, ``VDD`` is 31 straps on M8 and 48 on
+M9, and ``VSS`` 32 on M8 and 48 on M9. The derivative has the same straps
+over its rectangle. The LEF gives them as the pins' ports, and no other
 metal of the supplies lies above M7.
 
 The static drop limit of the specification is 3% of 0.7 V per rail for the
 block alone, at the specification's SRAM powers (1.73 mW for each
-``fakeram7_128x64``, 2.88 mW for each ``fakeram_256x64``, at 1,150 MHz). The
-chip's own grid drop up to the block's straps comes on top, so the chip
-holds its share to the rest of its budget.
+``fakeram7_128x64``, 2.88 mW for each ``fakeram_256x64``, at 1,150 MHz).
+The chip's own grid drop up to the block's straps adds to the block's, so
+a chip that holds the sum to 3% keeps its own drop within what the block
+leaves.
 
-.. list-table:: Static drop, r05 (``signoff`` check ``ir``)
+Each level assumes its own feed points, listed under ``[power]`` in its
+sign-off configuration (``signoff/trakai_rla_1150.toml`` for the L,
+``signoff/trakai_rla_rect.toml`` for the derivative). Each point is a
+16 um bump on an M9 strap of its rail, one every 43.2 um along x, in rows
+at y = 25, 75 and 125 um, and each bump meets the strap under it at three
+points 6 um apart. A chip that feeds the straps elsewhere, or more
+sparsely, must judge the drop again. The table below gives the feed points
+and the worst static drop of each level (``signoff`` check ``ir``), and
+the last column what is left of the 3%, rounded down.
+
+.. list-table:: Static drop by level
    :header-rows: 1
 
-   * - Rail
+   * - Level, rail
      - Feed points assumed
      - Worst drop
      - Share of the block's 3%
-   * - ``VDD``
-     - 48 points on M9: a 16 um bump on a ``VDD`` strap every 43.2 um
-       along x, in rows at y = 25, 75 and 125 um (only the first two east
-       of x = 160 um, under the notch), each bump meeting its strap at
-       three points 6 um apart
-     - 1.21%, 8.5 mV, at bank 15's SRAM
-     - 40%
-   * - ``VSS``
-     - 45 points on M9, placed alike on the ``VSS`` straps
-     - 1.57%, 11.0 mV, at bank 6's SRAM
-     - 52%
+     - Left to the chip
+   * - L, ``VDD``
+     - 48 points, bumps at x = 7.68 to 223.68 um, only in the rows at 25
+       and 75 um east of x = 150 um (under the notch)
+     - 1.38%, 9.68 mV, at bank 15's SRAM
+     - 46%
+     - 1.61%
+   * - L, ``VSS``
+     - 45 points, bumps at x = 26.68 to 242.68 um, placed alike
+     - 1.81%, 12.6 mV, at bank 6's SRAM
+     - 60%
+     - 1.19%
+   * - Derivative, ``VDD``
+     - 45 points, bumps at x = 7.68 to 180.48 um, in all three rows
+     - 1.27%, 8.86 mV, at bank 15's SRAM
+     - 42%
+     - 1.73%
+   * - Derivative, ``VSS``
+     - 45 points, bumps at x = 26.68 to 199.48 um, in all three rows
+     - 1.01%, 7.07 mV, at bank 11's SRAM
+     - 34%
+     - 1.98%
 
-The points are listed under ``[power]`` in ``signoff/trakai_rla.toml``.
-A chip that feeds the straps elsewhere, or more sparsely, must judge the
-drop again. Power at TT is 69.45 mW, 36.96 mW of it in the SRAMs at the
-specification's figures.
+The worst points and drops differ between the levels, so a chip takes the
+rows of the level that it places. Power on the workload at TT is
+72.82 mW for the L and 72.37 mW for the derivative, each with 33.44 mW
+for the 18 SRAMs at the specification's powers.
 
 5 Pins and placement
 ====================
 
-The block is an L in a 262.872 x 175.230 um box. The northeast notch,
+The L stands in a 262.872 x 175.230 um box. The northeast notch,
 from x = 157.734 um and y = 96.390 um to the box's corner, belongs to the
 fronthaul interface's hardened block. The LEF gives the L as one polygon
 on the OVERLAP layer, and no shape of the block lies in the notch. The
@@ -209,14 +247,18 @@ kit's technology LEF has its OVERLAP layer commented out: the chip's
 technology LEF must define it, or a reader may drop the polygon and take
 the whole box as the block.
 
-.. list-table:: Pins by edge (final DEF of r05)
+Each level's layout places its pins from a pin table of the flow. The L's
+(``flow/pin_places.tsv``) holds the places of release 1.2, and the LEF
+abstract of run r11 equals 1.2's. The table below gives the L's pins.
+
+.. list-table:: Pins by edge, L
    :header-rows: 1
 
    * - Edge, layer
      - Pins, from south to north or west to east
    * - West, M4
-     - ``chan_*`` (131) at y = 75.0 to 87.6 um; ``clk`` at 91.2 um;
-       ``rst_n`` at 95.8 um; ``cfg_*`` (102) at 105.2 to 168.2 um
+     - ``chan_*`` (132) at y = 75.0 to 87.6 um; ``clk`` at 91.2 um;
+       ``rst_n`` at 95.8 um; ``cfg_*`` (100) at 105.2 to 168.2 um
    * - South, M5
      - ``scan_in[7:0]`` at x = 5.3 to 6.0 um; ``scan_en`` at 20.7 um;
        ``scan_out[7:0]`` at 30.3 to 31.4 um; ``test_mode`` at 31.5 um;
@@ -224,10 +266,30 @@ the whole box as the block.
    * - North, east, both notch edges
      - none
 
+The derivative keeps the L's edges, layers and order, with each run of
+pins moved to its place on the shorter edges (``flow/rect/pin_places.tsv``,
+specification, section 9.3). The table below gives its pins.
+
+.. list-table:: Pins by edge, derivative
+   :header-rows: 1
+
+   * - Edge, layer
+     - Pins, from south to north or west to east
+   * - West, M4
+     - ``chan_*`` (132) at y = 59.7 to 72.3 um; ``clk`` at 75.4 um;
+       ``rst_n`` at 80.0 um; ``cfg_*`` (100) at 86.9 to 138.9 um
+   * - South, M5
+     - ``scan_in[7:0]`` at x = 4.4 to 5.1 um; ``scan_en`` at 17.1 um;
+       ``scan_out[7:0]`` at 24.7 to 25.9 um; ``test_mode`` at 26.0 um;
+       ``prec_*`` (132) at 36.4 to 72.0 um
+   * - North, east
+     - none
+
 The macro and pin placement scripts are hand-off items: ``flow/macros.tcl``
 places the 16 column banks and 2 basis stores, and ``flow/pins.tcl`` puts
-each interface on its edge span. A chip that moves a pin span changes the
-block and needs a new layout and sign-off.
+each interface on its edge span (``flow/rect/macros.tcl`` and
+``flow/rect/pins.tcl`` for the derivative). A chip that moves a pin span
+changes the block and needs a new layout and sign-off.
 
 6 Timing models and constraints
 ===============================
@@ -245,8 +307,7 @@ each mode resolves every such delay to a number against the block's clock
 port: an input delay holds the reference register's late clock arrival
 for setup and its early one for hold; an output delay holds the early
 arrival for setup and the late one for hold, and the clock reconvergence
-pessimism that the timer credits on the port's worst path (10.2 ps on the
-``clk`` outputs and 35.0 ps on the ``cfg_clk`` outputs at SS). The file
+pessimism that the timer credits on the port's worst path. The file
 takes the corner as ``CORNER`` or ``SIGNOFF_CORNER`` (a Tcl or
 environment variable) and sources nothing.
 
@@ -254,8 +315,9 @@ The models are written from the stand-alone file with
 ``DRIVING_CELLS`` set to 0, which puts the slew of each input's driving
 cell in place of the cell, since a driving cell on the clock port would be
 counted into every arc of the model. The model's checks and delays then
-hold the constraints' derates. Area is that of the L (37,774.0 um2) and
-leakage that of the corner with no activity (3.23 mW at SS). The inputs
+hold the constraints' derates. Area is that of the level's outline
+(37,774.0 um2 for the L, 31,415.8 um2 for the derivative) and leakage that
+of the corner with no activity. The inputs
 that nothing reads (``cfg_araddr[1:0]``, ``cfg_awaddr[1:0]``) and those
 held by the mode (``scan_en`` and ``test_mode`` in func, ``test_mode`` in
 shift) have no checks. In the shift models the case analysis of
@@ -280,11 +342,10 @@ differ between the two:
    their pins, the input nets of up to 15 fF differed most: at
    ``chan_tdata[63]`` (14.3 fF) the model read setup 7.2 ps worse and hold
    6.5 ps better than flat timing at SS. With every port buffer beside its
-   pin (specification, section 7.5), the largest difference in r07 is at
-   ``scan_in[4]``: setup 3.80 ps worse and hold 3.28 ps better at SS.
+   pin (specification, section 7.5), the input nets are short.
 2. **Table interpolation.** Checks and clock-to-output delays are tables
    over 7 or 8 slews and loads. At the outputs, where nothing is lumped,
-   model and flat differ by at most 0.85 ps.
+   only the interpolation differs.
 3. **Clock reconvergence pessimism.** The stand-alone constraints carry the
    credit of each output's worst path (section 6.1), so model and flat
    agree on it. A second launching register into the same output with a
@@ -293,58 +354,26 @@ differ between the two:
 
 The tolerance was set from the largest lumping difference of release 1.0,
 7.2 ps at the slowest corner, plus 1 ps of interpolation, rounded up to
-**10 ps** for every kind of path, and is kept for 1.1. The check fails
-above it.
-
-.. list-table:: Model against flat timing, largest differences (model - flat, ps, run r07)
-   :header-rows: 1
-
-   * - Model
-     - Input setup
-     - Input hold
-     - Output max
-     - Output min
-   * - SS func
-     - -3.80 to +0.21
-     - -0.27 to +3.28
-     - -0.85 to -0.14
-     - -0.42 to +0.18
-   * - TT func
-     - -3.02 to +0.16
-     - -0.21 to +3.09
-     - -0.58 to -0.23
-     - -0.30 to +0.12
-   * - FF func
-     - -3.41 to +0.13
-     - -0.19 to +2.91
-     - -0.50 to -0.04
-     - -0.26 to +0.03
-   * - SS shift
-     - -3.80 to +0.21
-     - -0.27 to +3.28
-     - -0.85 to -0.14
-     - -0.42 to +0.18
-   * - FF shift
-     - -3.41 to +0.13
-     - -0.19 to +2.91
-     - -0.50 to -0.04
-     - -0.26 to +0.03
-
-A positive hold difference is optimistic: the model reads input hold up to
-3.28 ps (2.91 ps at FF) better than flat timing.
+**10 ps** for every kind of path, and has been kept since. The check fails
+above it. In run r11 the largest difference over the five models and
+every port path, inputs included, is 1.02 ps (``scan_out[3]`` and
+``scan_out[7]``, output max). The run record gives no figure by model,
+and the derivative's models have not been written (section 9). The L's
+models may therefore read input hold up to 1.02 ps better than flat
+timing.
 
 The block keeps at least the tolerance, 10 ps, of hold slack on every
 input port path at FF with its extracted parasitics, in every mode, for
 data that arrives at the minimum input delays of the stand-alone
 constraints. The ECO stage repairs hold against those delays moved 10 ps
-earlier, and the own check ``check-input-hold`` fails under 10 ps. In run
-r07 the worst input port path has +15.97 ps in the sign-off run
-(``cfg_wdata[26]``). A chip whose data into the block arrives no earlier
-than those minimum delays therefore needs no hold margin at the block's
-inputs beyond its own clock uncertainty. A chip that times hold with the
-models against earlier arrivals should keep 4 ps of
-margin there, the models' largest optimism, or time the boundary flat with
-the netlist and SPEF.
+earlier, and the own check ``check-input-hold`` fails under 10 ps. By
+that check the worst input port path has +15.85 ps in run r11
+(``cfg_wdata[6]``) and +15.66 ps in run r14 (``cfg_wdata[27]``). A chip
+whose data into the block arrives no earlier than those minimum delays
+therefore needs no hold margin at the block's inputs beyond its own clock
+uncertainty. A chip that times hold with the L's models against earlier
+arrivals should keep 1.02 ps of margin there, the models' largest
+difference, or time the boundary flat with the netlist and SPEF.
 
 In shift, ``scan_en`` is held at 1 by the mode, so it has no path at
 the top; flat timing of the block times it, and the check notes it
@@ -355,44 +384,29 @@ without a comparison.
 
 Read with the final netlist and SPEF of its corner, each mode's file gives
 the worst setup and hold slack of the committed constraints and the slack
-at every port within 0.001 ps, at SS, TT and FF. The check fails above
-0.1 ps, which covers the rounding of the written delays to 0.1 fs.
+at every port within 0.001 ps, at SS, TT and FF, as the hand-off check of
+run r11 found. The check fails above 0.1 ps, which covers the rounding of
+the written delays to 0.1 fs.
 
-.. list-table:: Worst slack under the stand-alone constraints (ps)
+The run records keep the sign-off command's slack, with the kit's Liberty
+files as shipped, and not the project's own timing of the stand-alone
+files. The table below gives the sign-off figures of both levels.
+
+.. list-table:: Worst slack by the sign-off command (ps)
    :header-rows: 1
 
-   * - Mode
-     - SS setup
-     - SS hold
-     - TT setup
-     - TT hold
-     - FF setup
-     - FF hold
-   * - func
-     - 30.01
-     - 29.06
-     - 227.23
-     - 16.18
-     - 282.53
-     - 9.23
-   * - shift
-     - 4,824.11
-     - 29.06
-     - 4,857.95
-     - 16.18
-     - 4,876.71
-     - 9.23
-   * - capture
-     - 30.01
-     - 29.06
-     - 227.23
-     - 16.18
-     - 282.53
-     - 9.23
-
-These figures are the project's timing of the hand-off, with the kit's
-Liberty files as shipped. The sign-off command's own figures for r07 are
-+30.3 ps setup and +9.2 ps hold, worst over modes and corners.
+   * - Slack
+     - L, SS, TT, FF
+     - Derivative, SS, TT, FF
+   * - Setup, ``func`` and ``capture``
+     - +23.43, +145.49, +195.58
+     - +10.06, +137.72, +194.90
+   * - Setup, ``shift``
+     - +4,798.5, +4,834.8, +4,858.2
+     - +4,597.8, +4,715.5, +4,775.7
+   * - Hold, worst of every mode
+     - +29.40, +16.09, +9.03
+     - +27.44, +16.78, +9.39
 
 7 Estimates
 ===========
@@ -408,12 +422,15 @@ Liberty files at each corner and are not estimates in this sense.
 8 Spare cells and metal-only fixes
 ==================================
 
-The block holds 83 spare groups of 13 cells (1,079 cells) on a 20 um grid
-over its rows. No point of the rows is further than 24.5 um (Manhattan)
-from a group in run r07. The
-specification (section 7.6) gives the content of a group and the reason
-for it. The hand-off netlist, DEF and GDS contain every spare, named by
-grid cell and role.
+Spare groups of 13 cells stand on a 20 um grid over the rows: 83 groups
+(1,079 cells) in the L and 73 groups (949 cells) in the derivative, as in
+trial 4 of run r13, whose floorplan run r14 keeps. In the L no point of
+the rows is further than 24.5 um (Manhattan) from a group, as measured in
+run r07 on the floorplan and spare places that the L has kept since. The
+derivative's run records do not give that distance. The specification
+(section 7.6) gives the content of a group and the reason for it. The
+hand-off netlist, DEF and GDS contain every spare, named by grid cell and
+role.
 
 .. list-table:: Spare cell names
    :header-rows: 1
@@ -473,14 +490,27 @@ layout of the revision 2 RTL, so all 83 groups are whole again, and the
 The derivative ``trakai_rla_rect`` is the same netlist, with the same
 constraints and modes, laid out in a rectangular slot of 217.080 x
 144.720 um with its lower left corner at the origin. Its pins keep the
-L's edges and layers (west on M4, south on M5), and its M8 and M9 straps
-are the supply pins. ``make LEVEL=trakai_rla_rect handoff`` writes its
+L's edges and layers (section 5), and its M8 and M9 straps are the supply
+pins (section 4). ``make LEVEL=trakai_rla_rect handoff`` writes its
 views into ``build/trakai_rla_rect/handoff/`` from its own sign-off run
 (``build/trakai_rla_rect/final/`` and
 ``build/trakai_rla_rect/signoff/trakai_rla/``), under the file names of
 section 1, and ``make LEVEL=trakai_rla_rect check-handoff`` checks them.
 ``make handoff-lef`` writes the LEF abstract alone from the DEF named by
 ``FINAL_DEF``, which also serves a trial layout.
+
+Run r14 gave ``SIGNOFF PASS`` for the derivative with its own feed points
+(section 4), and every own check passed but ``check-filler-gates``. That
+check found one one-site filler at the end of a gate line, where the
+kit's deck marks GATE.S.1, a rule that the sign-off command does not judge
+on ASAP7. The derivative's ECO stage at later commits moves cells at such
+places, so a build of a later commit gives a layout that differs from
+r14's and has not been signed off. Run r14 was not a release run:
+``make handoff``, ``make check-handoff``, the sign-off command's
+``--release`` run and the DRC draws of other seeds did not run on its
+layout, so the derivative's hand-off views have not been written or
+checked. Its per-bank slack table and clock tree report are those of run
+r14.
 
 The views and checks differ from the L's in the items below. All others
 are written and checked as in section 1.
@@ -510,8 +540,17 @@ are written and checked as in section 1.
        the outline to the slot, every signal pin to the west edge on M4
        or the south edge on M5 with pins on both, nothing of the LEF
        beyond the die box, and straps of both supplies on M8 and M9.
+   * - GDS layers 235/0 and 31/0
+     - The box that takes in the notch, and six placement blockages
+       (section 1)
+     - The die, and the five soft placement blockages at the channel
+       mouths that ``flow/rect/macros.tcl`` places (not read from a GDS)
+   * - Macro and pin placement
+     - ``flow/macros.tcl``, ``flow/pins.tcl``
+     - ``flow/rect/macros.tcl``, ``flow/rect/pins.tcl``
+   * - Slack by bank, clock trees
+     - ``doc/bank_slack.rst``, ``doc/clock_tree.rst``
+     - ``doc/bank_slack_rect.rst``, ``doc/clock_tree_rect.rst``
 
 The clock and reset requirements of sections 2 and 3 hold for both
-levels. The static drop, pin positions and timing figures of sections 4
-to 6 are the L's, and the derivative's will come from its own sign-off
-run, of which none has been made yet.
+levels, and sections 2 to 6 and 8 give each level's own figures.
