@@ -320,8 +320,14 @@ The margin to 48,000 is about 10%. The testbench measures the
 steady-state interval between group starts over back-to-back groups and
 prints it as ``FIGURE group_cycles N``, with the lane count read from the
 capability register as ``FIGURE lanes N``. The throughput target is
-stated for four lanes, and the measured interval is scaled to four lanes
-before it is compared.
+stated for four lanes, and throughput follows the lane count. With three
+or four lanes the measured interval is scaled to four lanes before it is
+compared with 48,000 cycles. With five lanes a group itself takes at most
+48,000 cycles, and the scaled figure does not apply, because selection,
+normalization and ingest do not speed up with the lane count. The
+sign-off goal scales the measured interval by the lane count that the
+bench reads, which holds the block's three lanes (section 3.1) to this
+rule.
 
 .. list-table:: Measured group interval at the sweep cap (bench run workload)
    :header-rows: 1
@@ -1191,8 +1197,9 @@ section 7.4 scaled with the clock and rounded up: 1.73 mW for each
 --------------
 
 The RTL, and so the cycle count of a group, is that of revision 2. A
-group must take at most 50 us at the sweep cap, and the count scaled to
-four lanes stays within the 48,000 cycles of section 3.
+group must take at most 50 us at the sweep cap, and its count stays
+within the 48,000 cycles of section 3, scaled to four lanes with three or
+four lanes and unscaled with five.
 
 .. list-table:: Group time at the sweep cap (bench run sweep_cap)
    :header-rows: 1
