@@ -172,9 +172,10 @@ and ``scan_out`` is 0.
 ===========
 
 The AXI4-Lite slave decodes byte addresses 0x00 to 0xFF in 32-bit words
-(address bits 1:0 are ignored). Writes honour ``cfg_wstrb``. A write to a
-read-only register is ignored and answered OKAY. An address with no
-register reads 0 and answers SLVERR (``2'b10``) to reads and writes.
+(address bits 1:0 are ignored). Writes honour ``cfg_wstrb``. Bits that
+the map does not list read 0 and ignore writes. A write to a read-only
+register is ignored and answered OKAY. An address with no register reads
+0 and answers SLVERR (``2'b10``) to reads and writes.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -215,7 +216,9 @@ register reads 0 and answers SLVERR (``2'b10``) to reads and writes.
      - ``STATUS``
      - RO
      - 0
-     - [0] ingest loading a group; [1] compute busy; [2] output sending;
+     - [2:0] activity, for monitoring and not exact to the cycle: [0]
+       ingest holds or writes accepted beats, discarded beats included
+       (bound below the table), [1] compute busy, [2] output sending;
        [8] ``FRAME_ERROR``, sticky; [9] ``SWEEP_CAP``, sticky, from
        revision 2 on (reads 0 in revision 1)
    * - 0x18
@@ -224,17 +227,32 @@ register reads 0 and answers SLVERR (``2'b10``) to reads and writes.
      - 0
      - [31:0] groups sent on the output stream
 
+``STATUS[0]`` returns to 0 at most 15 ``clk`` cycles after the last
+accepted beat when every user that ingest still holds is complete. Each
+burst of beats that ingest then still has to write may wait up to 240
+cycles longer for a bank that a lane holds, the longest hold being a
+projection over four columns. Users cut short by ``chan_tlast`` add the
+time of their noise weights, up to 85 cycles in all after the last beat
+when no burst waits.
+
 ``SHIFT``, ``THRESHOLD`` and ``POWER`` are taken into a group's context
 when its first beat is accepted, and that group uses them alone. A write
-whose response is sent before that beat is accepted applies to the group,
-and a later write applies to the next group. ``ENABLE`` is read only when
-ingest waits for a group's first beat, so clearing it lets the current
-group finish.
+applies to the group when its ``cfg_bvalid`` is sampled high at or before
+the ``clk`` edge on which the group's first beat is accepted, whether or
+not the response has been taken, and a later write applies to the next
+group. ``ENABLE`` is read only when ingest waits for a group's first
+beat, so clearing it lets the current group finish. A first beat may
+still be accepted on the first ``clk`` edge at which ``cfg_bvalid`` of a
+write that clears ``ENABLE`` is sampled high, and none after.
 
 A read and a write that are accepted on the same ``cfg_clk`` edge are
 handled independently, and the read returns the register as it was
-before the write. The slave accepts one write and one read at a time: a
-new address is not accepted before the previous response has been taken.
+before the write. A read whose address is accepted on a later
+``cfg_clk`` edge than the one on which the slave has taken both the
+address and the data of a write returns the configuration register as
+that write left it. The slave accepts one write and one read at a time: a
+new address, or new write data, is not accepted before the previous
+response has been taken.
 A write address and its data may arrive in either order. While the core
 domain is in reset, ``cfg_awready`` and ``cfg_wready`` are held low, so
 no write that affects the core is lost.
@@ -245,7 +263,11 @@ the edge on which the slave has taken both its address and its data, and
 a group is counted four ``clk`` edges after its last output beat. A group
 whose last beat is taken on or before that edge of the ``CLEAR`` write is
 therefore cleared, and a later one is counted, even before the write
-response is sent. A frame error flagged on the clearing edge stays set.
+response is sent. A framing error sets ``STATUS.FRAME_ERROR`` on the
+second ``clk`` edge after the offending beat is accepted. A frame error
+flagged on the clearing edge stays set, so the bit is set after a
+``CLEAR`` when the offending beat is accepted on the second ``clk`` edge
+after the write's edge or later.
 A read returns these values as they stand after the ``clk`` edge that
 follows the edge on which the slave takes the read address.
 
@@ -291,8 +313,8 @@ signed.
 Ingest waits for a group with ``chan_tready`` high only when ``ENABLE`` is
 1, the configuration domain is out of reset and the next bank half is
 free. Beats that arrive while it waits and do not carry ``chan_tuser`` are
-accepted and discarded. This is how the stream is picked up again after a
-core reset in mid-group. ``chan_tuser`` is ignored inside a group.
+accepted and discarded, whatever ``chan_tlast``, and set no error. This is
+how the stream is picked up again after a core reset in mid-group. ``chan_tuser`` is ignored inside a group.
 
 A group holds as many users as it has complete ones when ``chan_tlast``
 arrives, up to 16. ``chan_tlast`` on a beat other than a user's last data
@@ -318,8 +340,8 @@ there is no layer).
    * - 12:8
      - User count of the group, 1 to 16
    * - 31:16
-     - Group sequence number, counting groups computed since reset, modulo
-       2^16
+     - Group sequence number, counting groups computed since the last core
+       reset, modulo 2^16. The first group after a core reset carries 0
    * - 127:32
      - 0
 
@@ -367,8 +389,9 @@ every clock gate and the clearing edge behind it.
        in progress ends without ``prec_tlast``, and the next frame starts
        with ``prec_tuser``. After the reset, ingest discards beats until one
        with ``chan_tuser``. The configuration registers keep their values,
-       ``cfg_awready`` and ``cfg_wready`` stay low while the core domain is
-       in reset, and reads continue.
+       and reads continue. ``cfg_awready`` and ``cfg_wready`` are low from
+       the first ``cfg_clk`` edge after the ``clk`` edge at which ``rst_n``
+       is first sampled low until the core reset has passed the pipeline.
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - Every configuration register returns to its reset value, so
@@ -378,3 +401,10 @@ every clock gate and the clearing edge behind it.
        passed the pipeline. ``GROUPS``, ``STATUS.FRAME_ERROR`` and
        ``STATUS.SWEEP_CAP`` keep their values. A group whose
        first beat was accepted before continues with its own context.
+       After ``cfg_rst_n`` is first sampled low, a first beat may still be
+       accepted on that ``clk`` edge and the next, and its group uses the
+       configuration as it stood. A ``CLEAR`` write whose address and data
+       have both been taken on or before the edge at which ``cfg_rst_n`` is
+       first sampled low still acts. No AXI4-Lite transfer accepted on that
+       edge or the next ``cfg_clk`` edge gets a response, and one accepted
+       on the next ``cfg_clk`` edge has no effect.
