@@ -235,6 +235,17 @@ projection over four columns. Users cut short by ``chan_tlast`` add the
 time of their noise weights, up to 85 cycles in all after the last beat
 when no burst waits.
 
+``SHIFT`` sets the input shift S, which divides every whitened sample by
+2^S (design specification, section 2.1). Software must keep n * 4^S >= 16
+for every user of a group, where n is the user's noise level N, or 1 when
+N is 0. S = 2 meets the rule whatever the noise levels, S = 1 needs N >= 4
+and S = 0 needs N >= 16. Within the rule no intermediate value of the
+computation saturates, whatever the samples, and the basis vectors are
+orthonormal to the figures of the design specification, section 2. Outside
+it, the block still computes what section 2 defines, but a rotation of a
+user with samples near full scale may saturate. A larger S also coarsens
+weak users, whose whitened samples are about x / sqrt(N) / 2^S.
+
 ``SHIFT``, ``THRESHOLD`` and ``POWER`` are taken into a group's context
 when its first beat is accepted, and that group uses them alone. A write
 applies to the group when its ``cfg_bvalid`` is sampled high at or before
