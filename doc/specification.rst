@@ -417,7 +417,7 @@ Each unit is a module in ``rtl/``, one module per file.
      - Sweep and pair state, job issue to the lanes, group sequencing,
        stops at the sweep cap
    * - ``selector``
-     - Gain table, candidate search, water-filling, normalization factor,
+     - Column exponents, candidate search, water-filling, normalization factor,
        layer lists
    * - ``lane``
      - Complex multiply-accumulate, angle unit, rotation and projection
@@ -573,7 +573,10 @@ and the selector together, one lane per cycle.
      - PROJ: load the basis vector into the lane's buffer first
    * - ``job_scale``, ``job_scale_shift``
      - 18, 5
-     - UNIT: r_m and e+1 of section 2.7
+     - UNIT: r_m and 20 - m of section 2.7
+   * - ``job_exponent``
+     - 4 x 5
+     - PROJ: E of each column (section 2.8), 0 after every layer but 0
 
 .. list-table:: Result fields
    :header-rows: 1

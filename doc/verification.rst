@@ -65,8 +65,8 @@ with the case's expected beats, and ends each run with ``BENCH PASS``.
      - Status reads and CLEAR writes in every phase of ``cfg_clk`` (R10)
    * - ``early_stop``
      - early_stop, powers, small_gains
-     - Water-filling stops after 0 to 3 layers (R13); powers on every bit;
-       selected gains at every square-root length
+     - Water-filling stops after 0 to 3 layers (R13); powers on every bit
+       and within the budget; every normalization shift m of section 2.7
    * - ``mixed``
      - mixed, rounding
      - All-zero and full-scale users, every shift, whitening values on
@@ -342,7 +342,7 @@ The conditions are written from what the specification says each unit
 does, not from the gate's own enable, as the table below shows. Where the
 specification does not time a step (the beat buffer, the bank bursts of
 ingest, the selector's accept and its adder), the entry takes it from the
-unit's state and handshakes, and its comment says so. The table holds 72
+unit's state and handshakes, and its comment says so. The table holds 75
 gates.
 
 .. list-table:: Gates in the table
@@ -397,18 +397,28 @@ gates.
        or a PAIR result in the result record
      - Otherwise
      - 4 cycles, 1.49%, 0.03% and 1.01%
-   * - Selector search stages, 2
+   * - Selector search stages, 3
      - A GAIN or PROJ result with a new gain of a live candidate, and one
-       cycle later
+       and two cycles later
      - Otherwise
      - 0.45%
+   * - Selector column exponents, ``u_selector.u_exponent_gate``, 1
+     - One cycle after a GAIN result of a live user (no reset value, so
+       closed in reset)
+     - Otherwise
+     - 0.03%
    * - Selector group registers and list sequence, 3
      - A group start taken by the idle selector (into store i)
      - Otherwise
      - 2 to 4 cycles
    * - Live flags, total and list user and mode, 3
      - The group start and each accept; the cycle after the group start
-       and three cycles after each accept (the sum S_k+1); each accept
+       and each accept (S_k+1 and Q_k+1); each accept
+     - Otherwise
+     - 0.03%
+   * - Trial sum, ``u_selector.u_trial_gate``, 1
+     - Three cycles after the quotient q is done (the sum P_eff + S_k + q
+       and q_m)
      - Otherwise
      - 0.03%
    * - Layer list slot, ``u_selector.g_fill_value[k]``, 16
