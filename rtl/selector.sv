@@ -467,7 +467,7 @@ module selector (
   op_t                  alu_op;
   logic [3:0]           alu_tag;
   logic [2:0]           product_bit;
-  logic [4:0]           multiplier;
+  logic [7:0]           multiplier;
   logic                 product_first;
   logic [ALU_WIDTH-1:0] alu_a;
   logic [ALU_WIDTH-1:0] alu_b;
@@ -478,7 +478,7 @@ module selector (
   logic                 sum_carry;
 
   // operands; the quotient register holds q, then mu
-  assign multiplier = {1'b0, layer_index} + 5'd1;
+  assign multiplier = {4'd0, layer_index} + 8'd1;
 
   always_comb begin
     alu_a     = '0;
