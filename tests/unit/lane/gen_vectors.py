@@ -9,8 +9,11 @@ Usage: gen_vectors.py SUITE SEED OUT_DIR
 
 SUITE is mixed (every job kind in random order, with corner-case columns),
 pairs (PAIR jobs only, many of them on columns built to reach the branches
-of the angle unit) or timing (a fixed job of each kind on plain data, for
-the cycle counts). Each run prints how often the corner cases were reached.
+of the angle unit), scale (UNIT jobs on a column of every gain length, so
+every m from 0 to 18, and PROJ jobs with every column exponent from -4 to
+14 on columns near the basis vector) or timing (a fixed job of each kind
+on plain data, for the cycle counts). Each run prints how often the corner
+cases were reached, and the scale suite stops unless it reaches them all.
 The memory holds the 16 column banks and the 2 basis stores as one image,
 and every job runs through the reference model on that image in order, so
 each job's expected writes and result follow from the jobs before it.
@@ -18,7 +21,7 @@ each job's expected writes and result follow from the jobs before it.
 Files written:
   mem_init.hex    18 x 256 words of 64 bits, target * 256 + address
   mem_final.hex   the same after the last job
-  jobs.hex        one 256-bit record per job (fields below)
+  jobs.hex        one 288-bit record per job (fields below)
   writes.hex      expected writes, 80 bits: target 76:72, address 71:64,
                   data 63:0, in the order of the jobs
   count.hex       number of jobs
@@ -27,9 +30,11 @@ Job record bits: kind 1:0, user 5:2, half 6, col_a 8:7, col_b 10:9,
 mask 14:11, store 15, layer 19:16, load_v 20, scale 38:21, scale_shift
 43:39, threshold 75:44, rotated 76, result mask 80:77, gains 0 to 3 in
 117:81, 154:118, 191:155, 228:192, write count 236:229, first write
-252:237.
+252:237, column exponents 0 to 3 in 257:253, 262:258, 267:263, 272:268
+(5-bit two's complement).
 """
 
+import math
 import os
 import random
 import sys
@@ -170,25 +175,19 @@ def cover_pair(col_a, col_b, threshold):
         cover('rotate saturates', any(v != model.sat(v, 16) for v in values))
 
 
-def cover_project(col, v):
+def cover_project(col, v, exponent):
     p_re = sum(vr * xr + vi * xi for (vr, vi), (xr, xi) in zip(v, col))
     p_im = sum(vr * xi - vi * xr for (vr, vi), (xr, xi) in zip(v, col))
-    pc_re = (p_re + (1 << 14)) >> 15
-    pc_im = (p_im + (1 << 14)) >> 15
-    cover('projection coefficient saturates',
-          pc_re != model.sat(pc_re, 18) or pc_im != model.sat(pc_im, 18))
-    pc_re = model.sat(pc_re, 18)
-    pc_im = model.sat(pc_im, 18)
-    for (vr, vi), (xr, xi) in zip(v, col):
-        u_re = (pc_re * vr - pc_im * vi + (1 << 14)) >> 15
-        u_im = (pc_re * vi + pc_im * vr + (1 << 14)) >> 15
-        cover('projection saturates', xr - u_re != model.sat(xr - u_re, 16)
-              or xi - u_im != model.sat(xi - u_im, 16))
+    pc_re = ((p_re << (exponent + 4)) + (1 << 15)) >> 16
+    pc_im = ((p_im << (exponent + 4)) + (1 << 15)) >> 16
+    cover('exponent %d' % exponent)
+    cover('pc beyond 18 bits', max(abs(pc_re), abs(pc_im)) >= (1 << 17))
+    cover('pc odd eighth', (pc_re | pc_im) & 1 == 1)
 
 
 def cover_unit(col, r_m, shift):
-    cover('normalize e = 1', shift == 2)
-    cover('normalize e = 19', shift == 20)
+    cover('normalize m = %d' % (20 - shift))
+    cover('normalize r_m above 2^17', r_m > (1 << 17))
     rounding = 1 << (shift - 1)
     cover('normalize saturates', any(((x * r_m + rounding) >> shift) != model.sat((x * r_m + rounding) >> shift, 16)
                                      for sample in col for x in sample))
@@ -208,6 +207,7 @@ def job_record(job):
               (job['gains'][1], 118, 37), (job['gains'][2], 155, 37),
               (job['gains'][3], 192, 37), (job['write_count'], 229, 8),
               (job['first_write'], 237, 16))
+    fields += tuple((exponent & 0x1F, 253 + 5 * c, 5) for c, exponent in enumerate(job['exponents']))
     record = 0
     for value, low, width in fields:
         assert 0 <= value < (1 << width), (value, low, width)
@@ -219,7 +219,8 @@ def new_job(kind, user, half):
     return {'kind': kind, 'user': user, 'half': half, 'col_a': 0, 'col_b': 0,
             'mask': 0, 'store': 0, 'layer': 0, 'load_v': 0, 'scale': 0,
             'scale_shift': 0, 'threshold': 0, 'rotated': 0, 'result_mask': 0,
-            'gains': [0, 0, 0, 0], 'write_count': 0, 'first_write': 0}
+            'gains': [0, 0, 0, 0], 'write_count': 0, 'first_write': 0,
+            'exponents': [0, 0, 0, 0]}
 
 
 class Lane:
@@ -307,7 +308,23 @@ def unit_job(rng, memory, lane, job, writes, col=None):
     return True
 
 
-def proj_job(rng, memory, lane, job, writes, mask=None, reuse=False):
+def column_exponent(rng, col, chosen=None):
+    """Exponent of a column in a PROJ job: E from its gain, as the selector
+    gives it after layer 0, or any lower value down to -4. No higher E is
+    legal, since pc would then pass 19 bits."""
+    limit = model.scale_exponent(model.gain(col))
+    if chosen is not None:
+        assert -4 <= chosen <= limit
+        return chosen
+    pick = rng.random()
+    if pick < 0.6:
+        return limit
+    if pick < 0.8 and limit >= 0:
+        return 0
+    return rng.randint(-4, limit)
+
+
+def proj_job(rng, memory, lane, job, writes, mask=None, reuse=False, exponents=None):
     if lane.slot is not None and (reuse or rng.random() < 0.6):
         job['store'], job['layer'] = lane.slot
     else:
@@ -317,11 +334,16 @@ def proj_job(rng, memory, lane, job, writes, mask=None, reuse=False):
         lane.slot = (job['store'], job['layer'])
     job['mask'] = rng.randrange(16) if mask is None else mask
     job['result_mask'] = job['mask']
+
+    # Columns outside the mask carry any exponent of the legal range.
+    job['exponents'] = [rng.randint(-4, 14) for _ in range(4)]
     for c in range(4):
         if job['mask'] >> c & 1:
             col = memory.column(job['user'], job['half'], c)
-            cover_project(col, lane.vector)
-            new_col, new_g = model.project(col, lane.vector)
+            exponent = column_exponent(rng, col, None if exponents is None else exponents[c])
+            job['exponents'][c] = exponent
+            cover_project(col, lane.vector, exponent)
+            new_col, new_g = model.project(col, lane.vector, exponent)
             memory.set_column(job['user'], job['half'], c, new_col, writes)
             job['gains'][c] = new_g
 
@@ -336,9 +358,9 @@ def mixed_suite(rng, memory, jobs, writes):
     fill_memory(rng, memory, styles)
     kinds = [PAIR] * 5 + [GAIN, UNIT, UNIT, PROJ, PROJ, PROJ]
 
-    # Directed corners first, on columns that no job has used: a projection
-    # whose coefficient saturates (a full-scale column against its own
-    # basis vector), and normalization at e = 19 and e = 1.
+    # Directed corners first, on columns that no job has used: a full-scale
+    # column projected off its own basis vector (E = -4, pc past 18 bits),
+    # and normalization at m = 0 and m = 18.
     full = random_column(rng, 'full')
     memory.shape_column(0, 0, 0, full)
     memory.shape_column(0, 0, 1, full)
@@ -389,6 +411,121 @@ def pairs_suite(rng, memory, jobs, writes):
         jobs.append(job)
 
 
+def column_of_length(rng, bits, direction=None):
+    """32 samples whose gain has the given bit length, along direction
+    (complex floats) plus a little of another column, where given."""
+    if bits == 0:
+        return [(0, 0)] * 32
+    if bits == 37:
+        # 2^36 is the only gain of 37 bits
+        return [(-32768, -32768)] * 32
+    target = rng.randrange(1 << (bits - 1), 1 << bits)
+    for _ in range(100):
+        if direction is None:
+            shape = [complex(rng.gauss(0, 1), rng.gauss(0, 1)) for _ in range(32)]
+            shape = [z * (rng.random() < 0.7) for z in shape]
+        else:
+            shape = [z + 0.1 * complex(rng.gauss(0, 1), rng.gauss(0, 1)) for z in direction]
+        energy = sum(abs(z) ** 2 for z in shape)
+        if energy == 0:
+            continue
+        scale = (target / energy) ** 0.5
+        col = [(model.sat(round(z.real * scale), 16), model.sat(round(z.imag * scale), 16))
+               for z in shape]
+        if model.gain(col).bit_length() == bits:
+            return col
+    # Short gains: fill I and Q values from the largest down.
+    col = []
+    left = target
+    for _ in range(32):
+        values = []
+        for _ in range(2):
+            value = min(32767, math.isqrt(left))
+            left -= value * value
+            values.append(value * rng.choice((1, -1)))
+        col.append(tuple(values))
+    rng.shuffle(col)
+    assert model.gain(col).bit_length() == bits
+    return col
+
+
+def scale_suite(rng, memory, jobs, writes):
+    """UNIT jobs over every gain length and PROJ jobs over every exponent,
+    then random jobs on what they left."""
+    lane = Lane()
+    fill_memory(rng, memory, ['plain'] * 4 + ['full', 'tiny'])
+    fresh = [(user, half) for user in range(BANKS) for half in range(2)]
+    rng.shuffle(fresh)
+
+    def run(kind, user, half, **options):
+        job = new_job(kind, user, half)
+        job['first_write'] = len(writes)
+        if kind == UNIT:
+            unit_job(rng, memory, lane, job, writes, options['col'])
+        else:
+            proj_job(rng, memory, lane, job, writes, options['mask'], reuse=True,
+                     exponents=options['exponents'])
+        job['write_count'] = len(writes) - job['first_write']
+        jobs.append(job)
+
+    # A column of every gain length from 1 to 37 bits, four to a user
+    lengths = list(range(1, 38))
+    rng.shuffle(lengths)
+    while lengths:
+        user, half = fresh.pop()
+        shaped = []
+        for col in range(4):
+            if lengths:
+                memory.shape_column(user, half, col, column_of_length(rng, lengths.pop()))
+                shaped.append(col)
+        for col in shaped:
+            run(UNIT, user, half, col=col)
+
+    # Exponents -4 to 14, three columns at a time. Column 0 gives the basis
+    # vector, and the others lie near it with gains that give them E.
+    exponents = list(range(-4, 15)) * 2
+    rng.shuffle(exponents)
+    while exponents:
+        user, half = fresh.pop()
+        direction = [complex(rng.gauss(0, 1), rng.gauss(0, 1)) for _ in range(32)]
+        memory.shape_column(user, half, 0, column_of_length(rng, rng.randint(16, 36), direction))
+        chosen = [0, 0, 0, 0]
+        mask = 0
+        for col in range(1, 4):
+            if exponents:
+                chosen[col] = exponents.pop()
+                bits = min(37, max(0, 29 - 2 * chosen[col] - rng.randint(0, 1)))
+                memory.shape_column(user, half, col, column_of_length(rng, bits, direction))
+                mask |= 1 << col
+            else:
+                memory.shape_column(user, half, col, random_column(rng, 'plain'))
+        run(UNIT, user, half, col=0)
+        run(PROJ, user, half, mask=mask, exponents=chosen)
+
+    kinds = [PAIR] * 3 + [GAIN, UNIT, UNIT, PROJ, PROJ, PROJ, PROJ]
+    for _ in range(80):
+        kind = rng.choice(kinds)
+        job = new_job(kind, rng.randrange(BANKS), rng.randrange(2))
+        job['first_write'] = len(writes)
+        if kind == PAIR:
+            pair_job(rng, memory, job, writes, rng.choice(('rotate', 'skip', 'edge')))
+        elif kind == GAIN:
+            gain_job(memory, job)
+        elif kind == UNIT:
+            if not unit_job(rng, memory, lane, job, writes):
+                continue
+        else:
+            proj_job(rng, memory, lane, job, writes)
+        job['write_count'] = len(writes) - job['first_write']
+        jobs.append(job)
+
+    wanted = (['normalize m = %d' % m for m in range(19)] + ['exponent %d' % e for e in range(-4, 15)]
+              + ['normalize r_m above 2^17', 'pc beyond 18 bits'])
+    missed = [name for name in wanted if not COVER.get(name)]
+    if missed:
+        raise SystemExit('scale suite misses ' + ', '.join(missed))
+
+
 def timing_suite(rng, memory, jobs, writes):
     lane = Lane()
     fill_memory(rng, memory, ['plain'])
@@ -419,7 +556,7 @@ def write_hex(path, values, digits):
 
 
 def main(argv):
-    if len(argv) != 4 or argv[1] not in ('mixed', 'pairs', 'timing'):
+    if len(argv) != 4 or argv[1] not in ('mixed', 'pairs', 'scale', 'timing'):
         print(__doc__)
         return 2
     suite, seed, out_dir = argv[1], int(argv[2]), argv[3]
@@ -431,6 +568,8 @@ def main(argv):
         mixed_suite(rng, memory, jobs, writes)
     elif suite == 'pairs':
         pairs_suite(rng, memory, jobs, writes)
+    elif suite == 'scale':
+        scale_suite(rng, memory, jobs, writes)
     else:
         timing_suite(rng, memory, jobs, writes)
 
@@ -439,7 +578,7 @@ def main(argv):
               [word for target in memory.initial for word in target], 16)
     write_hex(os.path.join(out_dir, 'mem_final.hex'),
               [word for target in memory.words for word in target], 16)
-    write_hex(os.path.join(out_dir, 'jobs.hex'), [job_record(job) for job in jobs], 64)
+    write_hex(os.path.join(out_dir, 'jobs.hex'), [job_record(job) for job in jobs], 72)
     write_hex(os.path.join(out_dir, 'writes.hex'),
               [(target << 72) | (addr << 64) | data for target, addr, data in writes], 20)
     write_hex(os.path.join(out_dir, 'count.hex'), [len(jobs)], 8)

@@ -63,6 +63,7 @@ module lane_tb;
   logic        job_load_v;
   logic [17:0] job_scale;
   logic [4:0]  job_scale_shift;
+  logic [3:0][4:0] job_exponent;
   logic [31:0] threshold;
 
   logic        res_valid;
@@ -96,6 +97,7 @@ module lane_tb;
     .clk             (clk),
     .rst             (rst),
     .scan_en         (1'b0),
+    .test_mode       (1'b0),
     .job_valid       (job_valid),
     .job_ready       (job_ready),
     .job_kind        (job_kind),
@@ -109,6 +111,7 @@ module lane_tb;
     .job_load_v      (job_load_v),
     .job_scale       (job_scale),
     .job_scale_shift (job_scale_shift),
+    .job_exponent    (job_exponent),
     .threshold       (threshold),
     .res_valid       (res_valid),
     .res_ready       (res_ready),
@@ -138,7 +141,7 @@ module lane_tb;
 
   logic [63:0]  mem       [TARGETS*WORDS];
   logic [63:0]  mem_final [TARGETS*WORDS];
-  logic [255:0] jobs      [MAX_JOBS];
+  logic [287:0] jobs      [MAX_JOBS];
   logic [79:0]  writes    [MAX_WRITE];
   logic [31:0]  count     [1];
   int           job_count;
@@ -303,7 +306,7 @@ module lane_tb;
   endtask
 
   task automatic run_job(input int index, input bit cut, output bit again);
-    logic [255:0] job;
+    logic [287:0] job;
     int           started;
     int           spent;
     int           seen_before;
@@ -333,6 +336,7 @@ module lane_tb;
     job_scale       = job[38:21];
     job_scale_shift = job[43:39];
     threshold       = job[75:44];
+    job_exponent    = job[272:253];
     job_valid       = 1'b1;
     while (!job_ready) begin
       @(negedge clk);
@@ -340,8 +344,9 @@ module lane_tb;
     started = cycle;
     @(negedge clk);
     job_valid = 1'b0;
-    job_kind  = 2'bxx;
-    job_user  = 4'bxxxx;
+    job_kind     = 2'bxx;
+    job_user     = 4'bxxxx;
+    job_exponent = 'x;
 
     if (!cut && resets > 0 && index % resets == resets - 1) begin
       cut_job($urandom_range(15, 1));

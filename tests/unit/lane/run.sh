@@ -42,4 +42,6 @@ run mixed 3 +lock_wait=2 +stall=1
 run mixed 4 +lock_wait=9 +idle=8
 run pairs 1
 run pairs 2 +lock_wait=5 +stall=2
+run scale 1
+run scale 2 +lock_wait=3 +stall=2 +idle=2
 run mixed 5 +resets=5 +lock_wait=4 +stall=2
