@@ -7,7 +7,7 @@ module dispatcher_tb;
   parameter int LANES = 4;
 
   localparam int MAX_WORDS  = 1 << 16;
-  localparam int MAX_GROUPS = 32;
+  localparam int MAX_GROUPS = 64;
   localparam int WATCHDOG   = 200000;
 
   localparam int KIND_PAIR = 0;
@@ -37,6 +37,7 @@ module dispatcher_tb;
   logic [LANES-1:0]        job_load_v;
   logic [LANES-1:0][17:0]  job_scale;
   logic [LANES-1:0][4:0]   job_scale_shift;
+  logic [LANES-1:0][3:0][4:0] job_exponent;
   logic [31:0]             threshold;
   logic [LANES-1:0]        res_valid;
   logic [LANES-1:0]        res_ready;
@@ -77,6 +78,7 @@ module dispatcher_tb;
     .clk             (clk),
     .rst             (rst),
     .scan_en         (1'b0),
+    .test_mode       (1'b0),
     .job_valid       (job_valid),
     .job_ready       (job_ready),
     .job_kind        (job_kind),
@@ -90,6 +92,7 @@ module dispatcher_tb;
     .job_load_v      (job_load_v),
     .job_scale       (job_scale),
     .job_scale_shift (job_scale_shift),
+    .job_exponent    (job_exponent),
     .threshold       (threshold),
     .res_valid       (res_valid),
     .res_ready       (res_ready),
@@ -142,6 +145,7 @@ module dispatcher_tb;
   int          g_pairs       [MAX_GROUPS][16];
   bit [35:0]   g_flags       [MAX_GROUPS][16];
   bit [36:0]   g_gain        [MAX_GROUPS][16][4];
+  bit [19:0]   g_exponent    [MAX_GROUPS][16];
   int          l_candidate   [MAX_GROUPS][17];
   int          l_scale       [MAX_GROUPS][17];
   int          l_shift       [MAX_GROUPS][17];
@@ -177,6 +181,7 @@ module dispatcher_tb;
         for (int c = 0; c < 4; c++) begin
           g_gain[g][u][c] = next_word();
         end
+        g_exponent[g][u] = next_word();
       end
       tables = (g_layers[g] < 15) ? g_layers[g] : 15;
       for (int k = 0; k < g_layers[g]; k++) begin
@@ -304,7 +309,7 @@ module dispatcher_tb;
   int          lane_pair      [LANES];
   bit [3:0]    lane_mask      [LANES];
   bit          lane_offer     [LANES];
-  logic [63:0] lane_fields    [LANES];
+  logic [83:0] lane_fields    [LANES];
 
   // ingest and output stand-ins
   int          next_load;
@@ -494,6 +499,19 @@ module dispatcher_tb;
         expect_equal(job_layer[l], k, "PROJ job_layer");
         expect_equal(job_store[l], cg % 2, "PROJ job_store");
         expect_equal(job_load_v[l], !has_vector[l], $sformatf("lane %0d load_v", l));
+
+        // columns are scaled by the projection after layer 0 alone
+        for (int c = 0; c < 4; c++) begin
+          logic [4:0] exponent;
+          exponent = (k == 0) ? g_exponent[cg][u][5*c +: 5] : 5'd0;
+          if (job_mask[l][c]) begin
+            checks++;
+            if (job_exponent[l][c] !== exponent) begin
+              fail($sformatf("layer %0d user %0d column %0d exponent is %0d, expected %0d", k, u, c,
+                             $signed(job_exponent[l][c]), $signed(exponent)));
+            end
+          end
+        end
         has_vector[l]   = 1'b1;
         proj_offered[u] = 1'b1;
       end
@@ -701,10 +719,10 @@ module dispatcher_tb;
 
       // offers first: they were decided before this edge's results
       for (int l = 0; l < LANES; l++) begin
-        logic [63:0] fields;
+        logic [83:0] fields;
         fields = {job_kind[l], job_user[l], job_half[l], job_col_a[l], job_col_b[l],
                   job_mask[l], job_store[l], job_layer[l], job_load_v[l],
-                  job_scale[l], job_scale_shift[l]};
+                  job_scale[l], job_scale_shift[l], job_exponent[l]};
         if (job_valid[l] && !job_valid_seen[l]) begin
           if (lane_state[l] != 0) begin
             fail($sformatf("lane %0d offered a job while busy", l));
@@ -843,7 +861,8 @@ module dispatcher_tb;
       for (int l = 0; l < LANES; l++) begin
         if (job_valid[l] && $isunknown({job_kind[l], job_user[l], job_half[l], job_col_a[l],
                                         job_col_b[l], job_mask[l], job_store[l], job_layer[l],
-                                        job_load_v[l], job_scale[l], job_scale_shift[l]})) begin
+                                        job_load_v[l], job_scale[l], job_scale_shift[l],
+                                        job_exponent[l]})) begin
           fail($sformatf("lane %0d job field unknown", l));
         end
       end

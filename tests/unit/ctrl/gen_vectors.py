@@ -3,7 +3,7 @@
 # gen_vectors.py  dispatcher and selector vectors from the model
 # ==========================================================================
 
-"""Usage: gen_vectors.py basic|cap OUT.hex"""
+"""Usage: gen_vectors.py basic|cap|floor OUT.hex"""
 
 import os
 import random
@@ -19,54 +19,76 @@ MAGIC = 0x7C7A_0001
 
 
 # --------------------------------------------------------------------------
-# Selection loop on gain tables
+# Selection on gain tables
 # --------------------------------------------------------------------------
 
 def select_from_gains(gains, users, shift, power, next_gain):
-    """Section 2.6 loop with projection replaced by next_gain(k, index, g).
+    """The model's selection with the projection replaced by
+    next_gain(k, index, raw), which gives the measured gain of a live
+    candidate after layer k's projection from the one before it.
 
-    Returns (layers, tables, speculative): layers as dicts, the gain table
-    after each projection, and the candidate of a layer refused by the stop
-    test (the selector may normalize it before the test is done), or None.
+    Returns (layers, tables, speculative): layers as dicts, the measured
+    gains that the lanes return after each projection, and the candidate of
+    a layer refused by the stop test (the selector may normalize it before
+    the test is done), as (candidate, r_m, shift), or None.
     """
     gains = list(gains) + [0] * (CANDIDATES - len(gains))
-    live = [index < 4 * users for index in range(CANDIDATES)]
-    scale = 2 * shift + 8
-    budget = power << scale
-    layers = []
-    tables = []
-    speculative = None
-    total = 0
-    k = 0
-    while True:
-        best = None
-        for index in range(CANDIDATES):
-            if live[index] and (best is None or gains[index] > gains[best]):
-                best = index
-        if best is None or gains[best] == 0:
-            break
-        q = (1 << 48) // gains[best]
-        if budget + total <= k * q:
-            if power != 0:
-                speculative = (best,) + model.norm_factor(gains[best])
-            break
-        r_m, norm_shift = model.norm_factor(gains[best])
-        layers.append({'candidate': best, 'q': q, 'r_m': r_m, 'shift': norm_shift})
-        total += q
-        live[best] = False
-        if k == model.MAX_LAYERS - 1:
-            break
-        for index in range(CANDIDATES):
-            if live[index]:
-                gains[index] = next_gain(k, index, gains[index])
-        tables.append(list(gains))
-        k += 1
 
-    if layers:
-        level = (budget + total) // len(layers)
-        for layer in layers:
-            layer['power'] = min((1 << 32) - 1, max(0, level - layer['q']) >> scale)
+    # Each column stands in as [index, raw gain].
+    def project(column, _vector, _exponent):
+        index, raw = column
+        raw = next_gain(len(layers_so_far) - 1, index, raw)
+        assert 0 <= raw < 1 << 37
+        return [index, raw], raw
+
+    def normalize(column, _r_m, _shift):
+        layers_so_far.append(column[0])
+        return None
+
+    layers_so_far = []
+    saved = model.project, model.normalize
+    model.project, model.normalize = project, normalize
+    try:
+        result = model.selection(gains, [[index, g] for index, g in enumerate(gains)],
+                                 users, shift, power)
+    finally:
+        model.project, model.normalize = saved
+
+    layers = [{key: layer[key] for key in ('candidate', 'q', 'r_m', 'shift', 'power')}
+              for layer in result['layers']]
+    tables = result['raw']
+
+    # The stop test refused the best live candidate, if one ranks above 0.
+    speculative = None
+    if power != 0 and len(layers) < model.MAX_LAYERS:
+        ranking = result['gains'][-1] if layers else gains
+        raw = tables[-1] if layers else gains
+        taken = [layer['candidate'] for layer in layers]
+        live = [index for index in range(4 * users) if index not in taken]
+        if live:
+            best = max(live, key=lambda index: (ranking[index], -index))
+            if ranking[best] != 0:
+                speculative = (best,) + model.norm_factor(raw[best])
     return layers, tables, speculative
+
+
+def describe(group):
+    """What a group reaches in the selector."""
+    tags = []
+    layers = group['layers']
+    highest = 0
+    for layer in layers:
+        if layer['q'] < highest:
+            tags.append('q below an accepted q')
+            break
+        highest = max(highest, layer['q'])
+    if group['speculative']:
+        tags.append('stop test')
+    elif len(layers) == model.MAX_LAYERS:
+        tags.append('16 layers')
+    exponents = {model.scale_exponent(g) for g in group['gains']}
+    tags.append('E %d to %d' % (min(exponents), max(exponents)))
+    return ', '.join(tags)
 
 
 # --------------------------------------------------------------------------
@@ -126,7 +148,7 @@ def column_group(name, user_cols, shift, threshold, power):
 
     # the testbench answers PROJ jobs from the model's tables
     def next_gain(k, index, _old):
-        return reference['gains'][k][index]
+        return reference['raw'][k][index]
 
     layers, tables, speculative = select_from_gains(gains, users, shift, power, next_gain)
     assert len(layers) == len(reference['layers']), name
@@ -140,6 +162,16 @@ def column_group(name, user_cols, shift, threshold, power):
     return {'name': name, 'users': users, 'shift': shift, 'threshold': threshold,
             'power': power, 'flags': flags, 'gains': gains, 'layers': layers,
             'tables': tables, 'speculative': speculative}
+
+
+def sparse_user(noise, shift, samples):
+    """Whitened columns of a user whose few nonzero samples are given as
+    {(column, port): (I, Q)}."""
+    cols = [[(0, 0)] * model.SAMPLES for _ in range(model.COLUMNS)]
+    for (column, port), sample in samples.items():
+        cols[column][port] = sample
+    weight = model.whiten_weight(noise)
+    return [model.whiten_column(col, weight, shift) for col in cols]
 
 
 # --------------------------------------------------------------------------
@@ -169,15 +201,64 @@ def gain_group(name, users, shift, power, flags, gains, next_gain):
             'tables': tables, 'speculative': speculative}
 
 
-def shrink(rng, low, high):
-    """Projection stand-in that scales every gain by a random factor."""
-    def next_gain(_k, _index, old):
-        return int(old * rng.uniform(low, high))
+def measured(rng, rank, exponent):
+    """A measured gain of a column scaled by 2^exponent whose ranking gain
+    is rank. Gains under 2^18 are drawn under 2^16, which ranks 0, and the
+    floor suite takes the band between."""
+    if exponent >= 0:
+        raw = (rank << (2 * exponent)) | rng.getrandbits(2 * exponent)
+    else:
+        raw = rank >> (-2 * exponent)
+    raw = min(raw, (1 << 37) - 1)
+    if raw < 1 << 18:
+        raw = rng.randrange(1 << 16)
+    return raw
+
+
+def projection(rng, gains, rule):
+    """next_gain from a rule on ranking gains, rule(k, index, rank) giving
+    the rank after layer k's projection."""
+    exponents = [model.scale_exponent(g) for g in gains]
+
+    def next_gain(k, index, raw):
+        rank = raw if k == 0 else model.nominal_gain(raw, exponents[index])
+        if k > 0 and rank == 0:
+            return raw
+        return measured(rng, rule(k, index, rank), exponents[index])
     return next_gain
 
 
-def keep(_k, _index, old):
-    return old
+def steady(_k, _index, rank):
+    return rank
+
+
+def shrink(rng, low, high):
+    """Projection stand-in that scales every ranking gain by a random factor."""
+    def rule(_k, _index, rank):
+        return int(rank * rng.uniform(low, high))
+    return rule
+
+
+def table(ranks):
+    """Ranks after layer 0 from {index: rank}, others kept, then steady."""
+    def rule(k, index, rank):
+        return ranks.get(index, rank) if k == 0 else rank
+    return rule
+
+
+def raw_table(gains, raws):
+    """Measured gains after layer 0 from {index: raw}, exactly as given;
+    other live candidates keep their rank, and no gain changes later."""
+    rng = random.Random(len(raws))
+    scaled = projection(rng, gains, steady)
+
+    def next_gain(k, index, raw):
+        if k > 0:
+            return raw
+        if index in raws:
+            return raws[index]
+        return scaled(k, index, raw)
+    return next_gain
 
 
 # --------------------------------------------------------------------------
@@ -210,47 +291,78 @@ def basic_suite():
                                [random_columns(rng, rng.choice([200, 800, 3000]), rng.randint(1, 4))
                                 for _ in range(12)], 5, 3000, 123456))
 
-    # chosen gains: the stop test at equality and one above it
+    # A candidate whose gain rises above layer 0's after the projection,
+    # every pair skipped, and a vector from a gain of 80
+    rising = sparse_user(1, 0, {(0, 0): (-3, 2), (0, 3): (1, 0), (1, 3): (2, -3)})
+    groups.append(column_group('model_rising_gain', [rising], 0, 0xFFFF_FFFF, 0x10000))
+    unit = sparse_user(1, 0, {(0, 0): (8, 0), (0, 1): (4, 0)})
+    groups.append(column_group('model_gain_80', [unit], 0, 0xFFFF_FFFF, 0xFFFF_FFFF))
+
+    # The stop test at equality and one above it, first with falling ranks
+    # (q_1 above q_0) and then with a rank that rises above layer 0's, so
+    # that the water level takes q_0
+    ranks = [1 << 20, 1 << 19, 1 << 18, 1 << 17]
     for power, name in ((1 << 20, 'stop_equal'), ((1 << 20) + 1, 'stop_above')):
-        groups.append(gain_group(name, 1, 0, power, [random_flags(rng, 1)],
-                                 [1 << 20, 1 << 19, 1 << 18, 1 << 17], keep))
+        groups.append(gain_group(name, 1, 0, power, [random_flags(rng, 1)], ranks,
+                                 projection(rng, ranks, steady)))
+    ranks = [1 << 20, 1 << 18, 1 << 16, 0]
+    for power, name in ((1 << 19, 'rising_equal'), ((1 << 19) + 1, 'rising_above')):
+        groups.append(gain_group(name, 1, 0, power, [random_flags(rng, 1)], ranks,
+                                 projection(rng, ranks, table({1: 1 << 21}))))
 
-    # mu below an early q (clamped at zero) and far above later ones (saturated)
-    def lift(_k, _index, _old):
-        return 1 << 30
-    groups.append(gain_group('clamp_saturate', 2, 0, 0xFFFF_FFFF,
-                             [random_flags(rng, 2), random_flags(rng, 3)], [2] * 8, lift))
-
-    # (mu - q) >> 8 just past 32 bits, and a full budget on one layer
-    def lift_one(_k, index, _old):
-        return 1 << 30 if index == 1 else 0
-    groups.append(gain_group('saturate_edge', 1, 0, 0xFFFF_FFFF, [random_flags(rng, 1)],
-                             [128, 100, 100, 100], lift_one))
+    # A full budget on one layer
     groups.append(gain_group('full_budget', 1, 0, 0xFFFF_FFFF, [random_flags(rng, 1)],
-                             [5, 0, 0, 0], keep))
+                             [5, 0, 0, 0], projection(rng, [5, 0, 0, 0], steady)))
 
-    # single-bit gains at the ends of the range
-    groups.append(gain_group('gain_ends', 2, 7, 0xFFFF_FFFF, [random_flags(rng, 1)] * 2,
-                             [1, (1 << 37) - 1, 3, 1 << 36, 2, 5, (1 << 37) - 2, 4], keep))
+    # Ranking against measured gains: candidate 1 measures the most and
+    # ranks low (E = 9), candidates 4 and 5 tie in rank with 5 measuring
+    # more, and the tie goes to 4 with its own gain normalized
+    gains = [1 << 30, 1 << 10, 5000, 1 << 24, 1 << 26, (1 << 26) + 1, 3, 1 << 12]
+    groups.append(gain_group('rank_order', 2, 1, 0xFFFF_FFFF, [random_flags(rng, 2)] * 2, gains,
+                             raw_table(gains, {1: 1 << 29, 2: 1 << 20, 3: 1 << 26,
+                                               4: 1 << 28, 5: (1 << 28) + 3, 6: 0,
+                                               7: 1 << 18})))
+
+    # The floor: 2^18 ranks, 2^16 - 1 ranks 0
+    gains = [1 << 28, 1 << 20, 1 << 20, 1 << 20]
+    groups.append(gain_group('floor_edges', 1, 0, 0xFFFF_FFFF, [random_flags(rng, 1)], gains,
+                             raw_table(gains, {1: 1 << 18, 2: (1 << 16) - 1, 3: 0})))
+
+    # Layer 0 at every m of normalization not reached later
+    for bits in list(range(32, 38)) + list(range(1, 18)):
+        first = rng.randrange(1 << (bits - 1), 1 << bits) if bits < 37 else 1 << 36
+        gains = [first, first >> 1, first >> 3, rng.getrandbits(max(1, bits - 4))]
+        groups.append(gain_group('length_%d' % bits, 1, rng.randint(0, 7), 0xFFFF_FFFF,
+                                 [random_flags(rng, 1)], gains, projection(rng, gains, steady)))
+
+    # Gains of every length from 1 to 37 bits, E from 14 to -4
+    gains = [rng.randrange(1 << (bits - 1), 1 << bits) for bits in range(1, 38)] + [0, 1 << 36, 7]
+    rng.shuffle(gains)
+    groups.append(gain_group('every_length', 10, 2, 0xFFFF_FFFF,
+                             [random_flags(rng, 1) for _ in range(10)], gains,
+                             projection(rng, gains, shrink(rng, 0.3, 1.0))))
 
     # every user at the sweep cap with random outcomes, and many equal gains
     flags = [random_flags(rng, rng.randint(1, 6)) for _ in range(16)]
     gains = [rng.choice([0, 1 << 30, 12345678, rng.getrandbits(37)]) for _ in range(64)]
-    groups.append(gain_group('random_sweeps', 16, 1, 1 << 24, flags, gains, shrink(rng, 0.2, 1.0)))
+    groups.append(gain_group('random_sweeps', 16, 1, 1 << 24, flags, gains,
+                             projection(rng, gains, shrink(rng, 0.2, 1.0))))
 
     # one slow user among users that converge in their first sweep
     flags = [[False] * 6 for _ in range(16)]
     flags[9] = [True] * 36
     gains = [rng.getrandbits(34) for _ in range(64)]
-    groups.append(gain_group('slow_user', 16, 1, 1 << 16, flags, gains, shrink(rng, 0.5, 0.99)))
+    groups.append(gain_group('slow_user', 16, 1, 1 << 16, flags, gains,
+                             projection(rng, gains, shrink(rng, 0.5, 0.99))))
 
     # users that all converge at once, and gains that make the last layers zero
     flags = [random_flags(rng, 2) for _ in range(5)]
     gains = [rng.getrandbits(20) for _ in range(20)]
 
-    def fade(k, _index, old):
-        return 0 if k >= 3 else old // 2
-    groups.append(gain_group('zero_after_three', 5, 2, 1 << 28, flags, gains, fade))
+    def fade(k, _index, rank):
+        return 0 if k >= 3 else rank // 2
+    groups.append(gain_group('zero_after_three', 5, 2, 1 << 28, flags, gains,
+                             projection(rng, gains, fade)))
 
     for _ in range(6):
         users = rng.randint(1, 16)
@@ -258,7 +370,23 @@ def basic_suite():
         gains = [rng.getrandbits(rng.randint(8, 37)) for _ in range(4 * users)]
         groups.append(gain_group('random_%d' % len(groups), users, rng.randint(0, 7),
                                  rng.getrandbits(rng.randint(1, 32)), flags, gains,
-                                 shrink(rng, 0.1, 1.1)))
+                                 projection(rng, gains, shrink(rng, 0.1, 1.1))))
+
+    # every m of normalization, and every exponent in a PROJ job after layer 0
+    reached = set()
+    for group in groups:
+        units = [layer['shift'] for layer in group['layers']]
+        if group['speculative']:
+            units.append(group['speculative'][2])
+        reached.update('m = %d' % (20 - shift) for shift in units)
+        if group['tables']:
+            first = group['layers'][0]['candidate']
+            reached.update('E = %d' % model.scale_exponent(g)
+                           for index, g in enumerate(group['gains']) if index != first)
+    missed = [name for name in ['m = %d' % m for m in range(19)] + ['E = %d' % e for e in range(-4, 15)]
+              if name not in reached]
+    if missed:
+        raise SystemExit('basic suite misses ' + ', '.join(missed))
     return groups
 
 
@@ -271,6 +399,19 @@ def cap_suite():
         assert len(group['layers']) == 16, 'cap group stops early'
         assert all(len(flags) == 36 for flags in group['flags'])
         groups.append(group)
+    return groups
+
+
+def floor_suite():
+    """Measured gains of scaled columns from 2^16 to 2^18 - 1."""
+    rng = random.Random(16)
+    groups = []
+    gains = [1 << 28, 1 << 20, 1 << 20, 1 << 20]
+    groups.append(gain_group('floor_band', 1, 0, 0xFFFF_FFFF, [random_flags(rng, 1)], gains,
+                             raw_table(gains, {1: 1 << 17, 2: 1 << 16, 3: (1 << 18) - 1})))
+    gains = [1 << 30, 1 << 28, 1 << 27, 3 << 25]
+    groups.append(gain_group('floor_band_e0', 1, 0, 0xFFFF_FFFF, [random_flags(rng, 1)], gains,
+                             raw_table(gains, {1: (1 << 17) + 5, 2: 1 << 28, 3: 0})))
     return groups
 
 
@@ -291,6 +432,8 @@ def group_words(group):
         words.append(len(flags))
         words.append(sum(1 << index for index, flag in enumerate(flags) if flag))
         words.extend(group['gains'][4 * user:4 * user + 4])
+        words.append(sum((model.scale_exponent(g) & 0x1F) << (5 * column)
+                         for column, g in enumerate(group['gains'][4 * user:4 * user + 4])))
 
     live = [index < 4 * users for index in range(CANDIDATES)]
     for k, layer in enumerate(layers):
@@ -310,16 +453,17 @@ def group_words(group):
 
 
 def main(argv):
-    if len(argv) != 3 or argv[1] not in ('basic', 'cap'):
+    suites = {'basic': basic_suite, 'cap': cap_suite, 'floor': floor_suite}
+    if len(argv) != 3 or argv[1] not in suites:
         print(__doc__)
         return 2
-    groups = basic_suite() if argv[1] == 'basic' else cap_suite()
+    groups = suites[argv[1]]()
     words = [MAGIC, len(groups)]
     for group in groups:
         words.extend(group_words(group))
-        print('%-20s users %2d  pairs %3d  layers %2d%s' % (
+        print('%-20s users %2d  pairs %3d  layers %2d  %s' % (
             group['name'], group['users'], sum(len(flags) for flags in group['flags']),
-            len(group['layers']), '  speculative' if group['speculative'] else ''))
+            len(group['layers']), describe(group)))
     with open(argv[2], 'w') as handle:
         for word in words:
             assert 0 <= word < 1 << 64
