@@ -378,7 +378,7 @@ project-checks:
 # (tools/checks_tools.mk). make ci runs the latency simulation at 3 lanes.
 LATENCY_LANES ?= 3 4 5
 GATE_RUNS     ?= workload framing
-UNIT_BENCHES   = lane xbar ctrl top
+UNIT_BENCHES   = lane xbar ctrl top modes
 
 latency:
 	SIM_BENCH="$(SIM_BENCH)" tests/latency/run.sh $(LATENCY_LANES)

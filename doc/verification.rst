@@ -280,8 +280,9 @@ the RTL without assertions, so both survive there.
 Each unit has its own bench, run by its ``run.sh`` through ``make unit``:
 the lane (``tests/unit/lane``, every job kind bit-exact against the model),
 the crossbar (``tests/unit/xbar``), the dispatcher and selector
-(``tests/unit/ctrl``) and ingest, output and the configuration slave
-(``tests/unit/top``). ``make latency`` runs ``tests/latency/run.sh``,
+(``tests/unit/ctrl``), ingest, output and the configuration slave
+(``tests/unit/top``), and the whole block through scan shift and a restart
+(``tests/unit/modes``). ``make latency`` runs ``tests/latency/run.sh``,
 which measures the read latency from every lane to every bank and basis
 store and fails unless every entry is 5. The simulator of each bench, and
 why, is given with the tool set-up in ``tools/``. The unit benches are not
@@ -704,6 +705,10 @@ own scripts do, from ``scripts/checks.mk``. Each fails on a missing input.
    * - Scan shift through all eight chains
      - ``tests/scan/find_chains.py`` and ``tests/scan/scan_tb.sv`` on the
        routed netlist, zero delay
+   * - No assertion fires when 20 cycles of scan shift with ``test_mode``
+       start in mid-group, every 20 cycles of the group's compute, and
+       after both resets two groups match the model as after power-up
+     - ``tests/unit/modes/scan_mode_tb.sv`` on the RTL (``make unit``)
    * - Worst slack into and out of each bank, SS, extracted; SRAM input
        hold at FF and hold cells; SS setup and FF hold of each stage of the
        read pipeline, the return stages per lane
