@@ -14,6 +14,9 @@ import rla_model as model
 
 CASES = os.path.join(ROOT, 'tests', 'cases')
 
+# gain under which a scaled column ranks as 0
+SCALED_FLOOR = 1 << 18
+
 
 # --------------------------------------------------------------------------
 # Channels
@@ -113,6 +116,28 @@ def log_uniform(rng, low, high):
     return int(round(math.exp(rng.uniform(math.log(low), math.log(high)))))
 
 
+def noisy_user(rng, channel_rms, noise_rms):
+    """Gaussian channel plus Gaussian noise, both given per I and Q, with
+    the noise level N that the noise makes."""
+    cols = [[tuple(max(-32768, min(32767, round(rng.gauss(0.0, channel_rms)
+                                                 + rng.gauss(0.0, noise_rms))))
+                   for _ in range(2))
+             for _ in range(32)] for _ in range(4)]
+    return round(2 * noise_rms * noise_rms), cols
+
+
+def noisy_group(rng, count, snr_db, noise_rms=64):
+    """count users at the given SNR per beam port."""
+    channel_rms = noise_rms * 10 ** (snr_db / 20)
+    return [noisy_user(rng, channel_rms, noise_rms) for _ in range(count)]
+
+
+def identical_users(rng, count):
+    """Users whose four columns are one and the same full-scale column."""
+    col = [(rng.choice((32767, -32768)), rng.choice((32767, -32768))) for _ in range(32)]
+    return [[col] * 4 for _ in range(count)]
+
+
 # --------------------------------------------------------------------------
 # Streams
 # --------------------------------------------------------------------------
@@ -175,6 +200,39 @@ def power_for_layers(base, users, shift, layers):
     if layer_count(base, users, shift, power) != layers:
         raise SystemExit('power %d does not give %d layers' % (power, layers))
     return power
+
+
+# --------------------------------------------------------------------------
+# Layer properties
+# --------------------------------------------------------------------------
+
+def inner_product(v, w):
+    """Complex inner product <v, w> as (re, im)."""
+    re = sum(v_re * w_re + v_im * w_im for (v_re, v_im), (w_re, w_im) in zip(v, w))
+    im = sum(v_re * w_im - v_im * w_re for (v_re, v_im), (w_re, w_im) in zip(v, w))
+    return re, im
+
+
+def check_layers(name, result, power):
+    """Stop unless the layer powers share out POWER and the basis vectors
+    are orthonormal: |v|^2 within 1e-3 of 1 and |<v_j, v_k>| at most 0.01."""
+    layers = result['layers']
+    total = sum(layer['power'] for layer in layers)
+    if layers and not power - len(layers) < total <= power:
+        raise SystemExit('%s: layer powers add up to %d for a budget of %d'
+                         % (name, total, power))
+    unit = 1 << 30
+    vectors = result['vectors']
+    for k, v in enumerate(vectors):
+        if abs(model.gain(v) - unit) * 1000 > unit:
+            raise SystemExit('%s: layer %d has |v|^2 = %.5f'
+                             % (name, k, model.gain(v) / unit))
+        for j in range(k):
+            re, im = inner_product(vectors[j], v)
+            if (re * re + im * im) * 10000 > unit * unit:
+                raise SystemExit('%s: layers %d and %d have |<v_j, v_k>| = %.4f'
+                                 % (name, j, k, math.hypot(re, im) / unit))
+    return result
 
 
 # --------------------------------------------------------------------------
@@ -402,6 +460,16 @@ def case_early_stop():
         power = 0 if target == 0 else power_for_layers(base, 4, shift, target)
         cfgs.append((shift, threshold, power))
         beats.extend(group_beats(users))
+
+    # Users at 0 to 6 dB per beam port under a budget of 2^16, whose
+    # candidates' gains lie within a few percent of each other
+    rng = random.Random(3368)
+    for count in (2, 3):
+        users = noisy_group(rng, count, rng.uniform(0.0, 6.0))
+        cfg = (0, 256, 0x00010000)
+        check_layers('early_stop group %d' % len(cfgs), group_result(users, cfg)[2], cfg[2])
+        cfgs.append(cfg)
+        beats.extend(group_beats(users))
     write_case('early_stop', beats, cfgs)
 
 
@@ -438,6 +506,18 @@ def case_mixed():
             users.append((noise, cols))
         beats.extend(group_beats(users))
         cfgs.append((shift, thresholds[shift], powers[shift]))
+
+    # Two users with one full-scale column four times over, at the edge of
+    # the shift rule (N 4^S = 16): rank 1, so one layer
+    for noise, shift in ((16, 0), (0, 2)):
+        users = [(noise, cols) for cols in identical_users(rng, 2)]
+        cfg = (shift, 0, 0xFFFFFFFF)
+        result = check_layers('mixed group %d' % len(cfgs), group_result(users, cfg)[2], cfg[2])
+        if len(result['layers']) != 1:
+            raise SystemExit('mixed group %d: %d layers from a pair of rank 1'
+                             % (len(cfgs), len(result['layers'])))
+        beats.extend(group_beats(users))
+        cfgs.append(cfg)
     write_case('mixed', beats, cfgs)
 
 
@@ -571,6 +651,16 @@ def case_rounding():
               % (shift, [noise for noise, _ in users], below, above))
         cfgs.append(cfg)
         beats.extend(group_beats(users))
+
+    # One to four users at 10 to 20 dB per beam port and N = 8192, whose
+    # whitened samples are a few units, then two users that rotate
+    rng = random.Random(3100)
+    for count, threshold in ((1, 256), (2, 256), (3, 256), (4, 256), (2, 0)):
+        users = noisy_group(rng, count, rng.uniform(10.0, 20.0))
+        cfg = (0, threshold, 0xFFFFFFFF)
+        check_layers('rounding group %d' % len(cfgs), group_result(users, cfg)[2], cfg[2])
+        cfgs.append(cfg)
+        beats.extend(group_beats(users))
     write_case('rounding', beats, cfgs)
 
 
@@ -611,6 +701,15 @@ def case_powers():
         cfgs.append(cfg)
         beats.extend(group_beats(users))
 
+    # One user at noise 1 and shift 0, under a budget of 2^16, with columns
+    # of gain 14 and 13 that share a beam port
+    users = [(1, sparse_user({0: {0: (-3, 2), 3: (1, 0)}, 1: {3: (2, -3)}}))]
+    cfg = (0, 0xFFFFFFFF, 0x00010000)
+    layers = check_layers('powers group %d' % len(cfgs), group_result(users, cfg)[2], cfg[2])['layers']
+    powers.extend(layer['power'] for layer in layers)
+    cfgs.append(cfg)
+    beats.extend(group_beats(users))
+
     # Every bit of a layer power must be seen set and clear
     for bit in range(32):
         ones = sum((value >> bit) & 1 for value in powers)
@@ -620,27 +719,40 @@ def case_powers():
     write_case('powers', beats, cfgs)
 
 
-def normalized_with(col, g, length):
-    """Basis vector of a column normalized with the given root bit length."""
-    root = math.isqrt(g)
-    return model.normalize(col, (1 << (16 + length)) // root, length + 1)
+def norm_step(g):
+    """m of the normalization of a nonzero gain."""
+    return (37 - g.bit_length()) >> 1
 
 
-def length_sensitive(col, g):
-    """True when one bit less of root length changes the basis vector."""
-    length = math.isqrt(g).bit_length()
-    return length > 1 and normalized_with(col, g, length - 1) != normalized_with(col, g, length)
+def step_gains(m):
+    """Range [low, high) of the gains whose normalization has that m."""
+    return max(1, 1 << max(0, 35 - 2 * m)), 1 << (37 - 2 * m)
 
 
-def column_for_length(rng, length, ports, low=0):
-    """Whitened samples on the given ports whose gain has that root length.
+def normalized_with(col, m):
+    """Basis vector of a column normalized with the given m."""
+    root = math.isqrt(model.gain(col) << (2 * m))
+    return model.normalize(col, (1 << 35) // root, 20 - m)
 
-    Values are drawn at random until the gain lands in [4^(length-1),
-    4^length) and the basis vector depends on every bit of the length.
+
+def step_sensitive(col):
+    """True when m one less or one more changes the column's basis vector."""
+    m = norm_step(model.gain(col))
+    vector = normalized_with(col, m)
+    return any(normalized_with(col, other) != vector for other in (m - 1, m + 1) if other >= 0)
+
+
+def column_for_step(rng, m, ports, low=0):
+    """Samples on the given ports whose gain has normalization m.
+
+    Values are drawn at random until the gain lands in m's range and, below
+    m = 18, the basis vector changes with m one less or one more. A gain of
+    1 is a single sample of one unit, which normalizes to the rail for
+    every m.
     """
-    floor_gain = 1 << (2 * length - 2)
+    floor_gain, ceiling_gain = step_gains(m)
     while True:
-        target = rng.uniform(floor_gain, 4 * floor_gain)
+        target = math.exp(rng.uniform(math.log(floor_gain), math.log(ceiling_gain)))
         limit = max(1, min(32767, int(math.sqrt(1.5 * target / len(ports)))))
         samples = {}
         for port in ports:
@@ -648,81 +760,150 @@ def column_for_length(rng, length, ports, low=0):
                                   for _ in range(2))
         col = [samples.get(port, (0, 0)) for port in range(32)]
         g = model.gain(col)
-        if floor_gain <= g < 4 * floor_gain and (length == 1 or length_sensitive(col, g)):
+        if floor_gain <= g < ceiling_gain and (m == 18 or step_sensitive(col)):
             return samples
+
+
+def overlapped_column(rng, base, share, floor_gain, ceiling_gain):
+    """Column along base whose part off base, once the column is scaled by
+    2^E, has a gain between floor_gain and ceiling_gain."""
+    expected = int(share * share * model.gain(base))
+    scaled = expected << (2 * max(0, model.scale_exponent(expected)))
+    scaled >>= 2 * max(0, -model.scale_exponent(expected))
+    target = math.exp(rng.uniform(math.log(floor_gain), math.log(ceiling_gain)))
+    off_rms = math.sqrt(target / scaled * expected / 64)
+    return [(max(-32768, min(32767, round(share * re + rng.gauss(0.0, off_rms)))),
+             max(-32768, min(32767, round(share * im + rng.gauss(0.0, off_rms)))))
+            for re, im in base]
+
+
+def normalized_layers(users, cfg):
+    """Model result of a group and, for each layer, the column normalized
+    into its basis vector."""
+    normalize = model.normalize
+    columns = []
+
+    def recording(col, r_m, shift):
+        columns.append(col)
+        return normalize(col, r_m, shift)
+
+    model.normalize = recording
+    try:
+        result = group_result(users, cfg)[2]
+    finally:
+        model.normalize = normalize
+    return result, columns
 
 
 def case_small_gains():
     rng = random.Random(1011)
     beats = []
     cfgs = []
-    groups = []
+    steps = {}
+    scaled_steps = {}
+    sensitive = set()
 
-    # Shift 0 and noise 0 leave samples as they are: root lengths 18 down
-    # to 10, each column on ports of its own.
-    ports = list(range(32))
-    rng.shuffle(ports)
-    columns = [column_for_length(rng, 18, ports[0:12], 24000),
-               column_for_length(rng, 17, ports[12:16], 20000)]
-    for index, length in enumerate(range(16, 9, -1)):
-        columns.append(column_for_length(rng, length, ports[16 + 2 * index:18 + 2 * index]))
-    groups.append(([(0, sparse_user(dict(enumerate(columns[0:4])))),
-                    (0, sparse_user(dict(enumerate(columns[4:8])))),
-                    (0, sparse_user({0: columns[8]}))],
-                   (0, 0xFFFFFFFF, 0xFFFFFFFF)))
+    def add(users, cfg, wanted=None):
+        """Add a group, or return False when its layers miss the wanted m
+        of layer 0 and, in any order, of later layers, or one of them does
+        not depend on its m."""
+        result, columns = normalized_layers(users, cfg)
+        found = [norm_step(model.gain(col)) for col in columns]
+        if wanted is not None:
+            if found[0] != wanted[0] or sorted(found[1:]) != sorted(wanted[1:]):
+                return False
+            if not all(model.gain(col) >= SCALED_FLOOR and step_sensitive(col)
+                       for col in columns[1:]):
+                return False
+        check_layers('small_gains group %d' % len(cfgs), result, cfg[2])
+        for k, (m, col) in enumerate(zip(found, columns)):
+            steps[m] = steps.get(m, 0) + 1
+            if k > 0 and model.gain(col) >= SCALED_FLOOR:
+                scaled_steps[m] = scaled_steps.get(m, 0) + 1
+            if step_sensitive(col):
+                sensitive.add(m)
+        cfgs.append(cfg)
+        beats.extend(group_beats(users))
+        return True
 
-    # Shift 7 and noise 1 whiten a raw 128 w to w: root lengths 9 down to 1
-    rng.shuffle(ports)
-    columns = []
-    for index, length in enumerate(range(9, 0, -1)):
-        white = column_for_length(rng, length, ports[3 * index:3 * index + 3])
-        columns.append({port: (128 * re, 128 * im) for port, (re, im) in white.items()})
-    groups.append(([(1, sparse_user(dict(enumerate(columns[0:4])))),
-                    (1, sparse_user(dict(enumerate(columns[4:8])))),
-                    (0, sparse_user({1: columns[8]}))],
-                   (7, 0xFFFFFFFF, 0xFFFFFFFF)))
+    # Shift 0 and noise 0 leave samples as they are. Layer 0 takes m from
+    # 0 to 3, and columns 1 to 3 lie along it with a part off it sized so
+    # that, scaled by 2^E and projected off layer 0, they normalize with m
+    # from 4 to 9.
+    wanted = ((0, 5, 7, 9), (1, 4, 6, 8), (2, 5, 7, 9), (3, 4, 6, 8))
+    spans = (32, 12, 8, 4)
+    lows = (24000, 12000, 0, 0)
+    for m in range(4):
+        ports = list(range(32))
+        rng.shuffle(ports)
+        base = sparse_user({0: column_for_step(rng, m, ports[:spans[m]], lows[m])})[0]
+        while True:
+            cols = [base]
+            for step in wanted[m][1:]:
+                floor_gain, ceiling_gain = step_gains(step)
+                cols.append(overlapped_column(rng, base, rng.uniform(0.5, 0.9),
+                                              max(floor_gain, SCALED_FLOOR), ceiling_gain))
+            if add([(0, cols)], (0, 0xFFFFFFFF, 0xFFFFFFFF), wanted[m]):
+                break
 
-    # One column at the negative rail on every port: root length 19
+    # Layer 0 with m from 10 to 13 at shift 0 and noise 0, then from 14 to
+    # 18 at shift 7 and noise 1, which whiten a raw 128 w to w. The other
+    # columns are weaker, on ports of their own.
+    for m in range(10, 19):
+        ports = list(range(32))
+        rng.shuffle(ports)
+        samples = {0: column_for_step(rng, m, ports[0:3])}
+        for c in range(1, 4):
+            weaker = min(18, m + c)
+            samples[c] = column_for_step(rng, weaker, ports[3 * c:3 * c + 3])
+        if m < 14:
+            add([(0, sparse_user(samples))], (0, 0xFFFFFFFF, 0xFFFFFFFF))
+        else:
+            raw = {c: {port: (128 * re, 128 * im) for port, (re, im) in col.items()}
+                   for c, col in samples.items()}
+            add([(1, sparse_user(raw))], (7, 0xFFFFFFFF, 0xFFFFFFFF))
+
+    # Two samples of one column, I 8 and I 4, at noise 1 and shift 0: a
+    # gain of 80 normalizes to I 29309 and 14654.
+    add([(1, sparse_user({0: {0: (8, 0), 1: (4, 0)}}))], (0, 0xFFFFFFFF, 0xFFFFFFFF))
+
+    # One column at the negative rail on every port
     rail = (-32768, -32768)
-    groups.append(([(0, sparse_user({0: {port: rail for port in range(32)}}))],
-                   (0, 1, rng.getrandbits(32))))
+    add([(0, sparse_user({0: {port: rail for port in range(32)}}))],
+        (0, 1, rng.getrandbits(32)))
 
     # Tiny dense samples that still rotate
-    groups.append(([(log_uniform(rng, 4, 16), gauss_user(rng, 40)) for _ in range(2)],
-                   (4, 0, 0xFFFFFFFF)))
+    add([(log_uniform(rng, 4, 16), gauss_user(rng, 40)) for _ in range(2)],
+        (4, 0, 0xFFFFFFFF))
 
-    # Root length of every selected layer, and whether its vector depends
-    # on every bit of it
-    lengths = {}
-    sensitive = set()
-    normalize = model.normalize
-    calls = []
+    # Two scaled columns off layer 0, one just over the gain floor and one
+    # just under it, so that the floor decides the layer count
+    ports = list(range(32))
+    rng.shuffle(ports)
+    base = sparse_user({0: column_for_step(rng, 2, ports[:8])})[0]
+    while True:
+        over = overlapped_column(rng, base, 0.8, 1.2 * SCALED_FLOOR, 1.8 * SCALED_FLOOR)
+        under = overlapped_column(rng, base, 0.7, 0.4 * SCALED_FLOOR, 0.8 * SCALED_FLOOR)
+        users = [(0, [base, over, under, [(0, 0)] * 32])]
+        result = group_result(users, (0, 0xFFFFFFFF, 0xFFFFFFFF))[2]
+        raw = result['raw']
+        layers = [layer['candidate'] for layer in result['layers']]
+        if (layers[:2] == [0, 1] and len(raw) > 1 and raw[0][1] >= SCALED_FLOOR
+                and (1 << 16) <= raw[1][2] < SCALED_FLOOR):
+            break
+    add(users, (0, 0xFFFFFFFF, 0xFFFFFFFF))
 
-    def recording(col, r_m, shift):
-        calls.append(col)
-        return normalize(col, r_m, shift)
-
-    model.normalize = recording
-    try:
-        for users, cfg in groups:
-            calls.clear()
-            layers = group_result(users, cfg)[2]['layers']
-            for layer, col in zip(layers, calls):
-                length = layer['shift'] - 1
-                lengths[length] = lengths.get(length, 0) + 1
-                if length_sensitive(col, layer['gain']):
-                    sensitive.add(length)
-            cfgs.append(cfg)
-            beats.extend(group_beats(users))
-    finally:
-        model.normalize = normalize
-    missing = [length for length in range(1, 20) if length not in lengths]
+    missing = [m for m in range(19) if m not in steps]
     if missing:
-        raise SystemExit('small_gains: no layer with a root of bit length %s' % missing)
-    blind = [length for length in range(2, 19) if length not in sensitive]
+        raise SystemExit('small_gains: no layer normalized with m %s' % missing)
+    missing = [m for m in range(4, 10) if m not in scaled_steps]
+    if missing:
+        raise SystemExit('small_gains: no scaled layer normalized with m %s' % missing)
+    blind = [m for m in range(18) if m not in sensitive]
     if blind:
-        raise SystemExit('small_gains: no layer of root bit length %s depends on its length' % blind)
-    print('small_gains: layers by root bit length %s' % sorted(lengths.items()))
+        raise SystemExit('small_gains: no layer with m %s depends on its m' % blind)
+    print('small_gains: layers by m %s, scaled layers by m %s'
+          % (sorted(steps.items()), sorted(scaled_steps.items())))
     write_case('small_gains', beats, cfgs)
 
 

@@ -3,6 +3,7 @@
 # test_model.py  self-check of the reference model
 # ==========================================================================
 
+import functools
 import math
 import os
 import random
@@ -55,6 +56,93 @@ def max_correlation(cols):
 def whitened_user(rng, rms, noise, shift):
     r_u = model.whiten_weight(noise)
     return [model.whiten_column(random_column(rng, rms), r_u, shift) for _ in range(4)]
+
+
+def clipped(value):
+    return max(-32768, min(32767, round(value)))
+
+
+def noisy_user(rng, channel_rms, noise_rms):
+    """Raw columns of Gaussian channel plus Gaussian noise, per I and Q."""
+    return [[(clipped(rng.gauss(0, channel_rms) + rng.gauss(0, noise_rms)),
+              clipped(rng.gauss(0, channel_rms) + rng.gauss(0, noise_rms)))
+             for _ in range(32)] for _ in range(4)]
+
+
+def noisy_group(rng, count, snr_db, noise):
+    """count users at the given SNR per beam port and noise level N."""
+    noise_rms = math.sqrt(max(noise, 1) / 2)
+    channel_rms = noise_rms * 10 ** (snr_db / 20)
+    return [(noise, noisy_user(rng, channel_rms, noise_rms)) for _ in range(count)]
+
+
+def sparse_user(samples):
+    """Raw columns holding only the given {(column, port): sample}."""
+    cols = [[(0, 0)] * 32 for _ in range(4)]
+    for (c, port), sample in samples.items():
+        cols[c][port] = sample
+    return cols
+
+
+def smallest_shift(noise):
+    """Smallest S with max(N, 1) * 4^S >= 16."""
+    shift = 0
+    while max(noise, 1) << (2 * shift) < 16:
+        shift += 1
+    return shift
+
+
+def inner_product(v, w):
+    """|<v, w>| of two basis vectors, in units of 2^30."""
+    re = sum(a_re * b_re + a_im * b_im for (a_re, a_im), (b_re, b_im) in zip(v, w))
+    im = sum(a_re * b_im - a_im * b_re for (a_re, a_im), (b_re, b_im) in zip(v, w))
+    return math.hypot(re, im) / (1 << 30)
+
+
+# --------------------------------------------------------------------------
+# Groups for the layer checks
+# --------------------------------------------------------------------------
+
+@functools.lru_cache(maxsize=None)
+def random_groups():
+    """(name, cfg, result) of random groups: 1 to 16 users at 0 to 30 dB per
+    beam port, any noise level, S at or one over the smallest the shift
+    rule allows, and thresholds and budgets from the whole range."""
+    rng = random.Random(26)
+    groups = []
+    for index in range(150):
+        noise = 0 if index % 20 == 0 else int(math.exp(rng.uniform(0, math.log(0xFFFF))))
+        shift = min(7, smallest_shift(noise) + rng.choice((0, 0, 1)))
+        threshold = rng.choice((0, 16, 256, 0xFFFFFFFF))
+        power = rng.choice((0xFFFFFFFF, 1 << 16,
+                            int(math.exp(rng.uniform(math.log(256), math.log(0xFFFFFFFF))))))
+        users = noisy_group(rng, rng.randint(1, 16), rng.uniform(0, 30), noise)
+        cfg = (shift, threshold, power)
+        groups.append(('random group %d' % index, cfg, model.compute_group(users, *cfg)))
+    return tuple(groups)
+
+
+def series(name, rng, count, users, snr, cfg, noise=8192):
+    """count groups of a random user count at a random SNR in the given ranges."""
+    groups = []
+    for index in range(count):
+        group = noisy_group(rng, rng.randint(*users), rng.uniform(*snr), noise)
+        groups.append(('%s %d' % (name, index), cfg, model.compute_group(group, *cfg)))
+    return groups
+
+
+def failures_of(groups, check):
+    """Names and findings of the groups that fail a check."""
+    found = []
+    for name, cfg, result in groups:
+        finding = check(cfg, result)
+        if finding:
+            found.append('%s (S %d, T %d, P %d): %s' % ((name,) + cfg + (finding,)))
+    return found
+
+
+def report(found, total):
+    return '%d of %d groups, first %s' % (len(found), total, found[0] if found else '')
 
 
 # --------------------------------------------------------------------------
@@ -187,28 +275,55 @@ def test_sweep_cap():
 
 def test_normalize():
     rng = random.Random(18)
-    for _ in range(200):
-        col = random_column(rng, rng.choice((3, 100, 3000, 20000)))
+    columns = [[(-32768, -32768)] * 32, [(1, 0)] + [(0, 0)] * 31]
+    for _ in range(300):
+        col = random_column(rng, rng.choice((0.5, 3, 100, 3000, 20000)))
+        columns.append([(clipped(re), clipped(im)) for re, im in col])
+    for col in columns:
         g = model.gain(col)
         if g == 0:
             continue
         r_m, shift = model.norm_factor(g)
-        assert (1 << 16) < r_m <= (1 << 17) and 2 <= shift <= 20
+        assert 92682 <= r_m <= 185364 and 2 <= shift <= 20, (g, r_m, shift)
         v = model.normalize(col, r_m, shift)
         norm = model.gain(v) / (1 << 30)
-        assert abs(norm - 1) < 2e-3 + 32 * 2 / math.sqrt(g) / 4, (g, norm)
+        assert abs(norm - 1) <= 1e-3, (g, norm)
+
+    col = [(8, 0), (4, 0)] + [(0, 0)] * 30
+    assert model.normalize(col, *model.norm_factor(80))[:2] == [(29309, 0), (14654, 0)]
 
 
 def test_projection():
     rng = random.Random(19)
-    for _ in range(100):
+    for _ in range(200):
         base = random_column(rng, 8000)
         v = model.normalize(base, *model.norm_factor(model.gain(base)))
-        col = random_column(rng, 8000)
-        new_col, new_g = model.project(col, v)
-        assert new_g == model.gain(new_col)
-        assert new_g <= model.gain(col) + 64
-        assert correlation(v, new_col) < 2e-3, correlation(v, new_col)
+        col = random_column(rng, rng.choice((1, 3, 100, 8000)))
+        g = model.gain(col)
+        if g == 0:
+            continue
+
+        # unscaled, as after every layer but the first
+        if g >= 1 << 26:
+            new_col, new_g = model.project(col, v)
+            assert new_g == model.gain(new_col)
+            assert new_g <= g + 64
+            assert correlation(v, new_col) < 2e-3, correlation(v, new_col)
+
+        # scaled by 2^E, as after layer 0
+        exponent = model.scale_exponent(g)
+        assert -4 <= exponent <= 14
+        new_col, new_g = model.project(col, v, exponent)
+        assert 2 ** 27 <= g * 4.0 ** exponent < 2 ** 29, (g, exponent)
+        assert new_g <= g * 4.0 ** exponent * (1 + 1e-3), (g, exponent, new_g)
+        assert correlation(v, new_col) < 2e-4, correlation(v, new_col)
+
+    # a full-scale column projected off its own vector
+    for col in ([(-32768, -32768)] * 32,
+                [(rng.choice((32767, -32768)), rng.choice((32767, -32768))) for _ in range(32)]):
+        g = model.gain(col)
+        v = model.normalize(col, *model.norm_factor(g))
+        assert model.project(col, v, model.scale_exponent(g))[1] <= 64
 
 
 def test_selection():
@@ -231,14 +346,77 @@ def test_selection():
         total = sum(layer['power'] for layer in layers)
         assert power - len(layers) <= total <= power, (power, total)
         assert all(layer['power'] > 0 for layer in layers)
-        qs = [layer['q'] for layer in layers]
-        assert qs == sorted(qs)
+        assert all(layer['q'] <= result['level'] for layer in layers)
 
         vectors = result['vectors']
         for k, v in enumerate(vectors):
-            assert abs(model.gain(v) / (1 << 30) - 1) < 1e-2
+            assert abs(model.gain(v) / (1 << 30) - 1) <= 1e-3
             for other in vectors[:k]:
                 assert correlation(v, other) < 1e-2, (k, correlation(v, other))
+
+
+def test_layer_powers():
+    def check(cfg, result):
+        layers = result['layers']
+        total = sum(layer['power'] for layer in layers)
+        if layers and not cfg[2] - len(layers) < total <= cfg[2]:
+            return 'powers add up to %d over %d layers' % (total, len(layers))
+        return None
+
+    users = [(1, sparse_user({(0, 0): (-3, 2), (0, 3): (1, 0), (1, 3): (2, -3)}))]
+    cfg = (0, 0xFFFFFFFF, 0x00010000)
+    groups = [('two columns of gain 14 and 13', cfg, model.compute_group(users, *cfg))]
+    groups += series('0 to 6 dB', random.Random(27), 100, (1, 3), (0, 6), (0, 256, 0x00010000))
+    groups += random_groups()
+    found = failures_of(groups, check)
+    assert not found, report(found, len(groups))
+
+
+def test_unit_norm():
+    def check(cfg, result):
+        for k, v in enumerate(result['vectors']):
+            norm = model.gain(v) / (1 << 30)
+            if abs(norm - 1) > 1e-3:
+                return 'layer %d has |v|^2 = %.5f' % (k, norm)
+        return None
+
+    cfg = (0, 0xFFFFFFFF, 0xFFFFFFFF)
+    users = [(1, sparse_user({(0, 0): (8, 0), (0, 1): (4, 0)}))]
+    groups = [('I 8 and I 4', cfg, model.compute_group(users, *cfg))]
+    rng = random.Random(28)
+    for index in range(40):
+        limit = rng.choice((1, 2, 4, 16, 64))
+        samples = {(rng.randrange(4), rng.randrange(32)): (rng.randint(-limit, limit),
+                                                           rng.randint(-limit, limit))
+                   for _ in range(rng.randint(1, 12))}
+        users = [(0, sparse_user(samples))]
+        groups.append(('sparse group %d' % index, cfg, model.compute_group(users, *cfg)))
+    groups += random_groups()
+    found = failures_of(groups, check)
+    assert not found, report(found, len(groups))
+
+
+def test_orthogonal():
+    def check(cfg, result):
+        vectors = result['vectors']
+        for k, v in enumerate(vectors):
+            for j in range(k):
+                if inner_product(vectors[j], v) > 0.01:
+                    return 'layers %d and %d at |<v_j, v_k>| = %.4f' % (
+                        j, k, inner_product(vectors[j], v))
+        return None
+
+    groups = []
+    rng = random.Random(30)
+    for noise, shift in ((16, 0), (4, 1), (0, 2)):
+        col = [(rng.choice((32767, -32768)), rng.choice((32767, -32768))) for _ in range(32)]
+        cfg = (shift, 0, 0xFFFFFFFF)
+        result = model.compute_group([(noise, [col] * 4)] * 2, *cfg)
+        groups.append(('identical full-scale users at N %d' % noise, cfg, result))
+    groups += series('10 to 20 dB', random.Random(29), 16, (1, 4), (10, 20), (0, 256, 0xFFFFFFFF))
+    groups += random_groups()
+    found = failures_of(groups, check)
+    assert not found, report(found, len(groups))
 
 
 def test_selection_stops():
