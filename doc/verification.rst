@@ -282,7 +282,14 @@ the lane (``tests/unit/lane``, every job kind bit-exact against the model),
 the crossbar (``tests/unit/xbar``), the dispatcher and selector
 (``tests/unit/ctrl``), ingest, output and the configuration slave
 (``tests/unit/top``), and the whole block through scan shift and a restart
-(``tests/unit/modes``). ``make latency`` runs ``tests/latency/run.sh``,
+(``tests/unit/modes``). The assertions of the RTL are off while
+``scan_en`` or ``test_mode`` is high and live again as soon as both are
+low, while the core reset takes hold only two ``clk`` edges after
+``rst_n`` falls. The scan-mode bench lowers both with the clocks stopped,
+so no edge falls in that window. A shift that ends with clock edges
+before the resets can let an assertion fire on the scrambled state, as
+an earlier version of the bench showed at 2 of 140 points. ``make
+latency`` runs ``tests/latency/run.sh``,
 which measures the read latency from every lane to every bank and basis
 store and fails unless every entry is 5. The simulator of each bench, and
 why, is given with the tool set-up in ``tools/``. The unit benches are not
