@@ -2,14 +2,13 @@
 .. clock_tree.rst  clock trees and SRAM clock advance
 .. ==========================================================================
 
-===========================
+======================
 trakai_rla clock trees
-===========================
+======================
 
-The L's ``make signoff`` on a clean clone of commit e64ad0a (the GDS of
-release 2.1, SHA-256 8e1847d9..., ``clk`` at 869 ps, own check
-``check-clock-tree``) made the tables below, and they were copied here
-unchanged.
+The L's ``make signoff`` of run r15 (commit f16f852, GDS SHA-256
+6c62df79..., ``clk`` at 869 ps, own check ``check-clock-tree``) made the
+tables below, and they were copied here unchanged.
 
 These tables were written by ``scripts/clock_tree.tcl`` from the netlist
 ``build/signoff/trakai_rla/layout/final.v`` with the parasitics ``build/signoff/trakai_rla/parasitics/SS.spef``
@@ -42,55 +41,55 @@ part of the tree, and it includes the enable checks of the clock gates.
      - Levels
    * - ``clk``
      - SS
-     - 15506
-     - 304.2
-     - 320.0
-     - 356.7
-     - 52.5
-     - 174.3
-     - 1103
+     - 16491
+     - 294.1
+     - 306.8
+     - 344.1
+     - 50.0
+     - 185.2
+     - 1039
      - 0
-     - 75
-     - 8
+     - 78
+     - 10
    * - ``clk``
      - FF
-     - 15506
-     - 187.2
-     - 198.1
-     - 222.1
-     - 35.0
-     - 107.2
-     - 1103
+     - 16491
+     - 175.8
+     - 186.7
+     - 212.4
+     - 36.7
+     - 109.6
+     - 1039
      - 0
-     - 75
-     - 8
+     - 78
+     - 10
    * - ``cfg_clk``
      - SS
      - 163
-     - 318.6
-     - 319.5
-     - 320.1
+     - 303.3
+     - 304.2
+     - 304.8
      - 1.5
-     - 3.6
-     - 28
+     - 4.3
+     - 30
      - 0
      - 0
-     - 18
+     - 17
    * - ``cfg_clk``
      - FF
      - 163
-     - 192.9
-     - 193.7
-     - 194.4
+     - 183.8
+     - 184.7
+     - 185.3
      - 1.5
-     - 2.5
-     - 28
+     - 3.0
+     - 30
      - 0
      - 0
-     - 18
+     - 17
 
-The 16 root delay buffers of ``cfg_clk`` bring its clock to 262.4 ps at SS
-and 158.7 ps at FF at the output of the last one.
+The 14 root delay buffers of ``cfg_clk`` bring its clock to 232.3 ps at SS
+and 139.8 ps at FF at the output of the last one.
 
 The next table gives, for each SRAM, the clock arrival at its clock pin and
 at the registers that drive its inputs, and the advance of the SRAM clock
@@ -111,184 +110,184 @@ over the mean and the earliest of these registers.
      - Advance on earliest (FF)
    * - Bank 0
      - 73
-     - 234.3
-     - 348.2
-     - 113.9
-     - 113.1
-     - 144.7
-     - 214.6
-     - 69.9
-     - 69.2
+     - 255.4
+     - 331.7
+     - 76.4
+     - 75.8
+     - 153.0
+     - 198.2
+     - 45.1
+     - 44.4
    * - Bank 1
      - 73
-     - 235.1
-     - 348.5
-     - 113.4
-     - 113.0
-     - 144.9
-     - 216.2
-     - 71.4
-     - 68.7
+     - 260.0
+     - 330.2
+     - 70.2
+     - 66.6
+     - 155.9
+     - 194.8
+     - 38.9
+     - 38.2
    * - Bank 2
      - 73
-     - 234.9
-     - 344.8
-     - 109.8
-     - 109.1
-     - 149.1
-     - 214.3
-     - 65.2
-     - 64.2
+     - 255.2
+     - 328.4
+     - 73.2
+     - 71.7
+     - 152.4
+     - 192.4
+     - 40.0
+     - 39.1
    * - Bank 3
      - 73
-     - 235.3
-     - 346.9
-     - 111.7
-     - 110.7
-     - 145.1
-     - 215.4
-     - 70.4
-     - 66.3
+     - 260.1
+     - 331.0
+     - 71.0
+     - 67.8
+     - 155.8
+     - 195.2
+     - 39.4
+     - 38.6
    * - Bank 4
      - 73
-     - 232.2
-     - 344.8
-     - 112.7
-     - 111.6
-     - 145.6
-     - 214.2
-     - 68.5
-     - 67.7
+     - 278.9
+     - 327.7
+     - 48.8
+     - 47.1
+     - 169.5
+     - 195.6
+     - 26.1
+     - 24.2
    * - Bank 5
      - 73
-     - 251.0
-     - 353.1
-     - 102.0
-     - 101.3
-     - 156.1
-     - 217.3
-     - 61.2
-     - 60.3
+     - 247.8
+     - 332.4
+     - 84.7
+     - 83.7
+     - 150.5
+     - 198.7
+     - 48.2
+     - 47.0
    * - Bank 6
      - 73
-     - 233.6
-     - 345.8
-     - 112.2
-     - 111.2
-     - 146.9
-     - 216.0
-     - 69.1
-     - 67.8
+     - 277.6
+     - 326.4
+     - 48.8
+     - 47.3
+     - 168.5
+     - 194.8
+     - 26.3
+     - 24.6
    * - Bank 7
      - 73
-     - 264.6
-     - 351.9
-     - 87.3
-     - 85.7
-     - 163.4
-     - 212.6
-     - 49.3
-     - 47.3
+     - 294.5
+     - 340.5
+     - 45.9
+     - 44.0
+     - 179.8
+     - 203.6
+     - 23.9
+     - 21.7
    * - Bank 8
      - 73
-     - 260.1
-     - 351.7
-     - 91.6
-     - 89.5
-     - 157.8
-     - 210.6
-     - 52.7
-     - 51.3
+     - 285.5
+     - 335.3
+     - 49.8
+     - 48.7
+     - 174.9
+     - 201.5
+     - 26.6
+     - 25.3
    * - Bank 9
      - 73
-     - 266.9
-     - 350.8
-     - 83.9
-     - 82.7
-     - 162.7
-     - 209.9
-     - 47.2
+     - 256.9
+     - 335.7
+     - 78.8
+     - 77.7
+     - 158.2
+     - 204.2
      - 46.0
+     - 44.8
    * - Bank 10
      - 73
-     - 278.6
-     - 349.9
-     - 71.3
-     - 70.3
-     - 167.6
-     - 208.1
-     - 40.5
-     - 39.5
+     - 286.0
+     - 333.6
+     - 47.6
+     - 46.4
+     - 175.6
+     - 200.2
+     - 24.6
+     - 23.3
    * - Bank 11
      - 73
-     - 260.8
-     - 349.1
-     - 88.3
-     - 86.7
-     - 158.8
-     - 209.6
-     - 50.8
-     - 49.1
+     - 284.1
+     - 331.6
+     - 47.5
+     - 46.7
+     - 173.6
+     - 198.3
+     - 24.7
+     - 23.8
    * - Bank 12
      - 73
-     - 235.5
-     - 347.8
-     - 112.4
-     - 110.3
-     - 143.8
-     - 211.9
-     - 68.1
-     - 66.5
+     - 246.2
+     - 329.7
+     - 83.5
+     - 82.4
+     - 152.5
+     - 203.0
+     - 50.4
+     - 48.9
    * - Bank 13
      - 73
-     - 243.8
-     - 346.6
-     - 102.8
-     - 99.0
-     - 150.7
-     - 212.2
-     - 61.5
-     - 57.6
+     - 241.2
+     - 332.4
+     - 91.2
+     - 88.7
+     - 149.8
+     - 207.0
+     - 57.1
+     - 55.7
    * - Bank 14
      - 73
-     - 244.7
-     - 348.7
-     - 104.0
-     - 102.7
-     - 150.9
-     - 213.5
-     - 62.6
-     - 61.5
+     - 246.4
+     - 330.5
+     - 84.1
+     - 83.4
+     - 152.6
+     - 204.4
+     - 51.8
+     - 51.0
    * - Bank 15
      - 73
-     - 243.4
-     - 346.1
-     - 102.7
-     - 101.2
-     - 150.3
-     - 211.6
-     - 61.2
-     - 60.0
+     - 243.2
+     - 339.6
+     - 96.4
+     - 95.0
+     - 150.1
+     - 211.4
+     - 61.3
+     - 59.6
    * - Basis 0
      - 85 (11 outside ``bank_req``)
-     - 273.2
-     - 339.6
-     - 66.3
-     - 36.1
-     - 172.8
-     - 211.5
-     - 38.7
-     - 19.7
+     - 290.8
+     - 332.1
+     - 41.4
+     - 8.5
+     - 177.2
+     - 199.7
+     - 22.5
+     - 5.9
    * - Basis 1
      - 85 (11 outside ``bank_req``)
-     - 275.2
-     - 340.1
-     - 64.9
-     - 34.2
-     - 174.2
-     - 210.4
-     - 36.2
-     - 18.3
+     - 290.9
+     - 332.0
+     - 41.1
+     - 8.3
+     - 177.0
+     - 198.9
+     - 21.9
+     - 6.1
 
 The rule of the specification (section 6.5) is kept register by register:
 every register that drives an SRAM input must be clocked at least
@@ -299,90 +298,4 @@ with a register is the sign-off's at FF, with the derates of the
 constraints, of its paths into the SRAM pins that it reaches without a hold
 buffer; it is given for the record and does not stand in for the lead.
 
-.. list-table:: Registers short of the SRAM clock lead at FF
-   :header-rows: 1
-
-   * - Macro
-     - Register
-     - Lead at FF (ps)
-     - Hold slack at FF (ps)
-     - Worst hold slack at the pins (ps)
-     - SRAM pins without a hold buffer
-   * - Basis 0
-     - ``u_output.drain_rd_addr[7]$_SDFFE_PP0P_``
-     - 19.68
-     - 25.2
-     - 25.2
-     - ``addr_in[7]``
-   * - Basis 0
-     - ``u_output.drain_rd_valid$_SDFF_PP0_``
-     - 19.79
-     - 44.8
-     - 44.8
-     - ``ce_in``
-   * - Basis 0
-     - ``u_output.drain_rd_addr[1]$_SDFFE_PP0P_``
-     - 19.84
-     - 24.6
-     - 24.6
-     - ``addr_in[1]``
-   * - Basis 0
-     - ``u_output.drain_rd_addr[5]$_SDFFE_PP0P_``
-     - 19.96
-     - 23.7
-     - 23.7
-     - ``addr_in[5]``
-   * - Basis 0
-     - ``u_output.drain_rd_addr[6]$_SDFFE_PP0P_``
-     - 19.97
-     - 25.3
-     - 25.3
-     - ``addr_in[6]``
-   * - Basis 0
-     - ``u_output.drain_rd_addr[4]$_SDFFE_PP0P_``
-     - 19.98
-     - 26.6
-     - 26.6
-     - ``addr_in[4]``
-   * - Basis 1
-     - ``u_output.drain_rd_addr[7]$_SDFFE_PP0P_``
-     - 18.28
-     - 29.3
-     - 29.3
-     - ``addr_in[7]``
-   * - Basis 1
-     - ``u_output.drain_rd_valid$_SDFF_PP0_``
-     - 18.40
-     - 45.6
-     - 45.6
-     - ``ce_in``
-   * - Basis 1
-     - ``u_output.drain_rd_addr[1]$_SDFFE_PP0P_``
-     - 18.45
-     - 27.6
-     - 27.6
-     - ``addr_in[1]``
-   * - Basis 1
-     - ``u_output.drain_rd_addr[5]$_SDFFE_PP0P_``
-     - 18.57
-     - 28.6
-     - 28.6
-     - ``addr_in[5]``
-   * - Basis 1
-     - ``u_output.drain_rd_addr[6]$_SDFFE_PP0P_``
-     - 18.58
-     - 28.2
-     - 28.2
-     - ``addr_in[6]``
-   * - Basis 1
-     - ``u_output.drain_rd_addr[4]$_SDFFE_PP0P_``
-     - 18.59
-     - 29.6
-     - 29.6
-     - ``addr_in[4]``
-   * - Basis 1
-     - ``u_output.drain_rd_addr[2]$_SDFFE_PP0P_``
-     - 18.65
-     - 27.8
-     - 27.8
-     - ``addr_in[2]``
+Every one of the 1338 driving registers keeps the rule.

@@ -892,13 +892,14 @@ basis stores' inputs carried hold cells; in run r10 they carry none).
 The rule holds for each driving register, not for their mean: every
 register that drives an SRAM input must be clocked at least 20 ps after
 the SRAM's clock pin at FF, or each of its paths into the SRAM must carry
-a hold cell. The own check ``check-clock-tree`` judges it so from release
-3.0. Judged so, the L's release layout (run r11) falls short in 13
-register and store pairs: seven registers of the output unit's drain
+a hold cell. The own check ``check-clock-tree`` judges it so. Judged so,
+the L's layout of release 2.1 (run r11) fell short in 13 register and
+store pairs: seven registers of the output unit's drain
 (``drain_rd_valid`` and ``drain_rd_addr`` bits 1, 2 and 4 to 7), each of
-which reads both stores, lead by 18.28 to 19.98 ps, with a sign-off hold
-slack of 23.7 to 45.6 ps at FF on those paths. The L's layout is not
-changed for them, and they stay on the list of open items.
+which reads both stores, led by 18.28 to 19.98 ps. Both levels therefore
+add the hold cells of section 9.6 once the tree is built: every SRAM
+input with a driving register that leads by less than 45 ps at SS gets a
+buffer right before its pin.
 
 7 Floorplan
 ===========
