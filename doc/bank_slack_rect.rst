@@ -8,11 +8,11 @@ trakai_rla_rect slack by bank
 
 These tables were written by ``scripts/bank_slack.tcl`` (own check
 ``check-bank-slack`` of ``make LEVEL=trakai_rla_rect signoff``) from the
-sign-off run r14 of the derivative (layout of commit 937ba93, ``clk`` at
-869 ps) and copied here unchanged. They hold the read latency of five
-cycles at the derivative's layout (specification, sections 4.3 and 9.5):
-every stage of the request and return paths of every bank and basis store
-has non-negative SS setup and FF hold slack, the return rows per lane.
+derivative's sign-off run r15 (commit f16f852, ``clk`` at 869 ps) and
+copied here unchanged. They hold the read latency of five cycles at the
+derivative's layout (specification, sections 4.3 and 9.5): every stage of
+the request and return paths of every bank and basis store has
+non-negative SS setup and FF hold slack, the return rows per lane.
 
 The table below gives, for each column bank and basis store, the worst setup
 slack at the slow corner (SS) of the paths into it, which end at its request
@@ -33,95 +33,95 @@ figure is an estimate.
      - Hold at SRAM inputs (FF)
      - Hold cells
    * - Bank 0
-     - 277.3
-     - 259.0
-     - 25.8
+     - 230.5
+     - 157.8
+     - 30.9
      - 0
    * - Bank 1
-     - 285.7
-     - 231.5
-     - 22.3
-     - 0
+     - 222.1
+     - 136.9
+     - 10.8
+     - 33
    * - Bank 2
-     - 285.6
-     - 240.5
-     - 34.5
+     - 239.9
+     - 192.3
+     - 32.1
      - 0
    * - Bank 3
-     - 309.1
-     - 254.8
-     - 38.6
+     - 248.6
+     - 110.7
+     - 27.9
      - 0
    * - Bank 4
-     - 273.0
-     - 177.7
-     - 41.7
+     - 233.3
+     - 177.2
+     - 27.9
      - 0
    * - Bank 5
-     - 295.5
-     - 196.4
-     - 73.5
+     - 232.0
+     - 121.7
+     - 30.2
      - 0
    * - Bank 6
-     - 291.8
-     - 195.6
-     - 56.1
+     - 218.6
+     - 134.4
+     - 26.6
      - 0
    * - Bank 7
-     - 291.9
-     - 161.6
-     - 40.1
+     - 229.1
+     - 177.4
+     - 32.5
      - 0
    * - Bank 8
-     - 220.5
-     - 270.2
-     - 22.0
-     - 0
+     - 99.3
+     - 202.1
+     - 11.7
+     - 16
    * - Bank 9
-     - 277.3
-     - 241.9
-     - 17.8
-     - 0
+     - 232.9
+     - 208.0
+     - 9.8
+     - 42
    * - Bank 10
-     - 289.8
-     - 269.7
-     - 22.6
-     - 0
+     - 138.5
+     - 250.1
+     - 12.5
+     - 35
    * - Bank 11
-     - 275.9
-     - 274.4
-     - 20.9
-     - 0
+     - 211.3
+     - 169.9
+     - 9.6
+     - 51
    * - Bank 12
-     - 276.7
-     - 253.7
-     - 40.4
-     - 0
+     - 232.6
+     - 183.6
+     - 12.8
+     - 26
    * - Bank 13
-     - 263.0
-     - 168.4
-     - 24.4
-     - 0
+     - 257.9
+     - 181.1
+     - 12.4
+     - 35
    * - Bank 14
-     - 274.3
-     - 248.5
-     - 36.3
-     - 0
+     - 264.3
+     - 207.7
+     - 9.3
+     - 19
    * - Bank 15
-     - 266.0
-     - 233.0
-     - 36.2
-     - 0
+     - 226.7
+     - 154.2
+     - 12.1
+     - 130
    * - Basis 0
-     - 280.9
-     - 228.3
-     - 24.1
+     - 118.3
+     - 166.6
+     - 21.0
      - 10
    * - Basis 1
-     - 316.3
-     - 182.6
-     - 24.0
-     - 10
+     - 83.7
+     - 155.1
+     - 11.1
+     - 51
 
 The next table gives, for each column bank and basis store, the worst setup
 slack at SS and hold slack at FF of each stage of the read pipeline
@@ -146,810 +146,810 @@ input register.
    * - Bank 0
      - request reg to bank_req
      - 
-     - 277.3
-     - 20.9
+     - 230.5
+     - 20.7
    * - Bank 0
      - bank_req to SRAM
      - 
-     - 518.5
-     - 25.8
+     - 509.9
+     - 30.9
    * - Bank 0
-     - SRAM to bank_rd
-     - 
-     - 524.4
-     - 25.8
-   * - Bank 0
-     - bank_rd to ret
-     - 0
-     - 259.0
-     - 87.0
-   * - Bank 0
-     - bank_rd to ret
-     - 1
-     - 290.2
-     - 48.3
-   * - Bank 0
-     - bank_rd to ret
-     - 2
-     - 279.7
-     - 47.4
-   * - Bank 0
-     - ret to lane input reg
-     - 0
-     - 636.7
-     - 17.0
-   * - Bank 0
-     - ret to lane input reg
-     - 1
-     - 600.2
-     - 20.0
-   * - Bank 0
-     - ret to lane input reg
-     - 2
-     - 598.0
-     - 17.8
-   * - Bank 1
-     - request reg to bank_req
-     - 
-     - 285.7
-     - 22.5
-   * - Bank 1
-     - bank_req to SRAM
-     - 
-     - 547.0
-     - 22.3
-   * - Bank 1
-     - SRAM to bank_rd
-     - 
-     - 440.8
-     - 26.0
-   * - Bank 1
-     - bank_rd to ret
-     - 0
-     - 231.5
-     - 87.3
-   * - Bank 1
-     - bank_rd to ret
-     - 1
-     - 269.8
-     - 47.2
-   * - Bank 1
-     - bank_rd to ret
-     - 2
-     - 278.9
-     - 47.4
-   * - Bank 1
-     - ret to lane input reg
-     - 0
-     - 636.7
-     - 17.0
-   * - Bank 1
-     - ret to lane input reg
-     - 1
-     - 600.2
-     - 20.0
-   * - Bank 1
-     - ret to lane input reg
-     - 2
-     - 598.0
-     - 17.8
-   * - Bank 2
-     - request reg to bank_req
-     - 
-     - 285.6
-     - 21.9
-   * - Bank 2
-     - bank_req to SRAM
-     - 
-     - 475.4
-     - 34.5
-   * - Bank 2
-     - SRAM to bank_rd
-     - 
-     - 525.7
-     - 25.9
-   * - Bank 2
-     - bank_rd to ret
-     - 0
-     - 289.4
-     - 67.2
-   * - Bank 2
-     - bank_rd to ret
-     - 1
-     - 318.0
-     - 62.5
-   * - Bank 2
-     - bank_rd to ret
-     - 2
-     - 240.5
-     - 64.8
-   * - Bank 2
-     - ret to lane input reg
-     - 0
-     - 636.7
-     - 17.0
-   * - Bank 2
-     - ret to lane input reg
-     - 1
-     - 600.2
-     - 20.0
-   * - Bank 2
-     - ret to lane input reg
-     - 2
-     - 598.0
-     - 17.8
-   * - Bank 3
-     - request reg to bank_req
-     - 
-     - 309.1
-     - 19.2
-   * - Bank 3
-     - bank_req to SRAM
-     - 
-     - 483.6
-     - 38.6
-   * - Bank 3
-     - SRAM to bank_rd
-     - 
-     - 526.0
-     - 24.9
-   * - Bank 3
-     - bank_rd to ret
-     - 0
-     - 296.0
-     - 63.3
-   * - Bank 3
-     - bank_rd to ret
-     - 1
-     - 336.5
-     - 63.2
-   * - Bank 3
-     - bank_rd to ret
-     - 2
-     - 254.8
-     - 64.5
-   * - Bank 3
-     - ret to lane input reg
-     - 0
-     - 636.7
-     - 17.0
-   * - Bank 3
-     - ret to lane input reg
-     - 1
-     - 600.2
-     - 20.0
-   * - Bank 3
-     - ret to lane input reg
-     - 2
-     - 598.0
-     - 17.8
-   * - Bank 4
-     - request reg to bank_req
-     - 
-     - 273.0
-     - 20.8
-   * - Bank 4
-     - bank_req to SRAM
-     - 
-     - 454.6
-     - 41.7
-   * - Bank 4
-     - SRAM to bank_rd
-     - 
-     - 527.6
-     - 24.8
-   * - Bank 4
-     - bank_rd to ret
-     - 0
-     - 177.7
-     - 62.7
-   * - Bank 4
-     - bank_rd to ret
-     - 1
-     - 202.4
-     - 65.9
-   * - Bank 4
-     - bank_rd to ret
-     - 2
-     - 188.6
-     - 81.0
-   * - Bank 4
-     - ret to lane input reg
-     - 0
-     - 636.7
-     - 17.0
-   * - Bank 4
-     - ret to lane input reg
-     - 1
-     - 600.2
-     - 20.0
-   * - Bank 4
-     - ret to lane input reg
-     - 2
-     - 598.0
-     - 17.8
-   * - Bank 5
-     - request reg to bank_req
-     - 
-     - 295.5
-     - 30.7
-   * - Bank 5
-     - bank_req to SRAM
-     - 
-     - 396.8
-     - 73.5
-   * - Bank 5
-     - SRAM to bank_rd
-     - 
-     - 520.9
-     - 25.2
-   * - Bank 5
-     - bank_rd to ret
-     - 0
-     - 196.4
-     - 56.4
-   * - Bank 5
-     - bank_rd to ret
-     - 1
-     - 229.4
-     - 65.3
-   * - Bank 5
-     - bank_rd to ret
-     - 2
-     - 244.2
-     - 80.0
-   * - Bank 5
-     - ret to lane input reg
-     - 0
-     - 636.7
-     - 17.0
-   * - Bank 5
-     - ret to lane input reg
-     - 1
-     - 600.2
-     - 20.0
-   * - Bank 5
-     - ret to lane input reg
-     - 2
-     - 598.0
-     - 17.8
-   * - Bank 6
-     - request reg to bank_req
-     - 
-     - 291.8
-     - 26.1
-   * - Bank 6
-     - bank_req to SRAM
-     - 
-     - 418.4
-     - 56.1
-   * - Bank 6
-     - SRAM to bank_rd
-     - 
-     - 527.0
-     - 24.5
-   * - Bank 6
-     - bank_rd to ret
-     - 0
-     - 229.9
-     - 53.7
-   * - Bank 6
-     - bank_rd to ret
-     - 1
-     - 229.6
-     - 67.5
-   * - Bank 6
-     - bank_rd to ret
-     - 2
-     - 195.6
-     - 85.5
-   * - Bank 6
-     - ret to lane input reg
-     - 0
-     - 636.7
-     - 17.0
-   * - Bank 6
-     - ret to lane input reg
-     - 1
-     - 600.2
-     - 20.0
-   * - Bank 6
-     - ret to lane input reg
-     - 2
-     - 598.0
-     - 17.8
-   * - Bank 7
-     - request reg to bank_req
-     - 
-     - 291.9
-     - 25.9
-   * - Bank 7
-     - bank_req to SRAM
-     - 
-     - 466.3
-     - 40.1
-   * - Bank 7
-     - SRAM to bank_rd
-     - 
-     - 519.1
-     - 25.2
-   * - Bank 7
-     - bank_rd to ret
-     - 0
-     - 161.6
-     - 81.7
-   * - Bank 7
-     - bank_rd to ret
-     - 1
-     - 222.9
-     - 39.5
-   * - Bank 7
-     - bank_rd to ret
-     - 2
-     - 274.8
-     - 39.9
-   * - Bank 7
-     - ret to lane input reg
-     - 0
-     - 636.7
-     - 17.0
-   * - Bank 7
-     - ret to lane input reg
-     - 1
-     - 600.2
-     - 20.0
-   * - Bank 7
-     - ret to lane input reg
-     - 2
-     - 598.0
-     - 17.8
-   * - Bank 8
-     - request reg to bank_req
-     - 
-     - 220.5
-     - 23.4
-   * - Bank 8
-     - bank_req to SRAM
-     - 
-     - 543.8
-     - 22.0
-   * - Bank 8
-     - SRAM to bank_rd
-     - 
-     - 522.4
-     - 25.2
-   * - Bank 8
-     - bank_rd to ret
-     - 0
-     - 344.1
-     - 50.4
-   * - Bank 8
-     - bank_rd to ret
-     - 1
-     - 295.4
-     - 54.2
-   * - Bank 8
-     - bank_rd to ret
-     - 2
-     - 270.2
-     - 46.1
-   * - Bank 8
-     - ret to lane input reg
-     - 0
-     - 636.7
-     - 17.0
-   * - Bank 8
-     - ret to lane input reg
-     - 1
-     - 600.2
-     - 20.0
-   * - Bank 8
-     - ret to lane input reg
-     - 2
-     - 598.0
-     - 17.8
-   * - Bank 9
-     - request reg to bank_req
-     - 
-     - 277.3
-     - 25.8
-   * - Bank 9
-     - bank_req to SRAM
-     - 
-     - 537.8
-     - 17.8
-   * - Bank 9
-     - SRAM to bank_rd
-     - 
-     - 511.9
-     - 25.7
-   * - Bank 9
-     - bank_rd to ret
-     - 0
-     - 298.1
-     - 40.6
-   * - Bank 9
-     - bank_rd to ret
-     - 1
-     - 347.8
-     - 49.5
-   * - Bank 9
-     - bank_rd to ret
-     - 2
-     - 241.9
-     - 50.8
-   * - Bank 9
-     - ret to lane input reg
-     - 0
-     - 636.7
-     - 17.0
-   * - Bank 9
-     - ret to lane input reg
-     - 1
-     - 600.2
-     - 20.0
-   * - Bank 9
-     - ret to lane input reg
-     - 2
-     - 598.0
-     - 17.8
-   * - Bank 10
-     - request reg to bank_req
-     - 
-     - 289.8
-     - 21.1
-   * - Bank 10
-     - bank_req to SRAM
-     - 
-     - 518.7
-     - 22.6
-   * - Bank 10
      - SRAM to bank_rd
      - 
      - 513.7
-     - 26.4
-   * - Bank 10
+     - 22.0
+   * - Bank 0
      - bank_rd to ret
      - 0
-     - 294.2
-     - 62.6
-   * - Bank 10
+     - 224.5
+     - 74.7
+   * - Bank 0
      - bank_rd to ret
      - 1
-     - 341.2
-     - 55.7
-   * - Bank 10
+     - 157.8
+     - 68.1
+   * - Bank 0
      - bank_rd to ret
      - 2
-     - 269.7
-     - 43.7
-   * - Bank 10
+     - 179.8
+     - 91.8
+   * - Bank 0
      - ret to lane input reg
      - 0
-     - 636.7
+     - 621.8
+     - 15.8
+   * - Bank 0
+     - ret to lane input reg
+     - 1
+     - 617.1
+     - 16.8
+   * - Bank 0
+     - ret to lane input reg
+     - 2
+     - 637.7
      - 17.0
-   * - Bank 10
-     - ret to lane input reg
-     - 1
-     - 600.2
-     - 20.0
-   * - Bank 10
-     - ret to lane input reg
-     - 2
-     - 598.0
-     - 17.8
-   * - Bank 11
+   * - Bank 1
      - request reg to bank_req
      - 
-     - 275.9
+     - 222.1
      - 24.6
-   * - Bank 11
+   * - Bank 1
      - bank_req to SRAM
      - 
-     - 510.0
-     - 20.9
-   * - Bank 11
+     - 560.9
+     - 10.8
+   * - Bank 1
      - SRAM to bank_rd
      - 
-     - 515.9
-     - 25.9
-   * - Bank 11
+     - 522.1
+     - 21.3
+   * - Bank 1
      - bank_rd to ret
      - 0
-     - 292.9
-     - 59.9
-   * - Bank 11
+     - 273.1
+     - 83.3
+   * - Bank 1
      - bank_rd to ret
      - 1
-     - 354.2
-     - 56.2
-   * - Bank 11
+     - 156.3
+     - 72.1
+   * - Bank 1
      - bank_rd to ret
      - 2
-     - 274.4
-     - 44.9
-   * - Bank 11
+     - 136.9
+     - 97.4
+   * - Bank 1
      - ret to lane input reg
      - 0
-     - 636.7
+     - 621.8
+     - 15.8
+   * - Bank 1
+     - ret to lane input reg
+     - 1
+     - 617.1
+     - 16.8
+   * - Bank 1
+     - ret to lane input reg
+     - 2
+     - 637.7
      - 17.0
-   * - Bank 11
-     - ret to lane input reg
-     - 1
-     - 600.2
-     - 20.0
-   * - Bank 11
-     - ret to lane input reg
-     - 2
-     - 598.0
-     - 17.8
-   * - Bank 12
+   * - Bank 2
      - request reg to bank_req
      - 
-     - 276.7
-     - 24.5
-   * - Bank 12
+     - 239.9
+     - 21.4
+   * - Bank 2
      - bank_req to SRAM
      - 
-     - 473.3
-     - 40.4
-   * - Bank 12
+     - 468.9
+     - 32.1
+   * - Bank 2
      - SRAM to bank_rd
      - 
-     - 504.4
-     - 25.9
-   * - Bank 12
+     - 522.2
+     - 22.6
+   * - Bank 2
      - bank_rd to ret
      - 0
-     - 298.6
-     - 80.1
-   * - Bank 12
+     - 247.0
+     - 63.7
+   * - Bank 2
      - bank_rd to ret
      - 1
-     - 298.1
-     - 73.8
-   * - Bank 12
+     - 192.3
+     - 83.1
+   * - Bank 2
      - bank_rd to ret
      - 2
-     - 253.7
-     - 80.7
-   * - Bank 12
+     - 238.2
+     - 62.3
+   * - Bank 2
      - ret to lane input reg
      - 0
-     - 636.7
+     - 621.8
+     - 15.8
+   * - Bank 2
+     - ret to lane input reg
+     - 1
+     - 617.1
+     - 16.8
+   * - Bank 2
+     - ret to lane input reg
+     - 2
+     - 637.7
      - 17.0
-   * - Bank 12
-     - ret to lane input reg
-     - 1
-     - 600.2
-     - 20.0
-   * - Bank 12
-     - ret to lane input reg
-     - 2
-     - 598.0
-     - 17.8
-   * - Bank 13
+   * - Bank 3
      - request reg to bank_req
      - 
-     - 263.0
-     - 27.4
-   * - Bank 13
-     - bank_req to SRAM
-     - 
-     - 474.7
-     - 24.4
-   * - Bank 13
-     - SRAM to bank_rd
-     - 
-     - 510.6
-     - 24.3
-   * - Bank 13
-     - bank_rd to ret
-     - 0
-     - 225.4
-     - 84.7
-   * - Bank 13
-     - bank_rd to ret
-     - 1
-     - 309.0
-     - 72.0
-   * - Bank 13
-     - bank_rd to ret
-     - 2
-     - 168.4
-     - 86.8
-   * - Bank 13
-     - ret to lane input reg
-     - 0
-     - 636.7
-     - 17.0
-   * - Bank 13
-     - ret to lane input reg
-     - 1
-     - 600.2
-     - 20.0
-   * - Bank 13
-     - ret to lane input reg
-     - 2
-     - 598.0
-     - 17.8
-   * - Bank 14
-     - request reg to bank_req
-     - 
-     - 274.3
-     - 18.5
-   * - Bank 14
-     - bank_req to SRAM
-     - 
-     - 470.6
-     - 36.3
-   * - Bank 14
-     - SRAM to bank_rd
-     - 
-     - 518.7
-     - 22.4
-   * - Bank 14
-     - bank_rd to ret
-     - 0
-     - 336.6
-     - 87.9
-   * - Bank 14
-     - bank_rd to ret
-     - 1
-     - 329.4
-     - 80.8
-   * - Bank 14
-     - bank_rd to ret
-     - 2
-     - 248.5
-     - 80.6
-   * - Bank 14
-     - ret to lane input reg
-     - 0
-     - 636.7
-     - 17.0
-   * - Bank 14
-     - ret to lane input reg
-     - 1
-     - 600.2
-     - 20.0
-   * - Bank 14
-     - ret to lane input reg
-     - 2
-     - 598.0
-     - 17.8
-   * - Bank 15
-     - request reg to bank_req
-     - 
-     - 266.0
-     - 17.7
-   * - Bank 15
-     - bank_req to SRAM
-     - 
-     - 459.4
-     - 36.2
-   * - Bank 15
-     - SRAM to bank_rd
-     - 
-     - 508.4
-     - 24.3
-   * - Bank 15
-     - bank_rd to ret
-     - 0
-     - 282.7
-     - 85.3
-   * - Bank 15
-     - bank_rd to ret
-     - 1
-     - 314.4
-     - 82.4
-   * - Bank 15
-     - bank_rd to ret
-     - 2
-     - 233.0
-     - 82.8
-   * - Bank 15
-     - ret to lane input reg
-     - 0
-     - 636.7
-     - 17.0
-   * - Bank 15
-     - ret to lane input reg
-     - 1
-     - 600.2
-     - 20.0
-   * - Bank 15
-     - ret to lane input reg
-     - 2
-     - 598.0
-     - 17.8
-   * - Basis 0
-     - request reg to bank_req
-     - 
-     - 280.9
-     - 17.8
-   * - Basis 0
-     - bank_req to SRAM
-     - 
-     - 432.5
-     - 24.1
-   * - Basis 0
-     - SRAM to bank_rd
-     - 
-     - 589.8
+     - 248.6
      - 24.9
-   * - Basis 0
+   * - Bank 3
+     - bank_req to SRAM
+     - 
+     - 514.6
+     - 27.9
+   * - Bank 3
+     - SRAM to bank_rd
+     - 
+     - 514.9
+     - 22.5
+   * - Bank 3
      - bank_rd to ret
      - 0
-     - 260.7
-     - 55.1
-   * - Basis 0
+     - 280.0
+     - 59.3
+   * - Bank 3
      - bank_rd to ret
      - 1
-     - 260.9
-     - 51.4
-   * - Basis 0
+     - 110.7
+     - 79.9
+   * - Bank 3
      - bank_rd to ret
      - 2
-     - 228.3
-     - 49.7
-   * - Basis 0
+     - 160.7
+     - 60.0
+   * - Bank 3
      - ret to lane input reg
      - 0
-     - 636.7
+     - 621.8
+     - 15.8
+   * - Bank 3
+     - ret to lane input reg
+     - 1
+     - 617.1
+     - 16.8
+   * - Bank 3
+     - ret to lane input reg
+     - 2
+     - 637.7
+     - 17.0
+   * - Bank 4
+     - request reg to bank_req
+     - 
+     - 233.3
+     - 36.3
+   * - Bank 4
+     - bank_req to SRAM
+     - 
+     - 471.4
+     - 27.9
+   * - Bank 4
+     - SRAM to bank_rd
+     - 
+     - 461.9
+     - 21.6
+   * - Bank 4
+     - bank_rd to ret
+     - 0
+     - 291.2
+     - 47.6
+   * - Bank 4
+     - bank_rd to ret
+     - 1
+     - 259.4
+     - 100.1
+   * - Bank 4
+     - bank_rd to ret
+     - 2
+     - 177.2
+     - 94.5
+   * - Bank 4
+     - ret to lane input reg
+     - 0
+     - 621.8
+     - 15.8
+   * - Bank 4
+     - ret to lane input reg
+     - 1
+     - 617.1
+     - 16.8
+   * - Bank 4
+     - ret to lane input reg
+     - 2
+     - 637.7
+     - 17.0
+   * - Bank 5
+     - request reg to bank_req
+     - 
+     - 232.0
+     - 28.4
+   * - Bank 5
+     - bank_req to SRAM
+     - 
+     - 516.1
+     - 30.2
+   * - Bank 5
+     - SRAM to bank_rd
+     - 
+     - 456.4
+     - 22.3
+   * - Bank 5
+     - bank_rd to ret
+     - 0
+     - 233.5
+     - 64.7
+   * - Bank 5
+     - bank_rd to ret
+     - 1
+     - 121.7
+     - 99.8
+   * - Bank 5
+     - bank_rd to ret
+     - 2
+     - 248.0
+     - 90.0
+   * - Bank 5
+     - ret to lane input reg
+     - 0
+     - 621.8
+     - 15.8
+   * - Bank 5
+     - ret to lane input reg
+     - 1
+     - 617.1
+     - 16.8
+   * - Bank 5
+     - ret to lane input reg
+     - 2
+     - 637.7
+     - 17.0
+   * - Bank 6
+     - request reg to bank_req
+     - 
+     - 218.6
+     - 23.3
+   * - Bank 6
+     - bank_req to SRAM
+     - 
+     - 505.0
+     - 26.6
+   * - Bank 6
+     - SRAM to bank_rd
+     - 
+     - 460.6
+     - 21.8
+   * - Bank 6
+     - bank_rd to ret
+     - 0
+     - 173.5
+     - 67.0
+   * - Bank 6
+     - bank_rd to ret
+     - 1
+     - 134.4
+     - 103.0
+   * - Bank 6
+     - bank_rd to ret
+     - 2
+     - 167.7
+     - 100.5
+   * - Bank 6
+     - ret to lane input reg
+     - 0
+     - 621.8
+     - 15.8
+   * - Bank 6
+     - ret to lane input reg
+     - 1
+     - 617.1
+     - 16.8
+   * - Bank 6
+     - ret to lane input reg
+     - 2
+     - 637.7
+     - 17.0
+   * - Bank 7
+     - request reg to bank_req
+     - 
+     - 229.1
+     - 21.3
+   * - Bank 7
+     - bank_req to SRAM
+     - 
+     - 482.6
+     - 32.5
+   * - Bank 7
+     - SRAM to bank_rd
+     - 
+     - 468.1
+     - 22.8
+   * - Bank 7
+     - bank_rd to ret
+     - 0
+     - 232.2
+     - 82.9
+   * - Bank 7
+     - bank_rd to ret
+     - 1
+     - 177.4
+     - 75.0
+   * - Bank 7
+     - bank_rd to ret
+     - 2
+     - 316.0
+     - 92.4
+   * - Bank 7
+     - ret to lane input reg
+     - 0
+     - 621.8
+     - 15.8
+   * - Bank 7
+     - ret to lane input reg
+     - 1
+     - 617.1
+     - 16.8
+   * - Bank 7
+     - ret to lane input reg
+     - 2
+     - 637.7
+     - 17.0
+   * - Bank 8
+     - request reg to bank_req
+     - 
+     - 99.3
+     - 25.4
+   * - Bank 8
+     - bank_req to SRAM
+     - 
+     - 598.3
+     - 11.7
+   * - Bank 8
+     - SRAM to bank_rd
+     - 
+     - 521.5
+     - 21.8
+   * - Bank 8
+     - bank_rd to ret
+     - 0
+     - 289.2
+     - 49.9
+   * - Bank 8
+     - bank_rd to ret
+     - 1
+     - 202.1
+     - 60.7
+   * - Bank 8
+     - bank_rd to ret
+     - 2
+     - 275.8
+     - 39.7
+   * - Bank 8
+     - ret to lane input reg
+     - 0
+     - 621.8
+     - 15.8
+   * - Bank 8
+     - ret to lane input reg
+     - 1
+     - 617.1
+     - 16.8
+   * - Bank 8
+     - ret to lane input reg
+     - 2
+     - 637.7
+     - 17.0
+   * - Bank 9
+     - request reg to bank_req
+     - 
+     - 232.9
+     - 28.2
+   * - Bank 9
+     - bank_req to SRAM
+     - 
+     - 571.3
+     - 9.8
+   * - Bank 9
+     - SRAM to bank_rd
+     - 
+     - 363.1
+     - 21.4
+   * - Bank 9
+     - bank_rd to ret
+     - 0
+     - 222.9
+     - 76.3
+   * - Bank 9
+     - bank_rd to ret
+     - 1
+     - 208.0
+     - 74.5
+   * - Bank 9
+     - bank_rd to ret
+     - 2
+     - 306.2
+     - 70.1
+   * - Bank 9
+     - ret to lane input reg
+     - 0
+     - 621.8
+     - 15.8
+   * - Bank 9
+     - ret to lane input reg
+     - 1
+     - 617.1
+     - 16.8
+   * - Bank 9
+     - ret to lane input reg
+     - 2
+     - 637.7
+     - 17.0
+   * - Bank 10
+     - request reg to bank_req
+     - 
+     - 138.5
+     - 26.8
+   * - Bank 10
+     - bank_req to SRAM
+     - 
+     - 589.2
+     - 12.5
+   * - Bank 10
+     - SRAM to bank_rd
+     - 
+     - 514.6
+     - 22.6
+   * - Bank 10
+     - bank_rd to ret
+     - 0
+     - 338.4
+     - 55.3
+   * - Bank 10
+     - bank_rd to ret
+     - 1
+     - 250.1
+     - 52.7
+   * - Bank 10
+     - bank_rd to ret
+     - 2
+     - 268.2
+     - 65.0
+   * - Bank 10
+     - ret to lane input reg
+     - 0
+     - 621.8
+     - 15.8
+   * - Bank 10
+     - ret to lane input reg
+     - 1
+     - 617.1
+     - 16.8
+   * - Bank 10
+     - ret to lane input reg
+     - 2
+     - 637.7
+     - 17.0
+   * - Bank 11
+     - request reg to bank_req
+     - 
+     - 211.3
+     - 27.8
+   * - Bank 11
+     - bank_req to SRAM
+     - 
+     - 590.6
+     - 9.6
+   * - Bank 11
+     - SRAM to bank_rd
+     - 
+     - 361.5
+     - 18.7
+   * - Bank 11
+     - bank_rd to ret
+     - 0
+     - 231.1
+     - 68.0
+   * - Bank 11
+     - bank_rd to ret
+     - 1
+     - 169.9
+     - 71.4
+   * - Bank 11
+     - bank_rd to ret
+     - 2
+     - 197.1
+     - 73.5
+   * - Bank 11
+     - ret to lane input reg
+     - 0
+     - 621.8
+     - 15.8
+   * - Bank 11
+     - ret to lane input reg
+     - 1
+     - 617.1
+     - 16.8
+   * - Bank 11
+     - ret to lane input reg
+     - 2
+     - 637.7
+     - 17.0
+   * - Bank 12
+     - request reg to bank_req
+     - 
+     - 232.6
+     - 37.1
+   * - Bank 12
+     - bank_req to SRAM
+     - 
+     - 588.4
+     - 12.8
+   * - Bank 12
+     - SRAM to bank_rd
+     - 
+     - 380.6
+     - 18.9
+   * - Bank 12
+     - bank_rd to ret
+     - 0
+     - 309.4
+     - 68.1
+   * - Bank 12
+     - bank_rd to ret
+     - 1
+     - 183.6
+     - 79.2
+   * - Bank 12
+     - bank_rd to ret
+     - 2
+     - 271.9
+     - 55.1
+   * - Bank 12
+     - ret to lane input reg
+     - 0
+     - 621.8
+     - 15.8
+   * - Bank 12
+     - ret to lane input reg
+     - 1
+     - 617.1
+     - 16.8
+   * - Bank 12
+     - ret to lane input reg
+     - 2
+     - 637.7
+     - 17.0
+   * - Bank 13
+     - request reg to bank_req
+     - 
+     - 257.9
+     - 26.6
+   * - Bank 13
+     - bank_req to SRAM
+     - 
+     - 552.1
+     - 12.4
+   * - Bank 13
+     - SRAM to bank_rd
+     - 
+     - 367.5
+     - 21.9
+   * - Bank 13
+     - bank_rd to ret
+     - 0
+     - 272.1
+     - 55.7
+   * - Bank 13
+     - bank_rd to ret
+     - 1
+     - 181.1
+     - 93.9
+   * - Bank 13
+     - bank_rd to ret
+     - 2
+     - 240.7
+     - 89.1
+   * - Bank 13
+     - ret to lane input reg
+     - 0
+     - 621.8
+     - 15.8
+   * - Bank 13
+     - ret to lane input reg
+     - 1
+     - 617.1
+     - 16.8
+   * - Bank 13
+     - ret to lane input reg
+     - 2
+     - 637.7
+     - 17.0
+   * - Bank 14
+     - request reg to bank_req
+     - 
+     - 264.3
+     - 24.9
+   * - Bank 14
+     - bank_req to SRAM
+     - 
+     - 595.0
+     - 9.3
+   * - Bank 14
+     - SRAM to bank_rd
+     - 
+     - 409.8
+     - 22.0
+   * - Bank 14
+     - bank_rd to ret
+     - 0
+     - 234.3
+     - 64.2
+   * - Bank 14
+     - bank_rd to ret
+     - 1
+     - 218.8
+     - 92.4
+   * - Bank 14
+     - bank_rd to ret
+     - 2
+     - 207.7
+     - 92.8
+   * - Bank 14
+     - ret to lane input reg
+     - 0
+     - 621.8
+     - 15.8
+   * - Bank 14
+     - ret to lane input reg
+     - 1
+     - 617.1
+     - 16.8
+   * - Bank 14
+     - ret to lane input reg
+     - 2
+     - 637.7
+     - 17.0
+   * - Bank 15
+     - request reg to bank_req
+     - 
+     - 226.7
+     - 25.7
+   * - Bank 15
+     - bank_req to SRAM
+     - 
+     - 582.2
+     - 12.1
+   * - Bank 15
+     - SRAM to bank_rd
+     - 
+     - 362.9
+     - 21.7
+   * - Bank 15
+     - bank_rd to ret
+     - 0
+     - 267.7
+     - 72.2
+   * - Bank 15
+     - bank_rd to ret
+     - 1
+     - 154.2
+     - 102.2
+   * - Bank 15
+     - bank_rd to ret
+     - 2
+     - 190.4
+     - 97.3
+   * - Bank 15
+     - ret to lane input reg
+     - 0
+     - 621.8
+     - 15.8
+   * - Bank 15
+     - ret to lane input reg
+     - 1
+     - 617.1
+     - 16.8
+   * - Bank 15
+     - ret to lane input reg
+     - 2
+     - 637.7
      - 17.0
    * - Basis 0
+     - request reg to bank_req
+     - 
+     - 118.3
+     - 18.1
+   * - Basis 0
+     - bank_req to SRAM
+     - 
+     - 426.9
+     - 21.0
+   * - Basis 0
+     - SRAM to bank_rd
+     - 
+     - 547.3
+     - 22.3
+   * - Basis 0
+     - bank_rd to ret
+     - 0
+     - 291.4
+     - 65.9
+   * - Basis 0
+     - bank_rd to ret
+     - 1
+     - 227.4
+     - 68.1
+   * - Basis 0
+     - bank_rd to ret
+     - 2
+     - 166.6
+     - 62.7
+   * - Basis 0
+     - ret to lane input reg
+     - 0
+     - 621.8
+     - 15.8
+   * - Basis 0
      - ret to lane input reg
      - 1
-     - 600.2
-     - 20.0
+     - 617.1
+     - 16.8
    * - Basis 0
      - ret to lane input reg
      - 2
-     - 598.0
-     - 17.8
+     - 637.7
+     - 17.0
    * - Basis 1
      - request reg to bank_req
      - 
-     - 316.3
-     - 19.5
+     - 83.7
+     - 22.7
    * - Basis 1
      - bank_req to SRAM
      - 
-     - 407.0
-     - 24.0
+     - 426.6
+     - 11.1
    * - Basis 1
      - SRAM to bank_rd
      - 
-     - 587.7
-     - 25.6
+     - 553.4
+     - 21.8
    * - Basis 1
      - bank_rd to ret
      - 0
-     - 182.6
-     - 51.1
+     - 196.5
+     - 68.6
    * - Basis 1
      - bank_rd to ret
      - 1
-     - 230.7
-     - 55.5
+     - 156.0
+     - 74.7
    * - Basis 1
      - bank_rd to ret
      - 2
-     - 201.1
-     - 59.2
+     - 155.1
+     - 67.1
    * - Basis 1
      - ret to lane input reg
      - 0
-     - 636.7
+     - 621.8
+     - 15.8
+   * - Basis 1
+     - ret to lane input reg
+     - 1
+     - 617.1
+     - 16.8
+   * - Basis 1
+     - ret to lane input reg
+     - 2
+     - 637.7
      - 17.0
-   * - Basis 1
-     - ret to lane input reg
-     - 1
-     - 600.2
-     - 20.0
-   * - Basis 1
-     - ret to lane input reg
-     - 2
-     - 598.0
-     - 17.8

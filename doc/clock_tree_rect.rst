@@ -6,9 +6,10 @@
 trakai_rla_rect clock trees
 ===========================
 
-The sign-off run r14 of the derivative (layout of commit 937ba93, own check
-``check-clock-tree`` of ``make LEVEL=trakai_rla_rect signoff``) made the
-tables below, and they were copied here unchanged.
+The derivative's ``make LEVEL=trakai_rla_rect signoff`` of run r15 (commit
+f16f852, GDS SHA-256 e9e680c7..., ``clk`` at 869 ps, own check
+``check-clock-tree``) made the tables below, and they were copied here
+unchanged.
 
 These tables were written by ``scripts/clock_tree.tcl`` from the netlist
 ``build/trakai_rla_rect/signoff/trakai_rla/layout/final.v`` with the parasitics ``build/trakai_rla_rect/signoff/trakai_rla/parasitics/SS.spef``
@@ -41,55 +42,55 @@ part of the tree, and it includes the enable checks of the clock gates.
      - Levels
    * - ``clk``
      - SS
-     - 15507
-     - 289.7
-     - 301.1
-     - 335.0
-     - 45.3
-     - 206.5
-     - 1109
+     - 16492
+     - 265.5
+     - 278.0
+     - 318.4
+     - 52.9
+     - 166.5
+     - 996
      - 0
-     - 75
-     - 9
+     - 78
+     - 8
    * - ``clk``
      - FF
-     - 15507
-     - 173.6
-     - 182.4
-     - 207.5
-     - 33.9
-     - 121.0
-     - 1109
+     - 16492
+     - 152.9
+     - 165.7
+     - 190.3
+     - 37.4
+     - 100.1
+     - 996
      - 0
-     - 75
-     - 9
+     - 78
+     - 8
    * - ``cfg_clk``
      - SS
-     - 164
-     - 295.2
-     - 295.9
-     - 296.5
-     - 1.3
-     - 3.5
-     - 26
+     - 163
+     - 273.9
+     - 274.7
+     - 275.4
+     - 1.5
+     - 3.8
+     - 29
      - 0
      - 0
-     - 16
+     - 15
    * - ``cfg_clk``
      - FF
-     - 164
-     - 178.3
-     - 179.2
-     - 180.0
-     - 1.7
-     - 2.5
-     - 26
+     - 163
+     - 165.1
+     - 166.3
+     - 167.2
+     - 2.2
+     - 2.9
+     - 29
      - 0
      - 0
-     - 16
+     - 15
 
-The 14 root delay buffers of ``cfg_clk`` bring its clock to 239.0 ps at SS
-and 144.2 ps at FF at the output of the last one.
+The 12 root delay buffers of ``cfg_clk`` bring its clock to 200.0 ps at SS
+and 120.3 ps at FF at the output of the last one.
 
 The next table gives, for each SRAM, the clock arrival at its clock pin and
 at the registers that drive its inputs, and the advance of the SRAM clock
@@ -110,184 +111,184 @@ over the mean and the earliest of these registers.
      - Advance on earliest (FF)
    * - Bank 0
      - 73
-     - 253.7
-     - 330.0
-     - 76.3
-     - 75.7
-     - 154.2
-     - 197.0
-     - 42.8
-     - 42.1
+     - 224.8
+     - 305.8
+     - 80.9
+     - 79.8
+     - 134.0
+     - 183.9
+     - 49.9
+     - 47.6
    * - Bank 1
      - 73
-     - 260.8
-     - 328.8
-     - 67.9
-     - 67.2
-     - 157.8
-     - 196.1
-     - 38.3
-     - 37.8
+     - 257.5
+     - 304.4
+     - 47.0
+     - 44.9
+     - 152.3
+     - 176.8
+     - 24.5
+     - 22.3
    * - Bank 2
      - 73
-     - 236.0
-     - 327.2
-     - 91.1
-     - 90.5
-     - 148.7
-     - 201.4
-     - 52.7
-     - 51.9
+     - 230.6
+     - 314.6
+     - 84.0
+     - 82.4
+     - 135.2
+     - 186.2
+     - 51.0
+     - 49.5
    * - Bank 3
      - 73
-     - 234.5
-     - 331.6
-     - 97.1
-     - 94.0
-     - 142.3
-     - 199.5
-     - 57.2
-     - 55.2
+     - 230.3
+     - 307.4
+     - 77.1
+     - 75.5
+     - 136.1
+     - 181.3
+     - 45.2
+     - 44.1
    * - Bank 4
      - 73
-     - 226.4
-     - 328.1
-     - 101.7
-     - 101.0
-     - 141.9
-     - 202.4
-     - 60.5
-     - 59.6
+     - 229.8
+     - 308.5
+     - 78.6
+     - 77.8
+     - 136.9
+     - 182.7
+     - 45.8
+     - 44.9
    * - Bank 5
      - 73
-     - 171.4
-     - 328.5
-     - 157.1
-     - 155.6
-     - 108.7
-     - 203.6
-     - 94.9
-     - 93.2
+     - 229.8
+     - 308.7
+     - 78.8
+     - 77.2
+     - 138.0
+     - 185.7
+     - 47.7
+     - 45.9
    * - Bank 6
      - 73
-     - 209.7
-     - 331.1
-     - 121.4
-     - 120.3
-     - 131.1
-     - 205.7
-     - 74.6
-     - 73.0
+     - 229.7
+     - 307.6
+     - 77.9
+     - 76.6
+     - 137.1
+     - 181.9
+     - 44.8
+     - 43.7
    * - Bank 7
      - 73
-     - 231.9
-     - 328.5
-     - 96.6
-     - 95.1
-     - 143.7
-     - 201.8
-     - 58.1
-     - 56.2
+     - 223.2
+     - 309.4
+     - 86.2
+     - 82.4
+     - 133.1
+     - 186.0
+     - 53.0
+     - 50.3
    * - Bank 8
      - 73
-     - 264.2
-     - 333.8
-     - 69.6
-     - 67.8
-     - 160.7
-     - 199.4
-     - 38.8
-     - 37.0
+     - 263.6
+     - 309.1
+     - 45.5
+     - 44.0
+     - 159.5
+     - 183.0
+     - 23.5
+     - 22.0
    * - Bank 9
      - 73
-     - 266.2
-     - 327.5
-     - 61.3
-     - 60.6
-     - 159.0
-     - 193.4
-     - 34.3
-     - 33.6
+     - 262.7
+     - 307.4
+     - 44.7
+     - 43.5
+     - 158.5
+     - 182.2
+     - 23.6
+     - 22.2
    * - Bank 10
      - 73
-     - 261.1
-     - 329.8
-     - 68.8
-     - 67.7
-     - 156.5
-     - 195.6
-     - 39.1
-     - 38.0
+     - 257.9
+     - 304.7
+     - 46.8
+     - 45.0
+     - 150.9
+     - 175.4
+     - 24.5
+     - 22.6
    * - Bank 11
      - 73
-     - 256.0
-     - 327.5
-     - 71.5
-     - 70.0
-     - 153.2
-     - 192.3
-     - 39.1
-     - 37.3
+     - 264.1
+     - 309.1
+     - 45.0
+     - 43.1
+     - 158.7
+     - 181.8
+     - 23.1
+     - 21.0
    * - Bank 12
      - 73
-     - 227.6
-     - 326.8
-     - 99.3
-     - 97.5
-     - 139.5
-     - 198.0
-     - 58.5
-     - 56.5
+     - 257.8
+     - 304.4
+     - 46.6
+     - 44.0
+     - 151.6
+     - 176.1
+     - 24.6
+     - 21.7
    * - Bank 13
      - 73
-     - 252.2
-     - 326.2
-     - 74.0
-     - 73.4
-     - 154.9
-     - 196.7
-     - 41.8
-     - 41.1
+     - 254.7
+     - 301.6
+     - 47.0
+     - 46.4
+     - 150.6
+     - 175.1
+     - 24.5
+     - 23.7
    * - Bank 14
      - 73
-     - 230.6
-     - 324.9
-     - 94.3
-     - 92.3
-     - 141.8
-     - 197.3
-     - 55.5
-     - 53.6
+     - 255.2
+     - 301.1
+     - 46.0
+     - 44.1
+     - 152.2
+     - 176.4
+     - 24.2
+     - 22.4
    * - Bank 15
      - 73
-     - 234.4
-     - 328.8
-     - 94.4
-     - 93.8
-     - 145.5
-     - 200.5
-     - 55.0
-     - 54.3
+     - 262.1
+     - 298.7
+     - 36.6
+     - 35.3
+     - 155.1
+     - 174.2
+     - 19.1
+     - 17.1
    * - Basis 0
      - 85 (11 outside ``bank_req``)
-     - 253.8
-     - 319.5
-     - 65.7
-     - 40.6
-     - 154.0
-     - 192.1
-     - 38.1
-     - 25.6
+     - 232.3
+     - 294.3
+     - 62.0
+     - 37.2
+     - 137.9
+     - 174.7
+     - 36.8
+     - 26.3
    * - Basis 1
      - 85 (11 outside ``bank_req``)
-     - 257.5
-     - 325.5
-     - 68.0
-     - 34.4
-     - 154.7
-     - 193.2
-     - 38.5
+     - 256.3
+     - 298.7
+     - 42.4
+     - 13.2
+     - 152.4
+     - 175.8
      - 23.4
+     - 11.9
 
 The rule of the specification (section 6.5) is kept register by register:
 every register that drives an SRAM input must be clocked at least
