@@ -6,13 +6,14 @@
 trakai_rla integration notes
 =============================
 
-The notes cover the layouts that the two levels hand off. The L
-(``trakai_rla_1150``) is release 2.1, made by run r11 from commit ac3d2fe
-with ``make signoff``, ``make handoff`` and ``make check-handoff`` on a
-clean clone. The derivative in its rectangular slot (``trakai_rla_rect``,
-section 9) is the layout of commit 937ba93, signed off in run r14. A
-figure of the L is that of run r11, and one of the derivative that of run
-r14, unless the text names another run.
+The notes cover the layouts that the two levels hand off, both made by
+run r15 from commit f16f852. The L (``trakai_rla_1150``) was built, signed
+off and handed off in the main working copy with ``make signoff``, ``make
+handoff`` and ``make check-handoff`` (``HANDOFF PASS``). Its sign-off was
+not a ``--release`` run, and the DRC deck ran on 98 of the die's 486
+windows. The derivative in its rectangular slot (``trakai_rla_rect``,
+section 9) was built and signed off on a clean clone. A figure of either
+level is that of run r15 unless the text names another run.
 
 1 Hand-off views
 ================
@@ -135,10 +136,10 @@ insertion delay of each level's trees.
        clock ports with the same 10 ns test clock.
    * - Insertion delay seen from the ports, mean over the registers,
        without derates
-     - L: ``clk`` 320.0 ps at SS and 198.1 ps at FF, ``cfg_clk`` 319.5
-       and 193.7 ps behind 16 root delay buffers. Derivative: ``clk``
-       301.1 ps at SS and 182.4 ps at FF, ``cfg_clk`` 295.9 and 179.2 ps
-       behind 14 root delay buffers. The clock tree report of each level
+     - L: ``clk`` 306.8 ps at SS and 186.7 ps at FF, ``cfg_clk`` 304.2
+       and 184.7 ps behind 14 root delay buffers. Derivative: ``clk``
+       278.0 ps at SS and 165.7 ps at FF, ``cfg_clk`` 274.7 and 166.3 ps
+       behind 12 root delay buffers. The clock tree report of each level
        gives the whole trees. The models carry the trees as their
        ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
@@ -212,14 +213,14 @@ the last column what is left of the 3%, rounded down.
    * - L, ``VDD``
      - 48 points, bumps at x = 7.68 to 223.68 um, only in the rows at 25
        and 75 um east of x = 150 um (under the notch)
-     - 1.38%, 9.68 mV, at bank 15's SRAM
-     - 46%
-     - 1.61%
+     - 1.41%, 9.85 mV, at bank 15's SRAM
+     - 47%
+     - 1.59%
    * - L, ``VSS``
      - 45 points, bumps at x = 26.68 to 242.68 um, placed alike
-     - 1.81%, 12.6 mV, at bank 6's SRAM
+     - 1.81%, 12.7 mV, at bank 6's SRAM
      - 60%
-     - 1.19%
+     - 1.18%
    * - Derivative, ``VDD``
      - 45 points, bumps at x = 7.68 to 180.48 um, in all three rows
      - 1.27%, 8.86 mV, at bank 15's SRAM
@@ -227,13 +228,13 @@ the last column what is left of the 3%, rounded down.
      - 1.73%
    * - Derivative, ``VSS``
      - 45 points, bumps at x = 26.68 to 199.48 um, in all three rows
-     - 1.01%, 7.07 mV, at bank 11's SRAM
+     - 1.01%, 7.08 mV, at bank 11's SRAM
      - 34%
      - 1.98%
 
 The worst points and drops differ between the levels, so a chip takes the
 rows of the level that it places. Power on the workload at TT is
-72.82 mW for the L and 72.37 mW for the derivative, each with 33.44 mW
+74.62 mW for the L and 74.08 mW for the derivative, each with 33.44 mW
 for the 18 SRAMs at the specification's powers.
 
 5 Pins and placement
@@ -248,8 +249,8 @@ technology LEF must define it, or a reader may drop the polygon and take
 the whole box as the block.
 
 Each level's layout places its pins from a pin table of the flow. The L's
-(``flow/pin_places.tsv``) holds the places of release 1.2, and the LEF
-abstract of run r11 equals 1.2's. The table below gives the L's pins.
+(``flow/pin_places.tsv``) holds the places of release 1.2, and the L's
+LEF abstract equals 1.2's. The table below gives the L's pins.
 
 .. list-table:: Pins by edge, L
    :header-rows: 1
@@ -355,25 +356,26 @@ differ between the two:
 The tolerance was set from the largest lumping difference of release 1.0,
 7.2 ps at the slowest corner, plus 1 ps of interpolation, rounded up to
 **10 ps** for every kind of path, and has been kept since. The check fails
-above it. In run r11 the largest difference over the five models and
-every port path, inputs included, is 1.02 ps (``scan_out[3]`` and
-``scan_out[7]``, output max). The run record gives no figure by model,
-and the derivative's models have not been written (section 9). The L's
-models may therefore read input hold up to 1.02 ps better than flat
-timing.
+above it. For the L, the largest difference over the five models and
+every port path is 3.89 ps (``scan_in[7]``, input setup at SS, where the
+model reads worse). The models read input hold at most 3.04 ps better
+than flat timing (``scan_in[7]`` at TT), and the outputs differ by at
+most 0.81 ps (``scan_out[3]``, output max at SS). No figure of the
+derivative's models is given here (section 9).
 
 The block keeps at least the tolerance, 10 ps, of hold slack on every
 input port path at FF with its extracted parasitics, in every mode, for
 data that arrives at the minimum input delays of the stand-alone
 constraints. The ECO stage repairs hold against those delays moved 10 ps
 earlier, and the own check ``check-input-hold`` fails under 10 ps. By
-that check the worst input port path has +15.85 ps in run r11
-(``cfg_wdata[6]``) and +15.66 ps in run r14 (``cfg_wdata[27]``). A chip
-whose data into the block arrives no earlier than those minimum delays
-therefore needs no hold margin at the block's inputs beyond its own clock
-uncertainty. A chip that times hold with the L's models against earlier
-arrivals should keep 1.02 ps of margin there, the models' largest
-difference, or time the boundary flat with the netlist and SPEF.
+that check the worst input port path has +17.73 ps in the L
+(``cfg_wdata[22]``) and +16.92 ps in the derivative (``cfg_wdata[14]``).
+A chip whose data into the block arrives no earlier than those minimum
+delays therefore needs no hold margin at the block's inputs beyond its
+own clock uncertainty. A chip that times hold with the L's models against
+earlier arrivals should keep 3.04 ps of margin there, the largest amount
+by which the models read input hold better, or time the boundary flat
+with the netlist and SPEF.
 
 In shift, ``scan_en`` is held at 1 by the mode, so it has no path at
 the top; flat timing of the block times it, and the check notes it
@@ -384,8 +386,8 @@ without a comparison.
 
 Read with the final netlist and SPEF of its corner, each mode's file gives
 the worst setup and hold slack of the committed constraints and the slack
-at every port within 0.001 ps, at SS, TT and FF, as the hand-off check of
-run r11 found. The check fails above 0.1 ps, which covers the rounding of
+at every port within 0.001 ps, at SS, TT and FF, as the L's hand-off
+check found. The check fails above 0.1 ps, which covers the rounding of
 the written delays to 0.1 fs.
 
 The run records keep the sign-off command's slack, with the kit's Liberty
@@ -399,14 +401,14 @@ files. The table below gives the sign-off figures of both levels.
      - L, SS, TT, FF
      - Derivative, SS, TT, FF
    * - Setup, ``func`` and ``capture``
-     - +23.43, +145.49, +195.58
-     - +10.06, +137.72, +194.90
+     - +21.54, +128.02, +184.65
+     - +10.20, +124.40, +183.17
    * - Setup, ``shift``
-     - +4,798.5, +4,834.8, +4,858.2
-     - +4,597.8, +4,715.5, +4,775.7
+     - +4,713.4, +4,777.2, +4,813.1
+     - +4,764.1, +4,813.0, +4,841.1
    * - Hold, worst of every mode
-     - +29.40, +16.09, +9.03
-     - +27.44, +16.78, +9.39
+     - +29.47, +16.30, +9.20
+     - +27.87, +16.32, +8.95
 
 7 Estimates
 ===========
@@ -423,14 +425,12 @@ Liberty files at each corner and are not estimates in this sense.
 ==================================
 
 Spare groups of 13 cells stand on a 20 um grid over the rows: 83 groups
-(1,079 cells) in the L and 73 groups (949 cells) in the derivative, as in
-trial 4 of run r13, whose floorplan run r14 keeps. In the L no point of
-the rows is further than 24.5 um (Manhattan) from a group, as measured in
-run r07 on the floorplan and spare places that the L has kept since. The
-derivative's run records do not give that distance. The specification
-(section 7.6) gives the content of a group and the reason for it. The
-hand-off netlist, DEF and GDS contain every spare, named by grid cell and
-role.
+(1,079 cells) in the L and 73 groups (949 cells) in the derivative. No
+point of the rows is further than 24.3 um (Manhattan) from a group in the
+L and 22.8 um in the derivative, as the floorplan check after the clock
+tree measured them. The specification (section 7.6) gives the content of
+a group and the reason for it. The hand-off netlist, DEF and GDS contain
+every spare, named by grid cell and role.
 
 .. list-table:: Spare cell names
    :header-rows: 1
@@ -499,18 +499,17 @@ section 1, and ``make LEVEL=trakai_rla_rect check-handoff`` checks them.
 ``make handoff-lef`` writes the LEF abstract alone from the DEF named by
 ``FINAL_DEF``, which also serves a trial layout.
 
-Run r14 gave ``SIGNOFF PASS`` for the derivative with its own feed points
-(section 4), and every own check passed but ``check-filler-gates``. That
-check found one one-site filler at the end of a gate line, where the
-kit's deck marks GATE.S.1, a rule that the sign-off command does not judge
-on ASAP7. The derivative's ECO stage at later commits moves cells at such
-places, so a build of a later commit gives a layout that differs from
-r14's and has not been signed off. Run r14 was not a release run:
-``make handoff``, ``make check-handoff``, the sign-off command's
-``--release`` run and the DRC draws of other seeds did not run on its
-layout, so the derivative's hand-off views have not been written or
-checked. Its per-bank slack table and clock tree report are those of run
-r14.
+The derivative's sign-off on the clean clone gave ``SIGNOFF PASS`` with
+its own feed points (section 4) for the GDS of SHA-256
+e9e680c7f46124d3656ab972fbf76cf9d8c8cc52dc424d0a04d7f7c71cc69c59, and
+every own check passed. ``check-filler-gates`` found none of the
+25,800 one-site fillers at the end of a gate line, where the kit's deck
+marks GATE.S.1. The sign-off was not a ``--release`` run, and the DRC deck
+ran on 66 of the die's 330 windows. The hand-off views are those of this
+sign-off run, and no result of ``make check-handoff``, of the
+``--release`` run or of the DRC draws of other seeds is given for them.
+The per-bank slack table and clock tree report of the derivative are
+those of the same run.
 
 The views and checks differ from the L's in the items below. All others
 are written and checked as in section 1.

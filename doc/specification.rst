@@ -369,18 +369,22 @@ sign-off goal scales the measured interval by the lane count that the
 bench reads, which holds the block's three lanes (section 3.1) to this
 rule.
 
+The table below gives the interval with four lanes as run r01 recorded
+it, before ``LANES`` was set (section 3.1), and with the block's three
+lanes as the bench measured it in run r15.
+
 .. list-table:: Measured group interval at the sweep cap (bench run workload)
    :header-rows: 1
 
    * - Lanes
      - Cycles a group
      - Scaled to four lanes
-   * - 4
+   * - 4 (run r01)
      - 41,164
      - 41,164
-   * - 3
-     - 56,053
-     - 42,040
+   * - 3 (run r15)
+     - 56,021
+     - 42,016
 
 3.1 Lane count
 --------------
@@ -1243,7 +1247,8 @@ section 7.4 scaled with the clock and rounded up: 1.73 mW for each
 The RTL, and so the cycle count of a group, is that of revision 2. A
 group must take at most 50 us at the sweep cap, and its count stays
 within the 48,000 cycles of section 3, scaled to four lanes with three or
-four lanes and unscaled with five.
+four lanes and unscaled with five. The table below gives the figures of
+run r15, which are the same for both levels.
 
 .. list-table:: Group time at the sweep cap (bench run sweep_cap)
    :header-rows: 1
@@ -1253,16 +1258,16 @@ four lanes and unscaled with five.
      - 1,150 MHz grade
    * - Cycles a group, 3 lanes
      -
-     - 56,053
+     - 56,021
    * - Group time (cycles x 0.869 ns)
      - 50,000 ns
-     - 48,710 ns
+     - 48,682 ns
    * - Groups in a 0.5 ms slot
      - 10
-     - 10.26
+     - 10.27
    * - Cycles scaled to four lanes
      - 48,000
-     - 42,040
+     - 42,016
 
 8.4 Drop-in
 -----------
@@ -1598,7 +1603,10 @@ threshold recovery of section 9.8, signed off with setup +10.1 ps and hold
 +9.4 ps at 1,150 MHz, 72.37 mW, a static drop of 1.27% on VDD (bank 15)
 and 1.01% on VSS (bank 11), and 684,489 um of wire against the L's
 764,605 um. The trials are recorded in run record r13 and the sign-off in
-r14.
+r14. Run r15 laid the derivative out again on the same floorplan from
+commit f16f852 and signed it off with setup +10.2 ps and hold +8.95 ps,
+74.08 mW, a static drop of 1.27% on VDD (bank 15) and 1.01% on VSS (bank
+11), and 726,712 um of wire against the L's 815,449 um in the same run.
 
 9.8 Threshold recovery
 ----------------------
