@@ -10,6 +10,9 @@ This table was written by ``scripts/bank_slack.tcl`` (``make signoff``)
 from the L's sign-off run r15 of commit f16f852 (``clk`` at 869 ps) and
 copied here unchanged.
 
+The table below gives, for each column bank and basis store, the worst setup
+slack at the slow corner (SS) of the paths into it, which end at its request
+registers and SRAM inputs, and of the paths out of it, which start at the SRAM
 outputs and its read registers. It also gives the worst hold slack at the SRAM
 inputs at the fast corner (FF) and the number of hold cells on those inputs.
 All figures are taken in the functional mode.

@@ -393,8 +393,8 @@ The first synthesis at four lanes gave 107,094 cells, of which each lane
 takes about 20,500 (eight registered multipliers, the angle unit and the
 1,024-bit basis-vector buffer). Three lanes give 87,199 cells, the value
 of the accepted range nearest the planned 50,000, so ``LANES`` is 3. The
-compute stage then takes 56,053 cycles a group, 8.9 groups in a 0.5 ms
-slot, and throughput follows the lane count as the requirements allow.
+compute stage then takes about 56,000 cycles a group (section 3), 8.9
+groups in a 0.5 ms slot at 1.0 GHz, and throughput follows the lane count as the requirements allow.
 
 4 Units and their interfaces
 ============================
@@ -1190,8 +1190,8 @@ cells.
 8 The 1,150 MHz grade
 =====================
 
-Three lanes take 56,053 cycles for a group at the sweep cap (section 3),
-which is 56.1 us at 1.0 GHz and 8.9 groups in a 0.5 ms slot. The chip
+Three lanes take about 56,000 cycles for a group at the sweep cap
+(section 3), which is 56 us at 1.0 GHz and 8.9 groups in a 0.5 ms slot. The chip
 needs ten groups a slot for each carrier without the area of a fourth
 lane, so release 2.0 runs the same RTL (revision 2) at 1,150 MHz. It is a
 new layout from synthesis on, and drops into the place of the 1.x layout

@@ -915,6 +915,7 @@ the sources of release 2.0.
      - every run of every unit bench passes (46 runs)
    * - ``make gates`` (section 3.1)
      - 72 gates meet both conditions in the workload and framing runs
+       (75 in release 3.0)
    * - ``tests/test_model.py``
      - 17 passed
    * - Sign-off checks ``coverage`` and ``mutants``
@@ -959,6 +960,18 @@ bench run can catch it. On a copy of the RTL with an error whenever
 ``make bench`` passed without that error (RTL of main at
 782a7d3); with ``PASS`` added to the three states it fired in run
 ``workload`` ("count 1 in state 3"). The mutant itself was not simulated.
+
+In release 3.0 (run r15, the repaired arithmetic of specification
+section 2), the draw leaves 2, 29, 96 and 98, which are the reset of
+``mi_op``, the ``!start`` term, the bank write flag and the reset of
+``alu_valid`` above at the numbers of this draw, and 24, which is new. In
+lane 1 it holds ``mo_rot_a`` at 0 where it selects ``-odd`` for the
+rotation's a column (``lane.sv``, line 922), so that column would take
+c a + s t. The same change made in the RTL for every lane fails run
+``workload`` at its first output beat. Why the mutant of lane 1 alone
+passes the sign-off command's bench was not found, and it is listed open.
+Coverage is 99.0% of lines and 98.4% of branches, and both mutant scores
+are 90%.
 
 The checks below were each seen to fail once, on copies outside the
 repository.
