@@ -15,23 +15,23 @@ trakai_rla,setup_slack_ns,0.030315
 trakai_rla,synth_cells,87181
 trakai_rla,timed_endpoints,98526
 trakai_rla,wire_length_um,740048
-trakai_rla_1150,bench_cycles,56053
-trakai_rla_1150,bench_group_cycles,56053
+trakai_rla_1150,bench_cycles,56021
+trakai_rla_1150,bench_group_cycles,56021
 trakai_rla_1150,bench_lanes,3
-trakai_rla_1150,cell_area_um2,14545
+trakai_rla_1150,cell_area_um2,15690.7
 trakai_rla_1150,core_area_um2,45121.4
 trakai_rla_1150,die_area_um2,46063.1
 trakai_rla_1150,excepted_endpoints,0
 trakai_rla_1150,exceptions,2
-trakai_rla_1150,group_cycles_at_four_lanes,42039.8
-trakai_rla_1150,group_time_ns,48710.1
-trakai_rla_1150,hold_slack_ns,0.009027
+trakai_rla_1150,group_cycles_at_four_lanes,42015.8
+trakai_rla_1150,group_time_ns,48682.2
+trakai_rla_1150,hold_slack_ns,0.009199
 trakai_rla_1150,period_ns,0.869
-trakai_rla_1150,power_mw,72.822
-trakai_rla_1150,setup_slack_ns,0.023428
-trakai_rla_1150,synth_cells,86178
-trakai_rla_1150,timed_endpoints,98685
-trakai_rla_1150,wire_length_um,764605
+trakai_rla_1150,power_mw,74.6201
+trakai_rla_1150,setup_slack_ns,0.021543
+trakai_rla_1150,synth_cells,93959
+trakai_rla_1150,timed_endpoints,104604
+trakai_rla_1150,wire_length_um,815449
 trakai_rla_eco,bench_cycles,56053
 trakai_rla_eco,bench_group_cycles,56053
 trakai_rla_eco,bench_lanes,3
@@ -48,20 +48,20 @@ trakai_rla_eco,setup_slack_ns,0.030316
 trakai_rla_eco,synth_cells,87815
 trakai_rla_eco,timed_endpoints,98532
 trakai_rla_eco,wire_length_um,740205
-trakai_rla_rect,bench_cycles,56053
-trakai_rla_rect,bench_group_cycles,56053
+trakai_rla_rect,bench_cycles,56021
+trakai_rla_rect,bench_group_cycles,56021
 trakai_rla_rect,bench_lanes,3
-trakai_rla_rect,cell_area_um2,14539.7
+trakai_rla_rect,cell_area_um2,15705.6
 trakai_rla_rect,core_area_um2,30639
 trakai_rla_rect,die_area_um2,31415.8
 trakai_rla_rect,excepted_endpoints,0
 trakai_rla_rect,exceptions,2
-trakai_rla_rect,group_cycles_at_four_lanes,42039.8
-trakai_rla_rect,group_time_ns,48710.1
-trakai_rla_rect,hold_slack_ns,0.009391
+trakai_rla_rect,group_cycles_at_four_lanes,42015.8
+trakai_rla_rect,group_time_ns,48682.2
+trakai_rla_rect,hold_slack_ns,0.00895
 trakai_rla_rect,period_ns,0.869
-trakai_rla_rect,power_mw,72.3663
-trakai_rla_rect,setup_slack_ns,0.010057
-trakai_rla_rect,synth_cells,86178
-trakai_rla_rect,timed_endpoints,98691
-trakai_rla_rect,wire_length_um,684489
+trakai_rla_rect,power_mw,74.0806
+trakai_rla_rect,setup_slack_ns,0.010195
+trakai_rla_rect,synth_cells,93959
+trakai_rla_rect,timed_endpoints,104607
+trakai_rla_rect,wire_length_um,726712
