@@ -934,7 +934,8 @@ area is set so that standard cells and macros fill 52% of the L. The L is
    * - Notch, from (157.734, 96.390)
      - 105.138 x 78.840 um
    * - L area and utilization at the floorplan
-     - 37,774 um2, 51.8%
+     - 37,774 um2, 51.8%; 54.5% with the repaired arithmetic of section 2
+       (run r15)
 
 The notch carries no rows, cells, pins, signal wires or supply straps.
 
