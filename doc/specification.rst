@@ -284,17 +284,19 @@ format and fill words 16k to 16k+15 of the basis store.
 --------------
 
 Every live candidate x of every user is projected off basis vector v_k.
-The projection after layer 0 also scales each column by 2^E, with E from
-the candidate's gain g_0 at the end of its sweeps (section 2.5), so that
-its norm lies between 2^13.5 and 2^14.5. Later projections use E = 0:
+Each projection also scales the column by 2^E, so that it enters the
+projection with a norm between 2^13.5 and 2^14.5. The projection after
+layer 0 takes E from the candidate's gain g_0 at the end of its sweeps
+(section 2.5), and every later one from the gain g_x' that the previous
+projection left, never scaling down:
 
 .. code-block:: text
 
-   E     = floor((29 - bit length of g_0) / 2)      -4 to 14, for k = 0
-   E     = 0                                        for k > 0
-   p_re  = sum (v_re*x_re + v_im*x_im)              38 bits, signed
-   p_im  = sum (v_re*x_im - v_im*x_re)              38 bits, signed
-   pc_re = (p_re * 2^(E+4) + 2^15) >>> 16           19 bits, 3 fraction bits
+   E     = floor((29 - bit length of g_0) / 2)          -4 to 14, k = 0
+   E     = max(0, floor((29 - bit length of g_x') / 2))  0 to 14, k > 0
+   p_re  = sum (v_re*x_re + v_im*x_im)                  38 bits, signed
+   p_im  = sum (v_re*x_im - v_im*x_re)                  38 bits, signed
+   pc_re = (p_re * 2^(E+4) + 2^15) >>> 16               19 bits, 3 fraction bits
    pc_im = (p_im * 2^(E+4) + 2^15) >>> 16
    P_re  = pc_re*v_re - pc_im*v_im
    P_im  = pc_re*v_im + pc_im*v_re
@@ -302,22 +304,48 @@ its norm lies between 2^13.5 and 2^14.5. Later projections use E = 0:
    x_im' = sat16((x_im * 2^(18+E) - P_im + 2^17 - 1) >>> 18)
    g_x'  = sum |x'_n|^2
 
-The new column is written back into the bank, and the candidate's gain for
-ranking and water-filling becomes
+The new column is written back into the bank. With F the sum of the E of
+every projection the candidate has had, its gain for ranking and
+water-filling is
 
 .. code-block:: text
 
-   g = 0                     if g_x' < 2^18
-   g = floor(g_x' / 4^E0)    otherwise, E0 the candidate's E of layer 0
+   g = floor(g_x' / 4^F)     F >= 0
+   g = g_x' * 4^(-F)         F < 0 (F >= -4)
 
-The gain thus stays in the unit of section 2.1 while the column keeps 14
-to 15 significant bits, so the rounding of each projection, about half an
-LSB, is a small fraction of the column. A scaled column whose gain falls
-below 2^18 (a norm under 512, that is, under about 1/32 of its length
-when it was scaled) lies within the rounding of the accepted layers' span
-and ranks as 0. Basis vectors of one group are then orthogonal to within
-|<v_j, v_k>| <= 0.01 in units of 2^30. Since |pc| never exceeds the
-column's scaled norm times 8, pc fits its 19 bits and nothing saturates.
+The gain thus stays in the unit of section 2.1, while the column keeps 14
+to 15 significant bits at every projection, so the rounding of a
+projection, about half an LSB a value, stays a part in 2^14 of the column
+however far earlier projections have shrunk it. A candidate ranks as 0 only
+when its gain in that unit rounds to 0, that is, when what is left of it
+lies within one LSB of the whitened samples. There is no other floor, and
+section 2.6 alone decides whether a layer adds rate.
+
+Every basis vector keeps the norm of section 2.7. How orthogonal the basis
+vectors of one group are depends on how nearly parallel the accepted
+columns were. Let rho be the smallest share of its norm that an accepted
+column kept through one projection (the norm after it over the scaled norm
+before it). Within the rule for S of the interface specification:
+
+.. list-table:: Orthogonality of basis vectors
+   :header-rows: 1
+
+   * - Columns
+     - |<v_j, v_k>| in units of 2^30
+   * - rho >= 1/32 for every accepted column
+     - at most 0.01
+   * - rho < 1/32
+     - at most 2^-11 / rho
+
+Columns with rho under 1/32 come from users whose channels correlate by
+more than about 0.999 at high gains. The loss there is that of a
+Gram-Schmidt orthogonalization in 16-bit words: each projection leaves a
+residue of about 2^-14 of a column along the earlier vectors, and a column
+that a projection shrinks by rho carries it forward 1/rho times larger.
+The figures are the largest that the model's random and searched groups
+reached with a margin (trakai_rla verification, section 1), not a proof.
+Since |pc| never exceeds the column's scaled norm times 8, pc fits its 19
+bits and nothing saturates.
 Candidates that are no longer live are left alone.
 
 2.9 Output

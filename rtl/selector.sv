@@ -143,10 +143,11 @@ module selector (
   // before layer 0, PROJ jobs after every layer), so the best live gain is
   // tracked as the results arrive instead of searching a stored table.
 
-  // A gain arrives as the lane measured it. Once layer 0 has been
-  // projected, a column holds its samples times 2^E, so the ranking gain is
-  // the measured one divided by 4^E. The search carries both, since
-  // normalization needs the measured gain.
+  // A gain arrives as the lane measured it. Every projection scales a
+  // column by 2^E, so once layer 0 has been projected the column holds its
+  // samples times 2^(sum of its E) and the ranking gain is the measured one
+  // divided by 4^sum. The search carries both, since normalization needs
+  // the measured gain.
 
   logic [3:0]   usable;
   logic         low_pick;
@@ -157,11 +158,15 @@ module selector (
   logic [3:0]   entry_user;
   logic [3:0]   entry_usable;
   logic [3:0][36:0] entry_gain;
-  logic [3:0][4:0]  entry_exponent;
+  logic [3:0][5:0]  entry_sum;
   logic [3:0][36:0] entry_rank;
   logic         entry_clk;
 
+  // E of each column's next projection, and the sum of the E it has had,
+  // saturated at 31 (any sum over 18 ranks as 0)
   logic [15:0][3:0][4:0] exponent;
+  logic [15:0][3:0][5:0] exponent_sum;
+  logic [3:0][5:0]  next_sum;
   logic         exponent_load;
   logic         exponent_clk;
 
@@ -227,16 +232,28 @@ module selector (
     .gclk        (entry_clk)
   );
 
-  always_ff @(posedge entry_clk) begin
-    entry_scaled   <= (result_kind == KIND_PROJ);
-    entry_user     <= result_user;
-    entry_usable   <= usable;
-    entry_gain     <= result_gain;
-    entry_exponent <= exponent[result_user];
+  // a GAIN result starts the sum at 0, a PROJ result adds the E it was
+  // projected with
+  for (genvar column = 0; column < 4; column++) begin : g_next_sum
+    logic signed [6:0] added;
+
+    assign added = 7'($signed(exponent_sum[result_user][column])) + 7'($signed(exponent[result_user][column]));
+    assign next_sum[column] = (result_kind != KIND_PROJ) ? 6'd0
+                            : (added > 7'sd31)            ? 6'd31
+                            : 6'(added);
   end
 
-  // E of each column from its gain at the end of its sweeps
-  assign exponent_load = entry_valid && !entry_scaled;
+  always_ff @(posedge entry_clk) begin
+    entry_scaled <= (result_kind == KIND_PROJ);
+    entry_user   <= result_user;
+    entry_usable <= usable;
+    entry_gain   <= result_gain;
+    entry_sum    <= next_sum;
+  end
+
+  // E of each column's next projection from its new gain. Only the
+  // projection after layer 0 scales a column down.
+  assign exponent_load = entry_valid;
 
   clock_gate u_exponent_gate (
     .clk         (clk),
@@ -247,19 +264,25 @@ module selector (
 
   always_ff @(posedge exponent_clk) begin
     for (int column = 0; column < 4; column++) begin
-      exponent[entry_user][column] <= 5'((7'sd29 - $signed({1'b0, gain_length(entry_gain[column])})) >>> 1);
+      logic signed [4:0] next;
+
+      next = 5'((7'sd29 - $signed({1'b0, gain_length(entry_gain[column])})) >>> 1);
+      if (entry_usable[column]) begin
+        exponent[entry_user][column]     <= (entry_scaled && next < 5'sd0) ? 5'd0 : next;
+        exponent_sum[entry_user][column] <= entry_sum[column];
+      end
     end
   end
 
-  // Ranking gains. A scaled column below the floor ranks as 0.
+  // ranking gains
   always_comb begin
     for (int column = 0; column < 4; column++) begin
       logic [5:0]  places;
 
-      places  = 6'($signed(entry_exponent[column]) * 2 + 8);
+      places  = 6'($signed(entry_sum[column]) * 2 + 8);
       if (!entry_scaled) begin
         entry_rank[column] = entry_gain[column];
-      end else if (entry_gain[column][36:18] == '0) begin
+      end else if ($signed(entry_sum[column]) > 6'sd18) begin
         entry_rank[column] = '0;
       end else begin
         entry_rank[column] = 37'({entry_gain[column], 8'd0} >> places);
@@ -1019,7 +1042,6 @@ module selector (
   assign unit_user    = candidate[5:2];
   assign unit_mode    = candidate[1:0];
 
-  // columns are scaled by the projection after layer 0 alone
-  assign proj_exponent = (layer_index == 4'd0) ? exponent[proj_user] : '0;
+  assign proj_exponent = exponent[proj_user];
 
 endmodule
