@@ -322,29 +322,31 @@ lies within one LSB of the whitened samples. There is no other floor, and
 section 2.6 alone decides whether a layer adds rate.
 
 Every basis vector keeps the norm of section 2.7. How orthogonal the basis
-vectors of one group are depends on how nearly parallel the accepted
-columns were. Let rho be the smallest share of its norm that an accepted
-column kept through one projection (the norm after it over the scaled norm
-before it). Within the rule for S of the interface specification:
+vectors of one group are depends on how nearly the accepted columns lay in
+the span of earlier layers. Let R_k be the share of its norm that the
+column of layer k still had when it was accepted, sqrt(g / g_0) with g its
+gain for ranking then and g_0 its gain at the end of its sweeps (R_0 = 1).
+Within the rule for S of the interface specification:
 
-.. list-table:: Orthogonality of basis vectors
+.. list-table:: Orthogonality of basis vectors, j < k
    :header-rows: 1
 
-   * - Columns
+   * - Layer k
      - |<v_j, v_k>| in units of 2^30
-   * - rho >= 1/32 for every accepted column
+   * - R_k >= 1/10
      - at most 0.01
-   * - rho < 1/32
-     - at most 2^-11 / rho
+   * - any R_k
+     - at most 2^-10 / R_k
 
-Columns with rho under 1/32 come from users whose channels correlate by
-more than about 0.999 at high gains. The loss there is that of a
-Gram-Schmidt orthogonalization in 16-bit words: each projection leaves a
-residue of about 2^-14 of a column along the earlier vectors, and a column
-that a projection shrinks by rho carries it forward 1/rho times larger.
-The figures are the largest that the model's random and searched groups
-reached with a margin (trakai_rla verification, section 1), not a proof.
-Since |pc| never exceeds the column's scaled norm times 8, pc fits its 19
+The loss is that of a Gram-Schmidt orthogonalization in 16-bit words. Each
+projection leaves up to a few LSB of a column of norm 2^13.5 or more along
+the vector it projected off (half an LSB in each of 64 values, adding up
+where that vector is flat), and once the column has shrunk to R of its
+norm that residue is 1/R times larger beside it. Columns with R under 1/10
+come from users or modes whose channels correlate by more than 0.995. The
+figures hold with a margin over the largest that the model's random and
+searched groups reached (trakai_rla verification, section 1), and are not
+a proof. Since |pc| never exceeds the column's scaled norm times 8, pc fits its 19
 bits and nothing saturates.
 Candidates that are no longer live are left alone.
 

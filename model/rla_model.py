@@ -374,8 +374,8 @@ def selection(gains, columns, users, shift, power):
 
     gains are the candidates' gains at the end of their sweeps. Returns a
     dict: 'layers' (one dict per layer with candidate, user, mode, gain, q,
-    r_m, shift, power and share, the smallest share of its norm that the
-    candidate kept through one projection, as a float), 'vectors', 'gains'
+    r_m, shift, power and share, the share of its norm at the end of its
+    sweeps that the candidate kept, as a float), 'vectors', 'gains'
     (the ranking gains after each
     accepted layer's projection), 'raw' (the scaled columns' gains alongside)
     and 'level' (mu, or None).
@@ -384,7 +384,6 @@ def selection(gains, columns, users, shift, power):
     ranking = list(gains)
     exponents = [scale_exponent(g) for g in gains]
     exponent_sums = [0] * len(gains)
-    shares = [1.0] * len(gains)
     columns = [list(col) for col in columns]
     live = [index < COLUMNS * users for index in range(len(gains))]
     scale = 2 * shift + 8
@@ -416,17 +415,15 @@ def selection(gains, columns, users, shift, power):
         vector = normalize(columns[best], r_m, norm_shift)
         layers.append({'candidate': best, 'user': best // COLUMNS,
                        'mode': best % COLUMNS, 'gain': ranking[best], 'q': q,
-                       'r_m': r_m, 'shift': norm_shift, 'share': shares[best]})
+                       'r_m': r_m, 'shift': norm_shift,
+                       'share': math.sqrt(ranking[best] / gains[best])})
         vectors.append(vector)
         if k == MAX_LAYERS - 1:
             break
 
         for index in range(len(gains)):
             if live[index]:
-                scaled = nominal_gain(raw[index], -exponents[index])
                 columns[index], raw[index] = project(columns[index], vector, exponents[index])
-                if scaled:
-                    shares[index] = min(shares[index], math.sqrt(raw[index] / scaled))
                 exponent_sums[index] += exponents[index]
                 ranking[index] = nominal_gain(raw[index], exponent_sums[index])
                 exponents[index] = scale_exponent(raw[index], first=False)
