@@ -14,9 +14,6 @@ import rla_model as model
 
 CASES = os.path.join(ROOT, 'tests', 'cases')
 
-# gain under which a scaled column ranks as 0
-SCALED_FLOOR = 1 << 18
-
 
 # --------------------------------------------------------------------------
 # Channels
@@ -26,9 +23,10 @@ def complex_gauss(rng):
     return complex(rng.gauss(0.0, 1.0), rng.gauss(0.0, 1.0)) / math.sqrt(2.0)
 
 
-def orthonormal(rng, length, count):
-    """count orthonormal complex vectors of the given length."""
-    basis = []
+def orthonormal(rng, length, count, first=None):
+    """count orthonormal complex vectors of the given length, the first of
+    them first if it is given."""
+    basis = [] if first is None else [first]
     while len(basis) < count:
         vector = [complex_gauss(rng) for _ in range(length)]
         for other in basis:
@@ -132,6 +130,35 @@ def noisy_group(rng, count, snr_db, noise_rms=64):
     return [noisy_user(rng, channel_rms, noise_rms) for _ in range(count)]
 
 
+def correlated_group(rng, count, snr_range, rank, noise=8192):
+    """count users whose channels share a common part of the given rank,
+    each at a correlation of 0.999 to 0.99994 with it and an SNR per beam
+    port drawn from snr_range, at noise level N. Samples that the SNR puts
+    beyond 16 bits are clipped."""
+    common = orthonormal(rng, 32, rank)
+    antennas = [[complex_gauss(rng) for _ in range(4)] for _ in range(rank)]
+    strengths = [1.0] + [rng.uniform(0.15, 1.0) for _ in range(rank - 1)]
+    norm = math.sqrt(sum(abs(a) ** 2 * s * s for gains, s in zip(antennas, strengths)
+                         for a in gains) / 4 / 32)
+    noise_rms = math.sqrt(noise / 2)
+    users = []
+    for _ in range(count):
+        rms = noise_rms * math.sqrt(2) * 10 ** (rng.uniform(*snr_range) / 20)
+        weight = math.sqrt(rng.uniform(0.999, 0.99994))
+        cols = []
+        for c in range(4):
+            col = []
+            for p in range(32):
+                h = sum(gains[c] * s * vector[p] for gains, s, vector
+                        in zip(antennas, strengths, common)) / norm
+                h = rms * (weight * h + math.sqrt(1 - weight * weight) * complex_gauss(rng))
+                col.append(quantize(h + complex(rng.gauss(0.0, noise_rms),
+                                                rng.gauss(0.0, noise_rms))))
+            cols.append(col)
+        users.append((noise, cols))
+    return users
+
+
 def identical_users(rng, count):
     """Users whose four columns are one and the same full-scale column."""
     col = [(rng.choice((32767, -32768)), rng.choice((32767, -32768))) for _ in range(32)]
@@ -213,15 +240,24 @@ def inner_product(v, w):
     return re, im
 
 
-def check_layers(name, result, power):
+def orthogonality_limit(layers):
+    """Largest |<v_j, v_k>| of a group, from the smallest share rho that an
+    accepted column kept through one projection."""
+    rho = min([layer['share'] for layer in layers] + [1.0])
+    return 0.01 if rho >= 1 / 32 else 2 ** -11 / rho
+
+
+def check_layers(name, result, power, within_rule=True):
     """Stop unless the layer powers share out POWER and the basis vectors
-    are orthonormal: |v|^2 within 1e-3 of 1 and |<v_j, v_k>| at most 0.01."""
+    are orthonormal: |v|^2 within 1e-3 of 1 and, for a group within the
+    shift rule, |<v_j, v_k>| within the limit that rho sets."""
     layers = result['layers']
     total = sum(layer['power'] for layer in layers)
     if layers and not power - len(layers) < total <= power:
         raise SystemExit('%s: layer powers add up to %d for a budget of %d'
                          % (name, total, power))
     unit = 1 << 30
+    limit = orthogonality_limit(layers) if within_rule else 1.0
     vectors = result['vectors']
     for k, v in enumerate(vectors):
         if abs(model.gain(v) - unit) * 1000 > unit:
@@ -229,9 +265,9 @@ def check_layers(name, result, power):
                              % (name, k, model.gain(v) / unit))
         for j in range(k):
             re, im = inner_product(vectors[j], v)
-            if (re * re + im * im) * 10000 > unit * unit:
-                raise SystemExit('%s: layers %d and %d have |<v_j, v_k>| = %.4f'
-                                 % (name, j, k, math.hypot(re, im) / unit))
+            if math.hypot(re, im) > limit * unit:
+                raise SystemExit('%s: layers %d and %d have |<v_j, v_k>| = %.4f over %.4f'
+                                 % (name, j, k, math.hypot(re, im) / unit, limit))
     return result
 
 
@@ -764,17 +800,41 @@ def column_for_step(rng, m, ports, low=0):
             return samples
 
 
-def overlapped_column(rng, base, share, floor_gain, ceiling_gain):
-    """Column along base whose part off base, once the column is scaled by
-    2^E, has a gain between floor_gain and ceiling_gain."""
-    expected = int(share * share * model.gain(base))
-    scaled = expected << (2 * max(0, model.scale_exponent(expected)))
-    scaled >>= 2 * max(0, -model.scale_exponent(expected))
-    target = math.exp(rng.uniform(math.log(floor_gain), math.log(ceiling_gain)))
-    off_rms = math.sqrt(target / scaled * expected / 64)
-    return [(max(-32768, min(32767, round(share * re + rng.gauss(0.0, off_rms)))),
-             max(-32768, min(32767, round(share * im + rng.gauss(0.0, off_rms)))))
-            for re, im in base]
+def nested_columns(rng, base, steps):
+    """Columns along base for layers 1, 2, ... that normalize with the
+    given m.
+
+    Column k also lies along the own parts of columns 1 to k-1 and has an
+    own part, so that every projection before it is taken shrinks it. The
+    share that the last of them leaves is drawn so that the column,
+    rescaled to a norm of about 2^14, lands in m's range. The earlier
+    shares keep the column under the one taken at that layer.
+    """
+    length = math.sqrt(model.gain(base))
+    directions = orthonormal(rng, 32, len(steps) + 1,
+                             [complex(re, im) / length for re, im in base])
+    taken = []
+    cols = []
+    for k, m in enumerate(steps):
+        low, high = step_gains(m)
+        target = math.exp(rng.uniform(math.log(low), math.log(high)))
+        amplitude = rng.uniform(0.6, 0.95) * length
+        shares = []
+        left = amplitude
+        for i in range(k):
+            shares.append(min(0.99, rng.uniform(0.3, 0.8) * taken[i] / left))
+            left *= shares[-1]
+        shares.append(min(0.99, math.sqrt(target) / (1 << 14)))
+        taken.append(left * shares[-1])
+
+        vector = [0j] * 32
+        for direction, share in zip(directions, shares):
+            vector = [v + amplitude * math.sqrt(1 - share * share) * d
+                      for v, d in zip(vector, direction)]
+            amplitude *= share
+        vector = [v + amplitude * d for v, d in zip(vector, directions[k + 1])]
+        cols.append([quantize(v) for v in vector])
+    return cols
 
 
 def normalized_layers(users, cfg):
@@ -811,25 +871,25 @@ def case_small_gains():
         found = [norm_step(model.gain(col)) for col in columns]
         if wanted is not None:
             if found[0] != wanted[0] or sorted(found[1:]) != sorted(wanted[1:]):
-                return False
-            if not all(model.gain(col) >= SCALED_FLOOR and step_sensitive(col)
-                       for col in columns[1:]):
-                return False
-        check_layers('small_gains group %d' % len(cfgs), result, cfg[2])
+                return None
+            if not all(step_sensitive(col) for col in columns[1:]):
+                return None
+        within_rule = all(max(noise, 1) << (2 * cfg[0]) >= 16 for noise, _ in users)
+        check_layers('small_gains group %d' % len(cfgs), result, cfg[2], within_rule)
         for k, (m, col) in enumerate(zip(found, columns)):
             steps[m] = steps.get(m, 0) + 1
-            if k > 0 and model.gain(col) >= SCALED_FLOOR:
+            if k > 0:
                 scaled_steps[m] = scaled_steps.get(m, 0) + 1
             if step_sensitive(col):
                 sensitive.add(m)
         cfgs.append(cfg)
         beats.extend(group_beats(users))
-        return True
+        return result
 
     # Shift 0 and noise 0 leave samples as they are. Layer 0 takes m from
-    # 0 to 3, and columns 1 to 3 lie along it with a part off it sized so
-    # that, scaled by 2^E and projected off layer 0, they normalize with m
-    # from 4 to 9.
+    # 0 to 3, and columns 1 to 3 lie along it and along each other, so that
+    # the projection before each is taken leaves it a share that
+    # normalizes with m from 4 to 9.
     wanted = ((0, 5, 7, 9), (1, 4, 6, 8), (2, 5, 7, 9), (3, 4, 6, 8))
     spans = (32, 12, 8, 4)
     lows = (24000, 12000, 0, 0)
@@ -837,14 +897,9 @@ def case_small_gains():
         ports = list(range(32))
         rng.shuffle(ports)
         base = sparse_user({0: column_for_step(rng, m, ports[:spans[m]], lows[m])})[0]
-        while True:
-            cols = [base]
-            for step in wanted[m][1:]:
-                floor_gain, ceiling_gain = step_gains(step)
-                cols.append(overlapped_column(rng, base, rng.uniform(0.5, 0.9),
-                                              max(floor_gain, SCALED_FLOOR), ceiling_gain))
-            if add([(0, cols)], (0, 0xFFFFFFFF, 0xFFFFFFFF), wanted[m]):
-                break
+        while not add([(0, [base] + nested_columns(rng, base, wanted[m][1:]))],
+                      (0, 0xFFFFFFFF, 0xFFFFFFFF), wanted[m]):
+            pass
 
     # Layer 0 with m from 10 to 13 at shift 0 and noise 0, then from 14 to
     # 18 at shift 7 and noise 1, which whiten a raw 128 w to w. The other
@@ -876,22 +931,30 @@ def case_small_gains():
     add([(log_uniform(rng, 4, 16), gauss_user(rng, 40)) for _ in range(2)],
         (4, 0, 0xFFFFFFFF))
 
-    # Two scaled columns off layer 0, one just over the gain floor and one
-    # just under it, so that the floor decides the layer count
-    ports = list(range(32))
-    rng.shuffle(ports)
-    base = sparse_user({0: column_for_step(rng, 2, ports[:8])})[0]
-    while True:
-        over = overlapped_column(rng, base, 0.8, 1.2 * SCALED_FLOOR, 1.8 * SCALED_FLOOR)
-        under = overlapped_column(rng, base, 0.7, 0.4 * SCALED_FLOOR, 0.8 * SCALED_FLOOR)
-        users = [(0, [base, over, under, [(0, 0)] * 32])]
-        result = group_result(users, (0, 0xFFFFFFFF, 0xFFFFFFFF))[2]
-        raw = result['raw']
-        layers = [layer['candidate'] for layer in result['layers']]
-        if (layers[:2] == [0, 1] and len(raw) > 1 and raw[0][1] >= SCALED_FLOOR
-                and (1 << 16) <= raw[1][2] < SCALED_FLOOR):
-            break
-    add(users, (0, 0xFFFFFFFF, 0xFFFFFFFF))
+    # Two users at noise 8192, the second the first plus an orthogonal part
+    # of 1/40 of its length (I 20500 and 19500 on the two halves of the
+    # ports against 20000): the part has a gain of 968, 30 dB, and adds
+    # rate as a second layer. With 20600 and 19400 it is 1/33 long.
+    cfg = (0, 0xFFFFFFFF, 0xFFFFFFFF)
+    zero = [(0, 0)] * 32
+    for upper, lower, powers in ((20500, 19500, None), (20600, 19400, [2497295187, 1797672107])):
+        users = [(8192, [[(20000, 0)] * 32, zero, zero, zero]),
+                 (8192, [[(upper, 0)] * 16 + [(lower, 0)] * 16, zero, zero, zero])]
+        layers = add(users, cfg)['layers']
+        if len(layers) != 2 or powers and [layer['power'] for layer in layers] != powers:
+            raise SystemExit('small_gains group %d: layers %s' % (
+                len(cfgs) - 1, [(layer['user'], layer['power']) for layer in layers]))
+
+    # Users whose channels share a common part at 40 dB and more per beam
+    # port, so that later layers are what the projections leave of nearly
+    # parallel columns. Noise 8192 meets the shift rule at S = 0.
+    shares = []
+    for count, snr, threshold, rank in ((15, (40.0, 50.0), 116, 1), (5, (55.0, 70.0), 344, 1),
+                                        (15, (40.0, 50.0), 116, 4), (5, (55.0, 70.0), 344, 4)):
+        result = add(correlated_group(rng, count, snr, rank), (0, threshold, 0xFFFFFFFF))
+        shares.extend(layer['share'] for layer in result['layers'])
+    if min(shares) >= 1 / 32:
+        raise SystemExit('small_gains: no correlated layer with a share under 1/32')
 
     missing = [m for m in range(19) if m not in steps]
     if missing:
@@ -902,8 +965,8 @@ def case_small_gains():
     blind = [m for m in range(18) if m not in sensitive]
     if blind:
         raise SystemExit('small_gains: no layer with m %s depends on its m' % blind)
-    print('small_gains: layers by m %s, scaled layers by m %s'
-          % (sorted(steps.items()), sorted(scaled_steps.items())))
+    print('small_gains: layers by m %s, scaled layers by m %s, smallest share %.4f'
+          % (sorted(steps.items()), sorted(scaled_steps.items()), min(shares)))
     write_case('small_gains', beats, cfgs)
 
 
