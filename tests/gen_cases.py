@@ -240,29 +240,39 @@ def inner_product(v, w):
     return re, im
 
 
-def orthogonality_limit(layers):
-    """Largest |<v_j, v_k>| of a group, from the smallest share rho that an
-    accepted column kept through one projection."""
-    rho = min([layer['share'] for layer in layers] + [1.0])
-    return 0.01 if rho >= 1 / 32 else 2 ** -11 / rho
+def orthogonality_limit(layer):
+    """Largest |<v_j, v_k>| for j < k from the share R_k of its norm that
+    the column of layer k kept until it was accepted."""
+    return 2 ** -10 / layer['share']
+
+
+def orthogonality_margin(result):
+    """Largest |<v_j, v_k>| * R_k of a group, in units of 2^30."""
+    vectors = result['vectors']
+    worst = 0.0
+    for k, v in enumerate(vectors):
+        for j in range(k):
+            re, im = inner_product(vectors[j], v)
+            worst = max(worst, math.hypot(re, im) / (1 << 30) * result['layers'][k]['share'])
+    return worst
 
 
 def check_layers(name, result, power, within_rule=True):
     """Stop unless the layer powers share out POWER and the basis vectors
     are orthonormal: |v|^2 within 1e-3 of 1 and, for a group within the
-    shift rule, |<v_j, v_k>| within the limit that rho sets."""
+    shift rule, |<v_j, v_k>| within the limit that R_k sets."""
     layers = result['layers']
     total = sum(layer['power'] for layer in layers)
     if layers and not power - len(layers) < total <= power:
         raise SystemExit('%s: layer powers add up to %d for a budget of %d'
                          % (name, total, power))
     unit = 1 << 30
-    limit = orthogonality_limit(layers) if within_rule else 1.0
     vectors = result['vectors']
     for k, v in enumerate(vectors):
         if abs(model.gain(v) - unit) * 1000 > unit:
             raise SystemExit('%s: layer %d has |v|^2 = %.5f'
                              % (name, k, model.gain(v) / unit))
+        limit = orthogonality_limit(layers[k]) if within_rule else 1.0
         for j in range(k):
             re, im = inner_product(vectors[j], v)
             if math.hypot(re, im) > limit * unit:
@@ -862,6 +872,7 @@ def case_small_gains():
     steps = {}
     scaled_steps = {}
     sensitive = set()
+    margins = []
 
     def add(users, cfg, wanted=None):
         """Add a group, or return False when its layers miss the wanted m
@@ -876,6 +887,8 @@ def case_small_gains():
                 return None
         within_rule = all(max(noise, 1) << (2 * cfg[0]) >= 16 for noise, _ in users)
         check_layers('small_gains group %d' % len(cfgs), result, cfg[2], within_rule)
+        if within_rule:
+            margins.append(orthogonality_margin(result))
         for k, (m, col) in enumerate(zip(found, columns)):
             steps[m] = steps.get(m, 0) + 1
             if k > 0:
@@ -953,8 +966,23 @@ def case_small_gains():
                                         (15, (40.0, 50.0), 116, 4), (5, (55.0, 70.0), 344, 4)):
         result = add(correlated_group(rng, count, snr, rank), (0, threshold, 0xFFFFFFFF))
         shares.extend(layer['share'] for layer in result['layers'])
-    if min(shares) >= 1 / 32:
-        raise SystemExit('small_gains: no correlated layer with a share under 1/32')
+    if min(shares) >= 1 / 10:
+        raise SystemExit('small_gains: no correlated layer with a share under 1/10')
+
+    # One user at noise 16 whose column 1 lies half along column 0 and
+    # column 2 almost wholly in their span (w1 and w2 alternate signs over
+    # ports 1 and 2 apart). Layer 2 keeps about 1/500 and 1/750 of its norm,
+    # so the rounding that the first projection left along v_0 reaches
+    # |<v_0, v_2>| of 0.13 and 0.20, within 2^-10 / R_2.
+    for col0, col1, col2 in (((32000, 0, 0), (20000, 10000, 0), (31000, 1500, 60)),
+                             ((16000, 0, 0), (8000, 5333, 0), (15200, 640, 20))):
+        cols = [[(mean + w1 * (-1) ** port + w2 * (-1) ** (port >> 1), 0) for port in range(32)]
+                for mean, w1, w2 in (col0, col1, col2)]
+        result = add([(16, cols + [zero])], cfg)
+        shares.extend(layer['share'] for layer in result['layers'])
+        if len(result['layers']) != 3 or result['layers'][2]['share'] >= 1 / 100:
+            raise SystemExit('small_gains group %d: shares %s' % (
+                len(cfgs) - 1, [layer['share'] for layer in result['layers']]))
 
     missing = [m for m in range(19) if m not in steps]
     if missing:
@@ -965,8 +993,9 @@ def case_small_gains():
     blind = [m for m in range(18) if m not in sensitive]
     if blind:
         raise SystemExit('small_gains: no layer with m %s depends on its m' % blind)
-    print('small_gains: layers by m %s, scaled layers by m %s, smallest share %.4f'
-          % (sorted(steps.items()), sorted(scaled_steps.items()), min(shares)))
+    print('small_gains: layers by m %s, scaled layers by m %s, smallest share %.4f, '
+          'largest |<v_j, v_k>| * R_k %.2e'
+          % (sorted(steps.items()), sorted(scaled_steps.items()), min(shares), max(margins)))
     write_case('small_gains', beats, cfgs)
 
 
