@@ -145,11 +145,11 @@ module dispatcher_tb;
   int          g_pairs       [MAX_GROUPS][16];
   bit [35:0]   g_flags       [MAX_GROUPS][16];
   bit [36:0]   g_gain        [MAX_GROUPS][16][4];
-  bit [19:0]   g_exponent    [MAX_GROUPS][16];
   int          l_candidate   [MAX_GROUPS][17];
   int          l_scale       [MAX_GROUPS][17];
   int          l_shift       [MAX_GROUPS][17];
   bit [3:0]    p_mask        [MAX_GROUPS][16][16];
+  bit [19:0]   p_exponent    [MAX_GROUPS][16][16];
   bit [36:0]   p_gain        [MAX_GROUPS][16][16][4];
   int          o_user        [MAX_GROUPS][16];
   int          o_mode        [MAX_GROUPS][16];
@@ -181,7 +181,6 @@ module dispatcher_tb;
         for (int c = 0; c < 4; c++) begin
           g_gain[g][u][c] = next_word();
         end
-        g_exponent[g][u] = next_word();
       end
       tables = (g_layers[g] < 15) ? g_layers[g] : 15;
       for (int k = 0; k < g_layers[g]; k++) begin
@@ -190,7 +189,8 @@ module dispatcher_tb;
         l_shift[g][k]     = int'(next_word());
         if (k < tables) begin
           for (int u = 0; u < g_users[g]; u++) begin
-            p_mask[g][k][u] = next_word();
+            p_mask[g][k][u]     = next_word();
+            p_exponent[g][k][u] = next_word();
             for (int c = 0; c < 4; c++) begin
               p_gain[g][k][u][c] = next_word();
             end
@@ -500,10 +500,10 @@ module dispatcher_tb;
         expect_equal(job_store[l], cg % 2, "PROJ job_store");
         expect_equal(job_load_v[l], !has_vector[l], $sformatf("lane %0d load_v", l));
 
-        // columns are scaled by the projection after layer 0 alone
+        // E of every column from the gain that its last GAIN or PROJ job left
         for (int c = 0; c < 4; c++) begin
           logic [4:0] exponent;
-          exponent = (k == 0) ? g_exponent[cg][u][5*c +: 5] : 5'd0;
+          exponent = p_exponent[cg][k][u][5*c +: 5];
           if (job_mask[l][c]) begin
             checks++;
             if (job_exponent[l][c] !== exponent) begin

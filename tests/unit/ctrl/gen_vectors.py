@@ -3,7 +3,7 @@
 # gen_vectors.py  dispatcher and selector vectors from the model
 # ==========================================================================
 
-"""Usage: gen_vectors.py basic|cap|floor OUT.hex"""
+"""Usage: gen_vectors.py basic|cap|scaled OUT.hex"""
 
 import os
 import random
@@ -24,20 +24,29 @@ MAGIC = 0x7C7A_0001
 
 def select_from_gains(gains, users, shift, power, next_gain):
     """The model's selection with the projection replaced by
-    next_gain(k, index, raw), which gives the measured gain of a live
-    candidate after layer k's projection from the one before it.
+    next_gain(k, index, raw, exponent, total), which gives the measured gain
+    of a live candidate after layer k's projection from the one before it,
+    the E of that projection and the sum of the E of the earlier ones.
 
-    Returns (layers, tables, speculative): layers as dicts, the measured
-    gains that the lanes return after each projection, and the candidate of
-    a layer refused by the stop test (the selector may normalize it before
-    the test is done), as (candidate, r_m, shift), or None.
+    Returns (layers, tables, exponents, speculative): layers as dicts, the
+    measured gains that the lanes return after each projection, the E of
+    every candidate in each projection, and the candidate of a layer refused
+    by the stop test (the selector may normalize it before the test is
+    done), as (candidate, r_m, shift), or None.
     """
     gains = list(gains) + [0] * (CANDIDATES - len(gains))
+    sums = [0] * CANDIDATES
+    exponents = []
 
     # Each column stands in as [index, raw gain].
-    def project(column, _vector, _exponent):
+    def project(column, _vector, exponent):
         index, raw = column
-        raw = next_gain(len(layers_so_far) - 1, index, raw)
+        k = len(layers_so_far) - 1
+        if len(exponents) == k:
+            exponents.append([None] * CANDIDATES)
+        exponents[k][index] = exponent
+        raw = next_gain(k, index, raw, exponent, sums[index])
+        sums[index] += exponent
         assert 0 <= raw < 1 << 37
         return [index, raw], raw
 
@@ -57,6 +66,8 @@ def select_from_gains(gains, users, shift, power, next_gain):
     layers = [{key: layer[key] for key in ('candidate', 'q', 'r_m', 'shift', 'power')}
               for layer in result['layers']]
     tables = result['raw']
+    # a projection with no live candidate left calls no PROJ job
+    exponents += [[None] * CANDIDATES for _ in range(len(tables) - len(exponents))]
 
     # The stop test refused the best live candidate, if one ranks above 0.
     speculative = None
@@ -69,7 +80,7 @@ def select_from_gains(gains, users, shift, power, next_gain):
             best = max(live, key=lambda index: (ranking[index], -index))
             if ranking[best] != 0:
                 speculative = (best,) + model.norm_factor(raw[best])
-    return layers, tables, speculative
+    return layers, tables, exponents, speculative
 
 
 def describe(group):
@@ -147,10 +158,11 @@ def column_group(name, user_cols, shift, threshold, power):
     reference = model.selection(gains, candidates, users, shift, power)
 
     # the testbench answers PROJ jobs from the model's tables
-    def next_gain(k, index, _old):
+    def next_gain(k, index, _old, _exponent, _total):
         return reference['raw'][k][index]
 
-    layers, tables, speculative = select_from_gains(gains, users, shift, power, next_gain)
+    layers, tables, exponents, speculative = select_from_gains(gains, users, shift, power,
+                                                                next_gain)
     assert len(layers) == len(reference['layers']), name
     for mine, theirs in zip(layers, reference['layers']):
         for key in ('candidate', 'q', 'r_m', 'shift', 'power'):
@@ -161,7 +173,7 @@ def column_group(name, user_cols, shift, threshold, power):
 
     return {'name': name, 'users': users, 'shift': shift, 'threshold': threshold,
             'power': power, 'flags': flags, 'gains': gains, 'layers': layers,
-            'tables': tables, 'speculative': speculative}
+            'tables': tables, 'exponents': exponents, 'speculative': speculative}
 
 
 def sparse_user(noise, shift, samples):
@@ -195,36 +207,31 @@ def random_flags(rng, sweeps):
 
 def gain_group(name, users, shift, power, flags, gains, next_gain):
     """Group record with chosen pair outcomes, gains and projected gains."""
-    layers, tables, speculative = select_from_gains(gains, users, shift, power, next_gain)
+    layers, tables, exponents, speculative = select_from_gains(gains, users, shift, power,
+                                                                next_gain)
     return {'name': name, 'users': users, 'shift': shift, 'threshold': 0,
             'power': power, 'flags': flags, 'gains': list(gains), 'layers': layers,
-            'tables': tables, 'speculative': speculative}
+            'tables': tables, 'exponents': exponents, 'speculative': speculative}
 
 
-def measured(rng, rank, exponent):
-    """A measured gain of a column scaled by 2^exponent whose ranking gain
-    is rank. Gains under 2^18 are drawn under 2^16, which ranks 0, and the
-    floor suite takes the band between."""
-    if exponent >= 0:
-        raw = (rank << (2 * exponent)) | rng.getrandbits(2 * exponent)
+def measured(rng, rank, total):
+    """A measured gain of a column scaled by 2^total whose ranking gain is
+    rank, with random bits below it."""
+    if total >= 0:
+        raw = (rank << (2 * total)) | rng.getrandbits(2 * total)
     else:
-        raw = rank >> (-2 * exponent)
-    raw = min(raw, (1 << 37) - 1)
-    if raw < 1 << 18:
-        raw = rng.randrange(1 << 16)
-    return raw
+        raw = rank >> (-2 * total)
+    return min(raw, (1 << 37) - 1)
 
 
-def projection(rng, gains, rule):
+def projection(rng, rule):
     """next_gain from a rule on ranking gains, rule(k, index, rank) giving
     the rank after layer k's projection."""
-    exponents = [model.scale_exponent(g) for g in gains]
-
-    def next_gain(k, index, raw):
-        rank = raw if k == 0 else model.nominal_gain(raw, exponents[index])
-        if k > 0 and rank == 0:
-            return raw
-        return measured(rng, rule(k, index, rank), exponents[index])
+    def next_gain(k, index, raw, exponent, total):
+        if raw == 0:
+            return 0
+        rank = model.nominal_gain(raw, total)
+        return measured(rng, rule(k, index, rank), total + exponent)
     return next_gain
 
 
@@ -239,6 +246,14 @@ def shrink(rng, low, high):
     return rule
 
 
+def fall(rng, bits):
+    """Projection stand-in that divides every ranking gain by 2^0 to
+    2^bits, spread evenly in the exponent."""
+    def rule(_k, _index, rank):
+        return int(rank / 2 ** rng.uniform(0, bits))
+    return rule
+
+
 def table(ranks):
     """Ranks after layer 0 from {index: rank}, others kept, then steady."""
     def rule(k, index, rank):
@@ -246,18 +261,19 @@ def table(ranks):
     return rule
 
 
-def raw_table(gains, raws):
+def raw_table(raws):
     """Measured gains after layer 0 from {index: raw}, exactly as given;
-    other live candidates keep their rank, and no gain changes later."""
+    other live candidates keep their rank, and no measured gain changes
+    later."""
     rng = random.Random(len(raws))
-    scaled = projection(rng, gains, steady)
+    scaled = projection(rng, steady)
 
-    def next_gain(k, index, raw):
+    def next_gain(k, index, raw, exponent, total):
         if k > 0:
             return raw
         if index in raws:
             return raws[index]
-        return scaled(k, index, raw)
+        return scaled(k, index, raw, exponent, total)
     return next_gain
 
 
@@ -304,56 +320,57 @@ def basic_suite():
     ranks = [1 << 20, 1 << 19, 1 << 18, 1 << 17]
     for power, name in ((1 << 20, 'stop_equal'), ((1 << 20) + 1, 'stop_above')):
         groups.append(gain_group(name, 1, 0, power, [random_flags(rng, 1)], ranks,
-                                 projection(rng, ranks, steady)))
+                                 projection(rng, steady)))
     ranks = [1 << 20, 1 << 18, 1 << 16, 0]
     for power, name in ((1 << 19, 'rising_equal'), ((1 << 19) + 1, 'rising_above')):
         groups.append(gain_group(name, 1, 0, power, [random_flags(rng, 1)], ranks,
-                                 projection(rng, ranks, table({1: 1 << 21}))))
+                                 projection(rng, table({1: 1 << 21}))))
 
     # A full budget on one layer
     groups.append(gain_group('full_budget', 1, 0, 0xFFFF_FFFF, [random_flags(rng, 1)],
-                             [5, 0, 0, 0], projection(rng, [5, 0, 0, 0], steady)))
+                             [5, 0, 0, 0], projection(rng, steady)))
 
     # Ranking against measured gains: candidate 1 measures the most and
     # ranks low (E = 9), candidates 4 and 5 tie in rank with 5 measuring
     # more, and the tie goes to 4 with its own gain normalized
     gains = [1 << 30, 1 << 10, 5000, 1 << 24, 1 << 26, (1 << 26) + 1, 3, 1 << 12]
     groups.append(gain_group('rank_order', 2, 1, 0xFFFF_FFFF, [random_flags(rng, 2)] * 2, gains,
-                             raw_table(gains, {1: 1 << 29, 2: 1 << 20, 3: 1 << 26,
+                             raw_table({1: 1 << 29, 2: 1 << 20, 3: 1 << 26,
                                                4: 1 << 28, 5: (1 << 28) + 3, 6: 0,
                                                7: 1 << 18})))
 
-    # The floor: 2^18 ranks, 2^16 - 1 ranks 0
+    # Small measured gains rank by g / 4^F: after E = 4, 2^18 ranks 2^10
+    # and 2^16 - 1 ranks 255
     gains = [1 << 28, 1 << 20, 1 << 20, 1 << 20]
-    groups.append(gain_group('floor_edges', 1, 0, 0xFFFF_FFFF, [random_flags(rng, 1)], gains,
-                             raw_table(gains, {1: 1 << 18, 2: (1 << 16) - 1, 3: 0})))
+    groups.append(gain_group('small_measured', 1, 0, 0xFFFF_FFFF, [random_flags(rng, 1)], gains,
+                             raw_table({1: 1 << 18, 2: (1 << 16) - 1, 3: 0})))
 
-    # Layer 0 at every m of normalization not reached later
-    for bits in list(range(32, 38)) + list(range(1, 18)):
+    # Layer 0 at every m of normalization
+    for bits in range(1, 38):
         first = rng.randrange(1 << (bits - 1), 1 << bits) if bits < 37 else 1 << 36
         gains = [first, first >> 1, first >> 3, rng.getrandbits(max(1, bits - 4))]
         groups.append(gain_group('length_%d' % bits, 1, rng.randint(0, 7), 0xFFFF_FFFF,
-                                 [random_flags(rng, 1)], gains, projection(rng, gains, steady)))
+                                 [random_flags(rng, 1)], gains, projection(rng, steady)))
 
     # Gains of every length from 1 to 37 bits, E from 14 to -4
     gains = [rng.randrange(1 << (bits - 1), 1 << bits) for bits in range(1, 38)] + [0, 1 << 36, 7]
     rng.shuffle(gains)
     groups.append(gain_group('every_length', 10, 2, 0xFFFF_FFFF,
                              [random_flags(rng, 1) for _ in range(10)], gains,
-                             projection(rng, gains, shrink(rng, 0.3, 1.0))))
+                             projection(rng, shrink(rng, 0.3, 1.0))))
 
     # every user at the sweep cap with random outcomes, and many equal gains
     flags = [random_flags(rng, rng.randint(1, 6)) for _ in range(16)]
     gains = [rng.choice([0, 1 << 30, 12345678, rng.getrandbits(37)]) for _ in range(64)]
     groups.append(gain_group('random_sweeps', 16, 1, 1 << 24, flags, gains,
-                             projection(rng, gains, shrink(rng, 0.2, 1.0))))
+                             projection(rng, shrink(rng, 0.2, 1.0))))
 
     # one slow user among users that converge in their first sweep
     flags = [[False] * 6 for _ in range(16)]
     flags[9] = [True] * 36
     gains = [rng.getrandbits(34) for _ in range(64)]
     groups.append(gain_group('slow_user', 16, 1, 1 << 16, flags, gains,
-                             projection(rng, gains, shrink(rng, 0.5, 0.99))))
+                             projection(rng, shrink(rng, 0.5, 0.99))))
 
     # users that all converge at once, and gains that make the last layers zero
     flags = [random_flags(rng, 2) for _ in range(5)]
@@ -362,7 +379,7 @@ def basic_suite():
     def fade(k, _index, rank):
         return 0 if k >= 3 else rank // 2
     groups.append(gain_group('zero_after_three', 5, 2, 1 << 28, flags, gains,
-                             projection(rng, gains, fade)))
+                             projection(rng, fade)))
 
     for _ in range(6):
         users = rng.randint(1, 16)
@@ -370,7 +387,7 @@ def basic_suite():
         gains = [rng.getrandbits(rng.randint(8, 37)) for _ in range(4 * users)]
         groups.append(gain_group('random_%d' % len(groups), users, rng.randint(0, 7),
                                  rng.getrandbits(rng.randint(1, 32)), flags, gains,
-                                 projection(rng, gains, shrink(rng, 0.1, 1.1))))
+                                 projection(rng, shrink(rng, 0.1, 1.1))))
 
     # every m of normalization, and every exponent in a PROJ job after layer 0
     reached = set()
@@ -402,16 +419,71 @@ def cap_suite():
     return groups
 
 
-def floor_suite():
-    """Measured gains of scaled columns from 2^16 to 2^18 - 1."""
+def layer_table(raws):
+    """next_gain from {(k, index): raw}, the measured gain after layer k's
+    projection; other candidates keep their measured gain."""
+    def next_gain(k, index, raw, _exponent, _total):
+        return raws.get((k, index), raw)
+    return next_gain
+
+
+def scaled_suite():
+    """Ranking by g / 4^F with E from every projection."""
     rng = random.Random(16)
     groups = []
+
+    # measured gains from 2^16 to 2^18 - 1 after E = 4, and after E = 0
+    # and 1 next to E = -1
     gains = [1 << 28, 1 << 20, 1 << 20, 1 << 20]
-    groups.append(gain_group('floor_band', 1, 0, 0xFFFF_FFFF, [random_flags(rng, 1)], gains,
-                             raw_table(gains, {1: 1 << 17, 2: 1 << 16, 3: (1 << 18) - 1})))
+    groups.append(gain_group('small_band', 1, 0, 0xFFFF_FFFF, [random_flags(rng, 1)], gains,
+                             raw_table({1: 1 << 17, 2: 1 << 16, 3: (1 << 18) - 1})))
     gains = [1 << 30, 1 << 28, 1 << 27, 3 << 25]
-    groups.append(gain_group('floor_band_e0', 1, 0, 0xFFFF_FFFF, [random_flags(rng, 1)], gains,
-                             raw_table(gains, {1: (1 << 17) + 5, 2: 1 << 28, 3: 0})))
+    groups.append(gain_group('small_band_e0', 1, 0, 0xFFFF_FFFF, [random_flags(rng, 1)], gains,
+                             raw_table({1: (1 << 17) + 5, 2: 1 << 28, 3: 0})))
+
+    # F = 18 still ranks a full 37-bit gain as 1, F = 19 ranks it 0.
+    # Candidates 1 and 2 start at gain 1 (E = 14), and the gains of 2^20 and
+    # 2^18 that layer 0's projection leaves give E = 4 and 5. Candidate 3
+    # takes layer 1 and leaves them both at 2^37 - 1.
+    gains = [1 << 36, 1, 1, 1 << 20]
+    raws = {(0, 1): 1 << 20, (0, 2): 1 << 18, (0, 3): 1 << 28,
+            (1, 1): (1 << 37) - 1, (1, 2): (1 << 37) - 1}
+    groups.append(gain_group('sum_edges', 1, 7, 0xFFFF_FFFF, [random_flags(rng, 1)], gains,
+                             layer_table(raws)))
+
+    # Equal measured gains of different F: candidate 2 has had E = 3 more
+    # than candidate 1 and ranks lower, candidate 1 is taken first
+    gains = [1 << 34, 1 << 22, 1 << 16, 1 << 30]
+    raws = {(0, 1): 1 << 25, (0, 2): 1 << 25, (0, 3): 1 << 20,
+            (1, 1): 1 << 28, (1, 2): 1 << 28}
+    groups.append(gain_group('sum_order', 1, 3, 0xFFFF_FFFF, [random_flags(rng, 1)], gains,
+                             layer_table(raws)))
+
+    # Projections that leave 2^-28 to all of the rank, so that later
+    # projections scale by E of 0 to 14 and zero columns saturate F
+    for index in range(8):
+        users = rng.randint(4, 16)
+        flags = [random_flags(rng, rng.randint(1, 3)) for _ in range(users)]
+        gains = [rng.choice([0, rng.getrandbits(rng.randint(1, 37))]) for _ in range(4 * users)]
+        groups.append(gain_group('deep_%d' % index, users, rng.randint(5, 7), 0xFFFF_FFFF,
+                                 flags, gains, projection(rng, fall(rng, 28))))
+
+    # every E in a PROJ job after layer 0, and sums beyond the saturation
+    reached = set()
+    for group in groups:
+        totals = [0] * CANDIDATES
+        for k, exponents in enumerate(group['exponents']):
+            for index, exponent in enumerate(exponents):
+                if exponent is not None:
+                    totals[index] += exponent
+                    if k > 0:
+                        reached.add('E = %d' % exponent)
+        if max(totals) > 31:
+            reached.add('F over 31')
+    missed = [name for name in ['E = %d' % e for e in range(15)] + ['F over 31']
+              if name not in reached]
+    if missed:
+        raise SystemExit('scaled suite misses ' + ', '.join(missed))
     return groups
 
 
@@ -432,8 +504,6 @@ def group_words(group):
         words.append(len(flags))
         words.append(sum(1 << index for index, flag in enumerate(flags) if flag))
         words.extend(group['gains'][4 * user:4 * user + 4])
-        words.append(sum((model.scale_exponent(g) & 0x1F) << (5 * column)
-                         for column, g in enumerate(group['gains'][4 * user:4 * user + 4])))
 
     live = [index < 4 * users for index in range(CANDIDATES)]
     for k, layer in enumerate(layers):
@@ -442,7 +512,11 @@ def group_words(group):
         if k < len(group['tables']):
             for user in range(users):
                 mask = sum(1 << column for column in range(4) if live[4 * user + column])
+                exponents = group['exponents'][k][4 * user:4 * user + 4]
                 words.append(mask)
+                words.append(sum((exponent & 0x1F) << (5 * column)
+                                 for column, exponent in enumerate(exponents)
+                                 if mask >> column & 1))
                 words.extend(group['tables'][k][4 * user + column] if mask >> column & 1 else 0
                              for column in range(4))
     if speculative:
@@ -453,7 +527,7 @@ def group_words(group):
 
 
 def main(argv):
-    suites = {'basic': basic_suite, 'cap': cap_suite, 'floor': floor_suite}
+    suites = {'basic': basic_suite, 'cap': cap_suite, 'scaled': scaled_suite}
     if len(argv) != 3 or argv[1] not in suites:
         print(__doc__)
         return 2

@@ -19,11 +19,11 @@ runs=(
   "basic +seed=2 +timing +stall=2"
   "cap +seed=3 +stall=3"
   "cap +seed=4 +timing"
-  "floor +seed=5"
+  "scaled +seed=5"
 )
 
 mkdir -p "$build"
-for suite in basic cap floor; do
+for suite in basic cap scaled; do
   python3 "$here/gen_vectors.py" "$suite" "$build/$suite.hex" > "$build/$suite.txt"
 done
 
