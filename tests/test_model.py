@@ -92,6 +92,60 @@ def smallest_shift(noise):
     return shift
 
 
+def complex_gauss(rng):
+    return complex(rng.gauss(0, 1), rng.gauss(0, 1)) / math.sqrt(2)
+
+
+def correlated_group(rng, count, snr_db, rank, noise=8192):
+    """count users whose channels share a common part of the given rank
+    across 32 beam ports, each at a correlation of 0.999 to 0.99994 with it
+    and an SNR per beam port drawn from snr_db, plus noise of level N."""
+    common = []
+    while len(common) < rank:
+        vector = [complex_gauss(rng) for _ in range(32)]
+        for other in common:
+            dot = sum(o.conjugate() * x for o, x in zip(other, vector))
+            vector = [x - dot * o for x, o in zip(vector, other)]
+        length = math.sqrt(sum(abs(x) ** 2 for x in vector))
+        common.append([x / length for x in vector])
+    antennas = [[complex_gauss(rng) for _ in range(4)] for _ in range(rank)]
+    strengths = [1.0] + [rng.uniform(0.15, 1.0) for _ in range(rank - 1)]
+    scale = math.sqrt(sum(abs(a) ** 2 * s * s for row, s in zip(antennas, strengths)
+                          for a in row) / 128)
+    noise_rms = math.sqrt(noise / 2)
+    users = []
+    for _ in range(count):
+        rms = noise_rms * math.sqrt(2) * 10 ** (rng.uniform(*snr_db) / 20)
+        weight = math.sqrt(rng.uniform(0.999, 0.99994))
+        cols = []
+        for c in range(4):
+            col = []
+            for p in range(32):
+                h = sum(row[c] * s * vector[p] for row, s, vector
+                        in zip(antennas, strengths, common)) / scale
+                h = rms * (weight * h + math.sqrt(1 - weight * weight) * complex_gauss(rng))
+                col.append((clipped(h.real + rng.gauss(0, noise_rms)),
+                            clipped(h.imag + rng.gauss(0, noise_rms))))
+            cols.append(col)
+        users.append((noise, cols))
+    return users
+
+
+def nested_user(col0, col1, col2):
+    """Raw columns of one user, each column (mean, w1, w2) on every port p
+    as I = mean + w1 (-1)^p + w2 (-1)^(p >> 1), column 3 zero."""
+    cols = [[(mean + w1 * (-1) ** p + w2 * (-1) ** (p >> 1), 0) for p in range(32)]
+            for mean, w1, w2 in (col0, col1, col2)]
+    return cols + [[(0, 0)] * 32]
+
+
+def share(result, k):
+    """R_k: the share of its norm at the end of its sweeps that the column
+    of layer k had when it was accepted."""
+    layer = result['layers'][k]
+    return math.sqrt(layer['gain'] / result['user_gains'][layer['candidate']])
+
+
 def inner_product(v, w):
     """|<v, w>| of two basis vectors, in units of 2^30."""
     re = sum(a_re * b_re + a_im * b_im for (a_re, a_im), (b_re, b_im) in zip(v, w))
@@ -119,6 +173,28 @@ def random_groups():
         users = noisy_group(rng, rng.randint(1, 16), rng.uniform(0, 30), noise)
         cfg = (shift, threshold, power)
         groups.append(('random group %d' % index, cfg, model.compute_group(users, *cfg)))
+    return tuple(groups)
+
+
+@functools.lru_cache(maxsize=None)
+def correlated_groups():
+    """(name, cfg, result) of groups of users at 40 dB and more per beam
+    port whose channels share a common part of rank 1 or 4, and of the
+    single users whose third layer lies almost wholly in the span of the
+    first two. Every group is within the shift rule."""
+    rng = random.Random(31)
+    groups = []
+    plans = ((15, (40, 50), 116), (5, (55, 70), 344), (10, (40, 60), 0), (3, (45, 65), 0xFFFFFFFF))
+    for index in range(12):
+        count, snr, threshold = plans[index % 4]
+        rank = (1, 4, 2)[index // 4]
+        cfg = (0, threshold, 0xFFFFFFFF)
+        users = correlated_group(rng, count, snr, rank)
+        groups.append(('correlated group %d' % index, cfg, model.compute_group(users, *cfg)))
+    cfg = (0, 0xFFFFFFFF, 0xFFFFFFFF)
+    for name, cols in (('nested user A', ((32000, 0, 0), (20000, 10000, 0), (31000, 1500, 60))),
+                       ('nested user B', ((16000, 0, 0), (8000, 5333, 0), (15200, 640, 20)))):
+        groups.append((name, cfg, model.compute_group([(16, nested_user(*cols))], *cfg)))
     return tuple(groups)
 
 
@@ -392,6 +468,7 @@ def test_unit_norm():
         users = [(0, sparse_user(samples))]
         groups.append(('sparse group %d' % index, cfg, model.compute_group(users, *cfg)))
     groups += random_groups()
+    groups += correlated_groups()
     found = failures_of(groups, check)
     assert not found, report(found, len(groups))
 
@@ -400,10 +477,11 @@ def test_orthogonal():
     def check(cfg, result):
         vectors = result['vectors']
         for k, v in enumerate(vectors):
+            limit = 2 ** -10 / share(result, k)
             for j in range(k):
-                if inner_product(vectors[j], v) > 0.01:
-                    return 'layers %d and %d at |<v_j, v_k>| = %.4f' % (
-                        j, k, inner_product(vectors[j], v))
+                if inner_product(vectors[j], v) > limit:
+                    return 'layers %d and %d at |<v_j, v_k>| = %.4f over %.4f (R_k %.4f)' % (
+                        j, k, inner_product(vectors[j], v), limit, share(result, k))
         return None
 
     groups = []
@@ -415,8 +493,35 @@ def test_orthogonal():
         groups.append(('identical full-scale users at N %d' % noise, cfg, result))
     groups += series('10 to 20 dB', random.Random(29), 16, (1, 4), (10, 20), (0, 256, 0xFFFFFFFF))
     groups += random_groups()
+    groups += correlated_groups()
     found = failures_of(groups, check)
     assert not found, report(found, len(groups))
+
+    # the correlated groups reach layers that kept under 1/10 of their norm
+    shares = [share(result, k) for _, _, result in correlated_groups()
+              for k in range(len(result['layers']))]
+    assert min(shares) < 0.1, min(shares)
+
+
+def test_added_rate():
+    # Two users at N 8192, the second the first plus an orthogonal part of
+    # 1/40 (I 20500 and 19500 against 20000) or 1/33 (20600 and 19400) of
+    # its length, which adds rate as a second layer
+    cfg = (0, 0xFFFFFFFF, 0xFFFFFFFF)
+    zero = [(0, 0)] * 32
+    found = []
+    for upper, lower in ((20500, 19500), (20600, 19400)):
+        users = [(8192, [[(20000, 0)] * 32, zero, zero, zero]),
+                 (8192, [[(upper, 0)] * 16 + [(lower, 0)] * 16, zero, zero, zero])]
+        layers = model.compute_group(users, *cfg)['layers']
+        found.append([(layer['user'], layer['mode'], layer['power']) for layer in layers])
+    assert len(found[0]) == 2, found[0]
+    assert found[1] == [(1, 0, 2497295187), (0, 0, 1797672107)], found[1]
+
+    # the third layer of each nested user keeps 1/500 and 1/750 of its norm
+    # and still adds rate
+    for name, _, result in correlated_groups()[-2:]:
+        assert len(result['layers']) == 3, (name, len(result['layers']))
 
 
 def test_selection_stops():
