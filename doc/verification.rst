@@ -16,10 +16,99 @@ runs the model and writes each case folder under ``tests/cases/`` (input
 beats, register settings, expected output beats, group boundaries). The
 generator checks that each case reaches what it is for, for example 16
 layers and 576 rotations in every workload group, and stops otherwise.
-``tests/test_model.py`` checks the model against floating point (16
-checks: CORDIC against the trigonometric functions, orthogonality after
-Jacobi, gains against a float SVD, unit basis vectors, water-filling sums,
+``tests/test_model.py`` checks the model against floating point and the
+specification's figures (21 checks: CORDIC against the trigonometric
+functions, orthogonality after Jacobi, gains against a float SVD, unit and
+orthogonal basis vectors, water-filling sums, layers that add rate,
 framing).
+
+1.1 Layer count and orthogonality
+---------------------------------
+
+Case ``small_gains`` holds, beside the normalization steps m of
+specification section 2.7, the groups in which the projection of section
+2.8 decides the layer count or how orthogonal the basis vectors are. Each
+is checked by the generator, and the first three rows also by
+``test_added_rate`` of ``tests/test_model.py``. Every group has S = 0,
+the budget at 0xFFFFFFFF and column 3 of every user zero, as the table
+below gives.
+
+.. list-table:: Projection groups of case small_gains
+   :header-rows: 1
+
+   * - Users
+     - Columns and settings
+     - Reached
+   * - 2 at N 8192
+     - Column 0 only, user 0 at I 20000 on every port, user 1 at I 20500 on
+       ports 0 to 15 and 19500 on ports 16 to 31; THRESHOLD 0xFFFFFFFF
+     - 2 layers (the part of user 1 orthogonal to user 0 has a gain of 968)
+   * - 2 at N 8192
+     - As above with 20600 and 19400
+     - Powers 2,497,295,187 and 1,797,672,107
+   * - 15 and 5 at N 8192, two groups each
+     - Channels sharing a part of rank 1 or 4 at a correlation of 0.999 to
+       0.99994, 40 to 50 dB per beam port with THRESHOLD 116 and 55 to
+       70 dB with THRESHOLD 344
+     - 10 to 16 layers, some with R_k under 1/10
+   * - 1 at N 16, two groups
+     - Column c at I = a_c + b_c (-1)^p + d_c (-1)^(p >> 1) on port p, with
+       (a, b, d) of (32000, 0, 0), (20000, 10000, 0), (31000, 1500, 60) and
+       (16000, 0, 0), (8000, 5333, 0), (15200, 640, 20); THRESHOLD
+       0xFFFFFFFF
+     - 3 layers, |<v_0, v_2>| = 0.132 at R_2 = 0.0020 and 0.196 at
+       R_2 = 0.0013
+
+For every group within the shift rule of the interface specification, the
+generator and ``test_orthogonal`` hold every pair j < k to
+|<v_j, v_k>| <= 2^-10 / R_k, with R_k = sqrt(g / g_0) of layer k taken
+from the gains as section 2.8 defines it, and ``test_unit_norm`` holds
+|v|^2 within 10^-3 of 1. Both run on 150 random groups of 1 to 16 users at
+0 to 30 dB and on 14 groups at 40 dB and more: twelve of 3 to 15 users
+with a common part of rank 1, 2 or 4 at 40 to 70 dB, and the two single
+users above. The largest |<v_j, v_k>| * R_k that they reach is given
+below.
+
+.. list-table:: Largest orthogonality figure of the model's groups
+   :header-rows: 1
+
+   * - Groups
+     - Pairs j < k
+     - Layers with R_k < 1/10
+     - Largest |<v_j, v_k>| * R_k
+   * - 150 random groups, ``tests/test_model.py``
+     - 3,306
+     - 0
+     - 2.4e-4
+   * - 14 groups at 40 dB and more, ``tests/test_model.py``
+     - 990
+     - 42
+     - 8.4e-4 (layers 0 and 5 at R_5 = 0.88)
+   * - Case ``small_gains``, groups within the shift rule
+     -
+     -
+     - 3.6e-4
+
+The figure of section 2.8 (2^-10 = 9.8e-4) is therefore met by the groups
+of the tests, with 14% to spare at the closest. A search over further random
+groups of the same kind, outside the repository, exceeds it. Over 32,163
+groups of 1 to 16 users at 30 to 80 dB, ``correlated_group`` of
+``tests/test_model.py`` with S = 0 and THRESHOLD 0, 16, 116, 344 or
+0xFFFFFFFF reached |<v_j, v_k>| * R_k of up to 5.9e-3, the largest with j = 0.
+The worst was three users at 69 to 70 dB (seed 2287267254, rank 1,
+THRESHOLD 116) with |<v_0, v_8>| = 0.0119 at R_8 = 0.50, over both rows
+of the table in section 2.8. Two users at 46.5 to 49.4 dB (seed
+3677772326, rank 1, THRESHOLD 16) reach |<v_0, v_5>| = 0.0020 at
+R_5 = 0.79, 1.6 times the figure. These groups are not in the tests, and
+the figure is open.
+
+Against the model of release 3.0, ``test_added_rate`` fails (the first
+pair of users gives 1 layer and each single user 2) and ``test_orthogonal``
+fails on one correlated group (|<v_0, v_5>| = 0.0013 against 0.0011 at
+R_5 = 0.88). The powers of the second row are the same there, and
+``test_unit_norm`` passes, because that model kept every basis vector at
+unit norm. The sign-off command's bench, coverage and mutant checks have
+not been run on these cases, nor has the selector's netlist.
 
 2 Top-level testbench
 =====================
@@ -66,7 +155,8 @@ with the case's expected beats, and ends each run with ``BENCH PASS``.
    * - ``early_stop``
      - early_stop, powers, small_gains
      - Water-filling stops after 0 to 3 layers (R13); powers on every bit
-       and within the budget; every normalization shift m of section 2.7
+       and within the budget; every normalization shift m of section 2.7;
+       the projection groups of section 1.1
    * - ``mixed``
      - mixed, rounding
      - All-zero and full-scale users, every shift, whitening values on
@@ -280,7 +370,10 @@ the RTL without assertions, so both survive there.
 Each unit has its own bench, run by its ``run.sh`` through ``make unit``:
 the lane (``tests/unit/lane``, every job kind bit-exact against the model),
 the crossbar (``tests/unit/xbar``), the dispatcher and selector
-(``tests/unit/ctrl``), ingest, output and the configuration slave
+(``tests/unit/ctrl``, which also checks the E of every column in every
+PROJ job and the ranking by g / 4^F of specification section 2.8, with
+measured gains down to 0 and sums of E up to the register's saturation),
+ingest, output and the configuration slave
 (``tests/unit/top``), and the whole block through scan shift and a restart
 (``tests/unit/modes``). The assertions of the RTL are off while
 ``scan_en`` or ``test_mode`` is high and live again as soon as both are
