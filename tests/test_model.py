@@ -379,16 +379,18 @@ def test_projection():
         if g == 0:
             continue
 
-        # unscaled, as after every layer but the first
-        if g >= 1 << 26:
+        # E = 0, which later projections take from a gain of 2^27 or more
+        if g >= 1 << 27:
+            assert model.scale_exponent(g, first=False) == 0
             new_col, new_g = model.project(col, v)
             assert new_g == model.gain(new_col)
             assert new_g <= g + 64
             assert correlation(v, new_col) < 2e-3, correlation(v, new_col)
 
-        # scaled by 2^E, as after layer 0
+        # scaled by 2^E, as after layer 0, and never down after later layers
         exponent = model.scale_exponent(g)
         assert -4 <= exponent <= 14
+        assert model.scale_exponent(g, first=False) == max(0, exponent)
         new_col, new_g = model.project(col, v, exponent)
         assert 2 ** 27 <= g * 4.0 ** exponent < 2 ** 29, (g, exponent)
         assert new_g <= g * 4.0 ** exponent * (1 + 1e-3), (g, exponent, new_g)
