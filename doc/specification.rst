@@ -319,34 +319,42 @@ projection, about half an LSB a value, stays a part in 2^14 of the column
 however far earlier projections have shrunk it. A candidate ranks as 0 only
 when its gain in that unit rounds to 0, that is, when what is left of it
 lies within one LSB of the whitened samples. There is no other floor, and
-section 2.6 alone decides whether a layer adds rate.
+section 2.6 alone decides whether a layer adds rate. Note that a candidate
+lying wholly in the span of the accepted layers keeps the rounding of its
+projections, whose gain can pass that test: inputs whose columns are exact
+integer combinations of other columns (N = 1, S from 2 to 5) have given
+such a layer about 1% of the budget.
 
 Every basis vector keeps the norm of section 2.7. How orthogonal the basis
 vectors of one group are depends on how nearly the accepted columns lay in
-the span of earlier layers. Let R_k be the share of its norm that the
-column of layer k still had when it was accepted, sqrt(g / g_0) with g its
-gain for ranking then and g_0 its gain at the end of its sweeps (R_0 = 1).
-Within the rule for S of the interface specification:
+the span of earlier layers. Let R_i be the share of its norm that the
+column of layer i still had when it was accepted, sqrt(g / g_0) with g its
+gain for ranking then and g_0 its gain at the end of its sweeps (R_0 = 1),
+and R_min,k the smallest R_i of layers 0 to k. Within the rule for S of
+the interface specification:
 
 .. list-table:: Orthogonality of basis vectors, j < k
    :header-rows: 1
 
-   * - Layer k
+   * - Layers 0 to k
      - |<v_j, v_k>| in units of 2^30
-   * - R_k >= 1/10
+   * - R_min,k >= 1/10
      - at most 0.01
-   * - any R_k
-     - at most 2^-10 / R_k
+   * - any R_min,k
+     - at most 2^-10 / R_min,k
 
 The loss is that of a Gram-Schmidt orthogonalization in 16-bit words. Each
 projection leaves up to a few LSB of a column of norm 2^13.5 or more along
 the vector it projected off (half an LSB in each of 64 values, adding up
-where that vector is flat), and once the column has shrunk to R of its
-norm that residue is 1/R times larger beside it. Columns with R under 1/10
-come from users or modes whose channels correlate by more than 0.995. The
-figures hold with a margin over the largest that the model's random and
-searched groups reached (trakai_rla verification, section 1), and are not
-a proof. Since |pc| never exceeds the column's scaled norm times 8, pc fits its 19
+where that vector is flat). Once the column has shrunk to R of its norm,
+that residue is 1/R times larger beside it, and a basis vector tilted so
+passes its tilt on to every column later projected off it. Layers with R
+under 1/10 come from users or modes whose channels correlate by more than
+0.995. The figures hold with a margin over the largest that the model's
+random and searched groups reached (trakai_rla verification, section 1.1),
+and are not a proof.
+
+Since |pc| never exceeds the column's scaled norm times 8, pc fits its 19
 bits and nothing saturates.
 Candidates that are no longer live are left alone.
 

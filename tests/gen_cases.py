@@ -240,27 +240,33 @@ def inner_product(v, w):
     return re, im
 
 
-def orthogonality_limit(layer):
-    """Largest |<v_j, v_k>| for j < k from the share R_k of its norm that
-    the column of layer k kept until it was accepted."""
-    return 2 ** -10 / layer['share']
+def smallest_share(layers, k):
+    """R_min,k: the smallest share of its norm that the column of any layer
+    up to k kept until it was accepted."""
+    return min(layer['share'] for layer in layers[:k + 1])
+
+
+def orthogonality_limit(layers, k):
+    """Largest |<v_j, v_k>| for j < k."""
+    return 2 ** -10 / smallest_share(layers, k)
 
 
 def orthogonality_margin(result):
-    """Largest |<v_j, v_k>| * R_k of a group, in units of 2^30."""
+    """Largest |<v_j, v_k>| * R_min,k of a group, in units of 2^30."""
     vectors = result['vectors']
     worst = 0.0
     for k, v in enumerate(vectors):
         for j in range(k):
             re, im = inner_product(vectors[j], v)
-            worst = max(worst, math.hypot(re, im) / (1 << 30) * result['layers'][k]['share'])
+            worst = max(worst, math.hypot(re, im) / (1 << 30)
+                        * smallest_share(result['layers'], k))
     return worst
 
 
 def check_layers(name, result, power, within_rule=True):
     """Stop unless the layer powers share out POWER and the basis vectors
     are orthonormal: |v|^2 within 1e-3 of 1 and, for a group within the
-    shift rule, |<v_j, v_k>| within the limit that R_k sets."""
+    shift rule, |<v_j, v_k>| within the limit that R_min,k sets."""
     layers = result['layers']
     total = sum(layer['power'] for layer in layers)
     if layers and not power - len(layers) < total <= power:
@@ -272,7 +278,7 @@ def check_layers(name, result, power, within_rule=True):
         if abs(model.gain(v) - unit) * 1000 > unit:
             raise SystemExit('%s: layer %d has |v|^2 = %.5f'
                              % (name, k, model.gain(v) / unit))
-        limit = orthogonality_limit(layers[k]) if within_rule else 1.0
+        limit = orthogonality_limit(layers, k) if within_rule else 1.0
         for j in range(k):
             re, im = inner_product(vectors[j], v)
             if math.hypot(re, im) > limit * unit:
@@ -994,7 +1000,7 @@ def case_small_gains():
     if blind:
         raise SystemExit('small_gains: no layer with m %s depends on its m' % blind)
     print('small_gains: layers by m %s, scaled layers by m %s, smallest share %.4f, '
-          'largest |<v_j, v_k>| * R_k %.2e'
+          'largest |<v_j, v_k>| * R_min,k %.2e'
           % (sorted(steps.items()), sorted(scaled_steps.items()), min(shares), max(margins)))
     write_case('small_gains', beats, cfgs)
 

@@ -146,6 +146,11 @@ def share(result, k):
     return math.sqrt(layer['gain'] / result['user_gains'][layer['candidate']])
 
 
+def smallest_share(result, k):
+    """R_min,k: the smallest R_i of layers 0 to k."""
+    return min(share(result, i) for i in range(k + 1))
+
+
 def inner_product(v, w):
     """|<v, w>| of two basis vectors, in units of 2^30."""
     re = sum(a_re * b_re + a_im * b_im for (a_re, a_im), (b_re, b_im) in zip(v, w))
@@ -479,11 +484,11 @@ def test_orthogonal():
     def check(cfg, result):
         vectors = result['vectors']
         for k, v in enumerate(vectors):
-            limit = 2 ** -10 / share(result, k)
+            limit = 2 ** -10 / smallest_share(result, k)
             for j in range(k):
                 if inner_product(vectors[j], v) > limit:
-                    return 'layers %d and %d at |<v_j, v_k>| = %.4f over %.4f (R_k %.4f)' % (
-                        j, k, inner_product(vectors[j], v), limit, share(result, k))
+                    return 'layers %d and %d at |<v_j, v_k>| = %.4f over %.4f (R_min,k %.4f)' % (
+                        j, k, inner_product(vectors[j], v), limit, smallest_share(result, k))
         return None
 
     groups = []
