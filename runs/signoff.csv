@@ -18,20 +18,20 @@ trakai_rla,wire_length_um,740048
 trakai_rla_1150,bench_cycles,56021
 trakai_rla_1150,bench_group_cycles,56021
 trakai_rla_1150,bench_lanes,3
-trakai_rla_1150,cell_area_um2,15690.7
+trakai_rla_1150,cell_area_um2,16106
 trakai_rla_1150,core_area_um2,45121.4
 trakai_rla_1150,die_area_um2,46063.1
 trakai_rla_1150,excepted_endpoints,0
 trakai_rla_1150,exceptions,2
 trakai_rla_1150,group_cycles_at_four_lanes,42015.8
 trakai_rla_1150,group_time_ns,48682.2
-trakai_rla_1150,hold_slack_ns,0.009199
+trakai_rla_1150,hold_slack_ns,0.009418
 trakai_rla_1150,period_ns,0.869
-trakai_rla_1150,power_mw,74.6201
-trakai_rla_1150,setup_slack_ns,0.021543
-trakai_rla_1150,synth_cells,93959
-trakai_rla_1150,timed_endpoints,104604
-trakai_rla_1150,wire_length_um,815449
+trakai_rla_1150,power_mw,74.7244
+trakai_rla_1150,setup_slack_ns,0.019011
+trakai_rla_1150,synth_cells,97411
+trakai_rla_1150,timed_endpoints,106935
+trakai_rla_1150,wire_length_um,838518
 trakai_rla_eco,bench_cycles,56053
 trakai_rla_eco,bench_group_cycles,56053
 trakai_rla_eco,bench_lanes,3
