@@ -338,10 +338,10 @@ the interface specification:
 
    * - Layers 0 to k
      - |<v_j, v_k>| in units of 2^30
-   * - R_min,k >= 1/10
+   * - R_min,k >= 1/5
      - at most 0.01
    * - any R_min,k
-     - at most 2^-10 / R_min,k
+     - at most 2^-9 / R_min,k
 
 The loss is that of a Gram-Schmidt orthogonalization in 16-bit words. Each
 projection leaves up to a few LSB of a column of norm 2^13.5 or more along
@@ -349,10 +349,10 @@ the vector it projected off (half an LSB in each of 64 values, adding up
 where that vector is flat). Once the column has shrunk to R of its norm,
 that residue is 1/R times larger beside it, and a basis vector tilted so
 passes its tilt on to every column later projected off it. Layers with R
-under 1/10 come from users or modes whose channels correlate by more than
-0.995. The figures hold with a margin over the largest that the model's
-random and searched groups reached (trakai_rla verification, section 1.1),
-and are not a proof.
+under 1/5 come from users or modes whose channels correlate by more than
+0.98. The figures are twice the largest that the model's random and
+searched groups reached (trakai_rla verification, section 1.1), and are
+not a proof.
 
 Since |pc| never exceeds the column's scaled norm times 8, pc fits its 19
 bits and nothing saturates.

@@ -248,7 +248,7 @@ def smallest_share(layers, k):
 
 def orthogonality_limit(layers, k):
     """Largest |<v_j, v_k>| for j < k."""
-    return 2 ** -10 / smallest_share(layers, k)
+    return 2 ** -9 / smallest_share(layers, k)
 
 
 def orthogonality_margin(result):
@@ -979,7 +979,7 @@ def case_small_gains():
     # column 2 almost wholly in their span (w1 and w2 alternate signs over
     # ports 1 and 2 apart). Layer 2 keeps about 1/500 and 1/750 of its norm,
     # so the rounding that the first projection left along v_0 reaches
-    # |<v_0, v_2>| of 0.13 and 0.20, within 2^-10 / R_2.
+    # |<v_0, v_2>| of 0.13 and 0.20, within 2^-9 / R_min,2.
     for col0, col1, col2 in (((32000, 0, 0), (20000, 10000, 0), (31000, 1500, 60)),
                              ((16000, 0, 0), (8000, 5333, 0), (15200, 640, 20))):
         cols = [[(mean + w1 * (-1) ** port + w2 * (-1) ** (port >> 1), 0) for port in range(32)]

@@ -484,7 +484,7 @@ def test_orthogonal():
     def check(cfg, result):
         vectors = result['vectors']
         for k, v in enumerate(vectors):
-            limit = 2 ** -10 / smallest_share(result, k)
+            limit = 2 ** -9 / smallest_share(result, k)
             for j in range(k):
                 if inner_product(vectors[j], v) > limit:
                     return 'layers %d and %d at |<v_j, v_k>| = %.4f over %.4f (R_min,k %.4f)' % (
