@@ -51,17 +51,17 @@ trakai_rla_eco,wire_length_um,740205
 trakai_rla_rect,bench_cycles,56021
 trakai_rla_rect,bench_group_cycles,56021
 trakai_rla_rect,bench_lanes,3
-trakai_rla_rect,cell_area_um2,15705.6
+trakai_rla_rect,cell_area_um2,16049.8
 trakai_rla_rect,core_area_um2,30639
 trakai_rla_rect,die_area_um2,31415.8
 trakai_rla_rect,excepted_endpoints,0
 trakai_rla_rect,exceptions,2
 trakai_rla_rect,group_cycles_at_four_lanes,42015.8
 trakai_rla_rect,group_time_ns,48682.2
-trakai_rla_rect,hold_slack_ns,0.00895
+trakai_rla_rect,hold_slack_ns,0.009118
 trakai_rla_rect,period_ns,0.869
-trakai_rla_rect,power_mw,74.0806
-trakai_rla_rect,setup_slack_ns,0.010195
-trakai_rla_rect,synth_cells,93959
-trakai_rla_rect,timed_endpoints,104607
-trakai_rla_rect,wire_length_um,726712
+trakai_rla_rect,power_mw,74.0048
+trakai_rla_rect,setup_slack_ns,0.009948
+trakai_rla_rect,synth_cells,97411
+trakai_rla_rect,timed_endpoints,106938
+trakai_rla_rect,wire_length_um,741367
