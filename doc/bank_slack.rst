@@ -7,7 +7,7 @@ trakai_rla slack by bank
 ========================
 
 This table was written by ``scripts/bank_slack.tcl`` (``make signoff``)
-from the L's sign-off run r15 of commit f16f852 (``clk`` at 869 ps) and
+from the L's sign-off run r16 of commit 1f81f93 (``clk`` at 869 ps) and
 copied here unchanged.
 
 The table below gives, for each column bank and basis store, the worst setup
@@ -29,95 +29,95 @@ figure is an estimate.
      - Hold at SRAM inputs (FF)
      - Hold cells
    * - Bank 0
-     - 273.3
-     - 152.6
-     - 28.4
+     - 219.8
+     - 81.1
+     - 50.7
      - 0
    * - Bank 1
-     - 292.9
-     - 132.7
-     - 21.9
+     - 246.5
+     - 153.4
+     - 45.2
      - 0
    * - Bank 2
-     - 273.7
-     - 170.7
-     - 23.4
+     - 204.4
+     - 241.6
+     - 49.2
      - 0
    * - Bank 3
-     - 282.1
-     - 165.4
-     - 22.7
+     - 241.3
+     - 149.9
+     - 46.9
      - 0
    * - Bank 4
-     - 290.2
-     - 231.1
-     - 9.9
-     - 9
+     - 233.5
+     - 148.6
+     - 41.7
+     - 0
    * - Bank 5
-     - 312.1
-     - 173.3
-     - 31.0
+     - 261.1
+     - 142.7
+     - 44.9
      - 0
    * - Bank 6
-     - 290.4
-     - 152.3
-     - 10.7
-     - 6
+     - 277.0
+     - 146.1
+     - 42.0
+     - 0
    * - Bank 7
-     - 328.2
-     - 145.0
-     - 11.3
-     - 49
+     - 261.5
+     - 159.8
+     - 46.6
+     - 0
    * - Bank 8
-     - 138.0
-     - 148.2
-     - 13.2
-     - 9
+     - 227.3
+     - 202.4
+     - 27.4
+     - 0
    * - Bank 9
-     - 132.3
-     - 227.0
-     - 28.6
+     - 214.5
+     - 142.8
+     - 16.7
      - 0
    * - Bank 10
-     - 141.3
-     - 175.7
-     - 9.2
-     - 1
+     - 176.3
+     - 260.2
+     - 26.3
+     - 0
    * - Bank 11
-     - 156.3
-     - 177.5
-     - 10.5
-     - 20
+     - 204.6
+     - 176.9
+     - 19.3
+     - 0
    * - Bank 12
-     - 119.9
-     - 182.7
-     - 33.8
+     - 167.0
+     - 158.8
+     - 45.8
      - 0
    * - Bank 13
-     - 109.9
-     - 173.3
-     - 38.8
+     - 167.8
+     - 129.0
+     - 44.9
      - 0
    * - Bank 14
-     - 126.3
-     - 135.8
-     - 32.8
+     - 166.9
+     - 193.5
+     - 48.6
      - 0
    * - Bank 15
-     - 115.4
-     - 122.2
-     - 42.9
+     - 156.4
+     - 167.2
+     - 43.8
      - 0
    * - Basis 0
-     - 247.5
-     - 175.0
-     - 9.6
-     - 24
+     - 262.0
+     - 186.7
+     - 22.8
+     - 10
    * - Basis 1
-     - 245.4
-     - 191.8
-     - 9.6
-     - 34
+     - 303.0
+     - 165.8
+     - 23.8
+     - 0
 
 The next table gives, for each column bank and basis store, the worst setup
 slack at SS and hold slack at FF of each stage of the read pipeline
@@ -142,810 +142,810 @@ input register.
    * - Bank 0
      - request reg to bank_req
      - 
-     - 273.3
-     - 29.0
+     - 219.8
+     - 28.1
    * - Bank 0
      - bank_req to SRAM
      - 
-     - 528.9
-     - 28.4
+     - 449.4
+     - 50.7
    * - Bank 0
      - SRAM to bank_rd
      - 
-     - 537.6
-     - 22.4
+     - 542.8
+     - 25.1
    * - Bank 0
      - bank_rd to ret
      - 0
-     - 228.2
-     - 75.8
+     - 185.9
+     - 73.2
    * - Bank 0
      - bank_rd to ret
      - 1
-     - 152.6
-     - 42.2
+     - 185.5
+     - 43.2
    * - Bank 0
      - bank_rd to ret
      - 2
-     - 180.7
-     - 85.5
+     - 273.9
+     - 63.8
    * - Bank 0
      - ret to lane input reg
      - 0
-     - 648.9
-     - 17.9
+     - 566.4
+     - 20.8
    * - Bank 0
      - ret to lane input reg
      - 1
-     - 549.0
-     - 16.9
+     - 622.1
+     - 18.7
    * - Bank 0
      - ret to lane input reg
      - 2
-     - 608.0
-     - 17.1
+     - 591.9
+     - 16.8
    * - Bank 1
      - request reg to bank_req
      - 
-     - 292.9
-     - 32.5
+     - 246.5
+     - 17.2
    * - Bank 1
      - bank_req to SRAM
      - 
-     - 551.3
+     - 475.1
+     - 45.2
+   * - Bank 1
+     - SRAM to bank_rd
+     - 
+     - 531.5
+     - 24.0
+   * - Bank 1
+     - bank_rd to ret
+     - 0
+     - 175.0
+     - 79.8
+   * - Bank 1
+     - bank_rd to ret
+     - 1
+     - 184.4
+     - 43.1
+   * - Bank 1
+     - bank_rd to ret
+     - 2
+     - 153.4
+     - 70.5
+   * - Bank 1
+     - ret to lane input reg
+     - 0
+     - 566.4
+     - 20.8
+   * - Bank 1
+     - ret to lane input reg
+     - 1
+     - 622.1
+     - 18.7
+   * - Bank 1
+     - ret to lane input reg
+     - 2
+     - 591.9
+     - 16.8
+   * - Bank 2
+     - request reg to bank_req
+     - 
+     - 204.4
      - 21.9
-   * - Bank 1
-     - SRAM to bank_rd
-     - 
-     - 532.8
-     - 22.2
-   * - Bank 1
-     - bank_rd to ret
-     - 0
-     - 247.8
-     - 80.3
-   * - Bank 1
-     - bank_rd to ret
-     - 1
-     - 132.7
-     - 43.4
-   * - Bank 1
-     - bank_rd to ret
-     - 2
-     - 167.9
-     - 75.8
-   * - Bank 1
-     - ret to lane input reg
-     - 0
-     - 648.9
-     - 17.9
-   * - Bank 1
-     - ret to lane input reg
-     - 1
-     - 549.0
-     - 16.9
-   * - Bank 1
-     - ret to lane input reg
-     - 2
-     - 608.0
-     - 17.1
-   * - Bank 2
-     - request reg to bank_req
-     - 
-     - 273.7
-     - 31.1
    * - Bank 2
      - bank_req to SRAM
      - 
-     - 517.7
-     - 23.4
+     - 469.0
+     - 49.2
    * - Bank 2
      - SRAM to bank_rd
      - 
-     - 459.2
+     - 540.2
+     - 25.9
+   * - Bank 2
+     - bank_rd to ret
+     - 0
+     - 245.1
+     - 71.3
+   * - Bank 2
+     - bank_rd to ret
+     - 1
+     - 298.8
+     - 63.1
+   * - Bank 2
+     - bank_rd to ret
+     - 2
+     - 241.6
+     - 62.2
+   * - Bank 2
+     - ret to lane input reg
+     - 0
+     - 566.4
+     - 20.8
+   * - Bank 2
+     - ret to lane input reg
+     - 1
+     - 622.1
+     - 18.7
+   * - Bank 2
+     - ret to lane input reg
+     - 2
+     - 591.9
+     - 16.8
+   * - Bank 3
+     - request reg to bank_req
+     - 
+     - 241.3
      - 21.0
-   * - Bank 2
-     - bank_rd to ret
-     - 0
-     - 230.3
-     - 78.1
-   * - Bank 2
-     - bank_rd to ret
-     - 1
-     - 170.7
-     - 59.0
-   * - Bank 2
-     - bank_rd to ret
-     - 2
-     - 301.3
-     - 50.4
-   * - Bank 2
-     - ret to lane input reg
-     - 0
-     - 648.9
-     - 17.9
-   * - Bank 2
-     - ret to lane input reg
-     - 1
-     - 549.0
-     - 16.9
-   * - Bank 2
-     - ret to lane input reg
-     - 2
-     - 608.0
-     - 17.1
-   * - Bank 3
-     - request reg to bank_req
-     - 
-     - 282.1
-     - 26.7
    * - Bank 3
      - bank_req to SRAM
      - 
-     - 525.6
+     - 464.2
+     - 46.9
+   * - Bank 3
+     - SRAM to bank_rd
+     - 
+     - 539.1
      - 22.7
    * - Bank 3
-     - SRAM to bank_rd
-     - 
-     - 456.0
-     - 21.8
-   * - Bank 3
      - bank_rd to ret
      - 0
-     - 249.2
-     - 75.3
+     - 149.9
+     - 69.4
    * - Bank 3
      - bank_rd to ret
      - 1
-     - 165.4
-     - 58.6
+     - 157.8
+     - 62.8
    * - Bank 3
      - bank_rd to ret
      - 2
-     - 206.7
-     - 49.3
+     - 240.7
+     - 62.7
    * - Bank 3
      - ret to lane input reg
      - 0
-     - 648.9
-     - 17.9
+     - 566.4
+     - 20.8
    * - Bank 3
      - ret to lane input reg
      - 1
-     - 549.0
-     - 16.9
+     - 622.1
+     - 18.7
    * - Bank 3
      - ret to lane input reg
      - 2
-     - 608.0
-     - 17.1
+     - 591.9
+     - 16.8
    * - Bank 4
      - request reg to bank_req
      - 
-     - 290.2
-     - 27.5
+     - 233.5
+     - 28.0
    * - Bank 4
      - bank_req to SRAM
      - 
-     - 560.5
-     - 9.9
+     - 463.3
+     - 41.7
    * - Bank 4
      - SRAM to bank_rd
      - 
-     - 464.3
-     - 22.5
+     - 537.2
+     - 26.4
    * - Bank 4
      - bank_rd to ret
      - 0
-     - 278.4
-     - 62.6
+     - 148.6
+     - 42.2
    * - Bank 4
      - bank_rd to ret
      - 1
-     - 231.1
-     - 69.2
+     - 206.4
+     - 50.5
    * - Bank 4
      - bank_rd to ret
      - 2
-     - 238.6
-     - 76.9
+     - 202.3
+     - 39.9
    * - Bank 4
      - ret to lane input reg
      - 0
-     - 648.9
-     - 17.9
+     - 566.4
+     - 20.8
    * - Bank 4
      - ret to lane input reg
      - 1
-     - 549.0
-     - 16.9
+     - 622.1
+     - 18.7
    * - Bank 4
      - ret to lane input reg
      - 2
-     - 608.0
-     - 17.1
+     - 591.9
+     - 16.8
    * - Bank 5
      - request reg to bank_req
      - 
-     - 312.1
-     - 27.2
+     - 261.1
+     - 30.6
    * - Bank 5
      - bank_req to SRAM
      - 
-     - 518.3
-     - 31.0
+     - 453.4
+     - 44.9
    * - Bank 5
      - SRAM to bank_rd
      - 
-     - 461.9
-     - 19.7
+     - 538.7
+     - 24.8
    * - Bank 5
      - bank_rd to ret
      - 0
-     - 235.3
-     - 56.5
+     - 142.7
+     - 41.6
    * - Bank 5
      - bank_rd to ret
      - 1
-     - 173.3
-     - 64.0
+     - 254.0
+     - 49.7
    * - Bank 5
      - bank_rd to ret
      - 2
-     - 306.3
-     - 72.7
+     - 214.9
+     - 41.1
    * - Bank 5
      - ret to lane input reg
      - 0
-     - 648.9
-     - 17.9
+     - 566.4
+     - 20.8
    * - Bank 5
      - ret to lane input reg
      - 1
-     - 549.0
-     - 16.9
+     - 622.1
+     - 18.7
    * - Bank 5
      - ret to lane input reg
      - 2
-     - 608.0
-     - 17.1
+     - 591.9
+     - 16.8
    * - Bank 6
      - request reg to bank_req
      - 
-     - 290.4
-     - 33.6
+     - 277.0
+     - 24.3
    * - Bank 6
      - bank_req to SRAM
      - 
-     - 563.3
-     - 10.7
+     - 458.0
+     - 42.0
    * - Bank 6
      - SRAM to bank_rd
      - 
-     - 465.0
-     - 22.6
+     - 533.4
+     - 25.1
    * - Bank 6
      - bank_rd to ret
      - 0
-     - 152.3
-     - 53.2
+     - 161.7
+     - 37.0
    * - Bank 6
      - bank_rd to ret
      - 1
-     - 184.7
-     - 57.6
+     - 228.8
+     - 45.8
    * - Bank 6
      - bank_rd to ret
      - 2
-     - 243.5
-     - 67.3
+     - 146.1
+     - 35.8
    * - Bank 6
      - ret to lane input reg
      - 0
-     - 648.9
-     - 17.9
+     - 566.4
+     - 20.8
    * - Bank 6
      - ret to lane input reg
      - 1
-     - 549.0
-     - 16.9
+     - 622.1
+     - 18.7
    * - Bank 6
      - ret to lane input reg
      - 2
-     - 608.0
-     - 17.1
+     - 591.9
+     - 16.8
    * - Bank 7
      - request reg to bank_req
      - 
-     - 328.2
-     - 32.6
-   * - Bank 7
-     - bank_req to SRAM
-     - 
-     - 573.5
-     - 11.3
-   * - Bank 7
-     - SRAM to bank_rd
-     - 
-     - 475.5
-     - 20.6
-   * - Bank 7
-     - bank_rd to ret
-     - 0
-     - 221.7
-     - 83.7
-   * - Bank 7
-     - bank_rd to ret
-     - 1
-     - 145.0
-     - 46.4
-   * - Bank 7
-     - bank_rd to ret
-     - 2
-     - 268.3
-     - 87.1
-   * - Bank 7
-     - ret to lane input reg
-     - 0
-     - 648.9
-     - 17.9
-   * - Bank 7
-     - ret to lane input reg
-     - 1
-     - 549.0
-     - 16.9
-   * - Bank 7
-     - ret to lane input reg
-     - 2
-     - 608.0
-     - 17.1
-   * - Bank 8
-     - request reg to bank_req
-     - 
-     - 138.0
-     - 25.9
-   * - Bank 8
-     - bank_req to SRAM
-     - 
-     - 559.4
-     - 13.2
-   * - Bank 8
-     - SRAM to bank_rd
-     - 
-     - 457.8
-     - 21.5
-   * - Bank 8
-     - bank_rd to ret
-     - 0
-     - 237.5
-     - 55.8
-   * - Bank 8
-     - bank_rd to ret
-     - 1
-     - 148.2
-     - 65.0
-   * - Bank 8
-     - bank_rd to ret
-     - 2
-     - 209.0
-     - 59.2
-   * - Bank 8
-     - ret to lane input reg
-     - 0
-     - 648.9
-     - 17.9
-   * - Bank 8
-     - ret to lane input reg
-     - 1
-     - 549.0
-     - 16.9
-   * - Bank 8
-     - ret to lane input reg
-     - 2
-     - 608.0
-     - 17.1
-   * - Bank 9
-     - request reg to bank_req
-     - 
-     - 132.3
-     - 22.5
-   * - Bank 9
-     - bank_req to SRAM
-     - 
-     - 500.3
-     - 28.6
-   * - Bank 9
-     - SRAM to bank_rd
-     - 
-     - 499.5
-     - 21.5
-   * - Bank 9
-     - bank_rd to ret
-     - 0
-     - 227.0
-     - 68.9
-   * - Bank 9
-     - bank_rd to ret
-     - 1
-     - 294.1
-     - 74.4
-   * - Bank 9
-     - bank_rd to ret
-     - 2
-     - 311.7
-     - 70.4
-   * - Bank 9
-     - ret to lane input reg
-     - 0
-     - 648.9
-     - 17.9
-   * - Bank 9
-     - ret to lane input reg
-     - 1
-     - 549.0
-     - 16.9
-   * - Bank 9
-     - ret to lane input reg
-     - 2
-     - 608.0
-     - 17.1
-   * - Bank 10
-     - request reg to bank_req
-     - 
-     - 141.3
-     - 21.5
-   * - Bank 10
-     - bank_req to SRAM
-     - 
-     - 565.4
-     - 9.2
-   * - Bank 10
-     - SRAM to bank_rd
-     - 
-     - 457.5
-     - 21.0
-   * - Bank 10
-     - bank_rd to ret
-     - 0
-     - 300.4
-     - 61.5
-   * - Bank 10
-     - bank_rd to ret
-     - 1
-     - 239.0
-     - 70.4
-   * - Bank 10
-     - bank_rd to ret
-     - 2
-     - 175.7
-     - 58.3
-   * - Bank 10
-     - ret to lane input reg
-     - 0
-     - 648.9
-     - 17.9
-   * - Bank 10
-     - ret to lane input reg
-     - 1
-     - 549.0
-     - 16.9
-   * - Bank 10
-     - ret to lane input reg
-     - 2
-     - 608.0
-     - 17.1
-   * - Bank 11
-     - request reg to bank_req
-     - 
-     - 156.3
-     - 29.6
-   * - Bank 11
-     - bank_req to SRAM
-     - 
-     - 516.5
-     - 10.5
-   * - Bank 11
-     - SRAM to bank_rd
-     - 
-     - 504.1
-     - 21.6
-   * - Bank 11
-     - bank_rd to ret
-     - 0
-     - 203.5
-     - 61.3
-   * - Bank 11
-     - bank_rd to ret
-     - 1
-     - 179.1
-     - 75.1
-   * - Bank 11
-     - bank_rd to ret
-     - 2
-     - 177.5
-     - 63.0
-   * - Bank 11
-     - ret to lane input reg
-     - 0
-     - 648.9
-     - 17.9
-   * - Bank 11
-     - ret to lane input reg
-     - 1
-     - 549.0
-     - 16.9
-   * - Bank 11
-     - ret to lane input reg
-     - 2
-     - 608.0
-     - 17.1
-   * - Bank 12
-     - request reg to bank_req
-     - 
-     - 119.9
-     - 21.9
-   * - Bank 12
-     - bank_req to SRAM
-     - 
-     - 502.7
-     - 33.8
-   * - Bank 12
-     - SRAM to bank_rd
-     - 
-     - 452.0
-     - 18.3
-   * - Bank 12
-     - bank_rd to ret
-     - 0
-     - 190.7
-     - 82.3
-   * - Bank 12
-     - bank_rd to ret
-     - 1
-     - 182.7
-     - 80.7
-   * - Bank 12
-     - bank_rd to ret
-     - 2
-     - 246.8
-     - 62.9
-   * - Bank 12
-     - ret to lane input reg
-     - 0
-     - 648.9
-     - 17.9
-   * - Bank 12
-     - ret to lane input reg
-     - 1
-     - 549.0
-     - 16.9
-   * - Bank 12
-     - ret to lane input reg
-     - 2
-     - 608.0
-     - 17.1
-   * - Bank 13
-     - request reg to bank_req
-     - 
-     - 109.9
-     - 33.4
-   * - Bank 13
-     - bank_req to SRAM
-     - 
-     - 479.3
-     - 38.8
-   * - Bank 13
-     - SRAM to bank_rd
-     - 
-     - 448.4
-     - 22.2
-   * - Bank 13
-     - bank_rd to ret
-     - 0
-     - 173.3
-     - 70.1
-   * - Bank 13
-     - bank_rd to ret
-     - 1
-     - 232.5
-     - 80.5
-   * - Bank 13
-     - bank_rd to ret
-     - 2
-     - 275.9
-     - 83.2
-   * - Bank 13
-     - ret to lane input reg
-     - 0
-     - 648.9
-     - 17.9
-   * - Bank 13
-     - ret to lane input reg
-     - 1
-     - 549.0
-     - 16.9
-   * - Bank 13
-     - ret to lane input reg
-     - 2
-     - 608.0
-     - 17.1
-   * - Bank 14
-     - request reg to bank_req
-     - 
-     - 126.3
-     - 24.9
-   * - Bank 14
-     - bank_req to SRAM
-     - 
-     - 496.6
-     - 32.8
-   * - Bank 14
-     - SRAM to bank_rd
-     - 
-     - 407.2
-     - 23.2
-   * - Bank 14
-     - bank_rd to ret
-     - 0
-     - 135.8
-     - 73.4
-   * - Bank 14
-     - bank_rd to ret
-     - 1
-     - 223.9
-     - 78.1
-   * - Bank 14
-     - bank_rd to ret
-     - 2
-     - 157.7
-     - 85.6
-   * - Bank 14
-     - ret to lane input reg
-     - 0
-     - 648.9
-     - 17.9
-   * - Bank 14
-     - ret to lane input reg
-     - 1
-     - 549.0
-     - 16.9
-   * - Bank 14
-     - ret to lane input reg
-     - 2
-     - 608.0
-     - 17.1
-   * - Bank 15
-     - request reg to bank_req
-     - 
-     - 115.4
-     - 20.6
-   * - Bank 15
-     - bank_req to SRAM
-     - 
-     - 477.4
-     - 42.9
-   * - Bank 15
-     - SRAM to bank_rd
-     - 
-     - 456.5
-     - 22.8
-   * - Bank 15
-     - bank_rd to ret
-     - 0
-     - 122.2
-     - 78.1
-   * - Bank 15
-     - bank_rd to ret
-     - 1
-     - 200.2
-     - 82.2
-   * - Bank 15
-     - bank_rd to ret
-     - 2
-     - 253.0
-     - 89.5
-   * - Bank 15
-     - ret to lane input reg
-     - 0
-     - 648.9
-     - 17.9
-   * - Bank 15
-     - ret to lane input reg
-     - 1
-     - 549.0
-     - 16.9
-   * - Bank 15
-     - ret to lane input reg
-     - 2
-     - 608.0
-     - 17.1
-   * - Basis 0
-     - request reg to bank_req
-     - 
-     - 247.5
+     - 261.5
      - 29.0
+   * - Bank 7
+     - bank_req to SRAM
+     - 
+     - 434.2
+     - 46.6
+   * - Bank 7
+     - SRAM to bank_rd
+     - 
+     - 538.5
+     - 26.5
+   * - Bank 7
+     - bank_rd to ret
+     - 0
+     - 159.8
+     - 75.2
+   * - Bank 7
+     - bank_rd to ret
+     - 1
+     - 219.3
+     - 40.7
+   * - Bank 7
+     - bank_rd to ret
+     - 2
+     - 211.2
+     - 65.9
+   * - Bank 7
+     - ret to lane input reg
+     - 0
+     - 566.4
+     - 20.8
+   * - Bank 7
+     - ret to lane input reg
+     - 1
+     - 622.1
+     - 18.7
+   * - Bank 7
+     - ret to lane input reg
+     - 2
+     - 591.9
+     - 16.8
+   * - Bank 8
+     - request reg to bank_req
+     - 
+     - 227.3
+     - 18.8
+   * - Bank 8
+     - bank_req to SRAM
+     - 
+     - 501.6
+     - 27.4
+   * - Bank 8
+     - SRAM to bank_rd
+     - 
+     - 540.6
+     - 22.7
+   * - Bank 8
+     - bank_rd to ret
+     - 0
+     - 221.6
+     - 70.2
+   * - Bank 8
+     - bank_rd to ret
+     - 1
+     - 202.4
+     - 63.4
+   * - Bank 8
+     - bank_rd to ret
+     - 2
+     - 366.6
+     - 69.4
+   * - Bank 8
+     - ret to lane input reg
+     - 0
+     - 566.4
+     - 20.8
+   * - Bank 8
+     - ret to lane input reg
+     - 1
+     - 622.1
+     - 18.7
+   * - Bank 8
+     - ret to lane input reg
+     - 2
+     - 591.9
+     - 16.8
+   * - Bank 9
+     - request reg to bank_req
+     - 
+     - 214.5
+     - 23.6
+   * - Bank 9
+     - bank_req to SRAM
+     - 
+     - 543.1
+     - 16.7
+   * - Bank 9
+     - SRAM to bank_rd
+     - 
+     - 579.9
+     - 25.6
+   * - Bank 9
+     - bank_rd to ret
+     - 0
+     - 142.8
+     - 64.0
+   * - Bank 9
+     - bank_rd to ret
+     - 1
+     - 212.9
+     - 59.3
+   * - Bank 9
+     - bank_rd to ret
+     - 2
+     - 328.6
+     - 59.1
+   * - Bank 9
+     - ret to lane input reg
+     - 0
+     - 566.4
+     - 20.8
+   * - Bank 9
+     - ret to lane input reg
+     - 1
+     - 622.1
+     - 18.7
+   * - Bank 9
+     - ret to lane input reg
+     - 2
+     - 591.9
+     - 16.8
+   * - Bank 10
+     - request reg to bank_req
+     - 
+     - 176.3
+     - 28.1
+   * - Bank 10
+     - bank_req to SRAM
+     - 
+     - 521.4
+     - 26.3
+   * - Bank 10
+     - SRAM to bank_rd
+     - 
+     - 534.8
+     - 24.1
+   * - Bank 10
+     - bank_rd to ret
+     - 0
+     - 260.2
+     - 57.4
+   * - Bank 10
+     - bank_rd to ret
+     - 1
+     - 338.3
+     - 56.5
+   * - Bank 10
+     - bank_rd to ret
+     - 2
+     - 269.1
+     - 60.1
+   * - Bank 10
+     - ret to lane input reg
+     - 0
+     - 566.4
+     - 20.8
+   * - Bank 10
+     - ret to lane input reg
+     - 1
+     - 622.1
+     - 18.7
+   * - Bank 10
+     - ret to lane input reg
+     - 2
+     - 591.9
+     - 16.8
+   * - Bank 11
+     - request reg to bank_req
+     - 
+     - 204.6
+     - 36.4
+   * - Bank 11
+     - bank_req to SRAM
+     - 
+     - 472.9
+     - 19.3
+   * - Bank 11
+     - SRAM to bank_rd
+     - 
+     - 575.2
+     - 25.8
+   * - Bank 11
+     - bank_rd to ret
+     - 0
+     - 176.9
+     - 67.8
+   * - Bank 11
+     - bank_rd to ret
+     - 1
+     - 267.7
+     - 64.7
+   * - Bank 11
+     - bank_rd to ret
+     - 2
+     - 270.0
+     - 67.8
+   * - Bank 11
+     - ret to lane input reg
+     - 0
+     - 566.4
+     - 20.8
+   * - Bank 11
+     - ret to lane input reg
+     - 1
+     - 622.1
+     - 18.7
+   * - Bank 11
+     - ret to lane input reg
+     - 2
+     - 591.9
+     - 16.8
+   * - Bank 12
+     - request reg to bank_req
+     - 
+     - 167.0
+     - 27.5
+   * - Bank 12
+     - bank_req to SRAM
+     - 
+     - 458.4
+     - 45.8
+   * - Bank 12
+     - SRAM to bank_rd
+     - 
+     - 531.2
+     - 26.2
+   * - Bank 12
+     - bank_rd to ret
+     - 0
+     - 189.5
+     - 77.9
+   * - Bank 12
+     - bank_rd to ret
+     - 1
+     - 219.8
+     - 67.2
+   * - Bank 12
+     - bank_rd to ret
+     - 2
+     - 158.8
+     - 64.0
+   * - Bank 12
+     - ret to lane input reg
+     - 0
+     - 566.4
+     - 20.8
+   * - Bank 12
+     - ret to lane input reg
+     - 1
+     - 622.1
+     - 18.7
+   * - Bank 12
+     - ret to lane input reg
+     - 2
+     - 591.9
+     - 16.8
+   * - Bank 13
+     - request reg to bank_req
+     - 
+     - 167.8
+     - 17.4
+   * - Bank 13
+     - bank_req to SRAM
+     - 
+     - 438.9
+     - 44.9
+   * - Bank 13
+     - SRAM to bank_rd
+     - 
+     - 541.3
+     - 24.5
+   * - Bank 13
+     - bank_rd to ret
+     - 0
+     - 129.0
+     - 79.2
+   * - Bank 13
+     - bank_rd to ret
+     - 1
+     - 136.4
+     - 59.5
+   * - Bank 13
+     - bank_rd to ret
+     - 2
+     - 173.4
+     - 69.9
+   * - Bank 13
+     - ret to lane input reg
+     - 0
+     - 566.4
+     - 20.8
+   * - Bank 13
+     - ret to lane input reg
+     - 1
+     - 622.1
+     - 18.7
+   * - Bank 13
+     - ret to lane input reg
+     - 2
+     - 591.9
+     - 16.8
+   * - Bank 14
+     - request reg to bank_req
+     - 
+     - 166.9
+     - 20.3
+   * - Bank 14
+     - bank_req to SRAM
+     - 
+     - 461.6
+     - 48.6
+   * - Bank 14
+     - SRAM to bank_rd
+     - 
+     - 502.3
+     - 23.6
+   * - Bank 14
+     - bank_rd to ret
+     - 0
+     - 243.7
+     - 83.4
+   * - Bank 14
+     - bank_rd to ret
+     - 1
+     - 193.5
+     - 54.3
+   * - Bank 14
+     - bank_rd to ret
+     - 2
+     - 317.6
+     - 73.0
+   * - Bank 14
+     - ret to lane input reg
+     - 0
+     - 566.4
+     - 20.8
+   * - Bank 14
+     - ret to lane input reg
+     - 1
+     - 622.1
+     - 18.7
+   * - Bank 14
+     - ret to lane input reg
+     - 2
+     - 591.9
+     - 16.8
+   * - Bank 15
+     - request reg to bank_req
+     - 
+     - 156.4
+     - 26.5
+   * - Bank 15
+     - bank_req to SRAM
+     - 
+     - 467.4
+     - 43.8
+   * - Bank 15
+     - SRAM to bank_rd
+     - 
+     - 536.6
+     - 26.2
+   * - Bank 15
+     - bank_rd to ret
+     - 0
+     - 167.2
+     - 77.8
+   * - Bank 15
+     - bank_rd to ret
+     - 1
+     - 237.0
+     - 54.6
+   * - Bank 15
+     - bank_rd to ret
+     - 2
+     - 271.4
+     - 64.0
+   * - Bank 15
+     - ret to lane input reg
+     - 0
+     - 566.4
+     - 20.8
+   * - Bank 15
+     - ret to lane input reg
+     - 1
+     - 622.1
+     - 18.7
+   * - Bank 15
+     - ret to lane input reg
+     - 2
+     - 591.9
+     - 16.8
+   * - Basis 0
+     - request reg to bank_req
+     - 
+     - 262.0
+     - 30.1
    * - Basis 0
      - bank_req to SRAM
      - 
-     - 386.1
-     - 9.6
+     - 421.8
+     - 22.8
    * - Basis 0
      - SRAM to bank_rd
      - 
-     - 503.1
-     - 21.4
+     - 572.8
+     - 24.8
    * - Basis 0
      - bank_rd to ret
      - 0
-     - 249.6
-     - 74.6
+     - 262.4
+     - 63.3
    * - Basis 0
      - bank_rd to ret
      - 1
-     - 175.0
-     - 78.2
+     - 291.3
+     - 54.1
    * - Basis 0
      - bank_rd to ret
      - 2
-     - 237.2
-     - 80.2
+     - 186.7
+     - 60.5
    * - Basis 0
      - ret to lane input reg
      - 0
-     - 648.9
-     - 17.9
+     - 566.4
+     - 20.8
    * - Basis 0
      - ret to lane input reg
      - 1
-     - 549.0
-     - 16.9
+     - 622.1
+     - 18.7
    * - Basis 0
      - ret to lane input reg
      - 2
-     - 608.0
-     - 17.1
+     - 591.9
+     - 16.8
    * - Basis 1
      - request reg to bank_req
      - 
-     - 245.4
-     - 24.4
+     - 303.0
+     - 20.5
    * - Basis 1
      - bank_req to SRAM
      - 
-     - 360.6
-     - 9.6
+     - 421.2
+     - 23.8
    * - Basis 1
      - SRAM to bank_rd
      - 
-     - 504.4
-     - 23.3
+     - 575.3
+     - 24.2
    * - Basis 1
      - bank_rd to ret
      - 0
-     - 226.2
-     - 57.5
+     - 165.8
+     - 82.0
    * - Basis 1
      - bank_rd to ret
      - 1
-     - 191.8
-     - 73.6
+     - 255.5
+     - 74.9
    * - Basis 1
      - bank_rd to ret
      - 2
-     - 193.7
-     - 71.3
+     - 211.3
+     - 78.8
    * - Basis 1
      - ret to lane input reg
      - 0
-     - 648.9
-     - 17.9
+     - 566.4
+     - 20.8
    * - Basis 1
      - ret to lane input reg
      - 1
-     - 549.0
-     - 16.9
+     - 622.1
+     - 18.7
    * - Basis 1
      - ret to lane input reg
      - 2
-     - 608.0
-     - 17.1
+     - 591.9
+     - 16.8

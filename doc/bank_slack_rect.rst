@@ -8,7 +8,7 @@ trakai_rla_rect slack by bank
 
 These tables were written by ``scripts/bank_slack.tcl`` (own check
 ``check-bank-slack`` of ``make LEVEL=trakai_rla_rect signoff``) from the
-derivative's sign-off run r15 (commit f16f852, ``clk`` at 869 ps) and
+derivative's sign-off run r16 (commit 1f81f93, ``clk`` at 869 ps) and
 copied here unchanged. They hold the read latency of five cycles at the
 derivative's layout (specification, sections 4.3 and 9.5): every stage of
 the request and return paths of every bank and basis store has
@@ -33,95 +33,95 @@ figure is an estimate.
      - Hold at SRAM inputs (FF)
      - Hold cells
    * - Bank 0
-     - 230.5
-     - 157.8
-     - 30.9
+     - 207.0
+     - 182.0
+     - 42.7
      - 0
    * - Bank 1
-     - 222.1
-     - 136.9
-     - 10.8
-     - 33
+     - 226.7
+     - 176.2
+     - 26.4
+     - 0
    * - Bank 2
-     - 239.9
-     - 192.3
-     - 32.1
+     - 183.5
+     - 215.0
+     - 35.7
      - 0
    * - Bank 3
-     - 248.6
-     - 110.7
-     - 27.9
+     - 225.2
+     - 179.2
+     - 40.2
      - 0
    * - Bank 4
-     - 233.3
-     - 177.2
-     - 27.9
+     - 200.7
+     - 107.2
+     - 40.0
      - 0
    * - Bank 5
-     - 232.0
-     - 121.7
-     - 30.2
+     - 211.9
+     - 196.6
+     - 40.8
      - 0
    * - Bank 6
-     - 218.6
-     - 134.4
-     - 26.6
+     - 205.4
+     - 130.6
+     - 58.0
      - 0
    * - Bank 7
-     - 229.1
-     - 177.4
-     - 32.5
+     - 173.6
+     - 168.0
+     - 38.4
      - 0
    * - Bank 8
-     - 99.3
-     - 202.1
-     - 11.7
-     - 16
+     - 275.8
+     - 180.8
+     - 17.4
+     - 138
    * - Bank 9
-     - 232.9
-     - 208.0
-     - 9.8
-     - 42
+     - 321.0
+     - 168.0
+     - 21.4
+     - 0
    * - Bank 10
-     - 138.5
-     - 250.1
-     - 12.5
-     - 35
+     - 268.3
+     - 280.3
+     - 21.6
+     - 0
    * - Bank 11
-     - 211.3
-     - 169.9
-     - 9.6
-     - 51
+     - 317.9
+     - 168.0
+     - 21.2
+     - 0
    * - Bank 12
-     - 232.6
-     - 183.6
-     - 12.8
-     - 26
+     - 306.4
+     - 240.3
+     - 17.6
+     - 0
    * - Bank 13
-     - 257.9
-     - 181.1
-     - 12.4
-     - 35
+     - 267.1
+     - 167.5
+     - 29.6
+     - 0
    * - Bank 14
-     - 264.3
-     - 207.7
-     - 9.3
-     - 19
+     - 290.6
+     - 171.3
+     - 16.3
+     - 0
    * - Bank 15
-     - 226.7
-     - 154.2
-     - 12.1
-     - 130
+     - 259.8
+     - 97.3
+     - 19.6
+     - 0
    * - Basis 0
-     - 118.3
-     - 166.6
-     - 21.0
-     - 10
+     - 342.2
+     - 215.7
+     - 36.5
+     - 0
    * - Basis 1
-     - 83.7
-     - 155.1
-     - 11.1
-     - 51
+     - 326.2
+     - 253.5
+     - 21.7
+     - 11
 
 The next table gives, for each column bank and basis store, the worst setup
 slack at SS and hold slack at FF of each stage of the read pipeline
@@ -146,810 +146,810 @@ input register.
    * - Bank 0
      - request reg to bank_req
      - 
-     - 230.5
-     - 20.7
+     - 207.0
+     - 31.4
    * - Bank 0
-     - bank_req to SRAM
-     - 
-     - 509.9
-     - 30.9
-   * - Bank 0
-     - SRAM to bank_rd
-     - 
-     - 513.7
-     - 22.0
-   * - Bank 0
-     - bank_rd to ret
-     - 0
-     - 224.5
-     - 74.7
-   * - Bank 0
-     - bank_rd to ret
-     - 1
-     - 157.8
-     - 68.1
-   * - Bank 0
-     - bank_rd to ret
-     - 2
-     - 179.8
-     - 91.8
-   * - Bank 0
-     - ret to lane input reg
-     - 0
-     - 621.8
-     - 15.8
-   * - Bank 0
-     - ret to lane input reg
-     - 1
-     - 617.1
-     - 16.8
-   * - Bank 0
-     - ret to lane input reg
-     - 2
-     - 637.7
-     - 17.0
-   * - Bank 1
-     - request reg to bank_req
-     - 
-     - 222.1
-     - 24.6
-   * - Bank 1
-     - bank_req to SRAM
-     - 
-     - 560.9
-     - 10.8
-   * - Bank 1
-     - SRAM to bank_rd
-     - 
-     - 522.1
-     - 21.3
-   * - Bank 1
-     - bank_rd to ret
-     - 0
-     - 273.1
-     - 83.3
-   * - Bank 1
-     - bank_rd to ret
-     - 1
-     - 156.3
-     - 72.1
-   * - Bank 1
-     - bank_rd to ret
-     - 2
-     - 136.9
-     - 97.4
-   * - Bank 1
-     - ret to lane input reg
-     - 0
-     - 621.8
-     - 15.8
-   * - Bank 1
-     - ret to lane input reg
-     - 1
-     - 617.1
-     - 16.8
-   * - Bank 1
-     - ret to lane input reg
-     - 2
-     - 637.7
-     - 17.0
-   * - Bank 2
-     - request reg to bank_req
-     - 
-     - 239.9
-     - 21.4
-   * - Bank 2
-     - bank_req to SRAM
-     - 
-     - 468.9
-     - 32.1
-   * - Bank 2
-     - SRAM to bank_rd
-     - 
-     - 522.2
-     - 22.6
-   * - Bank 2
-     - bank_rd to ret
-     - 0
-     - 247.0
-     - 63.7
-   * - Bank 2
-     - bank_rd to ret
-     - 1
-     - 192.3
-     - 83.1
-   * - Bank 2
-     - bank_rd to ret
-     - 2
-     - 238.2
-     - 62.3
-   * - Bank 2
-     - ret to lane input reg
-     - 0
-     - 621.8
-     - 15.8
-   * - Bank 2
-     - ret to lane input reg
-     - 1
-     - 617.1
-     - 16.8
-   * - Bank 2
-     - ret to lane input reg
-     - 2
-     - 637.7
-     - 17.0
-   * - Bank 3
-     - request reg to bank_req
-     - 
-     - 248.6
-     - 24.9
-   * - Bank 3
-     - bank_req to SRAM
-     - 
-     - 514.6
-     - 27.9
-   * - Bank 3
-     - SRAM to bank_rd
-     - 
-     - 514.9
-     - 22.5
-   * - Bank 3
-     - bank_rd to ret
-     - 0
-     - 280.0
-     - 59.3
-   * - Bank 3
-     - bank_rd to ret
-     - 1
-     - 110.7
-     - 79.9
-   * - Bank 3
-     - bank_rd to ret
-     - 2
-     - 160.7
-     - 60.0
-   * - Bank 3
-     - ret to lane input reg
-     - 0
-     - 621.8
-     - 15.8
-   * - Bank 3
-     - ret to lane input reg
-     - 1
-     - 617.1
-     - 16.8
-   * - Bank 3
-     - ret to lane input reg
-     - 2
-     - 637.7
-     - 17.0
-   * - Bank 4
-     - request reg to bank_req
-     - 
-     - 233.3
-     - 36.3
-   * - Bank 4
      - bank_req to SRAM
      - 
      - 471.4
-     - 27.9
-   * - Bank 4
+     - 42.7
+   * - Bank 0
      - SRAM to bank_rd
      - 
-     - 461.9
-     - 21.6
-   * - Bank 4
+     - 456.0
+     - 24.8
+   * - Bank 0
      - bank_rd to ret
      - 0
-     - 291.2
-     - 47.6
-   * - Bank 4
-     - bank_rd to ret
-     - 1
-     - 259.4
-     - 100.1
-   * - Bank 4
-     - bank_rd to ret
-     - 2
-     - 177.2
-     - 94.5
-   * - Bank 4
-     - ret to lane input reg
-     - 0
-     - 621.8
-     - 15.8
-   * - Bank 4
-     - ret to lane input reg
-     - 1
-     - 617.1
-     - 16.8
-   * - Bank 4
-     - ret to lane input reg
-     - 2
-     - 637.7
-     - 17.0
-   * - Bank 5
-     - request reg to bank_req
-     - 
      - 232.0
-     - 28.4
-   * - Bank 5
-     - bank_req to SRAM
-     - 
-     - 516.1
-     - 30.2
-   * - Bank 5
-     - SRAM to bank_rd
-     - 
-     - 456.4
-     - 22.3
-   * - Bank 5
-     - bank_rd to ret
-     - 0
-     - 233.5
-     - 64.7
-   * - Bank 5
+     - 97.0
+   * - Bank 0
      - bank_rd to ret
      - 1
-     - 121.7
-     - 99.8
-   * - Bank 5
+     - 182.0
+     - 54.3
+   * - Bank 0
      - bank_rd to ret
      - 2
-     - 248.0
-     - 90.0
-   * - Bank 5
+     - 310.6
+     - 77.4
+   * - Bank 0
      - ret to lane input reg
      - 0
-     - 621.8
-     - 15.8
-   * - Bank 5
+     - 615.7
+     - 17.5
+   * - Bank 0
      - ret to lane input reg
      - 1
-     - 617.1
-     - 16.8
-   * - Bank 5
-     - ret to lane input reg
-     - 2
-     - 637.7
+     - 638.0
      - 17.0
-   * - Bank 6
-     - request reg to bank_req
-     - 
-     - 218.6
-     - 23.3
-   * - Bank 6
-     - bank_req to SRAM
-     - 
-     - 505.0
-     - 26.6
-   * - Bank 6
-     - SRAM to bank_rd
-     - 
-     - 460.6
-     - 21.8
-   * - Bank 6
-     - bank_rd to ret
-     - 0
-     - 173.5
-     - 67.0
-   * - Bank 6
-     - bank_rd to ret
-     - 1
-     - 134.4
-     - 103.0
-   * - Bank 6
-     - bank_rd to ret
-     - 2
-     - 167.7
-     - 100.5
-   * - Bank 6
+   * - Bank 0
      - ret to lane input reg
-     - 0
-     - 621.8
+     - 2
+     - 608.1
      - 15.8
-   * - Bank 6
-     - ret to lane input reg
-     - 1
-     - 617.1
-     - 16.8
-   * - Bank 6
-     - ret to lane input reg
-     - 2
-     - 637.7
-     - 17.0
-   * - Bank 7
-     - request reg to bank_req
-     - 
-     - 229.1
-     - 21.3
-   * - Bank 7
-     - bank_req to SRAM
-     - 
-     - 482.6
-     - 32.5
-   * - Bank 7
-     - SRAM to bank_rd
-     - 
-     - 468.1
-     - 22.8
-   * - Bank 7
-     - bank_rd to ret
-     - 0
-     - 232.2
-     - 82.9
-   * - Bank 7
-     - bank_rd to ret
-     - 1
-     - 177.4
-     - 75.0
-   * - Bank 7
-     - bank_rd to ret
-     - 2
-     - 316.0
-     - 92.4
-   * - Bank 7
-     - ret to lane input reg
-     - 0
-     - 621.8
-     - 15.8
-   * - Bank 7
-     - ret to lane input reg
-     - 1
-     - 617.1
-     - 16.8
-   * - Bank 7
-     - ret to lane input reg
-     - 2
-     - 637.7
-     - 17.0
-   * - Bank 8
-     - request reg to bank_req
-     - 
-     - 99.3
-     - 25.4
-   * - Bank 8
-     - bank_req to SRAM
-     - 
-     - 598.3
-     - 11.7
-   * - Bank 8
-     - SRAM to bank_rd
-     - 
-     - 521.5
-     - 21.8
-   * - Bank 8
-     - bank_rd to ret
-     - 0
-     - 289.2
-     - 49.9
-   * - Bank 8
-     - bank_rd to ret
-     - 1
-     - 202.1
-     - 60.7
-   * - Bank 8
-     - bank_rd to ret
-     - 2
-     - 275.8
-     - 39.7
-   * - Bank 8
-     - ret to lane input reg
-     - 0
-     - 621.8
-     - 15.8
-   * - Bank 8
-     - ret to lane input reg
-     - 1
-     - 617.1
-     - 16.8
-   * - Bank 8
-     - ret to lane input reg
-     - 2
-     - 637.7
-     - 17.0
-   * - Bank 9
-     - request reg to bank_req
-     - 
-     - 232.9
-     - 28.2
-   * - Bank 9
-     - bank_req to SRAM
-     - 
-     - 571.3
-     - 9.8
-   * - Bank 9
-     - SRAM to bank_rd
-     - 
-     - 363.1
-     - 21.4
-   * - Bank 9
-     - bank_rd to ret
-     - 0
-     - 222.9
-     - 76.3
-   * - Bank 9
-     - bank_rd to ret
-     - 1
-     - 208.0
-     - 74.5
-   * - Bank 9
-     - bank_rd to ret
-     - 2
-     - 306.2
-     - 70.1
-   * - Bank 9
-     - ret to lane input reg
-     - 0
-     - 621.8
-     - 15.8
-   * - Bank 9
-     - ret to lane input reg
-     - 1
-     - 617.1
-     - 16.8
-   * - Bank 9
-     - ret to lane input reg
-     - 2
-     - 637.7
-     - 17.0
-   * - Bank 10
-     - request reg to bank_req
-     - 
-     - 138.5
-     - 26.8
-   * - Bank 10
-     - bank_req to SRAM
-     - 
-     - 589.2
-     - 12.5
-   * - Bank 10
-     - SRAM to bank_rd
-     - 
-     - 514.6
-     - 22.6
-   * - Bank 10
-     - bank_rd to ret
-     - 0
-     - 338.4
-     - 55.3
-   * - Bank 10
-     - bank_rd to ret
-     - 1
-     - 250.1
-     - 52.7
-   * - Bank 10
-     - bank_rd to ret
-     - 2
-     - 268.2
-     - 65.0
-   * - Bank 10
-     - ret to lane input reg
-     - 0
-     - 621.8
-     - 15.8
-   * - Bank 10
-     - ret to lane input reg
-     - 1
-     - 617.1
-     - 16.8
-   * - Bank 10
-     - ret to lane input reg
-     - 2
-     - 637.7
-     - 17.0
-   * - Bank 11
-     - request reg to bank_req
-     - 
-     - 211.3
-     - 27.8
-   * - Bank 11
-     - bank_req to SRAM
-     - 
-     - 590.6
-     - 9.6
-   * - Bank 11
-     - SRAM to bank_rd
-     - 
-     - 361.5
-     - 18.7
-   * - Bank 11
-     - bank_rd to ret
-     - 0
-     - 231.1
-     - 68.0
-   * - Bank 11
-     - bank_rd to ret
-     - 1
-     - 169.9
-     - 71.4
-   * - Bank 11
-     - bank_rd to ret
-     - 2
-     - 197.1
-     - 73.5
-   * - Bank 11
-     - ret to lane input reg
-     - 0
-     - 621.8
-     - 15.8
-   * - Bank 11
-     - ret to lane input reg
-     - 1
-     - 617.1
-     - 16.8
-   * - Bank 11
-     - ret to lane input reg
-     - 2
-     - 637.7
-     - 17.0
-   * - Bank 12
-     - request reg to bank_req
-     - 
-     - 232.6
-     - 37.1
-   * - Bank 12
-     - bank_req to SRAM
-     - 
-     - 588.4
-     - 12.8
-   * - Bank 12
-     - SRAM to bank_rd
-     - 
-     - 380.6
-     - 18.9
-   * - Bank 12
-     - bank_rd to ret
-     - 0
-     - 309.4
-     - 68.1
-   * - Bank 12
-     - bank_rd to ret
-     - 1
-     - 183.6
-     - 79.2
-   * - Bank 12
-     - bank_rd to ret
-     - 2
-     - 271.9
-     - 55.1
-   * - Bank 12
-     - ret to lane input reg
-     - 0
-     - 621.8
-     - 15.8
-   * - Bank 12
-     - ret to lane input reg
-     - 1
-     - 617.1
-     - 16.8
-   * - Bank 12
-     - ret to lane input reg
-     - 2
-     - 637.7
-     - 17.0
-   * - Bank 13
-     - request reg to bank_req
-     - 
-     - 257.9
-     - 26.6
-   * - Bank 13
-     - bank_req to SRAM
-     - 
-     - 552.1
-     - 12.4
-   * - Bank 13
-     - SRAM to bank_rd
-     - 
-     - 367.5
-     - 21.9
-   * - Bank 13
-     - bank_rd to ret
-     - 0
-     - 272.1
-     - 55.7
-   * - Bank 13
-     - bank_rd to ret
-     - 1
-     - 181.1
-     - 93.9
-   * - Bank 13
-     - bank_rd to ret
-     - 2
-     - 240.7
-     - 89.1
-   * - Bank 13
-     - ret to lane input reg
-     - 0
-     - 621.8
-     - 15.8
-   * - Bank 13
-     - ret to lane input reg
-     - 1
-     - 617.1
-     - 16.8
-   * - Bank 13
-     - ret to lane input reg
-     - 2
-     - 637.7
-     - 17.0
-   * - Bank 14
-     - request reg to bank_req
-     - 
-     - 264.3
-     - 24.9
-   * - Bank 14
-     - bank_req to SRAM
-     - 
-     - 595.0
-     - 9.3
-   * - Bank 14
-     - SRAM to bank_rd
-     - 
-     - 409.8
-     - 22.0
-   * - Bank 14
-     - bank_rd to ret
-     - 0
-     - 234.3
-     - 64.2
-   * - Bank 14
-     - bank_rd to ret
-     - 1
-     - 218.8
-     - 92.4
-   * - Bank 14
-     - bank_rd to ret
-     - 2
-     - 207.7
-     - 92.8
-   * - Bank 14
-     - ret to lane input reg
-     - 0
-     - 621.8
-     - 15.8
-   * - Bank 14
-     - ret to lane input reg
-     - 1
-     - 617.1
-     - 16.8
-   * - Bank 14
-     - ret to lane input reg
-     - 2
-     - 637.7
-     - 17.0
-   * - Bank 15
+   * - Bank 1
      - request reg to bank_req
      - 
      - 226.7
-     - 25.7
+     - 15.7
+   * - Bank 1
+     - bank_req to SRAM
+     - 
+     - 508.8
+     - 26.4
+   * - Bank 1
+     - SRAM to bank_rd
+     - 
+     - 479.4
+     - 24.5
+   * - Bank 1
+     - bank_rd to ret
+     - 0
+     - 226.4
+     - 95.5
+   * - Bank 1
+     - bank_rd to ret
+     - 1
+     - 176.2
+     - 55.6
+   * - Bank 1
+     - bank_rd to ret
+     - 2
+     - 202.2
+     - 81.1
+   * - Bank 1
+     - ret to lane input reg
+     - 0
+     - 615.7
+     - 17.5
+   * - Bank 1
+     - ret to lane input reg
+     - 1
+     - 638.0
+     - 17.0
+   * - Bank 1
+     - ret to lane input reg
+     - 2
+     - 608.1
+     - 15.8
+   * - Bank 2
+     - request reg to bank_req
+     - 
+     - 183.5
+     - 24.5
+   * - Bank 2
+     - bank_req to SRAM
+     - 
+     - 458.5
+     - 35.7
+   * - Bank 2
+     - SRAM to bank_rd
+     - 
+     - 457.3
+     - 26.2
+   * - Bank 2
+     - bank_rd to ret
+     - 0
+     - 215.0
+     - 85.6
+   * - Bank 2
+     - bank_rd to ret
+     - 1
+     - 248.8
+     - 78.3
+   * - Bank 2
+     - bank_rd to ret
+     - 2
+     - 273.8
+     - 68.6
+   * - Bank 2
+     - ret to lane input reg
+     - 0
+     - 615.7
+     - 17.5
+   * - Bank 2
+     - ret to lane input reg
+     - 1
+     - 638.0
+     - 17.0
+   * - Bank 2
+     - ret to lane input reg
+     - 2
+     - 608.1
+     - 15.8
+   * - Bank 3
+     - request reg to bank_req
+     - 
+     - 225.2
+     - 29.2
+   * - Bank 3
+     - bank_req to SRAM
+     - 
+     - 485.7
+     - 40.2
+   * - Bank 3
+     - SRAM to bank_rd
+     - 
+     - 457.7
+     - 24.9
+   * - Bank 3
+     - bank_rd to ret
+     - 0
+     - 246.0
+     - 80.7
+   * - Bank 3
+     - bank_rd to ret
+     - 1
+     - 179.2
+     - 68.7
+   * - Bank 3
+     - bank_rd to ret
+     - 2
+     - 209.1
+     - 65.7
+   * - Bank 3
+     - ret to lane input reg
+     - 0
+     - 615.7
+     - 17.5
+   * - Bank 3
+     - ret to lane input reg
+     - 1
+     - 638.0
+     - 17.0
+   * - Bank 3
+     - ret to lane input reg
+     - 2
+     - 608.1
+     - 15.8
+   * - Bank 4
+     - request reg to bank_req
+     - 
+     - 200.7
+     - 37.3
+   * - Bank 4
+     - bank_req to SRAM
+     - 
+     - 486.7
+     - 40.0
+   * - Bank 4
+     - SRAM to bank_rd
+     - 
+     - 429.4
+     - 25.2
+   * - Bank 4
+     - bank_rd to ret
+     - 0
+     - 141.0
+     - 73.2
+   * - Bank 4
+     - bank_rd to ret
+     - 1
+     - 162.0
+     - 63.5
+   * - Bank 4
+     - bank_rd to ret
+     - 2
+     - 321.1
+     - 41.8
+   * - Bank 4
+     - ret to lane input reg
+     - 0
+     - 615.7
+     - 17.5
+   * - Bank 4
+     - ret to lane input reg
+     - 1
+     - 638.0
+     - 17.0
+   * - Bank 4
+     - ret to lane input reg
+     - 2
+     - 608.1
+     - 15.8
+   * - Bank 5
+     - request reg to bank_req
+     - 
+     - 211.9
+     - 37.0
+   * - Bank 5
+     - bank_req to SRAM
+     - 
+     - 485.3
+     - 40.8
+   * - Bank 5
+     - SRAM to bank_rd
+     - 
+     - 434.1
+     - 24.3
+   * - Bank 5
+     - bank_rd to ret
+     - 0
+     - 209.3
+     - 67.5
+   * - Bank 5
+     - bank_rd to ret
+     - 1
+     - 254.4
+     - 59.3
+   * - Bank 5
+     - bank_rd to ret
+     - 2
+     - 196.6
+     - 42.5
+   * - Bank 5
+     - ret to lane input reg
+     - 0
+     - 615.7
+     - 17.5
+   * - Bank 5
+     - ret to lane input reg
+     - 1
+     - 638.0
+     - 17.0
+   * - Bank 5
+     - ret to lane input reg
+     - 2
+     - 608.1
+     - 15.8
+   * - Bank 6
+     - request reg to bank_req
+     - 
+     - 205.4
+     - 36.7
+   * - Bank 6
+     - bank_req to SRAM
+     - 
+     - 440.0
+     - 58.0
+   * - Bank 6
+     - SRAM to bank_rd
+     - 
+     - 441.6
+     - 24.6
+   * - Bank 6
+     - bank_rd to ret
+     - 0
+     - 185.3
+     - 69.3
+   * - Bank 6
+     - bank_rd to ret
+     - 1
+     - 130.6
+     - 68.5
+   * - Bank 6
+     - bank_rd to ret
+     - 2
+     - 248.6
+     - 52.1
+   * - Bank 6
+     - ret to lane input reg
+     - 0
+     - 615.7
+     - 17.5
+   * - Bank 6
+     - ret to lane input reg
+     - 1
+     - 638.0
+     - 17.0
+   * - Bank 6
+     - ret to lane input reg
+     - 2
+     - 608.1
+     - 15.8
+   * - Bank 7
+     - request reg to bank_req
+     - 
+     - 173.6
+     - 27.3
+   * - Bank 7
+     - bank_req to SRAM
+     - 
+     - 484.6
+     - 38.4
+   * - Bank 7
+     - SRAM to bank_rd
+     - 
+     - 446.5
+     - 24.4
+   * - Bank 7
+     - bank_rd to ret
+     - 0
+     - 168.0
+     - 92.8
+   * - Bank 7
+     - bank_rd to ret
+     - 1
+     - 202.6
+     - 55.1
+   * - Bank 7
+     - bank_rd to ret
+     - 2
+     - 253.8
+     - 81.5
+   * - Bank 7
+     - ret to lane input reg
+     - 0
+     - 615.7
+     - 17.5
+   * - Bank 7
+     - ret to lane input reg
+     - 1
+     - 638.0
+     - 17.0
+   * - Bank 7
+     - ret to lane input reg
+     - 2
+     - 608.1
+     - 15.8
+   * - Bank 8
+     - request reg to bank_req
+     - 
+     - 275.8
+     - 20.4
+   * - Bank 8
+     - bank_req to SRAM
+     - 
+     - 506.9
+     - 17.4
+   * - Bank 8
+     - SRAM to bank_rd
+     - 
+     - 384.2
+     - 24.4
+   * - Bank 8
+     - bank_rd to ret
+     - 0
+     - 265.1
+     - 60.9
+   * - Bank 8
+     - bank_rd to ret
+     - 1
+     - 180.8
+     - 63.3
+   * - Bank 8
+     - bank_rd to ret
+     - 2
+     - 320.2
+     - 61.3
+   * - Bank 8
+     - ret to lane input reg
+     - 0
+     - 615.7
+     - 17.5
+   * - Bank 8
+     - ret to lane input reg
+     - 1
+     - 638.0
+     - 17.0
+   * - Bank 8
+     - ret to lane input reg
+     - 2
+     - 608.1
+     - 15.8
+   * - Bank 9
+     - request reg to bank_req
+     - 
+     - 321.0
+     - 37.2
+   * - Bank 9
+     - bank_req to SRAM
+     - 
+     - 515.4
+     - 21.4
+   * - Bank 9
+     - SRAM to bank_rd
+     - 
+     - 447.4
+     - 22.4
+   * - Bank 9
+     - bank_rd to ret
+     - 0
+     - 168.0
+     - 82.1
+   * - Bank 9
+     - bank_rd to ret
+     - 1
+     - 291.5
+     - 80.2
+   * - Bank 9
+     - bank_rd to ret
+     - 2
+     - 335.9
+     - 72.8
+   * - Bank 9
+     - ret to lane input reg
+     - 0
+     - 615.7
+     - 17.5
+   * - Bank 9
+     - ret to lane input reg
+     - 1
+     - 638.0
+     - 17.0
+   * - Bank 9
+     - ret to lane input reg
+     - 2
+     - 608.1
+     - 15.8
+   * - Bank 10
+     - request reg to bank_req
+     - 
+     - 268.3
+     - 28.2
+   * - Bank 10
+     - bank_req to SRAM
+     - 
+     - 548.8
+     - 21.6
+   * - Bank 10
+     - SRAM to bank_rd
+     - 
+     - 543.9
+     - 25.4
+   * - Bank 10
+     - bank_rd to ret
+     - 0
+     - 280.3
+     - 69.4
+   * - Bank 10
+     - bank_rd to ret
+     - 1
+     - 340.5
+     - 67.0
+   * - Bank 10
+     - bank_rd to ret
+     - 2
+     - 303.5
+     - 58.1
+   * - Bank 10
+     - ret to lane input reg
+     - 0
+     - 615.7
+     - 17.5
+   * - Bank 10
+     - ret to lane input reg
+     - 1
+     - 638.0
+     - 17.0
+   * - Bank 10
+     - ret to lane input reg
+     - 2
+     - 608.1
+     - 15.8
+   * - Bank 11
+     - request reg to bank_req
+     - 
+     - 317.9
+     - 37.5
+   * - Bank 11
+     - bank_req to SRAM
+     - 
+     - 539.4
+     - 21.2
+   * - Bank 11
+     - SRAM to bank_rd
+     - 
+     - 442.4
+     - 22.7
+   * - Bank 11
+     - bank_rd to ret
+     - 0
+     - 168.0
+     - 86.5
+   * - Bank 11
+     - bank_rd to ret
+     - 1
+     - 268.7
+     - 81.3
+   * - Bank 11
+     - bank_rd to ret
+     - 2
+     - 261.3
+     - 76.1
+   * - Bank 11
+     - ret to lane input reg
+     - 0
+     - 615.7
+     - 17.5
+   * - Bank 11
+     - ret to lane input reg
+     - 1
+     - 638.0
+     - 17.0
+   * - Bank 11
+     - ret to lane input reg
+     - 2
+     - 608.1
+     - 15.8
+   * - Bank 12
+     - request reg to bank_req
+     - 
+     - 306.4
+     - 25.6
+   * - Bank 12
+     - bank_req to SRAM
+     - 
+     - 548.6
+     - 17.6
+   * - Bank 12
+     - SRAM to bank_rd
+     - 
+     - 439.3
+     - 24.1
+   * - Bank 12
+     - bank_rd to ret
+     - 0
+     - 264.3
+     - 90.5
+   * - Bank 12
+     - bank_rd to ret
+     - 1
+     - 280.7
+     - 83.5
+   * - Bank 12
+     - bank_rd to ret
+     - 2
+     - 240.3
+     - 76.8
+   * - Bank 12
+     - ret to lane input reg
+     - 0
+     - 615.7
+     - 17.5
+   * - Bank 12
+     - ret to lane input reg
+     - 1
+     - 638.0
+     - 17.0
+   * - Bank 12
+     - ret to lane input reg
+     - 2
+     - 608.1
+     - 15.8
+   * - Bank 13
+     - request reg to bank_req
+     - 
+     - 267.1
+     - 36.5
+   * - Bank 13
+     - bank_req to SRAM
+     - 
+     - 541.7
+     - 29.6
+   * - Bank 13
+     - SRAM to bank_rd
+     - 
+     - 442.7
+     - 24.5
+   * - Bank 13
+     - bank_rd to ret
+     - 0
+     - 167.5
+     - 95.6
+   * - Bank 13
+     - bank_rd to ret
+     - 1
+     - 230.9
+     - 70.3
+   * - Bank 13
+     - bank_rd to ret
+     - 2
+     - 186.8
+     - 82.3
+   * - Bank 13
+     - ret to lane input reg
+     - 0
+     - 615.7
+     - 17.5
+   * - Bank 13
+     - ret to lane input reg
+     - 1
+     - 638.0
+     - 17.0
+   * - Bank 13
+     - ret to lane input reg
+     - 2
+     - 608.1
+     - 15.8
+   * - Bank 14
+     - request reg to bank_req
+     - 
+     - 290.6
+     - 25.8
+   * - Bank 14
+     - bank_req to SRAM
+     - 
+     - 561.5
+     - 16.3
+   * - Bank 14
+     - SRAM to bank_rd
+     - 
+     - 437.2
+     - 24.7
+   * - Bank 14
+     - bank_rd to ret
+     - 0
+     - 248.6
+     - 105.2
+   * - Bank 14
+     - bank_rd to ret
+     - 1
+     - 171.3
+     - 74.8
+   * - Bank 14
+     - bank_rd to ret
+     - 2
+     - 310.8
+     - 95.3
+   * - Bank 14
+     - ret to lane input reg
+     - 0
+     - 615.7
+     - 17.5
+   * - Bank 14
+     - ret to lane input reg
+     - 1
+     - 638.0
+     - 17.0
+   * - Bank 14
+     - ret to lane input reg
+     - 2
+     - 608.1
+     - 15.8
+   * - Bank 15
+     - request reg to bank_req
+     - 
+     - 259.8
+     - 37.3
    * - Bank 15
      - bank_req to SRAM
      - 
-     - 582.2
-     - 12.1
+     - 512.8
+     - 19.6
    * - Bank 15
      - SRAM to bank_rd
      - 
-     - 362.9
-     - 21.7
+     - 440.1
+     - 22.3
    * - Bank 15
      - bank_rd to ret
      - 0
-     - 267.7
-     - 72.2
-   * - Bank 15
-     - bank_rd to ret
-     - 1
-     - 154.2
-     - 102.2
-   * - Bank 15
-     - bank_rd to ret
-     - 2
-     - 190.4
      - 97.3
+     - 117.9
+   * - Bank 15
+     - bank_rd to ret
+     - 1
+     - 152.5
+     - 91.9
+   * - Bank 15
+     - bank_rd to ret
+     - 2
+     - 274.1
+     - 104.4
    * - Bank 15
      - ret to lane input reg
      - 0
-     - 621.8
-     - 15.8
+     - 615.7
+     - 17.5
    * - Bank 15
      - ret to lane input reg
      - 1
-     - 617.1
-     - 16.8
+     - 638.0
+     - 17.0
    * - Bank 15
      - ret to lane input reg
      - 2
-     - 637.7
-     - 17.0
+     - 608.1
+     - 15.8
    * - Basis 0
      - request reg to bank_req
      - 
-     - 118.3
-     - 18.1
+     - 342.2
+     - 23.8
    * - Basis 0
      - bank_req to SRAM
      - 
-     - 426.9
-     - 21.0
+     - 422.2
+     - 36.5
    * - Basis 0
      - SRAM to bank_rd
      - 
-     - 547.3
-     - 22.3
+     - 480.7
+     - 24.0
    * - Basis 0
      - bank_rd to ret
      - 0
-     - 291.4
-     - 65.9
-   * - Basis 0
-     - bank_rd to ret
-     - 1
-     - 227.4
-     - 68.1
-   * - Basis 0
-     - bank_rd to ret
-     - 2
-     - 166.6
+     - 245.1
      - 62.7
    * - Basis 0
+     - bank_rd to ret
+     - 1
+     - 215.7
+     - 58.5
+   * - Basis 0
+     - bank_rd to ret
+     - 2
+     - 262.3
+     - 57.4
+   * - Basis 0
      - ret to lane input reg
      - 0
-     - 621.8
-     - 15.8
+     - 615.7
+     - 17.5
    * - Basis 0
      - ret to lane input reg
      - 1
-     - 617.1
-     - 16.8
+     - 638.0
+     - 17.0
    * - Basis 0
      - ret to lane input reg
      - 2
-     - 637.7
-     - 17.0
+     - 608.1
+     - 15.8
    * - Basis 1
      - request reg to bank_req
      - 
-     - 83.7
-     - 22.7
+     - 326.2
+     - 21.8
    * - Basis 1
      - bank_req to SRAM
      - 
-     - 426.6
-     - 11.1
+     - 436.3
+     - 21.7
    * - Basis 1
      - SRAM to bank_rd
      - 
-     - 553.4
-     - 21.8
+     - 487.2
+     - 24.4
    * - Basis 1
      - bank_rd to ret
      - 0
-     - 196.5
+     - 253.5
+     - 75.5
+   * - Basis 1
+     - bank_rd to ret
+     - 1
+     - 262.0
+     - 78.6
+   * - Basis 1
+     - bank_rd to ret
+     - 2
+     - 307.4
      - 68.6
    * - Basis 1
-     - bank_rd to ret
-     - 1
-     - 156.0
-     - 74.7
-   * - Basis 1
-     - bank_rd to ret
-     - 2
-     - 155.1
-     - 67.1
-   * - Basis 1
      - ret to lane input reg
      - 0
-     - 621.8
-     - 15.8
+     - 615.7
+     - 17.5
    * - Basis 1
      - ret to lane input reg
      - 1
-     - 617.1
-     - 16.8
+     - 638.0
+     - 17.0
    * - Basis 1
      - ret to lane input reg
      - 2
-     - 637.7
-     - 17.0
+     - 608.1
+     - 15.8

@@ -6,8 +6,8 @@
 trakai_rla clock trees
 ======================
 
-The L's ``make signoff`` of run r15 (commit f16f852, GDS SHA-256
-6c62df79..., ``clk`` at 869 ps, own check ``check-clock-tree``) made the
+The L's ``make signoff`` of run r16 (commit 1f81f93, GDS SHA-256
+e8a8fdeb..., ``clk`` at 869 ps, own check ``check-clock-tree``) made the
 tables below, and they were copied here unchanged.
 
 These tables were written by ``scripts/clock_tree.tcl`` from the netlist
@@ -41,55 +41,55 @@ part of the tree, and it includes the enable checks of the clock gates.
      - Levels
    * - ``clk``
      - SS
-     - 16491
-     - 294.1
-     - 306.8
-     - 344.1
-     - 50.0
-     - 185.2
-     - 1039
+     - 16880
+     - 288.7
+     - 312.1
+     - 354.7
+     - 66.0
+     - 170.8
+     - 1183
      - 0
      - 78
-     - 10
+     - 12
    * - ``clk``
      - FF
-     - 16491
-     - 175.8
-     - 186.7
-     - 212.4
-     - 36.7
-     - 109.6
-     - 1039
+     - 16880
+     - 179.5
+     - 193.1
+     - 217.5
+     - 38.1
+     - 104.6
+     - 1183
      - 0
      - 78
-     - 10
+     - 12
    * - ``cfg_clk``
      - SS
      - 163
-     - 303.3
-     - 304.2
-     - 304.8
-     - 1.5
-     - 4.3
-     - 30
+     - 307.0
+     - 307.9
+     - 308.7
+     - 1.7
+     - 3.5
+     - 25
      - 0
      - 0
-     - 17
+     - 16
    * - ``cfg_clk``
      - FF
      - 163
-     - 183.8
-     - 184.7
-     - 185.3
-     - 1.5
-     - 3.0
-     - 30
+     - 188.0
+     - 188.9
+     - 189.7
+     - 1.7
+     - 2.3
+     - 25
      - 0
      - 0
-     - 17
+     - 16
 
-The 14 root delay buffers of ``cfg_clk`` bring its clock to 232.3 ps at SS
-and 139.8 ps at FF at the output of the last one.
+The 14 root delay buffers of ``cfg_clk`` bring its clock to 237.3 ps at SS
+and 143.3 ps at FF at the output of the last one.
 
 The next table gives, for each SRAM, the clock arrival at its clock pin and
 at the registers that drive its inputs, and the advance of the SRAM clock
@@ -110,184 +110,184 @@ over the mean and the earliest of these registers.
      - Advance on earliest (FF)
    * - Bank 0
      - 73
-     - 255.4
-     - 331.7
-     - 76.4
-     - 75.8
-     - 153.0
-     - 198.2
-     - 45.1
-     - 44.4
+     - 226.4
+     - 341.1
+     - 114.6
+     - 111.4
+     - 143.8
+     - 212.6
+     - 68.8
+     - 66.7
    * - Bank 1
      - 73
-     - 260.0
-     - 330.2
-     - 70.2
-     - 66.6
-     - 155.9
-     - 194.8
-     - 38.9
-     - 38.2
+     - 234.4
+     - 342.3
+     - 107.9
+     - 107.1
+     - 148.0
+     - 212.3
+     - 64.3
+     - 63.5
    * - Bank 2
      - 73
-     - 255.2
-     - 328.4
-     - 73.2
-     - 71.7
-     - 152.4
-     - 192.4
-     - 40.0
-     - 39.1
+     - 226.8
+     - 340.3
+     - 113.5
+     - 109.3
+     - 144.4
+     - 212.0
+     - 67.6
+     - 64.7
    * - Bank 3
      - 73
-     - 260.1
-     - 331.0
-     - 71.0
-     - 67.8
-     - 155.8
-     - 195.2
-     - 39.4
-     - 38.6
+     - 234.6
+     - 342.3
+     - 107.7
+     - 106.8
+     - 148.1
+     - 214.1
+     - 65.9
+     - 63.9
    * - Bank 4
      - 73
-     - 278.9
-     - 327.7
-     - 48.8
-     - 47.1
-     - 169.5
-     - 195.6
-     - 26.1
-     - 24.2
+     - 244.6
+     - 347.2
+     - 102.5
+     - 101.6
+     - 152.6
+     - 212.5
+     - 59.9
+     - 58.8
    * - Bank 5
      - 73
-     - 247.8
-     - 332.4
-     - 84.7
-     - 83.7
-     - 150.5
-     - 198.7
-     - 48.2
-     - 47.0
+     - 246.0
+     - 350.9
+     - 105.0
+     - 103.9
+     - 152.7
+     - 215.8
+     - 63.2
+     - 62.0
    * - Bank 6
      - 73
-     - 277.6
-     - 326.4
-     - 48.8
-     - 47.3
-     - 168.5
-     - 194.8
-     - 26.3
-     - 24.6
+     - 245.6
+     - 346.8
+     - 101.1
+     - 100.3
+     - 153.0
+     - 213.0
+     - 60.0
+     - 59.3
    * - Bank 7
      - 73
-     - 294.5
-     - 340.5
-     - 45.9
-     - 44.0
-     - 179.8
-     - 203.6
-     - 23.9
-     - 21.7
+     - 244.5
+     - 351.6
+     - 107.1
+     - 105.5
+     - 151.9
+     - 216.5
+     - 64.6
+     - 63.1
    * - Bank 8
      - 73
-     - 285.5
-     - 335.3
-     - 49.8
-     - 48.7
-     - 174.9
-     - 201.5
-     - 26.6
-     - 25.3
+     - 273.6
+     - 348.2
+     - 74.6
+     - 73.1
+     - 168.3
+     - 211.1
+     - 42.8
+     - 41.1
    * - Bank 9
      - 73
-     - 256.9
-     - 335.7
-     - 78.8
-     - 77.7
-     - 158.2
-     - 204.2
-     - 46.0
-     - 44.8
+     - 275.7
+     - 340.7
+     - 65.0
+     - 61.8
+     - 169.9
+     - 205.3
+     - 35.4
+     - 32.2
    * - Bank 10
      - 73
-     - 286.0
-     - 333.6
-     - 47.6
-     - 46.4
-     - 175.6
-     - 200.2
-     - 24.6
-     - 23.3
+     - 272.7
+     - 348.8
+     - 76.1
+     - 75.7
+     - 168.0
+     - 210.6
+     - 42.6
+     - 42.0
    * - Bank 11
      - 73
-     - 284.1
-     - 331.6
-     - 47.5
-     - 46.7
-     - 173.6
-     - 198.3
-     - 24.7
-     - 23.8
+     - 272.5
+     - 340.1
+     - 67.6
+     - 65.0
+     - 168.1
+     - 205.7
+     - 37.6
+     - 34.6
    * - Bank 12
      - 73
-     - 246.2
-     - 329.7
-     - 83.5
-     - 82.4
-     - 152.5
-     - 203.0
-     - 50.4
-     - 48.9
+     - 235.6
+     - 342.0
+     - 106.4
+     - 105.4
+     - 146.2
+     - 209.6
+     - 63.4
+     - 62.4
    * - Bank 13
      - 73
-     - 241.2
-     - 332.4
-     - 91.2
-     - 88.7
-     - 149.8
-     - 207.0
-     - 57.1
-     - 55.7
+     - 237.7
+     - 343.9
+     - 106.2
+     - 105.1
+     - 146.4
+     - 210.0
+     - 63.6
+     - 62.2
    * - Bank 14
      - 73
-     - 246.4
-     - 330.5
-     - 84.1
-     - 83.4
-     - 152.6
-     - 204.4
-     - 51.8
-     - 51.0
+     - 238.9
+     - 347.9
+     - 109.0
+     - 104.5
+     - 147.8
+     - 215.0
+     - 67.2
+     - 63.1
    * - Bank 15
      - 73
-     - 243.2
-     - 339.6
-     - 96.4
-     - 95.0
-     - 150.1
-     - 211.4
-     - 61.3
-     - 59.6
+     - 238.9
+     - 338.7
+     - 99.8
+     - 98.4
+     - 146.7
+     - 209.2
+     - 62.4
+     - 61.4
    * - Basis 0
      - 85 (11 outside ``bank_req``)
-     - 290.8
-     - 332.1
-     - 41.4
-     - 8.5
-     - 177.2
-     - 199.7
-     - 22.5
-     - 5.9
+     - 263.6
+     - 329.3
+     - 65.7
+     - 35.9
+     - 166.1
+     - 204.8
+     - 38.7
+     - 23.6
    * - Basis 1
      - 85 (11 outside ``bank_req``)
-     - 290.9
-     - 332.0
-     - 41.1
-     - 8.3
-     - 177.0
-     - 198.9
-     - 21.9
-     - 6.1
+     - 273.6
+     - 338.5
+     - 65.0
+     - 26.0
+     - 168.0
+     - 206.5
+     - 38.6
+     - 21.7
 
 The rule of the specification (section 6.5) is kept register by register:
 every register that drives an SRAM input must be clocked at least

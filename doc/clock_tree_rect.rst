@@ -6,8 +6,8 @@
 trakai_rla_rect clock trees
 ===========================
 
-The derivative's ``make LEVEL=trakai_rla_rect signoff`` of run r15 (commit
-f16f852, GDS SHA-256 e9e680c7..., ``clk`` at 869 ps, own check
+The derivative's ``make LEVEL=trakai_rla_rect signoff`` of run r16 (commit
+1f81f93, GDS SHA-256 0b7f5366..., ``clk`` at 869 ps, own check
 ``check-clock-tree``) made the tables below, and they were copied here
 unchanged.
 
@@ -42,55 +42,55 @@ part of the tree, and it includes the enable checks of the clock gates.
      - Levels
    * - ``clk``
      - SS
-     - 16492
-     - 265.5
-     - 278.0
-     - 318.4
-     - 52.9
-     - 166.5
-     - 996
+     - 16881
+     - 272.7
+     - 285.8
+     - 321.9
+     - 49.1
+     - 185.1
+     - 1153
      - 0
      - 78
      - 8
    * - ``clk``
      - FF
-     - 16492
-     - 152.9
-     - 165.7
-     - 190.3
-     - 37.4
-     - 100.1
-     - 996
+     - 16881
+     - 163.2
+     - 174.6
+     - 195.8
+     - 32.6
+     - 106.7
+     - 1153
      - 0
      - 78
      - 8
    * - ``cfg_clk``
      - SS
      - 163
-     - 273.9
-     - 274.7
-     - 275.4
-     - 1.5
-     - 3.8
-     - 29
+     - 279.2
+     - 279.8
+     - 280.3
+     - 1.1
+     - 3.3
+     - 21
      - 0
      - 0
      - 15
    * - ``cfg_clk``
      - FF
      - 163
-     - 165.1
-     - 166.3
-     - 167.2
-     - 2.2
-     - 2.9
-     - 29
+     - 168.3
+     - 169.2
+     - 169.8
+     - 1.4
+     - 2.5
+     - 21
      - 0
      - 0
      - 15
 
-The 12 root delay buffers of ``cfg_clk`` bring its clock to 200.0 ps at SS
-and 120.3 ps at FF at the output of the last one.
+The 13 root delay buffers of ``cfg_clk`` bring its clock to 223.2 ps at SS
+and 134.3 ps at FF at the output of the last one.
 
 The next table gives, for each SRAM, the clock arrival at its clock pin and
 at the registers that drive its inputs, and the advance of the SRAM clock
@@ -111,184 +111,184 @@ over the mean and the earliest of these registers.
      - Advance on earliest (FF)
    * - Bank 0
      - 73
-     - 224.8
-     - 305.8
-     - 80.9
-     - 79.8
-     - 134.0
-     - 183.9
-     - 49.9
-     - 47.6
+     - 206.0
+     - 307.1
+     - 101.0
+     - 100.6
+     - 125.4
+     - 187.0
+     - 61.6
+     - 61.3
    * - Bank 1
      - 73
-     - 257.5
-     - 304.4
-     - 47.0
-     - 44.9
-     - 152.3
-     - 176.8
-     - 24.5
-     - 22.3
+     - 242.0
+     - 315.9
+     - 73.9
+     - 73.0
+     - 147.6
+     - 190.4
+     - 42.8
+     - 41.7
    * - Bank 2
      - 73
-     - 230.6
-     - 314.6
-     - 84.0
-     - 82.4
-     - 135.2
-     - 186.2
-     - 51.0
-     - 49.5
+     - 221.2
+     - 313.7
+     - 92.5
+     - 92.0
+     - 138.9
+     - 193.3
+     - 54.4
+     - 53.9
    * - Bank 3
      - 73
-     - 230.3
-     - 307.4
-     - 77.1
-     - 75.5
-     - 136.1
-     - 181.3
-     - 45.2
-     - 44.1
+     - 217.0
+     - 312.3
+     - 95.3
+     - 94.6
+     - 130.1
+     - 187.9
+     - 57.7
+     - 56.5
    * - Bank 4
      - 73
-     - 229.8
-     - 308.5
-     - 78.6
-     - 77.8
-     - 136.9
-     - 182.7
-     - 45.8
-     - 44.9
+     - 217.5
+     - 314.1
+     - 96.6
+     - 95.9
+     - 134.5
+     - 193.3
+     - 58.8
+     - 58.0
    * - Bank 5
      - 73
-     - 229.8
-     - 308.7
-     - 78.8
-     - 77.2
-     - 138.0
-     - 185.7
-     - 47.7
-     - 45.9
+     - 215.5
+     - 314.1
+     - 98.6
+     - 95.8
+     - 133.4
+     - 191.3
+     - 57.9
+     - 56.7
    * - Bank 6
      - 73
-     - 229.7
-     - 307.6
-     - 77.9
-     - 76.6
-     - 137.1
      - 181.9
-     - 44.8
-     - 43.7
+     - 311.9
+     - 130.0
+     - 120.7
+     - 112.4
+     - 190.4
+     - 78.0
+     - 75.9
    * - Bank 7
      - 73
-     - 223.2
-     - 309.4
-     - 86.2
-     - 82.4
-     - 133.1
-     - 186.0
-     - 53.0
-     - 50.3
+     - 217.5
+     - 313.2
+     - 95.7
+     - 95.2
+     - 134.5
+     - 190.9
+     - 56.5
+     - 55.9
    * - Bank 8
      - 73
-     - 263.6
-     - 309.1
-     - 45.5
-     - 44.0
-     - 159.5
-     - 183.0
-     - 23.5
-     - 22.0
+     - 284.8
+     - 320.6
+     - 35.8
+     - 34.6
+     - 173.9
+     - 192.5
+     - 18.6
+     - 17.2
    * - Bank 9
      - 73
-     - 262.7
-     - 307.4
-     - 44.7
-     - 43.5
-     - 158.5
-     - 182.2
-     - 23.6
-     - 22.2
+     - 250.4
+     - 317.4
+     - 67.0
+     - 66.1
+     - 155.3
+     - 194.2
+     - 38.9
+     - 38.0
    * - Bank 10
      - 73
-     - 257.9
-     - 304.7
-     - 46.8
-     - 45.0
-     - 150.9
-     - 175.4
-     - 24.5
-     - 22.6
+     - 250.4
+     - 319.8
+     - 69.3
+     - 68.3
+     - 154.2
+     - 192.4
+     - 38.2
+     - 37.1
    * - Bank 11
      - 73
-     - 264.1
-     - 309.1
-     - 45.0
-     - 43.1
-     - 158.7
-     - 181.8
-     - 23.1
-     - 21.0
+     - 251.3
+     - 317.2
+     - 65.9
+     - 65.2
+     - 156.1
+     - 194.1
+     - 38.1
+     - 37.4
    * - Bank 12
      - 73
-     - 257.8
-     - 304.4
-     - 46.6
-     - 44.0
-     - 151.6
-     - 176.1
-     - 24.6
-     - 21.7
+     - 254.1
+     - 312.9
+     - 58.8
+     - 58.2
+     - 155.9
+     - 189.0
+     - 33.1
+     - 32.4
    * - Bank 13
      - 73
-     - 254.7
-     - 301.6
-     - 47.0
-     - 46.4
-     - 150.6
-     - 175.1
-     - 24.5
-     - 23.7
+     - 232.8
+     - 316.2
+     - 83.4
+     - 81.8
+     - 144.1
+     - 191.2
+     - 47.2
+     - 46.3
    * - Bank 14
      - 73
-     - 255.2
-     - 301.1
-     - 46.0
-     - 44.1
-     - 152.2
-     - 176.4
-     - 24.2
-     - 22.4
+     - 254.2
+     - 313.7
+     - 59.5
+     - 57.9
+     - 156.6
+     - 190.4
+     - 33.8
+     - 32.3
    * - Bank 15
      - 73
-     - 262.1
-     - 298.7
-     - 36.6
-     - 35.3
-     - 155.1
-     - 174.2
-     - 19.1
-     - 17.1
+     - 253.1
+     - 316.6
+     - 63.6
+     - 63.0
+     - 157.6
+     - 193.8
+     - 36.1
+     - 35.4
    * - Basis 0
      - 85 (11 outside ``bank_req``)
-     - 232.3
-     - 294.3
-     - 62.0
-     - 37.2
-     - 137.9
-     - 174.7
-     - 36.8
-     - 26.3
+     - 217.5
+     - 306.7
+     - 89.2
+     - 58.3
+     - 131.1
+     - 184.1
+     - 53.0
+     - 41.7
    * - Basis 1
      - 85 (11 outside ``bank_req``)
-     - 256.3
-     - 298.7
-     - 42.4
-     - 13.2
-     - 152.4
-     - 175.8
-     - 23.4
-     - 11.9
+     - 246.1
+     - 310.7
+     - 64.6
+     - 29.6
+     - 152.6
+     - 189.3
+     - 36.6
+     - 20.2
 
 The rule of the specification (section 6.5) is kept register by register:
 every register that drives an SRAM input must be clocked at least

@@ -7,13 +7,14 @@ trakai_rla integration notes
 =============================
 
 The notes cover the layouts that the two levels hand off, both made by
-run r15 from commit f16f852. The L (``trakai_rla_1150``) was built, signed
-off and handed off in the main working copy with ``make signoff``, ``make
-handoff`` and ``make check-handoff`` (``HANDOFF PASS``). Its sign-off was
-not a ``--release`` run, and the DRC deck ran on 98 of the die's 486
-windows. The derivative in its rectangular slot (``trakai_rla_rect``,
-section 9) was built and signed off on a clean clone. A figure of either
-level is that of run r15 unless the text names another run.
+run r16 from the RTL of commit 1f81f93 in the main working copy. The L
+(``trakai_rla_1150``) was signed off by a ``--release`` run, from which
+its views were written, and the derivative (``trakai_rla_rect``, section
+9) by ``make signoff`` and a separate ``--release`` run. Both gave
+``SIGNOFF PASS``, and ``make check-handoff`` gave ``HANDOFF PASS`` at each
+level. The DRC deck ran on 98 of the L's 486 windows and on 66 of the
+derivative's 330. A figure of either level is that of run r16
+unless the text names another run.
 
 1 Hand-off views
 ================
@@ -136,10 +137,10 @@ insertion delay of each level's trees.
        clock ports with the same 10 ns test clock.
    * - Insertion delay seen from the ports, mean over the registers,
        without derates
-     - L: ``clk`` 306.8 ps at SS and 186.7 ps at FF, ``cfg_clk`` 304.2
-       and 184.7 ps behind 14 root delay buffers. Derivative: ``clk``
-       278.0 ps at SS and 165.7 ps at FF, ``cfg_clk`` 274.7 and 166.3 ps
-       behind 12 root delay buffers. The clock tree report of each level
+     - L: ``clk`` 312.1 ps at SS and 193.1 ps at FF, ``cfg_clk`` 307.9
+       and 188.9 ps behind 14 root delay buffers. Derivative: ``clk``
+       285.8 ps at SS and 174.6 ps at FF, ``cfg_clk`` 279.8 and 169.2 ps
+       behind 13 root delay buffers. The clock tree report of each level
        gives the whole trees. The models carry the trees as their
        ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
@@ -213,28 +214,28 @@ the last column what is left of the 3%, rounded down.
    * - L, ``VDD``
      - 48 points, bumps at x = 7.68 to 223.68 um, only in the rows at 25
        and 75 um east of x = 150 um (under the notch)
-     - 1.41%, 9.85 mV, at bank 15's SRAM
-     - 47%
-     - 1.59%
+     - 1.47%, 10.3 mV, at a ``clk`` leaf buffer beside bank 15
+     - 49%
+     - 1.53%
    * - L, ``VSS``
      - 45 points, bumps at x = 26.68 to 242.68 um, placed alike
-     - 1.81%, 12.7 mV, at bank 6's SRAM
-     - 60%
-     - 1.18%
+     - 1.84%, 12.9 mV, at bank 6's SRAM
+     - 61%
+     - 1.15%
    * - Derivative, ``VDD``
      - 45 points, bumps at x = 7.68 to 180.48 um, in all three rows
-     - 1.27%, 8.86 mV, at bank 15's SRAM
+     - 1.26%, 8.83 mV, at bank 15's SRAM
      - 42%
      - 1.73%
    * - Derivative, ``VSS``
      - 45 points, bumps at x = 26.68 to 199.48 um, in all three rows
-     - 1.01%, 7.08 mV, at bank 11's SRAM
+     - 1.01%, 7.07 mV, at bank 11's SRAM
      - 34%
      - 1.98%
 
 The worst points and drops differ between the levels, so a chip takes the
 rows of the level that it places. Power on the workload at TT is
-74.62 mW for the L and 74.08 mW for the derivative, each with 33.44 mW
+74.72 mW for the L and 74.00 mW for the derivative, each with 33.44 mW
 for the 18 SRAMs at the specification's powers.
 
 5 Pins and placement
@@ -357,23 +358,24 @@ The tolerance was set from the largest lumping difference of release 1.0,
 7.2 ps at the slowest corner, plus 1 ps of interpolation, rounded up to
 **10 ps** for every kind of path, and has been kept since. The check fails
 above it. For the L, the largest difference over the five models and
-every port path is 3.89 ps (``scan_in[7]``, input setup at SS, where the
-model reads worse). The models read input hold at most 3.04 ps better
-than flat timing (``scan_in[7]`` at TT), and the outputs differ by at
-most 0.81 ps (``scan_out[3]``, output max at SS). No figure of the
-derivative's models is given here (section 9).
+every port path is 5.09 ps (``scan_in[6]``, input setup at SS, where the
+model reads worse). The models read input hold at most 4.34 ps better
+than flat timing (``scan_in[6]`` at SS), and the outputs differ by at
+most 0.79 ps (``scan_out[7]``, output max at SS). For the derivative the
+same figures are 2.77 ps (``scan_in[3]``, input setup at SS), 2.15 ps
+(``scan_in[3]`` at TT) and 0.77 ps (``scan_out[2]``, output max at SS).
 
 The block keeps at least the tolerance, 10 ps, of hold slack on every
 input port path at FF with its extracted parasitics, in every mode, for
 data that arrives at the minimum input delays of the stand-alone
 constraints. The ECO stage repairs hold against those delays moved 10 ps
 earlier, and the own check ``check-input-hold`` fails under 10 ps. By
-that check the worst input port path has +17.73 ps in the L
-(``cfg_wdata[22]``) and +16.92 ps in the derivative (``cfg_wdata[14]``).
+that check the worst input port path has +18.57 ps in the L
+(``cfg_araddr[4]``) and +17.59 ps in the derivative (``cfg_arvalid``).
 A chip whose data into the block arrives no earlier than those minimum
 delays therefore needs no hold margin at the block's inputs beyond its
 own clock uncertainty. A chip that times hold with the L's models against
-earlier arrivals should keep 3.04 ps of margin there, the largest amount
+earlier arrivals should keep 4.34 ps of margin there, the largest amount
 by which the models read input hold better, or time the boundary flat
 with the netlist and SPEF.
 
@@ -401,14 +403,14 @@ files. The table below gives the sign-off figures of both levels.
      - L, SS, TT, FF
      - Derivative, SS, TT, FF
    * - Setup, ``func`` and ``capture``
-     - +21.54, +128.02, +184.65
-     - +10.20, +124.40, +183.17
+     - +19.01, +141.08, +197.88
+     - +9.95, +134.94, +194.62
    * - Setup, ``shift``
-     - +4,713.4, +4,777.2, +4,813.1
-     - +4,764.1, +4,813.0, +4,841.1
+     - +4,772.3, +4,818.2, +4,842.1
+     - +4,683.7, +4,748.9, +4,790.0
    * - Hold, worst of every mode
-     - +29.47, +16.30, +9.20
-     - +27.87, +16.32, +8.95
+     - +28.61, +15.90, +9.42
+     - +26.80, +17.09, +9.12
 
 7 Estimates
 ===========
@@ -499,17 +501,17 @@ section 1, and ``make LEVEL=trakai_rla_rect check-handoff`` checks them.
 ``make handoff-lef`` writes the LEF abstract alone from the DEF named by
 ``FINAL_DEF``, which also serves a trial layout.
 
-The derivative's sign-off on the clean clone gave ``SIGNOFF PASS`` with
-its own feed points (section 4) for the GDS of SHA-256
-e9e680c7f46124d3656ab972fbf76cf9d8c8cc52dc424d0a04d7f7c71cc69c59, and
-every own check passed. ``check-filler-gates`` found none of the
-25,800 one-site fillers at the end of a gate line, where the kit's deck
-marks GATE.S.1. The sign-off was not a ``--release`` run, and the DRC deck
-ran on 66 of the die's 330 windows. The hand-off views are those of this
-sign-off run, and no result of ``make check-handoff``, of the
-``--release`` run or of the DRC draws of other seeds is given for them.
-The per-bank slack table and clock tree report of the derivative are
-those of the same run.
+The derivative's sign-off gave ``SIGNOFF PASS`` with its own feed points
+(section 4) for the GDS of SHA-256
+0b7f53668ea02cdd15480218cae89b9ebede892225bd2825f990063841b112c4, and
+every own check passed.
+``check-filler-gates`` found none of the 26,194 one-site fillers at the
+end of a gate line, where the kit's deck marks GATE.S.1. A separate
+``--release`` run on the same layout gave ``SIGNOFF PASS``, and ``make
+LEVEL=trakai_rla_rect check-handoff`` gave ``HANDOFF PASS``. The DRC deck
+ran on 66 of the die's 330 windows. The hand-off views, the per-bank slack
+table and the clock tree report of the derivative are those of the first
+sign-off run.
 
 The views and checks differ from the L's in the items below. All others
 are written and checked as in section 1.

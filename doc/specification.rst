@@ -409,7 +409,7 @@ rule.
 
 The table below gives the interval with four lanes as run r01 recorded
 it, before ``LANES`` was set (section 3.1), and with the block's three
-lanes as the bench measured it in run r15.
+lanes as the bench measured it in runs r15 and r16.
 
 .. list-table:: Measured group interval at the sweep cap (bench run workload)
    :header-rows: 1
@@ -420,7 +420,7 @@ lanes as the bench measured it in run r15.
    * - 4 (run r01)
      - 41,164
      - 41,164
-   * - 3 (run r15)
+   * - 3 (runs r15 and r16)
      - 56,021
      - 42,016
 
@@ -972,8 +972,8 @@ area is set so that standard cells and macros fill 52% of the L. The L is
    * - Notch, from (157.734, 96.390)
      - 105.138 x 78.840 um
    * - L area and utilization at the floorplan
-     - 37,774 um2, 51.8%; 54.5% with the repaired arithmetic of section 2
-       (run r15)
+     - 37,774 um2, 51.8%; 55.4% with the arithmetic of section 2 (run
+       r16)
 
 The notch carries no rows, cells, pins, signal wires or supply straps.
 
@@ -1287,7 +1287,7 @@ The RTL, and so the cycle count of a group, is that of revision 2. A
 group must take at most 50 us at the sweep cap, and its count stays
 within the 48,000 cycles of section 3, scaled to four lanes with three or
 four lanes and unscaled with five. The table below gives the figures of
-run r15, which are the same for both levels.
+runs r15 and r16, which are the same for both levels.
 
 .. list-table:: Group time at the sweep cap (bench run sweep_cap)
    :header-rows: 1
@@ -1421,15 +1421,15 @@ against the L.
    * - Core (margin of four rows)
      - the L less 1.08 um
      - 1.080 to 216.000 x 1.080 to 143.640 um, 528 rows
-   * - Cells and macros at the floorplan
-     - 19,455 um2
-     - 19,455 um2
-   * - Utilization of the outline at the floorplan, this netlist
-     - 51.5%
-     - 61.9%
+   * - Cells and macros at the floorplan (run r16)
+     - 20,925 um2
+     - 20,925 um2
+   * - Utilization of the outline at the floorplan (run r16)
+     - 55.4%
+     - 66.6%
 
 The derivative takes 17% less silicon than the L and 32% less than its
-box. With the cells at 63% of the core at the floorplan, the placer's
+box. With the cells at 67% of the core at the floorplan, the placer's
 target density rises from 0.60 to 0.70.
 
 9.2 Macro places
@@ -1642,10 +1642,10 @@ threshold recovery of section 9.8, signed off with setup +10.1 ps and hold
 +9.4 ps at 1,150 MHz, 72.37 mW, a static drop of 1.27% on VDD (bank 15)
 and 1.01% on VSS (bank 11), and 684,489 um of wire against the L's
 764,605 um. The trials are recorded in run record r13 and the sign-off in
-r14. Run r15 laid the derivative out again on the same floorplan from
-commit f16f852 and signed it off with setup +10.2 ps and hold +8.95 ps,
-74.08 mW, a static drop of 1.27% on VDD (bank 15) and 1.01% on VSS (bank
-11), and 726,712 um of wire against the L's 815,449 um in the same run.
+r14. Run r16 laid the derivative out again on the same floorplan from
+commit 1f81f93 and signed it off with setup +9.95 ps and hold +9.12 ps,
+74.00 mW, a static drop of 1.26% on VDD (bank 15) and 1.01% on VSS (bank
+11), and 741,367 um of wire against the L's 838,518 um in the same run.
 
 9.8 Threshold recovery
 ----------------------

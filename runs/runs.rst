@@ -9,8 +9,8 @@ trakai_rla runs
 Each run below was made by ``make`` from the commit it names, on the slow
 corner (SS, 5% derate, 30 ps setup uncertainty), in LVT up to r08 and with
 SLVT from setup repair after the clock tree in r09. Runs up to r08 are at
-1.0 GHz, r09 to r15 at 1,150 MHz; r13, r14 and r15's second row are the
-rectangular derivative (``trakai_rla_rect``), the others the L. Slack before the
+1.0 GHz, r09 to r16 at 1,150 MHz; r13, r14 and the second rows of r15 and
+r16 are the rectangular derivative (``trakai_rla_rect``), the others the L. Slack before the
 clock tree is taken with ideal clocks and estimated parasitics, and
 overflow is that of the placed stage's global route on M2 to M7. A record
 of each run that decided something stands beside this table.
@@ -211,6 +211,28 @@ of each run that decided something stands beside this table.
      - 93,959
      - 15,706
      - ``r15_release.rst``
+   * - r16
+     - 1f81f93 (L)
+     - sign-off, ``--release`` and hand-off in main
+     - +19.0
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 97,411
+     - 16,106
+     - ``r16_release.rst``
+   * - r16
+     - 1f81f93 (derivative)
+     - sign-off, ``--release`` and hand-off in main
+     - +9.9
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 97,411
+     - 16,050
+     - ``r16_release.rst``
 
 From r02 on, WNS and hold are the sign-off command's worst over every
 mode and corner with extracted parasitics, and the DRC count is that of
