@@ -1088,6 +1088,22 @@ passes the sign-off command's bench was not found, and it is listed open.
 Coverage is 99.0% of lines and 98.4% of branches, and both mutant scores
 are 90%.
 
+The draw on the netlist of run r16 leaves the ``!start`` term again, as
+mutant 30, and mutant 1, which drops the requests of lane 1 to bank 11
+(``xbar.sv``, line 164, requester 1 only). On a copy of the RTL with the
+``!start`` term removed, all 12 runs of ``make bench`` pass, and a check
+that prints every edge on which ``start`` meets a valid result of any kind
+saw 205 group starts and no such edge. A pair result needs a user still
+in its sweeps, and the selector leaves its gain state only once every user
+has stopped and no result is pending, so the term is redundant and no
+stimulus can catch the mutant. Mutant 1 passes the bench's own comparison
+in every run. Run ``sweep_cap`` gives lane 1 the jobs of user 11 in the
+first ``slow_user`` group, but that user converges at once and none of
+the four layers is its own, so the lost reads change no output. Only the
+lane assertion on returned data (``lane.sv``, line 1102) fires, in runs
+``workload``, ``paced``, ``sweep_cap`` and ``early_stop``, and the mutant
+check reads the RTL without assertions. No run catches mutant 1 yet.
+
 The checks below were each seen to fail once, on copies outside the
 repository.
 
