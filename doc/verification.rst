@@ -163,7 +163,9 @@ with the case's expected beats, and ends each run with ``BENCH PASS``.
    * - ``sweep_cap``
      - sweep_cap, slow_user
      - STATUS.SWEEP_CAP across groups, CLEAR and its clearing edge; one
-       user needs six sweeps while the others stop after one (R4)
+       user needs six sweeps while the others stop after one (R4), and
+       in the third slow_user group lane 1 serves the bank of the user
+       whose modes lead the layer list
    * - ``backpressure``
      - short
      - Random valid and ready on both streams and every AXI4-Lite channel,
@@ -962,7 +964,7 @@ prediction depends on the timing inside the block, the read is not
 judged. Every run checks every field of ``CAPABILITY``.
 
 The sign-off command allows 12 bench runs, so run ``sweep_cap`` takes the
-place of ``slow_user`` and sends its two groups as well. The table below
+place of ``slow_user`` and sends its three groups as well. The table below
 gives the runs that check the new bit.
 
 .. list-table:: Revision 2 bench runs
@@ -1096,13 +1098,23 @@ that prints every edge on which ``start`` meets a valid result of any kind
 saw 205 group starts and no such edge. A pair result needs a user still
 in its sweeps, and the selector leaves its gain state only once every user
 has stopped and no result is pending, so the term is redundant and no
-stimulus can catch the mutant. Mutant 1 passes the bench's own comparison
-in every run. Run ``sweep_cap`` gives lane 1 the jobs of user 11 in the
-first ``slow_user`` group, but that user converges at once and none of
-the four layers is its own, so the lost reads change no output. Only the
-lane assertion on returned data (``lane.sv``, line 1102) fires, in runs
-``workload``, ``paced``, ``sweep_cap`` and ``early_stop``, and the mutant
-check reads the RTL without assertions. No run catches mutant 1 yet.
+stimulus can catch the mutant.
+
+Mutant 1 gives lane 1 words of 0 for its reads of bank 11 and drops its
+writes there. Run ``sweep_cap`` gives lane 1 the six pairs and the gain
+job of user 11 in the first ``slow_user`` group, so that user's gains
+read as 0. Its columns lie on disjoint beam ports at a low level, and
+none of the four layers is its own, so no output changed and only the
+lane assertion on returned data (``lane.sv``, line 1102) fired. The
+mutant check reads the RTL without assertions. The third ``slow_user``
+group therefore repeats the first with user 11 at three times the
+amplitude and N 16, which makes layers 0 to 2 its own and layer 3 that
+of user 5. Its pairs still skip, so lane 1 takes the same jobs of user
+11. On a copy of the RTL with the mutant (requester 1 and bank 11 only)
+and every assertion dropped, ``sweep_cap`` fails at the descriptor of
+layer 0 in that group, which names user 5, mode 1 where the model gives
+user 11, mode 0, and the other 11 runs of ``make bench`` pass. All 12 runs pass on
+the RTL. The sign-off command's mutant check has not been run since.
 
 The checks below were each seen to fail once, on copies outside the
 repository.

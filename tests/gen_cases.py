@@ -474,8 +474,7 @@ def case_handover():
 def case_slow_user():
     rng = random.Random(1004)
     shift, threshold = 1, 16
-    beats = []
-    cfgs = []
+    groups = []
     for slow in (5, 15):
         users = []
         for index in range(16):
@@ -490,6 +489,20 @@ def case_slow_user():
                 if model.jacobi_user(white, threshold)[1] == model.MAX_SWEEPS:
                     break
             users.append((noise, cols))
+        groups.append((slow, users))
+
+    # The first group again with user 11 at three times the amplitude and
+    # N 16, so that its modes lead the layer list. Its pairs still skip and
+    # user 5 is unchanged, so lane 1 runs the jobs of user 11 as in the
+    # first group.
+    users = list(groups[0][1])
+    users[11] = (16, [[(max(-32768, min(32767, 3 * re)), max(-32768, min(32767, 3 * im)))
+                       for re, im in col] for col in users[11][1]])
+    groups.append((5, users))
+
+    beats = []
+    cfgs = []
+    for slow, users in groups:
         base = base_group(users, shift, threshold)
         expected = [1] * 16
         expected[slow] = model.MAX_SWEEPS
@@ -497,7 +510,9 @@ def case_slow_user():
             raise SystemExit('slow_user: sweeps %s' % base['sweeps'])
         cfgs.append((shift, threshold, power_for_layers(base, 16, shift, 4)))
         beats.extend(group_beats(users))
-    write_case('slow_user', beats, cfgs)
+    owners = [layer['user'] for layer in write_case('slow_user', beats, cfgs)[2]['result']['layers']]
+    if owners[0] != 11:
+        raise SystemExit('slow_user: layers of group 2 from users %s' % owners)
 
 
 def case_early_stop():
