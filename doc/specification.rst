@@ -325,34 +325,40 @@ projections, whose gain can pass that test: inputs whose columns are exact
 integer combinations of other columns (N = 1, S from 2 to 5) have given
 such a layer about 1% of the budget.
 
-Every basis vector keeps the norm of section 2.7. How orthogonal the basis
-vectors of one group are depends on how nearly the accepted columns lay in
-the span of earlier layers. Let R_i be the share of its norm that the
-column of layer i still had when it was accepted, sqrt(g / g_0) with g its
-gain for ranking then and g_0 its gain at the end of its sweeps (R_0 = 1),
-and R_min,k the smallest R_i of layers 0 to k. Within the rule for S of
-the interface specification:
+Every basis vector keeps the norm of section 2.7. How orthogonal the
+basis vectors of one group are depends on the condition number of the
+accepted columns. Let kappa_k be the ratio of the largest to the smallest
+singular value of the columns of layers 0 to k as the end of their sweeps
+left them (section 2.5), each scaled to unit norm. Within the rule for S
+of the interface specification:
 
 .. list-table:: Orthogonality of basis vectors, j < k
    :header-rows: 1
 
-   * - Layers 0 to k
+   * - Columns of layers 0 to k
      - |<v_j, v_k>| in units of 2^30
-   * - R_min,k >= 1/5
+   * - kappa_k <= 18
      - at most 0.01
-   * - any R_min,k
-     - at most 2^-9 / R_min,k
+   * - any kappa_k
+     - at most 2^-10 + 2^-11 * kappa_k
 
-The loss is that of a Gram-Schmidt orthogonalization in 16-bit words. Each
-projection leaves up to a few LSB of a column of norm 2^13.5 or more along
-the vector it projected off (half an LSB in each of 64 values, adding up
-where that vector is flat). Once the column has shrunk to R of its norm,
-that residue is 1/R times larger beside it, and a basis vector tilted so
-passes its tilt on to every column later projected off it. Layers with R
-under 1/5 come from users or modes whose channels correlate by more than
-0.98. The figures are twice the largest that the model's random and
-searched groups reached (trakai_rla verification, section 1.1), and are
-not a proof.
+The projections form a modified Gram-Schmidt orthogonalization in words
+of 14 to 15 significant bits, whose loss of orthogonality follows the
+unit roundoff times the condition number. Each projection leaves up to a
+few LSB of a column along the vector it projected off. Once later
+projections have shrunk the column, that residue is larger beside it, and
+a basis vector tilted so passes its tilt on to every column later
+projected off it. A layer that kept the share R of its norm until it was
+accepted gives kappa_k of at least 1/R, but kappa_k can be far larger
+while every layer keeps a moderate share. Sixteen users on the columns of
+a Kahan matrix, each keeping 1/100 or more of its norm, reach kappa of
+about 25,000 and |<v_j, v_k>| of 0.075, and with shares over 1/5 reach
+kappa of 870 and 0.0101. The model's 150 groups of users with independent
+random channels stay under kappa of 4. The figures are at least twice the
+largest that the model's random, searched and Kahan groups reached
+(trakai_rla verification, section 1.1), and are not a proof. Columns that
+are exactly dependent have no finite kappa, and their vectors need not be
+orthogonal at all.
 
 Since |pc| never exceeds the column's scaled norm times 8, pc fits its 19
 bits and nothing saturates.
@@ -1289,7 +1295,7 @@ within the 48,000 cycles of section 3, scaled to four lanes with three or
 four lanes and unscaled with five. The table below gives the figures of
 runs r15 and r16, which are the same for both levels.
 
-.. list-table:: Group time at the sweep cap (bench run sweep_cap)
+.. list-table:: Group time at the sweep cap (bench run workload)
    :header-rows: 1
 
    * - Figure

@@ -169,6 +169,26 @@ def identical_users(rng, count):
 # Streams
 # --------------------------------------------------------------------------
 
+def kahan_group(rng, count, c, amplitude, noise):
+    """count users whose column 0 are the columns of a Kahan matrix of
+    parameter c, turned onto the 32 beam ports by random orthonormal
+    vectors: column j lies at -c s^i along port vector i < j and s^j along
+    its own, s = sqrt(1 - c^2), so each has unit norm and keeps s^j of it
+    once projected off the earlier ones. Column j is shortened by j/1000,
+    so that the selection takes them in order. The other columns are zero."""
+    s = math.sqrt(1 - c * c)
+    ports = orthonormal(rng, 32, count)
+    columns = []
+    for j in range(count):
+        weights = [-c * s ** i for i in range(j)] + [s ** j]
+        columns.append([(1 - j / 1000) * sum(w * ports[i][p] for i, w in enumerate(weights))
+                        for p in range(32)])
+    peak = max(max(abs(x.real), abs(x.imag)) for col in columns for x in col)
+    zero = [(0, 0)] * 32
+    return [(noise, [[(round(amplitude * x.real / peak), round(amplitude * x.imag / peak)) for x in col],
+                     zero, zero, zero]) for col in columns]
+
+
 def group_beats(users):
     """Beats of a well-formed group of users [(noise, cols)]."""
     beats = []
@@ -240,33 +260,81 @@ def inner_product(v, w):
     return re, im
 
 
-def smallest_share(layers, k):
-    """R_min,k: the smallest share of its norm that the column of any layer
-    up to k kept until it was accepted."""
-    return min(layer['share'] for layer in layers[:k + 1])
+def symmetric_eigenvalues(matrix):
+    """Eigenvalues of a real symmetric matrix by cyclic Jacobi rotations."""
+    a = [row[:] for row in matrix]
+    size = len(a)
+    for _ in range(60):
+        off = sum(a[r][c] ** 2 for r in range(size) for c in range(size) if r != c)
+        if off <= 1e-26 * sum(a[r][r] ** 2 for r in range(size)):
+            break
+        for p in range(size - 1):
+            for q in range(p + 1, size):
+                if a[p][q] == 0.0:
+                    continue
+                theta = (a[q][q] - a[p][p]) / (2 * a[p][q])
+                t = math.copysign(1.0, theta) / (abs(theta) + math.sqrt(theta * theta + 1))
+                c = 1 / math.sqrt(t * t + 1)
+                s = t * c
+                for row in a:
+                    row[p], row[q] = c * row[p] - s * row[q], s * row[p] + c * row[q]
+                a[p], a[q] = ([c * x - s * y for x, y in zip(a[p], a[q])],
+                              [s * x + c * y for x, y in zip(a[p], a[q])])
+    return [a[i][i] for i in range(size)]
 
 
-def orthogonality_limit(layers, k):
-    """Largest |<v_j, v_k>| for j < k."""
-    return 2 ** -9 / smallest_share(layers, k)
+def condition_number(columns):
+    """kappa: the ratio of the largest to the smallest singular value of
+    the columns, each scaled to unit norm."""
+    units = []
+    for col in columns:
+        values = [complex(re, im) for re, im in col]
+        norm = math.sqrt(sum(abs(x) ** 2 for x in values))
+        if norm == 0:
+            return math.inf
+        units.append([x / norm for x in values])
+
+    # Hermitian Gram matrix in real form, which holds each eigenvalue twice
+    n = len(units)
+    real = [[0.0] * (2 * n) for _ in range(2 * n)]
+    for r in range(n):
+        for c in range(n):
+            g = sum(a.conjugate() * b for a, b in zip(units[r], units[c]))
+            real[r][c] = real[r + n][c + n] = g.real
+            real[r + n][c] = g.imag
+            real[r][c + n] = -g.imag
+    eigen = symmetric_eigenvalues(real)
+    return math.sqrt(max(eigen) / min(eigen)) if min(eigen) > 0 else math.inf
+
+
+def accepted_columns(result):
+    """The columns of the accepted layers as the end of their sweeps left
+    them, in layer order."""
+    candidates = [col for cols in result['columns'] for col in cols]
+    return [candidates[layer['candidate']] for layer in result['layers']]
+
+
+def orthogonality_limit(kappa):
+    """Largest |<v_j, v_k>| for j < k at a condition number kappa_k."""
+    return 2 ** -10 + 2 ** -11 * kappa
 
 
 def orthogonality_margin(result):
-    """Largest |<v_j, v_k>| * R_min,k of a group, in units of 2^30."""
+    """Largest |<v_j, v_k>| of a group over its limit."""
     vectors = result['vectors']
+    columns = accepted_columns(result)
     worst = 0.0
     for k, v in enumerate(vectors):
-        for j in range(k):
-            re, im = inner_product(vectors[j], v)
-            worst = max(worst, math.hypot(re, im) / (1 << 30)
-                        * smallest_share(result['layers'], k))
+        if k > 0:
+            largest = max(math.hypot(*inner_product(vectors[j], v)) for j in range(k)) / (1 << 30)
+            worst = max(worst, largest / orthogonality_limit(condition_number(columns[:k + 1])))
     return worst
 
 
 def check_layers(name, result, power, within_rule=True):
     """Stop unless the layer powers share out POWER and the basis vectors
     are orthonormal: |v|^2 within 1e-3 of 1 and, for a group within the
-    shift rule, |<v_j, v_k>| within the limit that R_min,k sets."""
+    shift rule, |<v_j, v_k>| within the limit of its condition number."""
     layers = result['layers']
     total = sum(layer['power'] for layer in layers)
     if layers and not power - len(layers) < total <= power:
@@ -278,12 +346,9 @@ def check_layers(name, result, power, within_rule=True):
         if abs(model.gain(v) - unit) * 1000 > unit:
             raise SystemExit('%s: layer %d has |v|^2 = %.5f'
                              % (name, k, model.gain(v) / unit))
-        limit = orthogonality_limit(layers, k) if within_rule else 1.0
-        for j in range(k):
-            re, im = inner_product(vectors[j], v)
-            if math.hypot(re, im) > limit * unit:
-                raise SystemExit('%s: layers %d and %d have |<v_j, v_k>| = %.4f over %.4f'
-                                 % (name, j, k, math.hypot(re, im) / unit, limit))
+    if within_rule and orthogonality_margin(result) > 1:
+        raise SystemExit('%s: |<v_j, v_k>| over the limit of its condition number by %.2f'
+                         % (name, orthogonality_margin(result)))
     return result
 
 
@@ -994,7 +1059,8 @@ def case_small_gains():
     # column 2 almost wholly in their span (w1 and w2 alternate signs over
     # ports 1 and 2 apart). Layer 2 keeps about 1/500 and 1/750 of its norm,
     # so the rounding that the first projection left along v_0 reaches
-    # |<v_0, v_2>| of 0.13 and 0.20, within 2^-9 / R_min,2.
+    # |<v_0, v_2>| of 0.13 and 0.20 at condition numbers of about 1,200
+    # and 1,700.
     for col0, col1, col2 in (((32000, 0, 0), (20000, 10000, 0), (31000, 1500, 60)),
                              ((16000, 0, 0), (8000, 5333, 0), (15200, 640, 20))):
         cols = [[(mean + w1 * (-1) ** port + w2 * (-1) ** (port >> 1), 0) for port in range(32)]
@@ -1004,6 +1070,18 @@ def case_small_gains():
         if len(result['layers']) != 3 or result['layers'][2]['share'] >= 1 / 100:
             raise SystemExit('small_gains group %d: shares %s' % (
                 len(cfgs) - 1, [layer['share'] for layer in result['layers']]))
+
+    # Sixteen users at noise 16 on the columns of Kahan matrices, whose
+    # condition number grows as a power of the layer count while every layer
+    # keeps a moderate share of its norm: about 25,000 at c = 0.6 with
+    # shares over 1/100, and about 870 at c = 0.4 with shares over 1/5.
+    for c, low, high in ((0.6, 1e4, 1e5), (0.4, 300, 3000)):
+        result = add(kahan_group(rng, 16, c, 30000, 16), cfg)
+        kappa = condition_number(accepted_columns(result))
+        if len(result['layers']) != 16 or not low < kappa < high:
+            raise SystemExit('small_gains group %d: %d layers at condition number %.0f' % (
+                len(cfgs) - 1, len(result['layers']), kappa))
+        shares.extend(layer['share'] for layer in result['layers'])
 
     missing = [m for m in range(19) if m not in steps]
     if missing:
@@ -1015,7 +1093,7 @@ def case_small_gains():
     if blind:
         raise SystemExit('small_gains: no layer with m %s depends on its m' % blind)
     print('small_gains: layers by m %s, scaled layers by m %s, smallest share %.4f, '
-          'largest |<v_j, v_k>| * R_min,k %.2e'
+          'largest |<v_j, v_k>| %.2f of its limit'
           % (sorted(steps.items()), sorted(scaled_steps.items()), min(shares), max(margins)))
     write_case('small_gains', beats, cfgs)
 

@@ -12,6 +12,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, 'model'))
 import rla_model as model
+from gen_cases import accepted_columns, condition_number, kahan_group
 
 TURN = 1 << 20
 
@@ -146,11 +147,6 @@ def share(result, k):
     return math.sqrt(layer['gain'] / result['user_gains'][layer['candidate']])
 
 
-def smallest_share(result, k):
-    """R_min,k: the smallest R_i of layers 0 to k."""
-    return min(share(result, i) for i in range(k + 1))
-
-
 def inner_product(v, w):
     """|<v, w>| of two basis vectors, in units of 2^30."""
     re = sum(a_re * b_re + a_im * b_im for (a_re, a_im), (b_re, b_im) in zip(v, w))
@@ -184,9 +180,10 @@ def random_groups():
 @functools.lru_cache(maxsize=None)
 def correlated_groups():
     """(name, cfg, result) of groups of users at 40 dB and more per beam
-    port whose channels share a common part of rank 1 or 4, and of the
-    single users whose third layer lies almost wholly in the span of the
-    first two. Every group is within the shift rule."""
+    port whose channels share a common part of rank 1 or 4, of the single
+    users whose third layer lies almost wholly in the span of the first
+    two, and of sixteen users on the columns of Kahan matrices. Every group
+    is within the shift rule."""
     rng = random.Random(31)
     groups = []
     plans = ((15, (40, 50), 116), (5, (55, 70), 344), (10, (40, 60), 0), (3, (45, 65), 0xFFFFFFFF))
@@ -200,6 +197,9 @@ def correlated_groups():
     for name, cols in (('nested user A', ((32000, 0, 0), (20000, 10000, 0), (31000, 1500, 60))),
                        ('nested user B', ((16000, 0, 0), (8000, 5333, 0), (15200, 640, 20)))):
         groups.append((name, cfg, model.compute_group([(16, nested_user(*cols))], *cfg)))
+    for c in (0.6, 0.5, 0.4):
+        users = kahan_group(rng, 16, c, 30000, 16)
+        groups.append(('Kahan group c %.1f' % c, cfg, model.compute_group(users, *cfg)))
     return tuple(groups)
 
 
@@ -480,15 +480,25 @@ def test_unit_norm():
     assert not found, report(found, len(groups))
 
 
+def orthogonality_limit(kappa):
+    """Largest |<v_j, v_k>|, j < k, at a condition number kappa_k of the
+    columns of layers 0 to k."""
+    return 2 ** -10 + 2 ** -11 * kappa
+
+
 def test_orthogonal():
     def check(cfg, result):
         vectors = result['vectors']
+        columns = accepted_columns(result)
         for k, v in enumerate(vectors):
-            limit = 2 ** -9 / smallest_share(result, k)
-            for j in range(k):
-                if inner_product(vectors[j], v) > limit:
-                    return 'layers %d and %d at |<v_j, v_k>| = %.4f over %.4f (R_min,k %.4f)' % (
-                        j, k, inner_product(vectors[j], v), limit, smallest_share(result, k))
+            j, largest = max(((j, inner_product(vectors[j], v)) for j in range(k)),
+                             key=lambda pair: pair[1], default=(0, 0.0))
+            if largest <= orthogonality_limit(1.0):
+                continue
+            kappa = condition_number(columns[:k + 1])
+            if largest > orthogonality_limit(kappa):
+                return 'layers %d and %d at |<v_j, v_k>| = %.4f over %.4f (kappa_k %.1f)' % (
+                    j, k, largest, orthogonality_limit(kappa), kappa)
         return None
 
     groups = []
@@ -504,10 +514,13 @@ def test_orthogonal():
     found = failures_of(groups, check)
     assert not found, report(found, len(groups))
 
-    # the correlated groups reach layers that kept under 1/10 of their norm
+    # the correlated groups reach layers that kept under 1/10 of their norm,
+    # and condition numbers over 10,000
     shares = [share(result, k) for _, _, result in correlated_groups()
               for k in range(len(result['layers']))]
     assert min(shares) < 0.1, min(shares)
+    kappa = max(condition_number(accepted_columns(result)) for _, _, result in correlated_groups())
+    assert kappa > 10000, kappa
 
 
 def test_added_rate():
@@ -527,8 +540,9 @@ def test_added_rate():
 
     # the third layer of each nested user keeps 1/500 and 1/750 of its norm
     # and still adds rate
-    for name, _, result in correlated_groups()[-2:]:
-        assert len(result['layers']) == 3, (name, len(result['layers']))
+    for name, _, result in correlated_groups():
+        if name.startswith('nested user'):
+            assert len(result['layers']) == 3, (name, len(result['layers']))
 
 
 def test_selection_stops():
