@@ -31,7 +31,10 @@ specification section 2.7, the groups in which the projection of section
 is checked by the generator, and the first three rows also by
 ``test_added_rate`` of ``tests/test_model.py``. Every group has S = 0,
 the budget at 0xFFFFFFFF and column 3 of every user zero, as the table
-below gives.
+below gives. R_k is the share of its norm that the column of layer k
+kept until it was accepted, sqrt(g / g_0) with g its gain for ranking then
+and g_0 its gain at the end of its sweeps, and kappa_k is the condition
+number of specification section 2.8.
 
 .. list-table:: Projection groups of case small_gains
    :header-rows: 1
@@ -50,75 +53,92 @@ below gives.
      - Channels sharing a part of rank 1 or 4 at a correlation of 0.999 to
        0.99994, 40 to 50 dB per beam port with THRESHOLD 116 and 55 to
        70 dB with THRESHOLD 344
-     - 10 to 16 layers, some with R_k under 1/10
+     - 10 to 16 layers, some with R_k under 1/10, kappa 65 to 190
    * - 1 at N 16, two groups
      - Column c at I = a_c + b_c (-1)^p + d_c (-1)^(p >> 1) on port p, with
        (a, b, d) of (32000, 0, 0), (20000, 10000, 0), (31000, 1500, 60) and
        (16000, 0, 0), (8000, 5333, 0), (15200, 640, 20); THRESHOLD
        0xFFFFFFFF
-     - 3 layers, |<v_0, v_2>| = 0.132 at R_2 = 0.0020 and 0.196 at
-       R_2 = 0.0013
+     - 3 layers, |<v_0, v_2>| = 0.132 at R_2 = 0.0020 (kappa 1,185) and
+       0.196 at R_2 = 0.0013 (kappa 1,744)
+   * - 16 at N 16, two groups
+     - Column 0 of user j is column j of a Kahan matrix of parameter c
+       (-c s^i on port vector i < j, s^j on vector j, s^2 = 1 - c^2) on
+       random orthonormal port vectors, at most 30000; c 0.6 and 0.4;
+       THRESHOLD 0xFFFFFFFF
+     - 16 layers each; kappa 24,900 and 872, |<v_j, v_k>| up to 0.075
+       and 0.0101, with every R_k at 0.013 and 0.216 or more
 
 For every group within the shift rule of the interface specification, the
-generator and ``test_orthogonal`` hold every pair j < k to
-|<v_j, v_k>| <= 2^-9 / R_min,k, with R_i = sqrt(g / g_0) of layer i taken
-from the gains as section 2.8 defines it and R_min,k the smallest of
-layers 0 to k, and ``test_unit_norm`` holds |v|^2 within 10^-3 of 1. Both
-run on 150 random groups of 1 to 16 users at 0 to 30 dB and on 14 groups
-at 40 dB and more: twelve of 3 to 15 users with a common part of rank 1, 2
-or 4 at 40 to 70 dB, and the two single users above. The largest
-|<v_j, v_k>| * R_min,k that they reach is given below.
+generator and ``test_orthogonal`` hold every pair j < k to the limit of
+section 2.8, |<v_j, v_k>| <= 2^-10 + 2^-11 kappa_k, and ``test_unit_norm``
+holds |v|^2 within 10^-3 of 1. kappa_k is computed by cyclic Jacobi
+rotations of the Gram matrix of the unit-norm columns, which agreed with a
+float SVD to 10^-9 on random test matrices. Both tests run on 150 random
+groups of 1 to 16 users at 0 to 30 dB and on 17 groups at 40 dB and more:
+twelve of 3 to 15 users with a common part of rank 1, 2 or 4 at 40 to
+70 dB, the two single users above and three Kahan groups of c 0.6, 0.5 and
+0.4. What they reach is given below.
 
-.. list-table:: Largest orthogonality figure of the model's groups
+.. list-table:: Orthogonality of the model's groups against the limit of section 2.8
    :header-rows: 1
 
    * - Groups
      - Pairs j < k
-     - Layers with R_k < 1/10
-     - Largest |<v_j, v_k>| * R_min,k
+     - Largest kappa_k
+     - Largest |<v_j, v_k>| over its limit
    * - 150 random groups, ``tests/test_model.py``
      - 3,306
-     - 0
-     - 2.4e-4
-   * - 14 groups at 40 dB and more, ``tests/test_model.py``
+     - 3.9
+     - 0.16
+   * - 12 correlated groups and 2 single users, ``tests/test_model.py``
      - 990
-     - 42
-     - 2.6e-4
+     - 1,744
+     - 0.23
+   * - 3 Kahan groups, ``tests/test_model.py``
+     - 360
+     - 24,958
+     - 0.05
    * - Case ``small_gains``, groups within the shift rule
      -
-     -
-     - 2.6e-4
+     - 24,900
+     - 0.23
+
+The shares of the layers bound none of this. The Kahan groups keep every
+R_k at 0.013 or more while kappa reaches 25,000, and |<v_j, v_k>| then
+passes 2^-9 / R_min,k (1.11 times in the c 0.6 group of the model test)
+and, in the c 0.4 group of ``small_gains``, reaches 0.0101 with every R_k
+at 0.216 or more.
 
 The figure of section 2.8 was set from searches with the model outside
-the repository, on groups within the shift rule. A first search drew
+the repository, on groups within the shift rule. The first two drew
 41,248 random groups (32,999 of users sharing a common channel part at a
 correlation of 0.99 to 0.99999 and 30 to 70 dB per beam port, the rest
 duplicated users, repeated columns and rank-deficient users, S up to 7)
-and 2,988 groups of exactly dependent columns, and climbed ten of them by
-moving 1 to 3 samples at a time by up to 1,000 (143,117 steps). A second
-search evaluated 8,892 of those groups again with R_min,k and climbed
-eight more for 30 minutes (131,818 steps) toward the largest
-|<v_j, v_k>| * R_min,k. The largest found is 9.4e-4: eleven users at N 1
-to 15 with S 2, THRESHOLD 0 and POWER 0xFFFFFFFF, whose layers 0 and 15
-have |<v_0, v_15>| = 0.066 at R_min,15 = 0.014. The climb was still
-rising when it stopped, so section 2.8 states twice that figure, 2^-9,
-which no search has tested beyond these steps. The worst pair is layer 0
-against a late layer in every climbed group: the late column is projected
-off earlier vectors that their own small R tilted toward v_0. The share of
-layer k alone bounds none of this (|<v_0, v_5>| = 0.0102 at R_5 = 0.107
-in a random group), and the first search found no bound in the shares of
-single projections. The loss followed 1.2 * 2^-14 times the condition
-number of the accepted columns in the climbed groups and in 800 random
-ones.
+and 2,988 groups of exactly dependent columns, and climbed eighteen of
+them by moving 1 to 3 samples at a time by up to 1,000 (274,935 steps).
+A third evaluated the figure against kappa_k on 906 groups (the stored
+groups of the first two and 864 Kahan groups of c 0.1 to 0.8, with 4, 8
+or 16 users, real and complex port vectors, N 16 at S 0, N 1 at S 2 and
+N 8192 at S 0, THRESHOLD 0 and 0xFFFFFFFF) and climbed eight starts for
+20 minutes each (185,812 steps) toward the largest
+|<v_j, v_k>| / (2^-14 kappa_k). Against the limit of section 2.8 the
+largest found is 0.47 of it: |<v_0, v_15>| = 3.7e-3 at kappa_15 = 14.0,
+four users of four Kahan columns (c 0.2, N 1, S 2, THRESHOLD 0). Near
+kappa 1 the largest is 5.2e-4 at kappa 1.8 (0.28 of the limit), in a
+group whose whitened samples reach only 44, about four times the rounding
+of the vectors alone. No pair with kappa_k of 40 or less passed 4.6e-3,
+and at kappa of 1,000 and more the loss stayed under 2 * 2^-14 kappa_k.
+Four of the eight climbs made their last gain within the first 530 s of
+their 1,200 s, and one, at 0.11 of the limit, was still rising when it
+stopped. The figure is therefore at least twice every product found, and
+no proof bounds it for every legal group.
 
 Against the model of release 3.0, ``test_added_rate`` fails (the first
 pair of users gives 1 layer and each single user 2), since that model
-ranked a scaled column under a gain of 2^18 as 0. Its orthogonality meets
-the figure of section 2.8 on every group above and on the searched groups
-named here, because it dropped the nearly dependent layers that carry the
-loss. The powers of the second row are the same there, and
-``test_unit_norm`` passes, because that model kept every basis vector at
-unit norm.
+ranked a scaled column under a gain of 2^18 as 0. The powers of the
+second row are the same there, and ``test_unit_norm`` passes, because
+that model kept every basis vector at unit norm.
 
 Layers that are only rounding can be selected. With exactly dependent
 columns (N = 1, samples in multiples of 2^S so that the whitening is
@@ -128,7 +148,7 @@ model selected a layer whose exact residual is zero in 81 groups (74 of
 in all, at THRESHOLD and POWER 0xFFFFFFFF and S from 2 to 5. Their gains
 are 1 to 172 and their R_k 2.1e-4 to 6.1e-4. The smallest is two users
 whose fourth layer has a gain of 50, R_3 = 0.0003, 1% of the budget and
-|<v_0, v_3>| = 0.252 (within 2^-9 / R_min,3). The model of release 3.0
+|<v_0, v_3>| = 0.252, where the columns have no finite kappa. The model of release 3.0
 selected none. No test holds this, and it is listed
 as open.
 
@@ -1113,8 +1133,12 @@ of user 5. Its pairs still skip, so lane 1 takes the same jobs of user
 11. On a copy of the RTL with the mutant (requester 1 and bank 11 only)
 and every assertion dropped, ``sweep_cap`` fails at the descriptor of
 layer 0 in that group, which names user 5, mode 1 where the model gives
-user 11, mode 0, and the other 11 runs of ``make bench`` pass. All 12 runs pass on
-the RTL. The sign-off command's mutant check has not been run since.
+user 11, mode 0, and the other 11 runs of ``make bench`` pass. All 12
+runs pass on the RTL. With these cases the sign-off command's mutant
+check (``--only`` lock, design, bench, coverage and mutants on the netlist
+of run r16) caught 27 of 30 mutants of its draw over all logic (2, 24
+and 30 left) and 18 of 20 of its control draw (96 and 98 left), 90% in
+each.
 
 The checks below were each seen to fail once, on copies outside the
 repository.
