@@ -246,3 +246,57 @@ setup at SS on a scan input), against a tolerance of 10 ps.
 * The L's first recorded sign-off failed its function checks on stale
   cases; its ``runs/signoff.csv`` row holds that run's figures, which the
   ``--release`` run's record check compared.
+
+7 Sign-off again with the cases of commit bfc4090
+=================================================
+
+Commits 30eee19 and bfc4090 add groups to cases ``slow_user`` (a third
+group, which makes lane 1 serve bank 11 for the user whose modes lead the
+layer list) and ``small_gains`` (two groups of sixteen users on the
+columns of Kahan matrices), and change no input of synthesis or layout.
+The GDS of each level in main is the one signed off above (SHA-256
+e8a8fdeb... and 0b7f5366...). Each level was signed off again in main
+with ``make [LEVEL=trakai_rla_rect] signoff SIGNOFF_DIR=<folder of its
+own>``, the L at bfc4090 and the derivative after it at 09e5bb6 (which
+changes documents only), so that the folders of the runs above stayed as
+they were:
+
+.. code-block:: text
+
+   SIGNOFF PASS trakai_rla_1150: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS trakai_rla_rect: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  mutants   90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  mutants   90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+Every figure equals the one recorded above (setup +19.0 and +9.95 ps,
+hold +9.42 and +9.12 ps, 74.72 and 74.00 mW), and the record check passed
+against ``runs/signoff.csv``. Mutant 1 is caught now, and the mutant
+scores rise from 86.7% to 90%; 2, 24, 30, 96 and 98 survive. Every
+project check passed in both runs. The Makefile keeps settings of its
+command line out of sub-makes, so the project checks read the netlist,
+DEF and parasitics in each level's default sign-off folder, those of the
+runs above on the same GDS, and not the folder that ``SIGNOFF_DIR`` named.
+
+**DRC stand-in.** ``make drc-undrawn`` ran the kit's deck of the flow on
+every window that the sign-off draw of the L left (the draw of its
+``--release`` run), with six workers, beside the two sign-off runs:
+
+.. code-block:: text
+
+   98 of 486 windows covered by 1 draws, 388 undrawn
+   80 undrawn windows hold no shape, 308 hold shapes; 98 drawn windows beside them are the reference
+   deck reports: 406 run here, 0 kept from a byte-identical clip, 0 kept from a clip with the same shapes and texts
+   308 undrawn windows with shapes run, 80 empty; 0 markers in rules absent from 98 reference windows
+   PASS  drc_undrawn
+
+So every window of the L's die was checked with the kit's deck: 98 by the
+sign-off command's draw, 308 by the stand-in, and 80 in the notch hold no
+shape that the deck reads.
+
+**Clean-clone rebuild.** A clone of main at 09e5bb6 with an empty build
+folder ran ``make final`` for the L. The first make was stopped in the
+ECO stage's parasitic extraction, to leave memory to the derivative's
+sign-off, and a second make went on from the stages that the first had
+finished. Its GDS has the SHA-256 of the signed-off one, e8a8fdeb..., so
+the L's layout of r16 rebuilds byte for byte from committed files. The
+derivative was not rebuilt.
