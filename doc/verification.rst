@@ -1101,14 +1101,50 @@ bench run can catch it. On a copy of the RTL with an error whenever
 In release 3.0 (run r15, the repaired arithmetic of specification
 section 2), the draw leaves 2, 29, 96 and 98, which are the reset of
 ``mi_op``, the ``!start`` term, the bank write flag and the reset of
-``alu_valid`` above at the numbers of this draw, and 24, which is new. In
-lane 1 it holds ``mo_rot_a`` at 0 where it selects ``-odd`` for the
-rotation's a column (``lane.sv``, line 922), so that column would take
-c a + s t. The same change made in the RTL for every lane fails run
-``workload`` at its first output beat. Why the mutant of lane 1 alone
-passes the sign-off command's bench was not found, and it is listed open.
-Coverage is 99.0% of lines and 98.4% of branches, and both mutant scores
-are 90%.
+``alu_valid`` above at the numbers of this draw, and 24, which is new and
+equivalent, as shown below. Coverage is 99.0% of lines and 98.4% of
+branches, and both mutant scores are 90%.
+
+**Mutant 24.** The mutant check names it as ``mo_rot_a`` of lane 1 held
+at 0 as the condition of ``term_b = -odd`` (``lane.sv``, line 922), in the
+logic of ``pair_sum``. That branch assigns ``term_b`` alone, but the
+check's reading of the RTL gives each pair k four multiplexers on
+``mo_rot_a`` with the source of that line, for ``term_a``, ``term_b``,
+``term_x`` and ``round``, because the other branches of the chain assign
+all four. In the check's mutated netlist, draw 24 holds the select of a
+3-bit multiplexer whose inputs are constant codes of ``round``. It gives
+32768 when ``mo_rot_a`` is high, and otherwise 131071 for ``mo_sub``, 2
+for ``mo_unit`` and 32768 in every other cycle. The mutant therefore
+changes ``round`` only in a cycle in which ``mo_rot_a`` is high together
+with ``mo_sub`` or ``mo_unit``, and ``term_b`` keeps ``-odd``. The flags
+are registered from one decode of ``mi_op`` under one reset, so no such
+cycle follows the first reset edge. Before that edge the sums can reach
+only ``wdata``, ``hold_t`` and the basis buffer, which have no reset and
+start unknown in the unmutated RTL as well. The mutant is equivalent, and
+no bench run can catch it. A change of ``term_b`` itself, which the
+line's text suggests, is caught by every run.
+
+The checks below were run on copies of the RTL outside the repository
+(RTL of main at fc981c1, lane 1 marked by a parameter), in the simulator
+of ``make bench``.
+
+.. list-table:: Mutant 24 checks on copies of the RTL
+   :header-rows: 1
+
+   * - Copy
+     - Result
+   * - ``round`` of lane 1 given the mutant's value in all four pairs
+     - All 12 runs pass, with assertions and with assertions dropped
+   * - An error whenever ``mo_rot_a`` is high in any lane while
+       ``mo_turn``, ``mo_sub`` or ``mo_unit`` is not 0
+     - All 12 runs pass without that error, over 57,980 cycles with
+       ``mo_rot_a`` high in lane 1 (61,294 in lane 0, 53,305 in lane 2).
+       With every such cycle of lane 1 added to the condition, the error
+       fires in run ``workload``
+   * - ``term_b`` of lane 1 left at ``odd`` when ``mo_rot_a`` is high,
+       assertions dropped
+     - All 12 runs fail, each at output beat 0 or 1 of group 0 (of group
+       1 in ``sweep_cap``)
 
 The draw on the netlist of run r16 leaves the ``!start`` term again, as
 mutant 30, and mutant 1, which drops the requests of lane 1 to bank 11
