@@ -78,7 +78,7 @@ a gain-to-noise ratio, divided by 4^S, and ranking, water-filling and the
 stop test all use that one figure.
 
 The shift keeps the sweeps in range. With n * 4^S >= 16 for every user of
-a group, |x_w| is at most 8,193, and since a rotation keeps the energy of
+a group, ``|x_w|`` is at most 8,193, and since a rotation keeps the energy of
 each beam port across a user's four columns, no rotated sample exceeds
 23,200 and nothing below saturates, whatever the samples. S = 2 meets the
 rule for any noise level. The rule, and the loss of resolution that a
@@ -265,7 +265,7 @@ the stop test reads P_eff <= 0, so a zero budget gives no layers.
 -----------------
 
 Candidate c* is written into basis slot k as v. Its column x is read as
-the bank holds it, and g_x is the sum of |x_n|^2 over that column (for a
+the bank holds it, and g_x is the sum of ``|x_n|^2`` over that column (for a
 scaled column the measured gain of section 2.8, before any division):
 
 .. code-block:: text
@@ -276,7 +276,7 @@ scaled column the measured gain of section 2.8, before any division):
    v   = sat16((x * r_m + 2^(19-m)) >>> (20-m))    for every I and Q value
 
 Shifting g_x into 36 or 37 bits before the root keeps 18 significant bits
-in s whatever the gain, so v has 15 fraction bits and | |v|^2 - 1 | stays
+in s whatever the gain, so v has 15 fraction bits and ``| |v|^2 - 1 |`` stays
 below 10^-3 for every gain from 1 up. Its 16 words use the bank word
 format and fill words 16k to 16k+15 of the basis store.
 
@@ -336,7 +336,7 @@ of the interface specification:
    :header-rows: 1
 
    * - Columns of layers 0 to k
-     - |<v_j, v_k>| in units of 2^30
+     - ``|<v_j, v_k>|`` in units of 2^30
    * - kappa_k <= 18
      - at most 0.01
    * - any kappa_k
@@ -352,7 +352,7 @@ projected off it. A layer that kept the share R of its norm until it was
 accepted gives kappa_k of at least 1/R, but kappa_k can be far larger
 while every layer keeps a moderate share. Sixteen users on the columns of
 a Kahan matrix, each keeping 1/100 or more of its norm, reach kappa of
-about 25,000 and |<v_j, v_k>| of 0.075, and with shares over 1/5 reach
+about 25,000 and ``|<v_j, v_k>|`` of 0.075, and with shares over 1/5 reach
 kappa of 870 and 0.0101. The model's 150 groups of users with independent
 random channels stay under kappa of 4. The figures are at least twice the
 largest that the model's random, searched and Kahan groups reached
@@ -360,7 +360,7 @@ largest that the model's random, searched and Kahan groups reached
 are exactly dependent have no finite kappa, and their vectors need not be
 orthogonal at all.
 
-Since |pc| never exceeds the column's scaled norm times 8, pc fits its 19
+Since ``|pc|`` never exceeds the column's scaled norm times 8, pc fits its 19
 bits and nothing saturates.
 Candidates that are no longer live are left alone.
 

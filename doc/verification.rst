@@ -59,20 +59,20 @@ number of specification section 2.8.
        (a, b, d) of (32000, 0, 0), (20000, 10000, 0), (31000, 1500, 60) and
        (16000, 0, 0), (8000, 5333, 0), (15200, 640, 20); THRESHOLD
        0xFFFFFFFF
-     - 3 layers, |<v_0, v_2>| = 0.132 at R_2 = 0.0020 (kappa 1,185) and
+     - 3 layers, ``|<v_0, v_2>|`` = 0.132 at R_2 = 0.0020 (kappa 1,185) and
        0.196 at R_2 = 0.0013 (kappa 1,744)
    * - 16 at N 16, two groups
      - Column 0 of user j is column j of a Kahan matrix of parameter c
        (-c s^i on port vector i < j, s^j on vector j, s^2 = 1 - c^2) on
        random orthonormal port vectors, at most 30000; c 0.6 and 0.4;
        THRESHOLD 0xFFFFFFFF
-     - 16 layers each; kappa 24,900 and 872, |<v_j, v_k>| up to 0.075
+     - 16 layers each; kappa 24,900 and 872, ``|<v_j, v_k>|`` up to 0.075
        and 0.0101, with every R_k at 0.013 and 0.216 or more
 
 For every group within the shift rule of the interface specification, the
 generator and ``test_orthogonal`` hold every pair j < k to the limit of
-section 2.8, |<v_j, v_k>| <= 2^-10 + 2^-11 kappa_k, and ``test_unit_norm``
-holds |v|^2 within 10^-3 of 1. kappa_k is computed by cyclic Jacobi
+section 2.8, ``|<v_j, v_k>|`` <= 2^-10 + 2^-11 kappa_k, and ``test_unit_norm``
+holds ``|v|^2`` within 10^-3 of 1. kappa_k is computed by cyclic Jacobi
 rotations of the Gram matrix of the unit-norm columns, which agreed with a
 float SVD to 10^-9 on random test matrices. Both tests run on 150 random
 groups of 1 to 16 users at 0 to 30 dB and on 17 groups at 40 dB and more:
@@ -86,7 +86,7 @@ twelve of 3 to 15 users with a common part of rank 1, 2 or 4 at 40 to
    * - Groups
      - Pairs j < k
      - Largest kappa_k
-     - Largest |<v_j, v_k>| over its limit
+     - Largest ``|<v_j, v_k>|`` over its limit
    * - 150 random groups, ``tests/test_model.py``
      - 3,306
      - 3.9
@@ -105,7 +105,7 @@ twelve of 3 to 15 users with a common part of rank 1, 2 or 4 at 40 to
      - 0.23
 
 The shares of the layers bound none of this. The Kahan groups keep every
-R_k at 0.013 or more while kappa reaches 25,000, and |<v_j, v_k>| then
+R_k at 0.013 or more while kappa reaches 25,000, and ``|<v_j, v_k>|`` then
 passes 2^-9 / R_min,k (1.11 times in the c 0.6 group of the model test)
 and, in the c 0.4 group of ``small_gains``, reaches 0.0101 with every R_k
 at 0.216 or more.
@@ -122,8 +122,8 @@ groups of the first two and 864 Kahan groups of c 0.1 to 0.8, with 4, 8
 or 16 users, real and complex port vectors, N 16 at S 0, N 1 at S 2 and
 N 8192 at S 0, THRESHOLD 0 and 0xFFFFFFFF) and climbed eight starts for
 20 minutes each (185,812 steps) toward the largest
-|<v_j, v_k>| / (2^-14 kappa_k). Against the limit of section 2.8 the
-largest found is 0.47 of it: |<v_0, v_15>| = 3.7e-3 at kappa_15 = 14.0,
+``|<v_j, v_k>|`` / (2^-14 kappa_k). Against the limit of section 2.8 the
+largest found is 0.47 of it: ``|<v_0, v_15>|`` = 3.7e-3 at kappa_15 = 14.0,
 four users of four Kahan columns (c 0.2, N 1, S 2, THRESHOLD 0). Near
 kappa 1 the largest is 5.2e-4 at kappa 1.8 (0.28 of the limit), in a
 group whose whitened samples reach only 44, about four times the rounding
@@ -148,7 +148,7 @@ model selected a layer whose exact residual is zero in 81 groups (74 of
 in all, at THRESHOLD and POWER 0xFFFFFFFF and S from 2 to 5. Their gains
 are 1 to 172 and their R_k 2.1e-4 to 6.1e-4. The smallest is two users
 whose fourth layer has a gain of 50, R_3 = 0.0003, 1% of the budget and
-|<v_0, v_3>| = 0.252, where the columns have no finite kappa. The model of release 3.0
+``|<v_0, v_3>|`` = 0.252, where the columns have no finite kappa. The model of release 3.0
 selected none. No test holds this, and it is listed
 as open.
 

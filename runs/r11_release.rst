@@ -2,9 +2,9 @@
 .. r11_release.rst  release run of trakai_rla 2.1 without GATE.S.1 places
 .. ==========================================================================
 
-===========================================
+============================================
 r11: release run of 2.1, one-site gaps moved
-===========================================
+============================================
 
 1 What was run
 ==============

@@ -58,7 +58,7 @@ specification, the model and the RTL together.
   q_k and the powers add up to at most P. The clamps of the power step
   can no longer act and are gone.
 * **Basis vectors off unit norm.** r_m was 2^(16+e) / isqrt(g) of the
-  measured gain, so |v|^2 reached 1 + 2 / sqrt(g). The root is now taken
+  measured gain, so ``|v|^2`` reached 1 + 2 / sqrt(g). The root is now taken
   of g shifted to 36 or 37 bits, r_m = 2^35 / s, and the lane's shift
   range of 2 to 20 stays.
 * **Basis vectors far from orthogonal.** The projection rounded pc and

@@ -50,7 +50,7 @@ Searches with the model (verification plan, section 1.1) showed that the
 orthogonality of basis vectors follows how nearly dependent the accepted
 columns are, as a Gram-Schmidt orthogonalization in 16-bit words does.
 Section 2.8 now states it by R_min,k, the smallest share of its norm that
-the column of any layer up to k kept: |<v_j, v_k>| <= 2^-10 / R_min,k,
+the column of any layer up to k kept: ``|<v_j, v_k>|`` <= 2^-10 / R_min,k,
 and 0.01 while every R_i >= 1/10. The figure rests on search, and a
 candidate wholly in the span of the accepted layers can be selected on
 its rounding (section 6).
