@@ -297,6 +297,8 @@ shape that the deck reads.
 folder ran ``make final`` for the L. The first make was stopped in the
 ECO stage's parasitic extraction, to leave memory to the derivative's
 sign-off, and a second make went on from the stages that the first had
-finished. Its GDS has the SHA-256 of the signed-off one, e8a8fdeb..., so
-the L's layout of r16 rebuilds byte for byte from committed files. The
-derivative was not rebuilt.
+finished. Its GDS has the SHA-256 of the signed-off one, e8a8fdeb....
+``make LEVEL=trakai_rla_rect final`` in the same clone then laid out the
+derivative from its floorplan on, from the clone's synthesis, and its GDS
+has the SHA-256 of the signed-off one, 0b7f5366.... Both layouts of r16
+rebuild byte for byte from committed files.
