@@ -346,6 +346,9 @@ def check_layers(name, result, power, within_rule=True):
         if abs(model.gain(v) - unit) * 1000 > unit:
             raise SystemExit('%s: layer %d has |v|^2 = %.5f'
                              % (name, k, model.gain(v) / unit))
+        for j in range(k):
+            if math.hypot(*inner_product(vectors[j], v)) > unit:
+                raise SystemExit('%s: layers %d and %d have |<v_j, v_k>| over 1' % (name, j, k))
     if within_rule and orthogonality_margin(result) > 1:
         raise SystemExit('%s: |<v_j, v_k>| over the limit of its condition number by %.2f'
                          % (name, orthogonality_margin(result)))
