@@ -12,8 +12,10 @@ run r16 from the RTL of commit 1f81f93 in the main working copy. The L
 its views were written, and the derivative (``trakai_rla_rect``, section
 9) by ``make signoff`` and a separate ``--release`` run. Both gave
 ``SIGNOFF PASS``, and ``make check-handoff`` gave ``HANDOFF PASS`` at each
-level. The DRC deck ran on 98 of the L's 486 windows and on 66 of the
-derivative's 330. A figure of either level is that of run r16
+level. In sign-off the DRC deck ran on 98 of the L's 486 windows and on
+66 of the derivative's 330. The kit's deck on the rest (``make
+drc-undrawn``) found no error in the L and one in the derivative (section
+9). A figure of either level is that of run r16
 unless the text names another run.
 
 1 Hand-off views
@@ -509,7 +511,12 @@ every own check passed.
 end of a gate line, where the kit's deck marks GATE.S.1. A separate
 ``--release`` run on the same layout gave ``SIGNOFF PASS``, and ``make
 LEVEL=trakai_rla_rect check-handoff`` gave ``HANDOFF PASS``. The DRC deck
-ran on 66 of the die's 330 windows. The hand-off views, the per-bank slack
+ran on 66 of the die's 330 windows in sign-off. On the other 264, the
+kit's deck (``make LEVEL=trakai_rla_rect drc-undrawn``) marks GATE.S.1
+11 times in one strip at x 141.679 to 141.767 um, y 46.425 to 46.73 um,
+where the last gate line of an OA332x1 in the row above bank 8's SRAM
+halo starts 1.5 nm above its neighbours'. This layout carries that error;
+it is not repaired. The hand-off views, the per-bank slack
 table and the clock tree report of the derivative are those of the first
 sign-off run.
 

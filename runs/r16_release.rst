@@ -302,3 +302,30 @@ finished. Its GDS has the SHA-256 of the signed-off one, e8a8fdeb....
 derivative from its floorplan on, from the clone's synthesis, and its GDS
 has the SHA-256 of the signed-off one, 0b7f5366.... Both layouts of r16
 rebuild byte for byte from committed files.
+
+**DRC stand-in of the derivative.** ``make LEVEL=trakai_rla_rect
+drc-undrawn`` then ran the deck on the 264 windows that the derivative's
+sign-off draw left, all of which hold shapes, with six workers, beside
+the clean-clone rebuild and the CI run:
+
+.. code-block:: text
+
+   66 of 330 windows covered by 1 draws, 264 undrawn
+   FAIL  11 markers of GATE.S.1 in undrawn window 14,4
+   264 undrawn windows with shapes run, 0 empty; 11 markers in rules absent from 66 reference windows
+   FAIL  drc_undrawn
+
+The 11 markers lie in one strip at x 141.679 to 141.767 um, y 46.425 to
+46.73 um, at the right edge of ``_145833_`` (OA332x1, FN, x 141.156 to
+141.750) beside a decap, in row 168. The row below is cut there for the
+halo above bank 8's SRAM (from x 122.4 to 142.3 um), so the gate lines of
+row 168 end at its bottom edge. The merged gate lines start at y 46.435,
+except the last one of the OA332x1, which starts 1.5 nm higher, so over
+those 1.5 nm the deck sees its neighbours 88 nm apart. It is the same
+rule as the one-site fillers of run r10 at another cell edge, which
+``check-filler-gates`` does not look for (it counts only one-site fillers
+between logic cells). The derivative's layout of r16 therefore has one
+DRC error by the kit's deck, outside every sign-off draw, and it was
+handed off with it. It is not repaired: a fix moves or flips that cell in
+the ECO stage and needs the derivative signed off, released and handed
+off again.
