@@ -17,6 +17,7 @@ BEATS_PER_USER = 33
 PAIR_ORDER = ((0, 1), (2, 3), (0, 2), (1, 3), (0, 3), (1, 2))
 
 REVISION = 2
+ROUNDING_FLOOR = 82
 STATUS_FRAME_ERROR = 1 << 8
 STATUS_SWEEP_CAP = 1 << 9
 
@@ -337,6 +338,19 @@ def scale_exponent(g, first=True):
     return exponent if first else max(0, exponent)
 
 
+def log_gain(g):
+    """4 log2 g with two fraction bits: 4 (b - 1) and the two bits below
+    the leading one of g, b its bit length (g >= 1)."""
+    b = g.bit_length()
+    return 4 * b - 8 + ((g << 3) >> b)
+
+
+def rounding_only(g, g_0, exponent_sum):
+    """True when a projected column whose scaled gain is g keeps under
+    about 2^-20.5 of its gain g_0 at the end of its sweeps."""
+    return g == 0 or g_0 == 0 or log_gain(g) + ROUNDING_FLOOR <= log_gain(g_0) + 8 * exponent_sum
+
+
 def nominal_gain(g, exponent_sum):
     """Gain of a column scaled by 2^exponent_sum in the unit of the
     whitened samples."""
@@ -426,6 +440,8 @@ def selection(gains, columns, users, shift, power):
                 columns[index], raw[index] = project(columns[index], vector, exponents[index])
                 exponent_sums[index] += exponents[index]
                 ranking[index] = nominal_gain(raw[index], exponent_sums[index])
+                if rounding_only(raw[index], gains[index], exponent_sums[index]):
+                    ranking[index] = 0
                 exponents[index] = scale_exponent(raw[index], first=False)
         tables.append(list(ranking))
         raw_tables.append(list(raw))

@@ -159,6 +159,8 @@ module selector (
   logic [3:0]   entry_usable;
   logic [3:0][36:0] entry_gain;
   logic [3:0][5:0]  entry_sum;
+  logic [3:0][7:0]  entry_log;
+  logic [3:0]       entry_floor;
   logic [3:0][36:0] entry_rank;
   logic         entry_clk;
 
@@ -168,6 +170,12 @@ module selector (
   logic [15:0][3:0][5:0] exponent_sum;
   logic [3:0][5:0]  next_sum;
   logic         exponent_load;
+
+  // 4 log2 of each column's gain at the end of its sweeps, and whether a
+  // projection left a column only the rounding of its projections
+  logic [15:0][3:0][7:0] sweep_log;
+  logic [3:0][7:0]  result_log;
+  logic [3:0]       next_floor;
   logic         exponent_clk;
 
   logic         pair_valid;
@@ -209,6 +217,19 @@ module selector (
     end
   endfunction
 
+  // 4 (bit length - 1) and the two bits below the leading one
+  function automatic logic [7:0] gain_log(input logic [36:0] value);
+    logic [38:0] padded;
+
+    padded   = {value, 2'b00};
+    gain_log = '0;
+    for (int bit_index = 0; bit_index < 37; bit_index++) begin
+      if (value[bit_index]) begin
+        gain_log = 8'(4 * bit_index) + 8'(padded[bit_index+1 -: 2]);
+      end
+    end
+  endfunction
+
   for (genvar column = 0; column < 4; column++) begin : g_usable
     assign usable[column] = result_valid
                           && (result_kind == KIND_GAIN || result_kind == KIND_PROJ)
@@ -243,12 +264,26 @@ module selector (
                             : 6'(added);
   end
 
+  // rounding floor: log(g_x') + 82 <= log(g_0) + 8 F
+  for (genvar column = 0; column < 4; column++) begin : g_floor
+    logic signed [10:0] kept;
+    logic signed [10:0] floor_level;
+
+    assign result_log[column] = gain_log(result_gain[column]);
+    assign kept        = $signed({3'b000, result_log[column]}) + 11'sd82;
+    assign floor_level = $signed({3'b000, sweep_log[result_user][column]})
+                       + $signed({{2{next_sum[column][5]}}, next_sum[column], 3'b000});
+    assign next_floor[column] = (result_kind == KIND_PROJ) && (kept <= floor_level);
+  end
+
   always_ff @(posedge entry_clk) begin
     entry_scaled <= (result_kind == KIND_PROJ);
     entry_user   <= result_user;
     entry_usable <= usable;
     entry_gain   <= result_gain;
     entry_sum    <= next_sum;
+    entry_log    <= result_log;
+    entry_floor  <= next_floor;
   end
 
   // E of each column's next projection from its new gain. Only the
@@ -270,6 +305,9 @@ module selector (
       if (entry_usable[column]) begin
         exponent[entry_user][column]     <= (entry_scaled && next < 5'sd0) ? 5'd0 : next;
         exponent_sum[entry_user][column] <= entry_sum[column];
+        if (!entry_scaled) begin
+          sweep_log[entry_user][column] <= entry_log[column];
+        end
       end
     end
   end
@@ -282,7 +320,7 @@ module selector (
       places  = 6'($signed(entry_sum[column]) * 2 + 8);
       if (!entry_scaled) begin
         entry_rank[column] = entry_gain[column];
-      end else if ($signed(entry_sum[column]) > 6'sd18) begin
+      end else if ($signed(entry_sum[column]) > 6'sd18 || entry_floor[column]) begin
         entry_rank[column] = '0;
       end else begin
         entry_rank[column] = 37'({entry_gain[column], 8'd0} >> places);

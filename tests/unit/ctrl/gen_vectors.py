@@ -459,6 +459,16 @@ def scaled_suite():
     groups.append(gain_group('sum_order', 1, 3, 0xFFFF_FFFF, [random_flags(rng, 1)], gains,
                              layer_table(raws)))
 
+    # Rounding floor at its edge. Candidates 1 and 3 start at 2^34 (F = -3
+    # after layer 0) and candidate 2 at 2^28 (F = 0). Measured gains of 223
+    # keep log 30, one under the floor of 31, and rank 0 though 223 * 64
+    # would lead; 224 keeps log 31 and ranks 224, so candidate 2 takes
+    # layer 1. Later projections leave the measured gains as they are.
+    gains = [1 << 35, 1 << 34, 1 << 28, 1 << 34]
+    raws = {(0, 1): 223, (0, 2): 224, (0, 3): 192}
+    groups.append(gain_group('floor_edge', 1, 7, 0xFFFF_FFFF, [random_flags(rng, 1)], gains,
+                             layer_table(raws)))
+
     # Projections that leave 2^-28 to all of the rank, so that later
     # projections scale by E of 0 to 14 and zero columns saturate F
     for index in range(8):
@@ -480,7 +490,23 @@ def scaled_suite():
                         reached.add('E = %d' % exponent)
         if max(totals) > 31:
             reached.add('F over 31')
-    missed = [name for name in ['E = %d' % e for e in range(15)] + ['F over 31']
+        totals = [0] * CANDIDATES
+        for k, (raws, exponents) in enumerate(zip(group['tables'], group['exponents'])):
+            for index, exponent in enumerate(exponents):
+                if exponent is None:
+                    continue
+                totals[index] += exponent
+                raw, start = raws[index], group['gains'][index]
+                if raw == 0 or start == 0 or model.nominal_gain(raw, totals[index]) == 0:
+                    continue
+                margin = (model.log_gain(raw) + model.ROUNDING_FLOOR
+                          - model.log_gain(start) - 8 * totals[index])
+                if margin <= 0:
+                    reached.add('rounding floor')
+                if margin in (0, 1):
+                    reached.add('floor margin %d' % margin)
+    missed = [name for name in ['E = %d' % e for e in range(15)]
+              + ['F over 31', 'rounding floor', 'floor margin 0', 'floor margin 1']
               if name not in reached]
     if missed:
         raise SystemExit('scaled suite misses ' + ', '.join(missed))
