@@ -60,13 +60,13 @@ drc-undrawn: $(DRC_DRAW_DONE)
 	    | tee $(DRC_DRAWS_DIR)/undrawn.txt
 
 # --------------------------------------------------------------------------
-# One-site fillers at the end of a gate line
+# Gate lines that end short of both neighbours
 # --------------------------------------------------------------------------
 
 # The places where the deck's GATE.S.1 check marks gates that keep the
-# 54 nm pitch (scripts/filler_gates.py), with their windows, to be compared
-# with the windows that the draws took. FILLER_GATES_EXPECT=N fails the
-# target unless exactly N places are found.
+# 54 nm pitch (scripts/filler_gates.py), with the cell, its edge and the
+# window of each, to be compared with the windows that the draws took.
+# FILLER_GATES_EXPECT=N fails the target unless exactly N places are found.
 PLATFORM_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
 FILLER_GATES_DEF ?= $(FINAL_DIR)/trakai_rla.def
 FILLER_GATES_GDS ?= $(FINAL_DIR)/trakai_rla.gds
@@ -85,8 +85,8 @@ filler-gates:
 	    status=$$?; cat $(DRC_DRAWS_DIR)/filler_gates.txt; exit $$status
 
 # One of the own checks of make signoff: the final layout holds no such
-# place, since the ECO stage moves a cell off each one-site gap at a gate
-# line's end (flow/eco.tcl).
+# place, since the ECO stage moves or flips a cell off each one
+# (flow/eco.tcl).
 .PHONY: check-filler-gates
 check-filler-gates:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) filler-gates LEVEL=$(LEVEL) FILLER_GATES_EXPECT=0

@@ -1,34 +1,38 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# filler_gates.py  one-gate fillers between logic cells, by DRC window
+# filler_gates.py  gate lines that end short of both neighbours
 # ==========================================================================
 """Lists every place in a layout where the kit's GATE.S.1 check (exact
-54 nm gate pitch) can fire on cells that keep the pitch: a one-site filler
-between two logic cells, at the end of a gate line.
+54 nm gate pitch) can fire on cells that keep the pitch: a gate line that
+ends short of the gate lines on both sides of it.
 
-The kit's logic cells draw their gates (GATE, 7/0) from 5.0 nm below to
-275.5 nm above the cell origin, its fillers, decaps and taps from 5.0 nm
-below to 275.0 nm. Where a row continues beyond a cell edge, the gates of
-the two rows overlap and merge into one line. Where it does not (a row
-along an SRAM, the notch or the core edge), the gate lines end, and a
-one-site filler (FILLERxp5, one gate) between two logic cells leaves its
-gate 0.5 nm short of both of theirs. The deck's GATE.S.1 check measures
-the space between gates by projection, so over that 0.5 nm it sees the
-two logic cells' gates 88 nm apart and marks it, though all three gates
-stand on the 54 nm pitch.
+The kit's cells draw their gates (GATE, 7/0) a few nanometres beyond the
+cell's bottom and top edges, and not all by the same amount. Most logic
+cells end them 5.0 nm below and 5.5 nm above the cell, the fillers,
+decaps and taps 5.0 nm below and 5.0 nm above, and some masters draw one
+or all of their lines 3.5 nm or 5.5 nm below, or 3.5 nm above. Where a row
+continues beyond a cell edge, the gates of the two rows overlap and merge
+into one line. Where it does not (a row along an SRAM halo, the notch or
+the core edge), the gate lines end there, and a line that ends short of
+both its neighbours leaves them facing each other across it. The deck
+measures the space between gates by projection, so over that strip it
+sees two gates 88 nm apart and marks it, though every gate stands on the
+pitch.
 
 The script reads the gate layer of the final GDS, flattened and merged,
-and reports each one-site filler in the DEF whose merged gate line ends
-short of the lines on both sides of it, with the 10 um DRC window that
-holds it.
+takes every end of a merged gate line over the whole die, and reports
+each one whose two neighbours at 54 nm both reach past it, with the cell
+of the DEF that draws the short line, the edge of that cell, the step and
+the 10 um DRC window that holds it.
 
 Usage: filler_gates.py --lef LEF [--lef LEF ...] DEF GDS   (in $PYTHON_EXE,
 which has the klayout module); --expect N fails unless exactly N places
 are found.
 """
 import argparse
-import math
+import bisect
 import collections
+import math
 import re
 import sys
 
@@ -37,7 +41,8 @@ import klayout.db as db
 BOX = (262.872, 175.230)
 GRID = (27, 18)
 GATE = (7, 0)
-ROW = 0.27
+GATE_WIDTH = 0.020
+PITCH = 0.054
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 
 
@@ -53,24 +58,21 @@ def gate_lines(path):
     return layout.dbu, region.merged()
 
 
-def line_at(lines, dbu, x, bottom, top):
-    """The gate line through x within the row from bottom to top, clipped
-    to 30 nm beyond the row, as its (bottom, top) in um."""
-    clip = db.Region(db.Box(round((x - 0.005) / dbu), round((bottom - 0.03) / dbu),
-                            round((x + 0.005) / dbu), round((top + 0.03) / dbu)))
-    probe = db.Box(round(x / dbu) - 1, round((bottom + top) / 2 / dbu) - 1,
-                   round(x / dbu) + 1, round((bottom + top) / 2 / dbu) + 1)
-    hits = lines.interacting(db.Region(probe))
-    if hits.count() != 1:
-        return None
-    box = (hits & clip).bbox()
-    return box.bottom * dbu, box.top * dbu
+def read_lef(paths):
+    sizes = {}
+    for path in paths:
+        with open(path) as handle:
+            master = None
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    master = words[1]
+                elif words[:1] == ["SIZE"] and master:
+                    sizes[master] = (float(words[1]), float(words[3]))
+    return sizes
 
 
 def read_def(path):
-    units = None
-    sizes = {}
-    rows = collections.defaultdict(list)
     with open(path) as handle:
         text = handle.read()
     match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -80,6 +82,7 @@ def read_def(path):
     section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S)
     if not section:
         sys.exit(f"filler_gates.py: {path} has no COMPONENTS section")
+    components = []
     for statement in section.group(1).split(";"):
         statement = " ".join(statement.split())
         if not statement:
@@ -89,16 +92,40 @@ def read_def(path):
             if "UNPLACED" in statement:
                 continue
             sys.exit(f"filler_gates.py: unparsed component '{statement[:80]}'")
-        name, master, x, y, _ = match.groups()
-        rows[int(y)].append((int(x), master, name))
-    return units, rows
+        name, master, x, y, orient = match.groups()
+        components.append((name, master, int(x) / units, int(y) / units, orient))
+    return components
+
+
+class Cells:
+    """Standard cells by row, to find the cell that draws a gate."""
+
+    def __init__(self, components, sizes, height):
+        self.rows = collections.defaultdict(list)
+        self.height = height
+        for name, master, x, y, orient in components:
+            width, cell_height = sizes.get(master, (0.0, 0.0))
+            if abs(cell_height - height) < 1e-6:
+                self.rows[round(y * 1000)].append((x, x + width, name, master, orient, y))
+        for cells in self.rows.values():
+            cells.sort()
+        self.starts = {row: [cell[0] for cell in cells] for row, cells in self.rows.items()}
+
+    def at(self, x, y):
+        for row in self.rows:
+            bottom = row / 1000
+            if bottom <= y < bottom + self.height:
+                index = bisect.bisect_right(self.starts[row], x) - 1
+                if index >= 0 and self.rows[row][index][1] > x:
+                    return self.rows[row][index]
+        return None
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("gds")
-    parser.add_argument("--lef", action="append", required=True, help="LEF of the cells, for their widths")
+    parser.add_argument("--lef", action="append", required=True, help="LEF of the cells, for their sizes")
     parser.add_argument("--expect", type=int)
     parser.add_argument("--box", nargs=2, type=float, help="the die's box in um (the L's by default)")
     arguments = parser.parse_args()
@@ -107,53 +134,64 @@ def main():
         BOX = tuple(arguments.box)
         GRID = tuple(math.ceil(value / 10.0 - 1e-9) for value in BOX)
 
-    widths = {}
-    for path in arguments.lef:
-        with open(path) as handle:
-            master = None
-            for line in handle:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    master = words[1]
-                elif words[:1] == ["SIZE"] and master:
-                    widths[master] = float(words[1])
-    units, rows = read_def(arguments.def_file)
+    sizes = read_lef(arguments.lef)
+    components = read_def(arguments.def_file)
     dbu, lines = gate_lines(arguments.gds)
 
+    # Line ends: the horizontal edges one gate wide. Hulls run clockwise,
+    # so an edge drawn to the right has the line below it (a top end).
+    width = round(GATE_WIDTH / dbu)
+    pitch = round(PITCH / dbu)
+    ends = []
+    for edge in lines.edges().with_angle(0, False).each():
+        if abs(edge.dx()) != width:
+            continue
+        middle = (edge.p1.x + edge.p2.x) // 2
+        ends.append((middle, edge.p1.y, "top" if edge.dx() > 0 else "bottom"))
+
+    # Both neighbours must cover a probe that straddles the end
+    def probes(offset):
+        region = db.Region()
+        for x, y, _ in ends:
+            region.insert(db.Box(x + offset - 2, y - 2, x + offset + 2, y + 2))
+        return {(box.left + 2 - offset, box.bottom + 2) for box in (polygon.bbox() for polygon in region.inside(lines).each())}
+
+    covered = probes(-pitch) & probes(pitch)
+    short = [end for end in ends if (end[0], end[1]) in covered]
+
+    # The step: how far the nearer neighbour reaches past the end
+    def reach(x, y, kind):
+        band = db.Region(db.Box(x - width, y - round(0.05 / dbu), x + width, y + round(0.05 / dbu)))
+        box = (lines & band).bbox()
+        return y - box.bottom if kind == "bottom" else box.top - y
+
+    standard_height = collections.Counter(size[1] for size in sizes.values()).most_common(1)[0][0]
+    cells = Cells(components, sizes, standard_height)
     places = []
-    candidates = 0
-    for y, cells in rows.items():
-        cells.sort()
-        for left, middle, right in zip(cells, cells[1:], cells[2:]):
-            if not middle[1].startswith("FILLERxp5"):
-                continue
-            if any(master not in widths for master in (left[1], middle[1], right[1])):
-                sys.exit(f"filler_gates.py: no width for one of {left[1]}, {middle[1]}, {right[1]}")
-            if left[0] + round(widths[left[1]] * units) != middle[0]:
-                continue
-            if middle[0] + round(widths[middle[1]] * units) != right[0]:
-                continue
-            candidates += 1
+    for x, y, kind in short:
+        step = min(reach(x - pitch, y, kind), reach(x + pitch, y, kind)) * dbu * 1000
+        inward = round(0.010 / dbu) * (1 if kind == "bottom" else -1)
+        cell = cells.at(x * dbu, (y + inward) * dbu)
+        left = cells.at((x - pitch) * dbu, (y + inward) * dbu)
+        right = cells.at((x + pitch) * dbu, (y + inward) * dbu)
+        column = int(x * dbu / (BOX[0] / GRID[0]))
+        row = int(y * dbu / (BOX[1] / GRID[1]))
+        places.append((column, row, x * dbu, y * dbu, kind, step, cell, left, right))
 
-            # the filler's gate and the nearest gate on each side, 54 nm away
-            x = middle[0] / units + 0.027
-            bottom = y / units
-            own = line_at(lines, dbu, x, bottom, bottom + ROW)
-            before = line_at(lines, dbu, x - 0.054, bottom, bottom + ROW)
-            after = line_at(lines, dbu, x + 0.054, bottom, bottom + ROW)
-            if own is None or before is None or after is None:
-                sys.exit(f"filler_gates.py: no single gate line at {middle[2]} or beside it")
-            short_top = own[1] < before[1] and own[1] < after[1]
-            short_bottom = own[0] > before[0] and own[0] > after[0]
-            if short_top or short_bottom:
-                places.append((middle[2], middle[1], left[1], right[1], x, y / units,
-                               int(x / (BOX[0] / GRID[0])), int((y / units) / (BOX[1] / GRID[1]))))
-
-    for place in sorted(places, key=lambda entry: (entry[6], entry[7], entry[4])):
-        name, master, left, right, x, y, column, row = place
-        print(f"{column:2d},{row:2d}  x {x:9.3f}  y {y:8.3f}  {master} {name} between {left} and {right}")
-    windows = sorted({(place[6], place[7]) for place in places})
-    print(f"{candidates} one-site fillers between two cells; {len(places)} of them at a gate line's end, "
+    for column, row, x, y, kind, step, cell, left, right in sorted(places):
+        if cell is None:
+            print(f"{column:2d},{row:2d}  x {x:9.3f}  y {y:9.4f}  {kind} end {step:.1f} nm short, no cell of the DEF")
+            continue
+        name, master, orient = cell[2], cell[3], cell[4]
+        # the master's own edge, where the orientation flips the cell
+        own = kind if orient in ("N", "FN") else {"bottom": "top", "top": "bottom"}[kind]
+        beside = " and ".join("its own" if neighbour and neighbour[2] == name
+                              else neighbour[2] if neighbour else "no cell" for neighbour in (left, right))
+        print(f"{column:2d},{row:2d}  x {x:9.3f}  y {y:9.4f}  {kind} end {step:.1f} nm short: "
+              f"{master} {name} {orient} at x {cell[0]:.3f} y {cell[5]:.3f}, its {own} edge, "
+              f"between gates of {beside}")
+    windows = sorted({(place[0], place[1]) for place in places})
+    print(f"{len(ends)} gate line ends; {len(places)} short of both neighbours, "
           f"in {len(windows)} windows: " + " ".join(f"({c},{r})" for c, r in windows))
     if arguments.expect is not None and len(places) != arguments.expect:
         print(f"FAIL  expected {arguments.expect}, found {len(places)}")
