@@ -165,7 +165,7 @@ $(STAMPS)/picture.hash: FORCE
 	$(call stamp,flow/picture.tcl $(FLOORPLAN_CHECK))
 
 $(STAMPS)/eco.hash: FORCE
-	$(call stamp,$(SDC) flow/eco.tcl $(VT_RECOVERY_SOURCES) $(LEVEL_FLOW_SOURCES) tools/tools.mk Makefile)
+	$(call stamp,$(SDC) flow/eco.tcl flow/gate_ends.tcl $(VT_RECOVERY_SOURCES) $(LEVEL_FLOW_SOURCES) tools/tools.mk Makefile)
 
 $(STAMPS)/equivalence.hash: FORCE
 	$(call stamp,$(RTL_FILES) $(EQUIV_SOURCES) tools/tools.mk Makefile)

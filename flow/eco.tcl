@@ -379,6 +379,219 @@ foreach y [lsort -integer [dict keys $cells]] {
     }
 }
 puts $report "one-site gaps at a gate line's end: $gap_count, [llength $moved] cells moved"
+
+# --------------------------------------------------------------------------
+# Gate lines that end short of both neighbours
+# --------------------------------------------------------------------------
+
+# The kit's masters end their gate lines 3.5 to 5.5 nm beyond the cell
+# edge, site by site (flow/gate_ends.tcl, written by scripts/gate_ends.py
+# from the kit's cell GDS), and the fill cells 5.0 nm at both edges. At a
+# row edge with no row beyond it, a line that ends short of the lines on
+# both sides gets the same GATE.S.1 marker as the one-site gaps above, at
+# either edge of the row (an OA332x1, whose first line is 1.5 nm short,
+# has one beside any longer line). Each such line is removed by flipping its cell or moving
+# it along the row into free sites (for a one-site gap, one of the two
+# cells beside it), the nearest trial first, where the row is left with no
+# new such line. A shift of one site seldom helps, since the gap it opens
+# is filled with 5.0 nm lines, so trials go up to 20 sites, far enough to
+# reach a row beyond or a neighbour's line that is as short. A line that
+# no trial fixes stops the ECO.
+source [file join [file dirname [info script]] gate_ends.tcl]
+set ::site $site
+set ::height $height
+
+proc master_reach {master} {
+    set name [regsub {_(L|SL|R)$} $master ""]
+    if {![dict exists $::gate_ends $name]} {
+        error "eco.tcl: flow/gate_ends.tcl has no $master"
+    }
+    return [dict get $::gate_ends $name]
+}
+
+set ::fill_reach {}
+foreach master $::env(ECO_FILL_CELLS) {
+    lappend ::fill_reach {*}[concat {*}[master_reach $master]]
+}
+set ::fill_reach [lsort -unique -real $::fill_reach]
+if {[llength $::fill_reach] != 1} {
+    error "eco.tcl: the fill cells' gate lines end at $::fill_reach nm"
+}
+
+set ::grid_x0 [lindex [lsort -integer [lmap row [$block getRows] {[$row getBBox] xMin}]] 0]
+foreach row [$block getRows] {
+    if {([[$row getBBox] xMin] - $::grid_x0) % $site != 0} {
+        error "eco.tcl: row [$row getName] is off the site grid"
+    }
+}
+
+# Reach of each site's line beyond the cell's bottom or top edge, left to
+# right as placed
+proc site_reach {inst edge} {
+    lassign [master_reach [[$inst getMaster] getName]] bottoms tops
+    set orient [$inst getOrient]
+    set values [expr {($edge eq "bottom") != ($orient in {MX R180}) ? $bottoms : $tops}]
+    return [expr {$orient in {MY R180} ? [lreverse $values] : $values}]
+}
+
+# The parts of span {from to} that no interval of others covers
+proc uncovered {span others} {
+    set parts [list $span]
+    foreach other $others {
+        lassign $other low high
+        set next {}
+        foreach part $parts {
+            lassign $part from to
+            if {$high <= $from || $low >= $to} {
+                lappend next $part
+                continue
+            }
+            if {$low > $from} {
+                lappend next [list $from $low]
+            }
+            if {$high < $to} {
+                lappend next [list $high $to]
+            }
+        }
+        set parts $next
+    }
+    return $parts
+}
+
+# Lines of row y that end short of both neighbours: {x edge inst} each,
+# inst empty for a filler
+proc line_end_places {spans cells y} {
+    set exposed {}
+    foreach edge {bottom top} {
+        set beyond [expr {$edge eq "bottom" ? $y - $::height : $y + $::height}]
+        set others [expr {[dict exists $spans $beyond] ? [dict get $spans $beyond] : {}}]
+        foreach span [dict get $spans $y] {
+            foreach part [uncovered $span $others] {
+                lappend exposed $edge $beyond {*}$part
+            }
+        }
+    }
+    if {[llength $exposed] == 0} {
+        return {}
+    }
+
+    set reach [dict create]
+    foreach inst [dict get $cells $y] {
+        if {[[$inst getMaster] getHeight] != $::height} continue
+        set first [expr {([[$inst getBBox] xMin] - $::grid_x0) / $::site}]
+        foreach edge {bottom top} {
+            set index $first
+            foreach value [site_reach $inst $edge] {
+                dict set reach $edge,$index [list $value $inst]
+                incr index
+            }
+        }
+    }
+
+    set places {}
+    foreach {edge beyond from to} $exposed {
+        for {set index [expr {($from - $::grid_x0) / $::site}]} {$index < ($to - $::grid_x0) / $::site} {incr index} {
+            set lines {}
+            foreach neighbour [list [expr {$index - 1}] $index [expr {$index + 1}]] {
+                set x [expr {$::grid_x0 + $neighbour * $::site + $::site / 2}]
+                if {[in_row $spans $beyond $x]} {
+                    lappend lines [list 1e9 ""]
+                } elseif {![in_row $spans $y $x]} {
+                    lappend lines {}
+                } elseif {[dict exists $reach $edge,$neighbour]} {
+                    lappend lines [dict get $reach $edge,$neighbour]
+                } else {
+                    lappend lines [list $::fill_reach ""]
+                }
+            }
+            lassign $lines left own right
+            if {$left ne "" && $right ne ""
+                    && [lindex $left 0] > [lindex $own 0] && [lindex $right 0] > [lindex $own 0]} {
+                lappend places [list [expr {$::grid_x0 + $index * $::site + $::site / 2}] $edge [lindex $own 1]]
+            }
+        }
+    }
+    return $places
+}
+
+# A cell in free sites of row y: inside a row and clear of every other cell
+proc free_sites {spans cells y inst} {
+    set box [$inst getBBox]
+    if {![in_row $spans $y [$box xMin]] || ![in_row $spans $y [expr {[$box xMax] - 1}]]} {
+        return 0
+    }
+    foreach other [dict get $cells $y] {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set flip {R0 MY MY R0 MX R180 R180 MX}
+set trials [list [list 0 1]]
+for {set step 1} {$step <= 20} {incr step} {
+    lappend trials [list $step 0] [list $step 1] [list -$step 0] [list -$step 1]
+}
+set line_count 0
+foreach y [lsort -integer [dict keys $cells]] {
+    set places [line_end_places $spans $cells $y]
+    while {[llength $places] > 0} {
+        incr line_count
+        if {$line_count > 200} {
+            error "eco.tcl: over 200 gate lines end short of both neighbours"
+        }
+        lassign [lindex $places 0] x edge inst
+        set keys [lmap place $places {lrange $place 0 1}]
+        set candidates [list $inst]
+        if {$inst eq ""} {
+            set candidates {}
+            foreach interval [row_intervals [dict get $cells $y] $y] {
+                if {[lindex $interval 1] == $x - $site / 2 || [lindex $interval 0] == $x + $site / 2} {
+                    lappend candidates [lindex $interval 2]
+                }
+            }
+        }
+        set fixed 0
+        foreach cell $candidates {
+            if {[$cell getPlacementStatus] ne "PLACED" || [[$cell getMaster] getHeight] != $height} continue
+            lassign [$cell getLocation] cell_x cell_y
+            set orient [$cell getOrient]
+            foreach trial $trials {
+                lassign $trial step flipped
+                $cell setOrient [expr {$flipped ? [dict get $flip $orient] : $orient}]
+                $cell setLocation [expr {$cell_x + $step * $site}] $cell_y
+                if {[free_sites $spans $cells $y $cell]} {
+                    set after [line_end_places $spans $cells $y]
+                    set new 0
+                    foreach place $after {
+                        if {[lsearch -exact $keys [lrange $place 0 1]] < 0} {
+                            set new 1
+                        }
+                    }
+                    if {!$new && [llength $after] < [llength $places]} {
+                        lappend moved $cell
+                        puts $report [format "%s %s (%s) by %+.3f um, its line ending short at the %s edge, x %.3f y %.3f um" \
+                            [expr {$flipped ? "flipped and moved" : "moved"}] [$cell getName] [[$cell getMaster] getName] \
+                            [expr {double($step * $site) / $dbu}] $edge [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+                        set places $after
+                        set fixed 1
+                        break
+                    }
+                }
+                $cell setOrient $orient
+                $cell setLocation $cell_x $cell_y
+            }
+            if {$fixed} break
+        }
+        if {!$fixed} {
+            error "eco.tcl: no flip or move fixes the gate line ending short at the $edge edge, x = $x, in the row at y = $y"
+        }
+    }
+}
+puts $report "gate lines ending short of both neighbours: $line_count"
 summary after
 
 # --------------------------------------------------------------------------
