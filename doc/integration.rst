@@ -506,19 +506,19 @@ section 1, and ``make LEVEL=trakai_rla_rect check-handoff`` checks them.
 The derivative's sign-off gave ``SIGNOFF PASS`` with its own feed points
 (section 4) for the GDS of SHA-256
 0b7f53668ea02cdd15480218cae89b9ebede892225bd2825f990063841b112c4, and
-every own check passed.
-``check-filler-gates`` found none of the 26,194 one-site fillers at the
-end of a gate line, where the kit's deck marks GATE.S.1. A separate
-``--release`` run on the same layout gave ``SIGNOFF PASS``, and ``make
-LEVEL=trakai_rla_rect check-handoff`` gave ``HANDOFF PASS``. The DRC deck
-ran on 66 of the die's 330 windows in sign-off. On the other 264, the
-kit's deck (``make LEVEL=trakai_rla_rect drc-undrawn``) marks GATE.S.1
-11 times in one strip at x 141.679 to 141.767 um, y 46.425 to 46.73 um,
-where the last gate line of an OA332x1 in the row above bank 8's SRAM
-halo starts 1.5 nm above its neighbours'. This layout carries that error;
-it is not repaired. The hand-off views, the per-bank slack
-table and the clock tree report of the derivative are those of the first
-sign-off run.
+every own check of that run passed. A separate ``--release`` run on the
+same layout gave ``SIGNOFF PASS``, and ``make LEVEL=trakai_rla_rect
+check-handoff`` gave ``HANDOFF PASS``. The DRC deck ran on 66 of the
+die's 330 windows in sign-off. On the other 264, the kit's deck (``make
+LEVEL=trakai_rla_rect drc-undrawn``) marks GATE.S.1 11 times in one strip
+at x 141.679 to 141.767 um, y 46.425 to 46.73 um, where the last gate
+line of an OA332x1 in the row above bank 8's SRAM halo starts 1.5 nm
+above its neighbours'. ``check-filler-gates``, which takes every gate
+line end of the die, finds that place and fails this layout. The ECO
+stage moves or flips the cell that draws such a line, but this layout
+was not made with it and carries the error. The hand-off views, the
+per-bank slack table and the clock tree report of the derivative are
+those of the first sign-off run.
 
 The views and checks differ from the L's in the items below. All others
 are written and checked as in section 1.

@@ -802,9 +802,11 @@ copy, outside the repository, and failed as below.
        20 ps
      - "chan_tvalid hold: model 67.2706 ps, flat 85.21 ps", exit 1
    * - ``scripts/filler_gates.py`` (``check-filler-gates``)
-     - The final layout of run r10 (before the ECO stage moved cells off
-       one-site gaps at a gate line's end)
-     - "expected 0, found 2", at (7,13) and (20,9)
+     - The derivative's final layout of run r16, whose OA332x1
+       ``_145833_`` ends its last gate line 1.5 nm short; the same GDS
+       mirrored top to bottom
+     - "expected 0, found 1", at (14,4), the cell's bottom edge; one top
+       end found at (14,10)
    * - ``scripts/drc_undrawn.py``
      - A 10 nm square of M3 added to undrawn window (7,13) of run r11's
        layout, whose clip of run r10 had a report (``--windows 7,13
@@ -908,8 +910,9 @@ own scripts do, from ``scripts/checks.mk``. Each fails on a missing input.
    * - Timing models in place of the block against flat timing, every
        port path within 10 ps (integration notes, section 6.2)
      - ``scripts/check_liberty.tcl``
-   * - No one-site filler between two logic cells at a gate line's end,
-       where the kit's deck marks GATE.S.1 (own check of ``make signoff``)
+   * - No gate line that ends short of the lines on both sides of it, at
+       any cell and either row edge, where the kit's deck marks GATE.S.1
+       (own check of ``make signoff``)
      - ``scripts/filler_gates.py``
    * - The kit's DRC deck on every window of the die that no sign-off
        draw took (``make drc-undrawn``, after ``make drc-draws``; not in
