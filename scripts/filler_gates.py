@@ -159,7 +159,7 @@ def main():
     covered = probes(-pitch) & probes(pitch)
     short = [end for end in ends if (end[0], end[1]) in covered]
 
-    # The step: how far the nearer neighbour reaches past the end
+    # The step: the shorter neighbour's reach past the end, up to 50 nm
     def reach(x, y, kind):
         band = db.Region(db.Box(x - width, y - round(0.05 / dbu), x + width, y + round(0.05 / dbu)))
         box = (lines & band).bbox()
