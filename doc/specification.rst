@@ -315,15 +315,45 @@ water-filling is
 
 The gain thus stays in the unit of section 2.1, while the column keeps 14
 to 15 significant bits at every projection, so the rounding of a
-projection, about half an LSB a value, stays a part in 2^14 of the column
-however far earlier projections have shrunk it. A candidate ranks as 0 only
-when its gain in that unit rounds to 0, that is, when what is left of it
-lies within one LSB of the whitened samples. There is no other floor, and
-section 2.6 alone decides whether a layer adds rate. Note that a candidate
-lying wholly in the span of the accepted layers keeps the rounding of its
-projections, whose gain can pass that test: inputs whose columns are exact
-integer combinations of other columns (N = 1, S from 2 to 5) have given
-such a layer about 1% of the budget.
+projection, up to about 0.6 LSB a value, stays a part in 2^11.3 of the
+column however far earlier projections have shrunk it, even where every
+value rounds the same way. A candidate that keeps no more than such
+rounding ranks as 0. With lg(x) the base-2 logarithm of x times 4, to two
+fraction bits (b the bit length of x, x >= 1):
+
+.. code-block:: text
+
+   lg(x) = 4*b - 8 + ((8*x) >> b)        4*(b-1) and the two bits below the leading one
+
+a candidate ranks as 0 after a projection when
+
+.. code-block:: text
+
+   lg(g_x') + 82 <= lg(g_0) + 8*F        g_0 its gain at the end of its sweeps (2.5)
+
+that is, when it keeps less than about 2^-20.5 of its gain at the end of
+its sweeps (the limit lies between 2^-20.84 and 2^-20.17 by the rounding
+of lg), which is what the rounding of two projections can leave. A
+candidate also ranks as 0 when its gain in the unit of section 2.1 rounds
+to 0. There is no other floor, and section 2.6 alone decides whether a
+layer adds rate.
+
+A candidate whose end-of-sweep column lies in the span of the end-of-sweep
+columns of the accepted layers is therefore not accepted. The floor rests
+on the bound above and on search, not on proof: no such candidate passed
+it in the model's groups of exactly dependent users with every pair
+skipped (trakai_rla verification, section 1.1), while every layer that
+kept 1/750 of its norm or more in the model's tests was kept. A residual
+between about 2^-10.4 and 2^-10.1 of the column's norm can fall either
+side. Where the sweeps rotate a user, its end-of-sweep columns carry the
+rounding of the rotations, about one LSB a value, so the columns of users
+whose whitened columns are exactly dependent are no longer exactly
+dependent after their sweeps. What the projections leave of such a
+column is that rounding, which the selection cannot tell from a residual
+of the same size (correlated users at 40 dB keep residuals of a few LSB a
+value), and it can be accepted as a layer. Only with every pair of those
+users skipped does the layer count stay within the rank of the whitened
+columns.
 
 Every basis vector keeps the norm of section 2.7. How orthogonal the
 basis vectors of one group are depends on the condition number of the

@@ -17,10 +17,10 @@ beats, register settings, expected output beats, group boundaries). The
 generator checks that each case reaches what it is for, for example 16
 layers and 576 rotations in every workload group, and stops otherwise.
 ``tests/test_model.py`` checks the model against floating point and the
-specification's figures (21 checks: CORDIC against the trigonometric
+specification's figures (22 checks: CORDIC against the trigonometric
 functions, orthogonality after Jacobi, gains against a float SVD, unit and
 orthogonal basis vectors, water-filling sums, layers that add rate,
-framing).
+layers within the rank of exactly dependent users, framing).
 
 1.1 Layer count and orthogonality
 ---------------------------------
@@ -140,17 +140,52 @@ ranked a scaled column under a gain of 2^18 as 0. The powers of the
 second row are the same there, and ``test_unit_norm`` passes, because
 that model kept every basis vector at unit norm.
 
-Layers that are only rounding can be selected. With exactly dependent
-columns (N = 1, samples in multiples of 2^S so that the whitening is
-exact, and a user's column an integer combination of other columns), the
-model selected a layer whose exact residual is zero in 81 groups (74 of
-2,988 drawn for this, the rest among the searched ones), 111 such layers
-in all, at THRESHOLD and POWER 0xFFFFFFFF and S from 2 to 5. Their gains
-are 1 to 172 and their R_k 2.1e-4 to 6.1e-4. The smallest is two users
-whose fourth layer has a gain of 50, R_3 = 0.0003, 1% of the budget and
-``|<v_0, v_3>|`` = 0.252, where the columns have no finite kappa. The model of release 3.0
-selected none. No test holds this, and it is listed
-as open.
+Layers that are only the rounding of the projections are held by the
+floor of specification section 2.8. Case ``small_gains`` and
+``test_dependent_users`` of ``tests/test_model.py`` hold groups of users
+at N 1 and S 2 to 5 whose columns are exact sums and differences of other
+users' columns, with samples in multiples of 2^S so that the whitening
+keeps the dependence, and every pair skipped (THRESHOLD 0xFFFFFFFF,
+POWER 0xFFFFFFFF). The generator fails a group whose layer count passes
+the rank of its whitened columns, computed exactly by fraction-free
+elimination.
+
+.. list-table:: Exactly dependent groups
+   :header-rows: 1
+
+   * - Groups
+     - Held by
+     - Model of release 3.1
+     - Now
+   * - Three users at S 2, column 0 of user 0 at I 14000 on every port,
+       user 1 at 9000 and -9000 on the two halves of the ports, user 2
+       their sum
+     - ``small_gains``, ``test_dependent_users``
+     - 3 layers, the third (user 1) 159,073,103
+     - 2 layers, 2,147,483,885 and 2,147,483,409
+   * - As above with 15000, 11000 and -5500, and with 16000, 7500 and 0
+     - ``small_gains``, ``test_dependent_users``
+     - 3 layers, the third 286,331,469 and 84,216,358
+     - 2 layers each
+   * - 2 to 6 users with random columns constant over 1 to 32 ports, and
+       1 to 4 users that are sums and differences of two or three of them
+     - 60 groups of ``test_dependent_users``, 5 of ``small_gains``
+     - 5 of the 60 over the rank
+     - none over the rank
+
+Searches with the model outside the repository drew groups of the same
+kind (2 to 8 users with random columns constant over 1 to 32 ports, 1 to
+4 dependent users, N 1 to 64, S 2 to 5). Of 1,200 groups at THRESHOLD
+0xFFFFFFFF, 0, 16 and 256, none of the 305 with every pair skipped gave
+more layers than the rank, and 102 of the 895 with rotations did (187
+layers in all, up to 18% of the budget): the sweeps' rounding leaves the
+dependent users' end-of-sweep columns independent, which section 2.8
+states. No test holds the rotated case, and it is listed as open. Against
+the model of release 3.1, no group of ``tests/test_model.py`` (150
+random, 12 correlated, 2 single users, 3 Kahan) changes its layer count,
+and the smallest share of a kept layer is R_2 = 0.0013 (1/750) of the
+second single user. The selector's unit bench holds the floor at its
+edge (section 3).
 
 2 Top-level testbench
 =====================
@@ -416,7 +451,10 @@ the lane (``tests/unit/lane``, every job kind bit-exact against the model),
 the crossbar (``tests/unit/xbar``), the dispatcher and selector
 (``tests/unit/ctrl``, which also checks the E of every column in every
 PROJ job and the ranking by g / 4^F of specification section 2.8, with
-measured gains down to 0 and sums of E up to the register's saturation),
+measured gains down to 0, sums of E up to the register's saturation and
+the rounding floor at its edge: measured gains of 223 and 224 after a
+projection, the first ranked 0 and the second not, which the selector
+without the floor fails),
 ingest, output and the configuration slave
 (``tests/unit/top``), and the whole block through scan shift and a restart
 (``tests/unit/modes``). The assertions of the RTL are off while

@@ -189,6 +189,44 @@ def kahan_group(rng, count, c, amplitude, noise):
                      zero, zero, zero]) for col in columns]
 
 
+def dependent_group(rng, base, extra, amplitude, block, step=4):
+    """base users at noise 1 with random columns that are constant over
+    blocks of the given number of beam ports, and extra users whose columns
+    are exact sums and differences of two or three of them. Samples are
+    multiples of step, which whitening at S = log2(step) divides exactly,
+    and at most 10,920, so that every sum fits 16 bits."""
+    users = []
+    for _ in range(base):
+        cols = []
+        for _ in range(4):
+            col = []
+            for _ in range(32 // block):
+                sample = tuple(step * round(max(-10920, min(10920, rng.gauss(0, amplitude))) / step)
+                               for _ in range(2))
+                col.extend([sample] * block)
+            cols.append(col)
+        users.append(cols)
+    while len(users) < base + extra:
+        terms = rng.sample(users[:base], min(base, rng.choice((2, 3))))
+        signs = [rng.choice((1, -1)) for _ in terms]
+        cols = [[(sum(sign * user[c][p][0] for sign, user in zip(signs, terms)),
+                  sum(sign * user[c][p][1] for sign, user in zip(signs, terms)))
+                 for p in range(32)] for c in range(4)]
+        users.append(cols)
+    rng.shuffle(users)
+    return [(1, cols) for cols in users]
+
+
+def span_users(whole, upper, lower):
+    """Three users at noise 1 whose column 0 is I = whole on every beam port,
+    upper and lower on the two halves of the ports, and their sum; their
+    other columns are 0."""
+    zero = [(0, 0)] * 32
+    halves = [(upper, 0)] * 16 + [(lower, 0)] * 16
+    total = [(whole + upper, 0)] * 16 + [(whole + lower, 0)] * 16
+    return [(1, [col, zero, zero, zero]) for col in ([(whole, 0)] * 32, halves, total)]
+
+
 def group_beats(users):
     """Beats of a well-formed group of users [(noise, cols)]."""
     beats = []
@@ -331,11 +369,43 @@ def orthogonality_margin(result):
     return worst
 
 
-def check_layers(name, result, power, within_rule=True):
+def column_rank(columns):
+    """Exact rank of complex integer columns, by fraction-free elimination
+    on their real form, which has twice the rank."""
+    rows = []
+    for col in columns:
+        rows.append([re for re, _ in col] + [im for _, im in col])
+        rows.append([-im for _, im in col] + [re for re, _ in col])
+    rows = [row for row in rows if any(row)]
+    rank = 0
+    previous = 1
+    for column in range(len(rows[0]) if rows else 0):
+        pivot = next((r for r in range(rank, len(rows)) if rows[r][column]), None)
+        if pivot is None:
+            continue
+        rows[rank], rows[pivot] = rows[pivot], rows[rank]
+        lead = rows[rank][column]
+        for r in range(rank + 1, len(rows)):
+            factor = rows[r][column]
+            rows[r] = [(lead * a - factor * b) // previous for a, b in zip(rows[r], rows[rank])]
+        previous = lead
+        rank += 1
+    return rank // 2
+
+
+def check_layers(name, result, power, within_rule=True, dependent=False):
     """Stop unless the layer powers share out POWER and the basis vectors
     are orthonormal: |v|^2 within 1e-3 of 1 and, for a group within the
-    shift rule, |<v_j, v_k>| within the limit of its condition number."""
+    shift rule, |<v_j, v_k>| within the limit of its condition number.
+    For a group of users whose columns are exact sums of other users'
+    columns, the layer count must also stay within the rank of the
+    whitened columns."""
     layers = result['layers']
+    if dependent:
+        rank = column_rank([col for cols in result['whitened'] for col in cols])
+        if len(layers) > rank:
+            raise SystemExit('%s: %d layers from whitened columns of rank %d'
+                             % (name, len(layers), rank))
     total = sum(layer['power'] for layer in layers)
     if layers and not power - len(layers) < total <= power:
         raise SystemExit('%s: layer powers add up to %d for a budget of %d'
@@ -963,7 +1033,7 @@ def case_small_gains():
     sensitive = set()
     margins = []
 
-    def add(users, cfg, wanted=None):
+    def add(users, cfg, wanted=None, dependent=False):
         """Add a group, or return False when its layers miss the wanted m
         of layer 0 and, in any order, of later layers, or one of them does
         not depend on its m."""
@@ -975,7 +1045,7 @@ def case_small_gains():
             if not all(step_sensitive(col) for col in columns[1:]):
                 return None
         within_rule = all(max(noise, 1) << (2 * cfg[0]) >= 16 for noise, _ in users)
-        check_layers('small_gains group %d' % len(cfgs), result, cfg[2], within_rule)
+        check_layers('small_gains group %d' % len(cfgs), result, cfg[2], within_rule, dependent)
         if within_rule:
             margins.append(orthogonality_margin(result))
         for k, (m, col) in enumerate(zip(found, columns)):
@@ -1085,6 +1155,22 @@ def case_small_gains():
             raise SystemExit('small_gains group %d: %d layers at condition number %.0f' % (
                 len(cfgs) - 1, len(result['layers']), kappa))
         shares.extend(layer['share'] for layer in result['layers'])
+
+    # Users whose columns are exact sums of other users' columns, at a
+    # threshold that skips every pair, so that the end-of-sweep columns
+    # keep the dependence. In the first three groups user 2 is the sum of
+    # users 0 and 1, and the two layers of users 2 and 0 hold the whole
+    # rank. The projections leave user 1 the rounding alone, the same on
+    # every port of a half, which must not be taken for a third layer.
+    cfg = (2, 0xFFFFFFFF, 0xFFFFFFFF)
+    for whole, upper, lower in ((14000, 9000, -9000), (15000, 11000, -5500), (16000, 7500, 0)):
+        layers = add(span_users(whole, upper, lower), cfg, dependent=True)['layers']
+        if [(layer['user'], layer['mode']) for layer in layers] != [(2, 0), (0, 0)]:
+            raise SystemExit('small_gains group %d: layers %s' % (
+                len(cfgs) - 1, [(layer['user'], layer['power']) for layer in layers]))
+    for base, extra, amplitude, block in ((3, 1, 6000, 16), (4, 2, 3000, 8), (3, 2, 5000, 1),
+                                          (5, 3, 2000, 2), (2, 2, 8000, 32)):
+        add(dependent_group(rng, base, extra, amplitude, block), cfg, dependent=True)
 
     missing = [m for m in range(19) if m not in steps]
     if missing:

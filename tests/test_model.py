@@ -12,7 +12,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, 'model'))
 import rla_model as model
-from gen_cases import accepted_columns, condition_number, kahan_group
+from gen_cases import (accepted_columns, column_rank, condition_number, dependent_group,
+                       kahan_group, span_users)
 
 TURN = 1 << 20
 
@@ -543,6 +544,34 @@ def test_added_rate():
     for name, _, result in correlated_groups():
         if name.startswith('nested user'):
             assert len(result['layers']) == 3, (name, len(result['layers']))
+
+
+def test_dependent_users():
+    # user 2 is the sum of users 0 and 1, and the projections leave user 1
+    # only their rounding: two layers, at the powers that the whole rank
+    # gives
+    cfg = (2, 0xFFFFFFFF, 0xFFFFFFFF)
+    found = []
+    for whole, upper, lower in ((14000, 9000, -9000), (15000, 11000, -5500), (16000, 7500, 0)):
+        layers = model.compute_group(span_users(whole, upper, lower), *cfg)['layers']
+        found.append([(layer['user'], layer['mode'], layer['power']) for layer in layers])
+    assert found[0] == [(2, 0, 2147483885), (0, 0, 2147483409)], found[0]
+    assert all(len(layers) == 2 for layers in found), found
+
+    # users that are exact sums and differences of others, all pairs
+    # skipped: never more layers than the rank of the whitened columns
+    rng = random.Random(40)
+    failures = []
+    for index in range(60):
+        shift = rng.randint(2, 5)
+        users = dependent_group(rng, rng.randint(2, 6), rng.randint(1, 4),
+                                rng.choice((1000, 3000, 8000)), rng.choice((1, 2, 8, 16, 32)),
+                                1 << shift)
+        result = model.compute_group(users, shift, 0xFFFFFFFF, 0xFFFFFFFF)
+        rank = column_rank([col for cols in result['whitened'] for col in cols])
+        if len(result['layers']) > rank:
+            failures.append('group %d: %d layers, rank %d' % (index, len(result['layers']), rank))
+    assert not failures, failures
 
 
 def test_selection_stops():
