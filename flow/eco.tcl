@@ -530,6 +530,25 @@ proc free_sites {spans cells y inst} {
     return 1
 }
 
+# OA332x1 and AO332x1 draw one short line, at their first site, which no
+# flip or nearby move may hide along a long exposed edge. Their x2 masters,
+# one site wider, draw two short lines side by side, which never end short
+# of both neighbours, so the cell takes that master where nothing else fixes
+# its line.
+set ::wider {OA332x1 OA332x2 AO332x1 AO332x2}
+proc cell_masters {master} {
+    set masters [list $master]
+    if {[regexp {^(.*)_ASAP7_75t_([A-Z]+)$} [$master getName] -> name vt]
+            && [dict exists $::wider $name]} {
+        set other [[ord::get_db] findMaster "[dict get $::wider $name]_ASAP7_75t_$vt"]
+        if {$other eq "NULL" || $other eq ""} {
+            error "eco.tcl: no [dict get $::wider $name]_ASAP7_75t_$vt"
+        }
+        lappend masters $other
+    }
+    return $masters
+}
+
 set flip {R0 MY MY R0 MX R180 R180 MX}
 set trials [list [list 0 1]]
 for {set step 1} {$step <= 20} {incr step} {
@@ -559,35 +578,46 @@ foreach y [lsort -integer [dict keys $cells]] {
             if {[$cell getPlacementStatus] ne "PLACED" || [[$cell getMaster] getHeight] != $height} continue
             lassign [$cell getLocation] cell_x cell_y
             set orient [$cell getOrient]
-            foreach trial $trials {
-                lassign $trial step flipped
-                $cell setOrient [expr {$flipped ? [dict get $flip $orient] : $orient}]
-                $cell setLocation [expr {$cell_x + $step * $site}] $cell_y
-                if {[free_sites $spans $cells $y $cell]} {
-                    set after [line_end_places $spans $cells $y]
-                    set new 0
-                    foreach place $after {
-                        if {[lsearch -exact $keys [lrange $place 0 1]] < 0} {
-                            set new 1
+            set own [$cell getMaster]
+            foreach master [cell_masters $own] {
+                if {$master ne $own} {
+                    $cell swapMaster $master
+                }
+                foreach trial $trials {
+                    lassign $trial step flipped
+                    $cell setOrient [expr {$flipped ? [dict get $flip $orient] : $orient}]
+                    $cell setLocation [expr {$cell_x + $step * $site}] $cell_y
+                    if {[free_sites $spans $cells $y $cell]} {
+                        set after [line_end_places $spans $cells $y]
+                        set new 0
+                        foreach place $after {
+                            if {[lsearch -exact $keys [lrange $place 0 1]] < 0} {
+                                set new 1
+                            }
+                        }
+                        if {!$new && [llength $after] < [llength $places]} {
+                            lappend moved $cell
+                            puts $report [format "%s %s (%s) by %+.3f um, its line ending short at the %s edge, x %.3f y %.3f um" \
+                                [expr {!$flipped ? "moved" : $step == 0 ? "flipped" : "flipped and moved"}] [$cell getName] \
+                                [expr {$master eq $own ? [$own getName] : "[$own getName] to [$master getName]"}] \
+                                [expr {double($step * $site) / $dbu}] $edge [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+                            set places $after
+                            set fixed 1
+                            break
                         }
                     }
-                    if {!$new && [llength $after] < [llength $places]} {
-                        lappend moved $cell
-                        puts $report [format "%s %s (%s) by %+.3f um, its line ending short at the %s edge, x %.3f y %.3f um" \
-                            [expr {$flipped ? "flipped and moved" : "moved"}] [$cell getName] [[$cell getMaster] getName] \
-                            [expr {double($step * $site) / $dbu}] $edge [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-                        set places $after
-                        set fixed 1
-                        break
-                    }
+                    $cell setOrient $orient
+                    $cell setLocation $cell_x $cell_y
                 }
-                $cell setOrient $orient
-                $cell setLocation $cell_x $cell_y
+                if {$fixed} break
+                if {$master ne $own} {
+                    $cell swapMaster $own
+                }
             }
             if {$fixed} break
         }
         if {!$fixed} {
-            error "eco.tcl: no flip or move fixes the gate line ending short at the $edge edge, x = $x, in the row at y = $y"
+            error "eco.tcl: no flip, move or wider master fixes the gate line ending short at the $edge edge, x = $x, in the row at y = $y"
         }
     }
 }
