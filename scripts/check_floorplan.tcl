@@ -105,10 +105,11 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
 set summary [format "utilization %.1f%% of the L (%.0f um2 of cells, %.0f um2 of macros, L of %.0f um2)" \
     $utilization $cell_area $macro_area $l_area]
 # The outline was set for 52% at the RTL freeze. The repaired arithmetic of
-# specification section 2 added 9% of cells in the same outline, so the
-# floorplan carries 54.5%, at which run r15 routed and closed.
+# specification section 2 added 9% of cells in the same outline, and the
+# projection's rounding floor (section 2.8) 5% more, so the floorplan
+# carries 57.0%.
 if {$stage eq "floorplan"} {
-    verdict [expr {abs($utilization - 54.5) <= 2.0}] "$summary, target 54.5 +/- 2"
+    verdict [expr {abs($utilization - 57.0) <= 2.0}] "$summary, target 57.0 +/- 2"
 } else {
     puts "NOTE  $summary"
 }

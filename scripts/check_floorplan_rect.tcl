@@ -135,10 +135,10 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $die_area}]
 set summary [format "utilization %.1f%% of the die (%.0f um2 of cells, %.0f um2 of macros, die of %.0f um2)" \
     $utilization $cell_area $macro_area $die_area]
 # The slot held 62% of cells and macros before the repaired arithmetic of
-# specification section 2 added 9% of cells; run r15 routed and closed at
-# 65.5%.
+# specification section 2 added 9% of cells and the projection's rounding
+# floor (section 2.8) 5% more; it carries 68.5%.
 if {$stage eq "floorplan"} {
-    verdict [expr {abs($utilization - 65.5) <= 2.0}] "$summary, target 65.5 +/- 2"
+    verdict [expr {abs($utilization - 68.5) <= 2.0}] "$summary, target 68.5 +/- 2"
 } else {
     puts "NOTE  $summary"
 }
