@@ -8,7 +8,7 @@ trakai_rla_rect slack by bank
 
 These tables were written by ``scripts/bank_slack.tcl`` (own check
 ``check-bank-slack`` of ``make LEVEL=trakai_rla_rect signoff``) from the
-derivative's sign-off run r16 (commit 1f81f93, ``clk`` at 869 ps) and
+derivative's sign-off run r17 (commit 5350064, ``clk`` at 869 ps) and
 copied here unchanged. They hold the read latency of five cycles at the
 derivative's layout (specification, sections 4.3 and 9.5): every stage of
 the request and return paths of every bank and basis store has
@@ -33,95 +33,95 @@ figure is an estimate.
      - Hold at SRAM inputs (FF)
      - Hold cells
    * - Bank 0
-     - 207.0
-     - 182.0
-     - 42.7
+     - 163.7
+     - 222.5
+     - 33.6
      - 0
    * - Bank 1
-     - 226.7
-     - 176.2
-     - 26.4
-     - 0
+     - 163.3
+     - 198.2
+     - 10.8
+     - 5
    * - Bank 2
-     - 183.5
-     - 215.0
-     - 35.7
+     - 201.6
+     - 167.8
+     - 32.4
      - 0
    * - Bank 3
-     - 225.2
-     - 179.2
-     - 40.2
-     - 0
+     - 192.5
+     - 148.5
+     - 11.3
+     - 2
    * - Bank 4
-     - 200.7
-     - 107.2
-     - 40.0
+     - 157.1
+     - 199.8
+     - 29.0
      - 0
    * - Bank 5
-     - 211.9
-     - 196.6
-     - 40.8
+     - 184.5
+     - 222.1
+     - 34.1
      - 0
    * - Bank 6
-     - 205.4
-     - 130.6
-     - 58.0
+     - 153.7
+     - 201.4
+     - 30.9
      - 0
    * - Bank 7
-     - 173.6
-     - 168.0
-     - 38.4
+     - 182.5
+     - 183.8
+     - 31.4
      - 0
    * - Bank 8
-     - 275.8
-     - 180.8
-     - 17.4
-     - 138
+     - 245.5
+     - 212.1
+     - 12.3
+     - 17
    * - Bank 9
-     - 321.0
-     - 168.0
-     - 21.4
-     - 0
+     - 284.4
+     - 242.7
+     - 10.4
+     - 44
    * - Bank 10
-     - 268.3
-     - 280.3
-     - 21.6
-     - 0
+     - 328.1
+     - 209.1
+     - 12.6
+     - 15
    * - Bank 11
-     - 317.9
-     - 168.0
-     - 21.2
-     - 0
+     - 295.1
+     - 223.5
+     - 12.1
+     - 59
    * - Bank 12
-     - 306.4
-     - 240.3
-     - 17.6
-     - 0
+     - 336.8
+     - 209.5
+     - 12.7
+     - 17
    * - Bank 13
-     - 267.1
-     - 167.5
-     - 29.6
+     - 328.4
+     - 160.6
+     - 26.4
      - 0
    * - Bank 14
-     - 290.6
-     - 171.3
-     - 16.3
+     - 337.1
+     - 202.5
+     - 12.2
      - 0
    * - Bank 15
-     - 259.8
-     - 97.3
-     - 19.6
+     - 328.2
+     - 178.7
+     - 24.9
      - 0
    * - Basis 0
-     - 342.2
-     - 215.7
-     - 36.5
-     - 0
+     - 247.0
+     - 255.6
+     - 22.1
+     - 10
    * - Basis 1
-     - 326.2
-     - 253.5
-     - 21.7
-     - 11
+     - 274.4
+     - 191.4
+     - 24.5
+     - 9
 
 The next table gives, for each column bank and basis store, the worst setup
 slack at SS and hold slack at FF of each stage of the read pipeline
@@ -146,810 +146,810 @@ input register.
    * - Bank 0
      - request reg to bank_req
      - 
-     - 207.0
-     - 31.4
+     - 163.7
+     - 23.0
    * - Bank 0
      - bank_req to SRAM
      - 
-     - 471.4
-     - 42.7
+     - 502.2
+     - 33.6
    * - Bank 0
      - SRAM to bank_rd
      - 
-     - 456.0
+     - 457.6
      - 24.8
    * - Bank 0
      - bank_rd to ret
      - 0
-     - 232.0
-     - 97.0
+     - 222.5
+     - 55.3
    * - Bank 0
      - bank_rd to ret
      - 1
-     - 182.0
-     - 54.3
+     - 253.7
+     - 55.8
    * - Bank 0
      - bank_rd to ret
      - 2
-     - 310.6
-     - 77.4
+     - 232.5
+     - 62.7
    * - Bank 0
      - ret to lane input reg
      - 0
-     - 615.7
-     - 17.5
+     - 663.0
+     - 15.6
    * - Bank 0
      - ret to lane input reg
      - 1
-     - 638.0
-     - 17.0
+     - 649.5
+     - 16.3
    * - Bank 0
      - ret to lane input reg
      - 2
-     - 608.1
-     - 15.8
+     - 614.2
+     - 16.9
    * - Bank 1
      - request reg to bank_req
      - 
-     - 226.7
-     - 15.7
-   * - Bank 1
-     - bank_req to SRAM
-     - 
-     - 508.8
-     - 26.4
-   * - Bank 1
-     - SRAM to bank_rd
-     - 
-     - 479.4
-     - 24.5
-   * - Bank 1
-     - bank_rd to ret
-     - 0
-     - 226.4
-     - 95.5
-   * - Bank 1
-     - bank_rd to ret
-     - 1
-     - 176.2
-     - 55.6
-   * - Bank 1
-     - bank_rd to ret
-     - 2
-     - 202.2
-     - 81.1
-   * - Bank 1
-     - ret to lane input reg
-     - 0
-     - 615.7
-     - 17.5
-   * - Bank 1
-     - ret to lane input reg
-     - 1
-     - 638.0
-     - 17.0
-   * - Bank 1
-     - ret to lane input reg
-     - 2
-     - 608.1
-     - 15.8
-   * - Bank 2
-     - request reg to bank_req
-     - 
-     - 183.5
-     - 24.5
-   * - Bank 2
-     - bank_req to SRAM
-     - 
-     - 458.5
-     - 35.7
-   * - Bank 2
-     - SRAM to bank_rd
-     - 
-     - 457.3
-     - 26.2
-   * - Bank 2
-     - bank_rd to ret
-     - 0
-     - 215.0
-     - 85.6
-   * - Bank 2
-     - bank_rd to ret
-     - 1
-     - 248.8
-     - 78.3
-   * - Bank 2
-     - bank_rd to ret
-     - 2
-     - 273.8
-     - 68.6
-   * - Bank 2
-     - ret to lane input reg
-     - 0
-     - 615.7
-     - 17.5
-   * - Bank 2
-     - ret to lane input reg
-     - 1
-     - 638.0
-     - 17.0
-   * - Bank 2
-     - ret to lane input reg
-     - 2
-     - 608.1
-     - 15.8
-   * - Bank 3
-     - request reg to bank_req
-     - 
-     - 225.2
-     - 29.2
-   * - Bank 3
-     - bank_req to SRAM
-     - 
-     - 485.7
-     - 40.2
-   * - Bank 3
-     - SRAM to bank_rd
-     - 
-     - 457.7
+     - 163.3
      - 24.9
-   * - Bank 3
+   * - Bank 1
+     - bank_req to SRAM
+     - 
+     - 553.0
+     - 10.8
+   * - Bank 1
+     - SRAM to bank_rd
+     - 
+     - 368.0
+     - 24.9
+   * - Bank 1
      - bank_rd to ret
      - 0
-     - 246.0
-     - 80.7
-   * - Bank 3
+     - 241.6
+     - 51.9
+   * - Bank 1
      - bank_rd to ret
      - 1
-     - 179.2
-     - 68.7
-   * - Bank 3
+     - 198.2
+     - 53.7
+   * - Bank 1
      - bank_rd to ret
      - 2
-     - 209.1
+     - 225.5
      - 65.7
-   * - Bank 3
+   * - Bank 1
      - ret to lane input reg
      - 0
-     - 615.7
-     - 17.5
-   * - Bank 3
+     - 663.0
+     - 15.6
+   * - Bank 1
      - ret to lane input reg
      - 1
-     - 638.0
-     - 17.0
-   * - Bank 3
+     - 649.5
+     - 16.3
+   * - Bank 1
      - ret to lane input reg
      - 2
-     - 608.1
-     - 15.8
-   * - Bank 4
+     - 614.2
+     - 16.9
+   * - Bank 2
      - request reg to bank_req
      - 
-     - 200.7
-     - 37.3
-   * - Bank 4
-     - bank_req to SRAM
-     - 
-     - 486.7
-     - 40.0
-   * - Bank 4
-     - SRAM to bank_rd
-     - 
-     - 429.4
-     - 25.2
-   * - Bank 4
-     - bank_rd to ret
-     - 0
-     - 141.0
-     - 73.2
-   * - Bank 4
-     - bank_rd to ret
-     - 1
-     - 162.0
-     - 63.5
-   * - Bank 4
-     - bank_rd to ret
-     - 2
-     - 321.1
-     - 41.8
-   * - Bank 4
-     - ret to lane input reg
-     - 0
-     - 615.7
-     - 17.5
-   * - Bank 4
-     - ret to lane input reg
-     - 1
-     - 638.0
-     - 17.0
-   * - Bank 4
-     - ret to lane input reg
-     - 2
-     - 608.1
-     - 15.8
-   * - Bank 5
-     - request reg to bank_req
-     - 
-     - 211.9
-     - 37.0
-   * - Bank 5
-     - bank_req to SRAM
-     - 
-     - 485.3
-     - 40.8
-   * - Bank 5
-     - SRAM to bank_rd
-     - 
-     - 434.1
-     - 24.3
-   * - Bank 5
-     - bank_rd to ret
-     - 0
-     - 209.3
-     - 67.5
-   * - Bank 5
-     - bank_rd to ret
-     - 1
-     - 254.4
-     - 59.3
-   * - Bank 5
-     - bank_rd to ret
-     - 2
-     - 196.6
-     - 42.5
-   * - Bank 5
-     - ret to lane input reg
-     - 0
-     - 615.7
-     - 17.5
-   * - Bank 5
-     - ret to lane input reg
-     - 1
-     - 638.0
-     - 17.0
-   * - Bank 5
-     - ret to lane input reg
-     - 2
-     - 608.1
-     - 15.8
-   * - Bank 6
-     - request reg to bank_req
-     - 
-     - 205.4
-     - 36.7
-   * - Bank 6
-     - bank_req to SRAM
-     - 
-     - 440.0
-     - 58.0
-   * - Bank 6
-     - SRAM to bank_rd
-     - 
-     - 441.6
-     - 24.6
-   * - Bank 6
-     - bank_rd to ret
-     - 0
-     - 185.3
-     - 69.3
-   * - Bank 6
-     - bank_rd to ret
-     - 1
-     - 130.6
-     - 68.5
-   * - Bank 6
-     - bank_rd to ret
-     - 2
-     - 248.6
-     - 52.1
-   * - Bank 6
-     - ret to lane input reg
-     - 0
-     - 615.7
-     - 17.5
-   * - Bank 6
-     - ret to lane input reg
-     - 1
-     - 638.0
-     - 17.0
-   * - Bank 6
-     - ret to lane input reg
-     - 2
-     - 608.1
-     - 15.8
-   * - Bank 7
-     - request reg to bank_req
-     - 
-     - 173.6
-     - 27.3
-   * - Bank 7
-     - bank_req to SRAM
-     - 
-     - 484.6
-     - 38.4
-   * - Bank 7
-     - SRAM to bank_rd
-     - 
-     - 446.5
-     - 24.4
-   * - Bank 7
-     - bank_rd to ret
-     - 0
-     - 168.0
-     - 92.8
-   * - Bank 7
-     - bank_rd to ret
-     - 1
-     - 202.6
-     - 55.1
-   * - Bank 7
-     - bank_rd to ret
-     - 2
-     - 253.8
-     - 81.5
-   * - Bank 7
-     - ret to lane input reg
-     - 0
-     - 615.7
-     - 17.5
-   * - Bank 7
-     - ret to lane input reg
-     - 1
-     - 638.0
-     - 17.0
-   * - Bank 7
-     - ret to lane input reg
-     - 2
-     - 608.1
-     - 15.8
-   * - Bank 8
-     - request reg to bank_req
-     - 
-     - 275.8
-     - 20.4
-   * - Bank 8
-     - bank_req to SRAM
-     - 
-     - 506.9
-     - 17.4
-   * - Bank 8
-     - SRAM to bank_rd
-     - 
-     - 384.2
-     - 24.4
-   * - Bank 8
-     - bank_rd to ret
-     - 0
-     - 265.1
-     - 60.9
-   * - Bank 8
-     - bank_rd to ret
-     - 1
-     - 180.8
-     - 63.3
-   * - Bank 8
-     - bank_rd to ret
-     - 2
-     - 320.2
-     - 61.3
-   * - Bank 8
-     - ret to lane input reg
-     - 0
-     - 615.7
-     - 17.5
-   * - Bank 8
-     - ret to lane input reg
-     - 1
-     - 638.0
-     - 17.0
-   * - Bank 8
-     - ret to lane input reg
-     - 2
-     - 608.1
-     - 15.8
-   * - Bank 9
-     - request reg to bank_req
-     - 
-     - 321.0
-     - 37.2
-   * - Bank 9
-     - bank_req to SRAM
-     - 
-     - 515.4
-     - 21.4
-   * - Bank 9
-     - SRAM to bank_rd
-     - 
-     - 447.4
-     - 22.4
-   * - Bank 9
-     - bank_rd to ret
-     - 0
-     - 168.0
-     - 82.1
-   * - Bank 9
-     - bank_rd to ret
-     - 1
-     - 291.5
-     - 80.2
-   * - Bank 9
-     - bank_rd to ret
-     - 2
-     - 335.9
-     - 72.8
-   * - Bank 9
-     - ret to lane input reg
-     - 0
-     - 615.7
-     - 17.5
-   * - Bank 9
-     - ret to lane input reg
-     - 1
-     - 638.0
-     - 17.0
-   * - Bank 9
-     - ret to lane input reg
-     - 2
-     - 608.1
-     - 15.8
-   * - Bank 10
-     - request reg to bank_req
-     - 
-     - 268.3
-     - 28.2
-   * - Bank 10
-     - bank_req to SRAM
-     - 
-     - 548.8
+     - 201.6
      - 21.6
-   * - Bank 10
-     - SRAM to bank_rd
-     - 
-     - 543.9
-     - 25.4
-   * - Bank 10
-     - bank_rd to ret
-     - 0
-     - 280.3
-     - 69.4
-   * - Bank 10
-     - bank_rd to ret
-     - 1
-     - 340.5
-     - 67.0
-   * - Bank 10
-     - bank_rd to ret
-     - 2
-     - 303.5
-     - 58.1
-   * - Bank 10
-     - ret to lane input reg
-     - 0
-     - 615.7
-     - 17.5
-   * - Bank 10
-     - ret to lane input reg
-     - 1
-     - 638.0
-     - 17.0
-   * - Bank 10
-     - ret to lane input reg
-     - 2
-     - 608.1
-     - 15.8
-   * - Bank 11
-     - request reg to bank_req
-     - 
-     - 317.9
-     - 37.5
-   * - Bank 11
+   * - Bank 2
      - bank_req to SRAM
      - 
-     - 539.4
-     - 21.2
-   * - Bank 11
+     - 518.9
+     - 32.4
+   * - Bank 2
      - SRAM to bank_rd
      - 
-     - 442.4
-     - 22.7
-   * - Bank 11
+     - 385.5
+     - 26.7
+   * - Bank 2
      - bank_rd to ret
      - 0
-     - 168.0
-     - 86.5
-   * - Bank 11
+     - 178.0
+     - 50.8
+   * - Bank 2
      - bank_rd to ret
      - 1
-     - 268.7
-     - 81.3
-   * - Bank 11
+     - 167.8
+     - 52.7
+   * - Bank 2
      - bank_rd to ret
      - 2
-     - 261.3
-     - 76.1
-   * - Bank 11
+     - 211.4
+     - 48.6
+   * - Bank 2
      - ret to lane input reg
      - 0
-     - 615.7
-     - 17.5
-   * - Bank 11
+     - 663.0
+     - 15.6
+   * - Bank 2
      - ret to lane input reg
      - 1
-     - 638.0
-     - 17.0
-   * - Bank 11
+     - 649.5
+     - 16.3
+   * - Bank 2
      - ret to lane input reg
      - 2
-     - 608.1
-     - 15.8
-   * - Bank 12
+     - 614.2
+     - 16.9
+   * - Bank 3
      - request reg to bank_req
      - 
-     - 306.4
-     - 25.6
-   * - Bank 12
+     - 192.5
+     - 31.8
+   * - Bank 3
      - bank_req to SRAM
      - 
-     - 548.6
-     - 17.6
-   * - Bank 12
+     - 552.9
+     - 11.3
+   * - Bank 3
      - SRAM to bank_rd
      - 
-     - 439.3
-     - 24.1
-   * - Bank 12
+     - 366.6
+     - 27.7
+   * - Bank 3
      - bank_rd to ret
      - 0
-     - 264.3
-     - 90.5
-   * - Bank 12
+     - 203.8
+     - 46.9
+   * - Bank 3
      - bank_rd to ret
      - 1
-     - 280.7
-     - 83.5
-   * - Bank 12
+     - 148.5
+     - 51.0
+   * - Bank 3
      - bank_rd to ret
      - 2
-     - 240.3
-     - 76.8
-   * - Bank 12
+     - 273.4
+     - 45.0
+   * - Bank 3
      - ret to lane input reg
      - 0
-     - 615.7
-     - 17.5
-   * - Bank 12
+     - 663.0
+     - 15.6
+   * - Bank 3
      - ret to lane input reg
      - 1
-     - 638.0
-     - 17.0
-   * - Bank 12
+     - 649.5
+     - 16.3
+   * - Bank 3
      - ret to lane input reg
      - 2
-     - 608.1
-     - 15.8
-   * - Bank 13
+     - 614.2
+     - 16.9
+   * - Bank 4
      - request reg to bank_req
      - 
-     - 267.1
-     - 36.5
-   * - Bank 13
+     - 157.1
+     - 28.1
+   * - Bank 4
      - bank_req to SRAM
      - 
-     - 541.7
-     - 29.6
-   * - Bank 13
+     - 479.3
+     - 29.0
+   * - Bank 4
      - SRAM to bank_rd
      - 
-     - 442.7
-     - 24.5
-   * - Bank 13
-     - bank_rd to ret
-     - 0
-     - 167.5
-     - 95.6
-   * - Bank 13
-     - bank_rd to ret
-     - 1
-     - 230.9
-     - 70.3
-   * - Bank 13
-     - bank_rd to ret
-     - 2
-     - 186.8
-     - 82.3
-   * - Bank 13
-     - ret to lane input reg
-     - 0
-     - 615.7
-     - 17.5
-   * - Bank 13
-     - ret to lane input reg
-     - 1
-     - 638.0
-     - 17.0
-   * - Bank 13
-     - ret to lane input reg
-     - 2
-     - 608.1
-     - 15.8
-   * - Bank 14
-     - request reg to bank_req
-     - 
-     - 290.6
+     - 370.2
      - 25.8
+   * - Bank 4
+     - bank_rd to ret
+     - 0
+     - 199.8
+     - 83.7
+   * - Bank 4
+     - bank_rd to ret
+     - 1
+     - 252.2
+     - 91.7
+   * - Bank 4
+     - bank_rd to ret
+     - 2
+     - 212.3
+     - 83.9
+   * - Bank 4
+     - ret to lane input reg
+     - 0
+     - 663.0
+     - 15.6
+   * - Bank 4
+     - ret to lane input reg
+     - 1
+     - 649.5
+     - 16.3
+   * - Bank 4
+     - ret to lane input reg
+     - 2
+     - 614.2
+     - 16.9
+   * - Bank 5
+     - request reg to bank_req
+     - 
+     - 184.5
+     - 20.0
+   * - Bank 5
+     - bank_req to SRAM
+     - 
+     - 492.1
+     - 34.1
+   * - Bank 5
+     - SRAM to bank_rd
+     - 
+     - 359.0
+     - 27.9
+   * - Bank 5
+     - bank_rd to ret
+     - 0
+     - 222.1
+     - 69.3
+   * - Bank 5
+     - bank_rd to ret
+     - 1
+     - 227.5
+     - 86.5
+   * - Bank 5
+     - bank_rd to ret
+     - 2
+     - 277.2
+     - 78.6
+   * - Bank 5
+     - ret to lane input reg
+     - 0
+     - 663.0
+     - 15.6
+   * - Bank 5
+     - ret to lane input reg
+     - 1
+     - 649.5
+     - 16.3
+   * - Bank 5
+     - ret to lane input reg
+     - 2
+     - 614.2
+     - 16.9
+   * - Bank 6
+     - request reg to bank_req
+     - 
+     - 153.7
+     - 24.7
+   * - Bank 6
+     - bank_req to SRAM
+     - 
+     - 491.7
+     - 30.9
+   * - Bank 6
+     - SRAM to bank_rd
+     - 
+     - 365.9
+     - 27.0
+   * - Bank 6
+     - bank_rd to ret
+     - 0
+     - 247.9
+     - 84.8
+   * - Bank 6
+     - bank_rd to ret
+     - 1
+     - 201.4
+     - 86.7
+   * - Bank 6
+     - bank_rd to ret
+     - 2
+     - 259.0
+     - 81.6
+   * - Bank 6
+     - ret to lane input reg
+     - 0
+     - 663.0
+     - 15.6
+   * - Bank 6
+     - ret to lane input reg
+     - 1
+     - 649.5
+     - 16.3
+   * - Bank 6
+     - ret to lane input reg
+     - 2
+     - 614.2
+     - 16.9
+   * - Bank 7
+     - request reg to bank_req
+     - 
+     - 182.5
+     - 20.8
+   * - Bank 7
+     - bank_req to SRAM
+     - 
+     - 501.5
+     - 31.4
+   * - Bank 7
+     - SRAM to bank_rd
+     - 
+     - 368.4
+     - 25.7
+   * - Bank 7
+     - bank_rd to ret
+     - 0
+     - 186.2
+     - 52.6
+   * - Bank 7
+     - bank_rd to ret
+     - 1
+     - 183.8
+     - 51.8
+   * - Bank 7
+     - bank_rd to ret
+     - 2
+     - 207.5
+     - 66.8
+   * - Bank 7
+     - ret to lane input reg
+     - 0
+     - 663.0
+     - 15.6
+   * - Bank 7
+     - ret to lane input reg
+     - 1
+     - 649.5
+     - 16.3
+   * - Bank 7
+     - ret to lane input reg
+     - 2
+     - 614.2
+     - 16.9
+   * - Bank 8
+     - request reg to bank_req
+     - 
+     - 245.5
+     - 22.3
+   * - Bank 8
+     - bank_req to SRAM
+     - 
+     - 562.3
+     - 12.3
+   * - Bank 8
+     - SRAM to bank_rd
+     - 
+     - 360.5
+     - 24.2
+   * - Bank 8
+     - bank_rd to ret
+     - 0
+     - 225.8
+     - 73.1
+   * - Bank 8
+     - bank_rd to ret
+     - 1
+     - 212.1
+     - 62.9
+   * - Bank 8
+     - bank_rd to ret
+     - 2
+     - 281.2
+     - 68.1
+   * - Bank 8
+     - ret to lane input reg
+     - 0
+     - 663.0
+     - 15.6
+   * - Bank 8
+     - ret to lane input reg
+     - 1
+     - 649.5
+     - 16.3
+   * - Bank 8
+     - ret to lane input reg
+     - 2
+     - 614.2
+     - 16.9
+   * - Bank 9
+     - request reg to bank_req
+     - 
+     - 284.4
+     - 24.1
+   * - Bank 9
+     - bank_req to SRAM
+     - 
+     - 561.6
+     - 10.4
+   * - Bank 9
+     - SRAM to bank_rd
+     - 
+     - 359.2
+     - 26.3
+   * - Bank 9
+     - bank_rd to ret
+     - 0
+     - 242.7
+     - 65.7
+   * - Bank 9
+     - bank_rd to ret
+     - 1
+     - 267.7
+     - 66.4
+   * - Bank 9
+     - bank_rd to ret
+     - 2
+     - 360.1
+     - 61.2
+   * - Bank 9
+     - ret to lane input reg
+     - 0
+     - 663.0
+     - 15.6
+   * - Bank 9
+     - ret to lane input reg
+     - 1
+     - 649.5
+     - 16.3
+   * - Bank 9
+     - ret to lane input reg
+     - 2
+     - 614.2
+     - 16.9
+   * - Bank 10
+     - request reg to bank_req
+     - 
+     - 328.1
+     - 22.0
+   * - Bank 10
+     - bank_req to SRAM
+     - 
+     - 565.6
+     - 12.6
+   * - Bank 10
+     - SRAM to bank_rd
+     - 
+     - 357.6
+     - 24.7
+   * - Bank 10
+     - bank_rd to ret
+     - 0
+     - 267.4
+     - 74.2
+   * - Bank 10
+     - bank_rd to ret
+     - 1
+     - 209.1
+     - 71.6
+   * - Bank 10
+     - bank_rd to ret
+     - 2
+     - 266.3
+     - 79.0
+   * - Bank 10
+     - ret to lane input reg
+     - 0
+     - 663.0
+     - 15.6
+   * - Bank 10
+     - ret to lane input reg
+     - 1
+     - 649.5
+     - 16.3
+   * - Bank 10
+     - ret to lane input reg
+     - 2
+     - 614.2
+     - 16.9
+   * - Bank 11
+     - request reg to bank_req
+     - 
+     - 295.1
+     - 32.1
+   * - Bank 11
+     - bank_req to SRAM
+     - 
+     - 547.1
+     - 12.1
+   * - Bank 11
+     - SRAM to bank_rd
+     - 
+     - 361.2
+     - 25.1
+   * - Bank 11
+     - bank_rd to ret
+     - 0
+     - 223.5
+     - 80.7
+   * - Bank 11
+     - bank_rd to ret
+     - 1
+     - 244.5
+     - 82.4
+   * - Bank 11
+     - bank_rd to ret
+     - 2
+     - 249.7
+     - 74.9
+   * - Bank 11
+     - ret to lane input reg
+     - 0
+     - 663.0
+     - 15.6
+   * - Bank 11
+     - ret to lane input reg
+     - 1
+     - 649.5
+     - 16.3
+   * - Bank 11
+     - ret to lane input reg
+     - 2
+     - 614.2
+     - 16.9
+   * - Bank 12
+     - request reg to bank_req
+     - 
+     - 336.8
+     - 25.9
+   * - Bank 12
+     - bank_req to SRAM
+     - 
+     - 526.4
+     - 12.7
+   * - Bank 12
+     - SRAM to bank_rd
+     - 
+     - 350.4
+     - 25.2
+   * - Bank 12
+     - bank_rd to ret
+     - 0
+     - 243.3
+     - 59.9
+   * - Bank 12
+     - bank_rd to ret
+     - 1
+     - 209.5
+     - 71.4
+   * - Bank 12
+     - bank_rd to ret
+     - 2
+     - 220.0
+     - 60.3
+   * - Bank 12
+     - ret to lane input reg
+     - 0
+     - 663.0
+     - 15.6
+   * - Bank 12
+     - ret to lane input reg
+     - 1
+     - 649.5
+     - 16.3
+   * - Bank 12
+     - ret to lane input reg
+     - 2
+     - 614.2
+     - 16.9
+   * - Bank 13
+     - request reg to bank_req
+     - 
+     - 328.4
+     - 19.8
+   * - Bank 13
+     - bank_req to SRAM
+     - 
+     - 505.2
+     - 26.4
+   * - Bank 13
+     - SRAM to bank_rd
+     - 
+     - 352.8
+     - 25.1
+   * - Bank 13
+     - bank_rd to ret
+     - 0
+     - 187.5
+     - 58.1
+   * - Bank 13
+     - bank_rd to ret
+     - 1
+     - 160.6
+     - 76.9
+   * - Bank 13
+     - bank_rd to ret
+     - 2
+     - 225.0
+     - 69.9
+   * - Bank 13
+     - ret to lane input reg
+     - 0
+     - 663.0
+     - 15.6
+   * - Bank 13
+     - ret to lane input reg
+     - 1
+     - 649.5
+     - 16.3
+   * - Bank 13
+     - ret to lane input reg
+     - 2
+     - 614.2
+     - 16.9
+   * - Bank 14
+     - request reg to bank_req
+     - 
+     - 337.1
+     - 34.9
    * - Bank 14
      - bank_req to SRAM
      - 
-     - 561.5
+     - 517.5
+     - 12.2
+   * - Bank 14
+     - SRAM to bank_rd
+     - 
+     - 350.0
+     - 24.5
+   * - Bank 14
+     - bank_rd to ret
+     - 0
+     - 237.0
+     - 62.0
+   * - Bank 14
+     - bank_rd to ret
+     - 1
+     - 202.5
+     - 76.5
+   * - Bank 14
+     - bank_rd to ret
+     - 2
+     - 274.3
+     - 61.4
+   * - Bank 14
+     - ret to lane input reg
+     - 0
+     - 663.0
+     - 15.6
+   * - Bank 14
+     - ret to lane input reg
+     - 1
+     - 649.5
      - 16.3
    * - Bank 14
+     - ret to lane input reg
+     - 2
+     - 614.2
+     - 16.9
+   * - Bank 15
+     - request reg to bank_req
+     - 
+     - 328.2
+     - 26.6
+   * - Bank 15
+     - bank_req to SRAM
+     - 
+     - 476.3
+     - 24.9
+   * - Bank 15
      - SRAM to bank_rd
      - 
-     - 437.2
+     - 353.9
+     - 25.8
+   * - Bank 15
+     - bank_rd to ret
+     - 0
+     - 178.7
+     - 76.1
+   * - Bank 15
+     - bank_rd to ret
+     - 1
+     - 189.9
+     - 88.0
+   * - Bank 15
+     - bank_rd to ret
+     - 2
+     - 180.9
+     - 72.3
+   * - Bank 15
+     - ret to lane input reg
+     - 0
+     - 663.0
+     - 15.6
+   * - Bank 15
+     - ret to lane input reg
+     - 1
+     - 649.5
+     - 16.3
+   * - Bank 15
+     - ret to lane input reg
+     - 2
+     - 614.2
+     - 16.9
+   * - Basis 0
+     - request reg to bank_req
+     - 
+     - 340.7
+     - 29.0
+   * - Basis 0
+     - bank_req to SRAM
+     - 
+     - 247.0
+     - 22.1
+   * - Basis 0
+     - SRAM to bank_rd
+     - 
+     - 434.8
      - 24.7
-   * - Bank 14
-     - bank_rd to ret
-     - 0
-     - 248.6
-     - 105.2
-   * - Bank 14
-     - bank_rd to ret
-     - 1
-     - 171.3
-     - 74.8
-   * - Bank 14
-     - bank_rd to ret
-     - 2
-     - 310.8
-     - 95.3
-   * - Bank 14
-     - ret to lane input reg
-     - 0
-     - 615.7
-     - 17.5
-   * - Bank 14
-     - ret to lane input reg
-     - 1
-     - 638.0
-     - 17.0
-   * - Bank 14
-     - ret to lane input reg
-     - 2
-     - 608.1
-     - 15.8
-   * - Bank 15
-     - request reg to bank_req
-     - 
-     - 259.8
-     - 37.3
-   * - Bank 15
-     - bank_req to SRAM
-     - 
-     - 512.8
-     - 19.6
-   * - Bank 15
-     - SRAM to bank_rd
-     - 
-     - 440.1
-     - 22.3
-   * - Bank 15
-     - bank_rd to ret
-     - 0
-     - 97.3
-     - 117.9
-   * - Bank 15
-     - bank_rd to ret
-     - 1
-     - 152.5
-     - 91.9
-   * - Bank 15
-     - bank_rd to ret
-     - 2
-     - 274.1
-     - 104.4
-   * - Bank 15
-     - ret to lane input reg
-     - 0
-     - 615.7
-     - 17.5
-   * - Bank 15
-     - ret to lane input reg
-     - 1
-     - 638.0
-     - 17.0
-   * - Bank 15
-     - ret to lane input reg
-     - 2
-     - 608.1
-     - 15.8
-   * - Basis 0
-     - request reg to bank_req
-     - 
-     - 342.2
-     - 23.8
-   * - Basis 0
-     - bank_req to SRAM
-     - 
-     - 422.2
-     - 36.5
-   * - Basis 0
-     - SRAM to bank_rd
-     - 
-     - 480.7
-     - 24.0
    * - Basis 0
      - bank_rd to ret
      - 0
-     - 245.1
-     - 62.7
+     - 268.5
+     - 75.2
    * - Basis 0
      - bank_rd to ret
      - 1
-     - 215.7
-     - 58.5
+     - 267.9
+     - 71.2
    * - Basis 0
      - bank_rd to ret
      - 2
-     - 262.3
-     - 57.4
+     - 255.6
+     - 76.5
    * - Basis 0
      - ret to lane input reg
      - 0
-     - 615.7
-     - 17.5
+     - 663.0
+     - 15.6
    * - Basis 0
      - ret to lane input reg
      - 1
-     - 638.0
-     - 17.0
+     - 649.5
+     - 16.3
    * - Basis 0
      - ret to lane input reg
      - 2
-     - 608.1
-     - 15.8
+     - 614.2
+     - 16.9
    * - Basis 1
      - request reg to bank_req
      - 
-     - 326.2
-     - 21.8
+     - 342.3
+     - 25.4
    * - Basis 1
      - bank_req to SRAM
      - 
-     - 436.3
-     - 21.7
+     - 274.4
+     - 24.5
    * - Basis 1
      - SRAM to bank_rd
      - 
-     - 487.2
-     - 24.4
+     - 439.0
+     - 26.0
    * - Basis 1
      - bank_rd to ret
      - 0
-     - 253.5
-     - 75.5
+     - 273.1
+     - 70.7
    * - Basis 1
      - bank_rd to ret
      - 1
-     - 262.0
-     - 78.6
+     - 226.1
+     - 77.8
    * - Basis 1
      - bank_rd to ret
      - 2
-     - 307.4
-     - 68.6
+     - 191.4
+     - 76.1
    * - Basis 1
      - ret to lane input reg
      - 0
-     - 615.7
-     - 17.5
+     - 663.0
+     - 15.6
    * - Basis 1
      - ret to lane input reg
      - 1
-     - 638.0
-     - 17.0
+     - 649.5
+     - 16.3
    * - Basis 1
      - ret to lane input reg
      - 2
-     - 608.1
-     - 15.8
+     - 614.2
+     - 16.9

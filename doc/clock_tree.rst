@@ -6,8 +6,8 @@
 trakai_rla clock trees
 ======================
 
-The L's ``make signoff`` of run r16 (commit 1f81f93, GDS SHA-256
-e8a8fdeb..., ``clk`` at 869 ps, own check ``check-clock-tree``) made the
+The L's ``make signoff`` of run r17 (commit 641723a, GDS SHA-256
+c5f3683a..., ``clk`` at 869 ps, own check ``check-clock-tree``) made the
 tables below, and they were copied here unchanged.
 
 These tables were written by ``scripts/clock_tree.tcl`` from the netlist
@@ -41,55 +41,55 @@ part of the tree, and it includes the enable checks of the clock gates.
      - Levels
    * - ``clk``
      - SS
-     - 16880
-     - 288.7
-     - 312.1
-     - 354.7
-     - 66.0
-     - 170.8
-     - 1183
+     - 17428
+     - 286.7
+     - 298.6
+     - 332.2
+     - 45.5
+     - 150.7
+     - 1160
      - 0
      - 78
-     - 12
+     - 10
    * - ``clk``
      - FF
-     - 16880
-     - 179.5
-     - 193.1
-     - 217.5
-     - 38.1
-     - 104.6
-     - 1183
+     - 17428
+     - 171.3
+     - 182.3
+     - 212.5
+     - 41.2
+     - 97.6
+     - 1160
      - 0
      - 78
-     - 12
+     - 10
    * - ``cfg_clk``
      - SS
      - 163
-     - 307.0
-     - 307.9
-     - 308.7
-     - 1.7
-     - 3.5
-     - 25
+     - 294.5
+     - 294.9
+     - 295.6
+     - 1.1
+     - 3.9
+     - 29
      - 0
      - 0
      - 16
    * - ``cfg_clk``
      - FF
      - 163
-     - 188.0
-     - 188.9
-     - 189.7
-     - 1.7
-     - 2.3
-     - 25
+     - 178.6
+     - 179.1
+     - 179.9
+     - 1.2
+     - 2.7
+     - 29
      - 0
      - 0
      - 16
 
-The 14 root delay buffers of ``cfg_clk`` bring its clock to 237.3 ps at SS
-and 143.3 ps at FF at the output of the last one.
+The 13 root delay buffers of ``cfg_clk`` bring its clock to 225.0 ps at SS
+and 135.9 ps at FF at the output of the last one.
 
 The next table gives, for each SRAM, the clock arrival at its clock pin and
 at the registers that drive its inputs, and the advance of the SRAM clock
@@ -110,184 +110,184 @@ over the mean and the earliest of these registers.
      - Advance on earliest (FF)
    * - Bank 0
      - 73
-     - 226.4
-     - 341.1
-     - 114.6
-     - 111.4
-     - 143.8
-     - 212.6
-     - 68.8
-     - 66.7
+     - 235.5
+     - 324.7
+     - 89.2
+     - 88.6
+     - 140.3
+     - 195.5
+     - 55.2
+     - 54.5
    * - Bank 1
      - 73
-     - 234.4
-     - 342.3
-     - 107.9
-     - 107.1
-     - 148.0
-     - 212.3
-     - 64.3
-     - 63.5
+     - 234.2
+     - 328.3
+     - 94.1
+     - 90.7
+     - 151.0
+     - 210.6
+     - 59.6
+     - 54.6
    * - Bank 2
      - 73
-     - 226.8
-     - 340.3
-     - 113.5
-     - 109.3
-     - 144.4
-     - 212.0
-     - 67.6
-     - 64.7
+     - 234.1
+     - 327.5
+     - 93.5
+     - 91.8
+     - 150.8
+     - 210.4
+     - 59.6
+     - 56.2
    * - Bank 3
      - 73
-     - 234.6
-     - 342.3
-     - 107.7
-     - 106.8
-     - 148.1
-     - 214.1
-     - 65.9
-     - 63.9
+     - 234.9
+     - 328.7
+     - 93.9
+     - 93.0
+     - 151.2
+     - 211.7
+     - 60.5
+     - 55.6
    * - Bank 4
      - 73
-     - 244.6
-     - 347.2
-     - 102.5
-     - 101.6
-     - 152.6
-     - 212.5
-     - 59.9
-     - 58.8
+     - 220.3
+     - 324.0
+     - 103.7
+     - 101.4
+     - 140.2
+     - 204.8
+     - 64.6
+     - 62.1
    * - Bank 5
      - 73
-     - 246.0
-     - 350.9
-     - 105.0
-     - 103.9
-     - 152.7
-     - 215.8
-     - 63.2
-     - 62.0
+     - 257.8
+     - 325.9
+     - 68.1
+     - 66.9
+     - 162.0
+     - 201.8
+     - 39.7
+     - 38.8
    * - Bank 6
      - 73
-     - 245.6
-     - 346.8
-     - 101.1
-     - 100.3
-     - 153.0
-     - 213.0
-     - 60.0
-     - 59.3
+     - 247.0
+     - 326.9
+     - 80.0
+     - 79.2
+     - 152.1
+     - 199.5
+     - 47.4
+     - 46.1
    * - Bank 7
      - 73
-     - 244.5
-     - 351.6
-     - 107.1
-     - 105.5
-     - 151.9
-     - 216.5
-     - 64.6
-     - 63.1
+     - 252.5
+     - 325.7
+     - 73.1
+     - 72.5
+     - 159.6
+     - 201.5
+     - 41.9
+     - 41.2
    * - Bank 8
      - 73
-     - 273.6
-     - 348.2
-     - 74.6
-     - 73.1
-     - 168.3
-     - 211.1
-     - 42.8
-     - 41.1
+     - 256.9
+     - 319.9
+     - 63.1
+     - 62.2
+     - 160.2
+     - 195.0
+     - 34.8
+     - 33.6
    * - Bank 9
      - 73
-     - 275.7
-     - 340.7
-     - 65.0
-     - 61.8
-     - 169.9
-     - 205.3
-     - 35.4
-     - 32.2
+     - 274.9
+     - 323.3
+     - 48.4
+     - 47.4
+     - 171.1
+     - 196.5
+     - 25.3
+     - 24.5
    * - Bank 10
      - 73
-     - 272.7
-     - 348.8
-     - 76.1
-     - 75.7
-     - 168.0
-     - 210.6
-     - 42.6
-     - 42.0
+     - 274.8
+     - 323.2
+     - 48.3
+     - 46.8
+     - 170.2
+     - 195.5
+     - 25.2
+     - 23.6
    * - Bank 11
      - 73
-     - 272.5
-     - 340.1
-     - 67.6
-     - 65.0
-     - 168.1
-     - 205.7
-     - 37.6
-     - 34.6
+     - 276.2
+     - 323.4
+     - 47.2
+     - 46.6
+     - 173.1
+     - 197.2
+     - 24.1
+     - 23.0
    * - Bank 12
      - 73
-     - 235.6
-     - 342.0
-     - 106.4
-     - 105.4
-     - 146.2
-     - 209.6
-     - 63.4
-     - 62.4
+     - 238.8
+     - 323.3
+     - 84.5
+     - 83.5
+     - 149.8
+     - 200.7
+     - 50.9
+     - 48.5
    * - Bank 13
      - 73
-     - 237.7
-     - 343.9
-     - 106.2
-     - 105.1
-     - 146.4
-     - 210.0
-     - 63.6
-     - 62.2
+     - 239.2
+     - 324.2
+     - 85.0
+     - 83.4
+     - 150.3
+     - 201.2
+     - 50.9
+     - 48.6
    * - Bank 14
      - 73
-     - 238.9
-     - 347.9
-     - 109.0
-     - 104.5
-     - 147.8
-     - 215.0
-     - 67.2
-     - 63.1
+     - 239.0
+     - 320.2
+     - 81.2
+     - 78.6
+     - 150.1
+     - 199.1
+     - 49.0
+     - 46.5
    * - Bank 15
      - 73
-     - 238.9
-     - 338.7
-     - 99.8
-     - 98.4
-     - 146.7
-     - 209.2
-     - 62.4
-     - 61.4
+     - 247.2
+     - 325.0
+     - 77.7
+     - 77.0
+     - 152.9
+     - 196.5
+     - 43.6
+     - 42.4
    * - Basis 0
      - 85 (11 outside ``bank_req``)
-     - 263.6
-     - 329.3
-     - 65.7
-     - 35.9
-     - 166.1
-     - 204.8
-     - 38.7
-     - 23.6
+     - 275.6
+     - 319.0
+     - 43.4
+     - 14.1
+     - 173.7
+     - 197.1
+     - 23.4
+     - 0.2
    * - Basis 1
      - 85 (11 outside ``bank_req``)
-     - 273.6
-     - 338.5
-     - 65.0
-     - 26.0
-     - 168.0
-     - 206.5
-     - 38.6
-     - 21.7
+     - 275.0
+     - 318.2
+     - 43.3
+     - 14.8
+     - 173.2
+     - 196.5
+     - 23.4
+     - 0.6
 
 The rule of the specification (section 6.5) is kept register by register:
 every register that drives an SRAM input must be clocked at least

@@ -6,8 +6,8 @@
 trakai_rla_rect clock trees
 ===========================
 
-The derivative's ``make LEVEL=trakai_rla_rect signoff`` of run r16 (commit
-1f81f93, GDS SHA-256 0b7f5366..., ``clk`` at 869 ps, own check
+The derivative's ``make LEVEL=trakai_rla_rect signoff`` of run r17 (commit
+5350064, GDS SHA-256 7d4cd7a6..., ``clk`` at 869 ps, own check
 ``check-clock-tree``) made the tables below, and they were copied here
 unchanged.
 
@@ -42,55 +42,55 @@ part of the tree, and it includes the enable checks of the clock gates.
      - Levels
    * - ``clk``
      - SS
-     - 16881
-     - 272.7
-     - 285.8
-     - 321.9
-     - 49.1
-     - 185.1
-     - 1153
+     - 17428
+     - 281.9
+     - 295.1
+     - 332.6
+     - 50.6
+     - 142.4
+     - 1030
      - 0
      - 78
      - 8
    * - ``clk``
      - FF
-     - 16881
-     - 163.2
-     - 174.6
-     - 195.8
-     - 32.6
-     - 106.7
-     - 1153
+     - 17428
+     - 173.1
+     - 181.8
+     - 205.8
+     - 32.8
+     - 87.2
+     - 1030
      - 0
      - 78
      - 8
    * - ``cfg_clk``
      - SS
      - 163
-     - 279.2
-     - 279.8
-     - 280.3
+     - 291.3
+     - 291.8
+     - 292.4
      - 1.1
-     - 3.3
-     - 21
+     - 3.2
+     - 26
      - 0
      - 0
-     - 15
+     - 16
    * - ``cfg_clk``
      - FF
      - 163
-     - 168.3
-     - 169.2
-     - 169.8
-     - 1.4
-     - 2.5
-     - 21
+     - 176.8
+     - 177.4
+     - 178.0
+     - 1.2
+     - 2.2
+     - 26
      - 0
      - 0
-     - 15
+     - 16
 
-The 13 root delay buffers of ``cfg_clk`` bring its clock to 223.2 ps at SS
-and 134.3 ps at FF at the output of the last one.
+The 14 root delay buffers of ``cfg_clk`` bring its clock to 234.9 ps at SS
+and 142.3 ps at FF at the output of the last one.
 
 The next table gives, for each SRAM, the clock arrival at its clock pin and
 at the registers that drive its inputs, and the advance of the SRAM clock
@@ -111,184 +111,184 @@ over the mean and the earliest of these registers.
      - Advance on earliest (FF)
    * - Bank 0
      - 73
-     - 206.0
-     - 307.1
-     - 101.0
-     - 100.6
-     - 125.4
-     - 187.0
-     - 61.6
-     - 61.3
+     - 238.7
+     - 322.3
+     - 83.6
+     - 81.9
+     - 146.5
+     - 198.4
+     - 51.9
+     - 50.3
    * - Bank 1
      - 73
-     - 242.0
-     - 315.9
-     - 73.9
-     - 73.0
-     - 147.6
-     - 190.4
-     - 42.8
-     - 41.7
+     - 273.1
+     - 320.0
+     - 46.9
+     - 45.3
+     - 165.0
+     - 189.0
+     - 24.0
+     - 22.2
    * - Bank 2
      - 73
-     - 221.2
-     - 313.7
-     - 92.5
-     - 92.0
-     - 138.9
-     - 193.3
-     - 54.4
-     - 53.9
+     - 243.0
+     - 329.1
+     - 86.1
+     - 84.5
+     - 147.8
+     - 197.6
+     - 49.9
+     - 48.9
    * - Bank 3
      - 73
-     - 217.0
-     - 312.3
-     - 95.3
-     - 94.6
-     - 130.1
-     - 187.9
-     - 57.7
-     - 56.5
+     - 272.7
+     - 320.2
+     - 47.5
+     - 45.6
+     - 164.7
+     - 189.2
+     - 24.5
+     - 22.5
    * - Bank 4
      - 73
-     - 217.5
-     - 314.1
-     - 96.6
-     - 95.9
-     - 134.5
-     - 193.3
-     - 58.8
-     - 58.0
+     - 242.0
+     - 324.2
+     - 82.2
+     - 81.1
+     - 149.7
+     - 196.4
+     - 46.6
+     - 45.2
    * - Bank 5
      - 73
-     - 215.5
-     - 314.1
-     - 98.6
-     - 95.8
-     - 133.4
-     - 191.3
-     - 57.9
-     - 56.7
+     - 237.7
+     - 323.5
+     - 85.8
+     - 83.0
+     - 146.1
+     - 199.2
+     - 53.0
+     - 50.3
    * - Bank 6
      - 73
-     - 181.9
-     - 311.9
-     - 130.0
-     - 120.7
-     - 112.4
-     - 190.4
-     - 78.0
-     - 75.9
+     - 243.0
+     - 325.1
+     - 82.0
+     - 80.5
+     - 150.0
+     - 198.9
+     - 48.9
+     - 47.2
    * - Bank 7
      - 73
-     - 217.5
-     - 313.2
-     - 95.7
-     - 95.2
-     - 134.5
-     - 190.9
-     - 56.5
-     - 55.9
+     - 238.8
+     - 322.3
+     - 83.5
+     - 82.4
+     - 146.7
+     - 197.1
+     - 50.5
+     - 49.4
    * - Bank 8
      - 73
-     - 284.8
-     - 320.6
-     - 35.8
-     - 34.6
-     - 173.9
-     - 192.5
-     - 18.6
-     - 17.2
+     - 273.9
+     - 321.1
+     - 47.3
+     - 45.4
+     - 166.6
+     - 191.9
+     - 25.2
+     - 23.3
    * - Bank 9
      - 73
-     - 250.4
-     - 317.4
-     - 67.0
-     - 66.1
-     - 155.3
-     - 194.2
-     - 38.9
-     - 38.0
+     - 272.0
+     - 317.8
+     - 45.9
+     - 44.3
+     - 167.1
+     - 190.9
+     - 23.9
+     - 22.4
    * - Bank 10
      - 73
-     - 250.4
-     - 319.8
-     - 69.3
-     - 68.3
-     - 154.2
-     - 192.4
-     - 38.2
-     - 37.1
+     - 276.0
+     - 323.7
+     - 47.7
+     - 46.3
+     - 167.9
+     - 193.0
+     - 25.1
+     - 24.0
    * - Bank 11
      - 73
-     - 251.3
-     - 317.2
-     - 65.9
-     - 65.2
-     - 156.1
-     - 194.1
-     - 38.1
-     - 37.4
+     - 274.3
+     - 321.9
+     - 47.6
+     - 46.4
+     - 167.6
+     - 192.5
+     - 24.8
+     - 23.5
    * - Bank 12
      - 73
-     - 254.1
-     - 312.9
-     - 58.8
-     - 58.2
-     - 155.9
-     - 189.0
-     - 33.1
-     - 32.4
+     - 268.5
+     - 317.9
+     - 49.4
+     - 47.3
+     - 164.7
+     - 190.8
+     - 26.1
+     - 23.9
    * - Bank 13
      - 73
-     - 232.8
-     - 316.2
-     - 83.4
-     - 81.8
-     - 144.1
-     - 191.2
-     - 47.2
-     - 46.3
+     - 247.2
+     - 324.5
+     - 77.3
+     - 75.7
+     - 153.2
+     - 196.7
+     - 43.5
+     - 42.5
    * - Bank 14
      - 73
-     - 254.2
-     - 313.7
-     - 59.5
-     - 57.9
-     - 156.6
-     - 190.4
-     - 33.8
-     - 32.3
+     - 265.2
+     - 316.8
+     - 51.6
+     - 49.9
+     - 163.1
+     - 191.7
+     - 28.6
+     - 26.7
    * - Bank 15
      - 73
-     - 253.1
-     - 316.6
-     - 63.6
-     - 63.0
-     - 157.6
-     - 193.8
-     - 36.1
-     - 35.4
+     - 247.3
+     - 322.3
+     - 75.1
+     - 73.8
+     - 153.4
+     - 195.7
+     - 42.3
+     - 40.9
    * - Basis 0
      - 85 (11 outside ``bank_req``)
-     - 217.5
-     - 306.7
-     - 89.2
-     - 58.3
-     - 131.1
-     - 184.1
-     - 53.0
-     - 41.7
+     - 249.0
+     - 312.8
+     - 63.8
+     - 38.6
+     - 152.8
+     - 189.5
+     - 36.7
+     - 26.5
    * - Basis 1
      - 85 (11 outside ``bank_req``)
-     - 246.1
-     - 310.7
-     - 64.6
-     - 29.6
-     - 152.6
-     - 189.3
-     - 36.6
-     - 20.2
+     - 245.8
+     - 316.8
+     - 71.1
+     - 41.8
+     - 150.9
+     - 191.4
+     - 40.6
+     - 28.5
 
 The rule of the specification (section 6.5) is kept register by register:
 every register that drives an SRAM input must be clocked at least

@@ -18,20 +18,20 @@ trakai_rla,wire_length_um,740048
 trakai_rla_1150,bench_cycles,56021
 trakai_rla_1150,bench_group_cycles,56021
 trakai_rla_1150,bench_lanes,3
-trakai_rla_1150,cell_area_um2,16106
+trakai_rla_1150,cell_area_um2,16717.6
 trakai_rla_1150,core_area_um2,45121.4
 trakai_rla_1150,die_area_um2,46063.1
 trakai_rla_1150,excepted_endpoints,0
 trakai_rla_1150,exceptions,2
 trakai_rla_1150,group_cycles_at_four_lanes,42015.8
 trakai_rla_1150,group_time_ns,48682.2
-trakai_rla_1150,hold_slack_ns,0.009418
+trakai_rla_1150,hold_slack_ns,0.009186
 trakai_rla_1150,period_ns,0.869
-trakai_rla_1150,power_mw,74.7244
-trakai_rla_1150,setup_slack_ns,0.019011
-trakai_rla_1150,synth_cells,97411
-trakai_rla_1150,timed_endpoints,106935
-trakai_rla_1150,wire_length_um,838518
+trakai_rla_1150,power_mw,75.4357
+trakai_rla_1150,setup_slack_ns,0.013514
+trakai_rla_1150,synth_cells,102326
+trakai_rla_1150,timed_endpoints,110223
+trakai_rla_1150,wire_length_um,856554
 trakai_rla_eco,bench_cycles,56053
 trakai_rla_eco,bench_group_cycles,56053
 trakai_rla_eco,bench_lanes,3
@@ -51,17 +51,17 @@ trakai_rla_eco,wire_length_um,740205
 trakai_rla_rect,bench_cycles,56021
 trakai_rla_rect,bench_group_cycles,56021
 trakai_rla_rect,bench_lanes,3
-trakai_rla_rect,cell_area_um2,16049.8
+trakai_rla_rect,cell_area_um2,16427.7
 trakai_rla_rect,core_area_um2,30639
 trakai_rla_rect,die_area_um2,31415.8
 trakai_rla_rect,excepted_endpoints,0
 trakai_rla_rect,exceptions,2
 trakai_rla_rect,group_cycles_at_four_lanes,42015.8
 trakai_rla_rect,group_time_ns,48682.2
-trakai_rla_rect,hold_slack_ns,0.009118
+trakai_rla_rect,hold_slack_ns,0.008931
 trakai_rla_rect,period_ns,0.869
-trakai_rla_rect,power_mw,74.0048
-trakai_rla_rect,setup_slack_ns,0.009948
-trakai_rla_rect,synth_cells,97411
-trakai_rla_rect,timed_endpoints,106938
-trakai_rla_rect,wire_length_um,741367
+trakai_rla_rect,power_mw,73.5471
+trakai_rla_rect,setup_slack_ns,0.010092
+trakai_rla_rect,synth_cells,102326
+trakai_rla_rect,timed_endpoints,110223
+trakai_rla_rect,wire_length_um,739273
