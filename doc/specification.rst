@@ -351,9 +351,9 @@ whose whitened columns are exactly dependent are no longer exactly
 dependent after their sweeps. What the projections leave of such a
 column is that rounding, which the selection cannot tell from a residual
 of the same size (correlated users at 40 dB keep residuals of a few LSB a
-value), and it can be accepted as a layer. Only with every pair of those
-users skipped does the layer count stay within the rank of the whitened
-columns.
+value), and it can be accepted as a layer. The layer count is held
+within the rank of the whitened columns only for dependent users whose
+pairs are all skipped.
 
 Every basis vector keeps the norm of section 2.7. How orthogonal the
 basis vectors of one group are depends on the condition number of the
@@ -1008,8 +1008,8 @@ area is set so that standard cells and macros fill 52% of the L. The L is
    * - Notch, from (157.734, 96.390)
      - 105.138 x 78.840 um
    * - L area and utilization at the floorplan
-     - 37,774 um2, 51.8%; 55.4% with the arithmetic of section 2 (run
-       r16)
+     - 37,774 um2, 51.8%; 57.0% with the arithmetic of section 2 (run
+       r17)
 
 The notch carries no rows, cells, pins, signal wires or supply straps.
 
@@ -1421,7 +1421,8 @@ union of the load conditions of the registers behind it and the unit's
 ``rst``, and its test enable is ``scan_en``. The registers behind a gate
 have no hold multiplexer, except where one gate serves an array of which
 one entry loads (the sweep state of the 16 users, the fill list's users
-and modes, the counts of the two stores and the live flags). Registers
+and modes, the counts of the two stores, the live flags, and the E, sum
+of E and lg(g_0) of the 64 candidates). Registers
 without a reset load while the core is in reset and are not read before
 their next load. No gate changes the cycle of any port or register, so
 the read latency and the cycle count of a group are those of 2.0.
@@ -1457,15 +1458,15 @@ against the L.
    * - Core (margin of four rows)
      - the L less 1.08 um
      - 1.080 to 216.000 x 1.080 to 143.640 um, 528 rows
-   * - Cells and macros at the floorplan (run r16)
-     - 20,925 um2
-     - 20,925 um2
-   * - Utilization of the outline at the floorplan (run r16)
-     - 55.4%
-     - 66.6%
+   * - Cells and macros at the floorplan (run r17)
+     - 21,517 um2
+     - 21,517 um2
+   * - Utilization of the outline at the floorplan (run r17)
+     - 57.0%
+     - 68.5%
 
 The derivative takes 17% less silicon than the L and 32% less than its
-box. With the cells at 67% of the core at the floorplan, the placer's
+box. With the cells at 70% of the core at the floorplan, the placer's
 target density rises from 0.60 to 0.70.
 
 9.2 Macro places
@@ -1678,10 +1679,11 @@ threshold recovery of section 9.8, signed off with setup +10.1 ps and hold
 +9.4 ps at 1,150 MHz, 72.37 mW, a static drop of 1.27% on VDD (bank 15)
 and 1.01% on VSS (bank 11), and 684,489 um of wire against the L's
 764,605 um. The trials are recorded in run record r13 and the sign-off in
-r14. Run r16 laid the derivative out again on the same floorplan from
-commit 1f81f93 and signed it off with setup +9.95 ps and hold +9.12 ps,
-74.00 mW, a static drop of 1.26% on VDD (bank 15) and 1.01% on VSS (bank
-11), and 741,367 um of wire against the L's 838,518 um in the same run.
+r14. Run r17 laid the derivative out again on the same floorplan from
+the sources of commit 5350064 and signed it off with setup +10.09 ps and
+hold +8.93 ps, 73.55 mW, a static drop of 1.28% on VDD (bank 15) and
+1.02% on VSS (bank 11), and 739,273 um of wire against the L's
+856,554 um in the same run.
 
 9.8 Threshold recovery
 ----------------------
@@ -1722,5 +1724,8 @@ final layout. The table below gives those gaps as seen on the L.
 
 10 ps is ten times the largest gap. Each extra ps of margin keeps more
 cells at SLVT: on the L, 10 ps left 965 SLVT cells and 163.6 uW, 20 ps
-left 1,520 cells and 170.7 uW. 10 ps keeps 15 uW under the limit for a
-layout whose paths differ from the L's.
+left 1,520 cells and 170.7 uW. On the derivative of run r17, whose
+netlist carries the rounding floor of section 2.8 (5% more cells than
+run r16's), the step swapped 9,494 of 10,825 SLVT cells and took back
+1,331, and the leakage is 184.2 uW (167.4 uW of LVT cells and 16.8 uW of
+SLVT cells), 5.3 uW over the limit. This is open.

@@ -1215,7 +1215,9 @@ runs pass on the RTL. With these cases the sign-off command's mutant
 check (``--only`` lock, design, bench, coverage and mutants on the netlist
 of run r16) caught 27 of 30 mutants of its draw over all logic (2, 24
 and 30 left) and 18 of 20 of its control draw (96 and 98 left), 90% in
-each.
+each. The L's sign-off of run r17, on the netlist with the rounding floor
+of specification section 2.8, gave the same scores and the same
+survivors.
 
 The checks below were each seen to fail once, on copies outside the
 repository.
