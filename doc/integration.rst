@@ -7,16 +7,13 @@ trakai_rla integration notes
 =============================
 
 The notes cover the layouts that the two levels hand off, both made by
-run r16 from the RTL of commit 1f81f93 in the main working copy. The L
-(``trakai_rla_1150``) was signed off by a ``--release`` run, from which
-its views were written, and the derivative (``trakai_rla_rect``, section
-9) by ``make signoff`` and a separate ``--release`` run. Both gave
-``SIGNOFF PASS``, and ``make check-handoff`` gave ``HANDOFF PASS`` at each
-level. In sign-off the DRC deck ran on 98 of the L's 486 windows and on
-66 of the derivative's 330. The kit's deck on the rest (``make
-drc-undrawn``) found no error in the L and one in the derivative (section
-9). A figure of either level is that of run r16
-unless the text names another run.
+run r17 from the sources of commit 5350064 in the main working copy.
+Each level was signed off by ``make signoff``, from which its views were
+written, and by a separate ``--release`` run. Both gave ``SIGNOFF
+PASS``, and ``make check-handoff`` gave ``HANDOFF PASS`` at each level.
+In sign-off the DRC deck ran on 98 of the L's 486 windows and on 66 of
+the derivative's 330. The kit's deck on the rest (``make drc-undrawn``) found no error in the L and 3 markers of GATE.ACTIVE.S.4 in the derivative (section 9). A figure of either level is that of run
+r17 unless the text names another run.
 
 1 Hand-off views
 ================
@@ -139,10 +136,10 @@ insertion delay of each level's trees.
        clock ports with the same 10 ns test clock.
    * - Insertion delay seen from the ports, mean over the registers,
        without derates
-     - L: ``clk`` 312.1 ps at SS and 193.1 ps at FF, ``cfg_clk`` 307.9
-       and 188.9 ps behind 14 root delay buffers. Derivative: ``clk``
-       285.8 ps at SS and 174.6 ps at FF, ``cfg_clk`` 279.8 and 169.2 ps
-       behind 13 root delay buffers. The clock tree report of each level
+     - L: ``clk`` 298.6 ps at SS and 182.3 ps at FF, ``cfg_clk`` 294.9
+       and 179.1 ps behind 13 root delay buffers. Derivative: ``clk``
+       295.1 ps at SS and 181.8 ps at FF, ``cfg_clk`` 291.8 and 177.4 ps
+       behind 14 root delay buffers. The clock tree report of each level
        gives the whole trees. The models carry the trees as their
        ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
@@ -216,28 +213,28 @@ the last column what is left of the 3%, rounded down.
    * - L, ``VDD``
      - 48 points, bumps at x = 7.68 to 223.68 um, only in the rows at 25
        and 75 um east of x = 150 um (under the notch)
-     - 1.47%, 10.3 mV, at a ``clk`` leaf buffer beside bank 15
-     - 49%
-     - 1.53%
+     - 1.42%, 9.91 mV, at bank 15's SRAM
+     - 47%
+     - 1.58%
    * - L, ``VSS``
      - 45 points, bumps at x = 26.68 to 242.68 um, placed alike
-     - 1.84%, 12.9 mV, at bank 6's SRAM
+     - 1.82%, 12.8 mV, at bank 6's SRAM
      - 61%
-     - 1.15%
+     - 1.17%
    * - Derivative, ``VDD``
      - 45 points, bumps at x = 7.68 to 180.48 um, in all three rows
-     - 1.26%, 8.83 mV, at bank 15's SRAM
-     - 42%
-     - 1.73%
+     - 1.28%, 8.94 mV, at bank 15's SRAM
+     - 43%
+     - 1.72%
    * - Derivative, ``VSS``
      - 45 points, bumps at x = 26.68 to 199.48 um, in all three rows
-     - 1.01%, 7.07 mV, at bank 11's SRAM
+     - 1.02%, 7.11 mV, at bank 11's SRAM
      - 34%
      - 1.98%
 
 The worst points and drops differ between the levels, so a chip takes the
 rows of the level that it places. Power on the workload at TT is
-74.72 mW for the L and 74.00 mW for the derivative, each with 33.44 mW
+75.44 mW for the L and 73.55 mW for the derivative, each with 33.44 mW
 for the 18 SRAMs at the specification's powers.
 
 5 Pins and placement
@@ -360,20 +357,20 @@ The tolerance was set from the largest lumping difference of release 1.0,
 7.2 ps at the slowest corner, plus 1 ps of interpolation, rounded up to
 **10 ps** for every kind of path, and has been kept since. The check fails
 above it. For the L, the largest difference over the five models and
-every port path is 5.09 ps (``scan_in[6]``, input setup at SS, where the
-model reads worse). The models read input hold at most 4.34 ps better
-than flat timing (``scan_in[6]`` at SS), and the outputs differ by at
-most 0.79 ps (``scan_out[7]``, output max at SS). For the derivative the
-same figures are 2.77 ps (``scan_in[3]``, input setup at SS), 2.15 ps
-(``scan_in[3]`` at TT) and 0.77 ps (``scan_out[2]``, output max at SS).
+every port path is 3.63 ps (``scan_in[7]``, input setup at SS, where the
+model reads worse). The models read input hold at most 3.58 ps better
+than flat timing (``scan_in[7]`` at SS), and the outputs differ by at
+most 0.78 ps (``scan_out[2]``, output max at SS). For the derivative the
+same figures are 3.08 ps (``scan_in[4]``, input setup at SS), 2.33 ps
+(``scan_in[4]`` at TT) and 1.00 ps (``scan_out[3]``, output max at SS).
 
 The block keeps at least the tolerance, 10 ps, of hold slack on every
 input port path at FF with its extracted parasitics, in every mode, for
 data that arrives at the minimum input delays of the stand-alone
 constraints. The ECO stage repairs hold against those delays moved 10 ps
 earlier, and the own check ``check-input-hold`` fails under 10 ps. By
-that check the worst input port path has +18.57 ps in the L
-(``cfg_araddr[4]``) and +17.59 ps in the derivative (``cfg_arvalid``).
+that check the worst input port path has +17.79 ps in the L
+(``cfg_wdata[7]``) and +16.27 ps in the derivative (``cfg_wdata[9]``).
 A chip whose data into the block arrives no earlier than those minimum
 delays therefore needs no hold margin at the block's inputs beyond its
 own clock uncertainty. A chip that times hold with the L's models against
@@ -405,14 +402,14 @@ files. The table below gives the sign-off figures of both levels.
      - L, SS, TT, FF
      - Derivative, SS, TT, FF
    * - Setup, ``func`` and ``capture``
-     - +19.01, +141.08, +197.88
-     - +9.95, +134.94, +194.62
+     - +13.51, +140.25, +195.60
+     - +10.09, +130.70, +190.49
    * - Setup, ``shift``
-     - +4,772.3, +4,818.2, +4,842.1
-     - +4,683.7, +4,748.9, +4,790.0
+     - +4,722.1, +4,773.1, +4,803.9
+     - +4,778.1, +4,820.5, +4,847.3
    * - Hold, worst of every mode
-     - +28.61, +15.90, +9.42
-     - +26.80, +17.09, +9.12
+     - +26.65, +15.74, +9.19
+     - +27.45, +17.08, +8.93
 
 7 Estimates
 ===========
@@ -505,20 +502,13 @@ section 1, and ``make LEVEL=trakai_rla_rect check-handoff`` checks them.
 
 The derivative's sign-off gave ``SIGNOFF PASS`` with its own feed points
 (section 4) for the GDS of SHA-256
-0b7f53668ea02cdd15480218cae89b9ebede892225bd2825f990063841b112c4, and
+7d4cd7a6bebec8415cddc8ab10e5b0c58c931bd30d7f9463336b58692efddd63, and
 every own check of that run passed. A separate ``--release`` run on the
 same layout gave ``SIGNOFF PASS``, and ``make LEVEL=trakai_rla_rect
-check-handoff`` gave ``HANDOFF PASS``. The DRC deck ran on 66 of the
-die's 330 windows in sign-off. On the other 264, the kit's deck (``make
-LEVEL=trakai_rla_rect drc-undrawn``) marks GATE.S.1 11 times in one strip
-at x 141.679 to 141.767 um, y 46.425 to 46.73 um, where the last gate
-line of an OA332x1 in the row above bank 8's SRAM halo starts 1.5 nm
-above its neighbours'. ``check-filler-gates``, which takes every gate
-line end of the die, finds that place and fails this layout. The ECO
-stage moves or flips the cell that draws such a line, but this layout
-was not made with it and carries the error. The hand-off views, the
-per-bank slack table and the clock tree report of the derivative are
-those of the first sign-off run.
+check-handoff`` gave ``HANDOFF PASS``. The DRC deck ran on 66 of the die's 330
+windows in sign-off, and the kit's deck on the other 264 (``make
+LEVEL=trakai_rla_rect drc-undrawn``) marks GATE.ACTIVE.S.4 once in each of windows (4,5), (6,3) and (13,9). The sign-off command counts that rule among those that stock blocks break, and it fires 7 times in the L's drawn windows, but none of this layout's drawn windows holds one, so the stand-in fails on them. The GATE.S.1 error of run r16 is gone. Its standard-cell leakage
+at TT, 184.2 uW, is over the 178.9 uW of specification section 9.8.
 
 The views and checks differ from the L's in the items below. All others
 are written and checked as in section 1.

@@ -9,8 +9,8 @@ trakai_rla runs
 Each run below was made by ``make`` from the commit it names, on the slow
 corner (SS, 5% derate, 30 ps setup uncertainty), in LVT up to r08 and with
 SLVT from setup repair after the clock tree in r09. Runs up to r08 are at
-1.0 GHz, r09 to r16 at 1,150 MHz; r13, r14 and the second rows of r15 and
-r16 are the rectangular derivative (``trakai_rla_rect``), the others the L. Slack before the
+1.0 GHz, r09 to r17 at 1,150 MHz; r13, r14 and the second rows of r15 to
+r17 are the rectangular derivative (``trakai_rla_rect``), the others the L. Slack before the
 clock tree is taken with ideal clocks and estimated parasitics, and
 overflow is that of the placed stage's global route on M2 to M7. A record
 of each run that decided something stands beside this table.
@@ -233,6 +233,28 @@ of each run that decided something stands beside this table.
      - 97,411
      - 16,050
      - ``r16_release.rst``
+   * - r17
+     - 5350064 (L)
+     - sign-off, ``--release`` and hand-off in main
+     - +13.5
+     - 0
+     - +9.2
+     - 65
+     - 0
+     - 102,326
+     - 16,718
+     - ``r17_release.rst``
+   * - r17
+     - 5350064 (derivative)
+     - sign-off, ``--release`` and hand-off in main
+     - +10.1
+     - 0
+     - +8.9
+     - 37
+     - 0
+     - 102,326
+     - 16,428
+     - ``r17_release.rst``
 
 From r02 on, WNS and hold are the sign-off command's worst over every
 mode and corner with extracted parasitics, and the DRC count is that of
